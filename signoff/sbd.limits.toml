@@ -1,0 +1,89 @@
+# Serial-bus decode and trigger block limits
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Twice the estimated 31,000 cells
+cells = 62000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Functional clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.272
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+# Scan shift in both domains
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.6]
+
+# Sample word
+[[timing.port]]
+name = "sample_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+
+# Trigger
+[[timing.port]]
+name = "trig_*"
+modes = ["func"]
+output_ns = [0.0, 2.6]
+
+# Record stream
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+# Ring
+[[timing.port]]
+name = "ring_din"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "ring_upd"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "ring_dout"
+modes = ["func"]
+output_ns = [0.0, 9.0]
+
+# One word per cycle in every slot
+[[goal]]
+figure = "bench_words_per_cycle"
+min = 1.0
+
+# Trigger latency, equal for every protocol and slot
+[[goal]]
+figure = "bench_max_trigger_latency"
+max = 11
+
+[[goal]]
+figure = "bench_max_trigger_latency_spread"
+max = 0
