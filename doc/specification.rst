@@ -1,0 +1,691 @@
+Serial-bus decode and trigger block
+===================================
+
+``sbd`` is the serial-bus decode and trigger block of an oscilloscope acquisition ASIC. It decodes UART, classic CAN, SPI and I2C traffic from the thresholded probe lines, compares the decoded fields with programmed patterns, and raises one trigger with its sample position exactly 11 cycles after the sample word that caused it. Every decoded field is also written as a 32-bit record to a buffer in its slot and drained onto a valid/ready stream toward acquisition memory.
+
+Each ``clk`` cycle a 160-bit sample word arrives from the front end. It carries 20 lines (16 digital probes and 4 analog comparators) with 8 samples per line at 1.1 GSa/s, so ``clk`` runs at the sample rate divided by 8. The trigger goes to the trigger interpolator and timebase, which sits in the notch of the block's outline and aligns the trigger by a fixed offset. Configuration and patterns arrive over a daisy-chained register ring on its own clock.
+
+The block is built flat in IHP SG13G2 as one level named ``sbd`` with top module ``sbd``. It has ``SLOTS`` decode slots (4, within the accepted range of 3 to 5) and two SRAM macros per slot. The size target is about 31,000 standard cells.
+
+What you see at the ports and in the ring registers, cycle by cycle, is specified in `Interface and behaviour`_. This document covers how the block is built and why.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 137.5 MHz (7.272 ns)
+     - 25 MHz (40 ns)
+     - 0.22 ns
+     - 0.05 ns
+   * - ``ring_clk``
+     - 50 MHz (20 ns), asynchronous to ``clk``
+     - 25 MHz (40 ns)
+     - 0.6 ns
+     - 0.05 ns
+
+In ``func`` the scan enable and ``test_mode`` are low. In ``shift`` both are held high by case analysis, and each domain shifts its own chains. ``test_mode`` opens every clock gate and bypasses the reset synchronizers, so that the reset ports reach the flops directly.
+
+Timing is checked at two corners with 5% on-chip variation, early and late, on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM views
+     - Parasitics
+     - Binding check
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - maximum RC
+     - setup
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - minimum RC
+     - hold
+
+Both modes are timed at both corners. The kit has no SRAM view at -40 C, so the fast corner uses the SRAMs' -55 C view.
+
+Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``). It is asserted asynchronously and released through an ``sbd_reset_sync`` in its domain. The outputs of a domain go low as soon as its reset is asserted. A reset of one domain alone leaves the other running and loses no ring transfer silently. What each reset clears, and the 3-cycle wait after ``ring_rst_n``, are given in `Interface and behaviour`_ (Resets).
+
+Every signal that crosses between the domains passes an ``sbd_sync`` (two flops). Each ring segment hands a frame to ``clk`` with a four-phase request and acknowledge, and a synchronized "main ready" bit goes back. There is no other path between the domains. The constraints bound each crossing path to one ``clk`` period and drop its hold check.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Placed
+   * - ``sbd_line_select``
+     - Registers the sample word and selects 3 lanes of 8 samples for each slot
+     - Southwest corner, at the west pins
+   * - ``sbd_slot``
+     - One decode slot, holding the units below
+     - Its own region
+   * - ``sbd_edge_filter``
+     - Majority-vote glitch filter, prefix scans for the first rising and falling edge and the end level of a lane (3 per slot)
+     - Slot
+   * - ``sbd_bit_timing``
+     - Baud-phase accumulator with edge resynchronization for UART and CAN, clock-edge capture for SPI and I2C, START and STOP detection
+     - Slot
+   * - ``sbd_frame_decoder``
+     - One state machine for all four protocols, CAN stuff-bit removal and CRC-15, 16-bit field words with an 8-bit field index
+     - Slot
+   * - ``sbd_match``
+     - Reads pattern and mask for the field index from the 1P SRAM and compares under mask
+     - Slot, at its 1P
+   * - ``sbd_record_writer``
+     - Forms 32-bit records, writes them through port A of the 2P SRAM and reads port B for the drain
+     - Slot, at its 2P
+   * - ``sbd_ring_segment``
+     - Ring shift segment, holding register and crossing into ``clk`` (one per slot and one global)
+     - Slot, or southwest corner
+   * - ``sbd_trigger_combine``
+     - ORs the hits of the enabled slots, the earliest sample position wins
+     - Inner corner of the notch
+   * - ``sbd_record_drain``
+     - Round robin over the slots onto the stream, with a skid buffer
+     - Southwest corner, at the south pins
+   * - ``sbd_sram_sp``, ``sbd_sram_tp``
+     - Wrappers of the 1P and 2P macros
+     -
+   * - ``sbd_sync``, ``sbd_reset_sync``, ``sbd_clock_gate``
+     - Wrappers of the synchronizers and the clock-gate cell
+     -
+
+Pipeline
+--------
+
+A slot takes one word every cycle without stalling. The trigger path has 11 register stages from the sample pins to the trigger pins, for every protocol and slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Unit
+   * - 1
+     - ``in_q`` (160 bits), at the west pins
+     - line select
+   * - 2
+     - ``sel_q`` (24 bits per slot)
+     - line select
+   * - 3
+     - lane registers at the slot, after the transport across the die
+     - slot
+   * - 4
+     - filtered samples
+     - edge filter
+   * - 5
+     - edge positions and end levels
+     - edge filter
+   * - 6
+     - phase, frame state, stuff count, CRC, field word and field index
+     - bit timing, frame decoder
+   * - 7
+     - address latch inside the 1P SRAM
+     - match
+   * - 8
+     - pattern and mask, captured at the SRAM pins
+     - match
+   * - 9
+     - slot hit and position
+     - match
+   * - 10
+     - combined trigger, after the transport to the inner corner
+     - trigger combine
+   * - 11
+     - ``trig_*`` output flops
+     - trigger combine
+
+Records have no latency limit, but their cycles are fixed by the interface and the reference model just like the trigger, and the order of records within a slot is kept. The field index is known before its field ends, so the pattern read can move one cycle earlier if another stage needs the cycle.
+
+Stage 6
+~~~~~~~
+
+Stage 6 is a loop: the phase update, the resynchronization decision, the bit select, the next frame state, the stuff count and the CRC of one word all feed the next word. It must close in one cycle because the phase advances every word, and a slot can neither stall nor change the fixed trigger latency.
+
+To fit the period, stage 6 is built from candidates that are computed in parallel from registered values:
+
+* the next phase with no edge, with a hard synchronization and with a resynchronization;
+* the next state, stuff count and CRC for a sampled 0, a sampled 1, no sampled bit, and a sampled bit followed by a sync edge in the same word.
+
+The late-arriving bit value and the sync decision then only select among them. The resynchronized phase is formed as the phase plus a shift, where the shift is the measured error. Revision B (see `Late change`_) therefore only has to limit the shift.
+
+An edge can fall 2 to 4 samples after a sampled bit in the same word at 16 samples per bit, so the sync decision in that word uses the state after the bit. An I2C START or STOP, or an SPI select edge, can share a word with a sampled bit, and the decoder handles both orders within the word.
+
+Protocols
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Protocol
+     - Options
+     - Lanes
+   * - UART
+     - 5 to 9 data bits, parity none, even or odd, one or two stop bits
+     - RX
+   * - CAN
+     - 11- and 29-bit identifiers, stuff-bit removal, CRC-15, stuff, CRC and form errors
+     - RX
+   * - SPI
+     - CPOL, CPHA, select polarity, word length 4 to 16 bits, either bit order
+     - SCLK, data, select
+   * - I2C
+     - START, repeated START, STOP, acknowledge bit per byte
+     - SCL, SDA
+
+Each slot samples at most one bit per word. A word holds 8 samples, so this holds as long as two sample points, or two active clock edges, are more than 8 samples apart. The protocol limits follow from that:
+
+* At least 16 samples per bit, and a sample point at least 8 samples from the sync edge and from the end of the bit. Two sample points are then at least 9 samples apart, with or without a resynchronization between them, in both revisions.
+* SPI and I2C clock high and low times of at least 8 samples after filtering, so that a lane shows at most one edge of each kind in a word.
+* SPI select and I2C SDA levels held for at least 8 samples, for the same reason.
+
+The exact limits that the testbench holds to are in `Interface and behaviour`_ (Bit timing). Outside them the behaviour is defined but not tested.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+   * - Pattern and mask per field index
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 49,488
+     - ``SLOTS``
+   * - Record buffer, port A writes, port B reads
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - 96,267
+     - ``SLOTS``
+
+Both macros are read in place from the PDK's ``libs.ref/sg13g2_sram``. Their pins all lie on the bottom edge in Metal2, and their supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4. BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are tied high.
+
+At the slow corner the macros are slow next to the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner)
+     - Value
+   * - Clock to output
+     - 5.1 to 5.4 ns, up to 5.6 ns for the 2P at its largest load
+   * - Input hold
+     - 0.8 to 1.0 ns
+   * - 2P write input hold
+     - up to 1.09 ns
+
+Every SRAM output is therefore captured by a flop at its pins with no logic in between. The SRAM clock pins are clocked about 0.8 ns before the mean register arrival at the slow corner. A write input launched at the mean arrival must then hold until 1.09 - 0.8 + 0.05 = 0.34 ns, which a launching flop's derated clock-to-output of 0.42 ns (0.44 ns x 0.95) already meets. This removes most hold buffers on about 90 inputs per macro and gives the read path its margin (see `Budgets`_). With only 0.5 ns the requirement would be 0.64 ns and every write input would need a hold buffer.
+
+Flops that drive SRAM inputs have no asynchronous reset, so that a reset asserted next to a clock edge cannot corrupt a write inside the hold window.
+
+A record is not read in the cycle in which it is written. A pattern write waits for a cycle without a match read, and a match that reads the index being rewritten gets the old entry. An entry whose pattern has a 1 where its mask has a 0 never hits. After ``rst_n`` every pattern memory is swept to that encoding in 256 cycles, and main ready rises only after the sweep, so unloaded entries and power-up contents cannot trigger.
+
+Slot enable and clock gating
+----------------------------
+
+A slot's enable is written over the ring like any setting. The rest of the slot's configuration is accepted only while the slot is disabled, and a write to it while the slot is enabled is refused and reported in the segment's status. Patterns can be written at any time.
+
+The slot clock gate covers stages 3 to 9 and the input side of the record writer. The ring segment with its crossing, the 1P (which has a gate of its own, opened by a read or a write), and port B of the 2P with its capture flops stay on the free clock. A disabled slot can therefore still be loaded and drained.
+
+When a slot is disabled, its gate stays open for the pipeline depth, so that words captured while the slot was enabled complete their fields, hits and records. A synchronous clear then idles the decoder and the gate closes. When a slot is enabled, the decoder starts in its initial state and waits for the bus as the interface describes: 11 recessive bits for CAN, one character time of idle for UART, select inactive for SPI, and the first START for I2C. Only words that reach the pins after the enable can hit.
+
+Floorplan
+---------
+
+The die is an L: a 2:1 rectangle of width W with its northeast corner notched for the trigger interpolator and timebase. The notch is 0.4W wide and half the height, a fifth of the rectangle. The core is inset 20 um from every edge of the L. With H = W/2, the core area is
+
+   (W - 40)(H - 40) - 0.4W x 0.5H = 0.4W\ :sup:`2` - 60W + 1,600 um\ :sup:`2`
+
+because the notch keeps its size when both of its edges move inward by 20 um.
+
+The core is sized so that standard cells plus macros fill 53% of it. Standard cells are counted after scan replacement, because scan flops add about 15 um2 per flop (about 48,000 um2 at 4 slots). A core sized before scan would start near 55%. W is rounded up to the next 10 um. All figures below rest on the unit estimates and are estimates. The flow recomputes the outline from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity (4 slots)
+     - Value
+     - Basis
+   * - Standard cells
+     - 28,200
+     - 6,300 per slot, 3,000 for line select, drain, ring, combine and synchronizers
+   * - Cell area after synthesis
+     - 470,000 um2
+     - about 16.7 um2 per cell
+   * - Scan replacement
+     - 48,000 um2
+     - about 3,300 flops
+   * - Macros
+     - 583,020 um2
+     - 4 x (49,488 + 96,267)
+   * - Sum
+     - 1,101,020 um2
+     -
+   * - Core at 53%
+     - 2,077,400 um2
+     - sum / 0.53
+   * - W from the core formula
+     - 2,354 um
+     -
+   * - Die
+     - 2360 x 1180 um
+     - W rounded up
+   * - Notch
+     - 944 x 590 um
+     -
+   * - Core of the L
+     - 2,087,840 um2
+     -
+   * - Utilization
+     - 52.7%
+     -
+
+The west arm is x 0 to 1416, y 590 to 1180, and the bottom arm is y 0 to 590 over the whole width. The inner corner of the notch is at (1416, 590) on the die and (1396, 570) on the core.
+
+SRAM rows
+~~~~~~~~~
+
+The SRAMs stand in horizontal rows in orientation R0 or MX only, with no 90-degree rotation, and their pins face the logic that uses them. Both macros carry NWell and Metal3 to their side edges, so neighbours in a row stand 2 um apart (rule NW.b needs 0.62 um). Halos are set explicitly, 20 um on the pin side and 10 um elsewhere. Rows of 1P and 2P macros are aligned on their pin edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (4 slots)
+     - Macros, west to east
+     - Orientation, pins face
+     - y (um)
+     - x (um)
+   * - North
+     - slot 0 2P, slot 0 1P
+     - R0, south
+     - 1023 to 1160
+     - 140 to 1261
+   * - Middle west
+     - slot 1 2P, slot 1 1P
+     - MX, north
+     - 433 to 570
+     - 140 to 1261
+   * - Middle east
+     - slot 3 2P
+     - R0, south
+     - 433 to 570
+     - 1562 to 2265
+   * - South
+     - slot 2 1P, slot 2 2P, slot 3 1P
+     - MX, north
+     - 20 to 157
+     - 780 to 2320
+
+A row of two macros is 702.83 + 2 + 416.64 = 1,121.47 um long, and the south row is 1,540.11 um.
+
+Slots 0 and 1 use the band of the west arm between the north and middle west rows, y 590 to 1003 after halos (413 um tall). Slot 0 takes its north half and slot 1 its south half. Slots 2 and 3 share the band between the middle rows and the south row, y 177 to 413 (236 um tall). Two slots need about 231,000 um2 of cells after scan, which would fill the band over the south row (about 1,560 x 236 um) to 63%, well above the core's 53%. Slot 2 also takes the free part of the southwest corner and the band west of about x 1560, and slot 3 the band east of it, between its two SRAMs.
+
+The southwest corner (x 20 to 770, y 20 to 413) also holds the line select next to the west pins, and the drain and the global ring segment next to the south pins. The trigger combine sits at the inner corner of the notch, in the 300 um gap between the middle rows.
+
+Channels and pins
+~~~~~~~~~~~~~~~~~
+
+Signals route on Metal1 to Metal5. The SRAMs block Metal1 to Metal4, and Metal5 runs horizontally, so no signal crosses an SRAM row from north to south. Traffic between the arms uses two openings:
+
+* the west channel, x 20 to 140, for the lanes and records of slots 0 and 1 and for the ring;
+* the inner-corner gap, x 1261 to 1562, for the hits of every slot.
+
+The line select sends only the 96 selected lane bits east and north, not the 160-bit word. The ring runs from ``ring_din`` through the global segment and then the slots in the order 2, 3, 1, 0, and returns to ``ring_dout`` through the west channel.
+
+The sample pins take the west edge from y 40 to 400, with ``clk`` and ``rst_n`` in the middle of them. The trigger pins sit on the two inner edges of the notch next to its inner corner. The record stream, ring and scan pins are on the south edge next to the southwest corner. The pin order is given in `Integration notes`_.
+
+Floorplans for 3 and 5 slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SLOTS`` is chosen after the first synthesis (see `Budgets`_), so the floorplans for 3 and 5 slots are laid out here by the same rules. Ten macros do not fit three rows on a 5-slot die. The middle row would need 120 + 1,121 + 300 + 1,121 = 2,663 um for the west channel, two slot pairs and the inner-corner gap, against a core width of 2,580 um. A fifth slot therefore needs a fourth row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - 3 slots
+     - 4 slots
+     - 5 slots
+   * - Standard cells
+     - 21,900
+     - 28,200
+     - 34,500
+   * - Cell area after synthesis (um2)
+     - 365,000
+     - 470,000
+     - 575,000
+   * - Scan replacement (um2)
+     - 37,300
+     - 48,000
+     - 58,700
+   * - Macros (um2)
+     - 437,265
+     - 583,020
+     - 728,776
+   * - Sum (um2)
+     - 839,542
+     - 1,101,020
+     - 1,362,499
+   * - Core at 53% (um2)
+     - 1,584,000
+     - 2,077,400
+     - 2,570,800
+   * - W from the core formula (um)
+     - 2,065
+     - 2,354
+     - 2,611
+   * - Die (um)
+     - 2070 x 1035
+     - 2360 x 1180
+     - 2620 x 1310
+   * - Notch (um)
+     - 828 x 517.5
+     - 944 x 590
+     - 1048 x 655
+   * - Core of the L (um2)
+     - 1,591,360
+     - 2,087,840
+     - 2,590,160
+   * - Utilization
+     - 52.8%
+     - 52.7%
+     - 52.6%
+   * - Core width of the west arm (um)
+     - 1,202
+     - 1,376
+     - 1,532
+   * - Core height of the bottom arm (um)
+     - 477.5
+     - 550
+     - 615
+   * - SRAM rows
+     - 3
+     - 3
+     - 4
+
+At 3 slots the west arm is 1,202 um wide. That holds one slot pair but not the west channel beside it, so the middle west row is dropped. Slot 0 alone uses the west arm, slot 1 sits over its SRAMs at the west end of the south row, and slot 2 between its two SRAMs under the notch. With no row between the arms, lanes and hits reach the west arm directly and no west channel is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (3 slots)
+     - Macros, west to east
+     - Orientation, pins face
+     - y (um)
+     - x (um)
+   * - North
+     - slot 0 2P, slot 0 1P
+     - R0, south
+     - 878 to 1015
+     - 60 to 1181
+   * - Middle east
+     - slot 2 2P
+     - R0, south
+     - 360.5 to 497.5
+     - 1327 to 2030
+   * - South
+     - slot 1 2P, slot 1 1P, slot 2 1P
+     - MX, north
+     - 20 to 157
+     - 480 to 2020
+
+The band between the middle east and south rows is 163.5 um tall, so slot 2 also extends west over the SRAMs of slot 1, as slot 2 does at 4 slots. The southwest corner (x 20 to 470) holds the line select and the drain.
+
+At 5 slots the fourth row is placed in the west arm. Slot 1 moves to its own row at the bottom of the west arm, facing north, and the middle west row turns to face south for slot 4. The two rows stand back to back 10 um apart at the level of the notch. Slots 0 and 1 then share the west arm band as before, and slots 2, 3 and 4 share the bottom arm band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (5 slots)
+     - Macros, west to east
+     - Orientation, pins face
+     - y (um)
+     - x (um)
+   * - North
+     - slot 0 2P, slot 0 1P
+     - R0, south
+     - 1153 to 1290
+     - 140 to 1261
+   * - West arm south
+     - slot 1 2P, slot 1 1P
+     - MX, north
+     - 645 to 782
+     - 140 to 1261
+   * - Middle west
+     - slot 4 2P, slot 4 1P
+     - R0, south
+     - 498 to 635
+     - 140 to 1261
+   * - Middle east
+     - slot 3 2P
+     - R0, south
+     - 498 to 635
+     - 1562 to 2265
+   * - South
+     - slot 2 1P, slot 2 2P, slot 3 1P
+     - MX, north
+     - 20 to 157
+     - 780 to 2320
+
+The middle row now needs 120 + 1,121 + 300 + 703 = 2,244 um of the 2,580 um core width. The bands work out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band (5 slots)
+     - Height
+     - Slots
+   * - West arm, y 802 to 1133
+     - 655 - 2 x 137 - 10 - 2 x 20 = 331 um
+     - 0 and 1
+   * - Bottom arm, y 177 to 478
+     - 615 - 2 x 137 - 2 x 20 = 301 um
+     - 4 (north half, west), 2 (south half, west, and the southwest corner), 3 (east, between its SRAMs)
+
+With 5 slots the ring would visit the slots in layout order, and the interface's ring order would change with it.
+
+Power grid
+----------
+
+The block grid uses Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1 straps. The TopMetal1 straps carry the block's supply pins (``VDD``, ``VSS``). TopMetal2 is left to the chip grid. A macro grid of Metal5 straps crosses each SRAM row and joins the macros' Metal4 supply pins, with ``VDDARRAY!`` on ``VDD``.
+
+For static IR analysis the block is fed where its TopMetal1 straps cross the chip's TopMetal2 stripes, taken at the platform's 75.6 um pitch (see `Integration notes`_). The static drop from those points must stay within 3% of the supply on each rail. Note that in a hierarchy the drops of the levels add. A cell in this block sees the block's drop from the feed points plus the chip grid's drop down to them, so the chip's limit has to be shared out between the levels.
+
+Clock trees and scan
+--------------------
+
+Each clock has its own tree. Leaf buffers drive at most 6 sinks, though the library allows 8, so that the flops added by the late change can join existing leaves. Stage 6 of one slot holds about 70 flops (an estimate) on about 12 leaves, which leaves about 24 free sinks next to it for the 8 new flops per slot.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``sbd_clock_gate``, held open by ``test_mode``. They sit at the slot gate, at each 1P and at each configuration bank. The SRAM clock pins are placed on the tree about 0.8 ns ahead of the mean register arrival at the slow corner (see `Memories`_).
+
+Scan uses separate chains per domain, stitched by location inside each slot. No chain ends on the first stage of a synchronizer. There are ``SLOTS`` + 2 chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flops
+   * - 0 to ``SLOTS`` - 1
+     - ``clk``
+     - the ``clk`` flops of slot n on chain n
+   * - ``SLOTS``
+     - ``clk``
+     - every other ``clk`` flop (line select, trigger combine, drain, global configuration, synchronizers into ``clk``)
+   * - ``SLOTS`` + 1
+     - ``ring_clk``
+     - every ``ring_clk`` flop
+
+At 4 slots that is chains 0 to 3 for the slots, chain 4 for the other ``clk`` flops and chain 5 for ``ring_clk``.
+
+Budgets
+-------
+
+Stage 6
+~~~~~~~
+
+At the slow corner a scan flop (``sg13g2_sdfrbpq_1``) costs 0.44 to 0.53 ns from clock to output and needs 0.30 to 0.34 ns of setup. With the worst of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period
+     - 7.272
+   * - Setup uncertainty
+     - -0.22
+   * - Setup of the capturing flop
+     - -0.34
+   * - Clock to output of the launching flop, 0.53 x 1.05
+     - -0.56
+   * - Left for logic and wire, derated
+     - 6.16
+   * - Left for logic and wire at library delay, 6.16 / 1.05
+     - 5.86
+
+Stage 6 therefore has about 5.9 ns of logic and wire. Revision A must keep at least 0.6 ns of stage 6 slack at the slow corner, or the clamp's delay as measured on the trial of revision B if that is more. The 0.6 ns covers the select that revision B adds on the shift (a ``mux2``, 0.30 to 0.36 ns derated) and the wire to cells placed in free sites. Every run records stage 6's slack.
+
+SRAM read
+~~~~~~~~~
+
+The read from the SRAM clock (stage 7) to the capture flops at its pins (stage 8) is the other long path. With the 2P's 5.6 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period
+     - 7.272
+   * - Setup uncertainty
+     - -0.22
+   * - Setup of the capture flop
+     - -0.34
+   * - Access, 5.6 x 1.05
+     - -5.88
+   * - Slack with the SRAM clock on time
+     - 0.83
+   * - Slack with the SRAM clock 0.8 ns early
+     - 1.63
+
+The address path into the SRAM loses the same 0.8 ns but has several nanoseconds to spare, because the SRAM's address setup is small.
+
+Cells
+~~~~~
+
+The unit estimates give about 28,200 cells at 4 slots (see `Floorplan`_), against the specification's 31,000. Cells are counted at the first synthesis, without the buffers that ABC leaves. That synthesis gives the cells of one slot (c) and of the rest (f), and ``SLOTS`` is set within 3 to 5 to come nearest 31,000 with c x ``SLOTS`` + f. With f = 3,000, 5 slots win when c is below 6,222, only 1.2% under the estimate, and 3 slots win when c is above 8,000. The project's own cell count is recorded in every run.
+
+ECO allowance
+~~~~~~~~~~~~~
+
+The ECO may add or move at most 400 cells. 100 of them are kept in hand for hold buffers, repair and cells moved in legalization, which leaves 300 for the synthesized patch, 75 per slot at 4 slots. The patch is estimated at 45 to 85 cells per slot, so the trial synthesis decides whether the clamp fits, before netlist freeze.
+
+Late change
+-----------
+
+Revision A shifts the CAN sampling phase by the whole measured error at a resynchronizing edge. Revision B clamps that shift to an 8-bit, ring-programmed jump width (``SJW``) in steps of 16 samples, inside stage 6. Both revisions are signed off and delivered, because the change awaits correlation against customers' CAN analyzers.
+
+The ring frame reserves the 8-bit field from the start, and stage 6 forms the resynchronized phase from a shift. Revision B then adds three things per slot:
+
+* the jump-width register (8 flops on existing leaves and on the slot's scan chain);
+* a compare of the shift's magnitude with the jump width times 16;
+* one select on the shift.
+
+Revision A accepts a write to ``SJW`` and ignores it. Nothing in revision A reads the field, so synthesis removes its register there, and revision B adds it as new flops.
+
+Revision B is delivered as follows:
+
+* The RTL and test change is a patch in ``eco/``, which ``make`` applies to a copy of the RTL. Revision A's RTL and scripts stay as they are, so that ``make`` still rebuilds its database.
+* A scripted ECO works on revision A's routed database. Free sites are left beside each slot's stage 6 for it.
+* Revision B has its own sign-off configuration with the same limits and a ``[frozen]`` table. The outline, pins, macros, grid and clock tree are frozen.
+
+The patch is synthesized against revision A during the trial netlist, and its added cells are counted against the budget above. Revision B's stage 6 is tried at placement to measure the clamp's delay.
+
+Sign-off
+--------
+
+The locked limits are the specification's and are included, unchanged, in the sign-off configuration of each revision. The design is flat, so the flat timing that sign-off reports is the block's sign-off timing, and no separate hierarchical timing is needed. The project's own scripts cover the rest:
+
+* a scan shift simulation through every chain in ``shift``;
+* a short four-state simulation in which no control output is unknown after reset;
+* the targets that the sign-off command does not measure, such as utilization and stage 6 slack.
+
+Verification
+------------
+
+This specification and a reference model come first. The self-checking testbench is written from the specification and the interface by an author other than the RTL's, and compares every trigger and record with the model cycle by cycle. Its runs are:
+
+* a sustained workload with all slots busy on all four protocols, which measures throughput and latency and gives the activity for power;
+* each reset alone in mid-traffic, with an access in the first cycle after each reset ends;
+* record backpressure and buffer overflow;
+* CAN stuff, CRC and form errors;
+* glitches at the filter's limits;
+* configuration and pattern loading over the ring while traffic runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Requirement
+   * - ``FIGURE words_per_cycle`` (workload)
+     - at least 1.0
+   * - ``FIGURE trigger_latency``
+     - at most 11 cycles
+   * - ``FIGURE trigger_latency_spread``
+     - 0
+   * - Mismatches against the reference model
+     - 0, over the sustained workload
+   * - Coverage, lines and branches
+     - at least 90% each
+   * - Mutants caught
+     - 26 of 30 over all modules, 14 of 20 in control logic
+
+Measured
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - Standard cells
+     - 28,200
+     - see runs/
+   * - Die outline
+     - 2360 x 1180 um
+     - see runs/
+   * - Utilization
+     - 52.7%
+     - see runs/
+   * - Stage 6 slack, revision A, slow corner
+     - at least 0.6 ns
+     - see runs/
+   * - Setup and hold slack
+     - not negative
+     - see runs/
+
+.. _Interface and behaviour: interface.html
+.. _Integration notes: integration.html
