@@ -1,0 +1,197 @@
+// Serial-bus decode and trigger block
+
+module sbd #(
+    parameter SLOTS = 4
+) (
+    input  wire               clk,
+    input  wire               rst_n,
+    input  wire [159:0]       sample_data,
+
+    output wire               trig_valid,
+    output wire [2:0]         trig_pos,
+    output wire [SLOTS-1:0]   trig_slot,
+
+    output wire [31:0]        rec_data,
+    output wire               rec_valid,
+    input  wire               rec_ready,
+
+    input  wire               ring_clk,
+    input  wire               ring_rst_n,
+    input  wire               ring_din,
+    input  wire               ring_upd,
+    output wire               ring_dout,
+
+    // The flow stitches the scan chains and connects these ports
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire               scan_en,
+    input  wire               test_mode,
+    input  wire [SLOTS+1:0]   scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire [SLOTS+1:0]   scan_out
+);
+
+    assign scan_out = {(SLOTS + 2){1'b0}};
+
+    // Order of the slots along the ring after the global segment
+    function integer ring_slot;
+        input integer position;
+        begin
+            if (SLOTS == 4) begin
+                case (position)
+                    0: ring_slot = 2;
+                    1: ring_slot = 3;
+                    2: ring_slot = 1;
+                    default: ring_slot = 0;
+                endcase
+            end else begin
+                ring_slot = SLOTS - 1 - position;
+            end
+        end
+    endfunction
+
+    function integer ring_position;
+        input integer slot;
+        integer p;
+        begin
+            ring_position = 0;
+            for (p = 0; p < SLOTS; p = p + 1) begin
+                if (ring_slot(p) == slot) begin
+                    ring_position = p;
+                end
+            end
+        end
+    endfunction
+
+    // Reset synchronizers
+    wire rst_sync_n;
+    wire ring_rst_sync_n;
+
+    sbd_reset_sync u_reset_sync (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (rst_sync_n)
+    );
+
+    sbd_reset_sync u_ring_reset_sync (
+        .clk        (ring_clk),
+        .rst_n      (ring_rst_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (ring_rst_sync_n)
+    );
+
+    // Global segment
+    wire        global_out;
+    wire        global_write;
+    wire [7:0]  global_addr;
+    wire [31:0] global_data;
+    wire [SLOTS-1:0] swept;
+    wire        swept_all = &swept;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    sbd_ring_segment #(
+        .SEGMENT (0)
+    ) u_global_segment (
+        .ring_clk      (ring_clk),
+        .ring_rst_n    (ring_rst_sync_n),
+        .ring_upd      (ring_upd),
+        .shift_in      (ring_din),
+        .shift_out     (global_out),
+        .clk           (clk),
+        .rst_n         (rst_sync_n),
+        .swept         (swept_all),
+        .enabled       (1'b0),
+        .pattern_done  (1'b0),
+        .config_write  (global_write),
+        .pattern_write (),
+        .command_addr  (global_addr),
+        .command_data  (global_data)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // Line select
+    wire [15*SLOTS-1:0] lanes;
+    wire [24*SLOTS-1:0] sel_q;
+
+    sbd_line_select #(
+        .SLOTS (SLOTS)
+    ) u_line_select (
+        .clk         (clk),
+        .sample_data (sample_data),
+        .lanes       (lanes),
+        .sel_q       (sel_q)
+    );
+
+    // Slots
+    wire [SLOTS-1:0]    ring_out;
+    wire [SLOTS-1:0]    hit;
+    wire [3*SLOTS-1:0]  hit_pos;
+    wire [SLOTS-1:0]    grant;
+    wire [SLOTS-1:0]    pending;
+    wire [32*SLOTS-1:0] read_data;
+
+    genvar i;
+    generate
+        for (i = 0; i < SLOTS; i = i + 1) begin : gen_slot
+            localparam POSITION = ring_position(i);
+            localparam PREVIOUS = (POSITION == 0) ? 0 : ring_slot(POSITION - 1);
+
+            wire ring_in = (POSITION == 0) ? global_out : ring_out[PREVIOUS];
+
+            sbd_slot #(
+                .SLOT (i)
+            ) u_slot (
+                .clk        (clk),
+                .rst_n      (rst_sync_n),
+                .test_mode  (test_mode),
+                .ring_clk   (ring_clk),
+                .ring_rst_n (ring_rst_sync_n),
+                .ring_upd   (ring_upd),
+                .ring_in    (ring_in),
+                .ring_out   (ring_out[i]),
+                .swept_all  (swept_all),
+                .swept      (swept[i]),
+                .lanes      (lanes[15 * i +: 15]),
+                .sel        (sel_q[24 * i +: 24]),
+                .hit        (hit[i]),
+                .hit_pos    (hit_pos[3 * i +: 3]),
+                .grant      (grant[i]),
+                .pending    (pending[i]),
+                .read_data  (read_data[32 * i +: 32])
+            );
+        end
+    endgenerate
+
+    assign ring_dout = ring_out[ring_slot(SLOTS - 1)];
+
+    // Trigger
+    sbd_trigger_combine #(
+        .SLOTS (SLOTS)
+    ) u_trigger_combine (
+        .clk          (clk),
+        .rst_n        (rst_sync_n),
+        .hit          (hit),
+        .hit_pos      (hit_pos),
+        .config_write (global_write),
+        .command_addr (global_addr),
+        .command_data (global_data),
+        .trig_valid   (trig_valid),
+        .trig_pos     (trig_pos),
+        .trig_slot    (trig_slot)
+    );
+
+    // Record stream
+    sbd_record_drain #(
+        .SLOTS (SLOTS)
+    ) u_record_drain (
+        .clk       (clk),
+        .rst_n     (rst_sync_n),
+        .pending   (pending),
+        .read_data (read_data),
+        .grant     (grant),
+        .rec_data  (rec_data),
+        .rec_valid (rec_valid),
+        .rec_ready (rec_ready)
+    );
+
+endmodule

@@ -1,0 +1,148 @@
+// Record buffer writer and read port
+
+module sbd_record_writer #(
+    parameter [2:0] SLOT = 3'd0
+) (
+    input  wire        clk,
+    input  wire        gated_clk,
+    input  wire        rst_n,
+    input  wire        rec_en,
+
+    input  wire        field_valid,
+    input  wire        field_hit,
+    input  wire [15:0] field_word,
+    input  wire [7:0]  field_index,
+    input  wire        field_past,
+    input  wire        field_err,
+    input  wire        event_valid,
+    input  wire [1:0]  event_kind,
+    input  wire [15:0] event_word,
+
+    input  wire        grant,
+    output reg         pending,
+    output reg  [31:0] read_data,
+    output wire        busy
+);
+
+    localparam [1:0] KIND_FIELD = 2'd0;
+    localparam [1:0] KIND_LOST  = 2'd3;
+
+    // Input side, on the slot clock
+    reg         second_valid;
+    reg  [31:0] second_record;
+    reg         lost_pending;
+    reg  [15:0] lost_count;
+    reg  [7:0]  write_pointer;
+    reg         commit_q;
+
+    // Port A flops, no reset because they drive the macro
+    reg         port_a_write;
+    reg  [7:0]  port_a_addr;
+    reg  [31:0] port_a_data;
+
+    // Read side, on the free clock
+    reg  [8:0]  stored;
+    reg  [8:0]  unread;
+    reg  [7:0]  read_pointer;
+    reg         read_q;
+
+    // Port B flops, no reset because they drive the macro
+    reg         port_b_read;
+    reg  [7:0]  port_b_addr;
+
+    wire [31:0] memory_dout;
+
+    // Form the records of the word at stage 9
+    wire [31:0] field_record = {SLOT, KIND_FIELD, field_hit, field_past, field_err, field_index, field_word};
+    wire [31:0] event_record = {SLOT, event_kind, 3'd0, 8'd0, event_word};
+    wire [31:0] lost_record = {SLOT, KIND_LOST, 3'd0, 8'd0, lost_count};
+
+    wire        first_valid = rec_en & (field_valid | event_valid);
+    wire [31:0] first_record = field_valid ? field_record : event_record;
+    wire        pair = rec_en & field_valid & event_valid;
+
+    // The buffer is full just before the next commit edge
+    wire [8:0]  stored_next = stored + {8'd0, commit_q} - {8'd0, read_q};
+    wire        room = (stored_next != 9'd256);
+
+    // Choose what is committed at the next edge
+    wire        due = second_valid | first_valid;
+    wire [31:0] due_record = second_valid ? second_record : first_record;
+    wire        collide = second_valid & first_valid;
+    wire        commit_due = due & ~lost_pending & room;
+    wire        commit_lost = ~due & lost_pending & room;
+    wire        commit_next = commit_due | commit_lost;
+    wire [1:0]  dropped = commit_due ? {1'b0, collide} : (due ? {1'b0, second_valid} + {1'b0, first_valid} : 2'd0);
+    wire [16:0] lost_sum = {1'b0, lost_count} + {15'd0, dropped};
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_valid <= 1'b0;
+            lost_pending <= 1'b0;
+            lost_count <= 16'd0;
+            write_pointer <= 8'd0;
+            commit_q <= 1'b0;
+        end else begin
+            second_valid <= pair;
+            commit_q <= commit_next;
+            if (commit_next) begin
+                write_pointer <= write_pointer + 8'd1;
+            end
+            if (commit_lost) begin
+                lost_pending <= 1'b0;
+                lost_count <= 16'd0;
+            end else if (dropped != 2'd0) begin
+                lost_pending <= 1'b1;
+                lost_count <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
+            end
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        second_record <= event_record;
+        port_a_write <= commit_next;
+        port_a_addr <= write_pointer;
+        port_a_data <= commit_lost ? lost_record : due_record;
+    end
+
+    sbd_sram_tp u_record_memory (
+        .write_clk    (gated_clk),
+        .write_enable (port_a_write),
+        .write_addr   (port_a_addr),
+        .write_data   (port_a_data),
+        .read_clk     (clk),
+        .read_enable  (port_b_read),
+        .read_addr    (port_b_addr),
+        .read_data    (memory_dout)
+    );
+
+    // Count stored and ungranted records, read on a grant
+    wire [8:0]  unread_next = unread + {8'd0, commit_q} - {8'd0, grant};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stored <= 9'd0;
+            unread <= 9'd0;
+            pending <= 1'b0;
+            read_pointer <= 8'd0;
+            read_q <= 1'b0;
+        end else begin
+            stored <= stored_next;
+            unread <= unread_next;
+            pending <= (unread_next != 9'd0);
+            read_q <= grant;
+            if (grant) begin
+                read_pointer <= read_pointer + 8'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        port_b_read <= grant;
+        port_b_addr <= read_pointer;
+        read_data <= memory_dout;
+    end
+
+    assign busy = second_valid | lost_pending | commit_q;
+
+endmodule

@@ -1,0 +1,95 @@
+// Trigger combine and holdoff
+
+module sbd_trigger_combine #(
+    parameter SLOTS = 4
+) (
+    input  wire               clk,
+    input  wire               rst_n,
+
+    input  wire [SLOTS-1:0]   hit,
+    input  wire [3*SLOTS-1:0] hit_pos,
+
+    input  wire               config_write,
+    input  wire [7:0]         command_addr,
+    // Both global registers are narrower than the frame's data field
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0]        command_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    output reg                trig_valid,
+    output reg  [2:0]         trig_pos,
+    output reg  [SLOTS-1:0]   trig_slot
+);
+
+    // Global registers
+    reg [SLOTS-1:0] trig_mask;
+    reg [15:0]      holdoff;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trig_mask <= {SLOTS{1'b1}};
+            holdoff <= 16'd0;
+        end else if (config_write) begin
+            if (command_addr == 8'd0) begin
+                trig_mask <= command_data[SLOTS-1:0];
+            end
+            if (command_addr == 8'd1) begin
+                holdoff <= command_data[15:0];
+            end
+        end
+    end
+
+    // Find the earliest position among the masked hits
+    wire [SLOTS-1:0] masked = hit & trig_mask;
+    reg  [2:0]       earliest;
+    integer          slot;
+
+    always @(*) begin
+        earliest = 3'd7;
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+            if (masked[slot] && (hit_pos[3 * slot +: 3] < earliest)) begin
+                earliest = hit_pos[3 * slot +: 3];
+            end
+        end
+    end
+
+    // Stage 10
+    reg             combined_valid;
+    reg [SLOTS-1:0] combined_slot;
+    reg [2:0]       combined_pos;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            combined_valid <= 1'b0;
+            combined_slot <= {SLOTS{1'b0}};
+            combined_pos <= 3'd0;
+        end else begin
+            combined_valid <= |masked;
+            combined_slot <= masked;
+            combined_pos <= earliest;
+        end
+    end
+
+    // Stage 11, blocked for HOLDOFF cycles after each trigger
+    reg  [15:0] holdoff_count;
+    wire        fire = combined_valid & (holdoff_count == 16'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            holdoff_count <= 16'd0;
+            trig_valid <= 1'b0;
+            trig_slot <= {SLOTS{1'b0}};
+            trig_pos <= 3'd0;
+        end else begin
+            if (fire) begin
+                holdoff_count <= holdoff;
+            end else if (holdoff_count != 16'd0) begin
+                holdoff_count <= holdoff_count - 16'd1;
+            end
+            trig_valid <= fire;
+            trig_slot <= fire ? combined_slot : {SLOTS{1'b0}};
+            trig_pos <= fire ? combined_pos : 3'd0;
+        end
+    end
+
+endmodule
