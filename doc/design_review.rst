@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan of ``sbd`` was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. Each finding was shown with a concrete case worked through the plan, and the plan was then fixed. A later review of the interface rules for the ring crossing, the decoder start and the field index found six more cases. Every serious finding needs a covering test or run before sign-off.
+
+Plan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1
+     - A slot set to fire only on SPI word 0 = 0xA55A also fires on later data words, because every other index holds some pattern and mask that a field can equal ({0x0000, 0xFFFF} hits every 0x0000 word). Unloaded entries hold power-up contents and hit at random.
+     - serious
+     - An entry whose pattern has a 1 where its mask has a 0 never hits. Every pattern memory is swept to that encoding after ``rst_n``, before its slot can be enabled.
+     - not yet covered
+   * - R2
+     - Closing the slot clock gate with a hit in stage 9 releases that hit at re-enable as a trigger with a stale position. A UART decoder stopped at bit 4 emits a byte that never occurred. A disabled slot cannot take a pattern load, and its record buffer cannot drain.
+     - serious
+     - The gate covers only stages 3 to 9 and the input side of the record writer. The ring crossing, the 1P (with a gate of its own) and port B of the 2P stay on the free clock. On disable the words in flight complete and the decoder is cleared. On enable the decoder waits for an idle bus. Slot configuration is accepted only while the slot is disabled.
+     - not yet covered
+   * - R3
+     - With a toggle handshake, ``ring_rst_n`` alone clears a toggle that stood at 1, and ``clk`` loads an all-zero frame in mid-traffic. Two ``ring_upd`` pulses while ``rst_n`` is held cancel out, so the ring has accepted transfers that are lost.
+     - serious
+     - Four-phase request and acknowledge, acting on the rising edge of the request. The holding register is kept until the acknowledge returns, a synchronized main ready bit goes back, and ``ring_upd`` is refused and flagged while the segment is busy or ``clk`` is in reset.
+     - not yet covered
+   * - R4
+     - Stage 6 was budgeted with typical flop figures. At the slow corner the scan flop costs 0.44 to 0.53 ns from clock to output and 0.30 to 0.34 ns of setup, which leaves about 5.9 ns, not 6.3. Revision A built to the old figure keeps about 0.25 ns, and revision B's select (0.30 to 0.36 ns derated) then misses by about 0.1 ns on a frozen layout.
+     - serious
+     - Stage 6 is budgeted at 5.9 ns. Revision A keeps at least 0.6 ns of stage 6 slack, or the clamp's measured delay if that is more, and every run records it.
+     - not yet covered
+   * - R5
+     - Nothing in revision A reads the reserved jump-width field, so synthesis removes its register. A clamp built as a parallel candidate (phase plus or minus 16 times the jump width) costs 130 to 170 cells per slot, 520 to 680 at 4 slots, before hold buffers and moved cells.
+     - serious
+     - Stage 6 forms the resynchronized phase from a shift, so revision B adds the register, one compare and one select (45 to 85 cells per slot). Free sites are left beside each stage 6, and leaf buffers keep spare fanout. Keeping the register in revision A was not taken, because the late change adds it as new flops.
+     - not yet covered
+   * - R6
+     - ``SLOTS`` = 5 wins below 6,222 cells per slot, only 1.2% under the estimate. On a 5-slot die at 53%, the middle row of a three-row plan needs 2,663 um against a core width of 2,580 um.
+     - serious
+     - The specification lays out the 3- and 5-slot floorplans before ``SLOTS`` is chosen, with a fourth row at 5 slots (Specification, Floorplans for 3 and 5 slots).
+     - not yet covered
+   * - R7
+     - Both macros carry NWell and Metal3 to their side edges, so neighbours need at least 0.62 um (NW.b). The rows as first drawn left 0.45 to 0.53 um.
+     - serious
+     - Macros in a row stand 2 um apart.
+     - not yet covered
+   * - R8
+     - The locked ``cells = 62000`` lets synthesis hold up to 93,000 logic cells, twice the estimate.
+     - serious
+     - Not changed. The locked figure is a ceiling, because synthesis settings alone move the count by half. The specification's 31,000 is held by choosing ``SLOTS`` nearest to it and by the cell count in every run record.
+     - not yet covered
+   * - m1
+     - A CAN edge can fall 2 to 4 samples after the sample point in the same word. A sync decision taken from the state before the bit then acts on the wrong state.
+     - minor
+     - The sync decision in that word uses the state after the bit.
+     - not yet covered
+   * - m2
+     - At 16 samples per bit and a sample point 2 samples after the sync edge, an edge that resynchronizes just after one sample point brings the next one 3 samples later, into the same word.
+     - minor
+     - The sample point lies at least 8 samples from the sync edge and from the end of the bit.
+     - not yet covered
+   * - m3
+     - An I2C START or STOP, or an SPI select edge, can share a word with a sampled bit, before or after it.
+     - minor
+     - The decoder handles both orders within a word.
+     - not yet covered
+   * - m4
+     - The unit estimates add up to 28,200 cells, not 31,000.
+     - minor
+     - The estimate is stated as 28,200, and ``SLOTS`` is chosen from the first synthesis.
+     - not yet covered
+   * - m5
+     - A flop with an asynchronous reset that drives an SRAM input can change inside the SRAM's 1 ns hold window when the reset is asserted next to a clock edge, and corrupt a write.
+     - minor
+     - Flops that drive SRAM inputs have no asynchronous reset.
+     - not yet covered
+   * - m6
+     - A pattern write and a match read of the same index had no stated outcome.
+     - minor
+     - The read gets the old entry.
+     - not yet covered
+   * - m7
+     - For a few ``ring_clk`` cycles after ``ring_rst_n`` is released, the ring's flops are still in reset, and a shift in that time is lost.
+     - minor
+     - The interface states a wait of 3 ``ring_clk`` cycles, and the status frame shows when the ring is ready.
+     - not yet covered
+   * - m8
+     - The plan did not say that the outputs go low asynchronously when their domain's reset is asserted, so a neighbour could not allow for a change in mid-cycle.
+     - minor
+     - The outputs go low asynchronously when their domain's reset is asserted.
+     - not yet covered
+   * - m9
+     - On the first estimate of the die, slots 2 and 3 would fill their band between the middle and south rows to about 70%.
+     - minor
+     - Slot 2 also uses the southwest corner, and halos are set explicitly.
+     - not yet covered
+   * - m10
+     - Scan flops add about 48,000 um2, so a die sized before scan starts near 55%.
+     - minor
+     - The core is sized after scan replacement.
+     - not yet covered
+   * - m11
+     - With the SRAM clock only 0.5 ns early, the 2P's write inputs miss hold at the slow corner by about 0.17 ns.
+     - minor
+     - The SRAM clock pins are clocked 0.8 ns early.
+     - not yet covered
+
+Interface rules
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - S1
+     - An I2C slot enabled while the bus is idle waits for a STOP before it decodes, so it misses the whole first transaction after the enable.
+     - serious
+     - The decoder starts at the first START after the enable and does not wait for a STOP.
+     - not yet covered
+   * - S2
+     - The 8-bit field index has no rule past 255. In a long transfer it wraps, so field 256 is compared with entry 0 and can trigger falsely.
+     - serious
+     - The index stops at 255. Later fields are recorded with the ``past`` flag set and are not compared.
+     - not yet covered
+   * - S3
+     - ``rst_n`` asserted during a ring transfer leaves the request high. After the release ``clk`` can take it as a new request and replay the old frame, or the segment waits for an acknowledge that the reset removed.
+     - serious
+     - The segment drops its request when main ready falls and records ABORTED. After reset ``clk`` ignores requests and keeps main ready low until it sees the request low. The edge detector's previous-value flop resets to 1.
+     - not yet covered
+   * - S4
+     - ``ring_rst_n`` asserted during a transfer clears the holding register while ``clk`` is still reading it, so a cleared frame can be written.
+     - serious
+     - The holding register and its address have no reset. The status resets to UNKNOWN, so you repeat any write whose outcome you need.
+     - not yet covered
+   * - S5
+     - A pattern loaded soon after ``rst_n`` is released, while the sweep is still running, can be erased by the sweep.
+     - serious
+     - Main ready rises only after the sweep.
+     - not yet covered
+   * - S6
+     - A configuration write to an enabled slot is refused on the ``clk`` side, but the segment takes its outcome from the acknowledge alone and cannot report the refusal.
+     - serious
+     - ``clk`` decides the refusal and returns a refused bit that is stable before and during the acknowledge. The segment records REFUSED_ENABLED.
+     - not yet covered
