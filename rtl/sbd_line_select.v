@@ -32,13 +32,11 @@ module sbd_line_select #(
     function [7:0] pick_line;
         input [159:0] word;
         input [4:0]   line;
-        integer l;
+        integer       l;
         begin
-            pick_line = word[7:0];
-            for (l = 1; l < 20; l = l + 1) begin
-                if (line == l[4:0]) begin
-                    pick_line = word[8 * l +: 8];
-                end
+            pick_line = (line > 5'd19) ? word[7:0] : 8'd0;
+            for (l = 0; l < 20; l = l + 1) begin
+                pick_line = pick_line | ({8{line == l[4:0]}} & word[8 * l +: 8]);
             end
         end
     endfunction
