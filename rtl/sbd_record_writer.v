@@ -129,7 +129,8 @@ module sbd_record_writer #(
         end else begin
             stored <= stored_next;
             unread <= unread_next;
-            pending <= (unread_next != 9'd0);
+            // The grant arrives late from the drain, so it only makes the last select
+            pending <= commit_q | (unread > 9'd1) | ((unread == 9'd1) & ~grant);
             read_q <= grant;
             if (grant) begin
                 read_pointer <= read_pointer + 8'd1;

@@ -138,7 +138,7 @@ module sbd_ring_segment #(
     wire       config_op = (hold_op == OP_CONFIG);
     wire       pattern_op = (hold_op == OP_PATTERN) && (SEGMENT != 0);
     wire       refuse = config_op && (SEGMENT != 0) && enabled && (hold_addr >= 8'd1) && (hold_addr <= 8'd5);
-    wire       ack_now = act ? ~pattern_op : (pattern_wait & pattern_done);
+    wire       ack_now = act ? ~pattern_op : (pattern_wait & pattern_done & req_sync);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -156,7 +156,7 @@ module sbd_ring_segment #(
             act <= req_rise & main_ready;
             if (act && pattern_op) begin
                 pattern_wait <= 1'b1;
-            end else if (pattern_wait && pattern_done) begin
+            end else if (pattern_done || !req_sync) begin
                 pattern_wait <= 1'b0;
             end
             if (ack_now) begin

@@ -144,6 +144,13 @@ module sbd_slot #(
     end
 
     wire        active = word_enable[5];
+
+    // Copy the stage-6 enable without a reset, because it selects the pattern memory's address
+    reg         word_valid;
+
+    always @(posedge clk) begin
+        word_valid <= word_enable[5];
+    end
     wire        match_busy;
     wire        writer_busy;
 
@@ -323,7 +330,7 @@ module sbd_slot #(
         .gated_clk      (slot_clk),
         .rst_n          (rst_n),
         .test_mode      (test_mode),
-        .word_valid     (word_enable[6]),
+        .word_valid     (word_valid),
         .fld_valid      (fld_valid),
         .fld_word       (fld_word),
         .fld_index      (fld_index),
