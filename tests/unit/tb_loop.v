@@ -211,6 +211,7 @@ module tb_loop;
     // length + stretch; damage selects 0 none, 1 CRC bit flipped, 2 stuff
     // bit inverted, 3 CRC delimiter low, 4 last end-of-frame bit low.
     reg  [7:0]  can_data [0:7];
+    integer     can_jump;
 
     task can_frame;
         input [28:0] ident;
@@ -229,6 +230,7 @@ module tb_loop;
         reg  [15:0] field;
         integer     sent;
         reg         stuffed_one;
+        reg         jumped;
         begin
             frame_length = 0;
             frame_add(1'b0);
@@ -275,7 +277,17 @@ module tb_loop;
             last = 1'b1;
             sent = 0;
             stuffed_one = 1'b0;
+            jumped = 1'b0;
             for (i = 0; i < frame_length; i = i + 1) begin
+                // Stretch or shorten one recessive bit before a falling edge
+                if (can_jump != 0 && !jumped && i > 8 && run < 5 && last && !frame_bits[i]) begin
+                    if (can_jump > 0) begin
+                        hold(can_jump);
+                    end else begin
+                        cursor = cursor + can_jump;
+                    end
+                    jumped = 1'b1;
+                end
                 if (run == 5) begin
                     line_0 = ~last;
                     if (damage == 2 && !stuffed_one) begin
@@ -340,19 +352,22 @@ module tb_loop;
 
     task spi_transfer;
         input integer words;
+        input integer extra;
         input integer half;
         input integer setup;
         input integer tail;
         integer w;
         integer i;
         integer n;
+        integer count;
         reg     value;
         begin
             line_0 = spi_cpol;
             spi_select(1'b1);
             n = spi_bits == 5'd0 ? 16 : spi_bits;
-            for (w = 0; w < words; w = w + 1) begin
-                for (i = 0; i < n; i = i + 1) begin
+            for (w = 0; w < words + (extra > 0); w = w + 1) begin
+                count = (w == words) ? extra : n;
+                for (i = 0; i < count; i = i + 1) begin
                     value = spi_lsb_first ? spi_words[w][i] : spi_words[w][n - 1 - i];
                     if (!spi_cpha) begin
                         line_1 = value;
@@ -368,14 +383,16 @@ module tb_loop;
                         line_1 = value;
                         hold(half);
                         line_0 = spi_cpol;
-                        if (w == words - 1 && i == n - 1) begin
+                        if (w == words - (extra == 0) && i == count - 1) begin
                             hold(tail);
                         end else begin
                             hold(half);
                         end
                     end
                 end
-                expect_record(FIELD, spi_words[w], 1'b0);
+                if (w < words) begin
+                    expect_record(FIELD, spi_words[w], 1'b0);
+                end
             end
             if (!spi_cpha) begin
                 hold(tail);
@@ -433,6 +450,20 @@ module tb_loop;
             hold(half);
             line_1 = 1'b1;
             hold(2 * half);
+        end
+    endtask
+
+    task i2c_restart;
+        input integer half;
+        begin
+            line_1 = 1'b1;
+            hold(half - half / 2);
+            line_0 = 1'b1;
+            hold(half);
+            line_1 = 1'b0;
+            hold(half);
+            line_0 = 1'b0;
+            hold(half / 2);
         end
     endtask
 
@@ -1105,7 +1136,7 @@ module tb_loop;
 
     // Start a case: disable the unit for a few words, then enable it
     task begin_case;
-        input [8 * 48 - 1:0] name;
+        input [8 * 64 - 1:0] name;
         begin
             $display("case: %0s", name);
             play_idle(4, 1'b0);
@@ -1155,6 +1186,20 @@ module tb_loop;
         end
     endtask
 
+    // Check the last record of the case
+    task expect_last;
+        input integer kind;
+        input [15:0] value;
+        begin
+            if (seen_count == 0 || seen_count > MAX_RECORDS) begin
+                fail("no last record to check");
+            end else if (seen_kind[seen_count - 1] != kind || seen_word[seen_count - 1] !== value) begin
+                fail("last record");
+                $display("    last record kind %0d word %h, expected kind %0d word %h", seen_kind[seen_count - 1], seen_word[seen_count - 1], kind, value);
+            end
+        end
+    endtask
+
     // ------------------------------------------------------------------
     // Cases
     // ------------------------------------------------------------------
@@ -1179,6 +1224,66 @@ module tb_loop;
         end
     endtask
 
+    task set_can;
+        input integer length;
+        input integer point;
+        begin
+            protocol = CAN;
+            bit_len = length;
+            sample_pt = point;
+        end
+    endtask
+
+    task set_spi;
+        input cpol;
+        input cpha;
+        input ss_high;
+        input lsb_first;
+        input [4:0] bits;
+        begin
+            protocol = SPI;
+            spi_cpol = cpol;
+            spi_cpha = cpha;
+            spi_ss_high = ss_high;
+            spi_lsb_first = lsb_first;
+            spi_bits = bits;
+            line_0 = cpol;
+            line_1 = 1'b0;
+            line_2 = ~ss_high;
+        end
+    endtask
+
+    task set_i2c;
+        begin
+            protocol = I2C;
+            line_0 = 1'b1;
+            line_1 = 1'b1;
+        end
+    endtask
+
+    // Fill the CAN data bytes
+    task can_fill;
+        input [63:0] bytes;
+        integer j;
+        begin
+            for (j = 0; j < 8; j = j + 1) begin
+                can_data[j] = bytes[63 - 8 * j -: 8];
+            end
+        end
+    endtask
+
+    // Fill the SPI words
+    task spi_fill;
+        input integer words;
+        input integer start;
+        integer j;
+        begin
+            for (j = 0; j < words; j = j + 1) begin
+                spi_words[j] = (start + 40503 * j) & ((1 << (spi_bits == 5'd0 ? 16 : spi_bits)) - 1);
+            end
+        end
+    endtask
+
     initial begin
         errors = 0;
         checks = 0;
@@ -1187,6 +1292,7 @@ module tb_loop;
         played = 0;
         cursor = 0;
         seed = 7;
+        can_jump = 0;
         rst_n = 1'b0;
         active = 1'b0;
         lanes = 24'd0;
@@ -1335,6 +1441,388 @@ module tb_loop;
         expect_record(FIELD, 16'h0034, 1'b0);
         hold(11 * 16);
         expect_record(END, 1, 1'b0);
+        end_case(1'b1);
+
+        // UART back to back with the sample point 3 samples before the
+        // next start edge
+        set_uart(4'd8, 2'd0, 1'b0, 16, 13);
+        begin_case("UART start edge 3 samples after a stop bit");
+        hold(11 * 16);
+        for (k = 0; k < 8; k = k + 1) begin
+            align(k);
+            for (i = 0; i < 3; i = i + 1) begin
+                uart_char(8'hA0 + 16 * i + k, 16, 1'b0, 2'b11);
+                expect_record(FIELD, 8'hA0 + 16 * i + k, 1'b0);
+            end
+            hold(11 * 16);
+            expect_record(END, 3, 1'b0);
+        end
+        end_case(1'b1);
+
+        // CAN standard frames
+        set_can(16, 11);
+        begin_case("CAN standard frames, 16 samples per bit");
+        line_0 = 1'b1;
+        hold(12 * 16);
+        can_fill(64'h12_34_56_78_9A_BC_DE_F0);
+        can_frame(29'h123, 1'b0, 1'b0, 4'd2, 16, 0, 0);
+        expect_record(END, 5, 1'b0);
+        can_frame(29'h7FF, 1'b0, 1'b0, 4'd8, 16, 0, 0);
+        expect_record(END, 11, 1'b0);
+        can_frame(29'h5A5, 1'b0, 1'b1, 4'd3, 16, 0, 0);
+        expect_record(END, 3, 1'b0);
+        can_frame(29'h000, 1'b0, 1'b0, 4'd12, 16, 0, 0);
+        expect_record(END, 11, 1'b0);
+        can_fill(64'h00_00_FF_FF_00_FF_00_FF);
+        can_frame(29'h001, 1'b0, 1'b0, 4'd0, 16, 0, 0);
+        expect_record(END, 3, 1'b0);
+        hold(16 * 4);
+        end_case(1'b1);
+
+        // CAN extended frames with heavy stuffing
+        set_can(24, 14);
+        begin_case("CAN extended frames, stuffing");
+        line_0 = 1'b1;
+        hold(12 * 24);
+        can_fill(64'h00_00_FF_FF_00_FF_00_FF);
+        can_frame(29'h1FFFFFFF, 1'b1, 1'b0, 4'd8, 24, 0, 0);
+        expect_record(END, 12, 1'b0);
+        can_frame(29'h00000000, 1'b1, 1'b0, 4'd4, 24, 0, 0);
+        expect_record(END, 8, 1'b0);
+        can_frame(29'h0ABCDEF1, 1'b1, 1'b1, 4'd5, 24, 0, 0);
+        expect_record(END, 4, 1'b0);
+        end_case(1'b1);
+
+        // CAN resynchronization on late and early edges
+        set_can(24, 14);
+        begin_case("CAN resync, late edges (negative shift)");
+        line_0 = 1'b1;
+        hold(12 * 24);
+        can_fill(64'h0F_F0_33_CC_55_AA_01_80);
+        can_frame(29'h2AA, 1'b0, 1'b0, 4'd8, 24, 2, 0);
+        expect_record(END, 11, 1'b0);
+        can_frame(29'h12345678, 1'b1, 1'b0, 4'd3, 24, 3, 0);
+        expect_record(END, 7, 1'b0);
+        end_case(1'b1);
+
+        begin_case("CAN resync, early edges (positive shift)");
+        line_0 = 1'b1;
+        hold(12 * 24);
+        can_frame(29'h2AA, 1'b0, 1'b0, 4'd8, 24, -2, 0);
+        expect_record(END, 11, 1'b0);
+        can_frame(29'h12345678, 1'b1, 1'b0, 4'd3, 24, -1, 0);
+        expect_record(END, 7, 1'b0);
+        end_case(1'b1);
+
+        // CAN with the sample point 3 samples before each bit edge, at
+        // every offset in the word
+        set_can(16, 13);
+        begin_case("CAN edge 3 samples after a sample point");
+        line_0 = 1'b1;
+        hold(12 * 16);
+        can_fill(64'hC3_3C_A5_5A_0F_F0_99_66);
+        for (k = 0; k < 8; k = k + 1) begin
+            align(k);
+            can_frame(29'h3C5 + k, 1'b0, 1'b0, 4'd2, 16, 0, 0);
+            expect_record(END, 5, 1'b0);
+        end
+        can_frame(29'h0F0F0F0F, 1'b1, 1'b0, 4'd8, 16, 1, 0);
+        expect_record(END, 12, 1'b0);
+        end_case(1'b1);
+
+        set_can(17, 14);
+        begin_case("CAN 17 samples per bit, back-to-back frames");
+        line_0 = 1'b1;
+        hold(12 * 17);
+        for (k = 0; k < 4; k = k + 1) begin
+            can_frame(29'h100 + 77 * k, 1'b0, 1'b0, 4'd1 + k, 17, 0, 0);
+            expect_record(END, 4 + k, 1'b0);
+        end
+        end_case(1'b1);
+
+        // CAN errors
+        set_can(20, 12);
+        begin_case("CAN CRC error");
+        line_0 = 1'b1;
+        hold(12 * 20);
+        can_fill(64'hDE_AD_BE_EF_00_00_00_00);
+        can_frame(29'h321, 1'b0, 1'b0, 4'd4, 20, 0, 1);
+        expect_record(ERROR, 2, 1'b0);
+        line_0 = 1'b1;
+        hold(12 * 20);
+        can_frame(29'h322, 1'b0, 1'b0, 4'd1, 20, 0, 0);
+        expect_record(END, 4, 1'b0);
+        end_case(1'b1);
+
+        begin_case("CAN form errors");
+        line_0 = 1'b1;
+        hold(12 * 20);
+        can_frame(29'h111, 1'b0, 1'b0, 4'd1, 20, 0, 3);
+        expect_record(ERROR, 3, 1'b0);
+        line_0 = 1'b1;
+        hold(12 * 20);
+        can_frame(29'h112, 1'b0, 1'b0, 4'd1, 20, 0, 4);
+        expect_record(ERROR, 3, 1'b0);
+        line_0 = 1'b1;
+        hold(12 * 20);
+        can_frame(29'h113, 1'b0, 1'b0, 4'd1, 20, 0, 0);
+        expect_record(END, 4, 1'b0);
+        end_case(1'b1);
+
+        begin_case("CAN stuff error");
+        line_0 = 1'b1;
+        hold(12 * 20);
+        can_fill(64'h00_00_00_00_00_00_00_00);
+        can_frame(29'h400, 1'b0, 1'b0, 4'd4, 20, 0, 2);
+        end_case(1'b0);
+        expect_last(ERROR, 1);
+
+        // One phase jump per frame; the jump of 12 puts the edge on the
+        // sample point, where the edge must be handled first
+        set_can(20, 12);
+        begin_case("CAN resync on a single phase jump");
+        line_0 = 1'b1;
+        hold(12 * 20);
+        can_fill(64'h5A_A5_00_FF_12_34_56_78);
+        for (k = 0; k < 6; k = k + 1) begin
+            can_jump = (k == 0) ? 12 : (k == 1) ? 11 : (k == 2) ? 5 : (k == 3) ? -3 : (k == 4) ? -7 : 1;
+            can_frame(29'h1A5 + 3 * k, 1'b0, 1'b0, 4'd3, 20, 0, 0);
+            expect_record(END, 6, 1'b0);
+        end
+        can_jump = 0;
+        end_case(1'b1);
+
+        begin_case("CAN false start and recovery");
+        line_0 = 1'b1;
+        hold(12 * 20);
+        line_0 = 1'b0;
+        hold(4);
+        line_0 = 1'b1;
+        hold(40);
+        can_frame(29'h555, 1'b0, 1'b0, 4'd1, 20, 0, 0);
+        expect_record(END, 4, 1'b0);
+        end_case(1'b1);
+
+        // SPI, every mode
+        for (k = 0; k < 8; k = k + 1) begin
+            set_spi(k[0], k[1], k[2], 1'b0, 5'd8);
+            begin_case("SPI mode, 8 bits, most significant first");
+            $display("  cpol %0d cpha %0d select active %0s", k[0], k[1], k[2] ? "high" : "low");
+            hold(3 * 8 + k);
+            spi_fill(5, 8'h5A + k);
+            spi_transfer(5, 0, 8 + k, 3 + k, 9);
+            hold(40);
+            spi_fill(3, 8'hC3);
+            spi_transfer(3, 0, 9, 9, 3);
+            hold(24);
+            end_case(1'b1);
+        end
+
+        set_spi(1'b0, 1'b0, 1'b0, 1'b1, 5'd12);
+        begin_case("SPI 12 bits, least significant first");
+        hold(20);
+        spi_fill(4, 12'hABC);
+        spi_transfer(4, 0, 8, 10, 10);
+        hold(20);
+        end_case(1'b1);
+
+        set_spi(1'b1, 1'b1, 1'b0, 1'b1, 5'd16);
+        begin_case("SPI 16 bits, least significant first");
+        hold(20);
+        spi_fill(2, 16'h8001);
+        spi_transfer(2, 0, 11, 3, 3);
+        hold(20);
+        end_case(1'b1);
+
+        set_spi(1'b0, 1'b0, 1'b0, 1'b0, 5'd4);
+        begin_case("SPI select edges against sampling edges");
+        hold(20);
+        for (k = 0; k < 8; k = k + 1) begin
+            // Select 3 samples before the first sampling edge
+            align(k);
+            spi_fill(2, 3 + k);
+            spi_transfer(2, 0, 8, 3, 5);
+
+            // Stray sampling edge 3 samples after the select is dropped
+            hold(3);
+            line_0 = 1'b1;
+            hold(8);
+            line_0 = 1'b0;
+            hold(12);
+
+            // Stray sampling edge 3 samples before the select
+            line_0 = 1'b1;
+            hold(3);
+            spi_select(1'b1);
+            hold(5);
+            line_0 = 1'b0;
+            hold(8);
+            spi_fill(1, 9 + k);
+            spi_transfer(1, 0, 8, 0, 8);
+
+            // Select dropped after 2 bits of a word
+            hold(16);
+            spi_fill(2, k);
+            spi_transfer(1, 2, 8, 8, 8);
+            hold(16);
+        end
+        end_case(1'b1);
+
+        set_spi(1'b0, 1'b0, 1'b1, 1'b0, 5'd6);
+        begin_case("SPI select on the first sampling edge");
+        hold(20);
+        for (k = 0; k < 4; k = k + 1) begin
+            align(2 * k);
+            spi_fill(2, 6'h2D + k);
+            spi_transfer(2, 0, 8, 0, 8);
+            hold(16);
+        end
+        end_case(1'b1);
+
+        set_spi(1'b1, 1'b1, 1'b0, 1'b0, 5'd6);
+        begin_case("SPI select dropped on the last sampling edge");
+        hold(20);
+        for (k = 0; k < 4; k = k + 1) begin
+            align(2 * k + 1);
+            spi_fill(3, 6'h11 + k);
+            spi_transfer(3, 0, 8, 8, 0);
+            expect_count = expect_count - 2;
+            expect_record(END, 2, 1'b0);
+            hold(16);
+        end
+        end_case(1'b1);
+
+        set_spi(1'b0, 1'b1, 1'b1, 1'b0, 5'd8);
+        begin_case("SPI last sampling edge 3 samples before the select");
+        hold(20);
+        for (k = 0; k < 8; k = k + 1) begin
+            align(k);
+            spi_fill(2, 8'h81 + k);
+            spi_transfer(2, 0, 8, 8, 3);
+            hold(16);
+        end
+        end_case(1'b1);
+
+        // SPI field index beyond 255
+        set_spi(1'b0, 1'b0, 1'b0, 1'b0, 5'd4);
+        begin_case("SPI 300 fields in one frame");
+        hold(20);
+        spi_fill(300, 5);
+        spi_transfer(300, 0, 8, 8, 8);
+        hold(16);
+        end_case(1'b1);
+        for (i = 0; i < 300 && i < seen_count; i = i + 1) begin
+            if (seen_kind[i] != FIELD || seen_index[i] !== ((i > 255) ? 8'd255 : i) || seen_past[i] !== (i > 255)) begin
+                fail("field index or past flag beyond 255");
+            end
+        end
+
+        // I2C
+        set_i2c;
+        begin_case("I2C write, read with repeated START, STOP");
+        hold(20);
+        i2c_start(10);
+        i2c_byte(8'hA0, 1'b0, 10);
+        i2c_byte(8'h3C, 1'b0, 10);
+        i2c_byte(8'h00, 1'b0, 10);
+        i2c_stop(10);
+        expect_record(END, 3, 1'b0);
+        i2c_start(12);
+        i2c_byte(8'hA0, 1'b0, 12);
+        i2c_byte(8'h10, 1'b0, 12);
+        i2c_restart(12);
+        expect_record(END, 2, 1'b0);
+        i2c_byte(8'hA1, 1'b0, 12);
+        i2c_byte(8'hFF, 1'b1, 12);
+        i2c_stop(12);
+        expect_record(END, 2, 1'b0);
+        end_case(1'b1);
+
+        begin_case("I2C bits before the first START");
+        line_0 = 1'b0;
+        line_1 = 1'b0;
+        hold(9);
+        i2c_byte(8'h55, 1'b1, 9);
+        expect_count = 0;
+        i2c_stop(9);
+        i2c_start(9);
+        i2c_byte(8'h5A, 1'b0, 9);
+        i2c_stop(9);
+        expect_record(END, 1, 1'b0);
+        end_case(1'b1);
+
+        begin_case("I2C STOP and START 3 samples after a bit");
+        hold(20);
+        for (k = 0; k < 8; k = k + 1) begin
+            i2c_start(10);
+            i2c_byte(8'h40 + k, 1'b0, 10);
+            for (i = 7; i >= 0; i = i - 1) begin
+                i2c_bit(k[i], 10);
+            end
+            line_1 = 1'b0;
+            hold(5);
+            align((k + 5) % 8);
+            line_0 = 1'b1;
+            hold(3);
+            line_1 = 1'b1;
+            hold(20);
+            expect_record(FIELD, k, 1'b0);
+            expect_record(END, 2, 1'b0);
+
+            i2c_start(10);
+            for (i = 7; i >= 0; i = i - 1) begin
+                i2c_bit(k[i], 10);
+            end
+            line_1 = 1'b1;
+            hold(5);
+            align((k + 3) % 8);
+            line_0 = 1'b1;
+            hold(3);
+            line_1 = 1'b0;
+            hold(10);
+            line_0 = 1'b0;
+            hold(5);
+            expect_record(FIELD, {7'd0, 1'b1, k[7:0]}, 1'b0);
+            expect_record(END, 1, 1'b0);
+            i2c_byte(8'h11, 1'b0, 10);
+            i2c_stop(10);
+            expect_record(END, 1, 1'b0);
+        end
+        end_case(1'b1);
+
+        // Short SCL low times are outside the protocol limits, but put a
+        // START or STOP and a bit in one word in that order
+        begin_case("I2C START and STOP 3 samples before a bit");
+        hold(20);
+        for (k = 0; k < 8; k = k + 1) begin
+            align(k);
+            line_1 = 1'b0;
+            hold(2);
+            line_0 = 1'b0;
+            line_1 = 1'b1;
+            hold(3);
+            line_0 = 1'b1;
+            hold(10);
+            line_0 = 1'b0;
+            hold(5);
+            for (i = 6; i >= 0; i = i - 1) begin
+                i2c_bit(i[0], 10);
+            end
+            i2c_bit(1'b0, 10);
+            expect_record(FIELD, {7'd0, 1'b0, 8'hAA}, 1'b0);
+            line_1 = 1'b0;
+            hold(5);
+            line_0 = 1'b1;
+            hold(10);
+            align((k + 2) % 8);
+            line_1 = 1'b1;
+            hold(2);
+            line_0 = 1'b0;
+            hold(3);
+            line_0 = 1'b1;
+            hold(12);
+            expect_record(END, 1, 1'b0);
+        end
         end_case(1'b1);
 
         $display("unit test: %0d cases, %0d checks, %0d errors", cases, checks, errors);
