@@ -156,12 +156,12 @@ Records have no latency limit, but their cycles are fixed by the interface and t
 Stage 6
 ~~~~~~~
 
-Stage 6 is a loop: the phase update, the resynchronization decision, the bit select, the next frame state, the stuff count and the CRC of one word all feed the next word. It must close in one cycle because the phase advances every word, and a slot can neither stall nor change the fixed trigger latency.
+The phase update, the resynchronization decision, the bit select, the next frame state, the stuff count and the CRC of one word all feed the next word, so stage 6 is a loop. It must close in one cycle because the phase advances every word, and a slot can neither stall nor change the fixed trigger latency.
 
 To fit the period, stage 6 is built from candidates that are computed in parallel from registered values:
 
-* the next phase with no edge, with a hard synchronization and with a resynchronization;
-* the next state, stuff count and CRC for a sampled 0, a sampled 1, no sampled bit, and a sampled bit followed by a sync edge in the same word.
+* the next phase with no edge, with a hard synchronization and with a resynchronization
+* the next state, stuff count and CRC for a sampled 0, a sampled 1, no sampled bit, and a sampled bit followed by a sync edge in the same word
 
 The late-arriving bit value and the sync decision then only select among them. The resynchronized phase is formed as the phase plus a shift, where the shift is the measured error. Revision B (see `Late change`_) therefore only has to limit the shift.
 
@@ -348,8 +348,8 @@ Channels and pins
 
 Signals route on Metal1 to Metal5. The SRAMs block Metal1 to Metal4, and Metal5 runs horizontally, so no signal crosses an SRAM row from north to south. Traffic between the arms uses two openings:
 
-* the west channel, x 20 to 140, for the lanes and records of slots 0 and 1 and for the ring;
-* the inner-corner gap, x 1261 to 1562, for the hits of every slot.
+* the west channel, x 20 to 140, for the lanes and records of slots 0 and 1 and for the ring
+* the inner-corner gap, x 1261 to 1562, for the hits of every slot
 
 The line select sends only the 96 selected lane bits east and north, not the 160-bit word. The ring runs from ``ring_din`` through the global segment and then the slots in the order 2, 3, 1, 0, and returns to ``ring_dout`` through the west channel.
 
@@ -609,9 +609,9 @@ Revision A shifts the CAN sampling phase by the whole measured error at a resync
 
 The ring frame reserves the 8-bit field from the start, and stage 6 forms the resynchronized phase from a shift. Revision B then adds three things per slot:
 
-* the jump-width register (8 flops on existing leaves and on the slot's scan chain);
-* a compare of the shift's magnitude with the jump width times 16;
-* one select on the shift.
+* the jump-width register (8 flops on existing leaves and on the slot's scan chain)
+* a compare of the shift's magnitude with the jump width times 16
+* one select on the shift
 
 Revision A accepts a write to ``SJW`` and ignores it. Nothing in revision A reads the field, so synthesis removes its register there, and revision B adds it as new flops.
 
@@ -628,21 +628,21 @@ Sign-off
 
 The locked limits are the specification's and are included, unchanged, in the sign-off configuration of each revision. The design is flat, so the flat timing that sign-off reports is the block's sign-off timing, and no separate hierarchical timing is needed. The project's own scripts cover the rest:
 
-* a scan shift simulation through every chain in ``shift``;
-* a short four-state simulation in which no control output is unknown after reset;
-* the targets that the sign-off command does not measure, such as utilization and stage 6 slack.
+* a scan shift simulation through every chain in ``shift``
+* a short four-state simulation in which no control output is unknown after reset
+* the targets that the sign-off command does not measure, such as utilization and stage 6 slack
 
 Verification
 ------------
 
 This specification and a reference model come first. The self-checking testbench is written from the specification and the interface by an author other than the RTL's, and compares every trigger and record with the model cycle by cycle. Its runs are:
 
-* a sustained workload with all slots busy on all four protocols, which measures throughput and latency and gives the activity for power;
-* each reset alone in mid-traffic, with an access in the first cycle after each reset ends;
-* record backpressure and buffer overflow;
-* CAN stuff, CRC and form errors;
-* glitches at the filter's limits;
-* configuration and pattern loading over the ring while traffic runs.
+* a sustained workload with all slots busy on all four protocols, which measures throughput and latency and gives the activity for power
+* each reset alone in mid-traffic, with an access in the first cycle after each reset ends
+* record backpressure and buffer overflow
+* CAN stuff, CRC and form errors
+* glitches at the filter's limits
+* configuration and pattern loading over the ring while traffic runs
 
 .. list-table::
    :header-rows: 1
