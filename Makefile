@@ -1,0 +1,92 @@
+# sbd build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_CORES ?= 8
+RTL_LIST ?= rtl/files.f
+BUILD := build/flow
+export NUM_CORES
+export TMPDIR := /tmp
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD)/orfs RTL_LIST=$(abspath $(RTL_LIST)) NUM_CORES=$(NUM_CORES)
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-case clean FORCE
+
+synth: $(BUILD)/synth.done
+floorplan: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+ci-flow: $(BUILD)/ci.done
+
+# Stage signatures
+# A stage reruns only when its signature changes: the hash of its own inputs' content, the thread count and
+# the signature of the stage before it.
+COMMON := flow/settings.tcl flow/scripts/open.tcl constraints/sbd_func.sdc
+RTL_FILES = $(shell grep -v '^\s*\(\#\|$$\)' $(RTL_LIST) 2>/dev/null)
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/config.mk constraints/sbd_func.sdc
+
+define signature
+$(BUILD)/$(1).sig: FORCE $(3)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@{ echo "threads $(NUM_CORES)"; for file in $(2) $(3); do echo "$$$$file"; cat "$$$$file"; done; } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call signature,synth,$(SYNTH_INPUTS),))
+$(eval $(call signature,floorplan,$(COMMON) flow/scripts/floorplan.tcl,$(BUILD)/synth.sig))
+$(eval $(call signature,macros,$(COMMON) flow/scripts/macros.tcl,$(BUILD)/floorplan.sig))
+$(eval $(call signature,pins,$(COMMON) flow/scripts/pins.tcl,$(BUILD)/macros.sig))
+$(eval $(call signature,pdn,$(COMMON) flow/scripts/pdn.tcl,$(BUILD)/pins.sig))
+$(eval $(call signature,gplace,$(COMMON) flow/scripts/gplace.tcl,$(BUILD)/pdn.sig))
+$(eval $(call signature,scan,$(COMMON) flow/scripts/scan.tcl,$(BUILD)/gplace.sig))
+$(eval $(call signature,resize,$(COMMON) flow/scripts/resize.tcl,$(BUILD)/scan.sig))
+$(eval $(call signature,place,$(COMMON) flow/scripts/place.tcl,$(BUILD)/resize.sig))
+$(eval $(call signature,ci,$(COMMON) flow/scripts/ci_checks.tcl,$(BUILD)/scan.sig))
+
+# Synthesis
+$(BUILD)/synth.done: $(BUILD)/synth.sig
+	@test -s $(RTL_LIST) || { echo "no RTL list $(RTL_LIST)"; exit 1; }
+	$(ORFS) clean_synth > /dev/null
+	$(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log
+	mkdir -p $(BUILD)/results
+	cp $(BUILD)/orfs/results/ihp-sg13g2/sbd/base/1_2_yosys.v $(BUILD)/results/1_synth.v
+	touch $@
+
+# Own stages
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sig $(BUILD)/synth.done
+$(BUILD)/macros.odb: $(BUILD)/macros.sig $(BUILD)/floorplan.odb
+$(BUILD)/pins.odb: $(BUILD)/pins.sig $(BUILD)/macros.odb
+$(BUILD)/pdn.odb: $(BUILD)/pdn.sig $(BUILD)/pins.odb
+$(BUILD)/gplace.odb: $(BUILD)/gplace.sig $(BUILD)/pdn.odb
+$(BUILD)/scan.odb: $(BUILD)/scan.sig $(BUILD)/gplace.odb
+$(BUILD)/resize.odb: $(BUILD)/resize.sig $(BUILD)/scan.odb
+$(BUILD)/place.odb: $(BUILD)/place.sig $(BUILD)/resize.odb
+
+$(BUILD)/%.odb:
+	@echo "stage $*"
+	$(OPENROAD) flow/scripts/$*.tcl 2>&1 | tee $(BUILD)/logs/$*.log
+	@test -s $@
+
+# Flow checks
+# The checks read the database after global placement and scan stitching.
+$(BUILD)/ci.done: $(BUILD)/ci.sig $(BUILD)/scan.odb
+	$(OPENROAD) flow/scripts/ci_checks.tcl 2>&1 | tee $(BUILD)/logs/ci_checks.log
+	@! grep -E '^\[WARNING STA-[0-9]+\].* not found' $(BUILD)/logs/ci_checks.log || \
+	  { echo "FAIL constraints match nothing"; exit 1; }
+	touch $@
+
+check-floorplan: $(BUILD)/scan.odb
+	CHECK_DB=$(BUILD)/scan.odb CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on settings that break the floorplan targets
+check-floorplan-case: $(BUILD)/scan.odb
+	@if CHECK_DB=$(BUILD)/scan.odb CHECK_SETTINGS=tests/cases/check_floorplan_bad_settings.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl; then echo "FAIL the bad settings passed"; exit 1; \
+	  else echo "the bad settings failed, as they must"; fi
+
+clean:
+	rm -rf $(BUILD)/orfs $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.sig $(BUILD)/*.done

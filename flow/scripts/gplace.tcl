@@ -1,0 +1,16 @@
+# Global placement
+
+source flow/scripts/open.tcl
+open_stage $build_dir/pdn.odb
+exclude_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Spread the cells
+if {$timing_driven} {
+  global_placement -density $place_density -timing_driven
+} else {
+  global_placement -density $place_density
+}
+
+report_stage_timing gplace
+write_db $build_dir/gplace.odb

@@ -1,0 +1,16 @@
+# Timing repair after placement
+
+source flow/scripts/open.tcl
+open_stage $build_dir/scan.odb
+exclude_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# Buffer the ports
+buffer_ports
+
+# Repair slew, capacitance and fanout, then setup
+repair_design
+repair_timing -setup -skip_last_gasp
+
+write_db $build_dir/resize.odb

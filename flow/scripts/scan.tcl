@@ -1,0 +1,133 @@
+# Scan chains
+
+source flow/scripts/open.tcl
+open_stage $build_dir/gplace.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find a port's net
+proc port_net {name} {
+  set term [$::block findBTerm $name]
+  if {$term eq "NULL"} { error "no port $name" }
+  return [$term getNet]
+}
+
+# Sort the scan flops into chains by clock and slot
+# Chains 0 to 3 hold the clk flops of slots 0 to 3, chain 4 the other clk flops and chain 5 the ring_clk flops.
+set slot_chains [expr {$scan_chains - 2}]
+set chain_of [dict create]
+foreach clock {clk ring_clk} {
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm SCE] eq "NULL"} {
+      error "[$inst getName] on $clock is no scan flop"
+    }
+    if {$clock eq "ring_clk"} {
+      set chain [expr {$scan_chains - 1}]
+    } elseif {[regexp {slot[^0-9]*([0-9]+)} [$inst getName] -> slot]} {
+      if {$slot >= $slot_chains} { error "slot $slot has no chain of its own" }
+      set chain $slot
+    } else {
+      set chain $slot_chains
+    }
+    if {[dict exists $chain_of $inst] && [dict get $chain_of $inst] != $chain} {
+      error "[$inst getName] is clocked by both domains"
+    }
+    dict set chain_of $inst $chain
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCE] ne "NULL" && ![dict exists $chain_of $inst]} {
+    error "scan flop [$inst getName] has no clock"
+  }
+}
+
+# Pair each synchronizer's first stage with the stage it feeds
+# A chain then never ends on a first stage, and a first stage drives only its own second stage.
+set second_of [dict create]
+set is_second [dict create]
+dict for {inst chain} $chain_of {
+  if {![string match *sync* [$inst getName]]} continue
+  set output [$inst findITerm Q]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  foreach load [$net getITerms] {
+    set next [$load getInst]
+    if {$next eq $inst || [[$load getMTerm] getName] ne "D"} continue
+    if {[dict exists $chain_of $next] && [string match *sync* [$next getName]]} {
+      dict set second_of $inst $next
+      dict set is_second $next 1
+    }
+  }
+}
+puts "synchronizer pairs: [dict size $second_of]"
+
+# Order each chain in a serpentine over bands of the die
+set band [expr {round(40.0 * $dbu)}]
+set members [dict create]
+dict for {inst chain} $chain_of {
+  if {[dict exists $is_second $inst]} continue
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  dict lappend members $chain [list $row $key $inst]
+}
+
+set scan_enable [port_net scan_en]
+set report [open $build_dir/reports/scan.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {![dict exists $members $chain]} { error "chain $chain is empty" }
+  set order {}
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $members $chain]]] {
+    set inst [lindex $entry 2]
+    lappend order $inst
+    if {[dict exists $second_of $inst]} { lappend order [dict get $second_of $inst] }
+  }
+
+  # Stitch scan_in through the flops
+  set previous [port_net scan_in\[$chain\]]
+  foreach inst $order {
+    foreach {pin net} [list SCE $scan_enable SCD $previous] {
+      set iterm [$inst findITerm $pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set previous [[$inst findITerm Q] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_q_[string map {/ _} [$inst getName]]"]
+      [$inst findITerm Q] connect $previous
+    }
+  }
+
+  # Drive scan_out through a buffer beside the last flop
+  set last [lindex $order end]
+  if {[dict exists $second_of $last]} { error "chain $chain ends on a synchronizer's first stage" }
+  set output [port_net scan_out\[$chain\]]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set tie [$iterm getInst]
+      $iterm disconnect
+      if {[[$tie getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+        set used 0
+        foreach other [$tie getITerms] {
+          if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] ni {POWER GROUND}} { set used 1 }
+        }
+        if {!$used} { odb::dbInst_destroy $tie }
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $output
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+
+  puts $report "chain $chain length [llength $order] first [[lindex $order 0] getName] last [$last getName]"
+  puts "chain $chain: [llength $order] flops"
+}
+close $report
+
+# Connect the new cells' supplies
+global_connect
+
+write_db $build_dir/scan.odb

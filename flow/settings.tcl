@@ -1,0 +1,77 @@
+# Flow settings
+
+set design sbd
+set build_dir build/flow
+set synth_dir $build_dir/orfs/results/ihp-sg13g2/sbd/base
+set sdc_file constraints/sbd_func.sdc
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_sp RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_tp RM_IHPSG13_2P_256x32_c2_bm_bist
+set lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef \
+  $sram_dir/lef/$sram_sp.lef $sram_dir/lef/$sram_tp.lef]
+set corner_libs [dict create \
+  slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/${sram_sp}_slow_1p08V_125C.lib $sram_dir/lib/${sram_tp}_slow_1p08V_125C.lib] \
+  fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${sram_sp}_fast_1p32V_m55C.lib $sram_dir/lib/${sram_tp}_fast_1p32V_m55C.lib]]
+set site CoreSite
+set threads 8
+
+# Floorplan
+# The die is a 2:1 rectangle with its northeast corner notched, and the core follows the L at a fixed inset.
+set utilization 0.53
+set aspect_ratio 2.0
+set notch_width 0.4
+set notch_height 0.5
+set core_inset 20.0
+
+# Macros
+set macro_gap 2.0
+set halo_pin_side 20.0
+set halo_other_sides 10.0
+set macro_orientations {R0 MX}
+set west_channel 120.0
+set corner_gap 298.0
+
+# Macro rows, north to south: name, slot and macro from west to east, orientation and where the row stands
+set macro_rows {
+  north       {{0 tp} {0 sp}}         R0 north_edge
+  middle_west {{1 tp} {1 sp}}         MX below_notch_west
+  middle_east {{3 tp}}                R0 below_notch_east
+  south       {{2 sp} {2 tp} {3 sp}}  MX south_east_edge
+}
+
+# Pins
+set pin_layer_vertical_edge Metal3
+set pin_layer_horizontal_edge Metal2
+set pin_layers {Metal2 Metal3 Metal4 Metal5}
+set sample_span {40.0 400.0}
+set sample_span_height 1160.0
+set trig_offset 10.0
+set trig_pitch 4.2
+set south_start 60.0
+set south_pitch 4.8
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set top_supply_layer TopMetal1
+
+# Power grid
+set rail_width 0.44
+set metal5_strap_width 2.2
+set metal5_strap_pitch 52.92
+set metal5_strap_offset 8.35
+set topmetal1_strap_width 5.0
+set topmetal1_strap_pitch 75.6
+set topmetal1_strap_offset 37.8
+
+# Scan
+set scan_chains 6
+
+# Placement
+set place_density 0.60
+set timing_driven 1

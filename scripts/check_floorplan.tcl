@@ -1,0 +1,313 @@
+# Floorplan and scan check
+
+# Hold the settings to the specification's floorplan and scan targets, then the database to the settings.
+# Run as: CHECK_DB=build/flow/scan.odb CHECK_SETTINGS=flow/settings.tcl openroad -exit scripts/check_floorplan.tcl
+
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/scan.odb"}]
+set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
+set failures 0
+set checks 0
+
+proc check {condition message} {
+  incr ::checks
+  if {![uplevel 1 [list expr $condition]]} {
+    puts "  MISS $message"
+    incr ::failures
+  }
+}
+
+proc near {a b tolerance} {
+  return [expr {abs($a - $b) <= $tolerance}]
+}
+
+# Specification targets
+set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set allowed_orientations {R0 MX}
+
+puts "settings: $settings"
+source $settings
+
+puts "checking settings"
+check {[near $utilization 0.53 1e-9]} "utilization $utilization is not 0.53"
+check {[near $aspect_ratio 2.0 1e-9]} "aspect ratio $aspect_ratio is not 2:1"
+check {[near [expr {$notch_width * $notch_height}] 0.2 1e-9]} "notch is not a fifth of the rectangle"
+check {[near $core_inset 20.0 1e-9]} "core inset $core_inset is not 20 um"
+check {[near $macro_gap 2.0 1e-9]} "macro gap $macro_gap is not 2 um"
+check {[near $halo_pin_side 20.0 1e-9] && [near $halo_other_sides 10.0 1e-9]} "halos are not 20 um on the pin side and 10 um elsewhere"
+foreach orientation $macro_orientations {
+  check {$orientation in $allowed_orientations} "macro orientation $orientation is not R0 or MX"
+}
+foreach {row members orientation where} $macro_rows {
+  check {$orientation in $macro_orientations} "row $row uses orientation $orientation"
+}
+check {$min_routing_layer in $routing_layers && $max_routing_layer in $routing_layers} \
+  "signal routing $min_routing_layer to $max_routing_layer leaves Metal1 to Metal5"
+foreach layer [concat $pin_layers $pin_layer_vertical_edge $pin_layer_horizontal_edge] {
+  check {$layer in {Metal2 Metal3 Metal4 Metal5}} "pin layer $layer is not within Metal2 to Metal5"
+}
+check {$top_supply_layer eq "TopMetal1"} "supply pins on $top_supply_layer, not TopMetal1"
+check {$scan_chains == 6} "$scan_chains scan chains, not 6"
+
+puts "database: $database"
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read a polygon's corners in microns
+proc corners {polygon} {
+  set points [$polygon getPoints]
+  set list {}
+  for {set i 0} {$i < [$points size]} {incr i} {
+    set point [$points get $i]
+    lappend list [list [expr {[$point getX] / double($::dbu)}] [expr {[$point getY] / double($::dbu)}]]
+  }
+  return $list
+}
+
+proc polygon_area {points} {
+  set sum 0.0
+  set count [llength $points]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] x1 y1
+    lassign [lindex $points [expr {($i + 1) % $count}]] x2 y2
+    set sum [expr {$sum + $x1 * $y2 - $x2 * $y1}]
+  }
+  return [expr {abs($sum) / 2.0}]
+}
+
+proc inside {points x y} {
+  set count [llength $points]
+  set in 0
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] x1 y1
+    lassign [lindex $points [expr {($i + 1) % $count}]] x2 y2
+    if {($y1 > $y) != ($y2 > $y) && $x < ($x2 - $x1) * ($y - $y1) / ($y2 - $y1) + $x1} {
+      set in [expr {!$in}]
+    }
+  }
+  return $in
+}
+
+# Outline
+puts "checking outline"
+set die [$block getDieArea]
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+set die_points [corners [$block getDieAreaPolygon]]
+set die_area [polygon_area $die_points]
+set notch_x [expr {$width * (1.0 - $notch_width)}]
+set notch_y [expr {$height * (1.0 - $notch_height)}]
+check {[llength $die_points] == 6} "die has [llength $die_points] corners, not an L"
+check {[near [expr {$width / $height}] 2.0 0.01]} "die is $width x $height, not 2:1"
+check {[near [expr {1.0 - $die_area / ($width * $height)}] 0.2 0.01]} "notch is not a fifth of the rectangle"
+check {![inside $die_points [expr {$width - 1.0}] [expr {$height - 1.0}]]} "the northeast corner is not notched"
+set core [$block getCoreArea]
+foreach {name gap} [list west [expr {[$core xMin] / double($dbu)}] south [expr {[$core yMin] / double($dbu)}] \
+    east [expr {$width - [$core xMax] / double($dbu)}] north [expr {$height - [$core yMax] / double($dbu)}]] {
+  check {$gap >= $core_inset && $gap < $core_inset + 4.0} "core inset on the $name is $gap um"
+}
+puts [format "  die %.2f x %.2f um, notch %.2f x %.2f um" $width $height [expr {$width - $notch_x}] [expr {$height - $notch_y}]]
+
+# Utilization of the L-shaped core
+puts "checking utilization"
+set core_points [corners [$block getCoreAreaPolygon]]
+set core_area [polygon_area $core_points]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} continue
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set used [expr {$cell_area / $core_area}]
+puts [format "  core %.0f um2, cells and macros %.0f um2, utilization %.2f%%" $core_area $cell_area [expr {100.0 * $used}]]
+check {[near $used $utilization 0.02]} [format "utilization %.2f%% is not within 2 points of %.0f%%" [expr {100.0 * $used}] [expr {100.0 * $utilization}]]
+
+# Macros
+puts "checking macros"
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+check {[llength $macros] > 0} "no macros"
+set halos [dict create]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  dict set halos [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set orientation [$inst getOrient]
+  check {$orientation in $macro_orientations && $orientation in $allowed_orientations} "$name is $orientation"
+  set box [$inst getBBox]
+  set halo [$inst getTransformedHalo]
+  set pin_side [expr {$orientation eq "MX" ? "north" : "south"}]
+  set sides [dict create west [$halo xMin] south [$halo yMin] east [$halo xMax] north [$halo yMax]]
+  dict for {side value} $sides {
+    set wanted [expr {$side eq $pin_side ? $halo_pin_side : $halo_other_sides}]
+    check {[near [expr {$value / double($dbu)}] $wanted 0.001]} "$name halo on the $side is [expr {$value / double($dbu)}] um, not $wanted"
+  }
+  set keepout [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  check {[dict exists $halos $keepout]} "$name has no placement blockage over its halo"
+
+  # The pins must face core area where their logic can stand
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {$pin_side eq "south"} {
+    set y [expr {([$box yMin] - [$halo yMin]) / double($dbu) - 1.0}]
+  } else {
+    set y [expr {([$box yMax] + [$halo yMax]) / double($dbu) + 1.0}]
+  }
+  check {[inside $core_points $x $y]} "$name faces its pins ($pin_side) away from the core"
+}
+
+# Gaps within each row
+set rows [dict create]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set key [expr {[$inst getOrient] eq "MX" ? [$box yMin] : [$box yMax]}]
+  set matched ""
+  foreach known [dict keys $rows] {
+    if {abs($known - $key) < 20 * $dbu} { set matched $known }
+  }
+  if {$matched eq ""} { set matched $key }
+  dict lappend rows $matched [list [$box xMin] [$box xMax] [$inst getName]]
+}
+dict for {key members} $rows {
+  set members [lsort -integer -index 0 $members]
+  for {set i 1} {$i < [llength $members]} {incr i} {
+    set gap [expr {([lindex $members $i 0] - [lindex $members [expr {$i - 1}] 1]) / double($dbu)}]
+    check {[near $gap $macro_gap 0.006]} "gap of $gap um before [lindex $members $i 2]"
+  }
+}
+puts "  [llength $macros] macros in [dict size $rows] rows"
+
+# Pins by edge
+puts "checking pins"
+set pins 0
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  set net [$term getNet]
+  if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        check {[[$box getTechLayer] getName] eq $top_supply_layer} "supply pin $name on [[$box getTechLayer] getName]"
+      }
+    }
+    continue
+  }
+  incr pins
+  set box [$term getBBox]
+  set x [expr {[$box xCenter] / double($dbu)}]
+  set y [expr {[$box yCenter] / double($dbu)}]
+  set layer [[[lindex [[lindex [$term getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  check {$layer in $pin_layers} "$name on $layer"
+  set west [expr {[$box xMin] == [$die xMin]}]
+  set south [expr {[$box yMin] == [$die yMin]}]
+  set notch [expr {([near [expr {[$box xMax] / double($dbu)}] $notch_x 0.01] && $y > $notch_y) || \
+    ([near [expr {[$box yMax] / double($dbu)}] $notch_y 0.01] && $x > $notch_x)}]
+  if {[regexp {^(sample_data|clk$|rst_n$)} $name]} {
+    check {$west} "$name is not on the west edge"
+  } elseif {[regexp {^trig_} $name]} {
+    check {$notch} "$name is not on the notch's inner edges"
+  } elseif {[regexp {^(rec_|ring_|scan_|test_mode)} $name]} {
+    check {$south} "$name is not on the south edge"
+  } else {
+    check 0 "$name has no edge in the plan"
+  }
+}
+puts "  $pins signal pins"
+
+# Routing and grid layers
+puts "checking layers"
+set top_signal [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
+set over 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "TopMetal2"} { incr over }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} { incr over }
+  }
+}
+check {$over == 0} "$over shapes above the allowed layers"
+
+# Scan chains
+puts "checking scan chains"
+set enable [[$block findBTerm scan_en] getNet]
+set loose 0
+set flops 0
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SCE]
+  if {$pin eq "NULL"} continue
+  incr flops
+  if {[$pin getNet] ne $enable} { incr loose }
+}
+check {$loose == 0} "$loose of $flops scan flops miss scan_en"
+# List the nets that a net reaches through buffers
+proc through_buffers {net} {
+  set reached [list $net]
+  set frontier [list $net]
+  for {set hop 0} {$hop < 6 && [llength $frontier]} {incr hop} {
+    set further {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          set out [[[$iterm getInst] findITerm X] getNet]
+          if {$out ne "NULL"} { lappend further $out }
+        }
+      }
+    }
+    set reached [concat $reached $further]
+    set frontier $further
+  }
+  return $reached
+}
+
+set chains 0
+set stitched 0
+for {set chain 0} {$chain < $scan_chains + 1} {incr chain} {
+  set term [$block findBTerm "scan_in\[$chain\]"]
+  if {$term eq "NULL"} break
+  set net [$term getNet]
+  set length 0
+  set last ""
+  while {$length <= $flops} {
+    set next ""
+    foreach reached [through_buffers $net] {
+      foreach iterm [$reached getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+      }
+    }
+    if {$next eq ""} break
+    incr length
+    set last $next
+    set net [[$next findITerm Q] getNet]
+  }
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set ends [expr {$port_net in [through_buffers $net]}]
+  check {$length > 0 && $ends} "chain $chain is not stitched from scan_in to scan_out"
+  if {$last ne ""} {
+    set first_stage 0
+    foreach iterm [[[$last findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [string match *sync* [[$iterm getInst] getName]]} { set first_stage 1 }
+    }
+    check {!$first_stage} "chain $chain ends on a synchronizer's first stage"
+  }
+  incr chains
+  incr stitched $length
+  puts "  chain $chain: $length flops"
+}
+check {$chains == $scan_chains} "$chains scan chains, not $scan_chains"
+check {$stitched == $flops} "$stitched of $flops scan flops are on a chain"
+
+puts "floorplan check: $checks checks, $failures missed"
+if {$failures} { exit 1 }
