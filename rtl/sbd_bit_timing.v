@@ -44,14 +44,19 @@ module sbd_bit_timing (
     localparam [1:0] SPI = 2'd2;
     localparam [1:0] I2C = 2'd3;
 
-    // The phase is kept as the distance from sample 0 of the word to the
-    // next sample point, (SP - phase) mod N, so the sample point is found
-    // without a 20-bit compare.
-    reg  [19:0] distance;
-    reg         near;
-    reg  [19:0] lag;
+    // The phase is kept as counts of the samples from sample 0 of the word to
+    // the next sample point, (SP - phase) mod N. Less 8 (ahead), its sign
+    // shows a sample point in this word. Less SP (lag), it is the shift for
+    // an edge at sample 0. Lag is also kept less 8 (lag_less), so that the
+    // shift at any edge needs no carry chain: subtracting a sample index
+    // borrows at most once from bit 3 up.
+    reg  [20:0] ahead;
+    reg  [20:0] lag;
+    reg  [20:0] lag_less;
     reg  [19:0] len_minus_8;
     reg  [19:0] len_minus_point;
+    reg  [17:0] len_point_upper_less;
+    wire [19:0] len_less_point;
 
     wire        timed;
     wire        point_here;
@@ -62,19 +67,41 @@ module sbd_bit_timing (
     wire        sync_before;
     wire        sync_after;
     wire        sync;
-    wire [19:0] minus_8;
-    wire [19:0] wrap_8;
-    wire [19:0] free_run;
-    wire        free_near;
-    wire [19:0] lag_minus_8;
-    wire [19:0] lag_wrap_8;
-    wire [19:0] lag_free;
-    wire [19:0] base;
-    wire [19:0] lag_base;
-    wire [19:0] shift;
-    wire [19:0] resync_phase;
-    wire        resync_near;
-    wire [19:0] resync_lag;
+    wire [20:0] ahead_minus_8;
+    wire [20:0] ahead_wrap_8;
+    wire [20:0] lag_wrap_8;
+    wire [20:0] lag_less_minus_8;
+    wire [20:0] lag_less_wrap_8;
+    wire [20:0] ahead_free;
+    wire [20:0] lag_free;
+    wire [20:0] lag_less_free;
+    wire [20:0] ahead_base;
+    wire [20:0] lag_base;
+    wire [20:0] lag_less_base;
+    wire [2:0]  since_point;
+    wire        borrow;
+    wire        borrow_1;
+    wire [17:0] upper;
+    wire [16:0] upper_1;
+    wire        borrow_late;
+    wire        borrow_late_1;
+    wire [17:0] upper_late;
+    wire [16:0] upper_late_1;
+    wire        back_now;
+    wire        back_late;
+    wire [19:0] size_now;
+    wire [19:0] size_late;
+    wire        shift_back;
+    wire [19:0] shift_size;
+    wire [20:0] ahead_turn;
+    wire [20:0] lag_turn;
+    wire [20:0] lag_less_turn;
+    wire [20:0] ahead_step;
+    wire [20:0] lag_step;
+    wire [20:0] lag_less_step;
+    wire [20:0] ahead_sync;
+    wire [20:0] lag_sync;
+    wire [20:0] lag_less_sync;
 
     wire        clock_edge;
     wire [2:0]  clock_pos;
@@ -93,14 +120,17 @@ module sbd_bit_timing (
     assign timed = ~protocol[1];
 
     // Derive the bit constants
+    assign len_less_point = bit_len - sample_pt;
+
     always @(posedge clk) begin
         len_minus_8 <= bit_len - 20'd8;
-        len_minus_point <= bit_len - sample_pt;
+        len_minus_point <= len_less_point;
+        len_point_upper_less <= {1'b0, len_less_point[19:3]} - 18'd1;
     end
 
     // Locate the sample point in this word
-    assign point_here = near;
-    assign point_pos = distance[2:0];
+    assign point_here = ahead[20];
+    assign point_pos = ahead[2:0];
     assign point_value = filt_0[point_pos];
     assign point_late = point_here & (point_pos < fall_pos_0);
 
@@ -111,44 +141,73 @@ module sbd_bit_timing (
     assign sync = sync_before | sync_after;
 
     // Advance one word without an edge
-    assign minus_8 = distance - 20'd8;
-    assign wrap_8 = len_minus_8 + {17'd0, distance[2:0]};
-    assign free_run = point_here ? wrap_8 : minus_8;
-    assign free_near = distance[19:3] == 17'd1;
+    assign ahead_minus_8 = ahead - 21'd8;
+    assign ahead_wrap_8 = ahead + {1'b0, len_minus_8};
+    assign lag_wrap_8 = lag + {1'b0, len_minus_8};
+    assign lag_less_minus_8 = lag_less - 21'd8;
+    assign lag_less_wrap_8 = lag_less + {1'b0, len_minus_8};
+    assign ahead_free = point_here ? ahead_wrap_8 : ahead_minus_8;
+    assign lag_free = point_here ? lag_wrap_8 : lag_less;
+    assign lag_less_free = point_here ? lag_less_wrap_8 : lag_less_minus_8;
 
-    // Keep the distance less SP alongside, so that the shift at an edge
-    // is a single subtraction.
-    assign lag_minus_8 = lag - 20'd8;
-    assign lag_wrap_8 = lag + len_minus_8;
-    assign lag_free = point_here ? lag_wrap_8 : lag_minus_8;
+    // Take the counts at the edge. After a sample point in the same word the
+    // error is counted from the constant N - SP instead.
+    assign ahead_base = point_late ? ahead_wrap_8 : ahead_minus_8;
+    assign lag_base = point_late ? lag_wrap_8 : lag_less;
+    assign lag_less_base = point_late ? lag_less_wrap_8 : lag_less_minus_8;
 
-    // Measure the phase error at the edge
-    assign base = point_late ? wrap_8 : minus_8;
-    assign lag_base = point_late ? lag_wrap_8 : lag_minus_8;
-    assign shift = point_late ? len_minus_point - {17'd0, fall_pos_0 - point_pos} : lag - {17'd0, fall_pos_0};
+    // Measure the shift as a direction and a size, both for an edge with no
+    // sample point before it (lag less the edge's index) and for one after a
+    // sample point (N - SP less the samples since it). A negative error e is
+    // sized as ~(e - 1). The upper bits come from the count or the count
+    // less 8, which is the only borrow that a 3-bit subtraction can make.
+    assign borrow = lag[2:0] < fall_pos_0;
+    assign borrow_1 = lag[2:0] <= fall_pos_0;
+    assign upper = borrow ? lag_less[20:3] : lag[20:3];
+    assign upper_1 = borrow_1 ? lag_less[19:3] : lag[19:3];
+    assign back_now = upper[17];
+    assign size_now = back_now ? ~{upper_1, lag[2:0] + ~fall_pos_0} : {upper[16:0], lag[2:0] - fall_pos_0};
 
-    // Apply the shift at the edge
-    assign resync_phase = base - shift;
-    assign resync_near = resync_phase[19:3] == 17'd0;
-    assign resync_lag = lag_base - shift;
+    assign since_point = fall_pos_0 - point_pos;
+    assign borrow_late = len_minus_point[2:0] < since_point;
+    assign borrow_late_1 = len_minus_point[2:0] <= since_point;
+    assign upper_late = borrow_late ? len_point_upper_less : {1'b0, len_minus_point[19:3]};
+    assign upper_late_1 = borrow_late_1 ? len_point_upper_less[16:0] : len_minus_point[19:3];
+    assign back_late = upper_late[17];
+    assign size_late = back_late ? ~{upper_late_1, len_minus_point[2:0] + ~since_point} : {upper_late[16:0], len_minus_point[2:0] - since_point};
+
+    assign shift_back = point_late ? back_late : back_now;
+    assign shift_size = point_late ? size_late : size_now;
+
+    // Apply the shift at the edge. One adder serves both directions, since
+    // a - s = ~(~a + s).
+    assign ahead_turn = ahead_base ^ {21{~shift_back}};
+    assign lag_turn = lag_base ^ {21{~shift_back}};
+    assign lag_less_turn = lag_less_base ^ {21{~shift_back}};
+    assign ahead_step = ahead_turn + {1'b0, shift_size};
+    assign lag_step = lag_turn + {1'b0, shift_size};
+    assign lag_less_step = lag_less_turn + {1'b0, shift_size};
+    assign ahead_sync = ahead_step ^ {21{~shift_back}};
+    assign lag_sync = lag_step ^ {21{~shift_back}};
+    assign lag_less_sync = lag_less_step ^ {21{~shift_back}};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            distance <= 20'd0;
-            near <= 1'b0;
-            lag <= 20'd0;
+            ahead <= 21'd0;
+            lag <= 21'd0;
+            lag_less <= 21'd0;
         end else if (!active) begin
-            distance <= sample_pt;
-            near <= 1'b0;
-            lag <= 20'd0;
+            ahead <= {1'b0, sample_pt} - 21'd8;
+            lag <= 21'd0;
+            lag_less <= -21'd8;
         end else if (sync) begin
-            distance <= resync_phase;
-            near <= resync_near;
-            lag <= resync_lag;
+            ahead <= ahead_sync;
+            lag <= lag_sync;
+            lag_less <= lag_less_sync;
         end else begin
-            distance <= free_run;
-            near <= free_near;
+            ahead <= ahead_free;
             lag <= lag_free;
+            lag_less <= lag_less_free;
         end
     end
 
