@@ -41,7 +41,7 @@ Plan
      - Stage 6 forms the resynchronized phase from a shift, so revision B adds the register, one compare and one select (45 to 85 cells per slot). Free sites are left beside each stage 6, and leaf buffers keep spare fanout. Keeping the register in revision A was not taken, because the late change adds it as new flops.
      - not yet covered
    * - R6
-     - ``SLOTS`` = 5 wins below 6,222 cells per slot, only 1.2% under the estimate. On a 5-slot die at 53%, the middle row of a three-row plan needs 2,663 um against a core width of 2,580 um.
+     - ``SLOTS`` = 5 wins below 6,222 cells per slot, only 1.2% under the estimate. On a 5-slot die at 53%, the middle row of a three-row plan needs 2,661 um against a core width of 2,580 um.
      - serious
      - The specification lays out the 3- and 5-slot floorplans before ``SLOTS`` is chosen, with a fourth row at 5 slots (Specification, Floorplans for 3 and 5 slots).
      - not yet covered

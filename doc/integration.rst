@@ -6,25 +6,33 @@ Integration notes
 Pins
 ----
 
-The pins sit on three stretches of the outline, next to the units that use them.
+The pins sit on three stretches of the outline, next to the units that use them. The flow places them on the routing tracks nearest the positions below.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins, in order
      - Place
    * - West
-     - ``sample_data``, with ``clk`` and ``rst_n`` in the middle
-     - y 40 to 400
-   * - Notch, both inner edges
-     - ``trig_valid``, ``trig_pos[2:0]``, ``trig_slot[SLOTS-1:0]``
-     - next to the inner corner
+     - Metal3
+     - ``sample_data[0]`` to ``sample_data[79]``, ``clk``, ``rst_n``, ``sample_data[80]`` to ``sample_data[159]``, from south to north
+     - evenly spaced from y 40 to 400 on a die 1,160 um tall, scaled with the height
+   * - South edge of the notch
+     - Metal2
+     - ``trig_valid``, ``trig_pos[0]`` to ``trig_pos[2]``, from west to east
+     - from 10 um east of the inner corner, 4.2 um apart
+   * - West edge of the notch
+     - Metal3
+     - ``trig_slot[0]`` to ``trig_slot[SLOTS-1]``, from south to north
+     - from 10 um north of the inner corner, 4.2 um apart
    * - South
-     - ``rec_*``, ``ring_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - below the southwest corner, west of the SRAM row
+     - Metal2
+     - ``rec_data[0]`` to ``rec_data[31]``, ``rec_valid``, ``rec_ready``, ``ring_clk``, ``ring_rst_n``, ``ring_din``, ``ring_upd``, ``ring_dout``, ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[SLOTS+1]``, ``scan_out[0]`` to ``scan_out[SLOTS+1]``, from west to east
+     - from x 60, 4.8 um apart
 
-The 162 west pins spread over 360 um, about 2.2 um apart.
+At 4 slots the 162 west pins are about 2.3 um apart, and the 53 south pins end near x 310, under the southwest corner. The flow writes the edge, layer and position of every pin to ``build/flow/reports/pins.txt`` when it places them.
 
 Supply
 ------

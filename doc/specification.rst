@@ -163,7 +163,9 @@ To fit the period, stage 6 is built from candidates that are computed in paralle
 * the next phase with no edge, with a hard synchronization and with a resynchronization
 * the next state, stuff count and CRC for a sampled 0, a sampled 1, no sampled bit, and a sampled bit followed by a sync edge in the same word
 
-The late-arriving bit value and the sync decision then only select among them. The resynchronized phase is formed as the phase plus a shift, where the shift is the measured error. Revision B (see `Late change`_) therefore only has to limit the shift.
+The late-arriving bit value and the sync decision then only select among them.
+
+The phase is held as the number of samples from sample 0 of the word to the next sample point. Two copies are kept with 8 and with SP subtracted. The sign of the first shows whether a sample point falls in the word, and the second is the shift for an edge at sample 0, so the shift for an edge at any sample needs no carry chain. The shift is formed as a direction and a size, where the size is the measured error. Revision B (see `Late change`_) therefore only has to limit the size, with one compare against 16 times the jump width and one select.
 
 An edge can fall 2 to 4 samples after a sampled bit in the same word at 16 samples per bit, so the sync decision in that word uses the state after the bit. An I2C START or STOP, or an SPI select edge, can share a word with a sampled bit, and the decoder handles both orders within the word.
 
@@ -259,7 +261,7 @@ The die is an L: a 2:1 rectangle of width W with its northeast corner notched fo
 
 because the notch keeps its size when both of its edges move inward by 20 um.
 
-The core is sized so that standard cells plus macros fill 53% of it. Standard cells are counted after scan replacement, because scan flops add about 15 um2 per flop (about 48,000 um2 at 4 slots). A core sized before scan would start near 55%. W is rounded up to the next 10 um. All figures below rest on the unit estimates and are estimates. The flow recomputes the outline from the first synthesis.
+The core is sized so that standard cells plus macros fill 53% of it. Standard cells are counted after scan replacement, because scan flops add about 15 um2 per flop (about 48,000 um2 at 4 slots). A core sized before scan would start near 55%. All figures below rest on the unit estimates and are estimates, with W rounded up to the next 10 um. The flow sizes the outline from the synthesized netlist after scan replacement instead, and rounds the height up to the next 2 um.
 
 .. list-table::
    :header-rows: 1
@@ -330,18 +332,18 @@ The SRAMs stand in horizontal rows in orientation R0 or MX only, with no 90-degr
      - slot 3 2P
      - R0, south
      - 433 to 570
-     - 1562 to 2265
+     - 1559 to 2262
    * - South
      - slot 2 1P, slot 2 2P, slot 3 1P
      - MX, north
      - 20 to 157
-     - 780 to 2320
+     - 800 to 2340
 
-A row of two macros is 702.83 + 2 + 416.64 = 1,121.47 um long, and the south row is 1,540.11 um.
+A row of two macros is 702.83 + 2 + 416.64 = 1,121.47 um long, and the south row is 1,540.11 um. The north and middle west rows start after the west channel, the middle east row starts 298 um east of the middle west row, and the south row ends at the core's east edge.
 
 Slots 0 and 1 use the band of the west arm between the north and middle west rows, y 590 to 1003 after halos (413 um tall). Slot 0 takes its north half and slot 1 its south half. Slots 2 and 3 share the band between the middle rows and the south row, y 177 to 413 (236 um tall). Two slots need about 231,000 um2 of cells after scan, which would fill the band over the south row (about 1,560 x 236 um) to 63%, well above the core's 53%. Slot 2 also takes the free part of the southwest corner and the band west of about x 1560, and slot 3 the band east of it, between its two SRAMs.
 
-The southwest corner (x 20 to 770, y 20 to 413) also holds the line select next to the west pins, and the drain and the global ring segment next to the south pins. The trigger combine sits at the inner corner of the notch, in the 300 um gap between the middle rows.
+The southwest corner (x 20 to 790, y 20 to 413) also holds the line select next to the west pins, and the drain and the global ring segment next to the south pins. The trigger combine sits at the inner corner of the notch, in the 298 um gap between the middle rows.
 
 Channels and pins
 ~~~~~~~~~~~~~~~~~
@@ -349,7 +351,7 @@ Channels and pins
 Signals route on Metal1 to Metal5. The SRAMs block Metal1 to Metal4, and Metal5 runs horizontally, so no signal crosses an SRAM row from north to south. Traffic between the arms uses two openings:
 
 * the west channel, x 20 to 140, for the lanes and records of slots 0 and 1 and for the ring
-* the inner-corner gap, x 1261 to 1562, for the hits of every slot
+* the inner-corner gap, x 1261 to 1559, for the hits of every slot
 
 The line select sends only the 96 selected lane bits east and north, not the 160-bit word. The ring runs from ``ring_din`` through the global segment and then the slots in the order 2, 3, 1, 0, and returns to ``ring_dout`` through the west channel.
 
@@ -358,7 +360,7 @@ The sample pins take the west edge from y 40 to 400, with ``clk`` and ``rst_n`` 
 Floorplans for 3 and 5 slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``SLOTS`` is chosen after the first synthesis (see `Budgets`_), so the floorplans for 3 and 5 slots are laid out here by the same rules. Ten macros do not fit three rows on a 5-slot die. The middle row would need 120 + 1,121 + 300 + 1,121 = 2,663 um for the west channel, two slot pairs and the inner-corner gap, against a core width of 2,580 um. A fifth slot therefore needs a fourth row.
+``SLOTS`` is chosen after the first synthesis (see `Budgets`_), so the floorplans for 3 and 5 slots are laid out here by the same rules. Ten macros do not fit three rows on a 5-slot die. The middle row would need 120 + 1,121 + 298 + 1,121 = 2,661 um for the west channel, two slot pairs and the inner-corner gap, against a core width of 2,580 um. A fifth slot therefore needs a fourth row.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +426,7 @@ Floorplans for 3 and 5 slots
      - 3
      - 4
 
-At 3 slots the west arm is 1,202 um wide. That holds one slot pair but not the west channel beside it, so the middle west row is dropped. Slot 0 alone uses the west arm, slot 1 sits over its SRAMs at the west end of the south row, and slot 2 between its two SRAMs under the notch. With no row between the arms, lanes and hits reach the west arm directly and no west channel is needed.
+At 3 slots the west arm is 1,202 um wide, less than the west channel and a slot pair (1,241 um). A middle west row would reach 40 um past the inner corner of the notch and cut the west arm off from the inner-corner gap, so that row is dropped. Slot 0 alone uses the west arm, slot 1 sits over its SRAMs at the west end of the south row, and slot 2 between its two SRAMs under the notch. With no row between the arms, lanes and hits reach the west arm directly and no west channel is needed.
 
 .. list-table::
    :header-rows: 1
@@ -443,14 +445,14 @@ At 3 slots the west arm is 1,202 um wide. That holds one slot pair but not the w
      - slot 2 2P
      - R0, south
      - 360.5 to 497.5
-     - 1327 to 2030
+     - 1347 to 2050
    * - South
      - slot 1 2P, slot 1 1P, slot 2 1P
      - MX, north
      - 20 to 157
-     - 480 to 2020
+     - 510 to 2050
 
-The band between the middle east and south rows is 163.5 um tall, so slot 2 also extends west over the SRAMs of slot 1, as slot 2 does at 4 slots. The southwest corner (x 20 to 470) holds the line select and the drain.
+The band between the middle east and south rows is 163.5 um tall, so slot 2 also extends west over the SRAMs of slot 1, as slot 2 does at 4 slots. The north row starts at x 60 and ends 40 um short of the notch. The other two rows end at the core's east edge. The southwest corner (x 20 to 500) holds the line select and the drain.
 
 At 5 slots the fourth row is placed in the west arm. Slot 1 moves to its own row at the bottom of the west arm, facing north, and the middle west row turns to face south for slot 4. The two rows stand back to back 10 um apart at the level of the notch. Slots 0 and 1 then share the west arm band as before, and slots 2, 3 and 4 share the bottom arm band.
 
@@ -481,14 +483,14 @@ At 5 slots the fourth row is placed in the west arm. Slot 1 moves to its own row
      - slot 3 2P
      - R0, south
      - 498 to 635
-     - 1562 to 2265
+     - 1559 to 2262
    * - South
      - slot 2 1P, slot 2 2P, slot 3 1P
      - MX, north
      - 20 to 157
-     - 780 to 2320
+     - 1060 to 2600
 
-The middle row now needs 120 + 1,121 + 300 + 703 = 2,244 um of the 2,580 um core width. The bands work out as follows.
+The middle row now needs 120 + 1,121 + 298 + 703 = 2,242 um of the 2,580 um core width. The bands work out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +510,38 @@ With 5 slots the ring would visit the slots in layout order, and the interface's
 Power grid
 ----------
 
-The block grid uses Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1 straps. The TopMetal1 straps carry the block's supply pins (``VDD``, ``VSS``). TopMetal2 is left to the chip grid. A macro grid of Metal5 straps crosses each SRAM row and joins the macros' Metal4 supply pins, with ``VDDARRAY!`` on ``VDD``.
+The block grid uses Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1 straps. The TopMetal1 straps carry the block's supply pins (``VDD``, ``VSS``). TopMetal2 is left to the chip grid. A macro grid of Metal5 straps crosses each SRAM and joins the macros' Metal4 supply pins, with ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each net (um)
+     - Use
+   * - Metal1
+     - horizontal
+     - 0.44
+     - every row
+     - followpins on the cell rails
+   * - Metal5
+     - horizontal
+     - 2.2
+     - 52.92 (14 rows)
+     - core straps, placed mid-row so that none covers a rail
+   * - Metal5
+     - horizontal
+     - 2.2
+     - 15
+     - macro grid over each SRAM
+   * - TopMetal1
+     - vertical
+     - 5.0
+     - 75.6
+     - core straps and supply pins
+
+``VDD`` and ``VSS`` straps alternate at half the pitch.
 
 For static IR analysis the block is fed where its TopMetal1 straps cross the chip's TopMetal2 stripes, taken at the platform's 75.6 um pitch (see `Integration notes`_). The static drop from those points must stay within 3% of the supply on each rail. Note that in a hierarchy the drops of the levels add. A cell in this block sees the block's drop from the feed points plus the chip grid's drop down to them, so the chip's limit has to be shared out between the levels.
 
