@@ -255,7 +255,7 @@ When a slot is disabled, its gate stays open for the pipeline depth, so that wor
 Floorplan
 ---------
 
-The die is an L: a 2:1 rectangle of width W with its northeast corner notched for the trigger interpolator and timebase. The notch is 0.4W wide and half the height, a fifth of the rectangle. The core is inset 20 um from every edge of the L. With H = W/2, the core area is
+The die is an L, a 2:1 rectangle of width W with its northeast corner notched for the trigger interpolator and timebase. The notch is 0.4W wide and half the height, a fifth of the rectangle. The core is inset 20 um from every edge of the L. With H = W/2, the core area is
 
    (W - 40)(H - 40) - 0.4W x 0.5H = 0.4W\ :sup:`2` - 60W + 1,600 um\ :sup:`2`
 
