@@ -34,32 +34,32 @@ Plan
      - Stage 6 was budgeted with typical flop figures. At the slow corner the scan flop costs 0.44 to 0.53 ns from clock to output and 0.30 to 0.34 ns of setup, which leaves about 5.9 ns, not 6.3. Revision A built to the old figure keeps about 0.25 ns, and revision B's select (0.30 to 0.36 ns derated) then misses by about 0.1 ns on a frozen layout.
      - serious
      - Stage 6 is budgeted at 5.9 ns. Revision A keeps at least 0.6 ns of stage 6 slack, or the clamp's measured delay if that is more, and every run records it.
-     - not yet covered
+     - stage 6 of both revisions before placement, ``tests/unit/loop_timing.sh``. Not yet covered at placement or in the run records.
    * - R5
      - Nothing in revision A reads the reserved jump-width field, so synthesis removes its register. A clamp built as a parallel candidate (phase plus or minus 16 times the jump width) costs 130 to 170 cells per slot, 520 to 680 at 4 slots, before hold buffers and moved cells.
      - serious
      - Stage 6 forms the resynchronized phase from a shift, so revision B adds the register, one compare and one select (45 to 85 cells per slot). Free sites are left beside each stage 6, and leaf buffers keep spare fanout. Keeping the register in revision A was not taken, because the late change adds it as new flops.
-     - not yet covered
+     - the loop of one slot in both revisions, ``tests/unit/loop_timing.sh``. The whole-design trial against revision A is not yet run.
    * - R6
      - ``SLOTS`` = 5 wins below 6,222 cells per slot, only 1.2% under the estimate. On a 5-slot die at 53%, the middle row of a three-row plan needs 2,661 um against a core width of 2,580 um.
      - serious
      - The specification lays out the 3- and 5-slot floorplans before ``SLOTS`` is chosen, with a fourth row at 5 slots (Specification, Floorplans for 3 and 5 slots).
-     - not yet covered
+     - the floorplan check in CI (``make ci-flow``), which places the rows at the chosen ``SLOTS``
    * - R7
      - Both macros carry NWell and Metal3 to their side edges, so neighbours need at least 0.62 um (NW.b). The rows as first drawn left 0.45 to 0.53 um.
      - serious
      - Macros in a row stand 2 um apart.
-     - not yet covered
+     - the floorplan check in CI (gap between macros in a row). DRC on the first GDS is not yet run.
    * - R8
      - The locked ``cells = 62000`` lets synthesis hold up to 93,000 logic cells, twice the estimate.
      - serious
      - Not changed. The locked figure is a ceiling, because synthesis settings alone move the count by half. The specification's 31,000 is held by choosing ``SLOTS`` nearest to it and by the cell count in every run record.
-     - not yet covered
+     - the cell count without ABC's buffers, reported by the floorplan stage. No run record is written yet.
    * - m1
      - A CAN edge can fall 2 to 4 samples after the sample point in the same word. A sync decision taken from the state before the bit then acts on the wrong state.
      - minor
      - The sync decision in that word uses the state after the bit.
-     - not yet covered
+     - ``tests/unit/run.sh``, cases "CAN edge 3 samples after a sample point" and "UART start edge 3 samples after a stop bit"
    * - m2
      - At 16 samples per bit and a sample point 2 samples after the sync edge, an edge that resynchronizes just after one sample point brings the next one 3 samples later, into the same word.
      - minor
@@ -69,12 +69,12 @@ Plan
      - An I2C START or STOP, or an SPI select edge, can share a word with a sampled bit, before or after it.
      - minor
      - The decoder handles both orders within a word.
-     - not yet covered
+     - ``tests/unit/run.sh``, cases "SPI select edges against sampling edges", "I2C STOP and START 3 samples after a bit" and "I2C START and STOP 3 samples before a bit"
    * - m4
      - The unit estimates add up to 28,200 cells, not 31,000.
      - minor
      - The estimate is stated as 28,200, and ``SLOTS`` is chosen from the first synthesis.
-     - not yet covered
+     - the cell count without ABC's buffers, reported by the floorplan stage
    * - m5
      - A flop with an asynchronous reset that drives an SRAM input can change inside the SRAM's 1 ns hold window when the reset is asserted next to a clock edge, and corrupt a write.
      - minor
@@ -99,12 +99,12 @@ Plan
      - On the first estimate of the die, slots 2 and 3 would fill their band between the middle and south rows to about 70%.
      - minor
      - Slot 2 also uses the southwest corner, and halos are set explicitly.
-     - not yet covered
+     - the floorplan check and global placement in CI (``make ci-flow``)
    * - m10
      - Scan flops add about 48,000 um2, so a die sized before scan starts near 55%.
      - minor
      - The core is sized after scan replacement.
-     - not yet covered
+     - the floorplan check in CI (utilization within 2 points of 53%)
    * - m11
      - With the SRAM clock only 0.5 ns early, the 2P's write inputs miss hold at the slow corner by about 0.17 ns.
      - minor
@@ -127,12 +127,12 @@ Interface rules
      - An I2C slot enabled while the bus is idle waits for a STOP before it decodes, so it misses the whole first transaction after the enable.
      - serious
      - The decoder starts at the first START after the enable and does not wait for a STOP.
-     - not yet covered
+     - ``tests/unit/run.sh``, cases "I2C write, read with repeated START, STOP" (first transaction after an enable on an idle bus) and "I2C bits before the first START"
    * - S2
      - The 8-bit field index has no rule past 255. In a long transfer it wraps, so field 256 is compared with entry 0 and can trigger falsely.
      - serious
      - The index stops at 255. Later fields are recorded with the ``past`` flag set and are not compared.
-     - not yet covered
+     - ``tests/unit/run.sh``, case "SPI 300 fields in one frame"
    * - S3
      - ``rst_n`` asserted during a ring transfer leaves the request high. After the release ``clk`` can take it as a new request and replay the old frame, or the segment waits for an acknowledge that the reset removed.
      - serious
