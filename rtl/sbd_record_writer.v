@@ -41,14 +41,10 @@ module sbd_record_writer #(
     reg  [31:0] port_a_data;
 
     // Read side, on the free clock
-    reg  [8:0]  stored;
     reg  [8:0]  unread;
     reg  [7:0]  read_pointer;
-    reg         read_q;
-
-    // Port B flops, no reset because they drive the macro
-    reg         port_b_read;
-    reg  [7:0]  port_b_addr;
+    reg  [7:0]  read_addr;
+    reg  [31:0] read_capture;
 
     wire [31:0] memory_dout;
 
@@ -61,9 +57,11 @@ module sbd_record_writer #(
     wire [31:0] first_record = field_valid ? field_record : event_record;
     wire        pair = rec_en & field_valid & event_valid;
 
-    // The buffer is full just before the next commit edge
-    wire [8:0]  stored_next = stored + {8'd0, commit_q} - {8'd0, read_q};
-    wire        room = (stored_next != 9'd256);
+    // Find whether 256 records are unread after this edge
+    // The grant arrives late from the drain, so it only makes the last select.
+    wire        full_granted = (unread == 9'd256) & commit_q;
+    wire        full_idle = ((unread == 9'd256) & ~commit_q) | ((unread == 9'd255) & commit_q);
+    wire        room = ~(grant ? full_granted : full_idle);
 
     // Choose what is committed at the next edge
     wire        due = second_valid | first_valid;
@@ -105,43 +103,42 @@ module sbd_record_writer #(
         port_a_data <= commit_lost ? lost_record : due_record;
     end
 
+    // Read at the grant edge, so that a record counts as unread until then
     sbd_sram_tp u_record_memory (
         .write_clk    (gated_clk),
         .write_enable (port_a_write),
         .write_addr   (port_a_addr),
         .write_data   (port_a_data),
         .read_clk     (clk),
-        .read_enable  (port_b_read),
-        .read_addr    (port_b_addr),
+        .read_enable  (grant),
+        .read_addr    (read_addr),
         .read_data    (memory_dout)
     );
 
-    // Count stored and ungranted records, read on a grant
-    wire [8:0]  unread_next = unread + {8'd0, commit_q} - {8'd0, grant};
+    // Count committed and ungranted records
+    wire [7:0]  read_next = read_pointer + {7'd0, grant};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stored <= 9'd0;
             unread <= 9'd0;
             pending <= 1'b0;
             read_pointer <= 8'd0;
-            read_q <= 1'b0;
         end else begin
-            stored <= stored_next;
-            unread <= unread_next;
-            // The grant arrives late from the drain, so it only makes the last select
+            unread <= unread + {8'd0, commit_q} - {8'd0, grant};
             pending <= commit_q | (unread > 9'd1) | ((unread == 9'd1) & ~grant);
-            read_q <= grant;
-            if (grant) begin
-                read_pointer <= read_pointer + 8'd1;
-            end
+            read_pointer <= read_next;
         end
     end
 
+    // Copy the read pointer into a flop without reset, because it drives the macro
     always @(posedge clk) begin
-        port_b_read <= grant;
-        port_b_addr <= read_pointer;
-        read_data <= memory_dout;
+        read_addr <= read_next;
+    end
+
+    // Capture at the macro pins, then carry the record toward the drain
+    always @(posedge clk) begin
+        read_capture <= memory_dout;
+        read_data <= read_capture;
     end
 
     assign busy = second_valid | lost_pending | commit_q;
