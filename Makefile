@@ -26,7 +26,7 @@ ci-flow: $(BUILD)/ci.done
 # the signature of the stage before it.
 COMMON := flow/settings.tcl flow/scripts/open.tcl constraints/sbd_func.sdc
 RTL_FILES = $(shell grep -v '^\s*\(\#\|$$\)' $(RTL_LIST) 2>/dev/null)
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/config.mk constraints/sbd_func.sdc
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/config.mk
 
 define signature
 $(BUILD)/$(1).sig: FORCE $(3)

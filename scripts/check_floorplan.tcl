@@ -61,6 +61,9 @@ proc corners {polygon} {
     set point [$points get $i]
     lappend list [list [expr {[$point getX] / double($::dbu)}] [expr {[$point getY] / double($::dbu)}]]
   }
+  if {[llength $list] > 1 && [lindex $list 0] eq [lindex $list end]} {
+    set list [lrange $list 0 end-1]
+  }
   return $list
 }
 
@@ -129,33 +132,44 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 check {[llength $macros] > 0} "no macros"
-set halos [dict create]
+set blockages {}
 foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  dict set halos [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+  lappend blockages [$blockage getBBox]
 }
 foreach inst $macros {
   set name [$inst getName]
   set orientation [$inst getOrient]
   check {$orientation in $macro_orientations && $orientation in $allowed_orientations} "$name is $orientation"
   set box [$inst getBBox]
-  set halo [$inst getTransformedHalo]
   set pin_side [expr {$orientation eq "MX" ? "north" : "south"}]
-  set sides [dict create west [$halo xMin] south [$halo yMin] east [$halo xMax] north [$halo yMax]]
-  dict for {side value} $sides {
-    set wanted [expr {$side eq $pin_side ? $halo_pin_side : $halo_other_sides}]
-    check {[near [expr {$value / double($dbu)}] $wanted 0.001]} "$name halo on the $side is [expr {$value / double($dbu)}] um, not $wanted"
+
+  # The instance halo keeps 10 um round the macro
+  set halo [$inst getTransformedHalo]
+  foreach value [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] {
+    check {[near [expr {$value / double($dbu)}] $halo_other_sides 0.001]} "$name instance halo is not $halo_other_sides um"
   }
-  set keepout [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
-  check {[dict exists $halos $keepout]} "$name has no placement blockage over its halo"
+
+  # The placement blockage over the macro gives the pin side its 20 um
+  set keepout ""
+  foreach candidate $blockages {
+    if {[$candidate xMin] <= [$box xMin] && [$candidate yMin] <= [$box yMin] && \
+        [$candidate xMax] >= [$box xMax] && [$candidate yMax] >= [$box yMax]} { set keepout $candidate }
+  }
+  check {$keepout ne ""} "$name has no placement blockage over it"
+  if {$keepout eq ""} continue
+  set margins [dict create west [expr {[$box xMin] - [$keepout xMin]}] south [expr {[$box yMin] - [$keepout yMin]}] \
+    east [expr {[$keepout xMax] - [$box xMax]}] north [expr {[$keepout yMax] - [$box yMax]}]]
+  dict for {side value} $margins {
+    set wanted [expr {$side eq $pin_side ? $halo_pin_side : $halo_other_sides}]
+    check {[near [expr {$value / double($dbu)}] $wanted 0.001]} "$name keep-out on the $side is [expr {$value / double($dbu)}] um, not $wanted"
+  }
 
   # The pins must face core area where their logic can stand
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   if {$pin_side eq "south"} {
-    set y [expr {([$box yMin] - [$halo yMin]) / double($dbu) - 1.0}]
+    set y [expr {[$keepout yMin] / double($dbu) - 1.0}]
   } else {
-    set y [expr {([$box yMax] + [$halo yMax]) / double($dbu) + 1.0}]
+    set y [expr {[$keepout yMax] / double($dbu) + 1.0}]
   }
   check {[inside $core_points $x $y]} "$name faces its pins ($pin_side) away from the core"
 }
@@ -246,10 +260,9 @@ set enable [[$block findBTerm scan_en] getNet]
 set loose 0
 set flops 0
 foreach inst [$block getInsts] {
-  set pin [$inst findITerm SCE]
-  if {$pin eq "NULL"} continue
+  if {[$inst findITerm SCD] eq "NULL"} continue
   incr flops
-  if {[$pin getNet] ne $enable} { incr loose }
+  if {[[$inst findITerm SCE] getNet] ne $enable} { incr loose }
 }
 check {$loose == 0} "$loose of $flops scan flops miss scan_en"
 # List the nets that a net reaches through buffers

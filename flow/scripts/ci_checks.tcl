@@ -77,8 +77,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {$unconnected} { fail "$unconnected supply pins are not on their nets" }
+# The cells are not legal yet, so the grid is checked with the macros alone
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     fail "$net: $message"
   }
 }

@@ -12,5 +12,5 @@ if {$timing_driven} {
   global_placement -density $place_density
 }
 
-report_stage_timing gplace
 write_db $build_dir/gplace.odb
+report_stage_timing gplace

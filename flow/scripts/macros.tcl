@@ -81,7 +81,7 @@ foreach {row members orient where} $macro_rows {
     }
   }
 
-  # Keep the pins toward the logic: R0 has them on the south edge, MX on the north edge
+  # Face the pins toward the logic: R0 has them on the south edge, MX on the north edge
   foreach inst $insts {
     set master [$inst getMaster]
     set macro_width [expr {[$master getWidth] / double($dbu)}]
@@ -95,16 +95,17 @@ foreach {row members orient where} $macro_rows {
     $inst setLocation [on_grid $x up] $y
     $inst setPlacementStatus FIRM
 
-    # Set the halo in the master's frame, where the pins are on the south edge
-    set halo_pin [expr {round($halo_pin_side * $dbu)}]
-    set halo_side [expr {round($halo_other_sides * $dbu)}]
-    $inst setHalo $halo_side $halo_pin $halo_side $halo_side 0
-
-    # Block placement over the macro and its halo
+    # Keep 10 um round the macro and 20 um on its pin side
+    # odb stores a halo as a box whose lower margins cannot exceed its upper ones, so the instance halo
+    # holds the 10 um and the placement blockage holds the pin side's 20 um.
+    set side [expr {round($halo_other_sides * $dbu)}]
+    set pin [expr {round($halo_pin_side * $dbu)}]
+    $inst setHalo $side $side $side $side 0
     set box [$inst getBBox]
-    set halo [$inst getTransformedHalo]
-    odb::dbBlockage_create $block [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]
+    set south [expr {$orient eq "R0" ? $pin : $side}]
+    set north [expr {$orient eq "MX" ? $pin : $side}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $side}] [expr {[$box yMin] - $south}] \
+      [expr {[$box xMax] + $side}] [expr {[$box yMax] + $north}]
 
     puts [format "%-12s %-40s %s x %.3f y %.3f" $row [$inst getName] $orient \
       [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]

@@ -44,12 +44,16 @@ proc report_stage_timing {stage} {
   foreach cell [all_registers] {
     set name [get_full_name $cell]
     if {[regexp {slot[^0-9]*([0-9]+)} $name -> slot] && [regexp {u_bit_timing|u_frame_decoder} $name]} {
-      dict lappend stage6 $slot $cell
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "D"} { dict lappend stage6 $slot $pin }
+      }
     }
   }
   foreach slot [lsort -integer [dict keys $stage6]] {
-    set path [find_timing_paths -corner slow -path_delay max -to [dict get $stage6 $slot] -group_path_count 1]
-    report_figure $report ${stage}_stage6_slot${slot}_slack_ns [format %.3f [get_property $path slack]]
+    set paths [find_timing_paths -corner slow -path_delay max -to [dict get $stage6 $slot] -group_path_count 1]
+    set slack unconstrained
+    if {[llength $paths]} { set slack [format %.3f [get_property [lindex $paths 0] slack]] }
+    report_figure $report ${stage}_stage6_slot${slot}_slack_ns $slack
   }
   if {![dict size $stage6]} {
     report_figure $report ${stage}_stage6_slack_ns missing
@@ -59,7 +63,8 @@ proc report_stage_timing {stage} {
   set out [open $report a]
   puts $out "\nworst 20 paths at the slow corner"
   close $out
-  report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 3 >> $report
+  report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {fanout cap slew} -digits 3 >> $report
   foreach slot [lsort -integer [dict keys $stage6]] {
     set out [open $report a]
     puts $out "\nworst path into stage 6 of slot $slot"

@@ -8,5 +8,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-report_stage_timing place
+# Check that every rail reaches its cells
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 write_db $build_dir/place.odb
+report_stage_timing place

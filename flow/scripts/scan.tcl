@@ -19,7 +19,8 @@ set chain_of [dict create]
 foreach clock {clk ring_clk} {
   foreach cell [all_registers -clock $clock -edge_triggered] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[$inst findITerm SCE] eq "NULL"} {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[$inst findITerm SCD] eq "NULL"} {
       error "[$inst getName] on $clock is no scan flop"
     }
     if {$clock eq "ring_clk"} {
@@ -37,7 +38,7 @@ foreach clock {clk ring_clk} {
   }
 }
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] ne "NULL" && ![dict exists $chain_of $inst]} {
+  if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chain_of $inst]} {
     error "scan flop [$inst getName] has no clock"
   }
 }
