@@ -11,7 +11,7 @@ diff -ruN a/rtl/sbd_bit_timing.v b/rtl/sbd_bit_timing.v
  
      input  wire [7:0]  filt_0,
      input  wire        level_0,
-@@ -93,6 +94,10 @@
+@@ -92,6 +93,10 @@
      wire [19:0] size_late;
      wire        shift_back;
      wire [19:0] shift_size;
@@ -22,7 +22,7 @@ diff -ruN a/rtl/sbd_bit_timing.v b/rtl/sbd_bit_timing.v
      wire [20:0] ahead_turn;
      wire [20:0] lag_turn;
      wire [20:0] lag_less_turn;
-@@ -136,8 +141,8 @@
+@@ -135,8 +140,8 @@
  
      // Order the first falling edge against the sample point
      assign edge_first = ~point_late;
@@ -33,7 +33,7 @@ diff -ruN a/rtl/sbd_bit_timing.v b/rtl/sbd_bit_timing.v
      assign sync = sync_before | sync_after;
  
      // Advance one word without an edge
-@@ -179,14 +184,24 @@
+@@ -178,14 +183,24 @@
      assign shift_back = point_late ? back_late : back_now;
      assign shift_size = point_late ? size_late : size_now;
  
@@ -44,7 +44,7 @@ diff -ruN a/rtl/sbd_bit_timing.v b/rtl/sbd_bit_timing.v
 +
 +    // Make no resynchronization at all with a zero jump width, which leaves
 +    // the phase alone anyway. A kept phase could put the next sample point
-+    // in this word, after the edge, which the counts cannot wrap to.
++    // in this word after the edge, which the counts cannot wrap to.
 +    assign jump_on = sjw != 8'd0;
 +
      // Apply the shift at the edge. One adder serves both directions, since
@@ -137,7 +137,7 @@ diff -ruN a/tests/unit/tb_loop.v b/tests/unit/tb_loop.v
          .fld_valid     (fld_valid),
          .fld_word      (fld_word),
          .fld_index     (fld_index),
-@@ -877,6 +879,7 @@
+@@ -878,6 +880,7 @@
          integer s;
          integer q;
          integer shift;
@@ -145,7 +145,7 @@ diff -ruN a/tests/unit/tb_loop.v b/tests/unit/tb_loop.v
          integer clock_pos;
          integer select_on_pos;
          integer select_off_pos;
-@@ -913,6 +916,13 @@
+@@ -914,6 +917,13 @@
                              end else if (s == fall_0 && m_state != M_WAIT) begin
                                  q = m_phase;
                                  shift = (q <= sample_pt) ? -q : bit_len - q;
@@ -159,15 +159,15 @@ diff -ruN a/tests/unit/tb_loop.v b/tests/unit/tb_loop.v
                                  m_phase = q + shift;
                                  if (m_phase == bit_len) begin
                                      m_phase = 0;
-@@ -1292,6 +1302,7 @@
+@@ -1293,6 +1303,7 @@
          played = 0;
          cursor = 0;
          seed = 7;
 +        sjw = 8'hFF;
          can_jump = 0;
+         can_jump_at = 9;
          rst_n = 1'b0;
-         active = 1'b0;
-@@ -1825,6 +1836,44 @@
+@@ -1893,6 +1904,44 @@
          end
          end_case(1'b1);
  
@@ -193,7 +193,7 @@ diff -ruN a/tests/unit/tb_loop.v b/tests/unit/tb_loop.v
 +        end
 +
 +        // Without a jump width the bit after an edge in the same word is
-+        // sampled; the stretched bit is sampled twice and breaks the frame
++        // sampled, and the stretched bit is sampled twice and breaks the frame
 +        sjw = 8'd0;
 +        begin_case("CAN SJW 0, edge 3 samples before a sample point");
 +        line_0 = 1'b1;

@@ -44,12 +44,11 @@ module sbd_bit_timing (
     localparam [1:0] SPI = 2'd2;
     localparam [1:0] I2C = 2'd3;
 
-    // The phase is kept as counts of the samples from sample 0 of the word to
-    // the next sample point, (SP - phase) mod N. Less 8 (ahead), its sign
-    // shows a sample point in this word. Less SP (lag), it is the shift for
-    // an edge at sample 0. Lag is also kept less 8 (lag_less), so that the
-    // shift at any edge needs no carry chain: subtracting a sample index
-    // borrows at most once from bit 3 up.
+    // The phase is kept as the count of samples from sample 0 of the word to
+    // the next sample point, (SP - phase) mod N, less 8 (ahead) and less SP
+    // (lag). The sign of ahead shows a sample point in this word, and lag is
+    // the shift for an edge at sample 0. Lag is also kept less 8, so that the
+    // shift at any edge takes no carry chain.
     reg  [20:0] ahead;
     reg  [20:0] lag;
     reg  [20:0] lag_less;
@@ -156,11 +155,11 @@ module sbd_bit_timing (
     assign lag_base = point_late ? lag_wrap_8 : lag_less;
     assign lag_less_base = point_late ? lag_less_wrap_8 : lag_less_minus_8;
 
-    // Measure the shift as a direction and a size, both for an edge with no
-    // sample point before it (lag less the edge's index) and for one after a
-    // sample point (N - SP less the samples since it). A negative error e is
-    // sized as ~(e - 1). The upper bits come from the count or the count
-    // less 8, which is the only borrow that a 3-bit subtraction can make.
+    // Measure the shift as a direction and a size, for an edge with no sample
+    // point before it in the word and for one after a sample point. A
+    // negative shift x is sized as ~(x - 1). Subtracting a sample index
+    // borrows at most 8, so the upper bits come from the count or the count
+    // less 8.
     assign borrow = lag[2:0] < fall_pos_0;
     assign borrow_1 = lag[2:0] <= fall_pos_0;
     assign upper = borrow ? lag_less[20:3] : lag[20:3];

@@ -212,6 +212,7 @@ module tb_loop;
     // bit inverted, 3 CRC delimiter low, 4 last end-of-frame bit low.
     reg  [7:0]  can_data [0:7];
     integer     can_jump;
+    integer     can_jump_at;
 
     task can_frame;
         input [28:0] ident;
@@ -280,7 +281,7 @@ module tb_loop;
             jumped = 1'b0;
             for (i = 0; i < frame_length; i = i + 1) begin
                 // Stretch or shorten one recessive bit before a falling edge
-                if (can_jump != 0 && !jumped && i > 8 && run < 5 && last && !frame_bits[i]) begin
+                if (can_jump != 0 && !jumped && i >= can_jump_at && run < 5 && last && !frame_bits[i]) begin
                     if (can_jump > 0) begin
                         hold(can_jump);
                     end else begin
@@ -1293,6 +1294,7 @@ module tb_loop;
         cursor = 0;
         seed = 7;
         can_jump = 0;
+        can_jump_at = 9;
         rst_n = 1'b0;
         active = 1'b0;
         lanes = 24'd0;
@@ -1390,6 +1392,21 @@ module tb_loop;
         expect_record(FIELD, 16'h0033, 1'b0);
         hold(12 * 24);
         expect_record(END, 2, 1'b0);
+        end_case(1'b1);
+
+        // A false start in the gap keeps the gap count, so the burst still
+        // ends with an END record
+        set_uart(4'd8, 2'd0, 1'b0, 16, 8);
+        begin_case("UART false start in the gap");
+        hold(11 * 16);
+        uart_char(8'h6B, 16, 1'b0, 2'b11);
+        expect_record(FIELD, 16'h006B, 1'b0);
+        hold(20);
+        line_0 = 1'b0;
+        hold(4);
+        line_0 = 1'b1;
+        hold(12 * 16);
+        expect_record(END, 1, 1'b0);
         end_case(1'b1);
 
         // UART framing error
@@ -1592,6 +1609,27 @@ module tb_loop;
         can_jump = 0;
         end_case(1'b1);
 
+        // Shifts of whole multiples of 8, where the 3-bit subtraction has no
+        // borrow, and an early edge 7 samples after the sample point. The
+        // jump is put on the last bit of data byte 0, so that a phase error
+        // would move that field's word.
+        set_can(32, 9);
+        begin_case("CAN resync by multiples of 8 samples");
+        line_0 = 1'b1;
+        hold(12 * 32);
+        can_fill(64'h02_5A_A5_00_00_00_00_00);
+        can_jump_at = 26;
+        for (k = 0; k < 8; k = k + 1) begin
+            align(k);
+            can_jump = (k % 2 == 0) ? -16 : (k % 4 == 1) ? 8 : -8;
+            can_frame(29'h3A5 + k, 1'b0, 1'b0, 4'd3, 32, 0, 0);
+            expect_record(END, 6, 1'b0);
+        end
+        can_jump = 0;
+        can_jump_at = 9;
+        end_case(1'b1);
+
+        set_can(20, 12);
         begin_case("CAN false start and recovery");
         line_0 = 1'b1;
         hold(12 * 20);
@@ -1792,6 +1830,36 @@ module tb_loop;
 
         // Short SCL low times are outside the protocol limits, but put a
         // START or STOP and a bit in one word in that order
+        begin_case("I2C repeated START 3 samples before a bit");
+        hold(20);
+        for (k = 0; k < 8; k = k + 1) begin
+            i2c_start(10);
+            i2c_byte(8'hB0 + k, 1'b0, 10);
+            line_1 = 1'b1;
+            hold(5);
+            line_0 = 1'b1;
+            hold(10);
+            align(k);
+            line_1 = 1'b0;
+            hold(2);
+            line_0 = 1'b0;
+            line_1 = 1'b1;
+            hold(3);
+            line_0 = 1'b1;
+            hold(10);
+            line_0 = 1'b0;
+            hold(5);
+            expect_record(END, 1, 1'b0);
+            for (i = 6; i >= 0; i = i - 1) begin
+                i2c_bit(i[1], 10);
+            end
+            i2c_bit(1'b1, 10);
+            expect_record(FIELD, {7'd0, 1'b1, 8'hCC}, 1'b0);
+            i2c_stop(10);
+            expect_record(END, 1, 1'b0);
+        end
+        end_case(1'b1);
+
         begin_case("I2C START and STOP 3 samples before a bit");
         hold(20);
         for (k = 0; k < 8; k = k + 1) begin
