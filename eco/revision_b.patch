@@ -137,7 +137,7 @@ diff -ruN a/tests/unit/tb_loop.v b/tests/unit/tb_loop.v
          .fld_valid     (fld_valid),
          .fld_word      (fld_word),
          .fld_index     (fld_index),
-@@ -878,6 +880,7 @@
+@@ -874,6 +876,7 @@
          integer s;
          integer q;
          integer shift;
@@ -145,7 +145,7 @@ diff -ruN a/tests/unit/tb_loop.v b/tests/unit/tb_loop.v
          integer clock_pos;
          integer select_on_pos;
          integer select_off_pos;
-@@ -914,6 +917,13 @@
+@@ -910,6 +913,13 @@
                              end else if (s == fall_0 && m_state != M_WAIT) begin
                                  q = m_phase;
                                  shift = (q <= sample_pt) ? -q : bit_len - q;
@@ -159,7 +159,7 @@ diff -ruN a/tests/unit/tb_loop.v b/tests/unit/tb_loop.v
                                  m_phase = q + shift;
                                  if (m_phase == bit_len) begin
                                      m_phase = 0;
-@@ -1293,6 +1303,7 @@
+@@ -1288,6 +1298,7 @@
          played = 0;
          cursor = 0;
          seed = 7;
@@ -167,7 +167,7 @@ diff -ruN a/tests/unit/tb_loop.v b/tests/unit/tb_loop.v
          can_jump = 0;
          can_jump_at = 9;
          rst_n = 1'b0;
-@@ -1893,6 +1904,44 @@
+@@ -1888,6 +1899,44 @@
          end
          end_case(1'b1);
  

@@ -224,7 +224,6 @@ module tb_loop;
         input integer damage;
         integer     i;
         integer     bytes;
-        integer     crc_start;
         integer     run;
         reg         last;
         reg  [14:0] crc;
@@ -266,7 +265,6 @@ module tb_loop;
             for (i = 0; i < frame_length; i = i + 1) begin
                 crc = crc15(crc, frame_bits[i]);
             end
-            crc_start = frame_length;
             if (damage == 1) begin
                 crc[3] = ~crc[3];
             end
@@ -337,9 +335,7 @@ module tb_loop;
         end
     endtask
 
-    // SPI levels
-    reg select_on;
-
+    // Drive the SPI select active or inactive
     task spi_select;
         input on;
         begin
@@ -976,7 +972,6 @@ module tb_loop;
     // ------------------------------------------------------------------
 
     integer     played;
-    reg         enable_word;
     reg         enable_pipe [0:3];
     reg         expect_fld_valid [0:7];
     reg  [15:0] expect_fld_word [0:7];
