@@ -1,0 +1,2509 @@
+`timescale 1ns/1ps
+
+// sbd top-level testbench
+
+module sbd_tb;
+  import sbd_model_pkg::*;
+
+  localparam int LINES = 20;
+  localparam int MAX_MISMATCHES = 20;
+
+  // Plusargs
+  string     test_name;
+  int        seed;
+  bit        revision_b;
+  bit        verbose;
+  real       clk_period_ns;
+  real       ring_period_ns;
+
+  // Clocks, resets and ports
+  logic         clk;
+  logic         ring_clk;
+  logic         rst_n;
+  logic         ring_rst_n;
+  logic [159:0] sample_data;
+  logic         rec_ready;
+  logic         ring_din;
+  logic         ring_upd;
+  wire          trig_valid;
+  wire  [2:0]   trig_pos;
+  wire  [3:0]   trig_slot;
+  wire  [31:0]  rec_data;
+  wire          rec_valid;
+  wire          ring_dout;
+  wire  [5:0]   scan_out;
+
+  wire          model_trig_valid;
+  wire  [2:0]   model_trig_pos;
+  wire  [3:0]   model_trig_slot;
+  wire  [31:0]  model_rec_data;
+  wire          model_rec_valid;
+  wire          model_ring_dout;
+
+  sbd dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .sample_data (sample_data),
+    .trig_valid  (trig_valid),
+    .trig_pos    (trig_pos),
+    .trig_slot   (trig_slot),
+    .rec_data    (rec_data),
+    .rec_valid   (rec_valid),
+    .rec_ready   (rec_ready),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_din    (ring_din),
+    .ring_upd    (ring_upd),
+    .ring_dout   (ring_dout),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (6'd0),
+    .scan_out    (scan_out)
+  );
+
+  sbd_model u_model (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .sample_data (sample_data),
+    .rec_ready   (rec_ready),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_din    (ring_din),
+    .ring_upd    (ring_upd),
+    .revision_b  (revision_b),
+    .trig_valid  (model_trig_valid),
+    .trig_pos    (model_trig_pos),
+    .trig_slot   (model_trig_slot),
+    .rec_data    (model_rec_data),
+    .rec_valid   (model_rec_valid),
+    .ring_dout   (model_ring_dout)
+  );
+
+  // Pseudo-random numbers
+  bit [31:0] random_state;
+
+  // Bench state
+  longint    cycle;
+  int        errors;
+  int        mismatches;
+  bit        judge_clk;
+  bit        judge_ring;
+  longint    mismatch_cycles;
+
+  // ------------------------------------------------------------------
+  // Sample lines
+
+  localparam int LINE_CAPACITY = 1 << 17;
+
+  bit        line_samples [LINES][LINE_CAPACITY];
+  longint    line_tail [LINES];
+  bit        line_level [LINES];
+  longint    sample_base;
+
+  // Drive the next word
+  always @(negedge clk) begin
+    sample_base = 8 * (cycle + 1);
+    for (int l = 0; l < LINES; l++)
+      for (int s = 0; s < 8; s++)
+        if (sample_base + s < line_tail[l])
+          sample_data[8*l+s] = line_samples[l][int'((sample_base + s) % LINE_CAPACITY)];
+        else
+          sample_data[8*l+s] = line_level[l];
+    sample_base += 8;
+  end
+
+  // ------------------------------------------------------------------
+  // Record stream acceptance
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_PATTERN = 3;
+
+  int        ready_mode;
+  int        ready_percent;
+  bit        ready_pattern [$];
+
+  always @(negedge clk) begin
+    bit ready;
+    int length;
+    int index;
+    ready = 1;
+    length = ready_pattern.size();
+    if (ready_mode == READY_LOW)
+      ready = 0;
+    else if (ready_mode == READY_RANDOM)
+      ready = bench::chance(ready_percent);
+    else if (ready_mode == READY_PATTERN) begin
+      index = int'(cycle % longint'(length));
+      ready = ready_pattern[index];
+    end
+    rec_ready = ready;
+  end
+
+  // ------------------------------------------------------------------
+  // Comparison with the model and logs of what the ports show
+
+  int        trig_count [SLOTS];
+  int        trig_total;
+  int        record_count [SLOTS][4];
+  int        hit_records [SLOTS];
+  int        field_records [SLOTS];
+  bit [31:0] record_log [$];
+  longint    record_cycle [$];
+  longint    trig_cycle_log [$];
+  int        latency_max;
+  int        latency_min;
+  int        latency_count;
+  longint    latency_from;
+
+  always @(posedge clk)
+    cycle++;
+
+  always @(negedge clk) begin
+    if (judge_clk) begin
+      if ({trig_valid, trig_pos, trig_slot} !== {model_trig_valid, model_trig_pos, model_trig_slot}) begin
+        mismatches++;
+        mismatch_cycles++;
+        $display("MISMATCH cycle %0d trigger: expected valid %0d pos %0d slot %b, got valid %b pos %b slot %b",
+                 cycle + 1, model_trig_valid, model_trig_pos, model_trig_slot, trig_valid, trig_pos, trig_slot);
+      end else if ((rec_valid !== model_rec_valid) || (model_rec_valid && (rec_data !== model_rec_data))) begin
+        mismatches++;
+        mismatch_cycles++;
+        $display("MISMATCH cycle %0d record: expected valid %0d data %h, got valid %b data %h",
+                 cycle + 1, model_rec_valid, model_rec_data, rec_valid, rec_data);
+      end
+      if (mismatches >= MAX_MISMATCHES) begin
+        $display("%0d mismatches, stopping", mismatches);
+        bench::finish_run();
+      end
+
+      // Triggers and latency
+      if (trig_valid === 1'b1) begin
+        trig_total++;
+        trig_cycle_log.push_back(cycle + 1);
+        if (verbose)
+          $display("cycle %0d: trigger pos %0d slot %b", cycle + 1, trig_pos, trig_slot);
+        for (int i = 0; i < SLOTS; i++)
+          if (trig_slot[i])
+            trig_count[i]++;
+        if ((model_trig_valid === 1'b1) && (cycle + 1 >= latency_from)) begin
+          int latency;
+          latency = int'(cycle + 1 - u_model.trig_word);
+          if (latency > latency_max)
+            latency_max = latency;
+          if (latency < latency_min)
+            latency_min = latency;
+          latency_count++;
+        end
+      end
+
+      // Records accepted at the next edge
+      if ((rec_valid === 1'b1) && (rec_ready === 1'b1)) begin
+        int slot;
+        int kind;
+        slot = int'(rec_data[31:29]);
+        kind = int'(rec_data[28:27]);
+        if (slot < SLOTS) begin
+          record_count[slot][kind]++;
+          if (kind == KIND_FIELD) begin
+            field_records[slot]++;
+            if (rec_data[26])
+              hit_records[slot]++;
+          end
+        end
+        record_log.push_back(rec_data);
+        record_cycle.push_back(cycle + 1);
+        if (verbose)
+          $display("cycle %0d: record slot %0d kind %0d hit %0d past %0d err %0d index %0d word %h", cycle + 1,
+                   rec_data[31:29], rec_data[28:27], rec_data[26], rec_data[25], rec_data[24], rec_data[23:16],
+                   rec_data[15:0]);
+      end
+    end
+  end
+
+  // Compare the ring output in the middle of each ring cycle
+  always @(negedge ring_clk) begin
+    if (judge_ring && (ring_dout !== model_ring_dout)) begin
+      mismatches++;
+      $display("MISMATCH ring cycle at %0t: ring_dout expected %0d, got %b", $time, model_ring_dout, ring_dout);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Register ring
+
+  localparam int STREAM_ORDER [SEGMENTS] = '{1, 2, 4, 3, 0};
+
+  bit        ring_task_active;
+  bit        ring_last_update;
+  bit [47:0] ring_status [SEGMENTS];
+  bit        ring_status_fresh;
+  int        ring_transfers;
+
+  // Idle ring: no update, zeros shifted in
+  always @(negedge ring_clk) begin
+    if (!ring_task_active) begin
+      ring_upd = 0;
+      ring_din = 0;
+    end
+  end
+
+  always @(posedge ring_clk)
+    ring_last_update = (ring_upd === 1'b1) && (ring_rst_n === 1'b1);
+
+  // ------------------------------------------------------------------
+  // Settings and stimulus types
+
+  typedef struct {
+    int  protocol;
+    bit  rec_en;
+    int  lane [3];
+    int  bit_len;
+    int  sample_pt;
+    int  sjw;
+    int  uart_bits;
+    int  uart_parity;
+    bit  uart_stop2;
+    bit  cpol;
+    bit  cpha;
+    bit  ss_high;
+    bit  lsb_first;
+    int  spi_bits;
+  } slot_setup_t;
+
+  typedef struct {
+    int        slot;
+    int        index;
+    bit [15:0] mask;
+    bit [15:0] pattern;
+  } pattern_t;
+
+  slot_setup_t setup [SLOTS];
+  pattern_t    patterns [$];
+
+  typedef struct {
+    int trig [SLOTS];
+    int records [SLOTS][4];
+    int hits [SLOTS];
+    int fields [SLOTS];
+    int total;
+  } counts_t;
+
+  typedef struct {
+    int  line;
+    real bit_samples;
+    int  bits;
+    int  parity;
+    bit  stop2;
+  } uart_link_t;
+
+  localparam int UART_BAD_PARITY = 1;
+  localparam int UART_BAD_STOP = 2;
+
+  typedef struct {
+    bit        extended;
+    bit [28:0] id;
+    bit        rtr;
+    bit [3:0]  dlc;
+    bit [7:0]  data [8];
+    bit [14:0] crc_flip;
+    int        stuff_error;
+    int        form_error;
+    bit        ack;
+  } can_frame_t;
+
+  typedef struct {
+    int  line;
+    real bit_samples;
+  } can_link_t;
+
+  typedef struct {
+    int sclk;
+    int data;
+    int select;
+    bit cpol;
+    bit cpha;
+    bit ss_high;
+    bit lsb_first;
+    int bits;
+    int half;
+  } spi_link_t;
+
+  typedef struct {
+    int scl;
+    int sda;
+    int quarter;
+  } i2c_link_t;
+
+  // ------------------------------------------------------------------
+  // Bench steps, kept in a class so that the simulator compiles each
+  // one once instead of inlining it at every call
+
+  class bench;
+
+    static function int unsigned random32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 17;
+      random_state ^= random_state << 5;
+      return random_state;
+    endfunction
+
+    static function int random_range(int low, int high);
+      return low + int'(random32() % (high - low + 1));
+    endfunction
+
+    static function bit chance(int percent);
+      return int'(random32() % 100) < percent;
+    endfunction
+
+    // Errors and progress
+    static function void fail(string message);
+      errors++;
+      $display("ERROR cycle %0d: %s", cycle + 1, message);
+    endfunction
+
+    static function void progress(string message);
+      $display("[%0t] %s: %s", $time, test_name, message);
+    endfunction
+
+    static function void check(bit condition, string message);
+      if (!condition)
+        fail(message);
+    endfunction
+
+    static function longint line_end(int l);
+      return (line_tail[l] > sample_base) ? line_tail[l] : sample_base;
+    endfunction
+
+    static function void line_hold(int l, bit value, int samples);
+      longint tail;
+      tail = line_end(l);
+      if (tail + samples - sample_base >= LINE_CAPACITY) begin
+        fail($sformatf("line %0d: more stimulus queued than the buffer holds", l));
+        return;
+      end
+      for (int i = 0; i < samples; i++)
+        line_samples[l][int'((tail + i) % LINE_CAPACITY)] = value;
+      line_tail[l] = tail + samples;
+      if (samples > 0)
+        line_level[l] = value;
+    endfunction
+
+    // Drop queued samples from `at` on
+    static function void line_truncate(int l, longint at);
+      if ((at > sample_base) && (at < line_tail[l])) begin
+        line_tail[l] = at;
+        line_level[l] = line_samples[l][int'((at - 1) % LINE_CAPACITY)];
+      end
+    endfunction
+
+    static function void line_pad(int l, longint end_time);
+      line_hold(l, line_level[l], int'(end_time - line_end(l)));
+    endfunction
+
+    static function void lines_align(int lines [$]);
+      longint latest;
+      latest = 0;
+      foreach (lines[i])
+        if (line_end(lines[i]) > latest)
+          latest = line_end(lines[i]);
+      foreach (lines[i])
+        line_pad(lines[i], latest);
+    endfunction
+
+    static function void line_flip(int l, longint at);
+      if ((at >= sample_base) && (at < line_tail[l]))
+        line_samples[l][int'(at % LINE_CAPACITY)] = !line_samples[l][int'(at % LINE_CAPACITY)];
+    endfunction
+
+    static function bit lines_busy();
+      for (int l = 0; l < LINES; l++)
+        if (line_tail[l] > sample_base)
+          return 1;
+      return 0;
+    endfunction
+
+    static function bit [47:0] frame_config(int addr, bit [31:0] value);
+      return {2'd1, 6'd0, 8'(addr), value};
+    endfunction
+
+    static function bit [47:0] frame_pattern(int index, bit [15:0] mask, bit [15:0] pattern);
+      return {2'd2, 6'd0, 8'(index), mask, pattern};
+    endfunction
+
+    static function void frames_clear(ref bit [47:0] frames [SEGMENTS]);
+      for (int g = 0; g < SEGMENTS; g++)
+        frames[g] = 48'd0;
+    endfunction
+
+    // Shift 240 bits (after `extra` leading fill bits) and pulse ring_upd.
+    // The status frames read on the way are kept when the previous ring
+    // cycle was an update.
+    static task ring_transfer(input bit [47:0] frames [SEGMENTS], input int extra = 0);
+      bit        stream_in [$];
+      bit [239:0] stream_out;
+      bit        fresh;
+      ring_task_active = 1;
+      for (int i = 0; i < extra; i++)
+        stream_in.push_back(0);
+      for (int k = 0; k < SEGMENTS; k++)
+        for (int b = 0; b < 48; b++)
+          stream_in.push_back(frames[STREAM_ORDER[k]][b]);
+      fresh = 0;
+      for (int i = 0; i < stream_in.size(); i++) begin
+        @(negedge ring_clk);
+        if (i == 0)
+          fresh = ring_last_update;
+        if (i < 240)
+          stream_out[i] = ring_dout;
+        ring_din = stream_in[i];
+        ring_upd = 0;
+      end
+      @(negedge ring_clk);
+      ring_din = 0;
+      ring_upd = 1;
+      @(posedge ring_clk);
+      ring_task_active = 0;
+      ring_transfers++;
+      for (int k = 0; k < SEGMENTS; k++)
+        ring_status[STREAM_ORDER[k]] = stream_out[48*k +: 48];
+      ring_status_fresh = fresh;
+    endtask
+
+    // Start a transfer now so that its update edge falls at or after `at`
+    static task ring_transfer_at(input bit [47:0] frames [SEGMENTS], input realtime at);
+      int extra;
+      @(negedge ring_clk);
+      extra = int'((at - $realtime - 240.0 * ring_period_ns) / ring_period_ns + 0.999);
+      if (extra < 0)
+        extra = 0;
+      ring_transfer(frames, extra);
+    endtask
+
+    // Read the status frames of the last update with a no-operation transfer
+    static task ring_read();
+      bit [47:0] frames [SEGMENTS];
+      frames_clear(frames);
+      ring_transfer(frames);
+    endtask
+
+    static function void expect_status(int g, int code, string what);
+      bit [47:0] frame;
+      frame = ring_status[g];
+      if (!ring_status_fresh) begin
+        fail($sformatf("%s: status of segment %0d was not read right after an update", what, g));
+        return;
+      end
+      if ((frame[2:0] != 3'(code)) || (frame[11:8] != 4'(g)) || (frame[47:12] != 0) || (frame[7:5] != 0))
+        fail($sformatf("%s: segment %0d status frame %h, expected status %0d", what, g, frame, code));
+    endfunction
+
+    static function void expect_ready_bit(int g, bit ready, string what);
+      if (ring_status[g][4] != ready)
+        fail($sformatf("%s: segment %0d main_ready %0d, expected %0d", what, g, ring_status[g][4], ready));
+    endfunction
+
+    static function realtime clk_edge_time(longint edge_number);
+      return clk_period_ns / 2.0 + real'(edge_number - 1) * clk_period_ns;
+    endfunction
+
+    static task main_reset_assert();
+      @(negedge clk);
+      #(clk_period_ns / 4.0);
+      rst_n = 0;
+      #(0.1);
+      check((trig_valid === 1'b0) && (rec_valid === 1'b0), "trig_valid and rec_valid low at once in rst_n");
+    endtask
+
+    static task main_reset_release();
+      @(negedge clk);
+      #(clk_period_ns / 4.0);
+      rst_n = 1;
+    endtask
+
+    static task ring_reset_assert();
+      @(negedge ring_clk);
+      #(ring_period_ns / 4.0);
+      ring_rst_n = 0;
+      #(0.1);
+      check(ring_dout === 1'b0, "ring_dout low at once in ring_rst_n");
+    endtask
+
+    static task ring_reset_release();
+      @(negedge ring_clk);
+      #(ring_period_ns / 4.0);
+      ring_rst_n = 1;
+      repeat (3)
+        @(posedge ring_clk);
+    endtask
+
+    // Reset both domains and wait for main ready
+    static task reset_all();
+      progress("reset");
+      main_reset_assert();
+      ring_reset_assert();
+      repeat (4)
+        @(negedge clk);
+      judge_clk = 1;
+      judge_ring = 1;
+      ring_reset_release();
+      main_reset_release();
+      wait_cycles(300);
+    endtask
+
+    static function bit [31:0] mode_value(slot_setup_t s);
+      bit [31:0] value;
+      value = 0;
+      value[1:0] = 2'(s.protocol);
+      value[2] = s.rec_en;
+      value[7:4] = 4'(s.uart_bits);
+      value[9:8] = 2'(s.uart_parity);
+      value[10] = s.uart_stop2;
+      value[12] = s.cpol;
+      value[13] = s.cpha;
+      value[14] = s.ss_high;
+      value[15] = s.lsb_first;
+      value[20:16] = 5'(s.spi_bits);
+      return value;
+    endfunction
+
+    static function bit [31:0] lanes_value(slot_setup_t s);
+      return {11'd0, 5'(s.lane[2]), 3'd0, 5'(s.lane[1]), 3'd0, 5'(s.lane[0])};
+    endfunction
+
+    static function slot_setup_t uart_setup(int line, int n, int sp, int bits, int parity, bit stop2);
+      slot_setup_t s;
+      s = '{default: 0};
+      s.protocol = PROTOCOL_UART;
+      s.rec_en = 1;
+      s.lane = '{line, 0, 0};
+      s.bit_len = n;
+      s.sample_pt = sp;
+      s.uart_bits = bits;
+      s.uart_parity = parity;
+      s.uart_stop2 = stop2;
+      return s;
+    endfunction
+
+    static function slot_setup_t can_setup(int line, int n, int sp, int sjw_value);
+      slot_setup_t s;
+      s = '{default: 0};
+      s.protocol = PROTOCOL_CAN;
+      s.rec_en = 1;
+      s.lane = '{line, 0, 0};
+      s.bit_len = n;
+      s.sample_pt = sp;
+      s.sjw = sjw_value;
+      return s;
+    endfunction
+
+    static function slot_setup_t spi_setup(int sclk, int data, int select, bit cpol, bit cpha,
+                                              bit ss_high, bit lsb_first, int bits);
+      slot_setup_t s;
+      s = '{default: 0};
+      s.protocol = PROTOCOL_SPI;
+      s.rec_en = 1;
+      s.lane = '{sclk, data, select};
+      s.cpol = cpol;
+      s.cpha = cpha;
+      s.ss_high = ss_high;
+      s.lsb_first = lsb_first;
+      s.spi_bits = bits;
+      return s;
+    endfunction
+
+    static function slot_setup_t i2c_setup(int scl, int sda);
+      slot_setup_t s;
+      s = '{default: 0};
+      s.protocol = PROTOCOL_I2C;
+      s.rec_en = 1;
+      s.lane = '{scl, sda, 0};
+      return s;
+    endfunction
+
+    static function void add_pattern(int slot, int index, bit [15:0] mask, bit [15:0] pattern);
+      pattern_t p;
+      p.slot = slot;
+      p.index = index;
+      p.mask = mask;
+      p.pattern = pattern;
+      patterns.push_back(p);
+    endfunction
+
+    // Check the statuses of the transfer before this one
+    static function void expect_pending(bit [47:0] previous [SEGMENTS], string what);
+      if (!ring_status_fresh)
+        return;
+      for (int g = 0; g < SEGMENTS; g++)
+        if ((previous[g][47:46] == 1) || (previous[g][47:46] == 2))
+          expect_status(g, STATUS_PENDING, what);
+    endfunction
+
+    static task transfer_checked(input bit [47:0] frames [SEGMENTS], ref bit [47:0] previous [SEGMENTS], input string what);
+      ring_transfer(frames);
+      expect_pending(previous, what);
+      previous = frames;
+    endtask
+
+    // Load the registers of the slots in `slots`, the global registers, the
+    // queued patterns, and finally the enables
+    static task configure(input bit [3:0] slots, input bit [3:0] mask_value, input int holdoff_value,
+                             input bit [3:0] enables);
+      bit [47:0] frames [SEGMENTS];
+      bit [47:0] previous [SEGMENTS];
+      int rounds;
+      int taken [SLOTS];
+      bit any_sjw;
+      progress($sformatf("configure slots %b, enable %b", slots, enables));
+      frames_clear(previous);
+
+      frames_clear(frames);
+      frames[0] = frame_config(0, 32'(mask_value));
+      for (int i = 0; i < SLOTS; i++)
+        if (slots[i])
+          frames[i+1] = frame_config(1, mode_value(setup[i]));
+      transfer_checked(frames, previous, "MODE");
+
+      frames_clear(frames);
+      frames[0] = frame_config(1, 32'(holdoff_value));
+      for (int i = 0; i < SLOTS; i++)
+        if (slots[i])
+          frames[i+1] = frame_config(2, lanes_value(setup[i]));
+      transfer_checked(frames, previous, "LANES");
+
+      any_sjw = 0;
+      for (int i = 0; i < SLOTS; i++)
+        if (slots[i] && ((setup[i].protocol == PROTOCOL_UART) || (setup[i].protocol == PROTOCOL_CAN))) begin
+          any_sjw = 1;
+        end
+      if (any_sjw) begin
+        frames_clear(frames);
+        for (int i = 0; i < SLOTS; i++)
+          if (slots[i])
+            frames[i+1] = frame_config(3, 32'(setup[i].bit_len));
+        transfer_checked(frames, previous, "BIT_LEN");
+
+        frames_clear(frames);
+        for (int i = 0; i < SLOTS; i++)
+          if (slots[i])
+            frames[i+1] = frame_config(4, 32'(setup[i].sample_pt));
+        transfer_checked(frames, previous, "SAMPLE_PT");
+
+        frames_clear(frames);
+        for (int i = 0; i < SLOTS; i++)
+          if (slots[i])
+            frames[i+1] = frame_config(5, 32'(setup[i].sjw));
+        transfer_checked(frames, previous, "SJW");
+      end
+
+      // Patterns, one per slot and transfer
+      rounds = 0;
+      for (int i = 0; i < SLOTS; i++)
+        taken[i] = 0;
+      foreach (patterns[k])
+        if ((taken[patterns[k].slot] + 1) > rounds)
+          rounds = ++taken[patterns[k].slot];
+        else
+          taken[patterns[k].slot]++;
+      for (int r = 0; r < rounds; r++) begin
+        frames_clear(frames);
+        for (int i = 0; i < SLOTS; i++) begin
+          int seen;
+          seen = 0;
+          foreach (patterns[k]) begin
+            if (patterns[k].slot == i) begin
+              if (seen == r)
+                frames[i+1] = frame_pattern(patterns[k].index, patterns[k].mask, patterns[k].pattern);
+              seen++;
+            end
+          end
+        end
+        transfer_checked(frames, previous, "pattern");
+      end
+      patterns.delete();
+
+      frames_clear(frames);
+      for (int i = 0; i < SLOTS; i++)
+        if (slots[i])
+          frames[i+1] = frame_config(0, 32'(enables[i]));
+      transfer_checked(frames, previous, "ENABLE");
+      wait_cycles(20);
+    endtask
+
+    // One register write per listed slot, then the final outcome read back
+    static task write_and_read(input bit [47:0] frames [SEGMENTS], output bit [47:0] first [SEGMENTS]);
+      ring_transfer(frames);
+      ring_read();
+      first = ring_status;
+      ring_read();
+    endtask
+
+    static task wait_cycles(int n);
+      repeat (n)
+        @(negedge clk);
+    endtask
+
+    static task wait_until_cycle(longint target);
+      while (cycle + 1 < target)
+        @(negedge clk);
+    endtask
+
+    // Let the lines run dry, then let triggers and records come out
+    static task wait_traffic_done(int limit_cycles = 200000);
+      int waited;
+      waited = 0;
+      while (lines_busy() && (waited < limit_cycles)) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(!lines_busy(), "traffic did not finish in time");
+      wait_cycles(40);
+    endtask
+
+    static task wait_records_drained(int limit_cycles = 20000);
+      int waited;
+      bit empty;
+      waited = 0;
+      empty = 0;
+      while (!empty && (waited < limit_cycles)) begin
+        empty = (u_model.out_queue.size() == 0) && (u_model.flight_data.size() == 0);
+        for (int i = 0; i < SLOTS; i++)
+          if ((u_model.buffer[i].size() > 0) || u_model.lost_pending[i])
+            empty = 0;
+        @(negedge clk);
+        waited++;
+      end
+      check(empty, "records not drained in time");
+      wait_cycles(10);
+    endtask
+
+    static function counts_t counts_now();
+      counts_t c;
+      for (int i = 0; i < SLOTS; i++) begin
+        c.trig[i] = trig_count[i];
+        c.hits[i] = hit_records[i];
+        c.fields[i] = field_records[i];
+        for (int k = 0; k < 4; k++)
+          c.records[i][k] = record_count[i][k];
+      end
+      c.total = trig_total;
+      return c;
+    endfunction
+
+    static function counts_t counts_since(counts_t earlier);
+      counts_t c;
+      c = counts_now();
+      for (int i = 0; i < SLOTS; i++) begin
+        c.trig[i] -= earlier.trig[i];
+        c.hits[i] -= earlier.hits[i];
+        c.fields[i] -= earlier.fields[i];
+        for (int k = 0; k < 4; k++)
+          c.records[i][k] -= earlier.records[i][k];
+      end
+      c.total -= earlier.total;
+      return c;
+    endfunction
+
+    static function void show_counts(string what, counts_t c);
+      for (int i = 0; i < SLOTS; i++)
+        progress($sformatf("%s slot %0d: %0d triggers, %0d fields (%0d hit), %0d END, %0d ERROR, %0d LOST",
+                           what, i, c.trig[i], c.fields[i], c.hits[i], c.records[i][KIND_END],
+                           c.records[i][KIND_ERROR], c.records[i][KIND_LOST]));
+    endfunction
+
+    static function int uart_length(uart_link_t u);
+      return 1 + u.bits + ((u.parity != 0) ? 1 : 0) + (u.stop2 ? 2 : 1);
+    endfunction
+
+    // Append one character and return the time of its start edge
+    static function longint uart_char(uart_link_t u, int data, int flags = 0, int last_stop_samples = 0);
+      bit     frame [$];
+      bit     parity;
+      longint start;
+      int     stops;
+      frame.push_back(0);
+      parity = 0;
+      for (int i = 0; i < u.bits; i++) begin
+        frame.push_back(data[i]);
+        parity ^= data[i];
+      end
+      if (u.parity != 0) begin
+        if (u.parity == 2)
+          parity = !parity;
+        if ((flags & UART_BAD_PARITY) != 0)
+          parity = !parity;
+        frame.push_back(parity);
+      end
+      stops = u.stop2 ? 2 : 1;
+      for (int k = 0; k < stops; k++)
+        frame.push_back(!(((flags & UART_BAD_STOP) != 0) && (k == stops - 1)));
+      start = line_end(u.line);
+      for (int k = 0; k < frame.size(); k++) begin
+        int from;
+        int to;
+        from = int'(real'(k) * u.bit_samples);
+        to = int'(real'(k + 1) * u.bit_samples);
+        if ((k == frame.size() - 1) && (last_stop_samples > 0))
+          to = from + last_stop_samples;
+        line_hold(u.line, frame[k], to - from);
+      end
+      return start;
+    endfunction
+
+    static function void uart_idle(uart_link_t u, real bits);
+      line_hold(u.line, 1, int'(bits * u.bit_samples));
+    endfunction
+
+    // Random bursts up to `end_time`; `favourites` are sent often
+    static function void uart_traffic(uart_link_t u, longint end_time, int favourites [$], int glitch_percent = 0);
+      while (line_end(u.line) < end_time) begin
+        int burst;
+        burst = random_range(1, 6);
+        for (int b = 0; b < burst; b++) begin
+          int data;
+          longint start;
+          if ((favourites.size() > 0) && chance(40))
+            data = favourites[random_range(0, favourites.size() - 1)];
+          else
+            data = int'(random32() & ((1 << u.bits) - 1));
+          start = uart_char(u, data);
+          if (chance(glitch_percent))
+            line_flip(u.line, start + random_range(2, int'(u.bit_samples * 8.0)));
+          if (chance(50))
+            uart_idle(u, real'(random_range(0, 2)));
+        end
+        uart_idle(u, real'(uart_length(u) + random_range(1, 6)));
+      end
+    endfunction
+
+    static function can_frame_t can_frame(bit extended, int id, bit rtr, int dlc);
+      can_frame_t f;
+      f = '{default: 0};
+      f.extended = extended;
+      f.id = 29'(id);
+      f.rtr = rtr;
+      f.dlc = 4'(dlc);
+      for (int i = 0; i < 8; i++)
+        f.data[i] = 8'(random32());
+      f.ack = 0;
+      return f;
+    endfunction
+
+    static function can_frame_t can_random_frame();
+      can_frame_t f;
+      f = can_frame(chance(30), chance(50) ? 32'h123 : int'(random32() & 32'h1FFFFFFF), chance(10), random_range(0, 9));
+      if (!f.extended)
+        f.id = f.id & 29'h7FF;
+      return f;
+    endfunction
+
+    // Stuffed bit stream from SOF to the end of frame
+    static function void can_bits(can_frame_t f, ref bit stream [$]);
+      bit        raw [$];
+      bit [14:0] crc;
+      int        bytes;
+      bit        run_value;
+      int        run_len;
+      int        stuff_count;
+      raw.push_back(0);
+      if (!f.extended) begin
+        for (int i = 10; i >= 0; i--)
+          raw.push_back(f.id[i]);
+        raw.push_back(f.rtr);
+        raw.push_back(0);
+        raw.push_back(0);
+      end else begin
+        for (int i = 28; i >= 18; i--)
+          raw.push_back(f.id[i]);
+        raw.push_back(1);
+        raw.push_back(1);
+        for (int i = 17; i >= 0; i--)
+          raw.push_back(f.id[i]);
+        raw.push_back(f.rtr);
+        raw.push_back(0);
+        raw.push_back(0);
+      end
+      for (int i = 3; i >= 0; i--)
+        raw.push_back(f.dlc[i]);
+      bytes = f.rtr ? 0 : ((f.dlc > 8) ? 8 : int'(f.dlc));
+      for (int b = 0; b < bytes; b++)
+        for (int i = 7; i >= 0; i--)
+          raw.push_back(f.data[b][i]);
+      crc = 0;
+      foreach (raw[k])
+        crc = crc15_step(crc, raw[k]);
+      crc ^= f.crc_flip;
+      for (int i = 14; i >= 0; i--)
+        raw.push_back(crc[i]);
+
+      // Stuff from SOF to the last CRC bit
+      stream.delete();
+      run_value = 0;
+      run_len = 0;
+      stuff_count = 0;
+      foreach (raw[k]) begin
+        stream.push_back(raw[k]);
+        if (raw[k] == run_value) begin
+          run_len++;
+        end else begin
+          run_value = raw[k];
+          run_len = 1;
+        end
+        if (run_len == 5) begin
+          bit stuff;
+          stuff_count++;
+          stuff = !run_value;
+          if (stuff_count == f.stuff_error)
+            stuff = run_value;
+          stream.push_back(stuff);
+          run_value = stuff;
+          run_len = 1;
+        end
+      end
+
+      // Delimiters and end of frame
+      stream.push_back(f.form_error != 1);
+      stream.push_back(f.ack);
+      stream.push_back(f.form_error != 2);
+      for (int i = 0; i < 7; i++)
+        stream.push_back(f.form_error != (3 + i));
+    endfunction
+
+    // Send a stuffed stream; bit `adjust_bit` is made `adjust` samples longer
+    static function longint can_send(can_link_t c, bit stream [$], int adjust_bit = -1, int adjust = 0,
+                                        real drift_samples = 0.0);
+      longint start;
+      int offset;
+      real bit_samples;
+      bit_samples = (drift_samples != 0.0) ? drift_samples : c.bit_samples;
+      start = line_end(c.line);
+      offset = 0;
+      for (int k = 0; k < stream.size(); k++) begin
+        int from;
+        int to;
+        from = int'(real'(k) * bit_samples) + offset;
+        if (k == adjust_bit)
+          offset += adjust;
+        to = int'(real'(k + 1) * bit_samples) + offset;
+        line_hold(c.line, stream[k], to - from);
+      end
+      return start;
+    endfunction
+
+    static function void can_idle(can_link_t c, int bits);
+      line_hold(c.line, 1, int'(real'(bits) * c.bit_samples));
+    endfunction
+
+    // Error flag and delimiter after a frame with an error
+    static function void can_error_flag(can_link_t c);
+      line_hold(c.line, 0, int'(6.0 * c.bit_samples));
+      can_idle(c, 14);
+    endfunction
+
+    static function bit can_has_error(can_frame_t f);
+      return (f.crc_flip != 0) || (f.stuff_error != 0) || (f.form_error != 0);
+    endfunction
+
+    static function void can_traffic(can_link_t c, longint end_time, int error_percent = 0);
+      while (line_end(c.line) < end_time) begin
+        can_frame_t f;
+        bit stream [$];
+        f = can_random_frame();
+        if (chance(error_percent)) begin
+          case (random_range(0, 2))
+            0: f.crc_flip = 15'(1 << random_range(0, 14));
+            1: f.stuff_error = 1;
+            default: f.form_error = random_range(1, 9);
+          endcase
+        end
+        can_bits(f, stream);
+        void'(can_send(c, stream));
+        if (can_has_error(f))
+          can_error_flag(c);
+        else
+          can_idle(c, random_range(3, 8));
+      end
+    endfunction
+
+    static function void spi_hold(spi_link_t p, bit sclk, bit data, bit selected, int samples);
+      line_hold(p.sclk, sclk, samples);
+      line_hold(p.data, data, samples);
+      line_hold(p.select, selected ? p.ss_high : !p.ss_high, samples);
+    endfunction
+
+    static function void spi_align(spi_link_t p);
+      lines_align('{p.sclk, p.data, p.select});
+    endfunction
+
+    static function bit spi_bit_of(spi_link_t p, int word, int k);
+      return p.lsb_first ? word[k] : word[p.bits - 1 - k];
+    endfunction
+
+    // One transfer: select, `lead` samples, the words, `tail` samples, deselect
+    static function void spi_transfer(spi_link_t p, int words [$], int lead = 12, int tail = 12, int cut_bits = 0);
+      bit data;
+      int total;
+      spi_align(p);
+      data = line_level[p.data];
+      if (!p.cpha)
+        data = (words.size() > 0) ? spi_bit_of(p, words[0], 0) : data;
+      spi_hold(p, p.cpol, data, 1, lead);
+      total = words.size() * p.bits - cut_bits;
+      for (int n = 0; n < total; n++) begin
+        int word;
+        int k;
+        word = words[n / p.bits];
+        k = n % p.bits;
+        if (!p.cpha) begin
+          spi_hold(p, !p.cpol, data, 1, p.half);
+          if (n + 1 < total)
+            data = spi_bit_of(p, words[(n + 1) / p.bits], (n + 1) % p.bits);
+          spi_hold(p, p.cpol, data, 1, p.half);
+        end else begin
+          data = spi_bit_of(p, word, k);
+          spi_hold(p, !p.cpol, data, 1, p.half);
+          spi_hold(p, p.cpol, data, 1, p.half);
+        end
+      end
+      spi_hold(p, p.cpol, data, 1, tail);
+      spi_hold(p, p.cpol, data, 0, 1);
+    endfunction
+
+    static function void spi_gap(spi_link_t p, int samples);
+      spi_align(p);
+      spi_hold(p, p.cpol, line_level[p.data], 0, samples);
+    endfunction
+
+    static function void spi_traffic(spi_link_t p, longint end_time, int favourites [$]);
+      while (line_end(p.sclk) < end_time) begin
+        int words [$];
+        int count;
+        count = random_range(1, 6);
+        for (int w = 0; w < count; w++)
+          if ((favourites.size() > 0) && chance(40))
+            words.push_back(favourites[random_range(0, favourites.size() - 1)]);
+          else
+            words.push_back(int'(random32() & ((1 << p.bits) - 1)));
+        spi_transfer(p, words, random_range(8, 20), random_range(8, 20));
+        spi_gap(p, random_range(16, 48));
+      end
+    endfunction
+
+    static function void i2c_hold(i2c_link_t p, bit scl, bit sda, int samples);
+      line_hold(p.scl, scl, samples);
+      line_hold(p.sda, sda, samples);
+    endfunction
+
+    static function void i2c_align(i2c_link_t p);
+      lines_align('{p.scl, p.sda});
+    endfunction
+
+    // START from an idle bus, or a repeated START after a bit
+    static function void i2c_start(i2c_link_t p);
+      i2c_align(p);
+      if (line_level[p.scl]) begin
+        i2c_hold(p, 1, 1, p.quarter);
+      end else begin
+        i2c_hold(p, 0, line_level[p.sda], 2);
+        i2c_hold(p, 0, 1, 2 * p.quarter - 2);
+        i2c_hold(p, 1, 1, p.quarter);
+      end
+      i2c_hold(p, 1, 0, p.quarter);
+      i2c_hold(p, 0, 0, 2);
+    endfunction
+
+    // One bit: SCL low with SDA changed after the fall, then SCL high
+    static function longint i2c_bit(i2c_link_t p, bit value, int extra_low = 0);
+      longint rise;
+      i2c_hold(p, 0, line_level[p.sda], 2);
+      i2c_hold(p, 0, value, 2 * p.quarter - 2 + extra_low);
+      rise = line_end(p.scl);
+      i2c_hold(p, 1, value, 2 * p.quarter);
+      return rise;
+    endfunction
+
+    static function void i2c_byte(i2c_link_t p, int value, bit ack);
+      for (int i = 7; i >= 0; i--)
+        void'(i2c_bit(p, value[i]));
+      void'(i2c_bit(p, ack));
+    endfunction
+
+    static function void i2c_stop(i2c_link_t p);
+      i2c_hold(p, 0, line_level[p.sda], 2);
+      i2c_hold(p, 0, 0, 2 * p.quarter - 2);
+      i2c_hold(p, 1, 0, p.quarter);
+      i2c_hold(p, 1, 1, 2 * p.quarter);
+    endfunction
+
+    static function void i2c_transaction(i2c_link_t p, int address, int data [$], bit stop = 1);
+      i2c_start(p);
+      i2c_byte(p, address, 0);
+      foreach (data[k])
+        i2c_byte(p, data[k], (k == data.size() - 1) ? 1'b1 : 1'b0);
+      if (stop)
+        i2c_stop(p);
+    endfunction
+
+    static function void i2c_idle(i2c_link_t p, int samples);
+      i2c_align(p);
+      i2c_hold(p, 1, 1, samples);
+    endfunction
+
+    static function void i2c_traffic(i2c_link_t p, longint end_time, int favourites [$]);
+      while (line_end(p.scl) < end_time) begin
+        int data [$];
+        int address;
+        address = chance(50) ? 8'hA0 : int'(random32() & 8'hFF);
+        for (int k = random_range(0, 4); k > 0; k--)
+          data.push_back(((favourites.size() > 0) && chance(40)) ? favourites[random_range(0, favourites.size() - 1)]
+                                                                 : int'(random32() & 8'hFF));
+        i2c_transaction(p, address, data, chance(75));
+        if (line_level[p.sda] == 1)
+          i2c_idle(p, random_range(8, 40));
+      end
+      if (!line_level[p.scl] || !line_level[p.sda]) begin
+        i2c_stop(p);
+        i2c_idle(p, 16);
+      end
+    endfunction
+
+    static function void noise_traffic(int lines [$], longint end_time);
+      foreach (lines[k]) begin
+        while (line_end(lines[k]) < end_time)
+          line_hold(lines[k], chance(50), random_range(4, 120));
+      end
+    endfunction
+
+    // Sustained workload: four protocols in four slots, records drained
+    // with short stalls; gives the throughput and latency figures and the
+    // activity for power.
+    static task test_workload();
+      uart_link_t u;
+      can_link_t  c;
+      spi_link_t  p;
+      i2c_link_t  q;
+      longint     start_cycle;
+      longint     end_cycle;
+      longint     end_time;
+      counts_t    base;
+      counts_t    got;
+      real        words_per_cycle;
+
+      reset_all();
+      setup[0] = uart_setup(0, 16, 8, 8, 0, 0);
+      setup[1] = can_setup(1, 16, 10, 2);
+      setup[2] = spi_setup(2, 3, 4, 0, 0, 0, 0, 8);
+      setup[3] = i2c_setup(5, 6);
+      add_pattern(0, 0, 16'h01F0, 16'h0040);
+      add_pattern(0, 2, 16'hFFFF, 16'h0055);
+      add_pattern(1, 0, 16'h1FFF, 16'(32'h123 << 2));
+      add_pattern(1, 2, 16'h00FF, 16'h00A5);
+      add_pattern(2, 0, 16'h00F0, 16'h0030);
+      add_pattern(2, 1, 16'h00FF, 16'h00A5);
+      add_pattern(3, 0, 16'h01FF, 16'h00A0);
+      add_pattern(3, 1, 16'h00FF, 16'h003C);
+      configure(4'b1111, 4'b1111, 0, 4'b1111);
+      ready_mode = READY_RANDOM;
+      ready_percent = 90;
+
+      u = '{0, 16.0, 8, 0, 0};
+      c = '{1, 16.0};
+      p = '{2, 3, 4, 0, 0, 0, 0, 8, 8};
+      q = '{5, 6, 4};
+      uart_idle(u, 12.0);
+      can_idle(c, 12);
+      spi_gap(p, 16);
+      i2c_idle(q, 16);
+      end_time = sample_base + 8 * 4000;
+      uart_traffic(u, end_time, '{8'h41, 8'h4F, 8'h55}, 5);
+      can_traffic(c, end_time);
+      spi_traffic(p, end_time, '{8'h35, 8'hA5});
+      i2c_traffic(q, end_time, '{8'h3C});
+      noise_traffic('{7, 13, 14, 15, 16, 17, 18, 19}, end_time);
+
+      start_cycle = cycle + 1;
+      latency_from = start_cycle;
+      latency_max = 0;
+      latency_min = 1000;
+      latency_count = 0;
+      mismatch_cycles = 0;
+      base = counts_now();
+      progress("traffic running");
+      wait_traffic_done();
+      end_cycle = cycle + 1;
+      wait_records_drained();
+      got = counts_since(base);
+      show_counts("workload", got);
+      for (int i = 0; i < SLOTS; i++) begin
+        check(got.trig[i] > 0, $sformatf("slot %0d raised no trigger", i));
+        check(got.fields[i] > 20, $sformatf("slot %0d recorded too few fields", i));
+      end
+
+      words_per_cycle = real'((end_cycle - start_cycle) - mismatch_cycles) / real'(end_cycle - start_cycle);
+      $display("FIGURE words_per_cycle %0.3f", words_per_cycle);
+      $display("FIGURE trigger_latency %0d", latency_max);
+      $display("FIGURE trigger_latency_spread %0d", latency_max - latency_min);
+      progress($sformatf("%0d cycles of traffic, %0d triggers timed", end_cycle - start_cycle, latency_count));
+      check(latency_count > 0, "no trigger was timed");
+    endtask
+
+    // Setup used by several runs: UART, CAN, SPI and I2C on their own lines
+    static function void standard_setup();
+      setup[0] = uart_setup(0, 16, 8, 8, 0, 0);
+      setup[1] = can_setup(1, 16, 10, 2);
+      setup[2] = spi_setup(2, 3, 4, 0, 0, 0, 0, 8);
+      setup[3] = i2c_setup(5, 6);
+    endfunction
+
+    static function void standard_traffic(longint end_time);
+      uart_link_t u;
+      can_link_t  c;
+      spi_link_t  p;
+      i2c_link_t  q;
+      u = '{0, 16.0, 8, 0, 0};
+      c = '{1, 16.0};
+      p = '{2, 3, 4, 0, 0, 0, 0, 8, 8};
+      q = '{5, 6, 4};
+      uart_traffic(u, end_time, '{8'h41, 8'h55});
+      can_traffic(c, end_time);
+      spi_traffic(p, end_time, '{8'h35, 8'hA5});
+      i2c_traffic(q, end_time, '{8'h3C});
+    endfunction
+
+    static function void standard_patterns();
+      add_pattern(0, 0, 16'h01F0, 16'h0040);
+      add_pattern(1, 0, 16'h1FFF, 16'(32'h123 << 2));
+      add_pattern(2, 1, 16'h00FF, 16'h00A5);
+      add_pattern(3, 0, 16'h01FF, 16'h00A0);
+    endfunction
+
+    // Each reset alone in mid-traffic, with an access in the first cycle
+    // after it ends. Covers R3, m7, m8 and the second review's cases 3
+    // (rst_n during a ring transfer), 4 (ring_rst_n during a transfer) and
+    // 5 (a pattern loaded soon after rst_n).
+    static task test_resets();
+      bit [47:0] frames [SEGMENTS];
+      bit [47:0] first [SEGMENTS];
+      counts_t   base;
+      counts_t   got;
+
+      reset_all();
+      standard_setup();
+      standard_patterns();
+      configure(4'b1111, 4'b1111, 0, 4'b1111);
+      ready_mode = READY_RANDOM;
+      ready_percent = 80;
+      standard_traffic(sample_base + 8 * 12000);
+
+      // rst_n alone while a ring transfer is being shifted in
+      wait_cycles(800);
+      progress("rst_n alone in mid-traffic, ring updates while it is held");
+      fork
+        begin
+          frames_clear(frames);
+          frames[0] = frame_config(0, 32'h5);
+          frames[1] = frame_config(0, 32'h1);
+          frames[3] = frame_pattern(1, 16'h0000, 16'h0000);
+          ring_transfer(frames);
+        end
+        begin
+          wait_cycles(200);
+          main_reset_assert();
+        end
+      join
+      base = counts_now();
+
+      // A second update while rst_n is held is refused as well
+      frames_clear(frames);
+      frames[2] = frame_config(0, 32'h1);
+      frames[4] = frame_pattern(0, 16'h0000, 16'h0000);
+      ring_transfer(frames);
+      expect_status(0, STATUS_NOT_READY, "update during rst_n");
+      expect_status(1, STATUS_NOT_READY, "update during rst_n");
+      expect_status(3, STATUS_NOT_READY, "update during rst_n");
+      expect_status(4, STATUS_DONE, "slot 3 before rst_n");
+      expect_ready_bit(0, 0, "update during rst_n");
+
+      // Release rst_n just before the next update, with rec_ready high
+      frames_clear(frames);
+      frames[3] = frame_pattern(1, 16'h00FF, 16'h00A5);
+      fork
+        ring_transfer(frames);
+        begin
+          wait_cycles(600);
+          ready_mode = READY_HIGH;
+          @(posedge ring_upd);
+          #(1.0);
+          rst_n = 1;
+          progress("rst_n released, update in its first ring cycle");
+        end
+      join
+      expect_status(2, STATUS_NOT_READY, "second update during rst_n");
+      expect_status(4, STATUS_NOT_READY, "second update during rst_n");
+      ring_read();
+      expect_status(3, STATUS_NOT_READY, "pattern write right after rst_n");
+      expect_ready_bit(3, 0, "pattern write right after rst_n");
+      got = counts_since(base);
+      check(got.total == 0, "trigger after rst_n before any slot was enabled");
+      for (int i = 0; i < SLOTS; i++)
+        check(got.records[i][KIND_FIELD] == 0, $sformatf("slot %0d recorded a field after rst_n", i));
+
+      // The same pattern after main ready is accepted and effective
+      progress("reload after the sweep");
+      ring_read();
+      expect_ready_bit(0, 1, "main ready after the sweep");
+      standard_setup();
+      add_pattern(2, 1, 16'h00FF, 16'h00A5);
+      configure(4'b1111, 4'b1111, 0, 4'b0100);
+      base = counts_now();
+      wait_traffic_done();
+      got = counts_since(base);
+      show_counts("after rst_n", got);
+      check(got.trig[2] > 0, "the pattern loaded after the sweep never hit");
+      check((got.trig[0] == 0) && (got.trig[1] == 0) && (got.trig[3] == 0), "a disabled slot triggered");
+
+      // ring_rst_n alone in mid-traffic and mid-shift, ring_upd while it is held
+      standard_patterns();
+      configure(4'b1011, 4'b1111, 0, 4'b1011);
+      standard_traffic(sample_base + 8 * 3000);
+      progress("ring_rst_n alone in mid-traffic");
+      base = counts_now();
+      fork
+        begin
+          frames_clear(frames);
+          frames[1] = frame_config(0, 32'h0);
+          frames[2] = frame_config(0, 32'h0);
+          ring_transfer(frames);
+        end
+        begin
+          repeat (100)
+            @(posedge ring_clk);
+          ring_reset_assert();
+        end
+      join
+      ring_task_active = 1;
+      @(negedge ring_clk);
+      ring_upd = 1;
+      @(negedge ring_clk);
+      ring_upd = 0;
+      ring_reset_release();
+
+      // Update in the first ring cycle allowed after the release
+      @(negedge ring_clk);
+      ring_upd = 1;
+      @(posedge ring_clk);
+      ring_task_active = 0;
+      ring_read();
+      for (int g = 0; g < SEGMENTS; g++) begin
+        expect_status(g, STATUS_UNKNOWN, "first update after ring_rst_n");
+        expect_ready_bit(g, 1, "first update after ring_rst_n");
+      end
+      wait_traffic_done();
+      got = counts_since(base);
+      check((got.trig[0] > 0) && (got.trig[1] > 0) && (got.trig[3] > 0), "the clk side stopped during ring_rst_n");
+
+      // ring_rst_n right after an update that rewrites settings unchanged
+      progress("ring_rst_n during a transfer");
+      standard_traffic(sample_base + 8 * 4000);
+      frames_clear(frames);
+      frames[0] = frame_config(0, 32'hF);
+      frames[1] = frame_config(0, 32'h1);
+      frames[2] = frame_pattern(0, 16'h1FFF, 16'(32'h123 << 2));
+      frames[4] = frame_config(0, 32'h1);
+      ring_transfer(frames);
+      ring_reset_assert();
+      repeat (10)
+        @(negedge ring_clk);
+      ring_reset_release();
+      ring_read();
+      ring_read();
+      for (int g = 0; g < SEGMENTS; g++)
+        expect_status(g, STATUS_UNKNOWN, "status after ring_rst_n in a transfer");
+      base = counts_now();
+      frames_clear(frames);
+      frames[3] = frame_config(0, 32'h0);
+      write_and_read(frames, first);
+      expect_status(3, STATUS_DONE, "write after ring_rst_n");
+      wait_traffic_done();
+      got = counts_since(base);
+      show_counts("after ring_rst_n", got);
+      check((got.trig[0] > 0) && (got.trig[1] > 0) && (got.trig[3] > 0), "settings lost after ring_rst_n in a transfer");
+
+      // rst_n a few cycles after an update; the request must neither replay
+      // nor hang the segment
+      progress("rst_n during a ring transfer");
+      standard_traffic(sample_base + 8 * 8000);
+      frames_clear(frames);
+      frames[1] = frame_config(2, 32'h13);
+      frames[3] = frame_config(0, 32'h1);
+      ring_transfer(frames);
+      fork
+        ring_read();
+        begin
+          #(2.0);
+          rst_n = 0;
+          #(clk_period_ns * 4.0);
+          rst_n = 1;
+        end
+      join
+      expect_status(1, STATUS_PENDING, "update before rst_n");
+      ring_read();
+      expect_status(1, STATUS_ABORTED, "update aborted by rst_n");
+      expect_status(3, STATUS_ABORTED, "update aborted by rst_n");
+      base = counts_now();
+      wait_cycles(400);
+      got = counts_since(base);
+      check(got.total == 0, "trigger after rst_n in a transfer");
+
+      // Slot 0 keeps the default LANES (line 0) unless the aborted frame replays
+      setup[0] = uart_setup(0, 16, 8, 8, 0, 0);
+      frames_clear(frames);
+      frames[1] = frame_config(1, mode_value(setup[0]));
+      ring_transfer(frames);
+      frames[1] = frame_config(3, 32'd16);
+      ring_transfer(frames);
+      expect_status(1, STATUS_PENDING, "write after the aborted transfer");
+      frames[1] = frame_config(4, 32'd8);
+      ring_transfer(frames);
+      frames[1] = frame_pattern(0, 16'h01F0, 16'h0040);
+      ring_transfer(frames);
+      frames[1] = frame_config(0, 32'h1);
+      ring_transfer(frames);
+      base = counts_now();
+      wait_traffic_done();
+      wait_records_drained();
+      got = counts_since(base);
+      show_counts("after rst_n in a transfer", got);
+      check(got.fields[0] > 0, "slot 0 decoded nothing: the aborted LANES write was replayed");
+      check(got.fields[2] == 0, "slot 2 enabled by a replayed write");
+    endtask
+
+    // Ring status and refusals, TRIG_MASK and HOLDOFF, never-hit entries and
+    // pattern loading into running and disabled slots. Covers R1, R2, m6 and
+    // the second review's case 6 (a refused write to an enabled slot).
+    static task test_ring();
+      bit [47:0] frames [SEGMENTS];
+      bit [47:0] first [SEGMENTS];
+      counts_t   base;
+      counts_t   got;
+      spi_link_t p;
+      uart_link_t u;
+      int        first_trigger;
+
+      reset_all();
+      standard_setup();
+      setup[2] = spi_setup(2, 3, 4, 0, 0, 0, 0, 16);
+      add_pattern(0, 0, 16'h01F0, 16'h0040);
+      add_pattern(2, 0, 16'hFFFF, 16'hA55A);
+      add_pattern(2, 1, 16'h0000, 16'h0001);
+      add_pattern(2, 2, 16'h7FFF, 16'h8000);
+      add_pattern(2, 3, 16'h00FF, 16'h0100);
+      configure(4'b1111, 4'b1111, 0, 4'b1101);
+
+      // Entries at every index but one never hit (R1)
+      progress("never-hit entries at every index but one");
+      p = '{2, 3, 4, 0, 0, 0, 0, 16, 8};
+      spi_gap(p, 16);
+      for (int t = 0; t < 4; t++) begin
+        spi_transfer(p, '{16'hA55A, 16'h0000, 16'h0000, 16'hFFFF, 16'h0100, 16'h8000, 16'h0001, 16'hA55A});
+        spi_gap(p, 24);
+      end
+      base = counts_now();
+      wait_traffic_done();
+      got = counts_since(base);
+      check(got.trig[2] == 4, $sformatf("slot 2 raised %0d triggers, expected one per transfer", got.trig[2]));
+
+      // A slot enabled without patterns never hits (R1)
+      progress("enabled slot without patterns");
+      standard_traffic(sample_base + 8 * 3000);
+      base = counts_now();
+      wait_traffic_done();
+      got = counts_since(base);
+      check(got.fields[3] > 0, "slot 3 decoded nothing");
+      check((got.trig[3] == 0) && (got.hits[3] == 0), "slot 3 hit without patterns");
+
+      // Busy: a second update three ring cycles after the first
+      progress("update while busy");
+      frames_clear(frames);
+      frames[0] = frame_config(1, 32'd0);
+      for (int g = 1; g < SEGMENTS; g++)
+        frames[g] = frame_pattern(200, 16'h0000, 16'h0001);
+      ring_transfer(frames);
+      ring_task_active = 1;
+      @(negedge ring_clk);
+      ring_din = 1;
+      ring_upd = 0;
+      @(negedge ring_clk);
+      ring_din = 0;
+      @(negedge ring_clk);
+      ring_upd = 1;
+      @(posedge ring_clk);
+      ring_task_active = 0;
+      frames[0] = frame_config(1, 32'd0);
+      for (int g = 1; g < SEGMENTS; g++)
+        frames[g] = frame_pattern(201, 16'h0000, 16'h0001);
+      ring_transfer(frames);
+      for (int g = 0; g < SEGMENTS; g++)
+        expect_status(g, STATUS_REFUSED_BUSY, "update while busy");
+      ring_read();
+      for (int g = 0; g < SEGMENTS; g++)
+        expect_status(g, STATUS_PENDING, "update after the refused one");
+
+      // Refused writes to an enabled slot keep its settings (case 6)
+      progress("configuration write to an enabled slot");
+      frames_clear(frames);
+      frames[0] = frame_config(5, 32'h1234);
+      frames[1] = frame_config(3, 32'd20);
+      frames[2] = frame_config(7, 32'h1);
+      frames[3] = frame_config(1, 32'h0);
+      frames[4] = frame_config(5, 32'h3);
+      write_and_read(frames, first);
+      for (int g = 0; g < SEGMENTS; g++)
+        if (ring_status_fresh)
+          check(first[g][2:0] == STATUS_PENDING, $sformatf("segment %0d did not read PENDING", g));
+      expect_status(0, STATUS_DONE, "global address 5");
+      expect_status(1, STATUS_REFUSED_ENABLED, "BIT_LEN of an enabled slot");
+      expect_status(2, STATUS_DONE, "address 7 of a disabled slot");
+      expect_status(3, STATUS_REFUSED_ENABLED, "MODE of an enabled slot");
+      expect_status(4, STATUS_REFUSED_ENABLED, "SJW of an enabled slot");
+      frames_clear(frames);
+      frames[0] = frame_pattern(3, 16'h0000, 16'h0000);
+      write_and_read(frames, first);
+      expect_status(0, STATUS_DONE, "pattern write to the global segment");
+
+      // Pattern loaded into a running slot and into a disabled one (R2)
+      progress("patterns into a running and a disabled slot");
+      u = '{0, 16.0, 8, 0, 0};
+      for (int b = 0; b < 3; b++) begin
+        void'(uart_char(u, 8'h41));
+        void'(uart_char(u, 8'h31));
+        uart_idle(u, 14.0);
+      end
+      base = counts_now();
+      wait_traffic_done();
+      got = counts_since(base);
+      check((got.trig[0] == 3) && (got.hits[0] == 3), "slot 0 kept decoding with its old settings");
+      frames_clear(frames);
+      frames[1] = frame_pattern(1, 16'h01FF, 16'h0031);
+      frames[2] = frame_pattern(0, 16'h1FFF, 16'(32'h123 << 2));
+      write_and_read(frames, first);
+      expect_status(1, STATUS_DONE, "pattern into a running slot");
+      expect_status(2, STATUS_DONE, "pattern into a disabled slot");
+      frames_clear(frames);
+      frames[2] = frame_config(0, 32'h1);
+      ring_transfer(frames);
+      for (int b = 0; b < 3; b++) begin
+        void'(uart_char(u, 8'h41));
+        void'(uart_char(u, 8'h31));
+        uart_idle(u, 14.0);
+      end
+      standard_traffic(sample_base + 8 * 3000);
+      base = counts_now();
+      wait_traffic_done();
+      got = counts_since(base);
+      show_counts("patterns loaded", got);
+      check(got.hits[0] >= 6, "the pattern loaded into the running slot did not hit");
+      check(got.trig[1] > 0, "the pattern loaded into the disabled slot did not hit");
+
+      // TRIG_MASK and HOLDOFF
+      progress("TRIG_MASK and HOLDOFF");
+      frames_clear(frames);
+      frames[0] = frame_config(0, 32'b0110);
+      ring_transfer(frames);
+      standard_traffic(sample_base + 8 * 3000);
+      base = counts_now();
+      wait_traffic_done();
+      got = counts_since(base);
+      check((got.trig[0] == 0) && (got.trig[3] == 0), "a masked slot raised the trigger");
+      check(got.hits[0] > 0, "slot 0 recorded no hit while masked");
+      frames[0] = frame_config(1, 32'd150);
+      ring_transfer(frames);
+      frames[0] = frame_config(0, 32'b1111);
+      ring_transfer(frames);
+      wait_cycles(20);
+      standard_traffic(sample_base + 8 * 3000);
+      first_trigger = trig_cycle_log.size();
+      base = counts_now();
+      wait_traffic_done();
+      got = counts_since(base);
+      check(got.total > 2, "too few triggers to judge HOLDOFF");
+      for (int k = first_trigger + 1; k < trig_cycle_log.size(); k++)
+        if (trig_cycle_log[k] - trig_cycle_log[k-1] <= 150)
+          fail($sformatf("trigger at cycle %0d within HOLDOFF of the one at %0d", trig_cycle_log[k], trig_cycle_log[k-1]));
+    endtask
+
+    // Record backpressure, buffer overflow and LOST records
+    static task test_records();
+      spi_link_t  p;
+      spi_link_t  p2;
+      uart_link_t u;
+      i2c_link_t  q;
+      counts_t    base;
+      counts_t    got;
+      int         lost_seen;
+
+      reset_all();
+      setup[0] = uart_setup(0, 16, 8, 8, 0, 0);
+      setup[1] = spi_setup(8, 9, 10, 1, 1, 1, 1, 5);
+      setup[2] = spi_setup(2, 3, 4, 0, 0, 0, 0, 4);
+      setup[3] = i2c_setup(5, 6);
+      add_pattern(2, 3, 16'h000F, 16'h0005);
+      add_pattern(1, 0, 16'h0010, 16'h0010);
+      configure(4'b1111, 4'b1111, 0, 4'b1111);
+      u = '{0, 16.0, 8, 0, 0};
+      p = '{2, 3, 4, 0, 0, 0, 0, 4, 8};
+      p2 = '{8, 9, 10, 1, 1, 1, 1, 5, 8};
+      q = '{5, 6, 4};
+
+      // Acceptance patterns
+      for (int k = 0; k < 4; k++) begin
+        case (k)
+          0: ready_mode = READY_HIGH;
+          1: begin
+            ready_mode = READY_RANDOM;
+            ready_percent = 50;
+          end
+          2: begin
+            ready_mode = READY_PATTERN;
+            ready_pattern = '{1, 0, 0, 0};
+          end
+          default: begin
+            ready_mode = READY_PATTERN;
+            ready_pattern.delete();
+            for (int i = 0; i < 45; i++)
+              ready_pattern.push_back(i >= 40);
+          end
+        endcase
+        progress($sformatf("rec_ready pattern %0d", k));
+        uart_traffic(u, sample_base + 8 * 1500, '{});
+        spi_traffic(p, sample_base + 8 * 1500, '{5});
+        spi_traffic(p2, sample_base + 8 * 1500, '{});
+        i2c_traffic(q, sample_base + 8 * 1500, '{});
+        wait_traffic_done();
+      end
+      ready_mode = READY_HIGH;
+      wait_records_drained();
+
+      // Overflow with the stream stopped
+      progress("buffer overflow");
+      ready_mode = READY_LOW;
+      base = counts_now();
+      spi_traffic(p, sample_base + 8 * 2600, '{5});
+      uart_traffic(u, sample_base + 8 * 2600, '{});
+      wait_traffic_done();
+      check(u_model.lost_pending[2] == 1, "slot 2 buffer did not overflow");
+      ready_mode = READY_HIGH;
+      spi_traffic(p, sample_base + 8 * 600, '{5});
+      wait_traffic_done();
+      wait_records_drained();
+
+      // Sustained overflow with a slow stream
+      progress("overflow with a slow stream");
+      ready_mode = READY_RANDOM;
+      ready_percent = 6;
+      spi_traffic(p, sample_base + 8 * 3000, '{5});
+      spi_traffic(p2, sample_base + 8 * 3000, '{});
+      i2c_traffic(q, sample_base + 8 * 3000, '{});
+      wait_traffic_done();
+      ready_mode = READY_HIGH;
+      wait_records_drained();
+      got = counts_since(base);
+      show_counts("overflow", got);
+      check(got.records[2][KIND_LOST] >= 2, "slot 2 wrote too few LOST records");
+      lost_seen = 0;
+      foreach (record_log[k])
+        if ((record_log[k][28:27] == KIND_LOST) && (record_log[k][15:0] > 0))
+          lost_seen++;
+      check(lost_seen >= 2, "no LOST record with a count");
+    endtask
+
+    // Disable and enable in mid-frame with a hit in flight, enable on a
+    // busy bus. Covers R2.
+    static task test_enable();
+      bit [47:0]  frames [SEGMENTS];
+      uart_link_t u;
+      can_link_t  c;
+      spi_link_t  p;
+      i2c_link_t  q;
+      counts_t    base;
+      counts_t    got;
+      longint     start;
+      longint     middle;
+      can_frame_t f;
+      bit         stream [$];
+
+      reset_all();
+      standard_setup();
+      standard_patterns();
+      configure(4'b1111, 4'b1111, 0, 4'b1111);
+      u = '{0, 16.0, 8, 0, 0};
+      c = '{1, 16.0};
+      p = '{2, 3, 4, 0, 0, 0, 0, 8, 8};
+      q = '{5, 6, 4};
+
+      // UART: disable a few cycles after a hitting character, mid-burst
+      progress("disable with a hit in flight");
+      line_hold(0, 1, 8 * 800);
+      start = uart_char(u, 8'h42);
+      for (int k = 0; k < 6; k++)
+        void'(uart_char(u, 8'h43));
+      uart_idle(u, 14.0);
+      base = counts_now();
+      frames_clear(frames);
+      frames[1] = frame_config(0, 32'h0);
+      ring_transfer_at(frames, clk_edge_time((start + 1 + 8 + 9 * 16) / 8 + 1));
+      wait_traffic_done();
+      got = counts_since(base);
+      check((got.trig[0] == 1) && (got.fields[0] == 1), "the hit in flight at the disable was lost");
+      check(got.records[0][KIND_END] == 0, "END record for a dropped burst");
+
+      // UART: enable in the middle of a burst; nothing until the line idles
+      progress("enable in mid-burst");
+      line_hold(0, 1, 8 * 100);
+      start = line_end(0);
+      for (int k = 0; k < 60; k++)
+        void'(uart_char(u, (k % 2 == 0) ? 8'h41 : 8'hFF));
+      uart_idle(u, 14.0);
+      for (int k = 0; k < 3; k++)
+        void'(uart_char(u, 8'h41));
+      uart_idle(u, 14.0);
+      base = counts_now();
+      frames[1] = frame_config(0, 32'h1);
+      ring_transfer_at(frames, clk_edge_time((start + 30 * 160) / 8));
+      wait_traffic_done();
+      got = counts_since(base);
+      check((got.fields[0] == 3) && (got.trig[0] == 1), "slot 0 decoded a burst it joined in the middle");
+
+      // CAN: disable in mid-frame, enable in mid-frame
+      progress("CAN disable and enable in mid-frame");
+      can_idle(c, 50);
+      start = line_end(1);
+      for (int k = 0; k < 12; k++) begin
+        f = can_frame(0, 32'h123, 0, 8);
+        can_bits(f, stream);
+        void'(can_send(c, stream));
+        can_idle(c, 3);
+      end
+      can_idle(c, 12);
+      frames_clear(frames);
+      frames[2] = frame_config(0, 32'h0);
+      ring_transfer_at(frames, clk_edge_time(start / 8 + 900));
+      frames[2] = frame_config(0, 32'h1);
+      ring_transfer_at(frames, clk_edge_time(start / 8 + 1900));
+      base = counts_now();
+      wait_traffic_done();
+      got = counts_since(base);
+      check(got.records[1][KIND_END] > 0, "CAN: no frame decoded after the enable");
+
+      // SPI and I2C: enable in the middle of a transfer
+      progress("SPI and I2C enabled in mid-transfer");
+      frames_clear(frames);
+      frames[3] = frame_config(0, 32'h0);
+      frames[4] = frame_config(0, 32'h0);
+      ring_transfer(frames);
+      spi_gap(p, 8 * 800);
+      for (int k = 0; k < 4; k++) begin
+        if (k == 2)
+          middle = line_end(2) + 8 * 60;
+        spi_transfer(p, '{8'hA5, 8'hA5, 8'hA5, 8'hA5, 8'hA5, 8'hA5, 8'hA5, 8'hA5, 8'hA5, 8'hA5, 8'hA5, 8'hA5,
+                          8'hA5, 8'hA5, 8'hA5, 8'hA5}, 12, 12);
+        spi_gap(p, 40);
+      end
+      i2c_idle(q, int'(middle - line_end(5)) - 8 * 100);
+      i2c_transaction(q, 8'hA0, '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16}, 0);
+      i2c_transaction(q, 8'hA0, '{9}, 1);
+      i2c_idle(q, 32);
+      base = counts_now();
+      frames[3] = frame_config(0, 32'h1);
+      frames[4] = frame_config(0, 32'h1);
+      ring_transfer_at(frames, clk_edge_time(middle / 8));
+      wait_traffic_done();
+      wait_records_drained();
+      got = counts_since(base);
+      show_counts("enabled in mid-transfer", got);
+      check((got.records[3][KIND_END] == 1) && (got.fields[3] == 2), "I2C: expected only the repeated-START transaction");
+      check(got.records[2][KIND_END] == 1, "SPI: expected only the transfer after the enable");
+    endtask
+
+    // UART word lengths, parity and stop bits, errors, baud offset, false
+    // starts, glitches at the filter's limits, and an edge right after the
+    // sample point of a stop bit (m1)
+    static task test_uart();
+      uart_link_t u [SLOTS];
+      counts_t    base;
+      counts_t    got;
+
+      reset_all();
+      setup[0] = uart_setup(0, 16, 8, 8, 0, 0);
+      setup[1] = uart_setup(16, 17, 9, 7, 1, 1);
+      setup[2] = uart_setup(17, 23, 11, 9, 2, 0);
+      setup[3] = uart_setup(13, 100, 50, 5, 0, 0);
+      add_pattern(0, 0, 16'h01FF, 16'h0041);
+      add_pattern(0, 1, 16'h01FF, 16'h0042);
+      add_pattern(1, 0, 16'h007F, 16'h0055);
+      add_pattern(2, 2, 16'h01FF, 16'h0155);
+      add_pattern(3, 0, 16'h001F, 16'h0015);
+      configure(4'b1111, 4'b1111, 0, 4'b1111);
+      ready_mode = READY_RANDOM;
+      ready_percent = 70;
+      u[0] = '{0, 16.0, 8, 0, 0};
+      u[1] = '{16, 17.0, 7, 1, 1};
+      u[2] = '{17, 23.4, 9, 2, 0};
+      u[3] = '{13, 100.0, 5, 0, 0};
+
+      // Stop bit followed by a start edge 3 samples after its sample point
+      progress("start edge right after a stop bit's sample point");
+      uart_idle(u[0], 12.0);
+      for (int k = 0; k < 8; k++) begin
+        longint t;
+        t = line_end(0);
+        line_hold(0, 1, int'((8 + 2 - ((t + 1 + 8 + 9 * 16) % 8)) % 8));
+        void'(uart_char(u[0], 8'h41 + k, 0, 8 + 3));
+        void'(uart_char(u[0], 8'h42, 0));
+        uart_idle(u[0], 12.0);
+      end
+      base = counts_now();
+      wait_traffic_done();
+      got = counts_since(base);
+      check(got.fields[0] == 16, $sformatf("slot 0 decoded %0d of 16 characters", got.fields[0]));
+
+      // Glitches: one sample is removed, two samples are kept
+      progress("glitches at the filter's limits");
+      for (int k = 0; k < 12; k++) begin
+        longint start;
+        start = uart_char(u[0], 8'h41);
+        line_flip(0, start + 1 + 8 + 16 * (1 + (k % 8)) - 1 + (k % 3));
+        uart_idle(u[0], 2.0);
+        line_flip(0, line_end(0) - 8 - (k % 5));
+        uart_idle(u[0], 12.0);
+      end
+      for (int k = 0; k < 8; k++) begin
+        longint start;
+        start = uart_char(u[0], 8'h41);
+        line_flip(0, start + 16 * (1 + k) + 7);
+        line_flip(0, start + 16 * (1 + k) + 8);
+        uart_idle(u[0], 12.0);
+      end
+      base = counts_now();
+      wait_traffic_done();
+      got = counts_since(base);
+      check(got.trig[0] == 12, $sformatf("single-sample glitches changed characters (%0d hits of 12)", got.trig[0]));
+      check(got.fields[0] == 20, "two-sample pulses lost characters");
+
+      // Errors, false starts and mixed traffic on all slots
+      progress("parity, framing, false starts and baud offset");
+      for (int k = 0; k < 10; k++) begin
+        void'(uart_char(u[1], 8'h55, (k % 3 == 1) ? UART_BAD_PARITY : 0));
+        void'(uart_char(u[1], 8'h2A, (k % 4 == 3) ? UART_BAD_STOP : 0));
+        uart_idle(u[1], 13.0);
+        void'(uart_char(u[2], 9'h155, (k % 3 == 2) ? UART_BAD_PARITY : 0));
+        void'(uart_char(u[2], 9'h0AA, (k % 5 == 4) ? UART_BAD_STOP : 0));
+        uart_idle(u[2], 13.0);
+        line_hold(13, 0, 20 + k);
+        uart_idle(u[3], 3.0);
+        void'(uart_char(u[3], 5'h15));
+        void'(uart_char(u[3], 5'h0A));
+        uart_idle(u[3], 9.0);
+      end
+      uart_traffic(u[0], sample_base + 8 * 3000, '{8'h41, 8'h42}, 10);
+      uart_traffic(u[1], sample_base + 8 * 3000, '{8'h55});
+      uart_traffic(u[2], sample_base + 8 * 3000, '{9'h155});
+      base = counts_now();
+      wait_traffic_done();
+      wait_records_drained();
+      got = counts_since(base);
+      show_counts("uart", got);
+      for (int i = 0; i < SLOTS; i++)
+        check(got.trig[i] > 0, $sformatf("slot %0d never hit", i));
+    endtask
+
+    // CAN frames of every shape, stuff, CRC and form errors, a false start,
+    // baud offset, and an edge 3 samples after a sample point (m1)
+    static task test_can();
+      can_link_t  c [SLOTS];
+      can_frame_t f;
+      bit         stream [$];
+      counts_t    base;
+      counts_t    got;
+
+      reset_all();
+      setup[0] = can_setup(1, 16, 8, 2);
+      setup[1] = can_setup(18, 20, 14, 2);
+      setup[2] = can_setup(19, 37, 25, 2);
+      setup[3] = can_setup(15, 16, 10, 2);
+      add_pattern(0, 0, 16'h1FFF, 16'(32'h123 << 2));
+      add_pattern(1, 3, 16'h00FF, 16'h00C3);
+      add_pattern(2, 1, 16'hFFFF, 16'h1234);
+      add_pattern(3, 0, 16'h1FFC, 16'(32'h123 << 2));
+      configure(4'b1111, 4'b1111, 0, 4'b1111);
+      ready_mode = READY_RANDOM;
+      ready_percent = 80;
+      c[0] = '{1, 16.0};
+      c[1] = '{18, 20.0};
+      c[2] = '{19, 37.3};
+      c[3] = '{15, 16.0};
+      for (int i = 0; i < SLOTS; i++)
+        can_idle(c[i], 12);
+
+      // Edge 3 samples after the sample point, in the same word
+      progress("edge 3 samples after a sample point");
+      for (int k = 0; k < 6; k++) begin
+        int j;
+        longint t;
+        f = can_frame(0, 32'h123, 0, 2 + k);
+        can_bits(f, stream);
+        j = 20;
+        while (!(stream[j] && !stream[j+1]))
+          j++;
+        t = line_end(1);
+        line_hold(1, 1, int'((8 + 1 - ((t + 1 + 8 + j * 16) % 8)) % 8));
+        void'(can_send(c[0], stream, j, 8 + 3 - 16));
+        can_idle(c[0], 4);
+      end
+      base = counts_now();
+      wait_traffic_done();
+      got = counts_since(base);
+      check((got.records[0][KIND_END] == 6) && (got.records[0][KIND_ERROR] == 0), "slot 0 lost a frame with an early edge");
+
+      // Frame shapes
+      progress("standard, extended, remote and long frames");
+      for (int k = 0; k < 16; k++) begin
+        f = can_frame(k % 2, (k % 2) ? 32'h1234567 : 32'h123, (k % 5) == 4, k);
+        f.data[0] = 8'hC3;
+        f.data[1] = 8'hC3;
+        f.data[2] = 8'hC3;
+        f.ack = (k % 3) != 0;
+        can_bits(f, stream);
+        void'(can_send(c[1], stream));
+        can_idle(c[1], 3 + k % 4);
+        f = can_frame(k % 2, (k % 2) ? 32'h48C48D1 : 32'h7FF, (k % 7) == 6, k);
+        can_bits(f, stream);
+        void'(can_send(c[2], stream));
+        can_idle(c[2], 3);
+      end
+
+      // Errors and a false start
+      progress("stuff, CRC and form errors");
+      for (int k = 0; k < 14; k++) begin
+        f = can_frame(k % 2, 32'h123, 0, 4);
+        for (int i = 0; i < 4; i++)
+          f.data[i] = 8'h00;
+        case (k % 7)
+          0: f.stuff_error = 1;
+          1: f.stuff_error = 3;
+          2: f.crc_flip = 15'h0001;
+          3: f.crc_flip = 15'h4000;
+          4: f.form_error = 1;
+          5: f.form_error = 2;
+          default: f.form_error = 3 + k % 7;
+        endcase
+        can_bits(f, stream);
+        void'(can_send(c[3], stream));
+        can_error_flag(c[3]);
+        f = can_frame(0, 32'h120, 0, 1);
+        can_bits(f, stream);
+        void'(can_send(c[3], stream));
+        can_idle(c[3], 5);
+        line_hold(15, 0, 9);
+        can_idle(c[3], 4);
+      end
+      can_traffic(c[0], sample_base + 8 * 4000, 20);
+      can_traffic(c[1], sample_base + 8 * 4000, 10);
+      base = counts_now();
+      wait_traffic_done();
+      wait_records_drained();
+      got = counts_since(base);
+      show_counts("can", got);
+      check(got.records[3][KIND_ERROR] == 14, $sformatf("slot 3 reported %0d of 14 errors", got.records[3][KIND_ERROR]));
+      check(got.records[3][KIND_END] == 14, "slot 3 lost a good frame after an error");
+      for (int i = 0; i < SLOTS; i++)
+        check(got.trig[i] > 0, $sformatf("slot %0d never hit", i));
+    endtask
+
+    // CAN resynchronization with late, early and drifting edges; the model
+    // follows +revision, so the revision B clamp is checked against the
+    // revision B design
+    static task test_can_resync();
+      can_link_t  c [SLOTS];
+      can_frame_t f;
+      bit         stream [$];
+      counts_t    base;
+      counts_t    got;
+
+      reset_all();
+      setup[0] = can_setup(1, 64, 40, 1);
+      setup[1] = can_setup(18, 64, 40, 0);
+      setup[2] = can_setup(19, 64, 40, 2);
+      setup[3] = can_setup(15, 48, 30, 1);
+      for (int i = 0; i < SLOTS; i++)
+        add_pattern(i, 2, 16'h00FF, 16'h00C3);
+      configure(4'b1111, 4'b1111, 0, 4'b1111);
+      c[0] = '{1, 64.0};
+      c[1] = '{18, 64.0};
+      c[2] = '{19, 64.0};
+      c[3] = '{15, 48.0};
+      for (int i = 0; i < SLOTS; i++)
+        can_idle(c[i], 12);
+
+      // Late and early edges on one recessive-to-dominant transition
+      progress("late and early edges");
+      for (int k = 0; k < 8; k++) begin
+        for (int i = 0; i < SLOTS; i++) begin
+          int j;
+          int adjust;
+          f = can_frame(0, 32'h0F0 + k, 0, 3);
+          f.data[1] = 8'hC3;
+          can_bits(f, stream);
+          j = 10 + 3 * k;
+          while (!(stream[j] && !stream[j+1]))
+            j++;
+          if (i == 3)
+            adjust = (k % 2) ? 20 : -14;
+          else
+            adjust = (k % 2) ? 30 : -20;
+          void'(can_send(c[i], stream, j, adjust));
+          can_idle(c[i], 4);
+        end
+      end
+      base = counts_now();
+      wait_traffic_done();
+      got = counts_since(base);
+      for (int i = 0; i < SLOTS; i++)
+        check(got.records[i][KIND_END] == 8, $sformatf("slot %0d lost a frame with a late or early edge", i));
+
+      // Transmitter 3% fast: resynchronization keeps up, no resynchronization does not
+      progress("drifting transmitter");
+      for (int k = 0; k < 4; k++) begin
+        f = can_frame(0, 32'h3A5, 0, 8);
+        can_bits(f, stream);
+        for (int i = 0; i < 3; i++) begin
+          void'(can_send(c[i], stream, -1, 0, 62.0));
+          can_idle(c[i], 14);
+        end
+      end
+      base = counts_now();
+      wait_traffic_done();
+      wait_records_drained();
+      got = counts_since(base);
+      show_counts("resync", got);
+      check(got.records[0][KIND_END] == 4, "slot 0 lost a drifting frame");
+      if (revision_b) begin
+        check(got.records[1][KIND_ERROR] > 0, "revision B with SJW 0 decoded a drifting frame");
+      end else begin
+        check(got.records[1][KIND_END] == 4, "revision A lost a drifting frame");
+      end
+    endtask
+
+    // SPI modes, word lengths, select edges sharing a word with a sampled
+    // bit in both orders (m3), a 300-word transfer (second review's case 2)
+    static task test_spi();
+      spi_link_t p [SLOTS];
+      counts_t   base;
+      counts_t   got;
+      int        words [$];
+      int        hits_255;
+
+      reset_all();
+      setup[0] = spi_setup(8, 9, 10, 0, 1, 1, 1, 12);
+      setup[1] = spi_setup(11, 12, 14, 1, 0, 0, 0, 16);
+      setup[2] = spi_setup(2, 3, 4, 0, 0, 0, 0, 4);
+      setup[3] = spi_setup(11, 12, 13, 1, 0, 0, 0, 8);
+      add_pattern(2, 0, 16'h000F, 16'h000A);
+      add_pattern(2, 255, 16'h000F, 16'h0005);
+      add_pattern(0, 0, 16'h0FFF, 16'h0ABC);
+      add_pattern(1, 1, 16'hFFFF, 16'hBEEF);
+      add_pattern(3, 0, 16'h00FF, 16'h005A);
+      configure(4'b1111, 4'b1111, 0, 4'b1111);
+      ready_mode = READY_HIGH;
+      p[0] = '{8, 9, 10, 0, 1, 1, 1, 12, 8};
+      p[1] = '{11, 12, 14, 1, 0, 0, 0, 16, 9};
+      p[2] = '{2, 3, 4, 0, 0, 0, 0, 4, 8};
+      p[3] = '{11, 12, 13, 1, 0, 0, 0, 8, 8};
+
+      // Fields past 255 never hit and never alias index 0 or 255
+      progress("300-word transfer");
+      for (int k = 0; k < 300; k++)
+        words.push_back((k == 255) || (k == 257) || (k == 299) ? 4'h5 : ((k == 0) || (k == 256) || (k == 260)) ? 4'hA : 4'h3);
+      spi_gap(p[2], 16);
+      spi_transfer(p[2], words);
+      spi_gap(p[2], 16);
+      base = counts_now();
+      wait_traffic_done();
+      wait_records_drained();
+      got = counts_since(base);
+      check(got.trig[2] == 2, $sformatf("300-word transfer raised %0d triggers, expected 2", got.trig[2]));
+      check(got.fields[2] == 300, "300-word transfer lost fields");
+      hits_255 = 0;
+      foreach (record_log[k])
+        if ((record_log[k][31:29] == 2) && (record_log[k][28:27] == KIND_FIELD) && record_log[k][25])
+          check((record_log[k][23:16] == 8'd255) && !record_log[k][26], "field past 255 with a wrong index or a hit");
+        else if ((record_log[k][31:29] == 2) && (record_log[k][28:27] == KIND_END))
+          check(record_log[k][15:0] == 16'd300, "END of the 300-word transfer has the wrong count");
+
+      // Select edge, then the first sampling edge 3 samples later
+      progress("select edges sharing a word with a sampled bit");
+      for (int k = 0; k < 4; k++) begin
+        longint t;
+        spi_align(p[0]);
+        t = line_end(8);
+        spi_hold(p[0], 0, 0, 0, int'((8 + k - ((t + 1) % 8)) % 8) + 8);
+        spi_transfer(p[0], '{12'hABC, 12'h123}, 3, 3);
+        spi_gap(p[0], 20);
+      end
+
+      // Select 3 samples before the first sampling edge; stray sampling
+      // edges 3 samples after a deselect and 3 samples before a select
+      for (int k = 0; k < 4; k++) begin
+        longint t;
+        spi_align(p[2]);
+        t = line_end(2);
+        spi_hold(p[2], 0, 0, 0, int'((8 + k - ((t + 1) % 8)) % 8) + 8);
+        spi_transfer(p[2], '{4'hA, 4'h3}, 3, 12);
+        spi_hold(p[2], 0, 0, 0, 2);
+        spi_hold(p[2], 1, 0, 0, 8);
+        spi_hold(p[2], 0, 0, 0, 10 + k);
+        spi_hold(p[2], 1, 0, 0, 3);
+        spi_hold(p[2], 1, 1, 1, 6);
+        for (int b = 3; b >= 0; b--) begin
+          spi_hold(p[2], 0, 4'hA >> b, 1, 8);
+          spi_hold(p[2], 1, 4'hA >> b, 1, 8);
+        end
+        spi_hold(p[2], 0, 0, 1, 8);
+        spi_hold(p[2], 0, 0, 0, 20);
+      end
+
+      // Unfinished words, two slaves on one bus, glitches on every line
+      progress("shared bus, unfinished words and glitches");
+      for (int k = 0; k < 6; k++) begin
+        lines_align('{11, 12, 13, 14});
+        spi_transfer(p[1], '{16'hBEEF, 16'hBEEF, 16'h0001}, 10, 10, (k % 2) ? 5 : 0);
+        lines_align('{11, 12, 13, 14});
+        spi_transfer(p[3], '{8'h5A, 8'hA5}, 10, 10);
+        lines_align('{11, 12, 13, 14});
+        line_flip(11, line_end(11) - 150 - k);
+        line_flip(12, line_end(12) - 60 - 3 * k);
+        line_flip(13, line_end(13) - 40 - k);
+        line_flip(14, line_end(14) - 200 - k);
+      end
+      spi_traffic(p[0], sample_base + 8 * 2000, '{12'hABC});
+      base = counts_now();
+      wait_traffic_done();
+      wait_records_drained();
+      got = counts_since(base);
+      show_counts("spi", got);
+      for (int i = 0; i < SLOTS; i++)
+        check(got.trig[i] > 0, $sformatf("slot %0d never hit", i));
+      check(got.records[1][KIND_END] == 6, "slot 1 lost an END record");
+      check(got.fields[1] == 15, $sformatf("slot 1 recorded %0d fields, expected 15", got.fields[1]));
+    endtask
+
+    // I2C enabled on an idle bus (second review's case 1), enabled in
+    // mid-transaction, STOP and repeated START right after a bit in the
+    // same word (m3), NACK, unfinished bytes and glitches
+    static task test_i2c();
+      bit [47:0] frames [SEGMENTS];
+      i2c_link_t q;
+      i2c_link_t q2;
+      counts_t   base;
+      counts_t   got;
+      longint    rise;
+      longint    t;
+
+      reset_all();
+      setup[0] = i2c_setup(11, 12);
+      setup[1] = i2c_setup(5, 6);
+      setup[2] = i2c_setup(5, 6);
+      setup[3] = i2c_setup(5, 6);
+      add_pattern(3, 0, 16'h01FF, 16'h00A0);
+      add_pattern(1, 0, 16'h01FF, 16'h00A1);
+      add_pattern(2, 2, 16'h00FF, 16'h0077);
+      add_pattern(0, 0, 16'h01FF, 16'h0144);
+      add_pattern(0, 1, 16'h01FF, 16'h0181);
+      configure(4'b1111, 4'b1111, 0, 4'b1001);
+      ready_mode = READY_RANDOM;
+      ready_percent = 75;
+      q = '{5, 6, 4};
+      q2 = '{11, 12, 6};
+
+      // First transaction after an enable on an idle bus
+      progress("enable on an idle bus");
+      i2c_idle(q, 64);
+      i2c_transaction(q, 8'hA0, '{8'h10, 8'h77}, 1);
+      i2c_idle(q, 32);
+      base = counts_now();
+      wait_traffic_done();
+      got = counts_since(base);
+      check((got.fields[3] == 3) && (got.trig[3] == 1) && (got.records[3][KIND_END] == 1),
+            "the first transaction after the enable was not decoded from its START");
+
+      // Enable slots 1 and 2 in the middle of a long transaction
+      progress("enable in mid-transaction");
+      i2c_idle(q, 8 * 800);
+      t = line_end(5);
+      i2c_transaction(q, 8'hA0, '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12}, 0);
+      i2c_transaction(q, 8'hA1, '{8'h77, 8'h77, 8'h77}, 1);
+      i2c_idle(q, 32);
+      base = counts_now();
+      frames_clear(frames);
+      frames[2] = frame_config(0, 32'h1);
+      frames[3] = frame_config(0, 32'h1);
+      ring_transfer_at(frames, clk_edge_time((t + 8 * 100) / 8));
+      wait_traffic_done();
+      got = counts_since(base);
+      check((got.fields[1] == 4) && (got.trig[1] == 1), "slot 1 did not start at the repeated START");
+
+      // STOP and repeated START 3 samples after the rising edge of SCL
+      progress("STOP and repeated START right after a bit");
+      for (int k = 0; k < 6; k++) begin
+        i2c_start(q);
+        i2c_byte(q, 8'hA0, 0);
+        for (int b = 7; b >= 0; b--)
+          void'(i2c_bit(q, 8'h77 >> b));
+        i2c_align(q);
+        t = line_end(5);
+        rise = i2c_bit(q, k % 2, int'((8 + (k % 3) - ((t + 1 + 2 + 2 * 4 - 2) % 8)) % 8));
+        line_truncate(5, rise);
+        line_truncate(6, rise);
+        i2c_hold(q, 1, k % 2, 3);
+        i2c_hold(q, 1, !(k % 2), 8);
+        if (k % 2) begin
+          i2c_hold(q, 0, 0, 2);
+          i2c_byte(q, 8'hA1, 0);
+          i2c_stop(q);
+        end
+        i2c_idle(q, 24);
+      end
+      base = counts_now();
+      wait_traffic_done();
+      got = counts_since(base);
+      check(got.records[3][KIND_END] == 9, $sformatf("slot 3 wrote %0d END records, expected 9", got.records[3][KIND_END]));
+      check(got.fields[3] == 15, $sformatf("slot 3 recorded %0d fields, expected 15", got.fields[3]));
+
+      // Unfinished bytes, NACK and glitches on a second bus
+      progress("unfinished bytes, NACK and glitches");
+      i2c_idle(q2, 16);
+      for (int k = 0; k < 6; k++) begin
+        i2c_start(q2);
+        i2c_byte(q2, 8'h44, 1);
+        for (int b = 0; b < k; b++)
+          void'(i2c_bit(q2, b % 2));
+        i2c_stop(q2);
+        i2c_idle(q2, 20);
+        line_flip(12, line_end(12) - 10);
+        i2c_idle(q2, 20);
+        i2c_transaction(q2, 8'h44, '{8'h81}, 1);
+        line_flip(11, line_end(11) - 40);
+        line_flip(12, line_end(12) - 100);
+        i2c_idle(q2, 20);
+      end
+      i2c_traffic(q, sample_base + 8 * 2500, '{8'h77});
+      base = counts_now();
+      wait_traffic_done();
+      wait_records_drained();
+      got = counts_since(base);
+      show_counts("i2c", got);
+      check(got.records[0][KIND_END] == 12, "slot 0 lost an END record");
+      check(got.trig[0] == 12, $sformatf("slot 0 raised %0d triggers, expected 12", got.trig[0]));
+    endtask
+
+    // Random settings and traffic on all slots, reconfigured twice
+    static task test_random();
+      uart_link_t u;
+      can_link_t  c;
+      spi_link_t  p;
+      i2c_link_t  q;
+      bit [47:0]  frames [SEGMENTS];
+      counts_t    base;
+      counts_t    got;
+
+      reset_all();
+      for (int round = 0; round < 3; round++) begin
+        progress($sformatf("round %0d", round));
+        if (round > 0) begin
+          frames_clear(frames);
+          for (int i = 0; i < SLOTS; i++)
+            frames[i+1] = frame_config(0, 32'h0);
+          ring_transfer(frames);
+        end
+        for (int i = 0; i < SLOTS; i++) begin
+          int protocol;
+          int base;
+          protocol = (i + round + random_range(0, 1)) % 4;
+          base = 5 * i;
+          case (protocol)
+            PROTOCOL_UART: begin
+              int n;
+              n = random_range(16, 40);
+              setup[i] = uart_setup(base, n, random_range(8, n - 8), random_range(5, 9), random_range(0, 2), chance(30));
+              u = '{base, real'(n) * (0.99 + 0.0001 * random_range(0, 200)), setup[i].uart_bits,
+                    setup[i].uart_parity, setup[i].uart_stop2};
+            end
+            PROTOCOL_CAN: begin
+              int n;
+              n = random_range(16, 40);
+              setup[i] = can_setup(base, n, random_range(8, n - 8), random_range(0, 3));
+            end
+            PROTOCOL_SPI: begin
+              setup[i] = spi_setup(base, base + 1, base + 2, chance(50), chance(50), chance(50), chance(50),
+                                   random_range(4, 16));
+            end
+            default: begin
+              setup[i] = i2c_setup(base, base + 1);
+            end
+          endcase
+          setup[i].rec_en = chance(85);
+          for (int k = 0; k < 3; k++)
+            add_pattern(i, random_range(0, 4), 16'(1 << random_range(0, 7)) | 16'(1 << random_range(0, 7)),
+                        chance(50) ? 16'h0000 : 16'(1 << random_range(0, 3)));
+        end
+        configure(4'b1111, 4'(random32()) | 4'b0001, chance(50) ? 0 : random_range(1, 40), 4'b1111);
+        ready_mode = READY_RANDOM;
+        ready_percent = random_range(20, 100);
+        for (int i = 0; i < SLOTS; i++) begin
+          int base;
+          longint end_time;
+          base = 5 * i;
+          end_time = sample_base + 8 * 2500;
+          case (setup[i].protocol)
+            PROTOCOL_UART: begin
+              u = '{base, real'(setup[i].bit_len) * (0.99 + 0.0001 * random_range(0, 200)), setup[i].uart_bits,
+                    setup[i].uart_parity, setup[i].uart_stop2};
+              uart_idle(u, 14.0);
+              uart_traffic(u, end_time, '{}, 10);
+            end
+            PROTOCOL_CAN: begin
+              c = '{base, real'(setup[i].bit_len)};
+              can_idle(c, 12);
+              can_traffic(c, end_time, 15);
+            end
+            PROTOCOL_SPI: begin
+              p = '{base, base + 1, base + 2, setup[i].cpol, setup[i].cpha, setup[i].ss_high, setup[i].lsb_first,
+                    setup[i].spi_bits, random_range(8, 12)};
+              spi_gap(p, 16);
+              spi_traffic(p, end_time, '{});
+            end
+            default: begin
+              q = '{base, base + 1, random_range(4, 6)};
+              i2c_idle(q, 16);
+              i2c_traffic(q, end_time, '{});
+            end
+          endcase
+        end
+        base = counts_now();
+        wait_traffic_done();
+        got = counts_since(base);
+        show_counts($sformatf("round %0d", round), got);
+      end
+      ready_mode = READY_HIGH;
+      wait_records_drained();
+    endtask
+
+    static task finish_run();
+      int total_records;
+      total_records = record_log.size();
+      progress($sformatf("%0d cycles, %0d triggers, %0d records, %0d ring transfers, %0d mismatches, %0d errors",
+                         cycle, trig_total, total_records, ring_transfers, mismatches, errors));
+      if (u_model.notes > 0)
+        fail($sformatf("stimulus broke the protocol limits %0d times", u_model.notes));
+      if ((errors == 0) && (mismatches == 0))
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
+
+  endclass
+
+  // Watchdog
+  initial begin
+    #(4.0e6);
+    $display("watchdog: run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 7.272;
+    ring_period_ns = 20.0;
+    verbose = $test$plusargs("verbose");
+    begin
+      string revision;
+      revision_b = 0;
+      if ($value$plusargs("revision=%s", revision))
+        revision_b = (revision == "b") || (revision == "B");
+    end
+    random_state = 32'h9E3779B9 ^ 32'(seed);
+    void'(bench::random32());
+
+    cycle = 0;
+    errors = 0;
+    mismatches = 0;
+    mismatch_cycles = 0;
+    judge_clk = 0;
+    judge_ring = 0;
+    trig_total = 0;
+    ring_transfers = 0;
+    ring_task_active = 0;
+    ring_last_update = 0;
+    ring_status_fresh = 0;
+    latency_from = 0;
+    latency_max = 0;
+    latency_min = 1000;
+    latency_count = 0;
+    for (int i = 0; i < SLOTS; i++) begin
+      trig_count[i] = 0;
+      hit_records[i] = 0;
+      field_records[i] = 0;
+      for (int k = 0; k < 4; k++)
+        record_count[i][k] = 0;
+    end
+    for (int l = 0; l < LINES; l++) begin
+      line_level[l] = 1;
+      line_tail[l] = 0;
+    end
+    sample_base = 8;
+    sample_data = '1;
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    rec_ready = 1;
+    ring_din = 0;
+    ring_upd = 0;
+    rst_n = 1;
+    ring_rst_n = 1;
+    clk = 0;
+    ring_clk = 0;
+
+    $display("sbd_tb: test %s, seed %0d, revision %s, clk %0.3f ns, ring_clk %0.1f ns",
+             test_name, seed, revision_b ? "B" : "A", clk_period_ns, ring_period_ns);
+    fork
+      forever #(clk_period_ns / 2.0) clk = !clk;
+      begin
+        #(ring_period_ns / 4.0 + 0.001);
+        forever #(ring_period_ns / 2.0) ring_clk = !ring_clk;
+      end
+    join_none
+
+    case (test_name)
+      "workload": bench::test_workload();
+      "resets": bench::test_resets();
+      "ring": bench::test_ring();
+      "records": bench::test_records();
+      "enable": bench::test_enable();
+      "uart": bench::test_uart();
+      "can": bench::test_can();
+      "can_resync": bench::test_can_resync();
+      "spi": bench::test_spi();
+      "i2c": bench::test_i2c();
+      "random": bench::test_random();
+      default: bench::fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench::finish_run();
+  end
+
+endmodule
