@@ -656,6 +656,7 @@ module sbd_model
   // clk side: lanes and decoders
   bit [7:0]  lane_previous [SLOTS][3];
   bit        filt_previous [SLOTS][3];
+  int        run_length [SLOTS][3];
   bit        decoding [SLOTS];
   slot_decoder decoder [SLOTS];
 
@@ -680,7 +681,9 @@ module sbd_model
   int        last_grant;
 
   // Counters for the bench
+  bit        verbose;
   int        notes;
+  int        limit_notes;
   int        fields_decoded [SLOTS];
   int        hits [SLOTS];
   int        records_committed [SLOTS];
@@ -700,7 +703,9 @@ module sbd_model
   initial begin
     for (int i = 0; i < SLOTS; i++)
       decoder[i] = new();
+    verbose = $test$plusargs("verbose");
     notes = 0;
+    limit_notes = 0;
     edge_count = 0;
     trig_word = -1;
     for (int g = 0; g < SEGMENTS; g++) begin
@@ -824,6 +829,33 @@ module sbd_model
     return ln;
   endfunction
 
+  // Count filtered levels shorter than 8 samples on the lanes that the
+  // protocol limits cover: the clock or RX lane, SDA, and the SPI select
+  function automatic void check_limits(int slot, lanes_t ln);
+    int protocol;
+    bit level;
+    protocol = int'(mode[slot][1:0]);
+    for (int l = 0; l < 3; l++) begin
+      bit covered;
+      covered = (l == 0) || ((l == 1) && (protocol == PROTOCOL_I2C)) || ((l == 2) && (protocol == PROTOCOL_SPI));
+      level = ln.level[l];
+      for (int s = 0; s < 8; s++) begin
+        if (ln.filt[l][s] != level) begin
+          if (covered && (run_length[slot][l] < 8)) begin
+            limit_notes++;
+            if (verbose)
+              $display("model: slot %0d lane %0d held a level for %0d samples before edge %0d sample %0d",
+                       slot, l, run_length[slot][l], edge_count, s);
+          end
+          run_length[slot][l] = 0;
+          level = ln.filt[l][s];
+        end
+        if (run_length[slot][l] < 1000)
+          run_length[slot][l]++;
+      end
+    end
+  endfunction
+
   function automatic bit [31:0] field_record(int slot, field_t f, bit hit);
     return {3'(slot), 2'(KIND_FIELD), hit, f.past, f.err, f.index, f.word};
   endfunction
@@ -927,8 +959,12 @@ module sbd_model
       pipe_rec_en[w][i] = c.rec_en;
       pipe_hit[w][i] = 0;
       if (enable_before[i]) begin
-        if (!decoding[i])
+        if (!decoding[i]) begin
           decoder[i].restart(c.protocol);
+          for (int l = 0; l < 3; l++)
+            run_length[i][l] = 1000;
+        end
+        check_limits(i, ln);
         decoding[i] = 1;
         decoder[i].decode(ln, c, revision_b);
         pipe_field[w][i] = decoder[i].fld;

@@ -89,6 +89,7 @@ module sbd_tb;
   bit        judge_clk;
   bit        judge_ring;
   longint    mismatch_cycles;
+  int        limit_notes_allowed;
 
   // ------------------------------------------------------------------
   // Sample lines
@@ -415,6 +416,26 @@ module sbd_tb;
     static function void line_flip(int l, longint at);
       if ((at >= sample_base) && (at < line_tail[l]))
         line_samples[l][int'(at % LINE_CAPACITY)] = !line_samples[l][int'(at % LINE_CAPACITY)];
+    endfunction
+
+    static function bit line_sample(int l, longint at);
+      return line_samples[l][int'(at % LINE_CAPACITY)];
+    endfunction
+
+    // Invert one sample at or after `at` that stands two samples away
+    // from any edge, so that the filter removes it without moving an edge
+    static function void line_glitch(int l, longint at);
+      for (longint t = at; t < line_tail[l] - 2; t++) begin
+        bit quiet;
+        quiet = (t - 2 >= sample_base);
+        for (longint k = t - 2; quiet && (k <= t + 2); k++)
+          if (line_sample(l, k) != line_sample(l, t))
+            quiet = 0;
+        if (quiet) begin
+          line_flip(l, t);
+          return;
+        end
+      end
     endfunction
 
     static function bit lines_busy();
@@ -869,7 +890,7 @@ module sbd_tb;
             data = int'(random32() & ((1 << u.bits) - 1));
           start = uart_char(u, data);
           if (chance(glitch_percent))
-            line_flip(u.line, start + random_range(2, int'(u.bit_samples * 8.0)));
+            line_glitch(u.line, start + random_range(2, int'(u.bit_samples * 8.0)));
           if (chance(50))
             uart_idle(u, real'(random_range(0, 2)));
         end
@@ -1103,7 +1124,7 @@ module sbd_tb;
     static function void i2c_start(i2c_link_t p);
       i2c_align(p);
       if (line_level[p.scl]) begin
-        i2c_hold(p, 1, 1, p.quarter);
+        i2c_hold(p, 1, 1, 2 * p.quarter);
       end else begin
         i2c_hold(p, 0, line_level[p.sda], 2);
         i2c_hold(p, 0, 1, 2 * p.quarter - 2);
@@ -1873,9 +1894,9 @@ module sbd_tb;
       for (int k = 0; k < 12; k++) begin
         longint start;
         start = uart_char(u[0], 8'h41);
-        line_flip(0, start + 1 + 8 + 16 * (1 + (k % 8)) - 1 + (k % 3));
+        line_glitch(0, start + 1 + 8 + 16 * (1 + (k % 8)) - 1 + (k % 3));
         uart_idle(u[0], 2.0);
-        line_flip(0, line_end(0) - 8 - (k % 5));
+        line_glitch(0, line_end(0) - 8 - (k % 5));
         uart_idle(u[0], 12.0);
       end
       for (int k = 0; k < 8; k++) begin
@@ -1885,6 +1906,7 @@ module sbd_tb;
         line_flip(0, start + 16 * (1 + k) + 8);
         uart_idle(u[0], 12.0);
       end
+      limit_notes_allowed = 16;
       base = counts_now();
       wait_traffic_done();
       got = counts_since(base);
@@ -2181,10 +2203,10 @@ module sbd_tb;
         lines_align('{11, 12, 13, 14});
         spi_transfer(p[3], '{8'h5A, 8'hA5}, 10, 10);
         lines_align('{11, 12, 13, 14});
-        line_flip(11, line_end(11) - 150 - k);
-        line_flip(12, line_end(12) - 60 - 3 * k);
-        line_flip(13, line_end(13) - 40 - k);
-        line_flip(14, line_end(14) - 200 - k);
+        line_glitch(11, line_end(11) - 150 - k);
+        line_glitch(12, line_end(12) - 60 - 3 * k);
+        line_glitch(13, line_end(13) - 40 - k);
+        line_glitch(14, line_end(14) - 200 - k);
       end
       spi_traffic(p[0], sample_base + 8 * 2000, '{12'hABC});
       base = counts_now();
@@ -2290,11 +2312,11 @@ module sbd_tb;
           void'(i2c_bit(q2, b % 2));
         i2c_stop(q2);
         i2c_idle(q2, 20);
-        line_flip(12, line_end(12) - 10);
+        line_glitch(12, line_end(12) - 10);
         i2c_idle(q2, 20);
         i2c_transaction(q2, 8'h44, '{8'h81}, 1);
-        line_flip(11, line_end(11) - 40);
-        line_flip(12, line_end(12) - 100);
+        line_glitch(11, line_end(11) - 40);
+        line_glitch(12, line_end(12) - 100);
         i2c_idle(q2, 20);
       end
       i2c_traffic(q, sample_base + 8 * 2500, '{8'h77});
@@ -2405,7 +2427,9 @@ module sbd_tb;
       progress($sformatf("%0d cycles, %0d triggers, %0d records, %0d ring transfers, %0d mismatches, %0d errors",
                          cycle, trig_total, total_records, ring_transfers, mismatches, errors));
       if (u_model.notes > 0)
-        fail($sformatf("stimulus broke the protocol limits %0d times", u_model.notes));
+        fail($sformatf("stimulus sampled two bits of a slot in one word %0d times", u_model.notes));
+      if (u_model.limit_notes > limit_notes_allowed)
+        fail($sformatf("stimulus held a level for less than 8 samples %0d times", u_model.limit_notes));
       if ((errors == 0) && (mismatches == 0))
         $display("BENCH PASS");
       else
@@ -2445,6 +2469,7 @@ module sbd_tb;
     errors = 0;
     mismatches = 0;
     mismatch_cycles = 0;
+    limit_notes_allowed = 0;
     judge_clk = 0;
     judge_ring = 0;
     trig_total = 0;

@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Testbench runs on Verilator
+set -u
+cd "$(dirname "$0")/.."
+
+PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+out=build/tb/verilator
+period_ns=7.272
+revision=a
+
+while [ $# -gt 0 ]; do
+    case $1 in
+        --revision) revision=$2; shift 2 ;;
+        *) echo "usage: tb/run.sh [--revision a|b]"; exit 2 ;;
+    esac
+done
+
+runs=(
+    "+test=workload"
+    "+test=resets"
+    "+test=ring"
+    "+test=records"
+    "+test=enable"
+    "+test=uart"
+    "+test=can"
+    "+test=can_resync"
+    "+test=spi"
+    "+test=i2c"
+    "+test=random +seed=1"
+    "+test=random +seed=2"
+)
+
+if [ ! -f rtl/files.f ]; then
+    echo "run.sh: rtl/files.f is missing"
+    exit 1
+fi
+
+# Build the bench as signoff does
+echo "run.sh: building with Verilator"
+mkdir -p "$out"
+verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL \
+    --top-module sbd_tb -Mdir "$out/obj" -o sbd_tb \
+    $(cat rtl/files.f) model/sbd_model.sv tb/sbd_tb.sv \
+    -v "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+    -v "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    -v "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+    -v "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    -v "$cells/sg13g2_stdcell.v" \
+    -v "$cells/sg13g2_udp.v" > "$out/build.log" 2>&1
+if [ ! -x "$out/obj/sbd_tb" ]; then
+    grep "%Error" "$out/build.log" | head -20
+    echo "run.sh: build failed, see $out/build.log"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+fi
+
+# Run each entry from the project root
+passed=0
+failed=0
+start=$SECONDS
+for run in "${runs[@]}"; do
+    args="$run"
+    [ "$revision" = b ] && args="$args +revision=b"
+    name=$(echo "$args" | tr -d '+' | tr ' ' ',')
+    log="$out/$name.log"
+    run_start=$SECONDS
+    timeout 120 "$out/obj/sbd_tb" $args +period_ns=$period_ns > "$log" 2>&1
+    code=$?
+    last=$(grep -v '^- ' "$log" | tail -1)
+    if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log"; then
+        passed=$((passed + 1))
+        echo "run.sh: $name pass ($((SECONDS - run_start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "run.sh: $name FAIL ($((SECONDS - run_start)) s, exit $code), see $log"
+        grep "MISMATCH\|ERROR" "$log" | head -5
+    fi
+    grep "^FIGURE" "$log"
+done
+echo "run.sh: all runs took $((SECONDS - start)) s"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
