@@ -19,17 +19,17 @@ Plan
      - A slot set to fire only on SPI word 0 = 0xA55A also fires on later data words, because every other index holds some pattern and mask that a field can equal ({0x0000, 0xFFFF} hits every 0x0000 word). Unloaded entries hold power-up contents and hit at random.
      - serious
      - An entry whose pattern has a 1 where its mask has a 0 never hits. Every pattern memory is swept to that encoding after ``rst_n``, before its slot can be enabled.
-     - not yet covered
+     - ``+test=ring`` (never-hit entries at every index but one, and a slot enabled without patterns)
    * - R2
      - Closing the slot clock gate with a hit in stage 9 releases that hit at re-enable as a trigger with a stale position. A UART decoder stopped at bit 4 emits a byte that never occurred. A disabled slot cannot take a pattern load, and its record buffer cannot drain.
      - serious
      - The gate covers only stages 3 to 9 and the input side of the record writer. The ring crossing, the 1P (with a gate of its own) and port B of the 2P stay on the free clock. On disable the words in flight complete and the decoder is cleared. On enable the decoder waits for an idle bus. Slot configuration is accepted only while the slot is disabled.
-     - not yet covered
+     - ``+test=enable`` (disable and enable in mid-frame and with a hit in flight, enable on a busy bus) and ``+test=ring`` (patterns loaded into a disabled slot)
    * - R3
      - With a toggle handshake, ``ring_rst_n`` alone clears a toggle that stood at 1, and ``clk`` loads an all-zero frame in mid-traffic. Two ``ring_upd`` pulses while ``rst_n`` is held cancel out, so the ring has accepted transfers that are lost.
      - serious
      - Four-phase request and acknowledge, acting on the rising edge of the request. The holding register is kept until the acknowledge returns, a synchronized main ready bit goes back, and ``ring_upd`` is refused and flagged while the segment is busy or ``clk`` is in reset.
-     - not yet covered
+     - ``+test=resets`` (each reset alone in mid-traffic, ``ring_upd`` during ``rst_n``, an update in the first cycle after each reset)
    * - R4
      - Stage 6 was budgeted with typical flop figures. At the slow corner the scan flop costs 0.44 to 0.53 ns from clock to output and 0.30 to 0.34 ns of setup, which leaves about 5.9 ns, not 6.3. Revision A built to the old figure keeps about 0.25 ns, and revision B's select (0.30 to 0.36 ns derated) then misses by about 0.1 ns on a frozen layout.
      - serious
@@ -59,17 +59,17 @@ Plan
      - A CAN edge can fall 2 to 4 samples after the sample point in the same word. A sync decision taken from the state before the bit then acts on the wrong state.
      - minor
      - The sync decision in that word uses the state after the bit.
-     - ``tests/unit/run.sh``, cases "CAN edge 3 samples after a sample point" and "UART start edge 3 samples after a stop bit"
+     - ``+test=can`` and ``+test=uart``. Unit test ``tests/unit/run.sh``, cases "CAN edge 3 samples after a sample point" and "UART start edge 3 samples after a stop bit"
    * - m2
      - At 16 samples per bit and a sample point 2 samples after the sync edge, an edge that resynchronizes just after one sample point brings the next one 3 samples later, into the same word.
      - minor
      - The sample point lies at least 8 samples from the sync edge and from the end of the bit.
-     - not yet covered
+     - every run, which fails when the model sees a slot sample two bits in one word
    * - m3
      - An I2C START or STOP, or an SPI select edge, can share a word with a sampled bit, before or after it.
      - minor
      - The decoder handles both orders within a word.
-     - ``tests/unit/run.sh``, cases "SPI select edges against sampling edges", "I2C STOP and START 3 samples after a bit" and "I2C START and STOP 3 samples before a bit"
+     - ``+test=spi`` and ``+test=i2c``. Unit test ``tests/unit/run.sh``, cases "SPI select edges against sampling edges", "I2C STOP and START 3 samples after a bit" and "I2C START and STOP 3 samples before a bit"
    * - m4
      - The unit estimates add up to 28,200 cells, not 31,000.
      - minor
@@ -84,17 +84,17 @@ Plan
      - A pattern write and a match read of the same index had no stated outcome.
      - minor
      - The read gets the old entry.
-     - not yet covered
+     - ``+test=ring``
    * - m7
      - For a few ``ring_clk`` cycles after ``ring_rst_n`` is released, the ring's flops are still in reset, and a shift in that time is lost.
      - minor
      - The interface states a wait of 3 ``ring_clk`` cycles, and the status frame shows when the ring is ready.
-     - not yet covered
+     - ``+test=resets``
    * - m8
      - The plan did not say that the outputs go low asynchronously when their domain's reset is asserted, so a neighbour could not allow for a change in mid-cycle.
      - minor
      - The outputs go low asynchronously when their domain's reset is asserted.
-     - not yet covered
+     - ``+test=resets`` and the four-state reset check ``tb/reset_x.sh``
    * - m9
      - On the first estimate of the die, slots 2 and 3 would fill their band between the middle and south rows to about 70%.
      - minor
@@ -127,29 +127,29 @@ Interface rules
      - An I2C slot enabled while the bus is idle waits for a STOP before it decodes, so it misses the whole first transaction after the enable.
      - serious
      - The decoder starts at the first START after the enable and does not wait for a STOP.
-     - ``tests/unit/run.sh``, cases "I2C write, read with repeated START, STOP" (first transaction after an enable on an idle bus) and "I2C bits before the first START"
+     - ``+test=i2c``. Unit test ``tests/unit/run.sh``, cases "I2C write, read with repeated START, STOP" and "I2C bits before the first START"
    * - S2
      - The 8-bit field index has no rule past 255. In a long transfer it wraps, so field 256 is compared with entry 0 and can trigger falsely.
      - serious
      - The index stops at 255. Later fields are recorded with the ``past`` flag set and are not compared.
-     - ``tests/unit/run.sh``, case "SPI 300 fields in one frame"
+     - ``+test=spi`` (a 300-word transfer). Unit test ``tests/unit/run.sh``, case "SPI 300 fields in one frame"
    * - S3
      - ``rst_n`` asserted during a ring transfer leaves the request high. After the release ``clk`` can take it as a new request and replay the old frame, or the segment waits for an acknowledge that the reset removed.
      - serious
      - The segment drops its request when main ready falls and records ABORTED. After reset ``clk`` ignores requests and keeps main ready low until it sees the request low. The edge detector's previous-value flop resets to 1.
-     - not yet covered
+     - ``+test=resets``
    * - S4
      - ``ring_rst_n`` asserted during a transfer clears the holding register while ``clk`` is still reading it, so a cleared frame can be written.
      - serious
      - The holding register and its address have no reset. The status resets to UNKNOWN, so you repeat any write whose outcome you need.
-     - not yet covered
+     - ``+test=resets``
    * - S5
      - A pattern loaded soon after ``rst_n`` is released, while the sweep is still running, can be erased by the sweep.
      - serious
      - Main ready rises only after the sweep.
-     - not yet covered
+     - ``+test=resets``
    * - S6
      - A configuration write to an enabled slot is refused on the ``clk`` side, but the segment takes its outcome from the acknowledge alone and cannot report the refusal.
      - serious
      - ``clk`` decides the refusal and returns a refused bit that is stable before and during the acknowledge. The segment records REFUSED_ENABLED.
-     - not yet covered
+     - ``+test=ring``

@@ -662,20 +662,43 @@ Sign-off
 The locked limits are the specification's and are included, unchanged, in the sign-off configuration of each revision. The design is flat, so the flat timing that sign-off reports is the block's sign-off timing, and no separate hierarchical timing is needed. The project's own scripts cover the rest:
 
 * a scan shift simulation through every chain in ``shift``
-* a short four-state simulation in which no control output is unknown after reset
+* a short four-state simulation on Icarus in which no control output is unknown after either reset (``tb/reset_x.sh``)
 * the targets that the sign-off command does not measure, such as utilization and stage 6 slack
 
 Verification
 ------------
 
-This specification and a reference model come first. The self-checking testbench is written from the specification and the interface by an author other than the RTL's, and compares every trigger and record with the model cycle by cycle. Its runs are:
+This specification and a reference model (``model/``) come first. The self-checking testbench (``tb/``) is written from the specification and the interface by an author other than the RTL's, and compares every trigger and record with the model cycle by cycle. Each run also fails when the model sees a slot sample two bits in one word, so the stimulus stays within the protocol limits.
 
-* a sustained workload with all slots busy on all four protocols, which measures throughput and latency and gives the activity for power
-* each reset alone in mid-traffic, with an access in the first cycle after each reset ends
-* record backpressure and buffer overflow
-* CAN stuff, CRC and form errors
-* glitches at the filter's limits
-* configuration and pattern loading over the ring while traffic runs
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - all slots busy on all four protocols, which measures throughput and latency and gives the activity for power
+   * - ``+test=resets``
+     - each reset alone in mid-traffic, with an access in the first cycle after each reset ends
+   * - ``+test=ring``
+     - ring status and refusals, ``TRIG_MASK`` and ``HOLDOFF``, never-hit entries, pattern loading into running and disabled slots
+   * - ``+test=records``
+     - record backpressure, buffer overflow and LOST records
+   * - ``+test=enable``
+     - disable and enable in mid-frame and with a hit in flight, enable on a busy bus
+   * - ``+test=uart``
+     - word lengths, parity and stop bits, errors, baud offset, false starts, glitches at the filter's limits
+   * - ``+test=can``
+     - frame shapes, stuff, CRC and form errors, a false start, baud offset
+   * - ``+test=can_resync``
+     - late, early and drifting edges, checked against revision B with ``+revision=b``
+   * - ``+test=spi``
+     - modes, word lengths, select edges next to sampled bits, a 300-word transfer
+   * - ``+test=i2c``
+     - enable on an idle bus and in mid-transaction, STOP and repeated START next to a bit, NACK, unfinished bytes
+   * - ``+test=random``
+     - random settings and traffic on all slots, reconfigured twice (seeds 1 and 2)
+
+Stages 4 to 6 also have a unit test of both revisions against a sample-by-sample model (``tests/unit/run.sh``).
 
 .. list-table::
    :header-rows: 1
