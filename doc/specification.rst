@@ -505,7 +505,7 @@ The middle row now needs 120 + 1,121 + 298 + 703 = 2,242 um of the 2,580 um core
      - 615 - 2 x 137 - 2 x 20 = 301 um
      - 4 (north half, west), 2 (south half, west, and the southwest corner), 3 (east, between its SRAMs)
 
-With 5 slots the ring would visit the slots in layout order, and the interface's ring order would change with it.
+At 3 and 5 slots the RTL chains the slot segments in descending order (2, 1, 0 and 4, 3, 2, 1, 0), so the ring order in `Interface and behaviour`_ would change with ``SLOTS``. From segment to segment the ring has a whole 20 ns ``ring_clk`` period, so its longer route at these sizes does not matter.
 
 Power grid
 ----------
