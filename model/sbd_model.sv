@@ -619,11 +619,12 @@ module sbd_model
   output logic         ring_dout
 );
 
-  // Ring crossing model: the clk side is cycle exact for the handshake that
-  // the contract describes (two-flop synchronizers, act on the rising edge in
-  // the cycle after it is seen). The bench still keeps every pattern write
-  // and enable change a few cycles away from fields that depend on it, so a
-  // design that takes one cycle more or less gives the same ports.
+  // Ring crossing: the clk side follows the handshake edge by edge. The
+  // request passes two synchronizer flops, its rising edge is seen in the
+  // next cycle against the previous-value flop, and the frame is carried out
+  // in the cycle after that. A configuration register changes at the end of
+  // that cycle; a pattern goes into the memory at the end of the first cycle
+  // from then on in which the match latches no read.
 
   // Ring chain from ring_din to ring_dout, by segment
   localparam int CHAIN [SEGMENTS] = '{0, 3, 4, 2, 1};
@@ -644,6 +645,7 @@ module sbd_model
   bit        req_sync1 [SEGMENTS];
   bit        req_sync2 [SEGMENTS];
   bit        req_previous [SEGMENTS];
+  bit        req_seen [SEGMENTS];
   bit        ack [SEGMENTS];
   bit        refused [SEGMENTS];
   bit        write_pending [SLOTS];
@@ -754,6 +756,7 @@ module sbd_model
     flight_edge.delete();
     for (int g = 0; g < SEGMENTS; g++) begin
       req_previous[g] = 1;
+      req_seen[g] = 0;
       ack[g] = 0;
       refused[g] = 0;
     end
@@ -928,7 +931,7 @@ module sbd_model
     bit        enable_before [SLOTS];
     bit [3:0]  mask_before;
     bit [15:0] holdoff_before;
-    bit        rise [SEGMENTS];
+    bit        carry [SEGMENTS];
     bit        read [SLOTS];
     int        w;
     int        unread [SLOTS];
@@ -946,9 +949,9 @@ module sbd_model
     for (int i = 0; i < SLOTS; i++)
       enable_before[i] = enable[i];
 
-    // Find new requests
+    // Carry out requests whose rising edge was seen in the cycle before
     for (int g = 0; g < SEGMENTS; g++)
-      rise[g] = req_sync2[g] && !req_previous[g];
+      carry[g] = req_seen[g];
 
     // Decode word e
     for (int i = 0; i < SLOTS; i++) begin
@@ -978,7 +981,7 @@ module sbd_model
 
     // Carry out frames whose request rose
     for (int g = 0; g < SEGMENTS; g++)
-      if (rise[g] && (g > 0) && (hold[g][47:46] == 2))
+      if (carry[g] && (g > 0) && (hold[g][47:46] == 2))
         carry_out(g);
 
     // Match reads of word e-6, then pattern writes
@@ -989,11 +992,15 @@ module sbd_model
       read[i] = f.valid && !f.past && (e >= 6);
       if (read[i]) begin
         entry = pattern_memory[i][f.index];
+        if (verbose)
+          $display("model: slot %0d entry %0d read at edge %0d", i, f.index, e);
         pipe_hit[int'((e - 6) % 16)][i] = ((f.word & entry[31:16]) == entry[15:0]);
         if (pipe_hit[int'((e - 6) % 16)][i])
           hits[i]++;
       end
       if (!read[i] && write_pending[i]) begin
+        if (verbose)
+          $display("model: slot %0d entry %0d written at edge %0d", i, write_index[i], e);
         pattern_memory[i][write_index[i]] = write_data[i];
         write_pending[i] = 0;
         refused[i+1] = 0;
@@ -1115,7 +1122,7 @@ module sbd_model
 
     // Configuration writes take effect at this edge
     for (int g = 0; g < SEGMENTS; g++) begin
-      if (rise[g] && !((g > 0) && (hold[g][47:46] == 2)))
+      if (carry[g] && !((g > 0) && (hold[g][47:46] == 2)))
         carry_out(g);
     end
 
@@ -1137,9 +1144,11 @@ module sbd_model
         main_ready = 1;
     end
 
-    // Previous values of the synchronized requests
-    for (int g = 0; g < SEGMENTS; g++)
+    // Rising edges of the synchronized requests
+    for (int g = 0; g < SEGMENTS; g++) begin
+      req_seen[g] = req_sync2[g] && !req_previous[g];
       req_previous[g] = req_sync2[g];
+    end
 
     for (int i = 0; i < SLOTS; i++)
       notes += decoder[i].notes;

@@ -25,7 +25,7 @@ runs=(
     "+test=enable"
     "+test=uart"
     "+test=can"
-    "+test=can_resync"
+    "+test=pattern_write"
     "+test=spi"
     "+test=i2c"
     "+test=random +seed=1"

@@ -15,6 +15,7 @@ module sbd_tb;
   bit        verbose;
   real       clk_period_ns;
   real       ring_period_ns;
+  real       ring_offset_ns;
 
   // Clocks, resets and ports
   logic         clk;
@@ -474,6 +475,8 @@ module sbd_tb;
       fresh = 0;
       for (int i = 0; i < stream_in.size(); i++) begin
         @(negedge ring_clk);
+        if ((i == 0) && verbose)
+          progress($sformatf("ring transfer of %0d bits from %0t", stream_in.size(), $realtime));
         if (i == 0)
           fresh = ring_last_update;
         if (i < 240)
@@ -485,6 +488,8 @@ module sbd_tb;
       ring_din = 0;
       ring_upd = 1;
       @(posedge ring_clk);
+      if (verbose)
+        progress($sformatf("ring update at %0t", $realtime));
       ring_task_active = 0;
       ring_transfers++;
       for (int k = 0; k < SEGMENTS; k++)
@@ -494,13 +499,36 @@ module sbd_tb;
 
     // Start a transfer now so that its update edge falls at or after `at`
     static task ring_transfer_at(input bit [47:0] frames [SEGMENTS], input realtime at);
-      int extra;
-      @(negedge ring_clk);
-      extra = int'((at - $realtime - 240.0 * ring_period_ns) / ring_period_ns + 0.999);
-      if (extra < 0)
-        extra = 0;
-      ring_transfer(frames, extra);
+      ring_transfer(frames, ring_fill(at));
     endtask
+
+    // Next falling edge of ring_clk, which starts a transfer called now
+    static function realtime ring_next_negedge();
+      realtime first;
+      realtime fall;
+      fall = ring_offset_ns + ring_period_ns / 2.0;
+      first = fall + ring_period_ns * ($floor(($realtime - fall) / ring_period_ns) + 1.0);
+      if (first <= $realtime)
+        first += ring_period_ns;
+      return first;
+    endfunction
+
+    // Fill bits that put the update edge of a transfer started now at or after `at`
+    static function int ring_fill(realtime at);
+      int extra;
+      extra = int'($ceil((at - ring_next_negedge() - 240.0 * ring_period_ns) / ring_period_ns));
+      return (extra < 0) ? 0 : extra;
+    endfunction
+
+    // Update edge of a transfer that ring_transfer_at(at) would start now
+    static function realtime ring_update_edge(realtime at);
+      return ring_next_negedge() + ring_period_ns * real'(240 + ring_fill(at)) + ring_period_ns / 2.0;
+    endfunction
+
+    // First clk edge after a time between edges
+    static function longint clk_edge_after(realtime t);
+      return longint'($floor((t - clk_period_ns / 2.0) / clk_period_ns)) + 2;
+    endfunction
 
     // Read the status frames of the last update with a no-operation transfer
     static task ring_read();
@@ -1654,6 +1682,58 @@ module sbd_tb;
           fail($sformatf("trigger at cycle %0d within HOLDOFF of the one at %0d", trig_cycle_log[k], trig_cycle_log[k-1]));
     endtask
 
+    // A pattern rewritten while the match reads the same index, from two
+    // cycles before the write cycle to three after it, in every slot (m6)
+    static task test_pattern_write();
+      bit [47:0]  frames [SEGMENTS];
+      uart_link_t u [SLOTS];
+      counts_t    base;
+      int         lines [SLOTS];
+      int         offsets [SLOTS];
+
+      reset_all();
+      lines = '{0, 16, 17, 13};
+      for (int i = 0; i < SLOTS; i++) begin
+        setup[i] = uart_setup(lines[i], 16, 8, 8, 0, 0);
+        u[i] = '{lines[i], 16.0, 8, 0, 0};
+        add_pattern(i, 0, 16'h01FF, 16'h0041);
+      end
+      configure(4'b1111, 4'b1111, 0, 4'b1111);
+      for (int round = 0; round < 6; round++) begin
+        realtime update;
+        longint  act;
+        bit      old_hits;
+        old_hits = (round % 2) == 0;
+        update = ring_update_edge($realtime + 2000.0 * clk_period_ns);
+        act = clk_edge_after(update) + 3;
+        for (int i = 0; i < SLOTS; i++) begin
+          longint word;
+          offsets[i] = 2 - ((round + i) % 6);
+          word = act - 6 - offsets[i];
+          line_pad(lines[i], 8 * word + 3 - (1 + 8 + 9 * 16));
+          void'(uart_char(u[i], 8'h41));
+          uart_idle(u[i], 14.0);
+          frames[i+1] = frame_pattern(0, 16'h01FF, old_hits ? 16'h0042 : 16'h0041);
+        end
+        progress($sformatf("round %0d: reads at %0d, %0d, %0d and %0d cycles before the write cycle", round,
+                           offsets[0], offsets[1], offsets[2], offsets[3]));
+        frames[0] = 48'd0;
+        base = counts_now();
+        ring_transfer_at(frames, $realtime + 2000.0 * clk_period_ns);
+        wait_traffic_done();
+        wait_records_drained();
+        for (int i = 0; i < SLOTS; i++) begin
+          int last;
+          last = -1;
+          foreach (record_log[k])
+            if ((record_log[k][31:29] == 3'(i)) && (record_log[k][28:27] == KIND_FIELD))
+              last = k;
+          check((last >= 0) && (record_log[last][26] == ((offsets[i] >= 0) ? old_hits : !old_hits)),
+                $sformatf("slot %0d: read %0d cycles before the write cycle got the wrong entry", i, offsets[i]));
+        end
+      end
+    endtask
+
     // Record backpressure, buffer overflow and LOST records
     static task test_records();
       spi_link_t  p;
@@ -2455,6 +2535,7 @@ module sbd_tb;
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 7.272;
     ring_period_ns = 20.0;
+    ring_offset_ns = 5.001;
     verbose = $test$plusargs("verbose");
     begin
       string revision;
@@ -2509,8 +2590,13 @@ module sbd_tb;
     fork
       forever #(clk_period_ns / 2.0) clk = !clk;
       begin
-        #(ring_period_ns / 4.0 + 0.001);
-        forever #(ring_period_ns / 2.0) ring_clk = !ring_clk;
+        #(ring_offset_ns);
+        forever begin
+          ring_clk = 1;
+          #(ring_period_ns / 2.0);
+          ring_clk = 0;
+          #(ring_period_ns / 2.0);
+        end
       end
     join_none
 
@@ -2521,8 +2607,11 @@ module sbd_tb;
       "records": bench::test_records();
       "enable": bench::test_enable();
       "uart": bench::test_uart();
-      "can": bench::test_can();
-      "can_resync": bench::test_can_resync();
+      "can": begin
+        bench::test_can();
+        bench::test_can_resync();
+      end
+      "pattern_write": bench::test_pattern_write();
       "spi": bench::test_spi();
       "i2c": bench::test_i2c();
       "random": bench::test_random();
