@@ -1157,13 +1157,8 @@ module sbd_model
   endfunction
 
   // clk domain
-  always @(negedge rst_n) begin
-    trig_valid = 0;
-    trig_pos = 0;
-    trig_slot = 0;
-    rec_valid = 0;
-    main_ready = 0;
-  end
+  always @(negedge rst_n)
+    clk_reset();
 
   always @(posedge clk) begin
     bit [159:0] word_in;

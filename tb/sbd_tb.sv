@@ -302,6 +302,7 @@ module sbd_tb;
 
   localparam int UART_BAD_PARITY = 1;
   localparam int UART_BAD_STOP = 2;
+  localparam int UART_BAD_FIRST_STOP = 4;
 
   typedef struct {
     bit        extended;
@@ -886,7 +887,8 @@ module sbd_tb;
       end
       stops = u.stop2 ? 2 : 1;
       for (int k = 0; k < stops; k++)
-        frame.push_back(!(((flags & UART_BAD_STOP) != 0) && (k == stops - 1)));
+        frame.push_back(!((((flags & UART_BAD_STOP) != 0) && (k == stops - 1)) ||
+                          (((flags & UART_BAD_FIRST_STOP) != 0) && (k == 0))));
       start = line_end(u.line);
       for (int k = 0; k < frame.size(); k++) begin
         int from;
@@ -1526,6 +1528,50 @@ module sbd_tb;
       show_counts("after rst_n in a transfer", got);
       check(got.fields[0] > 0, "slot 0 decoded nothing: the aborted LANES write was replayed");
       check(got.fields[2] == 0, "slot 2 enabled by a replayed write");
+
+      // Short rst_n pulses with a field or event at stage 7, 9 and 11, and
+      // records in the drain
+      for (int stage = 7; stage <= 11; stage += 2) begin
+        int records_before;
+        int waited;
+        bit found;
+        frames_clear(frames);
+        for (int i = 0; i < SLOTS; i++)
+          frames[i+1] = frame_config(0, 32'h0);
+        ring_transfer(frames);
+        standard_setup();
+        standard_patterns();
+        configure(4'b1111, 4'b1111, 0, 4'b1111);
+        ready_mode = READY_RANDOM;
+        ready_percent = 30;
+        standard_traffic(sample_base + 8 * 1500);
+        wait_cycles(200);
+        found = 0;
+        waited = 0;
+        while (!found && (waited < 2000)) begin
+          int w;
+          @(negedge clk);
+          waited++;
+          w = int'((u_model.edge_count - stage + 1) % 16);
+          for (int i = 0; i < SLOTS; i++)
+            if ((u_model.pipe_field[w][i].valid || u_model.pipe_event[w][i].valid) && (u_model.out_queue.size() > 0))
+              found = 1;
+        end
+        check(found, $sformatf("no field reached stage %0d", stage));
+        progress($sformatf("short rst_n pulse with a field at stage %0d", stage));
+        #(1.0);
+        rst_n = 0;
+        #(0.5);
+        check((trig_valid === 1'b0) && (rec_valid === 1'b0), "outputs low at once in a short rst_n pulse");
+        #(1.0);
+        rst_n = 1;
+        base = counts_now();
+        records_before = record_log.size();
+        wait_cycles(300);
+        got = counts_since(base);
+        check((got.total == 0) && (record_log.size() == records_before), "trigger or record after a short rst_n pulse");
+        wait_traffic_done();
+      end
     endtask
 
     // Ring status and refusals, TRIG_MASK and HOLDOFF, never-hit entries and
@@ -1786,6 +1832,58 @@ module sbd_tb;
       ready_mode = READY_HIGH;
       wait_records_drained();
 
+      // Overflow in every slot, with FIELD and END records of one word
+      progress("buffer overflow in every slot");
+      begin
+        bit [47:0] frames [SEGMENTS];
+        spi_link_t links [SLOTS];
+        frames_clear(frames);
+        for (int i = 0; i < SLOTS; i++)
+          frames[i+1] = frame_config(0, 32'h0);
+        ring_transfer(frames);
+        links[0] = '{2, 3, 4, 0, 1, 0, 0, 4, 8};
+        links[1] = '{8, 9, 10, 1, 1, 1, 1, 5, 8};
+        links[2] = '{11, 12, 13, 0, 1, 1, 0, 4, 8};
+        links[3] = '{14, 15, 16, 1, 1, 0, 1, 4, 8};
+        for (int i = 0; i < SLOTS; i++) begin
+          setup[i] = spi_setup(links[i].sclk, links[i].data, links[i].select, links[i].cpol, links[i].cpha,
+                               links[i].ss_high, links[i].lsb_first, links[i].bits);
+          spi_gap(links[i], 16);
+        end
+        configure(4'b1111, 4'b1111, 0, 4'b1111);
+        ready_mode = READY_LOW;
+        for (int i = 0; i < SLOTS; i++)
+          while (line_end(links[i].sclk) < sample_base + 8 * 2700) begin
+            spi_transfer(links[i], '{random_range(0, 15), random_range(0, 15), random_range(0, 15)},
+                         random_range(8, 12), random_range(2, 4));
+            spi_gap(links[i], random_range(8, 16));
+          end
+        wait_traffic_done();
+        for (int i = 0; i < SLOTS; i++)
+          check(u_model.lost_pending[i] == 1, $sformatf("slot %0d buffer did not overflow", i));
+        ready_mode = READY_PATTERN;
+        ready_pattern = '{1, 1, 0};
+        for (int i = 0; i < SLOTS; i++)
+          while (line_end(links[i].sclk) < sample_base + 8 * 1500) begin
+            spi_transfer(links[i], '{random_range(0, 15)}, 10, random_range(2, 4));
+            spi_gap(links[i], 12);
+          end
+        wait_traffic_done();
+        ready_mode = READY_HIGH;
+        wait_records_drained();
+        for (int i = 0; i < SLOTS; i++)
+          check(record_count[i][KIND_LOST] > 0, $sformatf("slot %0d wrote no LOST record", i));
+        for (int i = 0; i < SLOTS; i++)
+          frames[i+1] = frame_config(0, 32'h0);
+        ring_transfer(frames);
+        setup[0] = uart_setup(0, 16, 8, 8, 0, 0);
+        setup[1] = spi_setup(8, 9, 10, 1, 1, 1, 1, 5);
+        setup[2] = spi_setup(2, 3, 4, 0, 0, 0, 0, 4);
+        setup[3] = i2c_setup(5, 6);
+        add_pattern(2, 3, 16'h000F, 16'h0005);
+        configure(4'b1111, 4'b1111, 0, 4'b1111);
+      end
+
       // Overflow with the stream stopped
       progress("buffer overflow");
       ready_mode = READY_LOW;
@@ -1931,6 +2029,7 @@ module sbd_tb;
     // starts, glitches at the filter's limits, and an edge right after the
     // sample point of a stop bit (m1)
     static task test_uart();
+      bit [47:0]  frames [SEGMENTS];
       uart_link_t u [SLOTS];
       counts_t    base;
       counts_t    got;
@@ -2018,6 +2117,54 @@ module sbd_tb;
       show_counts("uart", got);
       for (int i = 0; i < SLOTS; i++)
         check(got.trig[i] > 0, $sformatf("slot %0d never hit", i));
+
+      // Rotate the settings over the slots: false starts in idle and in the
+      // gap, the first of two stop bits at 0, parity errors
+      progress("settings rotated, false starts and stop bits");
+      frames_clear(frames);
+      for (int i = 0; i < SLOTS; i++)
+        frames[i+1] = frame_config(0, 32'h0);
+      ring_transfer(frames);
+      begin
+        slot_setup_t first;
+        uart_link_t  first_link;
+        first = setup[0];
+        first_link = u[0];
+        for (int i = 0; i < SLOTS - 1; i++) begin
+          setup[i] = setup[i+1];
+          u[i] = u[i+1];
+        end
+        setup[SLOTS-1] = first;
+        u[SLOTS-1] = first_link;
+      end
+      for (int i = 0; i < SLOTS; i++)
+        add_pattern(i, 0, 16'h0000, 16'h0000);
+      configure(4'b1111, 4'b1111, 0, 4'b1111);
+      for (int i = 0; i < SLOTS; i++) begin
+        int pulse;
+        pulse = (setup[i].sample_pt > 10) ? setup[i].sample_pt - 3 : 8;
+        uart_idle(u[i], 12.0);
+        for (int k = 0; k < 3; k++) begin
+          line_hold(u[i].line, 0, pulse);
+          uart_idle(u[i], real'(uart_length(u[i]) + 3));
+          void'(uart_char(u[i], 8'h15 + k));
+          uart_idle(u[i], 3.0);
+          line_hold(u[i].line, 0, pulse);
+          uart_idle(u[i], real'(uart_length(u[i]) + 3));
+          void'(uart_char(u[i], 8'h0F, u[i].stop2 ? UART_BAD_FIRST_STOP : UART_BAD_PARITY));
+          uart_idle(u[i], real'(uart_length(u[i]) + 3));
+          void'(uart_char(u[i], 8'h1E, (u[i].parity != 0) ? UART_BAD_PARITY : 0));
+          void'(uart_char(u[i], 8'h03));
+          uart_idle(u[i], real'(uart_length(u[i]) + 3));
+        end
+      end
+      base = counts_now();
+      wait_traffic_done();
+      wait_records_drained();
+      got = counts_since(base);
+      show_counts("uart rotated", got);
+      for (int i = 0; i < SLOTS; i++)
+        check(got.fields[i] >= 9, $sformatf("slot %0d lost characters after false starts", i));
     endtask
 
     // CAN frames of every shape, stuff, CRC and form errors, a false start,
@@ -2121,6 +2268,47 @@ module sbd_tb;
       check(got.records[3][KIND_END] == 14, "slot 3 lost a good frame after an error");
       for (int i = 0; i < SLOTS; i++)
         check(got.trig[i] > 0, $sformatf("slot %0d never hit", i));
+
+      // SOF edge 3 samples after the sample point of the last EOF bit, and
+      // after the eleventh recessive bit that ends WAIT_IDLE
+      progress("start of frame in the word of the bit before it");
+      for (int i = 0; i < SLOTS; i++) begin
+        can_link_t exact;
+        int n;
+        int sp;
+        exact = '{c[i].line, real'(setup[i].bit_len)};
+        n = setup[i].bit_len;
+        sp = setup[i].sample_pt;
+        for (int k = 0; k < 3; k++) begin
+          can_frame_t second;
+          bit second_stream [$];
+          int length;
+          second = can_frame(0, 32'h124, 0, 1);
+          can_bits(second, second_stream);
+          f = can_frame(0, 32'h123, 0, 1 + k);
+          can_bits(f, stream);
+          length = stream.size();
+          line_hold(exact.line, 1, int'((16 + k - ((line_end(exact.line) + 1 + sp + (length - 1) * n) % 8)) % 8));
+          void'(can_send(exact, stream, length - 1, sp + 3 - n));
+          void'(can_send(exact, second_stream));
+          can_idle(exact, 4);
+          f.stuff_error = 1;
+          can_bits(f, stream);
+          length = stream.size();
+          line_hold(exact.line, 1, int'((16 + k - ((line_end(exact.line) + 1 + sp + (length + 16) * n) % 8)) % 8));
+          void'(can_send(exact, stream));
+          line_hold(exact.line, 0, 6 * n);
+          line_hold(exact.line, 1, 10 * n + sp + 3);
+          void'(can_send(exact, second_stream));
+          can_idle(exact, 4);
+        end
+      end
+      base = counts_now();
+      wait_traffic_done();
+      got = counts_since(base);
+      for (int i = 0; i < SLOTS; i++)
+        check((got.records[i][KIND_END] == 9) && (got.records[i][KIND_ERROR] == 3),
+              $sformatf("slot %0d missed a start of frame right after a sampled bit", i));
     endtask
 
     // CAN resynchronization with late, early and drifting edges; the model
@@ -2421,7 +2609,18 @@ module sbd_tb;
 
       reset_all();
       for (int round = 0; round < 3; round++) begin
+        int order [LINES];
         progress($sformatf("round %0d", round));
+        for (int l = 0; l < LINES; l++)
+          order[l] = l;
+        for (int l = LINES - 1; l > 0; l--) begin
+          int k;
+          int keep;
+          k = random_range(0, l);
+          keep = order[l];
+          order[l] = order[k];
+          order[k] = keep;
+        end
         if (round > 0) begin
           frames_clear(frames);
           for (int i = 0; i < SLOTS; i++)
@@ -2430,28 +2629,30 @@ module sbd_tb;
         end
         for (int i = 0; i < SLOTS; i++) begin
           int protocol;
-          int base;
+          int line0;
+          int line1;
+          int line2;
           protocol = (i + round + random_range(0, 1)) % 4;
-          base = 5 * i;
+          line0 = order[5 * i];
+          line1 = order[5 * i + 1];
+          line2 = order[5 * i + 2];
           case (protocol)
             PROTOCOL_UART: begin
               int n;
               n = random_range(16, 40);
-              setup[i] = uart_setup(base, n, random_range(8, n - 8), random_range(5, 9), random_range(0, 2), chance(30));
-              u = '{base, real'(n) * (0.99 + 0.0001 * random_range(0, 200)), setup[i].uart_bits,
-                    setup[i].uart_parity, setup[i].uart_stop2};
+              setup[i] = uart_setup(line0, n, random_range(8, n - 8), random_range(5, 9), random_range(0, 2), chance(30));
             end
             PROTOCOL_CAN: begin
               int n;
               n = random_range(16, 40);
-              setup[i] = can_setup(base, n, random_range(8, n - 8), random_range(0, 3));
+              setup[i] = can_setup(line0, n, random_range(8, n - 8), random_range(0, 3));
             end
             PROTOCOL_SPI: begin
-              setup[i] = spi_setup(base, base + 1, base + 2, chance(50), chance(50), chance(50), chance(50),
+              setup[i] = spi_setup(line0, line1, line2, chance(50), chance(50), chance(50), chance(50),
                                    random_range(4, 16));
             end
             default: begin
-              setup[i] = i2c_setup(base, base + 1);
+              setup[i] = i2c_setup(line0, line1);
             end
           endcase
           setup[i].rec_en = chance(85);
@@ -2463,30 +2664,34 @@ module sbd_tb;
         ready_mode = READY_RANDOM;
         ready_percent = random_range(20, 100);
         for (int i = 0; i < SLOTS; i++) begin
-          int base;
+          int line0;
+          int line1;
+          int line2;
           longint end_time;
-          base = 5 * i;
+          line0 = order[5 * i];
+          line1 = order[5 * i + 1];
+          line2 = order[5 * i + 2];
           end_time = sample_base + 8 * 2500;
           case (setup[i].protocol)
             PROTOCOL_UART: begin
-              u = '{base, real'(setup[i].bit_len) * (0.99 + 0.0001 * random_range(0, 200)), setup[i].uart_bits,
+              u = '{line0, real'(setup[i].bit_len) * (0.99 + 0.0001 * random_range(0, 200)), setup[i].uart_bits,
                     setup[i].uart_parity, setup[i].uart_stop2};
               uart_idle(u, 14.0);
               uart_traffic(u, end_time, '{}, 10);
             end
             PROTOCOL_CAN: begin
-              c = '{base, real'(setup[i].bit_len)};
+              c = '{line0, real'(setup[i].bit_len)};
               can_idle(c, 12);
               can_traffic(c, end_time, 15);
             end
             PROTOCOL_SPI: begin
-              p = '{base, base + 1, base + 2, setup[i].cpol, setup[i].cpha, setup[i].ss_high, setup[i].lsb_first,
+              p = '{line0, line1, line2, setup[i].cpol, setup[i].cpha, setup[i].ss_high, setup[i].lsb_first,
                     setup[i].spi_bits, random_range(8, 12)};
               spi_gap(p, 16);
               spi_traffic(p, end_time, '{});
             end
             default: begin
-              q = '{base, base + 1, random_range(4, 6)};
+              q = '{line0, line1, random_range(4, 6)};
               i2c_idle(q, 16);
               i2c_traffic(q, end_time, '{});
             end
