@@ -10,27 +10,23 @@ out=build/tb/verilator
 period_ns=7.272
 revision=a
 
+runs=()
 while [ $# -gt 0 ]; do
     case $1 in
         --revision) revision=$2; shift 2 ;;
-        *) echo "usage: tb/run.sh [--revision a|b]"; exit 2 ;;
+        +*) runs+=("$1"); shift ;;
+        *) echo "usage: tb/run.sh [--revision a|b] [\"+test=NAME ...\" ...]"; exit 2 ;;
     esac
 done
 
-runs=(
-    "+test=workload"
-    "+test=resets"
-    "+test=ring"
-    "+test=records"
-    "+test=enable"
-    "+test=uart"
-    "+test=can"
-    "+test=pattern_write"
-    "+test=spi"
-    "+test=i2c"
-    "+test=random +seed=1"
-    "+test=random +seed=2"
-)
+# Take the runs from design.json, as signoff does, unless some are named
+if [ ${#runs[@]} -eq 0 ]; then
+    mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+fi
+if [ ${#runs[@]} -eq 0 ]; then
+    echo "run.sh: no runs named and none in design.json"
+    exit 1
+fi
 
 if [ ! -f rtl/files.f ]; then
     echo "run.sh: rtl/files.f is missing"

@@ -2812,10 +2812,8 @@ module sbd_tb;
       "records": bench::test_records();
       "enable": bench::test_enable();
       "uart": bench::test_uart();
-      "can": begin
-        bench::test_can();
-        bench::test_can_resync();
-      end
+      "can": bench::test_can();
+      "can_resync": bench::test_can_resync();
       "pattern_write": bench::test_pattern_write();
       "spi": bench::test_spi();
       "i2c": bench::test_i2c();
