@@ -92,9 +92,7 @@ module sbd_tb;
   longint    mismatch_cycles;
   int        limit_notes_allowed;
 
-  // ------------------------------------------------------------------
-  // Sample lines
-
+  // Stimulus per line, by absolute sample index
   localparam int LINE_CAPACITY = 1 << 17;
 
   bit        line_samples [LINES][LINE_CAPACITY];
@@ -114,9 +112,7 @@ module sbd_tb;
     sample_base += 8;
   end
 
-  // ------------------------------------------------------------------
-  // Record stream acceptance
-
+  // Acceptance on the record stream
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
@@ -143,16 +139,13 @@ module sbd_tb;
     rec_ready = ready;
   end
 
-  // ------------------------------------------------------------------
-  // Comparison with the model and logs of what the ports show
-
+  // Port logs
   int        trig_count [SLOTS];
   int        trig_total;
   int        record_count [SLOTS][4];
   int        hit_records [SLOTS];
   int        field_records [SLOTS];
   bit [31:0] record_log [$];
-  longint    record_cycle [$];
   longint    trig_cycle_log [$];
   int        latency_max;
   int        latency_min;
@@ -162,6 +155,7 @@ module sbd_tb;
   always @(posedge clk)
     cycle++;
 
+  // Compare with the model in the middle of each cycle, once reset has acted
   always @(negedge clk) begin
     if (judge_clk) begin
       if ({trig_valid, trig_pos, trig_slot} !== {model_trig_valid, model_trig_pos, model_trig_slot}) begin
@@ -215,7 +209,6 @@ module sbd_tb;
           end
         end
         record_log.push_back(rec_data);
-        record_cycle.push_back(cycle + 1);
         if (verbose)
           $display("cycle %0d: record slot %0d kind %0d hit %0d past %0d err %0d index %0d word %h", cycle + 1,
                    rec_data[31:29], rec_data[28:27], rec_data[26], rec_data[25], rec_data[24], rec_data[23:16],
@@ -232,9 +225,7 @@ module sbd_tb;
     end
   end
 
-  // ------------------------------------------------------------------
-  // Register ring
-
+  // Register ring, frames in shift order from slot 0 to the global segment
   localparam int STREAM_ORDER [SEGMENTS] = '{1, 2, 4, 3, 0};
 
   bit        ring_task_active;
@@ -254,9 +245,7 @@ module sbd_tb;
   always @(posedge ring_clk)
     ring_last_update = (ring_upd === 1'b1) && (ring_rst_n === 1'b1);
 
-  // ------------------------------------------------------------------
   // Settings and stimulus types
-
   typedef struct {
     int  protocol;
     bit  rec_en;
@@ -339,12 +328,12 @@ module sbd_tb;
     int quarter;
   } i2c_link_t;
 
-  // ------------------------------------------------------------------
   // Bench steps, kept in a class so that the simulator compiles each
   // one once instead of inlining it at every call
 
   class bench;
 
+    // Random numbers
     static function int unsigned random32();
       random_state ^= random_state << 13;
       random_state ^= random_state >> 17;
@@ -375,6 +364,7 @@ module sbd_tb;
         fail(message);
     endfunction
 
+    // Sample lines
     static function longint line_end(int l);
       return (line_tail[l] > sample_base) ? line_tail[l] : sample_base;
     endfunction
@@ -447,6 +437,7 @@ module sbd_tb;
       return 0;
     endfunction
 
+    // Register ring
     static function bit [47:0] frame_config(int addr, bit [31:0] value);
       return {2'd1, 6'd0, 8'(addr), value};
     endfunction
@@ -554,6 +545,7 @@ module sbd_tb;
         fail($sformatf("%s: segment %0d main_ready %0d, expected %0d", what, g, ring_status[g][4], ready));
     endfunction
 
+    // Resets
     static function realtime clk_edge_time(longint edge_number);
       return clk_period_ns / 2.0 + real'(edge_number - 1) * clk_period_ns;
     endfunction
@@ -602,6 +594,7 @@ module sbd_tb;
       wait_cycles(300);
     endtask
 
+    // Configuration
     static function bit [31:0] mode_value(slot_setup_t s);
       bit [31:0] value;
       value = 0;
@@ -789,6 +782,7 @@ module sbd_tb;
       ring_read();
     endtask
 
+    // Waiting
     static task wait_cycles(int n);
       repeat (n)
         @(negedge clk);
@@ -828,6 +822,7 @@ module sbd_tb;
       wait_cycles(10);
     endtask
 
+    // Counters for per-phase checks
     static function counts_t counts_now();
       counts_t c;
       for (int i = 0; i < SLOTS; i++) begin
@@ -862,6 +857,7 @@ module sbd_tb;
                            c.records[i][KIND_ERROR], c.records[i][KIND_LOST]));
     endfunction
 
+    // UART transmitter
     static function int uart_length(uart_link_t u);
       return 1 + u.bits + ((u.parity != 0) ? 1 : 0) + (u.stop2 ? 2 : 1);
     endfunction
@@ -928,6 +924,7 @@ module sbd_tb;
       end
     endfunction
 
+    // CAN transmitter
     static function can_frame_t can_frame(bit extended, int id, bit rtr, int dlc);
       can_frame_t f;
       f = '{default: 0};
@@ -1077,6 +1074,7 @@ module sbd_tb;
       end
     endfunction
 
+    // SPI transmitter
     static function void spi_hold(spi_link_t p, bit sclk, bit data, bit selected, int samples);
       line_hold(p.sclk, sclk, samples);
       line_hold(p.data, data, samples);
@@ -1141,6 +1139,7 @@ module sbd_tb;
       end
     endfunction
 
+    // I2C transmitter
     static function void i2c_hold(i2c_link_t p, bit scl, bit sda, int samples);
       line_hold(p.scl, scl, samples);
       line_hold(p.sda, sda, samples);
@@ -1219,6 +1218,7 @@ module sbd_tb;
       end
     endfunction
 
+    // Activity on lines that no slot decodes
     static function void noise_traffic(int lines [$], longint end_time);
       foreach (lines[k]) begin
         while (line_end(lines[k]) < end_time)
@@ -1226,9 +1226,9 @@ module sbd_tb;
       end
     endfunction
 
-    // Sustained workload: four protocols in four slots, records drained
-    // with short stalls; gives the throughput and latency figures and the
-    // activity for power.
+    // Sustained workload on all four protocols, one slot each, with short
+    // stalls on the stream. It gives the throughput and latency figures and
+    // the activity for power.
     static task test_workload();
       uart_link_t u;
       can_link_t  c;
@@ -1329,10 +1329,11 @@ module sbd_tb;
       add_pattern(3, 0, 16'h01FF, 16'h00A0);
     endfunction
 
-    // Each reset alone in mid-traffic, with an access in the first cycle
-    // after it ends. Covers R3, m7, m8 and the second review's cases 3
-    // (rst_n during a ring transfer), 4 (ring_rst_n during a transfer) and
-    // 5 (a pattern loaded soon after rst_n).
+    // Each reset alone in mid-traffic with an access in the first cycle
+    // after it ends, and short rst_n pulses with fields in flight. Covers R3
+    // (one domain reset alone), m7 (ring ready after ring_rst_n), m8 (outputs
+    // low at once), S3 (rst_n during a ring transfer), S4 (ring_rst_n during
+    // a transfer) and S5 (a pattern loaded soon after rst_n).
     static task test_resets();
       bit [47:0] frames [SEGMENTS];
       bit [47:0] first [SEGMENTS];
@@ -1574,9 +1575,10 @@ module sbd_tb;
       end
     endtask
 
-    // Ring status and refusals, TRIG_MASK and HOLDOFF, never-hit entries and
-    // pattern loading into running and disabled slots. Covers R1, R2, m6 and
-    // the second review's case 6 (a refused write to an enabled slot).
+    // Ring status and refusals, TRIG_MASK and HOLDOFF. Covers R1 (entries
+    // that never hit, a slot enabled without patterns), R2 (patterns loaded
+    // into a running and a disabled slot) and S6 (a refused write to an
+    // enabled slot).
     static task test_ring();
       bit [47:0] frames [SEGMENTS];
       bit [47:0] first [SEGMENTS];
@@ -1729,7 +1731,8 @@ module sbd_tb;
     endtask
 
     // A pattern rewritten while the match reads the same index, from two
-    // cycles before the write cycle to three after it, in every slot (m6)
+    // cycles before the write cycle to three after it, in every slot. Covers
+    // m6 (a pattern write and a match read of one index).
     static task test_pattern_write();
       bit [47:0]  frames [SEGMENTS];
       uart_link_t u [SLOTS];
@@ -1917,8 +1920,8 @@ module sbd_tb;
       check(lost_seen >= 2, "no LOST record with a count");
     endtask
 
-    // Disable and enable in mid-frame with a hit in flight, enable on a
-    // busy bus. Covers R2.
+    // Disable and enable in mid-frame with a hit in flight, enable on a busy
+    // bus. Covers R2 (the slot gate and a decoder stopped in mid-frame).
     static task test_enable();
       bit [47:0]  frames [SEGMENTS];
       uart_link_t u;
@@ -2026,8 +2029,8 @@ module sbd_tb;
     endtask
 
     // UART word lengths, parity and stop bits, errors, baud offset, false
-    // starts, glitches at the filter's limits, and an edge right after the
-    // sample point of a stop bit (m1)
+    // starts and glitches at the filter's limits. Covers m1 (a start edge 3
+    // samples after the sample point of a stop bit).
     static task test_uart();
       bit [47:0]  frames [SEGMENTS];
       uart_link_t u [SLOTS];
@@ -2167,8 +2170,8 @@ module sbd_tb;
         check(got.fields[i] >= 9, $sformatf("slot %0d lost characters after false starts", i));
     endtask
 
-    // CAN frames of every shape, stuff, CRC and form errors, a false start,
-    // baud offset, and an edge 3 samples after a sample point (m1)
+    // CAN frames of every shape, stuff, CRC and form errors, a false start
+    // and baud offset. Covers m1 (an edge 3 samples after a sample point).
     static task test_can();
       can_link_t  c [SLOTS];
       can_frame_t f;
@@ -2311,9 +2314,9 @@ module sbd_tb;
               $sformatf("slot %0d missed a start of frame right after a sampled bit", i));
     endtask
 
-    // CAN resynchronization with late, early and drifting edges; the model
-    // follows +revision, so the revision B clamp is checked against the
-    // revision B design
+    // CAN resynchronization with late, early and drifting edges. The model
+    // follows +revision, so the same cases check the revision B clamp against
+    // the revision B design.
     static task test_can_resync();
       can_link_t  c [SLOTS];
       can_frame_t f;
@@ -2343,7 +2346,7 @@ module sbd_tb;
           int j;
           int adjust;
           f = can_frame(0, 32'h0F0 + k, 0, 3);
-          f.data[1] = 8'hC3;
+          f.data[0] = 8'hC3;
           can_bits(f, stream);
           j = 10 + 3 * k;
           while (!(stream[j] && !stream[j+1]))
@@ -2385,8 +2388,9 @@ module sbd_tb;
       end
     endtask
 
-    // SPI modes, word lengths, select edges sharing a word with a sampled
-    // bit in both orders (m3), a 300-word transfer (second review's case 2)
+    // SPI modes and word lengths, two slaves on one bus. Covers m3 (select
+    // edges in the word of a sampled bit, in both orders) and S2 (a 300-word
+    // transfer, indices past 255).
     static task test_spi();
       spi_link_t p [SLOTS];
       counts_t   base;
@@ -2488,9 +2492,9 @@ module sbd_tb;
       check(got.fields[1] == 15, $sformatf("slot 1 recorded %0d fields, expected 15", got.fields[1]));
     endtask
 
-    // I2C enabled on an idle bus (second review's case 1), enabled in
-    // mid-transaction, STOP and repeated START right after a bit in the
-    // same word (m3), NACK, unfinished bytes and glitches
+    // I2C enabled in mid-transaction, NACK, unfinished bytes and glitches.
+    // Covers S1 (enabled on an idle bus) and m3 (STOP and repeated START 3
+    // samples after a bit).
     static task test_i2c();
       bit [47:0] frames [SEGMENTS];
       i2c_link_t q;
@@ -2597,7 +2601,9 @@ module sbd_tb;
       check(got.trig[0] == 12, $sformatf("slot 0 raised %0d triggers, expected 12", got.trig[0]));
     endtask
 
-    // Random settings and traffic on all slots, reconfigured twice
+    // Random settings, lines and traffic on all slots, reconfigured twice.
+    // Every sample point lies 8 samples or more from both ends of its bit
+    // (m2).
     static task test_random();
       uart_link_t u;
       can_link_t  c;
@@ -2706,6 +2712,7 @@ module sbd_tb;
       wait_records_drained();
     endtask
 
+    // End of a run
     static task finish_run();
       int total_records;
       total_records = record_log.size();
@@ -2726,7 +2733,7 @@ module sbd_tb;
 
   // Watchdog
   initial begin
-    #(4.0e6);
+    #(1.0e6);
     $display("watchdog: run did not finish");
     $display("BENCH FAIL");
     $finish;
