@@ -224,6 +224,7 @@ package sbd_model_pkg;
             stops = 0;
             framing_err = 0;
           end else begin
+            // A false start in GAP keeps the count of 1s sampled before it
             state = return_state;
           end
         end
@@ -626,6 +627,10 @@ module sbd_model
   // that cycle; a pattern goes into the memory at the end of the first cycle
   // from then on in which the match latches no read.
 
+  // Both clock processes use blocking assignments and read the other
+  // domain's flops directly, so the bench must keep the edges of clk and
+  // ring_clk apart.
+
   // Ring chain from ring_din to ring_dout, by segment
   localparam int CHAIN [SEGMENTS] = '{0, 3, 4, 2, 1};
   localparam int SWEEP_CYCLES = 256;
@@ -686,10 +691,6 @@ module sbd_model
   bit        verbose;
   int        notes;
   int        limit_notes;
-  int        fields_decoded [SLOTS];
-  int        hits [SLOTS];
-  int        records_committed [SLOTS];
-  int        records_dropped [SLOTS];
 
   // Ring side
   bit [47:0] shift [SEGMENTS];
@@ -716,10 +717,6 @@ module sbd_model
       hold[g] = 0;
     end
     for (int i = 0; i < SLOTS; i++) begin
-      fields_decoded[i] = 0;
-      hits[i] = 0;
-      records_committed[i] = 0;
-      records_dropped[i] = 0;
       for (int l = 0; l < 3; l++) begin
         lane_previous[i][l] = 0;
         filt_previous[i][l] = 0;
@@ -750,6 +747,7 @@ module sbd_model
     main_ready = 0;
     reset_sync = 0;
     sweep_count = 0;
+    // The first grant after rst_n goes to slot 0
     last_grant = SLOTS - 1;
     out_queue.delete();
     flight_data.delete();
@@ -873,10 +871,8 @@ module sbd_model
       lost_pending[slot] = 1;
       if (lost_count[slot] < 65535)
         lost_count[slot]++;
-      records_dropped[slot]++;
     end else begin
       buffer[slot].push_back(record);
-      records_committed[slot]++;
     end
   endfunction
 
@@ -972,8 +968,6 @@ module sbd_model
         decoder[i].decode(ln, c, revision_b);
         pipe_field[w][i] = decoder[i].fld;
         pipe_event[w][i] = decoder[i].evt;
-        if (decoder[i].fld.valid)
-          fields_decoded[i]++;
       end else begin
         decoding[i] = 0;
       end
@@ -995,8 +989,6 @@ module sbd_model
         if (verbose)
           $display("model: slot %0d entry %0d read at edge %0d", i, f.index, e);
         pipe_hit[int'((e - 6) % 16)][i] = ((f.word & entry[31:16]) == entry[15:0]);
-        if (pipe_hit[int'((e - 6) % 16)][i])
-          hits[i]++;
       end
       if (!read[i] && write_pending[i]) begin
         if (verbose)
@@ -1106,7 +1098,6 @@ module sbd_model
       end
       if (!due && lost_pending[i] && (unread[i] < 256)) begin
         buffer[i].push_back({3'(i), 2'(KIND_LOST), 3'b000, 8'h00, 16'(lost_count[i])});
-        records_committed[i]++;
         lost_pending[i] = 0;
         lost_count[i] = 0;
       end
@@ -1231,6 +1222,7 @@ module sbd_model
                 next_status = STATUS_PENDING;
               end
             end
+            // Load the busy bit as it stands after this update's decision
             next_shift[g] = {36'd0, 4'(g), 3'd0, ready, next_req | ack_sync2[g], next_status};
           end else begin
             next_shift[g] = {chain_in, shift[g][47:1]};
