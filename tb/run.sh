@@ -33,12 +33,27 @@ if [ ! -f rtl/files.f ]; then
     exit 1
 fi
 
+# Revision B is revision A with the ECO patch, built in a copy
+files=$(cat rtl/files.f)
+if [ "$revision" = b ]; then
+    copy=$(mktemp -d)
+    trap 'rm -rf "$copy"' EXIT
+    cp -r rtl tests "$copy/"
+    if ! (cd "$copy" && patch -p1 -s < "$OLDPWD/eco/revision_b.patch"); then
+        echo "run.sh: eco/revision_b.patch does not apply"
+        exit 1
+    fi
+    files=$(sed "s|^rtl/|$copy/rtl/|" rtl/files.f)
+    out=build/tb/verilator_b
+    echo "run.sh: revision B from eco/revision_b.patch"
+fi
+
 # Build the bench as signoff does
 echo "run.sh: building with Verilator"
 mkdir -p "$out"
 verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL \
     --top-module sbd_tb -Mdir "$out/obj" -o sbd_tb \
-    $(cat rtl/files.f) model/sbd_model.sv tb/sbd_tb.sv \
+    $files model/sbd_model.sv tb/sbd_tb.sv \
     -v "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     -v "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     -v "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
