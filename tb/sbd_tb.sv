@@ -1731,12 +1731,12 @@ module sbd_tb;
     endtask
 
     // A pattern rewritten while the match reads the same index, from two
-    // cycles before the write cycle to three after it, in every slot. Covers
+    // cycles before the write cycle to three after it, in every slot. A
+    // later field of that index shows that the write was not lost. Covers
     // m6 (a pattern write and a match read of one index).
     static task test_pattern_write();
       bit [47:0]  frames [SEGMENTS];
       uart_link_t u [SLOTS];
-      counts_t    base;
       int         lines [SLOTS];
       int         offsets [SLOTS];
 
@@ -1760,6 +1760,12 @@ module sbd_tb;
           offsets[i] = 2 - ((round + i) % 6);
           word = act - 6 - offsets[i];
           line_pad(lines[i], 8 * word + 3 - (1 + 8 + 9 * 16));
+
+          // The read right after the write cycle sends a character that
+          // neither entry matches, because a design may take the write one
+          // cycle later there; the read still meets the write in such a design.
+          void'(uart_char(u[i], (offsets[i] == -1) ? 8'h43 : 8'h41));
+          uart_idle(u[i], 14.0);
           void'(uart_char(u[i], 8'h41));
           uart_idle(u[i], 14.0);
           frames[i+1] = frame_pattern(0, 16'h01FF, old_hits ? 16'h0042 : 16'h0041);
@@ -1767,18 +1773,22 @@ module sbd_tb;
         progress($sformatf("round %0d: reads at %0d, %0d, %0d and %0d cycles before the write cycle", round,
                            offsets[0], offsets[1], offsets[2], offsets[3]));
         frames[0] = 48'd0;
-        base = counts_now();
         ring_transfer_at(frames, $realtime + 2000.0 * clk_period_ns);
         wait_traffic_done();
         wait_records_drained();
         for (int i = 0; i < SLOTS; i++) begin
-          int last;
-          last = -1;
-          foreach (record_log[k])
-            if ((record_log[k][31:29] == 3'(i)) && (record_log[k][28:27] == KIND_FIELD))
-              last = k;
-          check((last >= 0) && (record_log[last][26] == ((offsets[i] >= 0) ? old_hits : !old_hits)),
-                $sformatf("slot %0d: read %0d cycles before the write cycle got the wrong entry", i, offsets[i]));
+          int seen;
+          seen = 0;
+          for (int k = record_log.size() - 1; (k >= 0) && (seen < 2); k--) begin
+            if ((record_log[k][31:29] == 3'(i)) && (record_log[k][28:27] == KIND_FIELD)) begin
+              if (seen == 0)
+                check(record_log[k][26] == !old_hits, $sformatf("slot %0d: the pattern write was lost", i));
+              else if (offsets[i] != -1)
+                check(record_log[k][26] == ((offsets[i] >= 0) ? old_hits : !old_hits),
+                      $sformatf("slot %0d: read %0d cycles before the write cycle got the wrong entry", i, offsets[i]));
+              seen++;
+            end
+          end
         end
       end
     endtask
@@ -2123,14 +2133,14 @@ module sbd_tb;
 
       // Rotate the settings over the slots: false starts in idle and in the
       // gap, the first of two stop bits at 0, parity errors
-      progress("settings rotated, false starts and stop bits");
-      frames_clear(frames);
-      for (int i = 0; i < SLOTS; i++)
-        frames[i+1] = frame_config(0, 32'h0);
-      ring_transfer(frames);
-      begin
+      for (int rotation = 1; rotation < SLOTS; rotation++) begin
         slot_setup_t first;
         uart_link_t  first_link;
+        progress($sformatf("settings rotated by %0d, false starts and stop bits", rotation));
+        frames_clear(frames);
+        for (int i = 0; i < SLOTS; i++)
+          frames[i+1] = frame_config(0, 32'h0);
+        ring_transfer(frames);
         first = setup[0];
         first_link = u[0];
         for (int i = 0; i < SLOTS - 1; i++) begin
@@ -2139,35 +2149,35 @@ module sbd_tb;
         end
         setup[SLOTS-1] = first;
         u[SLOTS-1] = first_link;
-      end
-      for (int i = 0; i < SLOTS; i++)
-        add_pattern(i, 0, 16'h0000, 16'h0000);
-      configure(4'b1111, 4'b1111, 0, 4'b1111);
-      for (int i = 0; i < SLOTS; i++) begin
-        int pulse;
-        pulse = (setup[i].sample_pt > 10) ? setup[i].sample_pt - 3 : 8;
-        uart_idle(u[i], 12.0);
-        for (int k = 0; k < 3; k++) begin
-          line_hold(u[i].line, 0, pulse);
-          uart_idle(u[i], real'(uart_length(u[i]) + 3));
-          void'(uart_char(u[i], 8'h15 + k));
-          uart_idle(u[i], 3.0);
-          line_hold(u[i].line, 0, pulse);
-          uart_idle(u[i], real'(uart_length(u[i]) + 3));
-          void'(uart_char(u[i], 8'h0F, u[i].stop2 ? UART_BAD_FIRST_STOP : UART_BAD_PARITY));
-          uart_idle(u[i], real'(uart_length(u[i]) + 3));
-          void'(uart_char(u[i], 8'h1E, (u[i].parity != 0) ? UART_BAD_PARITY : 0));
-          void'(uart_char(u[i], 8'h03));
-          uart_idle(u[i], real'(uart_length(u[i]) + 3));
+        for (int i = 0; i < SLOTS; i++)
+          add_pattern(i, 0, 16'h0000, 16'h0000);
+        configure(4'b1111, 4'b1111, 0, 4'b1111);
+        for (int i = 0; i < SLOTS; i++) begin
+          int pulse;
+          pulse = (setup[i].sample_pt > 10) ? setup[i].sample_pt - 3 : 8;
+          uart_idle(u[i], 12.0);
+          for (int k = 0; k < 3; k++) begin
+            line_hold(u[i].line, 0, pulse);
+            uart_idle(u[i], real'(uart_length(u[i]) + 3));
+            void'(uart_char(u[i], 8'h15 + k));
+            uart_idle(u[i], 3.0);
+            line_hold(u[i].line, 0, pulse);
+            uart_idle(u[i], real'(uart_length(u[i]) + 3));
+            void'(uart_char(u[i], 8'h0F, u[i].stop2 ? UART_BAD_FIRST_STOP : UART_BAD_PARITY));
+            uart_idle(u[i], real'(uart_length(u[i]) + 3));
+            void'(uart_char(u[i], 8'h1E, (u[i].parity != 0) ? UART_BAD_PARITY : 0));
+            void'(uart_char(u[i], 8'h03));
+            uart_idle(u[i], real'(uart_length(u[i]) + 3));
+          end
         end
+        base = counts_now();
+        wait_traffic_done();
+        wait_records_drained();
+        got = counts_since(base);
+        show_counts($sformatf("uart rotated by %0d", rotation), got);
+        for (int i = 0; i < SLOTS; i++)
+          check(got.fields[i] >= 9, $sformatf("slot %0d lost characters after false starts", i));
       end
-      base = counts_now();
-      wait_traffic_done();
-      wait_records_drained();
-      got = counts_since(base);
-      show_counts("uart rotated", got);
-      for (int i = 0; i < SLOTS; i++)
-        check(got.fields[i] >= 9, $sformatf("slot %0d lost characters after false starts", i));
     endtask
 
     // CAN frames of every shape, stuff, CRC and form errors, a false start
@@ -2442,7 +2452,7 @@ module sbd_tb;
         spi_align(p[0]);
         t = line_end(8);
         spi_hold(p[0], 0, 0, 0, int'((8 + k - ((t + 1) % 8)) % 8) + 8);
-        spi_transfer(p[0], '{12'hABC, 12'h123}, 3, 3);
+        spi_transfer(p[0], '{(k % 2) ? 12'hABD : 12'hABC, 12'h123}, 3, 3);
         spi_gap(p[0], 20);
       end
 
@@ -2815,7 +2825,10 @@ module sbd_tb;
     case (test_name)
       "workload": bench::test_workload();
       "resets": bench::test_resets();
-      "ring": bench::test_ring();
+      "ring": begin
+        bench::test_ring();
+        bench::test_pattern_write();
+      end
       "records": bench::test_records();
       "enable": bench::test_enable();
       "uart": bench::test_uart();
