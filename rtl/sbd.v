@@ -21,10 +21,10 @@ module sbd #(
     input  wire               ring_upd,
     output wire               ring_dout,
 
+    input  wire               test_mode,
     // The flow stitches the scan chains and connects these ports
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire               scan_en,
-    input  wire               test_mode,
     input  wire [SLOTS+1:0]   scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [SLOTS+1:0]   scan_out
@@ -32,7 +32,9 @@ module sbd #(
 
     assign scan_out = {(SLOTS + 2){1'b0}};
 
-    // Order of the slots along the ring after the global segment
+    // Order the slots along the ring after the global segment
+    // Four slots run 2, 3, 1, 0 so that the ring returns to ring_dout through the west channel.
+    // Other slot counts run in descending order and end at slot 0 in the same way.
     function integer ring_slot;
         input integer position;
         begin
