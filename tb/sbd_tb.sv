@@ -1530,36 +1530,52 @@ module sbd_tb;
       check(got.fields[0] > 0, "slot 0 decoded nothing: the aborted LANES write was replayed");
       check(got.fields[2] == 0, "slot 2 enabled by a replayed write");
 
-      // Short rst_n pulses with a field or event at stage 7, 9 and 11, and
-      // records in the drain
-      for (int stage = 7; stage <= 11; stage += 2) begin
-        int records_before;
-        int waited;
-        bit found;
+      // Short rst_n pulses, each with a field or an event of one slot at
+      // stage 7 or 8, where valid bits sit between the edges of the pulse
+      for (int pulse = 0; pulse < 4 * SLOTS; pulse++) begin
+        spi_link_t links [SLOTS];
+        int        records_before;
+        int        waited;
+        int        slot;
+        int        stage;
+        bit        event_kind;
+        bit        found;
+        slot = pulse % SLOTS;
+        stage = 7 + (pulse / SLOTS) % 2;
+        event_kind = (pulse / (2 * SLOTS)) == 1;
         frames_clear(frames);
         for (int i = 0; i < SLOTS; i++)
           frames[i+1] = frame_config(0, 32'h0);
         ring_transfer(frames);
-        standard_setup();
-        standard_patterns();
+        links[0] = '{2, 3, 4, 0, 1, 0, 0, 4, 8};
+        links[1] = '{8, 9, 10, 1, 1, 1, 1, 5, 8};
+        links[2] = '{11, 12, 13, 0, 0, 1, 0, 4, 8};
+        links[3] = '{14, 15, 16, 1, 0, 0, 1, 4, 8};
+        for (int i = 0; i < SLOTS; i++) begin
+          setup[i] = spi_setup(links[i].sclk, links[i].data, links[i].select, links[i].cpol, links[i].cpha,
+                               links[i].ss_high, links[i].lsb_first, links[i].bits);
+          add_pattern(i, 0, 16'h0000, 16'h0000);
+        end
         configure(4'b1111, 4'b1111, 0, 4'b1111);
         ready_mode = READY_RANDOM;
         ready_percent = 30;
-        standard_traffic(sample_base + 8 * 1500);
-        wait_cycles(200);
+        for (int i = 0; i < SLOTS; i++)
+          while (line_end(links[i].sclk) < sample_base + 8 * 600) begin
+            spi_transfer(links[i], '{random_range(0, 15), random_range(0, 15)}, 10, random_range(2, 12));
+            spi_gap(links[i], 12);
+          end
         found = 0;
         waited = 0;
-        while (!found && (waited < 2000)) begin
+        while (!found && (waited < 600)) begin
           int w;
           @(negedge clk);
           waited++;
           w = int'((u_model.edge_count - stage + 1) % 16);
-          for (int i = 0; i < SLOTS; i++)
-            if ((u_model.pipe_field[w][i].valid || u_model.pipe_event[w][i].valid) && (u_model.out_queue.size() > 0))
-              found = 1;
+          found = event_kind ? u_model.pipe_event[w][slot].valid : u_model.pipe_field[w][slot].valid;
         end
-        check(found, $sformatf("no field reached stage %0d", stage));
-        progress($sformatf("short rst_n pulse with a field at stage %0d", stage));
+        check(found, $sformatf("no %s of slot %0d reached stage %0d", event_kind ? "event" : "field", slot, stage));
+        progress($sformatf("short rst_n pulse with %s of slot %0d at stage %0d", event_kind ? "an event" : "a field",
+                           slot, stage));
         #(1.0);
         rst_n = 0;
         #(0.5);
@@ -1568,10 +1584,9 @@ module sbd_tb;
         rst_n = 1;
         base = counts_now();
         records_before = record_log.size();
-        wait_cycles(300);
+        wait_traffic_done();
         got = counts_since(base);
         check((got.total == 0) && (record_log.size() == records_before), "trigger or record after a short rst_n pulse");
-        wait_traffic_done();
       end
     endtask
 
@@ -2557,32 +2572,37 @@ module sbd_tb;
       got = counts_since(base);
       check((got.fields[1] == 4) && (got.trig[1] == 1), "slot 1 did not start at the repeated START");
 
-      // STOP and repeated START 3 samples after the rising edge of SCL
+      // STOP and repeated START 3 samples after the rising edge of SCL, on
+      // both buses
       progress("STOP and repeated START right after a bit");
-      for (int k = 0; k < 6; k++) begin
-        i2c_start(q);
-        i2c_byte(q, 8'hA0, 0);
+      for (int k = 0; k < 12; k++) begin
+        i2c_link_t bus;
+        bus = (k < 6) ? q : q2;
+        i2c_start(bus);
+        i2c_byte(bus, 8'hA0, 0);
         for (int b = 7; b >= 0; b--)
-          void'(i2c_bit(q, 8'h77 >> b));
-        i2c_align(q);
-        t = line_end(5);
-        rise = i2c_bit(q, k % 2, int'((8 + (k % 3) - ((t + 1 + 2 + 2 * 4 - 2) % 8)) % 8));
-        line_truncate(5, rise);
-        line_truncate(6, rise);
-        i2c_hold(q, 1, k % 2, 3);
-        i2c_hold(q, 1, !(k % 2), 8);
+          void'(i2c_bit(bus, 8'h77 >> b));
+        i2c_align(bus);
+        t = line_end(bus.scl);
+        rise = i2c_bit(bus, k % 2, int'((8 + (k % 3) - ((t + 1 + 2 * bus.quarter) % 8)) % 8));
+        line_truncate(bus.scl, rise);
+        line_truncate(bus.sda, rise);
+        i2c_hold(bus, 1, k % 2, 3);
+        i2c_hold(bus, 1, !(k % 2), 8);
         if (k % 2) begin
-          i2c_hold(q, 0, 0, 2);
-          i2c_byte(q, 8'hA1, 0);
-          i2c_stop(q);
+          i2c_hold(bus, 0, 0, 2);
+          i2c_byte(bus, 8'hA1, 0);
+          i2c_stop(bus);
         end
-        i2c_idle(q, 24);
+        i2c_idle(bus, 24);
       end
       base = counts_now();
       wait_traffic_done();
       got = counts_since(base);
-      check(got.records[3][KIND_END] == 9, $sformatf("slot 3 wrote %0d END records, expected 9", got.records[3][KIND_END]));
-      check(got.fields[3] == 15, $sformatf("slot 3 recorded %0d fields, expected 15", got.fields[3]));
+      for (int i = 0; i < SLOTS; i += 3) begin
+        check(got.records[i][KIND_END] == 9, $sformatf("slot %0d wrote %0d END records, expected 9", i, got.records[i][KIND_END]));
+        check(got.fields[i] == 15, $sformatf("slot %0d recorded %0d fields, expected 15", i, got.fields[i]));
+      end
 
       // Unfinished bytes, NACK and glitches on a second bus
       progress("unfinished bytes, NACK and glitches");
@@ -2743,7 +2763,7 @@ module sbd_tb;
 
   // Watchdog
   initial begin
-    #(1.0e6);
+    #(2.0e6);
     $display("watchdog: run did not finish");
     $display("BENCH FAIL");
     $finish;
