@@ -147,10 +147,8 @@ module sbd_tb;
   int        field_records [SLOTS];
   bit [31:0] record_log [$];
   longint    trig_cycle_log [$];
-  int        latency_max;
-  int        latency_min;
-  int        latency_count;
-  longint    latency_from;
+  longint    model_trig_cycles [$];
+  longint    model_trig_words [$];
 
   always @(posedge clk)
     cycle++;
@@ -183,15 +181,10 @@ module sbd_tb;
         for (int i = 0; i < SLOTS; i++)
           if (trig_slot[i])
             trig_count[i]++;
-        if ((model_trig_valid === 1'b1) && (cycle + 1 >= latency_from)) begin
-          int latency;
-          latency = int'(cycle + 1 - u_model.trig_word);
-          if (latency > latency_max)
-            latency_max = latency;
-          if (latency < latency_min)
-            latency_min = latency;
-          latency_count++;
-        end
+      end
+      if (model_trig_valid === 1'b1) begin
+        model_trig_cycles.push_back(cycle + 1);
+        model_trig_words.push_back(u_model.trig_word);
       end
 
       // Records accepted at the next edge
@@ -343,6 +336,10 @@ module sbd_tb;
 
     static function int random_range(int low, int high);
       return low + int'(random32() % (high - low + 1));
+    endfunction
+
+    static function longint abs64(longint value);
+      return (value < 0) ? -value : value;
     endfunction
 
     static function bit chance(int percent);
@@ -1240,6 +1237,9 @@ module sbd_tb;
       counts_t    base;
       counts_t    got;
       real        words_per_cycle;
+      int         latency_max;
+      int         latency_min;
+      int         latency_count;
 
       reset_all();
       setup[0] = uart_setup(0, 16, 8, 8, 0, 0);
@@ -1274,10 +1274,6 @@ module sbd_tb;
       noise_traffic('{7, 13, 14, 15, 16, 17, 18, 19}, end_time);
 
       start_cycle = cycle + 1;
-      latency_from = start_cycle;
-      latency_max = 0;
-      latency_min = 1000;
-      latency_count = 0;
       mismatch_cycles = 0;
       base = counts_now();
       progress("traffic running");
@@ -1293,6 +1289,31 @@ module sbd_tb;
 
       words_per_cycle = real'((end_cycle - start_cycle) - mismatch_cycles) / real'(end_cycle - start_cycle);
       $display("FIGURE words_per_cycle %0.3f", words_per_cycle);
+      // Time each trigger at the ports from the word that the model gives
+      // for the nearest expected trigger
+      latency_max = 0;
+      latency_min = 1000;
+      latency_count = 0;
+      foreach (trig_cycle_log[k]) begin
+        int nearest;
+        if (trig_cycle_log[k] < start_cycle)
+          continue;
+        nearest = -1;
+        foreach (model_trig_cycles[m])
+          if ((model_trig_cycles[m] >= trig_cycle_log[k] - 3) && (model_trig_cycles[m] <= trig_cycle_log[k] + 3) &&
+              ((nearest < 0) || (abs64(model_trig_cycles[m] - trig_cycle_log[k]) <
+                                 abs64(model_trig_cycles[nearest] - trig_cycle_log[k]))))
+            nearest = m;
+        if (nearest >= 0) begin
+          int latency;
+          latency = int'(trig_cycle_log[k] - model_trig_words[nearest]);
+          if (latency > latency_max)
+            latency_max = latency;
+          if (latency < latency_min)
+            latency_min = latency;
+          latency_count++;
+        end
+      end
       $display("FIGURE trigger_latency %0d", latency_max);
       $display("FIGURE trigger_latency_spread %0d", latency_max - latency_min);
       progress($sformatf("%0d cycles of traffic, %0d triggers timed", end_cycle - start_cycle, latency_count));
@@ -2800,10 +2821,6 @@ module sbd_tb;
     ring_task_active = 0;
     ring_last_update = 0;
     ring_status_fresh = 0;
-    latency_from = 0;
-    latency_max = 0;
-    latency_min = 1000;
-    latency_count = 0;
     for (int i = 0; i < SLOTS; i++) begin
       trig_count[i] = 0;
       hit_records[i] = 0;
