@@ -82,13 +82,17 @@ module sbd #(
         .rst_sync_n (ring_rst_sync_n)
     );
 
+    // Raise main ready once every pattern memory is swept and every request is low
+    wire [SLOTS-1:0] swept;
+    wire [SLOTS-1:0] slot_request_low;
+    wire             global_request_low;
+    wire             ready_allowed = (&swept) & (&slot_request_low) & global_request_low;
+
     // Global segment
     wire        global_out;
     wire        global_write;
     wire [7:0]  global_addr;
     wire [31:0] global_data;
-    wire [SLOTS-1:0] swept;
-    wire        swept_all = &swept;
 
     /* verilator lint_off PINCONNECTEMPTY */
     sbd_ring_segment #(
@@ -101,9 +105,10 @@ module sbd #(
         .shift_out     (global_out),
         .clk           (clk),
         .rst_n         (rst_sync_n),
-        .swept         (swept_all),
+        .ready_allowed (ready_allowed),
         .enabled       (1'b0),
         .pattern_done  (1'b0),
+        .request_low   (global_request_low),
         .config_write  (global_write),
         .pattern_write (),
         .command_addr  (global_addr),
@@ -143,23 +148,24 @@ module sbd #(
             sbd_slot #(
                 .SLOT (i)
             ) u_slot (
-                .clk        (clk),
-                .rst_n      (rst_sync_n),
-                .test_mode  (test_mode),
-                .ring_clk   (ring_clk),
-                .ring_rst_n (ring_rst_sync_n),
-                .ring_upd   (ring_upd),
-                .ring_in    (ring_in),
-                .ring_out   (ring_out[i]),
-                .swept_all  (swept_all),
-                .swept      (swept[i]),
-                .lanes      (lanes[15 * i +: 15]),
-                .sel        (sel_q[24 * i +: 24]),
-                .hit        (hit[i]),
-                .hit_pos    (hit_pos[3 * i +: 3]),
-                .grant      (grant[i]),
-                .pending    (pending[i]),
-                .read_data  (read_data[32 * i +: 32])
+                .clk           (clk),
+                .rst_n         (rst_sync_n),
+                .test_mode     (test_mode),
+                .ring_clk      (ring_clk),
+                .ring_rst_n    (ring_rst_sync_n),
+                .ring_upd      (ring_upd),
+                .ring_in       (ring_in),
+                .ring_out      (ring_out[i]),
+                .ready_allowed (ready_allowed),
+                .request_low   (slot_request_low[i]),
+                .swept         (swept[i]),
+                .lanes         (lanes[15 * i +: 15]),
+                .sel           (sel_q[24 * i +: 24]),
+                .hit           (hit[i]),
+                .hit_pos       (hit_pos[3 * i +: 3]),
+                .grant         (grant[i]),
+                .pending       (pending[i]),
+                .read_data     (read_data[32 * i +: 32])
             );
         end
     endgenerate

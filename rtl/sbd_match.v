@@ -21,7 +21,7 @@ module sbd_match (
     input  wire [7:0]  command_addr,
     input  wire [31:0] command_data,
     output wire        pattern_done,
-    output reg         swept,
+    output wire        swept,
 
     output reg         hit,
     output reg  [2:0]  hit_pos,
@@ -48,6 +48,7 @@ module sbd_match (
     // Sweep after reset
     reg         sweep_primed;
     reg  [7:0]  sweep_addr;
+    reg         sweep_done;
 
     // Stage 7 and 8 copies of the field
     reg         s7_field_valid;
@@ -74,15 +75,15 @@ module sbd_match (
     wire        memory_clk;
     wire [31:0] memory_dout;
 
-    // Read for every decoded field, write in a cycle without a read
-    wire        read = fld_valid & word_valid;
+    // Read for every decoded field before index 256, write in a cycle without a read
+    wire        read = fld_valid & ~fld_past & word_valid;
     wire        write_now = write_valid & ~read;
 
     assign pattern_done = write_now & write_ring;
 
     sbd_clock_gate u_memory_gate (
         .clk       (clk),
-        .enable    (read | write_valid | ~swept),
+        .enable    (read | write_valid | ~sweep_done),
         .test_mode (test_mode),
         .gated_clk (memory_clk)
     );
@@ -98,29 +99,32 @@ module sbd_match (
         .read_data  (memory_dout)
     );
 
-    // Count the sweep, one entry per write
-    wire        sweep_step = ~swept & sweep_primed & write_now;
+    // Count the sweep, one entry per write after the first edge
+    wire        sweep_step = ~sweep_done & sweep_primed & write_now;
     wire        sweep_last = sweep_step & (sweep_addr == 8'd255);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            swept <= 1'b0;
+            sweep_done <= 1'b0;
             sweep_primed <= 1'b0;
             sweep_addr <= 8'd0;
-        end else if (!swept) begin
+        end else if (!sweep_done) begin
             sweep_primed <= 1'b1;
             if (sweep_step) begin
                 sweep_addr <= sweep_addr + 8'd1;
             end
             if (sweep_last) begin
-                swept <= 1'b1;
+                sweep_done <= 1'b1;
             end
         end
     end
 
+    // Report the sweep done at the edge of its last write, so that main ready can rise at that edge
+    assign swept = sweep_done | sweep_last;
+
     // Load the write register from the sweep or the ring
     always @(posedge clk) begin
-        if (!swept) begin
+        if (!sweep_done) begin
             write_valid <= ~sweep_last;
             write_ring <= 1'b0;
             write_addr <= sweep_step ? sweep_addr + 8'd1 : sweep_addr;
@@ -141,7 +145,7 @@ module sbd_match (
             s7_field_valid <= 1'b0;
             s7_event_valid <= 1'b0;
         end else begin
-            s7_field_valid <= read;
+            s7_field_valid <= fld_valid & word_valid;
             s7_event_valid <= evt_valid & word_valid;
         end
     end

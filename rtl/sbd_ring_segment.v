@@ -11,9 +11,10 @@ module sbd_ring_segment #(
 
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        swept,
+    input  wire        ready_allowed,
     input  wire        enabled,
     input  wire        pattern_done,
+    output wire        request_low,
     output wire        config_write,
     output wire        pattern_write,
     output wire [7:0]  command_addr,
@@ -134,11 +135,13 @@ module sbd_ring_segment #(
     end
 
     // Take a new request only on its rising edge and only once ready
-    wire       req_rise = req_sync & ~req_prev;
+    wire       take = req_sync & ~req_prev & main_ready;
     wire       config_op = (hold_op == OP_CONFIG);
     wire       pattern_op = (hold_op == OP_PATTERN) && (SEGMENT != 0);
     wire       refuse = config_op && (SEGMENT != 0) && enabled && (hold_addr >= 8'd1) && (hold_addr <= 8'd5);
-    wire       ack_now = act ? ~pattern_op : (pattern_wait & pattern_done & req_sync);
+    wire       ack_now = (act & ~pattern_op) | (pattern_wait & pattern_done & req_sync);
+
+    assign request_low = ~req_sync;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -150,11 +153,11 @@ module sbd_ring_segment #(
             refused <= 1'b0;
         end else begin
             req_prev <= req_sync;
-            if (swept && !req_sync) begin
+            if (ready_allowed) begin
                 main_ready <= 1'b1;
             end
-            act <= req_rise & main_ready;
-            if (act && pattern_op) begin
+            act <= take;
+            if (take && pattern_op) begin
                 pattern_wait <= 1'b1;
             end else if (pattern_done || !req_sync) begin
                 pattern_wait <= 1'b0;
@@ -168,9 +171,10 @@ module sbd_ring_segment #(
         end
     end
 
-    // Carry out the frame
+    // Carry out the frame in the cycle after the rising edge
+    // Load a pattern into the write register already at the rising edge, so that the memory is written at the end of that cycle.
     assign config_write = act & config_op & ~refuse;
-    assign pattern_write = act & pattern_op;
+    assign pattern_write = take & pattern_op;
     assign command_addr = hold_addr;
     assign command_data = hold_data;
 

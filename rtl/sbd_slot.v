@@ -13,7 +13,8 @@ module sbd_slot #(
     input  wire        ring_in,
     output wire        ring_out,
 
-    input  wire        swept_all,
+    input  wire        ready_allowed,
+    output wire        request_low,
     output wire        swept,
 
     output wire [14:0] lanes,
@@ -64,9 +65,10 @@ module sbd_slot #(
         .shift_out     (ring_out),
         .clk           (clk),
         .rst_n         (rst_n),
-        .swept         (swept_all),
+        .ready_allowed (ready_allowed),
         .enabled       (enable_q),
         .pattern_done  (pattern_done),
+        .request_low   (request_low),
         .config_write  (config_write),
         .pattern_write (pattern_write),
         .command_addr  (command_addr),

@@ -144,22 +144,31 @@ module tb_smoke;
         end
     endtask
 
-    // Load one frame into slot 0's segment and wait for its outcome
+    // Load the frames into the slots named by a mask and wait for the outcome
     task slot_write;
-        input [47:0] value;
+        input [SLOTS-1:0] slots;
+        input [47:0]      value;
+        integer           n;
         begin
             clear_frames;
-            frame[1] = value;
+            for (n = 0; n < SLOTS; n = n + 1) begin
+                if (slots[n]) begin
+                    frame[n + 1] = value;
+                end
+            end
             ring_shift;
             ring_update;
             read_status;
-            checks = checks + 1;
-            if (status[1][2:0] != 3'd1) begin
-                errors = errors + 1;
-                $display("FAIL ring write %h: slot 0 status %0d", value, status[1][2:0]);
-            end else begin
-                $display("ring write %h done", value);
+            for (n = 0; n < SLOTS; n = n + 1) begin
+                if (slots[n]) begin
+                    checks = checks + 1;
+                    if (status[n + 1][2:0] != 3'd1) begin
+                        errors = errors + 1;
+                        $display("FAIL ring write %h: slot %0d status %0d", value, n, status[n + 1][2:0]);
+                    end
+                end
             end
+            $display("ring write %h to slots %b done", value, slots);
         end
     endtask
 
@@ -204,6 +213,7 @@ module tb_smoke;
     integer records = 0;
     reg     x_seen = 1'b0;
     reg     latency_wrong = 1'b0;
+    reg     slot_wrong = 1'b0;
 
     always @(posedge clk) begin
         if (rst_n) begin
@@ -215,6 +225,9 @@ module tb_smoke;
                 $display("cycle %0d: trigger slot %b pos %0d, latency %0d", cycle, trig_slot, trig_pos, cycle - field_cycle);
                 if (cycle - field_cycle != 11) begin
                     latency_wrong <= 1'b1;
+                end
+                if (trig_slot != 4'b0001) begin
+                    slot_wrong <= 1'b1;
                 end
             end
             if (rec_valid && rec_ready) begin
@@ -251,14 +264,15 @@ module tb_smoke;
             $display("segment %0d status %h", seg, status[seg][11:0]);
         end
 
-        // Configure slot 0 for UART, 8 data bits, one stop bit, records on
-        $display("smoke: loading slot 0");
-        slot_write(config_frame(8'd1, 32'h0000_0084));
-        slot_write(config_frame(8'd2, LINE));
-        slot_write(config_frame(8'd3, BIT_LEN));
-        slot_write(config_frame(8'd4, SAMPLE_PT));
-        slot_write(pattern_frame(8'd0, 16'hFFFF, {8'd0, BYTE}));
-        slot_write(config_frame(8'd0, 32'd1));
+        // Configure every slot for UART, 8 data bits, one stop bit, records on
+        // Only slot 0 gets a pattern, so the others must keep the never-hit entries of the sweep.
+        $display("smoke: loading the slots");
+        slot_write(4'b1111, config_frame(8'd1, 32'h0000_0084));
+        slot_write(4'b1111, config_frame(8'd2, LINE));
+        slot_write(4'b1111, config_frame(8'd3, BIT_LEN));
+        slot_write(4'b1111, config_frame(8'd4, SAMPLE_PT));
+        slot_write(4'b0001, pattern_frame(8'd0, 16'hFFFF, {8'd0, BYTE}));
+        slot_write(4'b1111, config_frame(8'd0, 32'd1));
 
         // A configuration write to an enabled slot is refused
         clear_frames;
@@ -294,14 +308,14 @@ module tb_smoke;
             $display("FAIL unknown value on a control output after reset");
         end
         checks = checks + 1;
-        if (triggers != 1 || latency_wrong) begin
+        if (triggers != 1 || latency_wrong || slot_wrong) begin
             errors = errors + 1;
-            $display("FAIL expected one trigger 11 cycles after its word");
+            $display("FAIL expected one trigger of slot 0, 11 cycles after its word");
         end
         checks = checks + 1;
-        if (records != 2) begin
+        if (records != 2 * SLOTS) begin
             errors = errors + 1;
-            $display("FAIL expected a FIELD and an END record");
+            $display("FAIL expected a FIELD and an END record from every slot");
         end
         $display("smoke: %0d passed, %0d failed", checks - errors, errors);
         $finish;
