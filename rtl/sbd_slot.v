@@ -153,6 +153,7 @@ module sbd_slot #(
     always @(posedge clk) begin
         word_valid <= word_enable[5];
     end
+
     wire        match_busy;
     wire        writer_busy;
 
