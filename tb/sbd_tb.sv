@@ -1561,6 +1561,7 @@ module sbd_tb;
         int        stage;
         bit        event_kind;
         bit        found;
+        string     what;
         slot = pulse % SLOTS;
         stage = 7 + (pulse / SLOTS) % 2;
         event_kind = (pulse / (2 * SLOTS)) == 1;
@@ -1594,9 +1595,9 @@ module sbd_tb;
           w = int'((u_model.edge_count - stage + 1) % 16);
           found = event_kind ? u_model.pipe_event[w][slot].valid : u_model.pipe_field[w][slot].valid;
         end
-        check(found, $sformatf("no %s of slot %0d reached stage %0d", event_kind ? "event" : "field", slot, stage));
-        progress($sformatf("short rst_n pulse with %s of slot %0d at stage %0d", event_kind ? "an event" : "a field",
-                           slot, stage));
+        check(found, $sformatf("nothing of slot %0d reached stage %0d", slot, stage));
+        what = event_kind ? "an event" : "a field";
+        progress($sformatf("short rst_n pulse with %s of slot %0d at stage %0d", what, slot, stage));
         #(1.0);
         rst_n = 0;
         #(0.5);
@@ -2761,6 +2762,61 @@ module sbd_tb;
       end
       ready_mode = READY_HIGH;
       wait_records_drained();
+      line_sweep(seed % 2);
+    endtask
+
+    // Route the lines to the lanes of every slot in turn, ten routings a
+    // run, while every line carries its own UART traffic. SPI, I2C and UART
+    // slots decode them as they stand, and every first field hits, so an
+    // edge that a line select moves by one sample shows in trig_pos.
+    static task line_sweep(int first);
+      bit [47:0]  frames [SEGMENTS];
+      uart_link_t u;
+      counts_t    base;
+      counts_t    got;
+
+      progress("line sweep");
+      frames_clear(frames);
+      for (int i = 0; i < SLOTS; i++)
+        frames[i+1] = frame_config(0, 32'h0);
+      ring_transfer(frames);
+      setup[0] = spi_setup(0, 1, 2, 0, 0, 1, 0, 4);
+      setup[1] = spi_setup(0, 1, 2, 1, 1, 1, 1, 5);
+      setup[2] = i2c_setup(0, 1);
+      setup[3] = uart_setup(0, 16, 8, 8, 0, 0);
+      for (int i = 0; i < SLOTS; i++)
+        add_pattern(i, 0, 16'h0000, 16'h0000);
+      configure(4'b1111, 4'b1111, 0, 4'b0000);
+      ready_mode = READY_RANDOM;
+      ready_percent = 60;
+      base = counts_now();
+      for (int step = 0; step < 10; step++) begin
+        int shift;
+        shift = 2 * step + first;
+        for (int l = 0; l < LINES; l++) begin
+          u = '{l, real'(16 + l % 5), 8, 0, 0};
+          uart_traffic(u, sample_base + 8 * 2800, '{8'h55, 8'hAA});
+        end
+        frames_clear(frames);
+        for (int i = 0; i < SLOTS; i++)
+          frames[i+1] = frame_config(2, {11'd0, 5'((shift + 5 * i + 2) % LINES), 3'd0, 5'((shift + 5 * i + 1) % LINES),
+                                         3'd0, 5'((shift + 5 * i) % LINES)});
+        ring_transfer(frames);
+        for (int i = 0; i < SLOTS; i++)
+          frames[i+1] = frame_config(0, 32'h1);
+        ring_transfer(frames);
+        wait_cycles(800);
+        for (int i = 0; i < SLOTS; i++)
+          frames[i+1] = frame_config(0, 32'h0);
+        ring_transfer(frames);
+      end
+      wait_traffic_done();
+      ready_mode = READY_HIGH;
+      wait_records_drained();
+      got = counts_since(base);
+      show_counts("line sweep", got);
+      for (int i = 0; i < SLOTS; i++)
+        check(got.trig[i] > 0, $sformatf("slot %0d never hit in the line sweep", i));
     endtask
 
     // End of a run
