@@ -218,6 +218,8 @@ Each segment hands its frame to ``clk`` with a four-phase request and acknowledg
 4. ``ack`` passes a two-flop synchronizer into ``ring_clk``. At its rising edge the segment records DONE, or REFUSED_ENABLED if ``refused`` is set, and drops ``req``.
 5. The ``clk`` side drops ``ack`` once the synchronized request is low.
 
+Main ready is one signal for every segment. It rises at the edge of the sweep's last write, provided every segment's synchronized request is low, and falls as soon as ``rst_n`` is asserted. A rising edge of a request that is seen while main ready is low is ignored, and the segment records ABORTED when it sees main ready low. This case needs an ``rst_n`` pulse shorter than the synchronizer's delay.
+
 When the synchronized main ready falls while ``req`` is high, the segment drops ``req`` and records ABORTED. The holding register and its address are never reset, so that the ``clk`` side always reads a stable frame.
 
 Configuration registers
@@ -304,7 +306,7 @@ Each slot segment:
      - UART data bits, 5 to 9
    * - 9:8
      - ``uart_parity``
-     - 0 none, 1 even, 2 odd
+     - 0 none, 1 even, 2 or 3 odd
    * - 10
      - ``uart_stop2``
      - Two stop bits
@@ -368,7 +370,7 @@ Each slot takes three lanes, each 8 samples of one line per word. The lane strea
 Glitch filter
 ~~~~~~~~~~~~~
 
-The filter takes a majority vote over three consecutive samples of a lane, as in the majority-vote sample decision of the reference "Design and FPGA implementation of a real-time PCIe 2.0 protocol parser" (section 2.2, data preprocessing). Filtered sample s of word n is ``maj(x[s-2], x[s-1], x[s])``, where x[-1] and x[-2] are samples 7 and 6 of word n-1 on the same lane. A pulse of one sample is removed and a pulse of two or more samples passes, delayed by one sample. The filtered level before sample 0 of word n is filtered sample 7 of word n-1.
+The filter takes a majority vote over three consecutive samples of a lane, as in the majority-vote sample decision of the reference "Design and FPGA implementation of a real-time PCIe 2.0 protocol parser" (section 2.2, data preprocessing). Filtered sample s of word n is ``maj(x[s-2], x[s-1], x[s])``, where x[-1] and x[-2] are samples 7 and 6 of word n-1 on the same lane. A pulse of one sample is removed and a pulse of two or more samples passes, delayed by one sample. The filtered level before sample 0 of word n is filtered sample 7 of word n-1. A slot clocks its lanes from the edge after its enable is written, so the history of the first decoded word comes from the words before it, as for any other word.
 
 A rising edge of a lane is at sample s when filtered sample s is 1 and filtered sample s-1 (or the previous word's sample 7 for s = 0) is 0; a falling edge is the reverse. Only the first rising and the first falling edge of each lane in each word are seen by the decoder. The protocol limits below make sure that no second edge of the same kind is needed.
 
@@ -406,7 +408,7 @@ UART
 
 The decoder starts in WAIT_IDLE after enable. In WAIT_IDLE it counts consecutive sampled 1s, and after C of them, where C = 1 + ``uart_bits`` + (parity on) + (1 or 2 stop bits) is the character length, it enters IDLE. A sampled 0 restarts the count.
 
-In IDLE, or in GAP after a character, a falling edge makes a hard synchronization and starts a character. The start bit is sampled at SP. A sampled 1 is a false start and returns to the state before (IDLE or GAP) with nothing emitted. Data bits follow least significant first, then the parity bit if configured, then one or two stop bits. At the sample of the last stop bit the character is emitted as one field with word ``{7'b0, data[8:0]}`` (data right-aligned) and the ``err`` flag set when the parity is wrong or a stop bit was 0.
+In IDLE, or in GAP after a character, a falling edge makes a hard synchronization and starts a character. The start bit is sampled at SP. A sampled 1 is a false start and returns to the state before (IDLE or GAP) with nothing emitted. A false start in GAP keeps the gap count, and its sampled 1 is not counted. Data bits follow least significant first, then the parity bit if configured, then one or two stop bits. At the sample of the last stop bit the character is emitted as one field with word ``{7'b0, data[8:0]}`` (data right-aligned) and the ``err`` flag set when the parity is wrong or a stop bit was 0.
 
 After a character with all stop bits 1 the decoder enters GAP, where it counts sampled 1s. When the count reaches C, an END record is written with the number of fields in the burst, the field index returns to 0 and the decoder enters IDLE. After a stop bit of 0 the decoder returns to WAIT_IDLE, the index returns to 0 and no END record is written.
 
@@ -447,12 +449,12 @@ SPI
 
 SPI uses no phase counter. The sampling edge of SCLK is rising when ``spi_cpol`` equals ``spi_cpha`` and falling otherwise. The decoder starts in WAIT_IDLE and enters IDLE at the first sample at which select is inactive.
 
-A select edge from inactive to active at sample s starts a transfer with field index 0 and no bits. At a sampling edge at sample s, while a transfer is active and select is active at sample s, the data lane's filtered sample s is taken as the next bit. Bits arrive most significant first, or least significant first with ``spi_lsb_first``. After ``spi_bits`` bits the word is emitted, right-aligned, and the next word starts. A select edge from active to inactive ends the transfer: bits of an unfinished word are dropped and an END record is written with the number of fields.
+A select edge from inactive to active at sample s starts a transfer with field index 0 and no bits. In WAIT_IDLE a select edge starts nothing, so an edge at sample 0 of the first decoded word is ignored. At a sampling edge at sample s, while a transfer is active and select is active at sample s, the data lane's filtered sample s is taken as the next bit. Bits arrive most significant first, or least significant first with ``spi_lsb_first``. After ``spi_bits`` bits the word is emitted, right-aligned, and the next word starts. A select edge from active to inactive ends the transfer: bits of an unfinished word are dropped and an END record is written with the number of fields.
 
 I2C
 ~~~
 
-A START is a falling edge of SDA at sample s while SCL is high at samples s-1 and s. A STOP is a rising edge of SDA under the same condition. A bit is a rising edge of SCL at sample s, with the SDA value at sample s. The decoder starts in WAIT_START after enable and begins decoding at the first START after the enable. It never waits for a STOP.
+A START is a falling edge of SDA at sample s while SCL is high at samples s-1 and s. A STOP is a rising edge of SDA under the same condition. A bit is a rising edge of SCL at sample s, with the SDA value at sample s. The decoder starts in WAIT_START after enable and begins decoding at the first START after the enable. It never waits for a STOP. A STOP seen in WAIT_START writes no END record.
 
 After a START, every 9 bits form one field: ``{7'b0, ack, byte[7:0]}``, where the byte arrives most significant first and ``ack`` is the ninth bit (0 for an acknowledge). Field 0 is the address byte with its R/W bit. A START during a transfer (a repeated START) writes an END record for the transfer and starts a new one at index 0. A STOP writes an END record and returns to WAIT_START. Bits of an unfinished byte are dropped.
 
@@ -497,7 +499,7 @@ Records
      - ``word``
      - FIELD: field word. END: number of fields in the frame (saturating). ERROR: code. LOST: number of records lost (saturating)
 
-Records are written only when ``rec_en`` is set. A word captured at edge n gives at most two records, a FIELD followed by an END. Its first record is committed to the slot's 256-entry buffer at edge n+10 and its second at edge n+11. A record is dropped when the buffer holds 256 unread records just before its commit edge. After a drop, every later record is dropped and counted too, until a LOST record can be committed at an edge at which the buffer has room and no other record is due. The LOST record then precedes all later records.
+Records are written only when ``rec_en`` is set. A word captured at edge n gives at most two records, a FIELD followed by an END. Its first record is committed to the slot's 256-entry buffer at edge n+10 and its second at edge n+11. A record counts as unread until the edge at which the drain grants its read. A record is dropped when the buffer holds 256 unread records just before its commit edge. Two records due at one commit edge (the END of word n and the first record of word n+1, which the protocol limits exclude) keep the older one, and the newer one is dropped and counted as lost. After a drop, every later record is dropped and counted too, until a LOST record can be committed at an edge at which the buffer has room and no other record is due. The LOST record then precedes all later records.
 
 The stream
 ~~~~~~~~~~
