@@ -2766,9 +2766,9 @@ module sbd_tb;
     endtask
 
     // Route the lines to the lanes of every slot in turn, ten routings a
-    // run, while every line carries its own UART traffic. SPI, I2C and UART
-    // slots decode them as they stand, and every first field hits, so an
-    // edge that a line select moves by one sample shows in trig_pos.
+    // run, while every line carries its own UART traffic. SPI slots decode
+    // them as they stand and every first field hits, so an edge that a line
+    // select moves by one sample shows in trig_pos or in a field word.
     static task line_sweep(int first);
       bit [47:0]  frames [SEGMENTS];
       uart_link_t u;
@@ -2782,8 +2782,8 @@ module sbd_tb;
       ring_transfer(frames);
       setup[0] = spi_setup(0, 1, 2, 0, 0, 1, 0, 4);
       setup[1] = spi_setup(0, 1, 2, 1, 1, 1, 1, 5);
-      setup[2] = i2c_setup(0, 1);
-      setup[3] = uart_setup(0, 16, 8, 8, 0, 0);
+      setup[2] = spi_setup(0, 1, 2, 0, 1, 1, 0, 4);
+      setup[3] = spi_setup(0, 1, 2, 1, 0, 1, 1, 6);
       for (int i = 0; i < SLOTS; i++)
         add_pattern(i, 0, 16'h0000, 16'h0000);
       configure(4'b1111, 4'b1111, 0, 4'b0000);
