@@ -2763,6 +2763,7 @@ module sbd_tb;
       ready_mode = READY_HIGH;
       wait_records_drained();
       line_sweep(seed % 2);
+      edge_sweep(10 * (seed % 2));
     endtask
 
     // Route the lines to the lanes of every slot in turn, ten routings a
@@ -2817,6 +2818,87 @@ module sbd_tb;
       show_counts("line sweep", got);
       for (int i = 0; i < SLOTS; i++)
         check(got.trig[i] > 0, $sformatf("slot %0d never hit in the line sweep", i));
+    endtask
+
+    // One SPI transfer, mode 0 with select active high, whose sampling edges
+    // fall on sample 5 of a word, with data and the final deselect changing
+    // one sample later. A line select that moves any of these edges by one
+    // sample changes a bit, the first bit or the last bit.
+    static function void spi_tight(int sclk, int data, int select, int words [$], int bits);
+      longint start;
+      int     total;
+      lines_align('{sclk, data, select});
+      start = line_end(sclk) + 8;
+      start += (13 - (start % 8)) % 8;
+      total = words.size() * bits;
+      line_pad(sclk, start);
+      line_pad(select, start);
+      line_hold(data, words[0][bits - 1], int'(start - line_end(data)));
+      for (int n = 0; n < total; n++) begin
+        bit next;
+        next = (n + 1 < total) ? words[(n + 1) / bits][bits - 1 - (n + 1) % bits] : 1'b0;
+        line_hold(sclk, 1, 8);
+        line_hold(sclk, 0, 8);
+        line_hold(select, 1, 1);
+        line_hold(select, (n + 1 < total), 15);
+        line_hold(data, words[n / bits][bits - 1 - n % bits], 1);
+        line_hold(data, next, 15);
+      end
+    endfunction
+
+    // Route line triplets that carry tight SPI transfers (clock, data,
+    // select) through the slots, ten routings a run. Twenty routings put
+    // most lines in every lane of every slot.
+    static task edge_sweep(int first);
+      bit [47:0] frames [SEGMENTS];
+      counts_t   base;
+      counts_t   got;
+
+      progress("edge sweep");
+      frames_clear(frames);
+      for (int i = 0; i < SLOTS; i++)
+        frames[i+1] = frame_config(0, 32'h0);
+      ring_transfer(frames);
+      for (int i = 0; i < SLOTS; i++) begin
+        setup[i] = spi_setup(0, 1, 2, 0, 0, 1, 0, 4);
+        add_pattern(i, 0, 16'h0000, 16'h0000);
+      end
+      configure(4'b1111, 4'b1111, 0, 4'b0000);
+      ready_mode = READY_RANDOM;
+      ready_percent = 70;
+      base = counts_now();
+      for (int step = first; step < first + 10; step++) begin
+        int phase;
+        phase = (step % 5 + 18) % LINES;
+        for (int j = 0; j < 6; j++) begin
+          int a;
+          a = (phase + 3 * j) % LINES;
+          while (line_end(a) < sample_base + 8 * 2700)
+            spi_tight(a, (a + 1) % LINES, (a + 2) % LINES,
+                      '{random_range(0, 15), random_range(0, 15), random_range(0, 15)}, 4);
+        end
+        frames_clear(frames);
+        for (int i = 0; i < SLOTS; i++) begin
+          int a;
+          a = (phase + 3 * ((i + step / 5) % 6)) % LINES;
+          frames[i+1] = frame_config(2, {11'd0, 5'((a + 2) % LINES), 3'd0, 5'((a + 1) % LINES), 3'd0, 5'(a)});
+        end
+        ring_transfer(frames);
+        for (int i = 0; i < SLOTS; i++)
+          frames[i+1] = frame_config(0, 32'h1);
+        ring_transfer(frames);
+        wait_cycles(600);
+        for (int i = 0; i < SLOTS; i++)
+          frames[i+1] = frame_config(0, 32'h0);
+        ring_transfer(frames);
+      end
+      wait_traffic_done();
+      ready_mode = READY_HIGH;
+      wait_records_drained();
+      got = counts_since(base);
+      show_counts("edge sweep", got);
+      for (int i = 0; i < SLOTS; i++)
+        check(got.fields[i] > 0, $sformatf("slot %0d decoded nothing in the edge sweep", i));
     endtask
 
     // End of a run
