@@ -202,7 +202,7 @@ package sbd_model_pkg;
       int length;
       bit parity_on;
       bit parity_err;
-      parity_on = (c.uart_parity == 1) || (c.uart_parity == 2);
+      parity_on = (c.uart_parity != 0);
       length = 1 + c.uart_bits + (parity_on ? 1 : 0) + (c.uart_stop2 ? 2 : 1);
       case (state)
         ST_WAIT_IDLE: begin
@@ -245,7 +245,7 @@ package sbd_model_pkg;
           if (stops >= (c.uart_stop2 ? 2 : 1)) begin
             parity_err = 0;
             if (parity_on)
-              parity_err = ((^data) ^ parity_bit) != (c.uart_parity == 2);
+              parity_err = ((^data) ^ parity_bit) != (c.uart_parity >= 2);
             emit_field({7'b0, data}, parity_err | framing_err, s);
             ones = 0;
             if (framing_err) begin
@@ -934,12 +934,14 @@ module sbd_model
     int        granted;
     int        in_queue;
     bit        any_unread;
+    bit        main_ready_before;
     lanes_t    ln;
     slot_config_t c;
     longint    e;
 
     e = edge_count;
     w = int'(e % 16);
+    main_ready_before = main_ready;
     mask_before = trig_mask;
     holdoff_before = holdoff;
     for (int i = 0; i < SLOTS; i++)
@@ -1087,14 +1089,18 @@ module sbd_model
           due = 1;
         end
       end
-      if (e >= 10) begin
-        if (pipe_rec_en[first][i] && pipe_field[first][i].valid) begin
-          commit(i, field_record(i, pipe_field[first][i], pipe_hit[first][i]), unread[i] + (due ? 1 : 0));
-          due = 1;
-        end else if (pipe_rec_en[first][i] && pipe_event[first][i].valid) begin
-          commit(i, event_record(i, pipe_event[first][i]), unread[i] + (due ? 1 : 0));
-          due = 1;
+      if ((e >= 10) && pipe_rec_en[first][i] && (pipe_field[first][i].valid || pipe_event[first][i].valid)) begin
+        if (due) begin
+          // Two records at one edge: the newer one is dropped and counted
+          lost_pending[i] = 1;
+          if (lost_count[i] < 65535)
+            lost_count[i]++;
+        end else if (pipe_field[first][i].valid) begin
+          commit(i, field_record(i, pipe_field[first][i], pipe_hit[first][i]), unread[i]);
+        end else begin
+          commit(i, event_record(i, pipe_event[first][i]), unread[i]);
         end
+        due = 1;
       end
       if (!due && lost_pending[i] && (unread[i] < 256)) begin
         buffer[i].push_back({3'(i), 2'(KIND_LOST), 3'b000, 8'h00, 16'(lost_count[i])});
@@ -1135,9 +1141,9 @@ module sbd_model
         main_ready = 1;
     end
 
-    // Rising edges of the synchronized requests
+    // Rising edges of the synchronized requests, ignored without main ready
     for (int g = 0; g < SEGMENTS; g++) begin
-      req_seen[g] = req_sync2[g] && !req_previous[g];
+      req_seen[g] = req_sync2[g] && !req_previous[g] && main_ready_before;
       req_previous[g] = req_sync2[g];
     end
 

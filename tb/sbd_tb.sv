@@ -1797,11 +1797,7 @@ module sbd_tb;
           offsets[i] = 2 - ((round + i) % 6);
           word = act - 6 - offsets[i];
           line_pad(lines[i], 8 * word + 3 - (1 + 8 + 9 * 16));
-
-          // The read right after the write cycle sends a character that
-          // neither entry matches, because a design may take the write one
-          // cycle later there; the read still meets the write in such a design.
-          void'(uart_char(u[i], (offsets[i] == -1) ? 8'h43 : 8'h41));
+          void'(uart_char(u[i], 8'h41));
           uart_idle(u[i], 14.0);
           void'(uart_char(u[i], 8'h41));
           uart_idle(u[i], 14.0);
@@ -1820,7 +1816,7 @@ module sbd_tb;
             if ((record_log[k][31:29] == 3'(i)) && (record_log[k][28:27] == KIND_FIELD)) begin
               if (seen == 0)
                 check(record_log[k][26] == !old_hits, $sformatf("slot %0d: the pattern write was lost", i));
-              else if (offsets[i] != -1)
+              else
                 check(record_log[k][26] == ((offsets[i] >= 0) ? old_hits : !old_hits),
                       $sformatf("slot %0d: read %0d cycles before the write cycle got the wrong entry", i, offsets[i]));
               seen++;
