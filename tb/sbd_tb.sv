@@ -872,7 +872,7 @@ module sbd_tb;
         parity ^= data[i];
       end
       if (u.parity != 0) begin
-        if (u.parity == 2)
+        if (u.parity >= 2)
           parity = !parity;
         if ((flags & UART_BAD_PARITY) != 0)
           parity = !parity;
@@ -1550,6 +1550,32 @@ module sbd_tb;
       show_counts("after rst_n in a transfer", got);
       check(got.fields[0] > 0, "slot 0 decoded nothing: the aborted LANES write was replayed");
       check(got.fields[2] == 0, "slot 2 enabled by a replayed write");
+
+      // rst_n pulse shorter than the ring's view of main ready, just before
+      // an update: the update is accepted, the clk side ignores the request
+      // during the sweep, and the segment records ABORTED (S3)
+      progress("rst_n pulse just before an update");
+      frames_clear(frames);
+      frames[1] = frame_config(0, 32'h1);
+      fork
+        ring_transfer(frames);
+        begin
+          @(posedge ring_upd);
+          #(5.0);
+          rst_n = 0;
+          #(2.0);
+          rst_n = 1;
+        end
+      join
+      ring_read();
+      expect_status(1, STATUS_PENDING, "update right after a short rst_n pulse");
+      ring_read();
+      expect_status(1, STATUS_ABORTED, "request seen during the sweep");
+      base = counts_now();
+      uart_traffic('{0, 16.0, 8, 0, 0}, sample_base + 8 * 1500, '{8'h41});
+      wait_traffic_done();
+      got = counts_since(base);
+      check(got.fields[0] == 0, "slot 0 was enabled by a request seen during the sweep");
 
       // Short rst_n pulses, each with a field or an event of one slot at
       // stage 7 or 8, where valid bits sit between the edges of the pulse
@@ -2694,7 +2720,7 @@ module sbd_tb;
             PROTOCOL_UART: begin
               int n;
               n = random_range(16, 40);
-              setup[i] = uart_setup(line0, n, random_range(8, n - 8), random_range(5, 9), random_range(0, 2), chance(30));
+              setup[i] = uart_setup(line0, n, random_range(8, n - 8), random_range(5, 9), random_range(0, 3), chance(30));
             end
             PROTOCOL_CAN: begin
               int n;
