@@ -17,7 +17,7 @@ The specification asks for about 31,000 standard cells and lets the slot count b
      - 3,348
      - 9,621
    * - 4
-     - 35,487
+     - 35,477
      - 28,234
      - 4,321
      - 2,766
