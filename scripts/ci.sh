@@ -33,14 +33,11 @@ step function signoff run signoff/sbd.toml -j "$jobs" --only lock,design,bench,m
 # Check that no control output is unknown after reset
 step reset-x bash tb/reset_x.sh
 
-# Run the flow through global placement
+# Run the flow through global placement and scan stitching, with the floorplan check
 step flow make ci-flow NUM_CORES="$jobs"
 
-# Hold the placed design to the floorplan and scan targets
-step floorplan make check-floorplan
-
 # Judge constraints on the placed database
-step early signoff run signoff/sbd.toml -j "$jobs" --early build/flow/3_place_global.odb --out build/signoff/ci-early
+step early signoff run signoff/sbd.toml -j "$jobs" --early build/flow/scan.odb --out build/signoff/ci-early
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
