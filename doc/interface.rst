@@ -166,7 +166,7 @@ Status frame
      - Outcome of the segment's last transfer (table below)
    * - 3
      - ``busy``
-     - A transfer is in progress
+     - A transfer is in progress, after this update's own decision
    * - 4
      - ``main_ready``
      - The ``clk`` side is out of reset, swept and ready
@@ -244,7 +244,7 @@ Global segment:
      - ``HOLDOFF``
      - 15:0
      - 0
-     - After a trigger, the next HOLDOFF cycles raise no trigger
+     - After a trigger, the next HOLDOFF cycles raise no trigger. A write takes effect for the next trigger decision
 
 Each slot segment:
 
@@ -270,7 +270,7 @@ Each slot segment:
      - ``LANES``
      - 4:0, 12:8, 20:16
      - 0
-     - Line (0 to 19) routed to lanes 0, 1 and 2
+     - Line routed to lanes 0, 1 and 2 (0 to 19; codes 20 to 31 select line 0)
    * - 3
      - ``BIT_LEN``
      - 19:0
@@ -504,7 +504,7 @@ Records are written only when ``rec_en`` is set. A word captured at edge n gives
 The stream
 ~~~~~~~~~~
 
-The drain reads the slots' buffers round robin onto ``rec_data``. It holds a queue of 4 entries, whose head drives ``rec_data`` and ``rec_valid``. At each edge k it grants one read when some buffer holds an unread record (counting commits before edge k) and the queue entries plus the reads in flight are fewer than 4 (counted before edge k, so a transfer at edge k does not count). The grant goes to the first slot after the last granted one, in increasing slot number, with an unread record. A read granted at edge k enters the queue at edge k+3, and is on ``rec_data`` from edge k+3 if the queue was otherwise empty. A record committed at edge w can be granted at edge w+1 at the earliest, so it is never read in the cycle in which it is written. A transfer happens at every rising edge with ``rec_valid`` and ``rec_ready`` high. ``rec_data`` holds its value while ``rec_valid`` is high and ``rec_ready`` low. Records of one slot leave in the order in which they were committed.
+The drain reads the slots' buffers round robin onto ``rec_data``. It holds a queue of 4 entries, whose head drives ``rec_data`` and ``rec_valid``. At each edge k it grants one read when some buffer holds an unread record (counting commits before edge k) and the queue entries plus the reads in flight are fewer than 4 (counted before edge k, so a transfer at edge k does not count). The grant goes to the first slot after the last granted one, in increasing slot number, with an unread record. The first grant after ``rst_n`` searches from slot 0. A read granted at edge k enters the queue at edge k+3, and is on ``rec_data`` from edge k+3 if the queue was otherwise empty. A record committed at edge w can be granted at edge w+1 at the earliest, so it is never read in the cycle in which it is written. A transfer happens at every rising edge with ``rec_valid`` and ``rec_ready`` high. ``rec_data`` holds its value while ``rec_valid`` is high and ``rec_ready`` low. Records of one slot leave in the order in which they were committed.
 
 Requests that meet
 ------------------

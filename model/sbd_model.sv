@@ -809,7 +809,7 @@ module sbd_model
     for (int l = 0; l < 3; l++) begin
       int line;
       line = line_of(lanes[slot], l);
-      x = (line < 20) ? word_in[8*line +: 8] : 8'h00;
+      x = (line < 20) ? word_in[8*line +: 8] : word_in[7:0];
       history = {x, lane_previous[slot][l][7:6]};
       for (int s = 0; s < 8; s++)
         ln.filt[l][s] = majority(history[s], history[s+1], history[s+2]);
