@@ -99,7 +99,9 @@ proc input_cone {iterm} {
 }
 
 # Check each macro's data, address and control inputs
-# Clocks are left out, and the BIST and delay pins only have to be tied.
+# Clocks are left out, and the BIST and delay pins only have to be tied. A reset next to a clock edge
+# can only corrupt the array through a port that writes, so a port whose WEN is tied low (the record
+# buffer's read port B) is traced but its flops may keep their resets.
 set macros 0
 set failures 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
@@ -113,6 +115,14 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set live [dict create]
   set ports 0
   set open 0
+  set writes [dict create]
+  foreach port {A B} {
+    set enable [$inst findITerm ${port}_WEN]
+    if {$enable ne "NULL"} {
+      dict set writes $port [expr {[constant [$enable getNet]] ne "0"}]
+    }
+  }
+  set read_only_pins 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [[$iterm getMTerm] getName]
@@ -133,8 +143,11 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set cone [input_cone $iterm]
     incr ports [dict get $cone ports]
     incr open [dict get $cone open]
+    set writable [dict get $writes [string index $pin 0]]
+    if {!$writable} { incr read_only_pins }
     foreach flop [dict get $cone registers] {
       dict set flops $flop 1
+      if {!$writable} continue
       foreach reset {RESET_B SET_B} {
         set reset_pin [$flop findITerm $reset]
         if {$reset_pin ne "NULL" && [constant [$reset_pin getNet]] ne "1"} {
@@ -145,8 +158,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
 
   # Report the macro and each flop with a live reset
-  puts "sram_inputs: $name: $pins input pins ($tied_pins tied), [dict size $flops] driving flops,\
-    [dict size $live] with a live reset, $ports from ports, $open open"
+  puts "sram_inputs: $name: $pins input pins ($tied_pins tied, $read_only_pins on a read-only port),\
+    [dict size $flops] driving flops, [dict size $live] with a live reset on a writing port, $ports from ports, $open open"
   set lines {}
   dict for {flop driven} $live {
     set driven [lsort -dictionary -unique $driven]
