@@ -14,11 +14,13 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
   WORK_HOME=$(CURDIR)/$(BUILD)/orfs RTL_LIST=$(abspath $(RTL_LIST)) NUM_CORES=$(NUM_CORES)
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-case clean FORCE
+.PHONY: synth floorplan place cts groute ci-flow check-floorplan check-floorplan-case clean FORCE
 
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/post_cts.odb
+groute: $(BUILD)/groute.odb
 ci-flow: $(BUILD)/ci.done
 
 # Stage signatures
@@ -45,6 +47,9 @@ $(eval $(call signature,gplace,$(COMMON) flow/scripts/gplace.tcl,$(BUILD)/pdn.si
 $(eval $(call signature,scan,$(COMMON) flow/scripts/scan.tcl,$(BUILD)/gplace.sig))
 $(eval $(call signature,resize,$(COMMON) flow/scripts/resize.tcl,$(BUILD)/scan.sig))
 $(eval $(call signature,place,$(COMMON) flow/scripts/place.tcl,$(BUILD)/resize.sig))
+$(eval $(call signature,cts,$(COMMON) flow/scripts/cts.tcl,$(BUILD)/place.sig))
+$(eval $(call signature,post_cts,$(COMMON) flow/scripts/post_cts.tcl,$(BUILD)/cts.sig))
+$(eval $(call signature,groute,$(COMMON) flow/scripts/groute.tcl,$(BUILD)/post_cts.sig))
 $(eval $(call signature,ci,$(COMMON) flow/scripts/ci_checks.tcl,$(BUILD)/scan.sig))
 
 # Synthesis
@@ -65,6 +70,9 @@ $(BUILD)/gplace.odb: $(BUILD)/gplace.sig $(BUILD)/pdn.odb
 $(BUILD)/scan.odb: $(BUILD)/scan.sig $(BUILD)/gplace.odb
 $(BUILD)/resize.odb: $(BUILD)/resize.sig $(BUILD)/scan.odb
 $(BUILD)/place.odb: $(BUILD)/place.sig $(BUILD)/resize.odb
+$(BUILD)/cts.odb: $(BUILD)/cts.sig $(BUILD)/place.odb
+$(BUILD)/post_cts.odb: $(BUILD)/post_cts.sig $(BUILD)/cts.odb
+$(BUILD)/groute.odb: $(BUILD)/groute.sig $(BUILD)/post_cts.odb
 
 $(BUILD)/%.odb:
 	@echo "stage $*"

@@ -48,12 +48,7 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_din ring_upd}]
 set_output_delay {*}$ring_outside -max 9.0 [get_ports ring_dout]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_dout]
 
-# Scan and test
-# scan_en and test_mode reach flops of both domains, so each port gets a delay against both clocks.
-set_input_delay {*}$clk_outside -max 2.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$ring_outside -max 2.0 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$ring_outside -min 0.0 -add_delay [get_ports {scan_en test_mode}]
+# Scan chains
 set_input_delay {*}$clk_outside -max 2.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set_output_delay {*}$clk_outside -max 2.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
@@ -63,14 +58,15 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports scan_in[5]]
 set_output_delay {*}$ring_outside -max 2.0 [get_ports scan_out[5]]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports scan_out[5]]
 
-# Resets
-# rst_n and ring_rst_n are asserted asynchronously and released through reset synchronizers, so they have
-# no port budget. Bound each to one period of its own domain and leave hold to the synchronizer. The zero
-# input delay only names the domain, since the bound replaces the clock's check.
-set_input_delay 0.0 {*}$clk_outside [get_ports rst_n]
-set_input_delay 0.0 {*}$ring_outside [get_ports ring_rst_n]
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# Resets and test controls
+# rst_n and ring_rst_n are asserted asynchronously and released through reset synchronizers. scan_en and
+# test_mode reach the flops of both domains and change only while the clocks are stopped or shifting. None
+# has a port budget, so each is bounded to one period from its pin and hold is not checked. The input delay
+# counts from the clock's edge and only names a domain.
+set_input_delay 0.0 -clock clk [get_ports {rst_n scan_en test_mode}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n scan_en test_mode}]
+set_false_path -hold -from [get_ports {rst_n scan_en test_mode}]
+set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 

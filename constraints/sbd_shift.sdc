@@ -65,13 +65,13 @@ set_output_delay {*}$ring_outside -max 2.0 [get_ports scan_out[5]]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports scan_out[5]]
 
 # Resets
-# rst_n and ring_rst_n are asserted asynchronously and released through reset synchronizers, so they have
-# no port budget. Bound each to one period of its own domain and leave hold to the synchronizer. The zero
-# input delay only names the domain, since the bound replaces the clock's check.
-set_input_delay 0.0 {*}$clk_outside [get_ports rst_n]
-set_input_delay 0.0 {*}$ring_outside [get_ports ring_rst_n]
+# rst_n and ring_rst_n are asserted asynchronously. With test_mode high they reach the flops directly, so
+# each is bounded to one period from its pin and hold is not checked. The input delay counts from the
+# clock's edge and only names a domain.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 

@@ -75,3 +75,15 @@ set scan_chains 6
 # Placement
 set place_density 0.60
 set timing_driven 1
+
+# Clock tree
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 6
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set sram_clock_lead 0.8
+set hold_margin 0.03
+
+# Routing
+# Metal2 and Metal3 carry the cells' pin access, so they get the larger share held back.
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -3,7 +3,8 @@
 source flow/settings.tcl
 
 # Open a database with both corners' libraries and the functional constraints
-proc open_stage {odb} {
+# Once the clock tree is built, the port budgets count from the registers' mean arrival.
+proc open_stage {odb {tree_built 0}} {
   global corner_libs
   set_thread_count $::threads
   define_corners {*}[dict keys $corner_libs]
@@ -11,6 +12,7 @@ proc open_stage {odb} {
     foreach lib $libs { read_liberty -corner $corner $lib }
   }
   read_db $odb
+  set ::clock_tree_built $tree_built
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
   puts "stage input: $odb"
@@ -29,15 +31,17 @@ proc exclude_cells {} {
   set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 }
 
-# Report setup timing at the slow corner
-proc report_stage_timing {stage} {
+# Report setup timing at the slow corner and hold at the fast one
+proc report_stage_timing {stage {parasitics placement}} {
   set report $::build_dir/reports/${stage}_timing.txt
   file delete -force $report
-  estimate_parasitics -placement
+  estimate_parasitics -$parasitics
   set wns [worst_slack -corner slow -max]
   set tns [total_negative_slack -corner slow -max]
   report_figure $report ${stage}_wns_ns [format %.3f $wns]
   report_figure $report ${stage}_tns_ns [format %.3f $tns]
+  report_figure $report ${stage}_hold_wns_ns [format %.3f [worst_slack -corner fast -min]]
+  report_figure $report ${stage}_hold_tns_ns [format %.3f [total_negative_slack -corner fast -min]]
 
   # Find the worst path into each slot's stage 6
   set stage6 [dict create]

@@ -1,0 +1,19 @@
+# Timing repair after the clock tree
+
+source flow/scripts/open.tcl
+open_stage $build_dir/cts.odb 1
+exclude_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize the new cells
+detailed_placement
+check_placement -verbose
+
+write_db $build_dir/post_cts.odb
+report_stage_timing post_cts
