@@ -5,9 +5,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/orfs/results/ihp-sg13g2/sbd/base/1_2_yosys.v"
+odb = "build/flow/route.odb"
+gds = "build/flow/sbd.gds"
 
 [[mode]]
 name = "func"
