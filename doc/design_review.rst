@@ -79,7 +79,7 @@ Plan
      - A flop with an asynchronous reset that drives an SRAM input can change inside the SRAM's 1 ns hold window when the reset is asserted next to a clock edge, and corrupt a write.
      - minor
      - Flops that drive SRAM inputs have no asynchronous reset.
-     - not yet covered
+     - ``scripts/sram_inputs.tcl`` on the placed or routed database. It fails today on each slot's ``fld_valid``, which reaches the pattern memory's enables and address select, and is listed in ``signoff/pending``
    * - m6
      - A pattern write and a match read of the same index had no stated outcome.
      - minor
@@ -109,7 +109,7 @@ Plan
      - With the SRAM clock only 0.5 ns early, the 2P's write inputs miss hold at the slow corner by about 0.17 ns.
      - minor
      - The SRAM clock pins are clocked 0.8 ns early.
-     - not yet covered
+     - ``scripts/clock_report.tcl`` reports each SRAM clock pin's lead on the built tree (0.37 to 1.14 ns on the first tree, so not yet 0.8 ns everywhere), and hold at the fast corner is judged by sign-off's timing
 
 Interface rules
 ---------------
