@@ -11,60 +11,76 @@ diff -ruN a/rtl/sbd_bit_timing.v b/rtl/sbd_bit_timing.v
  
      input  wire [7:0]  filt_0,
      input  wire        level_0,
-@@ -92,6 +93,10 @@
-     wire [19:0] size_late;
-     wire        shift_back;
-     wire [19:0] shift_size;
+@@ -118,6 +119,11 @@
+     wire [3:0]  direct_low_sum;
+     wire [20:0] ahead_direct;
+     wire [20:0] lag_direct;
 +    wire        jump_on;
 +    wire        resync_used;
 +    wire        beyond;
-+    wire [19:0] size_used;
-     wire [20:0] ahead_turn;
-     wire [20:0] lag_turn;
-     wire [20:0] lag_less_turn;
-@@ -135,8 +140,8 @@
++    wire [1:0]  above;
++    wire [1:0]  equal;
+ 
+     // Keep the step count and its select as nets of their own. Revision B
+     // drives them from the jump width, and the logic behind them then maps
+@@ -165,8 +171,8 @@
+     assign point_late = point_here & (point_pos < fall_pos_0);
  
      // Order the first falling edge against the sample point
-     assign edge_first = ~point_late;
--    assign sync_before = fall_0 & edge_first & (hard_sync_ok[0] | resync_ok[0]);
--    assign sync_after = fall_0 & ~edge_first & (point_value ? (hard_sync_ok[2] | resync_ok[2]) : (hard_sync_ok[1] | resync_ok[1]));
-+    assign sync_before = fall_0 & edge_first & (hard_sync_ok[0] | (resync_ok[0] & jump_on));
-+    assign sync_after = fall_0 & ~edge_first & (point_value ? (hard_sync_ok[2] | (resync_ok[2] & jump_on)) : (hard_sync_ok[1] | (resync_ok[1] & jump_on)));
+-    assign sync_before = fall_0 & ~point_late & (hard_sync_ok[0] | resync_ok[0]);
+-    assign sync_after = fall_0 & point_late & (point_value ? (hard_sync_ok[2] | resync_ok[2]) : (hard_sync_ok[1] | resync_ok[1]));
++    assign sync_before = fall_0 & ~point_late & (hard_sync_ok[0] | (resync_ok[0] & jump_on));
++    assign sync_after = fall_0 & point_late & (point_value ? (hard_sync_ok[2] | (resync_ok[2] & jump_on)) : (hard_sync_ok[1] | (resync_ok[1] & jump_on)));
      assign sync = sync_before | sync_after;
  
-     // Advance one word without an edge
-@@ -178,14 +183,24 @@
-     assign shift_back = point_late ? back_late : back_now;
-     assign shift_size = point_late ? size_late : size_now;
+     // Wrap the counts past a sample point in this word. The point is then at
+@@ -209,15 +215,36 @@
+     assign shift_back = shift_late ? back_late : back_now;
+     assign shift_size = shift_late ? size_late : size_now;
  
-+    // Clamp a resynchronization to the jump width, 16 x SJW
-+    assign resync_used = fall_0 & (edge_first ? resync_ok[0] : (point_value ? resync_ok[2] : resync_ok[1]));
-+    assign beyond = shift_size > {8'd0, sjw, 4'd0};
-+    assign size_used = (resync_used & beyond) ? {8'd0, sjw, 4'd0} : shift_size;
+-    // A shift of whole 16-sample steps below 4096 is applied to the counts by
+-    // the step adder, as revision B applies its jump width. Any other shift
+-    // is the whole error, which puts the phase at 0 on the edge, so the
+-    // counts are set directly.
+-    assign stepped = shift_size[19:12] == 8'd0 && shift_size[3:0] == 4'd0;
++    // Clamp a resynchronization to the jump width, 16 x SJW. The step adder
++    // applies a clamped shift, and any other shift is the whole error, which
++    // puts the phase at 0 on the edge.
++    assign resync_used = fall_0 & (point_late ? (point_value ? resync_ok[2] : resync_ok[1]) : resync_ok[0]);
++    assign beyond = shift_size[19:12] != 8'd0 || above[1] || (equal[1] && above[0]) || (equal[1] && equal[0] && shift_size[3:0] != 4'd0);
++    assign stepped = resync_used & beyond;
++
++    // Compare the shift with the jump width by nibbles. The nibble results
++    // are kept, or synthesis turns the compare into a ripple chain.
++    genvar n;
++    generate
++        for (n = 0; n < 2; n = n + 1) begin : gen_jump
++            (* keep *) wire above_nibble;
++            (* keep *) wire equal_nibble;
++
++            assign above_nibble = shift_size[4 + 4 * n +: 4] > sjw[4 * n +: 4];
++            assign equal_nibble = shift_size[4 + 4 * n +: 4] == sjw[4 * n +: 4];
++            assign above[n] = above_nibble;
++            assign equal[n] = equal_nibble;
++        end
++    endgenerate
 +
 +    // Make no resynchronization at all with a zero jump width, which leaves
 +    // the phase alone anyway. A kept phase could put the next sample point
 +    // in this word after the edge, which the counts cannot wrap to.
 +    assign jump_on = sjw != 8'd0;
-+
-     // Apply the shift at the edge. One adder serves both directions, since
-     // a - s = ~(~a + s).
-     assign ahead_turn = ahead_base ^ {21{~shift_back}};
-     assign lag_turn = lag_base ^ {21{~shift_back}};
-     assign lag_less_turn = lag_less_base ^ {21{~shift_back}};
--    assign ahead_step = ahead_turn + {1'b0, shift_size};
--    assign lag_step = lag_turn + {1'b0, shift_size};
--    assign lag_less_step = lag_less_turn + {1'b0, shift_size};
-+    assign ahead_step = ahead_turn + {1'b0, size_used};
-+    assign lag_step = lag_turn + {1'b0, size_used};
-+    assign lag_less_step = lag_less_turn + {1'b0, size_used};
-     assign ahead_sync = ahead_step ^ {21{~shift_back}};
-     assign lag_sync = lag_step ^ {21{~shift_back}};
-     assign lag_less_sync = lag_less_step ^ {21{~shift_back}};
+ 
+     // Count the shift in steps of 16 samples
+     assign base = base_late ? {lag_wrap, ahead_wrap} : {lag_minus_8, ahead_minus_8};
+-    assign step_count = shift_size[11:4];
++    assign step_count = sjw;
+ 
+     // Set the counts for a phase of 0 at the edge
+     assign direct_low_sum = {1'b0, sample_pt[2:0]} + {1'b0, fall_pos_0};
 diff -ruN a/rtl/sbd_slot.v b/rtl/sbd_slot.v
 --- a/rtl/sbd_slot.v
 +++ b/rtl/sbd_slot.v
-@@ -50,6 +50,7 @@
+@@ -51,6 +51,7 @@
      reg  [14:0] lanes_q;
      reg  [19:0] bit_len;
      reg  [19:0] sample_pt;
@@ -72,7 +88,7 @@ diff -ruN a/rtl/sbd_slot.v b/rtl/sbd_slot.v
  
      wire        config_clk;
      wire        slot_clk;
-@@ -97,6 +98,7 @@
+@@ -99,6 +100,7 @@
              lanes_q <= 15'd0;
              bit_len <= 20'd0;
              sample_pt <= 20'd0;
@@ -80,7 +96,7 @@ diff -ruN a/rtl/sbd_slot.v b/rtl/sbd_slot.v
          end else if (config_write) begin
              case (command_addr)
                  8'd0: begin
-@@ -123,7 +125,9 @@
+@@ -125,7 +127,9 @@
                  8'd4: begin
                      sample_pt <= command_data[19:0];
                  end
@@ -91,7 +107,7 @@ diff -ruN a/rtl/sbd_slot.v b/rtl/sbd_slot.v
                  default: begin
                  end
              endcase
-@@ -258,6 +262,7 @@
+@@ -261,6 +265,7 @@
          .spi_ss_high  (spi_ss_high),
          .bit_len      (bit_len),
          .sample_pt    (sample_pt),

@@ -47,43 +47,64 @@ module sbd_bit_timing (
     // The phase is kept as the count of samples from sample 0 of the word to
     // the next sample point, (SP - phase) mod N, less 8 (ahead) and less SP
     // (lag). The sign of ahead shows a sample point in this word, and lag is
-    // the shift for an edge at sample 0. Lag is also kept less 8, so that the
-    // shift at any edge takes no carry chain.
+    // the shift for an edge at sample 0.
     reg  [20:0] ahead;
     reg  [20:0] lag;
-    reg  [20:0] lag_less;
-    reg  [19:0] len_minus_8;
-    reg  [19:0] len_minus_point;
-    reg  [17:0] len_point_upper_less;
-    wire [19:0] len_less_point;
 
-    wire        timed;
+    // Hold three more copies of the sample point, one each for the counts at
+    // the edge, the shift and the sync decision, so that no select fans out
+    // to every count bit. They are held inverted, or synthesis merges them
+    // with ahead.
+    reg  [3:0]  base_point_n;
+    reg  [3:0]  shift_point_n;
+    reg  [3:0]  sync_point_n;
+
+    // Configuration copies and bit constants
+    reg         timed;
+    reg         clock_rise;
+    reg         select_high;
+    reg         spi;
+    reg  [19:0] len_minus_8;
+    reg  [20:0] len_span;
+    reg  [17:0] wrap_upper;
+    reg  [17:0] span_upper_less;
+
+    wire [20:0] ahead_next;
+    wire [20:0] lag_next;
+
+    wire        base_late;
+    wire        shift_here;
+    wire [2:0]  shift_pos;
+    wire        shift_late;
     wire        point_here;
     wire [2:0]  point_pos;
     wire        point_value;
     wire        point_late;
-    wire        edge_first;
     wire        sync_before;
     wire        sync_after;
     wire        sync;
+
+    wire [17:0] ahead_upper_less;
+    wire [17:0] lag_upper_less;
+    wire [17:0] start_upper;
+    wire [17:0] start_upper_less;
+    wire [3:0]  ahead_low_sum;
+    wire [3:0]  lag_low_sum;
+    wire [20:0] ahead_wrap;
+    wire [20:0] lag_wrap;
     wire [20:0] ahead_minus_8;
-    wire [20:0] ahead_wrap_8;
-    wire [20:0] lag_wrap_8;
-    wire [20:0] lag_less_minus_8;
-    wire [20:0] lag_less_wrap_8;
+    wire [20:0] lag_minus_8;
     wire [20:0] ahead_free;
     wire [20:0] lag_free;
-    wire [20:0] lag_less_free;
-    wire [20:0] ahead_base;
-    wire [20:0] lag_base;
-    wire [20:0] lag_less_base;
+
     wire [2:0]  since_point;
     wire        borrow;
     wire        borrow_1;
-    wire [17:0] upper;
-    wire [16:0] upper_1;
     wire        borrow_late;
     wire        borrow_late_1;
+    wire [3:0]  lag_zeros;
+    wire [16:0] upper;
+    wire [16:0] upper_1;
     wire [17:0] upper_late;
     wire [16:0] upper_late_1;
     wire        back_now;
@@ -92,15 +113,17 @@ module sbd_bit_timing (
     wire [19:0] size_late;
     wire        shift_back;
     wire [19:0] shift_size;
-    wire [20:0] ahead_turn;
-    wire [20:0] lag_turn;
-    wire [20:0] lag_less_turn;
-    wire [20:0] ahead_step;
-    wire [20:0] lag_step;
-    wire [20:0] lag_less_step;
-    wire [20:0] ahead_sync;
-    wire [20:0] lag_sync;
-    wire [20:0] lag_less_sync;
+    wire [41:0] base;
+    wire [41:0] step;
+    wire [3:0]  direct_low_sum;
+    wire [20:0] ahead_direct;
+    wire [20:0] lag_direct;
+
+    // Keep the step count and its select as nets of their own. Revision B
+    // drives them from the jump width, and the logic behind them then maps
+    // the same in both revisions.
+    (* keep *) wire [7:0] step_count;
+    (* keep *) wire       stepped;
 
     wire        clock_edge;
     wire [2:0]  clock_pos;
@@ -116,109 +139,204 @@ module sbd_bit_timing (
     wire        line_start;
     wire        line_stop;
 
-    assign timed = ~protocol[1];
-
-    // Derive the bit constants
-    assign len_less_point = bit_len - sample_pt;
-
+    // Copy the configuration and derive the bit constants
+    // The second rank settles one cycle after the first. A slot runs five
+    // inactive cycles after its enable before it decodes, and its
+    // configuration cannot change while it is enabled.
     always @(posedge clk) begin
+        timed <= ~protocol[1];
+        clock_rise <= protocol == I2C || spi_cpol == spi_cpha;
+        select_high <= spi_ss_high;
+        spi <= protocol == SPI;
         len_minus_8 <= bit_len - 20'd8;
-        len_minus_point <= len_less_point;
-        len_point_upper_less <= {1'b0, len_less_point[19:3]} - 18'd1;
+        len_span <= {1'b0, bit_len} - {1'b0, sample_pt};
+        wrap_upper <= {1'b0, len_minus_8[19:3]} - 18'd1;
+        span_upper_less <= len_span[20:3] - 18'd1;
     end
 
     // Locate the sample point in this word
-    assign point_here = ahead[20];
-    assign point_pos = ahead[2:0];
+    assign base_late = ~base_point_n[3] & (~base_point_n[2:0] < fall_pos_0);
+    assign shift_here = ~shift_point_n[3];
+    assign shift_pos = ~shift_point_n[2:0];
+    assign shift_late = shift_here & (shift_pos < fall_pos_0);
+    assign point_here = ~sync_point_n[3];
+    assign point_pos = ~sync_point_n[2:0];
     assign point_value = filt_0[point_pos];
     assign point_late = point_here & (point_pos < fall_pos_0);
 
     // Order the first falling edge against the sample point
-    assign edge_first = ~point_late;
-    assign sync_before = fall_0 & edge_first & (hard_sync_ok[0] | resync_ok[0]);
-    assign sync_after = fall_0 & ~edge_first & (point_value ? (hard_sync_ok[2] | resync_ok[2]) : (hard_sync_ok[1] | resync_ok[1]));
+    assign sync_before = fall_0 & ~point_late & (hard_sync_ok[0] | resync_ok[0]);
+    assign sync_after = fall_0 & point_late & (point_value ? (hard_sync_ok[2] | resync_ok[2]) : (hard_sync_ok[1] | resync_ok[1]));
     assign sync = sync_before | sync_after;
 
-    // Advance one word without an edge
-    assign ahead_minus_8 = ahead - 21'd8;
-    assign ahead_wrap_8 = ahead + {1'b0, len_minus_8};
-    assign lag_wrap_8 = lag + {1'b0, len_minus_8};
-    assign lag_less_minus_8 = lag_less - 21'd8;
-    assign lag_less_wrap_8 = lag_less + {1'b0, len_minus_8};
-    assign ahead_free = point_here ? ahead_wrap_8 : ahead_minus_8;
-    assign lag_free = point_here ? lag_wrap_8 : lag_less;
-    assign lag_less_free = point_here ? lag_less_wrap_8 : lag_less_minus_8;
+    // Wrap the counts past a sample point in this word. The point is then at
+    // sample ahead[2:0], so each count is a constant plus that position.
+    assign ahead_low_sum = {1'b0, len_minus_8[2:0]} + {1'b0, ahead[2:0]};
+    assign lag_low_sum = {1'b0, len_span[2:0]} + {1'b0, ahead[2:0]};
+    assign ahead_wrap = {ahead_low_sum[3] ? {1'b0, len_minus_8[19:3]} : wrap_upper, ahead_low_sum[2:0]};
+    assign lag_wrap = {lag_low_sum[3] ? len_span[20:3] : span_upper_less, lag_low_sum[2:0]};
 
-    // Take the counts at the edge. After a sample point in the same word the
-    // error is counted from the constant N - SP instead.
-    assign ahead_base = point_late ? ahead_wrap_8 : ahead_minus_8;
-    assign lag_base = point_late ? lag_wrap_8 : lag_less;
-    assign lag_less_base = point_late ? lag_less_wrap_8 : lag_less_minus_8;
+    // Count down one word
+    assign ahead_minus_8 = {ahead_upper_less, ahead[2:0]};
+    assign lag_minus_8 = {lag_upper_less, lag[2:0]};
+    assign ahead_free = ahead[20] ? ahead_wrap : ahead_minus_8;
+    assign lag_free = ahead[20] ? lag_wrap : lag_minus_8;
 
-    // Measure the shift as a direction and a size, for an edge with no sample
-    // point before it in the word and for one after a sample point. A
-    // negative shift x is sized as ~(x - 1). Subtracting a sample index
-    // borrows at most 8, so the upper bits come from the count or the count
-    // less 8.
+    // Measure the shift at the edge as a direction and a size, for an edge
+    // with no sample point before it in the word and for one after a sample
+    // point. A negative shift x is sized as ~(x - 1). Subtracting a sample
+    // index borrows at most 8, so the upper bits come from the count or the
+    // count less 8.
     assign borrow = lag[2:0] < fall_pos_0;
     assign borrow_1 = lag[2:0] <= fall_pos_0;
-    assign upper = borrow ? lag_less[20:3] : lag[20:3];
-    assign upper_1 = borrow_1 ? lag_less[19:3] : lag[19:3];
-    assign back_now = upper[17];
-    assign size_now = back_now ? ~{upper_1, lag[2:0] + ~fall_pos_0} : {upper[16:0], lag[2:0] - fall_pos_0};
+    assign upper = borrow ? lag_upper_less[16:0] : lag[19:3];
+    assign upper_1 = borrow_1 ? lag_upper_less[16:0] : lag[19:3];
 
-    assign since_point = fall_pos_0 - point_pos;
-    assign borrow_late = len_minus_point[2:0] < since_point;
-    assign borrow_late_1 = len_minus_point[2:0] <= since_point;
-    assign upper_late = borrow_late ? len_point_upper_less : {1'b0, len_minus_point[19:3]};
-    assign upper_late_1 = borrow_late_1 ? len_point_upper_less[16:0] : len_minus_point[19:3];
+    // Take the sign from a zero test of lag, ahead of the count-down
+    assign back_now = lag[20] ^ (borrow & (&lag_zeros) & ~lag[19]);
+
+    assign size_now = back_now ? ~{upper_1, lag[2:0] + ~fall_pos_0} : {upper, lag[2:0] - fall_pos_0};
+
+    // Measure the shift after a sample point from the constant N - SP
+    assign since_point = fall_pos_0 - shift_pos;
+    assign borrow_late = len_span[2:0] < since_point;
+    assign borrow_late_1 = len_span[2:0] <= since_point;
+    assign upper_late = borrow_late ? span_upper_less : len_span[20:3];
+    assign upper_late_1 = borrow_late_1 ? span_upper_less[16:0] : len_span[19:3];
     assign back_late = upper_late[17];
-    assign size_late = back_late ? ~{upper_late_1, len_minus_point[2:0] + ~since_point} : {upper_late[16:0], len_minus_point[2:0] - since_point};
+    assign size_late = back_late ? ~{upper_late_1, len_span[2:0] + ~since_point} : {upper_late[16:0], len_span[2:0] - since_point};
 
-    assign shift_back = point_late ? back_late : back_now;
-    assign shift_size = point_late ? size_late : size_now;
+    assign shift_back = shift_late ? back_late : back_now;
+    assign shift_size = shift_late ? size_late : size_now;
 
-    // Apply the shift at the edge. One adder serves both directions, since
-    // a - s = ~(~a + s).
-    assign ahead_turn = ahead_base ^ {21{~shift_back}};
-    assign lag_turn = lag_base ^ {21{~shift_back}};
-    assign lag_less_turn = lag_less_base ^ {21{~shift_back}};
-    assign ahead_step = ahead_turn + {1'b0, shift_size};
-    assign lag_step = lag_turn + {1'b0, shift_size};
-    assign lag_less_step = lag_less_turn + {1'b0, shift_size};
-    assign ahead_sync = ahead_step ^ {21{~shift_back}};
-    assign lag_sync = lag_step ^ {21{~shift_back}};
-    assign lag_less_sync = lag_less_step ^ {21{~shift_back}};
+    // A shift of whole 16-sample steps below 4096 is applied to the counts by
+    // the step adder, as revision B applies its jump width. Any other shift
+    // is the whole error, which puts the phase at 0 on the edge, so the
+    // counts are set directly.
+    assign stepped = shift_size[19:12] == 8'd0 && shift_size[3:0] == 4'd0;
+
+    // Count the shift in steps of 16 samples
+    assign base = base_late ? {lag_wrap, ahead_wrap} : {lag_minus_8, ahead_minus_8};
+    assign step_count = shift_size[11:4];
+
+    // Set the counts for a phase of 0 at the edge
+    assign direct_low_sum = {1'b0, sample_pt[2:0]} + {1'b0, fall_pos_0};
+    assign ahead_direct = {direct_low_sum[3] ? start_upper : start_upper_less, direct_low_sum[2:0]};
+    assign lag_direct = {18'h3FFFF, fall_pos_0};
+
+    // Apply the steps at the edge. One adder serves both directions, since
+    // a - s = ~(~a + s). Bits 11 to 4 are added in blocks summed for either
+    // carry in, and bits 20 to 12 are taken from the base or the base plus
+    // or minus 1. The block sums and the upper candidates are kept, or
+    // synthesis folds the selects back into a ripple carry, which misses the
+    // cycle.
+    genvar r;
+    genvar k;
+    generate
+        for (r = 0; r < 2; r = r + 1) begin : gen_step
+            wire [20:0] augend;
+            wire [7:0]  turn;
+            wire [7:0]  low_total;
+            wire [2:0]  carry;
+            (* keep *) wire [8:0] upper_more;
+            (* keep *) wire [8:0] upper_less;
+            wire [8:0]  upper_total;
+
+            assign augend = base[21 * r +: 21];
+            assign turn = augend[11:4] ^ {8{~shift_back}};
+            assign carry[0] = 1'b0;
+
+            for (k = 0; k < 2; k = k + 1) begin : gen_block
+                (* keep *) wire [4:0] sum_0;
+                (* keep *) wire [4:0] sum_1;
+
+                assign sum_0 = {1'b0, turn[4 * k +: 4]} + {1'b0, step_count[4 * k +: 4]};
+                assign sum_1 = {1'b0, turn[4 * k +: 4]} + {1'b0, step_count[4 * k +: 4]} + 5'd1;
+                assign low_total[4 * k +: 4] = carry[k] ? sum_1[3:0] : sum_0[3:0];
+                assign carry[k + 1] = carry[k] ? sum_1[4] : sum_0[4];
+            end
+
+            assign upper_more = augend[20:12] + 9'd1;
+            assign upper_less = augend[20:12] - 9'd1;
+            assign upper_total = !carry[2] ? augend[20:12] : shift_back ? upper_more : upper_less;
+            assign step[21 * r +: 21] = {upper_total, low_total ^ {8{~shift_back}}, augend[3:0]};
+        end
+    endgenerate
+
+    // Count down the upper bits of ahead, lag and the restart count in blocks
+    // too, for the same reason
+    generate
+        for (r = 0; r < 4; r = r + 1) begin : gen_less
+            wire [17:0] minuend;
+            wire [17:0] difference;
+            wire [4:0]  borrow_in;
+            wire [3:0]  zeros;
+
+            if (r == 0) begin : gen_ahead
+                assign minuend = ahead[20:3];
+                assign ahead_upper_less = difference;
+            end else if (r == 1) begin : gen_lag
+                assign minuend = lag[20:3];
+                assign lag_upper_less = difference;
+                assign lag_zeros = zeros;
+            end else if (r == 2) begin : gen_start
+                assign minuend = {1'b0, sample_pt[19:3]};
+                assign start_upper = difference;
+            end else begin : gen_start_less
+                assign minuend = start_upper;
+                assign start_upper_less = difference;
+            end
+
+            assign borrow_in[0] = 1'b1;
+
+            for (k = 0; k < 5; k = k + 1) begin : gen_block
+                localparam WIDTH = (k < 4) ? 4 : 2;
+
+                (* keep *) wire [WIDTH - 1:0] less;
+
+                assign less = minuend[4 * k +: WIDTH] - 1'b1;
+                assign difference[4 * k +: WIDTH] = borrow_in[k] ? less : minuend[4 * k +: WIDTH];
+
+                if (k < 4) begin : gen_next
+                    (* keep *) wire zero;
+
+                    assign zero = minuend[4 * k +: WIDTH] == {WIDTH{1'b0}};
+                    assign zeros[k] = zero;
+                    assign borrow_in[k + 1] = &zeros[k:0];
+                end
+            end
+        end
+    endgenerate
+
+    // Load the counts, restarting them while the slot is inactive
+    assign ahead_next = !active ? {start_upper, sample_pt[2:0]} : !sync ? ahead_free : stepped ? step[20:0] : ahead_direct;
+    assign lag_next = !active ? 21'd0 : !sync ? lag_free : stepped ? step[41:21] : lag_direct;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ahead <= 21'd0;
             lag <= 21'd0;
-            lag_less <= 21'd0;
-        end else if (!active) begin
-            ahead <= {1'b0, sample_pt} - 21'd8;
-            lag <= 21'd0;
-            lag_less <= -21'd8;
-        end else if (sync) begin
-            ahead <= ahead_sync;
-            lag <= lag_sync;
-            lag_less <= lag_less_sync;
+            base_point_n <= 4'hF;
+            shift_point_n <= 4'hF;
+            sync_point_n <= 4'hF;
         end else begin
-            ahead <= ahead_free;
-            lag <= lag_free;
-            lag_less <= lag_less_free;
+            ahead <= ahead_next;
+            lag <= lag_next;
+            base_point_n <= ~{ahead_next[20], ahead_next[2:0]};
+            shift_point_n <= ~{ahead_next[20], ahead_next[2:0]};
+            sync_point_n <= ~{ahead_next[20], ahead_next[2:0]};
         end
     end
 
     // Pick the SPI sampling edge or the I2C clock rise
-    assign clock_edge = (protocol == I2C || spi_cpol == spi_cpha) ? rise_0 : fall_0;
-    assign clock_pos = (protocol == I2C || spi_cpol == spi_cpha) ? rise_pos_0 : fall_pos_0;
+    assign clock_edge = clock_rise ? rise_0 : fall_0;
+    assign clock_pos = clock_rise ? rise_pos_0 : fall_pos_0;
 
     // Find SPI select edges
-    assign select_start = spi_ss_high ? rise_2 : fall_2;
-    assign select_stop = spi_ss_high ? fall_2 : rise_2;
-    assign select_pos = select_start ? (spi_ss_high ? rise_pos_2 : fall_pos_2) : (spi_ss_high ? fall_pos_2 : rise_pos_2);
-    assign select_idle = select_start ? (select_pos != 3'd0) : (filt_2 != {8{spi_ss_high}});
+    assign select_start = select_high ? rise_2 : fall_2;
+    assign select_stop = select_high ? fall_2 : rise_2;
+    assign select_pos = select_start ? (select_high ? rise_pos_2 : fall_pos_2) : (select_high ? fall_pos_2 : rise_pos_2);
+    assign select_idle = select_start ? (select_pos != 3'd0) : (filt_2 != {8{select_high}});
 
     // Find I2C START and STOP with SCL high before and at the SDA edge
     assign scl_before = {filt_0[6:0], level_0};
@@ -228,9 +346,9 @@ module sbd_bit_timing (
     assign i2c_stop = rise_1 & scl_high_rise;
 
     // Select the event of the protocol
-    assign line_start = (protocol == SPI) ? select_start : i2c_start;
-    assign line_stop = (protocol == SPI) ? select_stop : i2c_stop;
-    assign line_pos = (protocol == SPI) ? select_pos : (fall_1 ? fall_pos_1 : rise_pos_1);
+    assign line_start = spi ? select_start : i2c_start;
+    assign line_stop = spi ? select_stop : i2c_stop;
+    assign line_pos = spi ? select_pos : (fall_1 ? fall_pos_1 : rise_pos_1);
 
     // Drive the decoder
     assign bit_valid = timed ? (point_here & ~sync_before) : clock_edge;
@@ -238,6 +356,6 @@ module sbd_bit_timing (
     assign bit_pos = timed ? point_pos : clock_pos;
     assign event_start = timed ? fall_0 : line_start;
     assign event_stop = ~timed & line_stop;
-    assign event_first = timed ? edge_first : (~clock_edge | (line_pos <= clock_pos));
+    assign event_first = timed ? ~point_late : (~clock_edge | (line_pos <= clock_pos));
 
 endmodule

@@ -82,13 +82,21 @@ module sbd_frame_decoder (
     reg  [15:0] word;
     reg  [14:0] crc;
 
-    wire        parity_on;
-    wire [3:0]  data_last;
-    wire [3:0]  stop_last;
-    wire [3:0]  char_last;
-    wire [3:0]  spi_last;
-    wire [3:0]  idle_last;
-    wire [15:0] top_mask;
+    // Configuration copies
+    reg  [1:0]  protocol_copy;
+    reg         parity_on;
+    reg         parity_odd;
+    reg         lsb_first;
+    reg  [3:0]  data_last;
+    reg  [3:0]  stop_last;
+    reg  [3:0]  char_last;
+    reg  [3:0]  spi_last;
+    reg  [3:0]  idle_last;
+    reg  [15:0] top_mask;
+
+    wire [3:0]  data_end;
+    wire [3:0]  char_end;
+    wire [3:0]  spi_end;
     wire        at_last;
     wire [15:0] fields_next;
     wire        stuff_due;
@@ -96,21 +104,53 @@ module sbd_frame_decoder (
     wire        spi_start_ok;
 
     // Derive the configuration limits
-    assign parity_on = uart_parity != 2'd0;
-    assign data_last = uart_bits - 4'd1;
-    assign stop_last = {3'd0, uart_stop2};
-    assign char_last = uart_bits + {3'd0, parity_on} + {3'd0, uart_stop2} + 4'd1;
-    assign spi_last = spi_bits[4] ? 4'd15 : spi_bits[3:0] - 4'd1;
-    assign idle_last = (protocol == CAN) ? 4'd10 : char_last;
+    assign data_end = uart_bits - 4'd1;
+    assign char_end = uart_bits + {3'd0, uart_parity != 2'd0} + {3'd0, uart_stop2} + 4'd1;
+    assign spi_end = spi_bits[4] ? 4'd15 : spi_bits[3:0] - 4'd1;
 
-    // Least significant bit first words fill downward from this bit
-    assign top_mask = 16'd1 << ((protocol == SPI) ? spi_last : data_last);
+    // Copy the configuration and its limits
+    // The copies settle in the first of the inactive cycles that follow an
+    // enable, and the configuration cannot change while the slot is enabled.
+    // Least significant bit first words fill downward from the top bit.
+    always @(posedge clk) begin
+        protocol_copy <= protocol;
+        parity_on <= uart_parity != 2'd0;
+        parity_odd <= uart_parity[1];
+        lsb_first <= spi_lsb_first;
+        data_last <= data_end;
+        stop_last <= {3'd0, uart_stop2};
+        char_last <= char_end;
+        spi_last <= spi_end;
+        idle_last <= (protocol == CAN) ? 4'd10 : char_end;
+        top_mask <= 16'd1 << ((protocol == SPI) ? spi_end : data_end);
+    end
 
     assign at_last = remaining == 4'd0;
-    assign fields_next = (fields == 16'hFFFF) ? fields : fields + 16'd1;
     assign stuff_due = run == 3'd5;
-    assign timed = ~protocol[1];
+    assign timed = ~protocol_copy[1];
     assign spi_start_ok = state == IDLE || (state == WAIT && select_idle);
+
+    // Count fields in blocks of 4 bits, saturating at 0xFFFF. The block sums
+    // are kept, or synthesis folds the selects back into a ripple carry.
+    genvar g;
+    wire [4:0]  fields_carry;
+    wire [15:0] fields_more;
+
+    assign fields_carry[0] = 1'b1;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : gen_count
+            (* keep *) wire [3:0] more;
+            (* keep *) wire       full;
+
+            assign more = fields[4 * g +: 4] + 4'd1;
+            assign full = fields[4 * g +: 4] == 4'hF;
+            assign fields_more[4 * g +: 4] = fields_carry[g] ? more : fields[4 * g +: 4];
+            assign fields_carry[g + 1] = fields_carry[g] & full;
+        end
+    endgenerate
+
+    assign fields_next = fields_carry[4] ? fields : fields_more;
 
     // Apply an edge without a bit
     reg  [3:0]  event_state;
@@ -127,7 +167,7 @@ module sbd_frame_decoder (
         event_word = word;
         event_gap_return = gap_return;
         event_end = 1'b0;
-        case (protocol)
+        case (protocol_copy)
             UART: begin
                 if (event_start && (state == IDLE || state == GAP)) begin
                     event_state = START;
@@ -228,7 +268,7 @@ module sbd_frame_decoder (
                 placed = {1'b0, word[15:1]} | (b ? top_mask : 16'd0);
                 crc_step = {crc[13:0], 1'b0} ^ ((crc[14] ^ b) ? CRC_POLY : 15'd0);
 
-                case (protocol)
+                case (protocol_copy)
                     UART: begin
                         case (state)
                             WAIT, GAP: begin
@@ -261,7 +301,7 @@ module sbd_frame_decoder (
                                 end
                             end
                             PARITY: begin
-                                next_parity = parity ^ b ^ uart_parity[1];
+                                next_parity = parity ^ b ^ parity_odd;
                                 next_state = STOP;
                                 next_remaining = stop_last;
                             end
@@ -403,7 +443,7 @@ module sbd_frame_decoder (
                             next_state = IDLE;
                         end
                         if (state == BITS) begin
-                            next_word = spi_lsb_first ? placed : shifted;
+                            next_word = lsb_first ? placed : shifted;
                             next_remaining = remaining - 4'd1;
                             if (at_last) begin
                                 emit = 1'b1;
@@ -448,7 +488,7 @@ module sbd_frame_decoder (
                 after_gap_return = gap_return;
                 after_end = 1'b0;
                 if (!event_first) begin
-                    case (protocol)
+                    case (protocol_copy)
                         UART: begin
                             if (event_start && (next_state == IDLE || next_state == GAP)) begin
                                 after_state = START;
@@ -492,7 +532,7 @@ module sbd_frame_decoder (
             // Start a transfer with this bit as its first
             wire [15:0] fresh_word;
 
-            assign fresh_word = (protocol == SPI && spi_lsb_first) ? (b ? top_mask : 16'd0) : {15'd0, b};
+            assign fresh_word = (protocol_copy == SPI && lsb_first) ? (b ? top_mask : 16'd0) : {15'd0, b};
         end
     endgenerate
 
@@ -502,7 +542,7 @@ module sbd_frame_decoder (
     wire        pick;
 
     assign take_event = ~bit_valid | (~timed & event_first & event_stop);
-    assign take_fresh = ~timed & event_first & event_start & (protocol == I2C || spi_start_ok);
+    assign take_fresh = ~timed & event_first & event_start & (protocol_copy == I2C || spi_start_ok);
     assign pick = bit_value;
 
     // Select the next state
@@ -529,12 +569,12 @@ module sbd_frame_decoder (
             chosen_flag_word = fields;
         end else if (take_fresh) begin
             chosen_state = BITS;
-            chosen_remaining = ((protocol == SPI) ? spi_last : 4'd8) - 4'd1;
+            chosen_remaining = ((protocol_copy == SPI) ? spi_last : 4'd8) - 4'd1;
             chosen_fields = 16'd0;
             chosen_word = pick ? gen_bit[1].fresh_word : gen_bit[0].fresh_word;
             chosen_gap_return = gap_return;
             chosen_emit = 1'b0;
-            chosen_flag = protocol == I2C && state == BITS;
+            chosen_flag = protocol_copy == I2C && state == BITS;
             chosen_flag_kind = END;
             chosen_flag_word = fields;
         end else if (pick) begin
@@ -560,25 +600,62 @@ module sbd_frame_decoder (
         end
     end
 
-    // Tell the bit timing where an edge may synchronize
-    function hard_class;
-        input [1:0] mode;
-        input [3:0] at;
-        begin
-            hard_class = (mode == UART && (at == IDLE || at == GAP)) || (mode == CAN && at == IDLE);
-        end
-    endfunction
+    // Tell the bit timing where an edge may synchronize: in the present
+    // state, and in the state after a sampled 0 or 1. The states after a bit
+    // are decoded here directly, because the full next state settles too late.
+    wire        uart;
+    wire        can;
+    wire        in_wait;
+    wire        in_idle;
+    wire        in_gap;
+    wire        in_start;
+    wire        in_bits;
+    wire        in_stop;
+    wire        in_crc_delim;
+    wire        in_ack;
+    wire        in_ack_delim;
+    wire        in_eof;
+    wire        in_other;
+    wire        crc_zero;
+    wire [1:0]  hard_after;
+    wire [1:0]  resync_after;
 
-    function resync_class;
-        input [1:0] mode;
-        input [3:0] at;
-        begin
-            resync_class = mode == CAN && at != WAIT && at != IDLE;
-        end
-    endfunction
+    assign uart = protocol_copy == UART;
+    assign can = protocol_copy == CAN;
+    assign in_wait = state == WAIT;
+    assign in_idle = state == IDLE;
+    assign in_gap = state == GAP;
+    assign in_start = state == START;
+    assign in_bits = state == BITS;
+    assign in_stop = state == STOP;
+    assign in_crc_delim = state == CRC_DELIM;
+    assign in_ack = state == ACK;
+    assign in_ack_delim = state == ACK_DELIM;
+    assign in_eof = state == EOF;
+    assign in_other = ~(in_wait | in_idle | in_start | in_bits | in_crc_delim | in_ack | in_ack_delim | in_eof);
+    assign crc_zero = crc == 15'd0;
 
-    assign hard_sync_ok = {hard_class(protocol, gen_bit[1].next_state), hard_class(protocol, gen_bit[0].next_state), hard_class(protocol, state)};
-    assign resync_ok = {resync_class(protocol, gen_bit[1].next_state), resync_class(protocol, gen_bit[0].next_state), resync_class(protocol, state)};
+    genvar w;
+    generate
+        for (w = 0; w < 2; w = w + 1) begin : gen_after
+            wire b;
+
+            assign b = w;
+            assign hard_after[w] = (uart & (in_idle | in_gap | (in_wait & b & at_last) | (in_start & b) | (in_stop & at_last & b & ~stop_bad)))
+                | (can & (in_idle | (in_wait & b & at_last) | (in_start & b) | (in_eof & b & at_last)));
+            assign resync_after[w] = can & ((in_start & ~b)
+                | ((in_bits | in_crc_delim) & stuff_due & (b != run_level))
+                | (in_bits & ~stuff_due)
+                | (in_crc_delim & ~stuff_due & crc_zero & b)
+                | in_ack
+                | (in_ack_delim & b)
+                | (in_eof & b & ~at_last)
+                | in_other);
+        end
+    endgenerate
+
+    assign hard_sync_ok = {hard_after, (uart & (in_idle | in_gap)) | (can & in_idle)};
+    assign resync_ok = {resync_after, can & ~in_wait & ~in_idle};
 
     // Control registers
     always @(posedge clk or negedge rst_n) begin
