@@ -11,30 +11,29 @@ diff -ruN a/rtl/sbd_bit_timing.v b/rtl/sbd_bit_timing.v
  
      input  wire [7:0]  filt_0,
      input  wire        level_0,
-@@ -118,6 +119,11 @@
+@@ -118,6 +119,10 @@
      wire [3:0]  direct_low_sum;
      wire [20:0] ahead_direct;
      wire [20:0] lag_direct;
 +    wire        jump_on;
++    wire [2:0]  resync_on;
 +    wire        resync_used;
 +    wire        beyond;
-+    wire [1:0]  above;
-+    wire [1:0]  equal;
  
      // Keep the step count and its select as nets of their own. Revision B
      // drives them from the jump width, and the logic behind them then maps
-@@ -165,8 +171,8 @@
+@@ -165,8 +170,8 @@
      assign point_late = point_here & (point_pos < fall_pos_0);
  
      // Order the first falling edge against the sample point
 -    assign sync_before = fall_0 & ~point_late & (hard_sync_ok[0] | resync_ok[0]);
 -    assign sync_after = fall_0 & point_late & (point_value ? (hard_sync_ok[2] | resync_ok[2]) : (hard_sync_ok[1] | resync_ok[1]));
-+    assign sync_before = fall_0 & ~point_late & (hard_sync_ok[0] | (resync_ok[0] & jump_on));
-+    assign sync_after = fall_0 & point_late & (point_value ? (hard_sync_ok[2] | (resync_ok[2] & jump_on)) : (hard_sync_ok[1] | (resync_ok[1] & jump_on)));
++    assign sync_before = fall_0 & ~point_late & (hard_sync_ok[0] | resync_on[0]);
++    assign sync_after = fall_0 & point_late & (point_value ? (hard_sync_ok[2] | resync_on[2]) : (hard_sync_ok[1] | resync_on[1]));
      assign sync = sync_before | sync_after;
  
      // Wrap the counts past a sample point in this word. The point is then at
-@@ -209,15 +215,36 @@
+@@ -209,15 +214,22 @@
      assign shift_back = shift_late ? back_late : back_now;
      assign shift_size = shift_late ? size_late : size_now;
  
@@ -46,29 +45,15 @@ diff -ruN a/rtl/sbd_bit_timing.v b/rtl/sbd_bit_timing.v
 +    // Clamp a resynchronization to the jump width, 16 x SJW. The step adder
 +    // applies a clamped shift, and any other shift is the whole error, which
 +    // puts the phase at 0 on the edge.
-+    assign resync_used = fall_0 & (point_late ? (point_value ? resync_ok[2] : resync_ok[1]) : resync_ok[0]);
-+    assign beyond = shift_size[19:12] != 8'd0 || above[1] || (equal[1] && above[0]) || (equal[1] && equal[0] && shift_size[3:0] != 4'd0);
++    assign resync_used = fall_0 & (point_late ? (point_value ? resync_on[2] : resync_on[1]) : resync_on[0]);
++    assign beyond = shift_size > {8'd0, sjw, 4'd0};
 +    assign stepped = resync_used & beyond;
-+
-+    // Compare the shift with the jump width by nibbles. The nibble results
-+    // are kept, or synthesis turns the compare into a ripple chain.
-+    genvar n;
-+    generate
-+        for (n = 0; n < 2; n = n + 1) begin : gen_jump
-+            (* keep *) wire above_nibble;
-+            (* keep *) wire equal_nibble;
-+
-+            assign above_nibble = shift_size[4 + 4 * n +: 4] > sjw[4 * n +: 4];
-+            assign equal_nibble = shift_size[4 + 4 * n +: 4] == sjw[4 * n +: 4];
-+            assign above[n] = above_nibble;
-+            assign equal[n] = equal_nibble;
-+        end
-+    endgenerate
 +
 +    // Make no resynchronization at all with a zero jump width, which leaves
 +    // the phase alone anyway. A kept phase could put the next sample point
 +    // in this word after the edge, which the counts cannot wrap to.
 +    assign jump_on = sjw != 8'd0;
++    assign resync_on = resync_ok & {3{jump_on}};
  
      // Count the shift in steps of 16 samples
      assign base = base_late ? {lag_wrap, ahead_wrap} : {lag_minus_8, ahead_minus_8};
