@@ -4,25 +4,28 @@
 
 ![Placed layout](runs/place.png)
 
-The picture is the placed design (detailed placement, before the clock tree): the SRAM rows in purple, standard cells in green, the notch at the northeast corner.
+The picture is the placed design of RTL `1c33492` (detailed placement, before the clock tree): the SRAM rows in purple, standard cells in green, the notch at the northeast corner.
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, and the flow runs from synthesis through placement on the designed floorplan. Clock tree, routing, GDS and a full sign-off run are in progress. **The block is not signed off.** The figures below come from the runs named in each row.
+The RTL, the reference model and the testbench are complete, and the flow runs from synthesis through placement and the clock tree on the designed floorplan. Global routing does not converge yet, so there is no routed database, GDS or full sign-off run. **The block is not signed off.** The figures below come from the runs named in each row, at the commit given.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Main clock 137.5 MHz at slow, 1.08 V, 125 C, with OCV | placed WNS +0.125 ns, TNS 0 (ideal clocks) | `make place`, RTL at `781b7d4` |
-| Ring clock 50 MHz, asynchronous | met at placement | same |
-| Hold at fast | not yet judged on a built tree | |
-| Stage-6 slack kept for revision B (at least 0.6 ns or the clamp's delay) | 0.18 to 0.33 ns after detailed placement, **missed** | same; being restructured, see runs/stage6.rst |
-| Trigger latency at most 11 cycles, equal for every protocol and slot | 11 cycles, spread 0 | `signoff run --only bench`, workload run |
+| Main clock 137.5 MHz at slow, 1.08 V, 125 C, with OCV | WNS +0.014 ns, TNS 0 after the clock tree and repair (estimated parasitics) | `make` through `post_cts`, RTL `1c33492`, flow `c65868c` |
+| Hold at fast | WNS +0.030 ns after the clock tree (estimated parasitics) | same |
+| Ring clock 50 MHz, asynchronous | met after the clock tree | same |
+| Stage-6 slack kept for revision B (at least 0.6 ns, or the clamp's delay if more) | 0.41 to 0.77 ns after detailed placement, **missed** in slots whose figure is under 0.6 ns, and under the 0.93 ns clamp estimate | restructured loop at `6230a7b`, placed in a copy of the flow |
+| Trigger latency at most 11 cycles, equal for every protocol and slot | 11 cycles, spread 0 | `signoff run --only bench` at `6230a7b` |
 | One word per cycle in every slot | 1.0 words per cycle | same |
-| Starting utilization 53% | 53.11% of the L-shaped core | `make floorplan` |
-| Static IR drop within 3% per rail | not yet run | |
-| About 31,000 cells, SLOTS 3 to 5 | 28,234 cells at 4 slots | runs/slots.rst |
-| Coverage 90% lines and branches | 99.9% lines, 98.5% branches | `signoff run --only coverage` |
-| Mutants 85% and 70% caught | 26 of 30, 16 of 20 | `signoff run --only mutants` |
+| Starting utilization 53% | 53.11% of the L-shaped core, die 2352 x 1176 um with a 940.8 x 588 um notch | `make floorplan`, RTL `1c33492` |
+| Static IR drop within 3% per rail | not run (needs the routed database) | |
+| About 31,000 cells, SLOTS 3 to 5 | 28,234 cells at 4 slots (21,379 at 3, 34,945 at 5) | runs/slots.rst |
+| Coverage 90% lines and branches | passes | `signoff run --only coverage` at `6230a7b` |
+| Mutants 85% of 30 and 70% of 20 | 24 of 30 (**missed**, listed in signoff/pending), control passes | `signoff run --only mutants` at `6230a7b` |
+| Routing without overflow, DRC, LVS, antennas | **not reached**: global route leaves vertical overflow across the middle-west SRAM row | runs/first_route.rst |
+
+Open items are listed in `signoff/pending` and in the run records under `runs/`. The revision B patch (`eco/revision_b.patch`) passes the testbench. Its added cells and its stage-6 slack at placement are recorded in runs/ as they are measured.
 
 ## Tools
 
@@ -35,6 +38,18 @@ The landing checks, which CI runs:
     scripts/ci.sh
 
 They run `signoff run signoff/sbd.toml --only lock,design,bench,mutants`, the four-state reset check, the flow through global placement and scan stitching with the floorplan check, and `signoff run --early` on the placed database.
+
+The project's own checks, for what `signoff` does not measure:
+
+| Script | Checks |
+|---|---|
+| `scripts/check_floorplan.tcl` | utilization on the L-shaped core, macro rows, gaps and orientation, pin sides, routing layers, scan chains |
+| `tb/reset_x.sh` | no control output unknown after either reset (Icarus, four-state) |
+| `scripts/scan_shift.sh DATABASE` | a shift through all six scan chains on the stitched netlist |
+| `scripts/sram_inputs.tcl` | no flop with an asynchronous reset drives an SRAM port that writes |
+| `scripts/clock_report.tcl` | skew and insertion per domain, SRAM clock lead, sinks per leaf buffer |
+
+Each was seen to fail on a bad input kept under `tests/cases/`.
 
 ## Build
 
