@@ -1,6 +1,5 @@
 # Flow settings
 
-set design sbd
 set build_dir build/flow
 set synth_dir $build_dir/orfs/results/ihp-sg13g2/sbd/base
 set sdc_file constraints/sbd_func.sdc
@@ -10,8 +9,6 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_sp RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_tp RM_IHPSG13_2P_256x32_c2_bm_bist
-set lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef \
-  $sram_dir/lef/$sram_sp.lef $sram_dir/lef/$sram_tp.lef]
 set corner_libs [dict create \
   slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram_dir/lib/${sram_sp}_slow_1p08V_125C.lib $sram_dir/lib/${sram_tp}_slow_1p08V_125C.lib] \
@@ -64,8 +61,8 @@ set top_supply_layer TopMetal1
 set rail_width 0.44
 set metal5_strap_width 2.2
 set metal5_strap_pitch 52.92
-set metal5_strap_offset 8.35
-set topmetal1_strap_width 5.0
+set metal5_strap_offset 9.45
+set topmetal1_strap_width 2.2
 set topmetal1_strap_pitch 75.6
 set topmetal1_strap_offset 37.8
 
@@ -87,3 +84,4 @@ set hold_margin 0.03
 # Routing
 # Metal2 and Metal3 carry the cells' pin access, so they get the larger share held back.
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -6,11 +6,8 @@ exclude_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Spread the cells
-if {$timing_driven} {
-  global_placement -density $place_density -timing_driven
-} else {
-  global_placement -density $place_density
-}
+set mode [expr {$timing_driven ? "-timing_driven" : ""}]
+global_placement -density $place_density {*}$mode
 
 write_db $build_dir/gplace.odb
 report_stage_timing gplace

@@ -15,7 +15,9 @@ set_voltage_domain -power VDD -ground VSS
 
 # Build the core grid
 # The block's supply pins are its TopMetal1 straps, and TopMetal2 is left to the chip grid. Metal5 straps run
-# mid-row, 14 rows apart, so that none covers a rail and every rail keeps its vias to TopMetal1.
+# along the middle of a row, 14 rows apart, so that none covers a rail. A strap over a rail gets a via stack
+# along its whole length, which walls off Metal2 to Metal4, and one over a rail of the other net cuts that
+# rail's vias to TopMetal1 (PDN-0179).
 define_pdn_grid -name core -pins $top_supply_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
@@ -24,10 +26,6 @@ add_pdn_stripe -grid core -layer $top_supply_layer -width $topmetal1_strap_width
   -spacing [expr {$topmetal1_strap_pitch / 2.0 - $topmetal1_strap_width}] -offset $topmetal1_strap_offset
 add_pdn_connect -grid core -layers [list Metal1 $top_supply_layer]
 add_pdn_connect -grid core -layers [list Metal5 $top_supply_layer]
-
-# List the rails' connection to Metal5 too, although the straps lie between rails. Without it pdngen
-# takes the band around each Metal5 strap for a channel it cannot repair (PDN-0179).
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 
 # Cross each SRAM's Metal4 supply pins with Metal5
 define_pdn_grid -name sram -macro -cells [list $sram_sp $sram_tp] -halo $halo_other_sides

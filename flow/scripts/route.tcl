@@ -17,4 +17,5 @@ detailed_route -output_drc $violations -bottom_routing_layer Metal1 -top_routing
 check_antennas -report_file $build_dir/reports/route_antennas.rpt
 
 write_db $build_dir/route.odb
+write_def $build_dir/route.def
 report_stage_timing route
