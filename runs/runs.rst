@@ -66,3 +66,27 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - 28,273
      -
      - this table
+   * - restructured loop
+     - ``6230a7b``
+     - detailed placement
+     -
+     -
+     - not judged
+     - not run
+     - not run
+     -
+     - 27,459
+     - 0.03 (slots 0 to 3: 0.48, 0.03, 0.46, 0.77)
+     - `stage6.rst`
+   * - revision B trial
+     - ``178ac5c`` patch
+     - detailed placement
+     -
+     -
+     - not judged
+     - not run
+     - not run
+     -
+     - 28,170
+     - 0.08 (0.51, 0.08, 0.45, 0.58)
+     - `stage6.rst`

@@ -15,7 +15,7 @@ The RTL, the reference model and the testbench are complete, and the flow runs f
 | Main clock 137.5 MHz at slow, 1.08 V, 125 C, with OCV | WNS +0.014 ns, TNS 0 after the clock tree and repair (estimated parasitics) | `make` through `post_cts`, RTL `1c33492`, flow `c65868c` |
 | Hold at fast | WNS +0.030 ns after the clock tree (estimated parasitics) | same |
 | Ring clock 50 MHz, asynchronous | met after the clock tree | same |
-| Stage-6 slack kept for revision B (at least 0.6 ns, or the clamp's delay if more) | 0.41 to 0.77 ns after detailed placement, **missed** in slots whose figure is under 0.6 ns, and under the 0.93 ns clamp estimate | restructured loop at `6230a7b`, placed in a copy of the flow |
+| Stage-6 slack kept for revision B (at least 0.6 ns, or the clamp's delay if more) | 0.48, 0.03, 0.46, 0.77 ns in slots 0 to 3 after detailed placement, **missed**; the clamp's measured delay is under 0.2 ns, so 0.6 ns applies | restructured loop at `6230a7b`, runs/stage6.rst |
 | Trigger latency at most 11 cycles, equal for every protocol and slot | 11 cycles, spread 0 | `signoff run --only bench` at `6230a7b` |
 | One word per cycle in every slot | 1.0 words per cycle | same |
 | Starting utilization 53% | 53.11% of the L-shaped core, die 2352 x 1176 um with a 940.8 x 588 um notch | `make floorplan`, RTL `1c33492` |
@@ -25,7 +25,7 @@ The RTL, the reference model and the testbench are complete, and the flow runs f
 | Mutants 85% of 30 and 70% of 20 | 24 of 30 (**missed**, listed in signoff/pending), control passes | `signoff run --only mutants` at `6230a7b` |
 | Routing without overflow, DRC, LVS, antennas | **not reached**: global route leaves vertical overflow across the middle-west SRAM row | runs/first_route.rst |
 
-Open items are listed in `signoff/pending` and in the run records under `runs/`. The revision B patch (`eco/revision_b.patch`) passes the testbench. Its added cells and its stage-6 slack at placement are recorded in runs/ as they are measured.
+Open items are listed in `signoff/pending` and in the run records under `runs/`. The revision B patch (`eco/revision_b.patch`) passes the testbench. Its own logic is about 270 cells at 4 slots, while a whole resynthesis of revision B counts 711 more cells than revision A because ABC remaps the flat netlist (runs/stage6.rst), so the ECO must patch revision A's database rather than resynthesize.
 
 ## Tools
 
