@@ -1,8 +1,5 @@
 # Floorplan and scan check
 
-# Hold the settings to the specification's floorplan and scan targets, then the database to the settings.
-# Run as: CHECK_DB=build/flow/scan.odb CHECK_SETTINGS=flow/settings.tcl openroad -exit scripts/check_floorplan.tcl
-
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/scan.odb"}]
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
 set failures 0
@@ -20,7 +17,7 @@ proc near {a b tolerance} {
   return [expr {abs($a - $b) <= $tolerance}]
 }
 
-# Specification targets
+# Hold the settings to the specification's targets, then the database to the settings
 set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set allowed_orientations {R0 MX}
 
