@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  if {![regexp {slot[^0-9]*([0-9]+)} [$inst getName] -> slot]} {
+  if {![regexp {slot[^0-9.]*([0-9]+)[^.]*\.} [$inst getName] -> slot]} {
     error "macro [$inst getName] names no slot"
   }
   if {[dict exists $srams "$slot $kind"]} {

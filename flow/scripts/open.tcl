@@ -47,7 +47,7 @@ proc report_stage_timing {stage {parasitics placement}} {
   set stage6 [dict create]
   foreach cell [all_registers] {
     set name [get_full_name $cell]
-    if {[regexp {slot[^0-9]*([0-9]+)} $name -> slot] && [regexp {u_bit_timing|u_frame_decoder} $name]} {
+    if {[regexp {slot[^0-9.]*([0-9]+)[^.]*\.} $name -> slot] && [regexp {u_bit_timing|u_frame_decoder} $name]} {
       foreach pin [get_pins -of_objects $cell] {
         if {[get_property $pin lib_pin_name] eq "D"} { dict lappend stage6 $slot $pin }
       }

@@ -25,7 +25,7 @@ foreach clock {clk ring_clk} {
     }
     if {$clock eq "ring_clk"} {
       set chain [expr {$scan_chains - 1}]
-    } elseif {[regexp {slot[^0-9]*([0-9]+)} [$inst getName] -> slot]} {
+    } elseif {[regexp {slot[^0-9.]*([0-9]+)[^.]*\.} [$inst getName] -> slot]} {
       if {$slot >= $slot_chains} { error "slot $slot has no chain of its own" }
       set chain $slot
     } else {
