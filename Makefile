@@ -266,7 +266,7 @@ power-sources: $(BUILD)/pdn.odb
 	CHECK_DB=$(BUILD)/pdn.odb OUT=signoff/sbd_power.toml $(OPENROAD) scripts/power_sources.tcl
 
 # Sign-off: the flow to GDS, then the sign-off command and the project's own checks
-signoff: $(BUILD)/sbd.gds $(VIEWS_DIR)/pin_order.csv
+signoff: $(BUILD)/sbd.gds $(VIEWS_DIR)/pin_order.csv eco-b
 	scripts/signoff.sh
 
 # Proofs of the mutant survivors, outside CI; each runs one SymbiYosys job at a time
@@ -328,19 +328,25 @@ $(BUILD_B)/patched.odb: $(BUILD_B)/revb_edits.txt $(REVA)/final.odb flow/scripts
 	  | tee $(BUILD_B)/logs/revb_patch.log
 	@test -s $@
 
-# Repair what the patch left by revision A's timing ECO round, on the patch's own extraction
-# The round runs in a folder that links the scripts and constraints and whose build/flow is revision B's folder.
+# Repair what the patch left by two rounds of revision A's timing ECO, each on the last one's extraction
+# A round runs in a folder that links the scripts and constraints and whose build/flow is revision B's folder.
 REVB_ROUND := $(BUILD_B)/round
-$(BUILD_B)/final.odb: $(BUILD_B)/patched.odb flow/scripts/revb_round.tcl $(COMMON) $(ECO_SCRIPTS)
+define revb_round
 	rm -rf $(REVB_ROUND)
 	mkdir -p $(REVB_ROUND)/build
 	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(REVB_ROUND)/
 	ln -s $(abspath $(BUILD_B)) $(REVB_ROUND)/build/flow
-	cd $(REVB_ROUND) && ECO_IN=patched ECO_OUT=final $(OPENROAD) flow/scripts/revb_round.tcl 2>&1 \
-	  | tee $(CURDIR)/$(BUILD_B)/logs/revb_round.log
+	cd $(REVB_ROUND) && ECO_IN=$(1) ECO_OUT=$(2) $(OPENROAD) flow/scripts/revb_round.tcl 2>&1 \
+	  | tee $(CURDIR)/$(BUILD_B)/logs/revb_$(2).log
 	@test -s $@
+endef
 
-# Revision B's design for sign-off: the patched copy, and the bench with +revision=b in every run
+$(BUILD_B)/round1.odb: $(BUILD_B)/patched.odb flow/scripts/revb_round.tcl $(COMMON) $(ECO_SCRIPTS)
+	$(call revb_round,patched,round1)
+
+$(BUILD_B)/final.odb: $(BUILD_B)/round1.odb
+	$(call revb_round,round1,final)
+
 $(BUILD_B)/design.json: design.json $(REVB_SRC)/rtl/files.f
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \

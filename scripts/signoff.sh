@@ -26,4 +26,15 @@ step clock-report env CHECK_SPEF=build/flow/final_CORNER.spef CHECK_DB=$database
   openroad -no_init -threads 4 -exit scripts/clock_report.tcl
 step stage6-slack openroad_check scripts/stage6_slack.tcl
 
+# Revision B: the same command on the ECO's database, with the frozen table, then the own checks on it
+database_b=build/flow_b/final.odb
+step signoff-b signoff run signoff/sbd_eco.toml -j "$jobs" "${record[@]}" --out build/signoff/full_b
+step reset-x-b env RESET_X_RTL=build/flow_b/src/rtl bash tb/reset_x.sh
+step scan-shift-b scripts/scan_shift.sh "$database_b"
+step sram-inputs-b env CHECK_DB=$database_b openroad -no_init -threads 4 -exit scripts/sram_inputs.tcl
+step clock-report-b env CHECK_SPEF=build/flow_b/final_CORNER.spef CHECK_DB=$database_b \
+  openroad -no_init -threads 4 -exit scripts/clock_report.tcl
+step stage6-slack-b env CHECK_REVISION=b CHECK_DB=$database_b openroad -no_init -threads 4 -exit scripts/stage6_slack.tcl
+step frozen-b env CHECK_START=$database CHECK_DB=$database_b openroad -no_init -threads 4 -exit scripts/check_frozen_b.tcl
+
 finish signoff.sh

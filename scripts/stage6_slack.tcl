@@ -1,8 +1,11 @@
 # Stage-6 slack on the routed design
-# Run as: CHECK_DB=build/flow/final.odb [CHECK_CASE=file] openroad -no_init -exit scripts/stage6_slack.tcl
+# Run as: CHECK_DB=build/flow/final.odb [CHECK_REVISION=b] [CHECK_CASE=file] openroad -no_init -exit scripts/stage6_slack.tcl
 
 source flow/settings.tcl
-set required_ns 0.6
+
+# Revision A keeps 0.6 ns for the jump-width clamp, which revision B has in, so revision B must meet setup
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "a"}]
+set required_ns [expr {$revision eq "b" ? 0.0 : 0.6}]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : ""}]
 if {$database eq "" || ![file exists $database]} {
   puts "stage6_slack: FAIL, no database '$database'"

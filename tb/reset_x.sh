@@ -31,10 +31,11 @@ simulate() {
     grep "^reset_x:" "$out/$name.log" | tail -1
 }
 
-# The design as it is
-echo "reset_x: design from rtl/files.f"
+# The design as it is, or the copy named by RESET_X_RTL (revision B's patched copy)
+rtl=${RESET_X_RTL:-rtl}
+echo "reset_x: design from $rtl/files.f"
 rm -f "$out/design.vvp"
-verdict=$(simulate design $(cat rtl/files.f))
+verdict=$(simulate design $(sed "s|^rtl/|$rtl/|" "$rtl/files.f"))
 grep "^reset_x:" "$out/design.log" 2>/dev/null | sed 's/^/  /'
 if [ "$verdict" = "reset_x: PASS" ]; then
     passed=$((passed + 1))
@@ -47,14 +48,14 @@ fi
 # A copy with the trigger flops' reset removed must be caught
 echo "reset_x: copy without the trigger combine reset"
 broken=$(mktemp -d)
-cp rtl/*.v "$broken/"
+cp "$rtl"/*.v "$broken/"
 sed -i -e 's/ or negedge rst_n//' -e 's/if (!rst_n)/if (1'"'"'b0)/' "$broken/sbd_trigger_combine.v"
-if cmp -s rtl/sbd_trigger_combine.v "$broken/sbd_trigger_combine.v"; then
+if cmp -s "$rtl/sbd_trigger_combine.v" "$broken/sbd_trigger_combine.v"; then
     failed=$((failed + 1))
     echo "reset_x: could not remove the reset in the copy"
 else
     rm -f "$out/broken.vvp"
-    verdict=$(simulate broken $(sed "s|^rtl/|$broken/|" rtl/files.f))
+    verdict=$(simulate broken $(sed "s|^rtl/|$broken/|" "$rtl/files.f"))
     grep "^reset_x:" "$out/broken.log" 2>/dev/null | sed 's/^/  /'
     if [ "$verdict" = "reset_x: FAIL" ] && grep -q "unknown output" "$out/broken.log"; then
         passed=$((passed + 1))

@@ -1,10 +1,10 @@
 # Revision B engineering change on revision A's routed database
-# Run as: REVB_START=db REVB_OUT=dir NUM_CORES=n openroad -no_init -exit flow/scripts/revb_patch.tcl
+# Run as: REVB_START=db REVB_OUT=dir openroad -no_init -exit flow/scripts/revb_patch.tcl
 
 source flow/scripts/open.tcl
 source flow/scripts/eco_drivers.tcl
+source flow/scripts/delay_lines.tcl
 set build_dir $::env(REVB_OUT)
-set threads $::env(NUM_CORES)
 set start_db $::env(REVB_START)
 set report $build_dir/reports/revb.txt
 file mkdir $build_dir/reports
@@ -170,10 +170,12 @@ puts "revb: moved $moved_loads loads"
 
 # Add the patch's cells and connect them
 set new_cells {}
+set new_names {}
 foreach cell [dict get $edits cell] {
   lassign $cell name master
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   lappend new_cells $inst
+  lappend new_names $name
 }
 foreach pin [dict get $edits pin] {
   lassign $pin name term net
@@ -321,6 +323,38 @@ foreach entry $new_flops {
   puts "revb: [$inst getName] ahead of [$next getName] on chain $slot"
 }
 
+# Sweep the gates that the change left without a load, until none is left
+# Flops, ties, clock gates, diodes and the gates that had no load in revision A already stay.
+set removed {}
+while {1} {
+  set dead {}
+  foreach inst [dead_cells] {
+    if {![dict exists $dead_before [$inst getName]]} { lappend dead $inst }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    lappend removed [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend nets [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+    }
+  }
+}
+report_figure $report revb_cells_removed [llength $removed]
+set new_cells {}
+foreach name $new_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { lappend new_cells $inst }
+}
+set out [open $build_dir/reports/revb_removed.txt w]
+puts $out [join $removed "\n"]
+close $out
+global_connect
+
 # Put each new gate at the centre of the placed cells that it joins, and gates that join only new cells at
 # the centre of their neighbours
 set placed [dict create]
@@ -353,37 +387,55 @@ for {set pass 0} {$pass < 6} {incr pass} {
 foreach inst $new_cells {
   if {![dict exists $placed [$inst getName]]} { error "no place for [$inst getName]" }
 }
+
+# Draw each new gate to the mean of the centres of its nets, new gates included, until the places settle
+# The first places pull a chain of new gates towards the revision A cells at one end of it, which left a
+# nand4_1 driving 40 fF of wire on the worst path of the first run. Each net counts once, whatever its
+# fanout, and the jump-width flops are left out as before.
+proc net_centre {net inst} {
+  set xs {}
+  set ys {}
+  foreach other [$net getITerms] {
+    set neighbour [$other getInst]
+    if {$neighbour eq $inst || [string match *.sjw\[* [$neighbour getName]]} continue
+    lassign [centre $neighbour] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} { return "" }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
+set settle_passes 40
+for {set pass 0} {$pass < $settle_passes} {incr pass} {
+  set shift_total 0.0
+  foreach inst $new_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set point [net_centre $net $inst]
+      if {$point eq ""} continue
+      lappend xs [lindex $point 0]
+      lappend ys [lindex $point 1]
+    }
+    if {![llength $xs]} continue
+    lassign [centre $inst] x0 y0
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set shift_total [expr {$shift_total + abs($x - $x0) + abs($y - $y0)}]
+    place_at $inst $x $y
+  }
+  set shift_mean [expr {$shift_total / max(1, [llength $new_cells]) / $dbu}]
+  puts "revb: settling pass $pass, mean move [format %.2f $shift_mean] um"
+  if {$shift_mean < 0.2} break
+}
+report_figure $report revb_settling_passes [expr {$pass + 1}]
 set targets [dict create]
 foreach inst [concat $new_cells [lmap entry $new_flops {lindex $entry 0}]] {
   dict set targets [$inst getName] [centre $inst]
 }
-
-# Sweep the gates that the change left without a load, until none is left
-# Flops, ties, clock gates, diodes and the gates that had no load in revision A already stay.
-set removed {}
-while {1} {
-  set dead {}
-  foreach inst [dead_cells] {
-    if {![dict exists $dead_before [$inst getName]]} { lappend dead $inst }
-  }
-  if {![llength $dead]} break
-  foreach inst $dead {
-    lappend removed [$inst getName]
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend nets [$iterm getNet] }
-    }
-    odb::dbInst_destroy $inst
-    foreach net $nets {
-      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
-    }
-  }
-}
-report_figure $report revb_cells_removed [llength $removed]
-set out [open $build_dir/reports/revb_removed.txt w]
-puts $out [join $removed "\n"]
-close $out
-global_connect
 
 # Legalize only the new cells: every cell of revision A is locked where it stands, then released
 proc legalize_new {} {
@@ -444,6 +496,13 @@ foreach corner {slow fast} {
 report_extracted patched
 repair_design
 catch {repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_last_gasp} message
+report_figure $report revb_repaired_wns_ns [format %.3f [worst_slack -corner slow -max]]
+
+# Remove the delay lines that this setup repair strung, as every repair stage of revision A does
+# The first run left a line of five buf_1 from this repair on its worst path, which the timing round could
+# not remove because it removes only its own.
+report_figure $report revb_delay_line_buffers [remove_delay_lines $cells_repair]
+report_figure $report revb_unlined_wns_ns [format %.3f [worst_slack -corner slow -max]]
 catch {repair_timing -hold -hold_margin 0 -skip_buffer_removal} message
 legalize_new
 

@@ -14,6 +14,14 @@ proc source {file} {
   }
 }
 
+# Hold stage 6 to setup alone
+# Revision A's round gives stage 6 a margin of 0.6 ns, which revision A keeps for the jump-width clamp. Revision B
+# has the clamp in, and a repair that chases the margin adds cells on paths that already meet setup.
+set revb_stage6_required_ns 0.0
+trace add variable ::stage6_required_ns write {apply {{args} {
+  set ::stage6_required_ns $::revb_stage6_required_ns
+}}}
+
 # Run revision A's ECO round on revision B's routed database
 # The round is started in a folder whose build/flow is revision B's build folder, so that it reads and writes
 # there with revision A's script unchanged.
