@@ -808,6 +808,12 @@ The die outline is the L of the floorplan: a bounding box of 2360 x 1180 um (2,7
    * - SRAM clock lead at slow
      - 0.8 +- 0.2 ns
      - 0.721 to 0.940 ns, met
+   * - Revision B setup at slow, stage 6 with the clamp
+     - not negative
+     - -0.143 ns (stage 6 -0.002, -0.143, -0.075 and -0.066 ns) after ``make eco-b`` at ``525f489``, missed
+   * - Revision B cells added or moved
+     - at most 400
+     - 1,133 added and 151 resized, 1,284 in all, missed
 
 Revision B engineering change
 -----------------------------
@@ -852,21 +858,23 @@ The cut is checked before the database changes. The edited netlist is simulated 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fill is taken out first, since it covers every free site. Each new gate is put at the centre of the placed pins that it joins, the ``sjw`` flops left out, so that the clamp stays beside stage 6. ``detailed_placement`` runs with every cell of revision A locked, and the ECO reports how far legalization took each new cell from its place (limit 60 um). Gates that the change left without a load are removed, repeatedly, but never flops, ties, clock gates, diodes or gates that had no load in revision A already.
+The fill is taken out first, since it covers every free site. Gates that the change left without a load are removed, repeatedly, but never flops, ties, clock gates, diodes or gates that had no load in revision A already. Each new gate is then put at the centre of the placed pins that it joins, the ``sjw`` flops left out, so that the clamp stays beside stage 6. A chain of new gates placed this way leans towards the revision A cells at one end of it, so every new gate is then moved to the mean of the centres of its nets, new gates included and each net counted once, until the mean move is under 0.2 um. ``detailed_placement`` runs with every cell of revision A locked, and the ECO reports how far legalization took each new cell from its place (limit 60 um).
 
 Each ``sjw`` flop takes the reset net of a configuration register of its slot, joins the nearest leaf of its slot's configuration gate that drives fewer than 6 sinks, and is placed at the centre of that leaf's sinks. No leaf goes beyond 6, and a slot without a leaf with room stops the ECO with a message. Each new flop joins its slot's scan chain ahead of the chain flop nearest to it: it takes that flop's scan input after any hold buffer, and its scan enable, and that flop takes the new flop's output. No synchronizer stage is chosen.
 
 Routing and repair
 ~~~~~~~~~~~~~~~~~~
 
-Every net of the clock trees and its driver are held with ``set_dont_touch`` before any repair. Repair runs on revision A's extraction and on placement estimates for the new nets, with no margin, so that it acts only on misses: ``repair_design``, then setup and hold with ``repair_timing``. The new and resized cells are legalized again, the nets whose pins changed get new guides from the incremental global route, their wires are destroyed, and the detailed router routes them among the kept wires. Antennas are repaired in up to three rounds before fill, and the result is timed on its own extraction with the timing ECO's procedures.
+Every net of the clock trees and its driver are held with ``set_dont_touch`` before any repair. Repair runs on revision A's extraction and on placement estimates for the new nets, with no margin, so that it acts only on misses: ``repair_design``, then setup with ``repair_timing``, the removal of the delay lines that this setup repair strung (as in every repair stage of revision A), and hold. The new and resized cells are legalized again, the nets whose pins changed get new guides from the incremental global route, their wires are destroyed, and the detailed router routes them among the kept wires. Antennas are repaired in up to three rounds before fill, and the result is timed on its own extraction with the timing ECO's procedures.
+
+The routed patch then takes two rounds of revision A's timing ECO, each on the last one's extraction (``flow/scripts/revb_round.tcl``). Two things differ from revision A's rounds. The SRAM clock trim only reports, because the clock trees are frozen. Stage 6 is held to setup alone, since the 0.6 ns that revision A keeps there is for the clamp, which revision B has in.
 
 Cell budget
 ~~~~~~~~~~~
 
 The specification allows 400 cells added or moved. A cell of revision A whose place, orientation or master changes counts as moved, and every new cell counts as added, diodes and repair buffers too. Fill and removed cells are not counted. ``build/flow_b/reports/revb.txt`` gives the counts, the cells held in hand and each slot's stage-6 setup slack before and after, and ends in FAIL when the count is over 400. ``scripts/check_frozen_b.tcl`` counts the same from the two databases and also holds the macros' places and the grid's wires.
 
-The cut that the proof accepts maps to 844 gates and 32 flops on revision A's final database of flow ``4870374``, over twice the limit before any repair (run record *Revision B ECO*). The limit cannot be met while revision A's netlist merges the clamp's inputs into the counts' next state.
+The cut that the proof accepts maps to 860 gates and 32 flops on revision A's final database of ``15af7b1``, over twice the limit before any repair, and the ECO with its two timing rounds adds 1,133 cells and resizes 151 (run record *Revision B ECO*). A compare of the shift with the jump width written from the registers made the cut larger still (1,423 gates). The limit cannot be met while revision A's netlist merges the clamp's inputs into the counts' next state.
 
 .. _Interface and behaviour: interface.html
 .. _Integration notes: integration.html

@@ -169,12 +169,77 @@ The patch is now followed by one round of revision A's timing ECO (``flow/script
 
 On the final database of revision B the own checks give: scan shift PASS through chains of 900, 899, 899, 899, 481 and 483 flops; the clock report PASS on the round's extraction (``clk`` skew 265 ps at slow and 142 ps at fast, ``ring_clk`` 97 and 35 ps, every SRAM lead in its window, no leaf over 6 sinks, 13 free places left on each configuration gate's leaves); macros and grid PASS and the cell count FAIL in ``scripts/check_frozen_b.tcl``; stage 6 FAIL. A second timing round was not run.
 
+Second and third attempts
+-------------------------
+
+The first attempt's worst path (``gen_slot[1]`` ``ahead[3]``, -0.574 ns) spends 3.6 ns in the patch after revision A's shift-size logic, which ends at 5.82 ns. Two things in it were not logic: a line of six ``sg13g2_buf_1`` (0.69 ns), five of them strung by the patch stage's own setup repair, which no stage removed, and an ``sg13g2_nand4_1`` driving 40 fF (0.71 ns, 0.74 ns slew), because the first placement puts a chain of new gates at the revision A pins at one end of it. The patch itself (a compare of the shift size with 16 x ``SJW`` ahead of the count selects) comes after the shift size, which settles late.
+
+Two attempts were then run side by side on the database of ``15af7b1``, both with a new placement of the patch (every new gate moved to the mean of its nets' centres until the mean move is under 0.2 um) and with the delay lines of the patch stage's setup repair removed:
+
+* Attempt 2 wrote the clamp's compare from the registers (the count or N - SP, the edge position and ``SJW``), split at bit 4, so that only its last gates wait for the edge, and left the shift size out of revision B. A SymbiYosys run proved it equal to the first compare (k-induction, with N - SP's second rank held to the first), and the testbench's 12 runs and the stage-6 unit bench passed on it; neither that patch nor its proof is kept. The cut then rebuilt 68 register inputs instead of 33, because revision B no longer has the shift size that revision A's count logic reads: 1,423 patch gates and 32 flops, 1,356 dead gates swept. On the patch stage's extraction it read -1.123 ns (TNS -91.9): its worst path now starts at ``len_span[4]`` and runs 3.9 ns through revision A's upper step-adder bits before the patch's count select. It was stopped before its timing round, and the patch was kept as it was.
+* Attempt 3 kept the first patch (860 gates and 32 flops, the same cut). The new placement moved the new gates 5.8 um on average in legalization (62.1 um at worst), the repair on estimates reached -0.030 ns and removed 17 delay-line buffers, and the patch stage's extraction read -0.871 ns (TNS -83.1), against -1.370 in the first attempt.
+
+On attempt 3's patched database, one round of revision A's timing ECO was run twice, once as revision A runs it and once with stage 6 held to setup alone (the 0.6 ns that revision A keeps there is for the clamp):
+
+.. list-table:: One timing round on attempt 3's patch
+   :header-rows: 1
+
+   * - Figure
+     - Stage 6 margin 0.6 ns
+     - Stage 6 held to setup
+   * - Setup WNS after the round's repair, on its extraction (ns)
+     - -0.077
+     - -0.077
+   * - Delay-line buffers removed
+     - 80
+     - 25
+   * - New cells, changed nets
+     - 136, 943
+     - 76, 526
+   * - Setup WNS / TNS on the round's own extraction (ns)
+     - stopped during routing
+     - -0.260 / -8.7
+   * - Hold WNS, fast (ns)
+     -
+     - +0.049
+
+The second reached the same repaired slack with about half the new cells, so ``flow/scripts/revb_round.tcl`` now holds stage 6 to setup, and ``make eco-b`` runs two rounds. Its worst path after one round (``gen_slot[3]`` ``lag[14]``, -0.260 ns) spends 1.03 ns in a chain of four fanout buffers (``sg13g2_buf_1`` to ``buf_4``, each driving up to 8 loads and the next) that ``repair_design`` built on the patch's count select to meet the library's fanout limit of 8.
+
+``make eco-b`` then ran the patch stage at 8 threads in ``build/flow_b``; its figures and its first round's equal those above to the last digit. The second round reads:
+
+.. list-table:: Timing rounds on attempt 3's patch
+   :header-rows: 1
+
+   * - Figure
+     - Patch stage
+     - Round 1
+     - Round 2
+   * - Setup WNS / TNS on the stage's own extraction (ns)
+     - -0.871 / -83.1
+     - -0.260 / -8.7
+     - -0.143 / -1.26
+   * - Setup WNS after the round's repair, before routing (ns)
+     - -0.030
+     - -0.077
+     - -0.001
+   * - New cells, changed nets
+     - 1,033 added, 61 resized
+     - 76, 526
+     - 23, 215
+   * - Hold WNS, fast (ns)
+     - +0.052
+     - +0.049
+     - +0.053
+
+After round 2, 34 endpoints of stage 6 miss, 19 of them in slot 1 (``lag[1]`` -0.14 ns). That path leaves the patch at 7.59 ns through the sync decision's carrier and still has 1.3 ns of revision A's count logic behind it. ``scripts/check_frozen_b.tcl`` counts 1,133 cells added and 151 resized (1,284 against 400; 513 removed), and the clock report passes (slot 3's record memory read clock leads by 0.984 ns against the window's 1.0).
+
+A last setup repair that routes only the nets it changes was tried on round 2's database, so that the other routes and their extraction would stay: it resized cells on 37 nets, read +0.007 ns on its estimates and -0.166 ns on its own extraction. The estimates that the resizer takes for a resized cell's nets are shorter than their routes, as everywhere in this flow. The same repair on global-route parasitics (``estimate_parasitics -global_routing``), sizing only, with a 0.2 ns margin, changed 226 nets and read -0.176 ns on its extraction. Both were dropped, and their script is not kept.
+
 Failed or not checked
 ---------------------
 
-* The 400-cell limit: 1,152 cells added or resized (``revb.txt`` and ``scripts/check_frozen_b.tcl`` both fail). The proved cut alone needs 876.
-* Setup in stage 6 of every slot, and the legalization limit of 60 um.
-* The ECO ran on a copy of ``build/flow/final.odb`` taken before revision A's new clock tree was built; it was not rerun on that database.
-* Only one repair round ran on the routed result; the timing ECO's further rounds were not tried.
-* After the run, ``flow/scripts/revb_cut.py`` lost unused code and ``flow/scripts/revb_patch.tcl`` now also ends its verdict in FAIL over the displacement limit. The cleaned cut and check were rerun on the same inputs and wrote a byte-identical cone, port list and edit list; the patch stage was not rerun, so ``make eco-b`` rebuilds from the cut on its next call.
-* ``runs/signoff.csv`` has no row for revision B, and ``signoff/pending`` lists none of revision B's misses.
+* Setup at slow: -0.143 ns after two rounds (stage 6 -0.002, -0.143, -0.075 and -0.066 ns). Three attempts missed it; a third round (-0.179 ns) and two repairs that reroute only their own nets (-0.166 and -0.176 ns) did not help.
+* The 400-cell limit: 1,133 added and 151 resized (1,284). The proved cut alone needs 892.
+* The legalization limit of 60 um: 62.1 um at worst.
+* The third round and the last repair ran on a copy of round 2's database in a folder of their own (``build/flow_b4``); ``make eco-b`` was not run with them. Attempt 3's patch stage ran at 6 threads in ``build/flow_b3`` and at 8 under ``make eco-b``, with equal figures.
+* The first attempt's records above were made before the cut's cleanup; its patch stage was not rerun.

@@ -294,3 +294,51 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - 27,628
      - 0.734 (0.734, 0.734, 0.827, 0.807)
      - `clock_tree.rst`, `stage_times.rst`
+   * - revision B, attempt 1: planned cut, one timing round
+     - ``9c09a5a`` with the patch, ECO ``6baaa3e``
+     - final database, sign-off OPEN (slack)
+     - -0.574 (-1.370 after the patch)
+     - -29.1
+     - +0.051
+     - 0
+     - 0 router, 0 DRC deck
+     -
+     - 1,389 added, 359 resized
+     - -0.574 (-0.221, -0.574, +0.012, -0.424)
+     - `eco_b.rst`
+   * - revision B, attempt 2: compare from the registers
+     - patch not kept
+     - patch stage, stopped
+     - -1.123
+     - -91.9
+     - +0.054
+     - 0
+     - not run
+     -
+     - 1,717 added, 36 resized
+     - -1.123 (-0.679, -1.123, -0.293, -0.875)
+     - `eco_b.rst`
+   * - revision B, attempt 3: settled placement, two rounds with stage 6 held to setup
+     - ``9c09a5a`` with the patch, ECO ``525f489``
+     - final database, sign-off OPEN (slack)
+     - -0.143 (-0.871 after the patch, -0.260 after round 1)
+     - -1.26
+     - +0.053
+     - 0
+     - 0 router, 0 DRC deck
+     - 655,860 final
+     - 1,133 added, 151 resized
+     - -0.143 (-0.002, -0.143, -0.075, -0.066)
+     - `eco_b.rst`
+   * - revision B, attempt 3 with a third round, or a repair that reroutes only its own nets
+     - same
+     - routed, dropped
+     - -0.179; -0.166; -0.176
+     - -1.43; -1.50; -1.56
+     - +0.052; +0.053; +0.053
+     - 0
+     - not run
+     -
+     -
+     -
+     - `eco_b.rst`

@@ -44,21 +44,22 @@ Open:
 
 ## Revision B
 
-Revision B (`eco/revision_b.patch`, the CAN resynchronization jump width) is made by `make eco-b` on revision A's final database of `15af7b1` and is **not signed off**. Its function is proved: the cut is proved register by register with Yosys, and the sign-off run of `signoff/sbd_eco.toml` on its final database (`signoff run signoff/sbd_eco.toml --record -j 10` on `build/flow_b/final.odb` of `make eco-b` at `6baaa3e`) passed lock, design, size, bench with `+revision=b` (latency 11, spread 0, 1.0 words per cycle), structure, placement, antenna, grid, parasitics, electrical, corners, crossings, macros, clocks, constrained, exceptions, sdc, `[frozen]` (ports, pins, pin order, outline, clock tree, with the 32 new flops excepted), coverage, power, gatesim, routing, equiv, IR, mutants, LVS and rtl, DRC and goals, 29 checks in all; slack is open (listed), so the run ends `SIGNOFF OPEN sbd_eco (not signed off): 29 passed; open: slack`, recorded in `runs/signoff.csv`. The bench's directed runs of the clamp pass on both revisions, and `make views-check-b` passes within 0.4 ps. Two targets are missed:
+Revision B (`eco/revision_b.patch`, the CAN resynchronization jump width) is made by `make eco-b` on revision A's final database of `15af7b1` and is **not signed off**. Its function is proved: the cut is proved register by register with Yosys, and the sign-off run of `signoff/sbd_eco.toml` passes every check but slack: `signoff run signoff/sbd_eco.toml --record -j 8` on `build/flow_b/final.odb` of `525f489` gave `SIGNOFF OPEN sbd_eco (not signed off): 29 passed; open: slack`, recorded in `runs/signoff.csv`. The bench's directed runs of the clamp pass on both revisions. The figures below come from `make eco-b` at commit `525f489` (patch, then two rounds of revision A's timing ECO) and the runs named in each row.
 
-| Target | Revision B, on the database of `15af7b1` | Run |
+| Target | Revision B | Run |
 |---|---|---|
-| At most 400 cells added or moved | 1,748 (1,389 added, 359 resized, 0 moved; 513 removed): **missed** | `make check-frozen-b` |
-| Setup at slow, stage 6 with the clamp (at least 0 ns, 0.6 ns kept in revision A) | -0.574 ns after the patch and one timing round (-1.370 after the patch alone); stage 6 -0.221, -0.574, +0.012, -0.424 ns: **missed** | `make eco-b` extraction; `scripts/stage6_slack.tcl` |
-| Hold, slew, capacitance | hold +0.051 ns at fast, no pin over the flow's slew limit | `make eco-b` extraction |
-| Frozen outline, pins, macros, grid, clock tree | macros and grid unchanged; clock report passes (`clk` skew 265 / 142 ps, `ring_clk` 97 / 35 ps, SRAM leads in window, 13 free places left per configuration gate) | `make check-frozen-b`; `scripts/clock_report.tcl` |
+| Setup at slow, stage 6 with the clamp (at least 0 ns; revision A keeps 0.6 ns for it) | -0.143 ns, TNS -1.26 ns, 34 stage-6 endpoints of 9,522 (19 in slot 1, 7 in slots 2 and 3 each, 1 in slot 0); stage 6 -0.002, -0.143, -0.075 and -0.066 ns in slots 0 to 3: **missed** | `make eco-b` extraction; `scripts/stage6_slack.tcl` with `CHECK_REVISION=b` |
+| At most 400 cells added or moved | 1,284 (1,133 added, 151 resized, 0 moved; 513 removed): **missed** | `make check-frozen-b` |
+| Hold, slew, capacitance | hold +0.053 ns at fast, +0.064 ns at slow, no pin over a limit | `make eco-b` extraction; sign-off run |
+| Frozen outline, pins, pin order, macros, grid, clock tree | `[frozen]` passes with the 32 new flops excepted; macros and grid unchanged; clock report passes (`clk` skew 258 / 141 ps at slow / fast, `ring_clk` 86 / 39 ps, SRAM leads 0.724 to 0.972 ns, 13 free places left per configuration gate) | sign-off run; `make check-frozen-b`; `scripts/clock_report.tcl` |
 | Scan shift with the new flops | 6 chains of 900, 899, 899, 899, 481 and 483 flops shift | `scripts/scan_shift.sh build/flow_b/final.odb` |
+| Four-state reset, SRAM inputs | pass on the patched RTL and on the final database | `tb/reset_x.sh` with `RESET_X_RTL`; `scripts/sram_inputs.tcl` |
 
-The cause is revision A's netlist: synthesis used the equality of revision A's stepped and direct counts, so the kept nets `step_count` and `stepped` do not isolate the clamp, and 34 count registers, the compare and `resync_ok` have to be rebuilt by the patch (runs/eco_b.rst).
+Three attempts missed setup (runs/eco_b.rst). The first mapped the planned cut and ran one timing round (-0.574 ns, 1,748 cells). The second compared the shift with the jump width from the registers instead of the late shift size (-1.123 ns after its patch, 1,423 patch gates), because the cut then had to rebuild more of revision A's count logic. The third keeps the first cut, places the patch by the centres of its nets, removes the delay lines of the patch's own repair and runs two rounds with stage 6 held to setup alone (-0.871, -0.260, -0.143 ns); a third round read -0.179 ns, and repairs that reroute only their own nets -0.166 and -0.176 ns. The cause is revision A's netlist: synthesis used the equality of revision A's stepped and direct counts, so the kept nets `step_count` and `stepped` do not isolate the clamp, the patch drives 33 stage-6 register inputs itself, after revision A's shift-size logic, and the patch alone is 860 gates and 32 flops against the 400-cell limit.
 
 ## Release 1.0
 
-Release 1.0 is revision A at commit `15af7b1`, with the figures of the Status table: `signoff run signoff/sbd.toml --release` on the database that `make signoff` rebuilt from a clean checkout gave `SIGNOFF PASS sbd: 31 passed`. Revision B is not part of it, since it is not signed off (see Revision B and `signoff/pending`).
+Release 1.0 is revision A at commit `15af7b1`, with the figures of the Status table: `signoff run signoff/sbd.toml --release` on the database that `make signoff` rebuilt from a clean checkout gave `SIGNOFF PASS sbd: 31 passed`. Revision B is not part of it, since it is not signed off (see Revision B and `signoff/pending`). `signoff run signoff/sbd_eco.toml --release` was not run, because its sign-off run is open on slack. Revision B's database was made by `make eco-b` in the main checkout at `525f489`, on revision A's database from the clean checkout; `make signoff` now builds revision B and runs its sign-off too, but was not run from a clean checkout since that change.
 
 The hand-off of each revision is made by `make views` (revision A, `build/flow/views`) and `make views-b` (revision B, `build/flow_b/views`): the routed database and DEF, the GDS, the abstract LEF, a Liberty timing model per corner (slow, typical, fast), the netlist, the SPEF per corner, a standalone SDC for each mode (`func`, `shift`), the pin order (`doc/pin_order.csv`, held by `[[rebuilt]]`) and the sign-off run's timing and IR reports. `doc/integration.rst` gives the pin order, the insertion delay per clock and corner, the IR shares, the reset and clock needs, and the jump-width field that revision B adds at the ring.
 
@@ -87,11 +88,12 @@ The project's own checks, for what `signoff` does not measure:
 | Script | Checks |
 |---|---|
 | `scripts/check_floorplan.tcl` | utilization on the L-shaped core, macro rows, gaps and orientation, pin sides, routing layers, scan chains |
-| `tb/reset_x.sh` | no control output unknown after either reset (Icarus, four-state) |
+| `tb/reset_x.sh` | no control output unknown after either reset (Icarus, four-state); `RESET_X_RTL` names revision B's patched copy |
 | `scripts/scan_shift.sh DATABASE` | a shift through all six scan chains on the stitched netlist |
 | `scripts/sram_inputs.tcl` | no flop with an asynchronous reset drives an SRAM port that writes |
 | `scripts/clock_report.tcl` | skew and insertion per domain at slow and fast, SRAM clock lead, sinks per leaf buffer, free places for the late change |
-| `scripts/stage6_slack.tcl` | each slot's stage-6 slack on the routed design, extracted as sign-off does at the slow corner |
+| `scripts/stage6_slack.tcl` | each slot's stage-6 slack on the routed design, extracted as sign-off does at the slow corner: at least 0.6 ns in revision A, setup met in revision B (`CHECK_REVISION=b`) |
+| `scripts/check_frozen_b.tcl` | revision B's macro places, grid wires and cells added, resized or moved against revision A's database |
 
 Each was seen to fail on a bad input kept under `tests/cases/`.
 
@@ -110,10 +112,10 @@ Each was seen to fail on a bad input kept under `tests/cases/`.
 | `make gds` | GDS from the final database |
 | `make views` | hand-off views of revision A in `build/flow/views`: routed database, GDS, abstract LEF, a timing model per corner (slow, typical, fast), each written in a session of its own, netlist, SPEF per corner, a standalone SDC per mode, the pin order, and the sign-off run's timing and IR reports (needs that run in `build/signoff/full`) |
 | `make views-check` | each corner's timing model against flat timing of the same database and extraction, 20 ps per arc; `make views-check-case` must see a short arc fail |
-| `make eco-b` | revision B in `build/flow_b`: the patch applied to a copy of the RTL, its cut mapped and inserted into revision A's final database, routed, then one round of revision A's timing ECO; GDS |
+| `make eco-b` | revision B in `build/flow_b`: the patch applied to a copy of the RTL, its cut mapped and inserted into revision A's final database, placed by its nets' centres, routed, then two rounds of revision A's timing ECO with stage 6 held to setup; GDS |
 | `make check-frozen-b` | revision B's macros, grid and cell count against revision A's database; `make check-frozen-b-case` must see a moved macro fail |
 | `make views-b`, `make views-check-b` | the same views and check for revision B, from `build/flow_b` and its sign-off run in `build/signoff/full_b` |
-| `make signoff` | everything above, then `scripts/signoff.sh`: the full `signoff run` and the project's own checks (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | everything above, revision B included, then `scripts/signoff.sh`: the full `signoff run` of each revision and the project's own checks on each (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
 | `make ci-flow` | the flow through global placement with its checks |
 | `make power-sources` | the static IR feed points in `signoff/sbd_power.toml` |
 | `make pictures` | `runs/layout_slots.png` (cells by slot, SRAMs and pins of `build/flow/final.odb`) and `runs/congestion.png` (free tracks per gcell in `build/flow/groute.odb`), made in `PICTURES` (default `build/flow/pictures`) |
