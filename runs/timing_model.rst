@@ -55,7 +55,7 @@ At the typical and fast corners the final models also agree within 0.3 ps in bot
 
 On the rebuilt database of flow ``15af7b1`` (new clock tree), ``make views views-check`` gave PASS at every corner, 736 arcs each, largest difference 0.4 ps at slow and 0.3 ps at typical and fast. ``clk`` to ``trig_valid`` reads 2.673, 1.693 and 1.149 ns, and the clock pins carry mean register arrivals of 2.105, 1.339 and 0.920 ns for ``clk``.
 
-On revision B's final database (``make eco-b`` on ``15af7b1``), ``make views-check-b`` gave PASS at every corner, 736 arcs each, largest difference 0.4 ps at slow and 0.3 ps at typical and fast.
+On revision B's final database (``make eco-b`` on ``15af7b1``), ``make views-check-b`` gave PASS at every corner, 736 arcs each, largest difference 0.4 ps at slow and 0.3 ps at typical and fast. On the database of ``make eco-b`` at ``525f489``, ``make views-b`` wrote every view from that database and its sign-off run in ``build/signoff/full_b``, and ``make views-check-b`` gave PASS at every corner, 736 arcs each, largest difference 0.4 ps at slow, 0.2 ps at typical and 0.3 ps at fast.
 
 Not checked
 -----------

@@ -53,6 +53,7 @@ Revision B (`eco/revision_b.patch`, the CAN resynchronization jump width) is mad
 | Hold, slew, capacitance | hold +0.053 ns at fast, +0.064 ns at slow, no pin over a limit | `make eco-b` extraction; sign-off run |
 | Frozen outline, pins, pin order, macros, grid, clock tree | `[frozen]` passes with the 32 new flops excepted; macros and grid unchanged; clock report passes (`clk` skew 258 / 141 ps at slow / fast, `ring_clk` 86 / 39 ps, SRAM leads 0.724 to 0.972 ns, 13 free places left per configuration gate) | sign-off run; `make check-frozen-b`; `scripts/clock_report.tcl` |
 | Scan shift with the new flops | 6 chains of 900, 899, 899, 899, 481 and 483 flops shift | `scripts/scan_shift.sh build/flow_b/final.odb` |
+| Timing models agree with flat timing | within 0.4 ps at every corner, against a 20 ps tolerance | `make views-b views-check-b` on the same database; runs/timing_model.rst |
 | Four-state reset, SRAM inputs | pass on the patched RTL and on the final database | `tb/reset_x.sh` with `RESET_X_RTL`; `scripts/sram_inputs.tcl` |
 
 Three attempts missed setup (runs/eco_b.rst). The first mapped the planned cut and ran one timing round (-0.574 ns, 1,748 cells). The second compared the shift with the jump width from the registers instead of the late shift size (-1.123 ns after its patch, 1,423 patch gates), because the cut then had to rebuild more of revision A's count logic. The third keeps the first cut, places the patch by the centres of its nets, removes the delay lines of the patch's own repair and runs two rounds with stage 6 held to setup alone (-0.871, -0.260, -0.143 ns); a third round read -0.179 ns, and repairs that reroute only their own nets -0.166 and -0.176 ns. The cause is revision A's netlist: synthesis used the equality of revision A's stepped and direct counts, so the kept nets `step_count` and `stepped` do not isolate the clamp, the patch drives 33 stage-6 register inputs itself, after revision A's shift-size logic, and the patch alone is 860 gates and 32 flops against the 400-cell limit.
