@@ -326,7 +326,7 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - +0.053
      - 0
      - 0 router, 0 DRC deck
-     - 655,860 final
+     - 655,862 final
      - 1,133 added, 151 resized
      - -0.143 (-0.002, -0.143, -0.075, -0.066)
      - `eco_b.rst`

@@ -15,6 +15,11 @@ synth = "$build_b/synth_b.v"
 odb = "$build_b/final.odb"
 gds = "$build_b/sbd.gds"
 
+# Revision B keeps revision A's pins, so its pin order is revision A's committed file
+[[rebuilt]]
+committed = "doc/pin_order.csv"
+built = "$build_b/views/pin_order.csv"
+
 # The outline, pins, macros, grid and clock tree are frozen. The macros' places, the grid's wires and the
 # 400-cell limit are held by scripts/check_frozen_b.tcl.
 [frozen]

@@ -44,7 +44,7 @@ Open:
 
 ## Revision B
 
-Revision B (`eco/revision_b.patch`, the CAN resynchronization jump width) is made by `make eco-b` on revision A's final database of `15af7b1` and is **not signed off**. Its function is proved: the cut is proved register by register with Yosys, and the sign-off run of `signoff/sbd_eco.toml` passes every check but slack: `signoff run signoff/sbd_eco.toml --record -j 8` on `build/flow_b/final.odb` of `525f489` gave `SIGNOFF OPEN sbd_eco (not signed off): 29 passed; open: slack`, recorded in `runs/signoff.csv`. The bench's directed runs of the clamp pass on both revisions. The figures below come from `make eco-b` at commit `525f489` (patch, then two rounds of revision A's timing ECO) and the runs named in each row.
+Revision B (`eco/revision_b.patch`, the CAN resynchronization jump width) is made by `make eco-b` on revision A's final database of `15af7b1` and is **not signed off**. Its function is proved: the cut is proved register by register with Yosys, and the sign-off run of `signoff/sbd_eco.toml` passes every check but slack, with the pin order held to revision A's committed file by `[[rebuilt]]` (added after the run and passed alone by `--only rebuilt`): `signoff run signoff/sbd_eco.toml --record -j 8` on `build/flow_b/final.odb` of `525f489` gave `SIGNOFF OPEN sbd_eco (not signed off): 29 passed; open: slack`, recorded in `runs/signoff.csv`. The bench's directed runs of the clamp pass on both revisions. The figures below come from `make eco-b` at commit `525f489` (patch, then two rounds of revision A's timing ECO) and the runs named in each row.
 
 | Target | Revision B | Run |
 |---|---|---|
@@ -60,7 +60,7 @@ Three attempts missed setup (runs/eco_b.rst). The first mapped the planned cut a
 
 ## Release 1.0
 
-Release 1.0 is revision A at commit `15af7b1`, with the figures of the Status table: `signoff run signoff/sbd.toml --release` on the database that `make signoff` rebuilt from a clean checkout gave `SIGNOFF PASS sbd: 31 passed`. Revision B is not part of it, since it is not signed off (see Revision B and `signoff/pending`). `signoff run signoff/sbd_eco.toml --release` was not run, because its sign-off run is open on slack. Revision B's database was made by `make eco-b` in the main checkout at `525f489`, on revision A's database from the clean checkout; `make signoff` now builds revision B and runs its sign-off too, but was not run from a clean checkout since that change.
+Release 1.0 is revision A at commit `15af7b1`, with the figures of the Status table: `signoff run signoff/sbd.toml --release` on the database that `make signoff` rebuilt from a clean checkout gave `SIGNOFF PASS sbd: 31 passed`. Revision B is not part of it, since it is not signed off (see Revision B and `signoff/pending`). `signoff run signoff/sbd_eco.toml --release -j 10` on revision B's database of `525f489` gave `SIGNOFF FAIL sbd_eco (not signed off): 30 passed; failed: slack` (setup -0.143 ns); in a release run a listed miss fails. Revision B's database was made by `make eco-b` in the main checkout at `525f489`, on revision A's database from the clean checkout; `make signoff` now builds revision B and runs its sign-off too, but was not run from a clean checkout since that change.
 
 The hand-off of each revision is made by `make views` (revision A, `build/flow/views`) and `make views-b` (revision B, `build/flow_b/views`): the routed database and DEF, the GDS, the abstract LEF, a Liberty timing model per corner (slow, typical, fast), the netlist, the SPEF per corner, a standalone SDC for each mode (`func`, `shift`), the pin order (`doc/pin_order.csv`, held by `[[rebuilt]]`) and the sign-off run's timing and IR reports. `doc/integration.rst` gives the pin order, the insertion delay per clock and corner, the IR shares, the reset and clock needs, and the jump-width field that revision B adds at the ring.
 
