@@ -133,7 +133,7 @@ The ``clk`` pin carries 0.316 pF and ``ring_clk`` 0.101 pF, so the driver is a l
      - 1.129
      - 0.796
 
-Revision B keeps revision A's clock tree, and its own figures are those of its own views.
+Revision B keeps revision A's clock tree. On its final database (``make eco-b`` at ``525f489``) the clock report gives ``clk`` 2.153 to 2.411 ns with a mean of 2.257 ns at slow and 0.922 to 1.062 ns with a mean of 0.970 ns at fast, and ``ring_clk`` 2.048 to 2.134 ns (mean 2.064 ns) and 0.869 to 0.908 ns (mean 0.883 ns). Its views carry 2.106, 1.340 and 0.920 ns for ``clk`` and 1.736, 1.128 and 0.796 ns for ``ring_clk`` at slow, typical and fast, within 2 ps of revision A's.
 
 Budgets
 ~~~~~~~
