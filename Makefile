@@ -35,14 +35,14 @@ ci-flow: $(BUILD)/ci.done
 
 # Stage signatures
 # A stage reruns only when its signature changes: the hash of its own inputs' content, the pinned thread count
-# and the signature of the stage before it.
+# and the signature of the stage before it. A fourth argument puts the signature in another build folder.
 COMMON := flow/settings.tcl flow/scripts/open.tcl constraints/sbd_func.sdc
 RTL_FILES = $(shell grep -v '^\s*\(\#\|$$\)' $(RTL_LIST) 2>/dev/null)
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/config.mk
 
 define signature
-$(BUILD)/$(1).sig: FORCE $(3)
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+$(or $(4),$(BUILD))/$(1).sig: FORCE $(3)
+	@mkdir -p $(or $(4),$(BUILD))/logs $(or $(4),$(BUILD))/reports
 	@{ echo "threads $(FLOW_THREADS)"; for file in $(2) $(3); do echo "$$$$file"; cat "$$$$file"; done; } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
@@ -296,34 +296,46 @@ REVB_CUT := python3 flow/scripts/revb_cut.py --liberty $(REVB_LIB) --start $(BUI
 eco-b: $(BUILD_B)/final.odb $(BUILD_B)/sbd.gds $(BUILD_B)/design.json $(BUILD_B)/synth_b.v
 gds-b: $(BUILD_B)/sbd.gds
 
-$(REVB_SRC)/rtl/files.f: eco/revision_b.patch rtl/files.f $(RTL_FILES)
+# Revision B's stages rerun on their inputs' content as revision A's do; revision A's final signature stands for
+# its database and synthesized netlist
+REVB_PATCH_SCRIPTS := $(COMMON) flow/scripts/revb_patch.tcl flow/scripts/eco_round.tcl flow/scripts/eco_drivers.tcl \
+  flow/scripts/delay_lines.tcl flow/scripts/extract.tcl
+$(eval $(call signature,revb_src,eco/revision_b.patch $(RTL_LIST) $(RTL_FILES) $(wildcard tests/unit/*),,$(BUILD_B)))
+$(eval $(call signature,revb_generic,flow/scripts/revb_generic.tcl,$(BUILD_B)/revb_src.sig,$(BUILD_B)))
+$(eval $(call signature,revb_start,flow/scripts/revb_netlist.tcl,$(REVA)/final.sig,$(BUILD_B)))
+$(eval $(call signature,revb_cut,flow/scripts/revb_cut.py,$(BUILD_B)/revb_generic.sig $(BUILD_B)/revb_start.sig,$(BUILD_B)))
+$(eval $(call signature,revb_map,flow/scripts/revb_map.tcl,$(BUILD_B)/revb_cut.sig,$(BUILD_B)))
+$(eval $(call signature,revb_patch,$(REVB_PATCH_SCRIPTS),$(BUILD_B)/revb_map.sig,$(BUILD_B)))
+$(eval $(call signature,revb_round1,$(COMMON) $(ECO_SCRIPTS) flow/scripts/revb_round.tcl,$(BUILD_B)/revb_patch.sig,$(BUILD_B)))
+$(eval $(call signature,revb_final,$(COMMON) $(ECO_SCRIPTS) flow/scripts/revb_round.tcl,$(BUILD_B)/revb_round1.sig,$(BUILD_B)))
+
+$(REVB_SRC)/rtl/files.f: $(BUILD_B)/revb_src.sig
 	rm -rf $(REVB_SRC)
 	mkdir -p $(REVB_SRC) $(BUILD_B)/logs $(BUILD_B)/reports
 	cp -r rtl tests $(REVB_SRC)/
 	cd $(REVB_SRC) && patch -p1 -s < $(CURDIR)/eco/revision_b.patch
 
-$(BUILD_B)/generic_b.v $(BUILD_B)/synth_b.v &: $(REVB_SRC)/rtl/files.f flow/scripts/revb_generic.tcl
+$(BUILD_B)/generic_b.v $(BUILD_B)/synth_b.v &: $(BUILD_B)/revb_generic.sig $(REVB_SRC)/rtl/files.f
 	$(REVB_ENV) yosys -q -l $(BUILD_B)/logs/generic_b.log -c flow/scripts/revb_generic.tcl > /dev/null
 	test -s $(BUILD_B)/generic_b.v && test -s $(BUILD_B)/synth_b.v
 
-$(BUILD_B)/start.v: $(REVA)/final.odb
+$(BUILD_B)/start.v: $(BUILD_B)/revb_start.sig $(REVA)/final.odb
 	@mkdir -p $(BUILD_B)/logs
 	REVB_START=$(REVA)/final.odb $(REVB_ENV) $(OPENROAD) flow/scripts/revb_netlist.tcl 2>&1 \
 	  | tee $(BUILD_B)/logs/start_netlist.log
 	test -s $@
 
-$(BUILD_B)/revb_cone.v: $(BUILD_B)/start.v $(BUILD_B)/generic_b.v $(REVA)/results/1_synth.v flow/scripts/revb_cut.py
+$(BUILD_B)/revb_cone.v: $(BUILD_B)/revb_cut.sig $(BUILD_B)/start.v $(BUILD_B)/generic_b.v
 	$(REVB_CUT) 2>&1 | tee $(BUILD_B)/logs/revb_cut.log
 
-$(BUILD_B)/revb_cells.v: $(BUILD_B)/revb_cone.v flow/scripts/revb_map.tcl
+$(BUILD_B)/revb_cells.v: $(BUILD_B)/revb_map.sig $(BUILD_B)/revb_cone.v
 	$(REVB_ENV) yosys -q -l $(BUILD_B)/logs/revb_map.log -c flow/scripts/revb_map.tcl > /dev/null
 	test -s $@
 
 $(BUILD_B)/revb_edits.txt: $(BUILD_B)/revb_cells.v
 	$(REVB_CUT) --check $(BUILD_B)/revb_cells.v 2>&1 | tee $(BUILD_B)/logs/revb_check.log
 
-$(BUILD_B)/patched.odb: $(BUILD_B)/revb_edits.txt $(REVA)/final.odb flow/scripts/revb_patch.tcl $(COMMON) \
-    flow/scripts/eco_round.tcl flow/scripts/extract.tcl
+$(BUILD_B)/patched.odb: $(BUILD_B)/revb_patch.sig $(BUILD_B)/revb_edits.txt $(REVA)/final.odb
 	REVB_START=$(REVA)/final.odb $(REVB_ENV) $(OPENROAD) flow/scripts/revb_patch.tcl 2>&1 \
 	  | tee $(BUILD_B)/logs/revb_patch.log
 	@test -s $@
@@ -341,10 +353,10 @@ define revb_round
 	@test -s $@
 endef
 
-$(BUILD_B)/round1.odb: $(BUILD_B)/patched.odb flow/scripts/revb_round.tcl $(COMMON) $(ECO_SCRIPTS)
+$(BUILD_B)/round1.odb: $(BUILD_B)/revb_round1.sig $(BUILD_B)/patched.odb
 	$(call revb_round,patched,round1)
 
-$(BUILD_B)/final.odb: $(BUILD_B)/round1.odb
+$(BUILD_B)/final.odb: $(BUILD_B)/revb_final.sig $(BUILD_B)/round1.odb
 	$(call revb_round,round1,final)
 
 $(BUILD_B)/design.json: design.json $(REVB_SRC)/rtl/files.f

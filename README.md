@@ -125,7 +125,7 @@ Each was seen to fail on a bad input kept under `tests/cases/`.
 | `bash tests/unit/run.sh` | the stage-6 unit bench |
 | `make proofs` | SymbiYosys proofs for mutant survivors 25, 98 and 106 in `PROOF_DIR` (default `build/proofs`); `make proofs-case` must see an observable mutation fail |
 
-Each stage saves a database in `build/flow` and reruns only when the content of its inputs changes.
+Each stage saves a database in `build/flow` (revision B's in `build/flow_b`) and reruns only when the content of its inputs changes.
 
 ## Documents
 
