@@ -33,14 +33,15 @@ Revision A is signed off. `make signoff` from a clean checkout with an empty bui
 | Scan shift through every chain | 6 chains of 892, 891, 891, 891, 481 and 483 flops shift | `scripts/scan_shift.sh build/flow/final.odb` |
 | Timing models agree with flat timing | within 0.4 ps at every corner, against a 20 ps tolerance | `make views views-check` on the same database; runs/timing_model.rst |
 
-Closed: the RTL and its freeze, the testbench, coverage and mutant scores, the floorplan, scan, the clock trees and their bounds, routing, the timing ECO with its SRAM clock trim, stage 6's slack for revision B, every check of `signoff`, and every own check. `signoff/pending` is empty.
+Closed: the RTL and its freeze, the testbench, coverage and mutant scores, the floorplan, scan, the clock trees and their bounds, routing, the timing ECO with its SRAM clock trim, the 0.6 ns of stage-6 slack kept for revision B, every check of `signoff`, and every own check. `signoff/pending` lists only revision B's misses.
 
 Open:
 
 - Mutant 98 is proved harmless only in functional mode outside a reset; its one extra slot-clock edge inside a reset is argued, not proved (runs/mutants.rst).
 - The trunks to neighbouring regions run side by side from the hub, so they share only the hub, and OCV is charged on each as unshared path (runs/clock_tree.rst). The tree's cells stay movable by the later repairs.
 - Static IR rose from 0.14% to 0.28% with the new tree, and power from 40.73 to 43.36 mW; the worst VDD drop sits at the `clk` trunk's first buffer next to the west pin.
-- Revision B is not signed off (see Revision B).
+- Revision B is not signed off: it misses setup by 0.143 ns and the 400-cell limit with 1,284 cells after three attempts (see Revision B).
+- `make signoff` now builds and signs off revision B after revision A, but has not been run from a clean checkout since that change.
 
 ## Revision B
 
