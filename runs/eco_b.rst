@@ -143,7 +143,7 @@ On the rebuilt database of 15af7b1
 
 ``make eco-b`` was run again on revision A's final database from ``make signoff`` at ``15af7b1`` (the netlist freeze), at 8 threads. The cut and its proof came out as before (860 patch cells and 32 flops, 515 dead gates swept), and the new cells were legalized 5.9 um from their places on average and 62.1 um at worst. On the patch stage's own extraction (``build/flow_b/patched_*.spef``) setup read -1.370 ns (TNS -167.2 ns) with 24 pins over the flow's 1.0 ns slew limit, and stage 6 read -0.813, -1.370, -0.840 and -1.275 ns in slots 0 to 3. The worst paths run through small patch cells on long wires, for example ``revb_cell_767`` (``sg13g2_nor3_1``) with a 1.24 ns slew, and through ``sg13g2_buf_1`` fanout trees that the patch stage's repair built on placement estimates.
 
-The patch is now followed by one round of revision A's timing ECO (``flow/scripts/revb_round.tcl``, which runs ``eco_round.tcl`` unchanged from a folder whose ``build/flow`` is revision B's folder). The round's SRAM clock trim only reports there, because revision B's clock nets are frozen and held dont-touch. On placement estimates the round's repair took setup from -1.370 to -0.462 ns with 237 new cells, and on its own extraction the round's result reads:
+The patch was then followed by one round of revision A's timing ECO (``flow/scripts/revb_round.tcl``, which runs ``eco_round.tcl`` unchanged from a folder whose ``build/flow`` is revision B's folder). The round's SRAM clock trim only reports there, because revision B's clock nets are frozen and held dont-touch. On placement estimates the round's repair took setup from -1.370 to -0.462 ns with 237 new cells, and on its own extraction the round's result reads:
 
 .. list-table:: Revision B on the database of ``15af7b1``
    :header-rows: 1
