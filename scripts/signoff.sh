@@ -9,8 +9,21 @@ record=()
 database=build/flow/final.odb
 source scripts/steps.sh
 
+# Run the sign-off command and pass only on its SIGNOFF PASS line
+# The command ends with status 0 on SIGNOFF OPEN too, which is not signed off.
+signoff_pass() {
+    local log
+    log=$(mktemp)
+    "$@" | tee "$log"
+    local verdict=${PIPESTATUS[0]}
+    grep -q "^SIGNOFF PASS" "$log"
+    local found=$?
+    rm -f "$log"
+    [ "$verdict" -eq 0 ] && [ "$found" -eq 0 ]
+}
+
 # Run every check of the sign-off command on the routed design
-step signoff signoff run signoff/sbd.toml -j "$jobs" "${record[@]}" --out build/signoff/full
+step signoff signoff_pass signoff run signoff/sbd.toml -j "$jobs" "${record[@]}" --out build/signoff/full
 
 # Run the project's own checks
 openroad_check() {
@@ -28,7 +41,7 @@ step stage6-slack openroad_check scripts/stage6_slack.tcl
 
 # Revision B: the same command on the ECO's database, with the frozen table, then the own checks on it
 database_b=build/flow_b/final.odb
-step signoff-b signoff run signoff/sbd_eco.toml -j "$jobs" "${record[@]}" --out build/signoff/full_b
+step signoff-b signoff_pass signoff run signoff/sbd_eco.toml -j "$jobs" "${record[@]}" --out build/signoff/full_b
 step reset-x-b env RESET_X_RTL=build/flow_b/src/rtl bash tb/reset_x.sh
 step scan-shift-b scripts/scan_shift.sh "$database_b"
 step sram-inputs-b env CHECK_DB=$database_b openroad -no_init -threads 4 -exit scripts/sram_inputs.tcl

@@ -41,7 +41,7 @@ Open:
 - The trunks to neighbouring regions run side by side from the hub, so they share only the hub, and OCV is charged on each as unshared path (runs/clock_tree.rst). The tree's cells stay movable by the later repairs.
 - Static IR rose from 0.14% to 0.28% with the new tree, and power from 40.73 to 43.36 mW; the worst VDD drop sits at the `clk` trunk's first buffer next to the west pin.
 - Revision B is not signed off: it misses setup by 0.143 ns and the 400-cell limit with 1,284 cells after three attempts (see Revision B).
-- `make signoff` now builds and signs off revision B after revision A, but has not been run from a clean checkout since that change.
+- `make signoff` builds and signs off revision B after revision A; its run in a clean checkout carried the build folder over, so no stage was rebuilt from an empty one for revision B.
 
 ## Revision B
 
@@ -61,7 +61,7 @@ Three attempts missed setup (runs/eco_b.rst). The first mapped the planned cut a
 
 ## Release 1.0
 
-Release 1.0 is revision A at commit `15af7b1`, with the figures of the Status table: `signoff run signoff/sbd.toml --release` on the database that `make signoff` rebuilt from a clean checkout gave `SIGNOFF PASS sbd: 31 passed`. Revision B is not part of it, since it is not signed off (see Revision B and `signoff/pending`). `signoff run signoff/sbd_eco.toml --release -j 10` on revision B's database of `525f489` gave `SIGNOFF FAIL sbd_eco (not signed off): 30 passed; failed: slack` (setup -0.143 ns); in a release run a listed miss fails. Revision B's database was made by `make eco-b` in the main checkout at `525f489`, on revision A's database from the clean checkout; `make signoff` now builds revision B and runs its sign-off too, but was not run from a clean checkout since that change.
+Release 1.0 is revision A at commit `15af7b1`, with the figures of the Status table: `signoff run signoff/sbd.toml --release` on the database that `make signoff` rebuilt from a clean checkout gave `SIGNOFF PASS sbd: 31 passed`. Revision B is not part of it, since it is not signed off (see Revision B and `signoff/pending`). `signoff run signoff/sbd_eco.toml --release -j 10` on revision B's database of `525f489` gave `SIGNOFF FAIL sbd_eco (not signed off): 30 passed; failed: slack` (setup -0.143 ns); in a release run a listed miss fails. Revision B's database was made by `make eco-b` in the main checkout at `525f489`, on revision A's database from the clean checkout. `make signoff` in the clean checkout at `f520d63`, with its build folder carried over, rebuilt nothing (every stage's signature held) and ran both sign-offs and every own check: `SIGNOFF PASS sbd: 30 passed` for revision A, `SIGNOFF OPEN sbd_eco (not signed off): 30 passed; open: slack` for revision B, and 12 own checks passed with revision B's stage 6 and cell count failing. That script then counted the OPEN verdict as a passed step, so it now passes a sign-off step only on SIGNOFF PASS.
 
 The hand-off of each revision is made by `make views` (revision A, `build/flow/views`) and `make views-b` (revision B, `build/flow_b/views`): the routed database and DEF, the GDS, the abstract LEF, a Liberty timing model per corner (slow, typical, fast), the netlist, the SPEF per corner, a standalone SDC for each mode (`func`, `shift`), the pin order (`doc/pin_order.csv`, held by `[[rebuilt]]`) and the sign-off run's timing and IR reports. `doc/integration.rst` gives the pin order, the insertion delay per clock and corner, the IR shares, the reset and clock needs, and the jump-width field that revision B adds at the ring.
 
