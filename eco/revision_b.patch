@@ -11,57 +11,14 @@ diff -ruN a/rtl/sbd_bit_timing.v b/rtl/sbd_bit_timing.v
  
      input  wire [7:0]  filt_0,
      input  wire        level_0,
-@@ -118,6 +119,10 @@
-     wire [3:0]  direct_low_sum;
-     wire [20:0] ahead_direct;
-     wire [20:0] lag_direct;
-+    wire        jump_on;
-+    wire [2:0]  resync_on;
-+    wire        resync_used;
-+    wire        beyond;
- 
-     // Keep the step count and its select as nets of their own. Revision B
-     // drives them from the jump width, and the logic behind them then maps
-@@ -165,8 +170,8 @@
-     assign point_late = point_here & (point_pos < fall_pos_0);
- 
-     // Order the first falling edge against the sample point
--    assign sync_before = fall_0 & ~point_late & (hard_sync_ok[0] | resync_ok[0]);
--    assign sync_after = fall_0 & point_late & (point_value ? (hard_sync_ok[2] | resync_ok[2]) : (hard_sync_ok[1] | resync_ok[1]));
-+    assign sync_before = fall_0 & ~point_late & (hard_sync_ok[0] | resync_on[0]);
-+    assign sync_after = fall_0 & point_late & (point_value ? (hard_sync_ok[2] | resync_on[2]) : (hard_sync_ok[1] | resync_on[1]));
-     assign sync = sync_before | sync_after;
- 
-     // Wrap the counts past a sample point in this word. The point is then at
-@@ -209,15 +214,22 @@
-     assign shift_back = shift_late ? back_late : back_now;
-     assign shift_size = shift_late ? size_late : size_now;
- 
--    // A shift of whole 16-sample steps below 4096 is applied to the counts by
--    // the step adder, as revision B applies its jump width. Any other shift
--    // is the whole error, which puts the phase at 0 on the edge, so the
--    // counts are set directly.
--    assign stepped = shift_size[19:12] == 8'd0 && shift_size[3:0] == 4'd0;
-+    // Clamp a resynchronization to the jump width, 16 x SJW. The step adder
-+    // applies a clamped shift, and any other shift is the whole error, which
-+    // puts the phase at 0 on the edge.
-+    assign resync_used = fall_0 & (point_late ? (point_value ? resync_on[2] : resync_on[1]) : resync_on[0]);
-+    assign beyond = shift_size > {8'd0, sjw, 4'd0};
-+    assign stepped = resync_used & beyond;
-+
-+    // Make no resynchronization at all with a zero jump width, which leaves
-+    // the phase alone anyway. A kept phase could put the next sample point
-+    // in this word after the edge, which the counts cannot wrap to.
-+    assign jump_on = sjw != 8'd0;
-+    assign resync_on = resync_ok & {3{jump_on}};
- 
-     // Count the shift in steps of 16 samples
-     assign base = base_late ? {lag_wrap, ahead_wrap} : {lag_minus_8, ahead_minus_8};
--    assign step_count = shift_size[11:4];
-+    assign step_count = sjw;
- 
-     // Set the counts for a phase of 0 at the edge
-     assign direct_low_sum = {1'b0, sample_pt[2:0]} + {1'b0, fall_pos_0};
+@@ -211,6 +212,7 @@
+         .point_value  (point_value),
+         .hard_sync_ok (hard_sync_ok),
+         .resync_ok    (resync_ok),
++        .sjw          (sjw),
+         .step_count   (step_count),
+         .stepped      (stepped),
+         .sync_before  (sync_before),
 diff -ruN a/rtl/sbd_slot.v b/rtl/sbd_slot.v
 --- a/rtl/sbd_slot.v
 +++ b/rtl/sbd_slot.v
@@ -100,6 +57,62 @@ diff -ruN a/rtl/sbd_slot.v b/rtl/sbd_slot.v
          .filt_0       (filt_0),
          .level_0      (level_0),
          .rise_0       (rise_0),
+diff -ruN a/rtl/sbd_sync_step.v b/rtl/sbd_sync_step.v
+--- a/rtl/sbd_sync_step.v
++++ b/rtl/sbd_sync_step.v
+@@ -17,6 +17,9 @@
+     input  wire [2:0]  hard_sync_ok,
+     input  wire [2:0]  resync_ok,
+ 
++    // The jump width in steps of 16 samples
++    input  wire [7:0]  sjw,
++
+     output wire [7:0]  step_count,
+     output wire        stepped,
+     output wire        sync_before,
+@@ -24,21 +27,30 @@
+ );
+ 
+     wire        sync_after;
++    wire        jump_on;
++    wire [2:0]  resync_on;
++    wire        resync_used;
++    wire        beyond;
++
++    // Make no resynchronization at all with a zero jump width, which leaves
++    // the phase alone anyway. A kept phase could put the next sample point
++    // in this word after the edge, which the counts cannot wrap to.
++    assign jump_on = sjw != 8'd0;
++    assign resync_on = resync_ok & {3{jump_on}};
+ 
+     // Order the first falling edge against the sample point
+-    assign sync_before = fall_0 & ~point_late & (hard_sync_ok[0] | resync_ok[0]);
+-    assign sync_after = fall_0 & point_late & (point_value ? (hard_sync_ok[2] | resync_ok[2]) : (hard_sync_ok[1] | resync_ok[1]));
++    assign sync_before = fall_0 & ~point_late & (hard_sync_ok[0] | resync_on[0]);
++    assign sync_after = fall_0 & point_late & (point_value ? (hard_sync_ok[2] | resync_on[2]) : (hard_sync_ok[1] | resync_on[1]));
+     assign sync = sync_before | sync_after;
+ 
+-    // A shift of whole 16-sample steps below 4096 is applied to the counts by
+-    // the step adder, as revision B applies its jump width. Any other shift
+-    // is the whole error, which puts the phase at 0 on the edge, so the
+-    // counts are set directly.
+-    assign stepped = shift_size[19:12] == 8'd0 && shift_size[3:0] == 4'd0;
+-
+-    // Count the shift in steps of 16 samples. With no edge in the word the
+-    // count is not used, and it is held at 0, so that each of its bits comes
+-    // from a gate of this module, which revision B replaces.
+-    assign step_count = shift_size[11:4] & {8{fall_0}};
++    // Clamp a resynchronization to the jump width, 16 x SJW. The step adder
++    // applies a clamped shift, and any other shift is the whole error, which
++    // puts the phase at 0 on the edge.
++    assign resync_used = fall_0 & (point_late ? (point_value ? resync_on[2] : resync_on[1]) : resync_on[0]);
++    assign beyond = shift_size > {8'd0, sjw, 4'd0};
++    assign stepped = resync_used & beyond;
++
++    // Count the clamped shift in steps of 16 samples
++    assign step_count = sjw;
+ 
+ endmodule
 diff -ruN a/tests/unit/loop_stage.v b/tests/unit/loop_stage.v
 --- a/tests/unit/loop_stage.v
 +++ b/tests/unit/loop_stage.v

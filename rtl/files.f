@@ -6,6 +6,7 @@ rtl/sbd_sram_tp.v
 rtl/sbd_line_select.v
 rtl/sbd_ring_segment.v
 rtl/sbd_edge_filter.v
+rtl/sbd_sync_step.v
 rtl/sbd_bit_timing.v
 rtl/sbd_frame_decoder.v
 rtl/sbd_match.v

@@ -81,7 +81,6 @@ module sbd_bit_timing (
     wire        point_value;
     wire        point_late;
     wire        sync_before;
-    wire        sync_after;
     wire        sync;
 
     wire [17:0] ahead_upper_less;
@@ -119,11 +118,10 @@ module sbd_bit_timing (
     wire [20:0] ahead_direct;
     wire [20:0] lag_direct;
 
-    // Keep the step count and its select as nets of their own. Revision B
-    // drives them from the jump width, and the logic behind them then maps
-    // the same in both revisions.
-    (* keep *) wire [7:0] step_count;
-    (* keep *) wire       stepped;
+    // The step count, its select and the sync decision come from the module
+    // that the late change replaces (sbd_sync_step)
+    wire [7:0]  step_count;
+    wire        stepped;
 
     wire        clock_edge;
     wire [2:0]  clock_pos;
@@ -163,11 +161,6 @@ module sbd_bit_timing (
     assign point_pos = ~sync_point_n[2:0];
     assign point_value = filt_0[point_pos];
     assign point_late = point_here & (point_pos < fall_pos_0);
-
-    // Order the first falling edge against the sample point
-    assign sync_before = fall_0 & ~point_late & (hard_sync_ok[0] | resync_ok[0]);
-    assign sync_after = fall_0 & point_late & (point_value ? (hard_sync_ok[2] | resync_ok[2]) : (hard_sync_ok[1] | resync_ok[1]));
-    assign sync = sync_before | sync_after;
 
     // Wrap the counts past a sample point in this word. The point is then at
     // sample ahead[2:0], so each count is a constant plus that position.
@@ -209,15 +202,23 @@ module sbd_bit_timing (
     assign shift_back = shift_late ? back_late : back_now;
     assign shift_size = shift_late ? size_late : size_now;
 
-    // A shift of whole 16-sample steps below 4096 is applied to the counts by
-    // the step adder, as revision B applies its jump width. Any other shift
-    // is the whole error, which puts the phase at 0 on the edge, so the
-    // counts are set directly.
-    assign stepped = shift_size[19:12] == 8'd0 && shift_size[3:0] == 4'd0;
+    // Decide the sync, and whether the step adder applies the shift, behind
+    // the late change's boundary
+    sbd_sync_step u_sync_step (
+        .shift_size   (shift_size),
+        .fall_0       (fall_0),
+        .point_late   (point_late),
+        .point_value  (point_value),
+        .hard_sync_ok (hard_sync_ok),
+        .resync_ok    (resync_ok),
+        .step_count   (step_count),
+        .stepped      (stepped),
+        .sync_before  (sync_before),
+        .sync         (sync)
+    );
 
-    // Count the shift in steps of 16 samples
+    // Take the counts that the steps are added to
     assign base = base_late ? {lag_wrap, ahead_wrap} : {lag_minus_8, ahead_minus_8};
-    assign step_count = shift_size[11:4];
 
     // Set the counts for a phase of 0 at the edge
     assign direct_low_sum = {1'b0, sample_pt[2:0]} + {1'b0, fall_pos_0};

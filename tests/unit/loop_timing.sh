@@ -29,7 +29,7 @@ for revision in A B; do
 
     echo "loop_timing: revision $revision: synthesizing"
     yosys -q -l "$run/synth.log" -p "
-        read_verilog $root/rtl/sbd_edge_filter.v $root/rtl/sbd_bit_timing.v $root/rtl/sbd_frame_decoder.v $root/tests/unit/loop_stage.v
+        read_verilog $root/rtl/sbd_edge_filter.v $root/rtl/sbd_sync_step.v $root/rtl/sbd_bit_timing.v $root/rtl/sbd_frame_decoder.v $root/tests/unit/loop_stage.v
         synth -top loop_stage -flatten -extra-map $flow/platforms/common/lcu_kogge_stone.v
         opt -purge
         dfflibmap -liberty $lib -dont_use sg13g2_dfrbp_2

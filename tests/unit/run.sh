@@ -33,11 +33,11 @@ for revision in A B; do
     if [ "$revision" = B ]; then
         root=$out/revision_b
     fi
-    sources="$root/rtl/sbd_edge_filter.v $root/rtl/sbd_bit_timing.v $root/rtl/sbd_frame_decoder.v"
+    sources="$root/rtl/sbd_edge_filter.v $root/rtl/sbd_sync_step.v $root/rtl/sbd_bit_timing.v $root/rtl/sbd_frame_decoder.v"
 
     echo "unit: revision $revision: reading with Verilator, Yosys and slang"
     for file in $sources; do
-        check "revision $revision lint $(basename "$file")" verilator --lint-only -Wall "$file"
+        check "revision $revision lint $(basename "$file")" verilator --lint-only -Wall -y "$root/rtl" "$file"
     done
     check "revision $revision read_verilog" yosys -q -p "read_verilog $sources $root/tests/unit/loop_stage.v; hierarchy -check -top loop_stage"
     check "revision $revision read_slang" yosys -q -p "read_slang $sources $root/tests/unit/loop_stage.v; hierarchy -check -top loop_stage"
