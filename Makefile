@@ -281,17 +281,14 @@ proofs-case:
 	PROOF_DIR=$(PROOF_DIR)/case formal/run.sh --case
 
 # Revision B
-# The functional ECO works on revision A's final routed database. The patch is applied to a copy of the RTL, the
-# patched copy is brought to generic gates for the cut, and only the cut cone is mapped; the mapped whole of
-# revision B is the reference that sign-off's equivalence reads, never a source of cells.
+# The functional ECO works on revision A's final routed database. The patch is applied to a copy of the RTL, and
+# only the late change's boundary module and the jump-width register's write decode are mapped, per slot; the
+# mapped whole of revision B is the reference that sign-off's equivalence reads, never a source of cells.
 BUILD_B ?= build/flow_b
 REVA ?= $(BUILD)
 REVB_SRC := $(BUILD_B)/src
-REVB_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 REVB_ENV := REVB_RTL=$(REVB_SRC)/rtl REVB_OUT=$(BUILD_B)
-REVB_CUT := python3 flow/scripts/revb_cut.py --liberty $(REVB_LIB) --start $(BUILD_B)/start.v \
-  --generic $(BUILD_B)/generic_b.v --synth $(REVA)/results/1_synth.v --out $(BUILD_B)
-.PHONY: eco-b gds-b
+.PHONY: eco-b gds-b eco-b-count
 
 eco-b: $(BUILD_B)/final.odb $(BUILD_B)/sbd.gds $(BUILD_B)/design.json $(BUILD_B)/synth_b.v
 gds-b: $(BUILD_B)/sbd.gds
@@ -301,11 +298,9 @@ gds-b: $(BUILD_B)/sbd.gds
 REVB_PATCH_SCRIPTS := $(COMMON) flow/scripts/revb_patch.tcl flow/scripts/eco_round.tcl flow/scripts/eco_drivers.tcl \
   flow/scripts/delay_lines.tcl flow/scripts/extract.tcl
 $(eval $(call signature,revb_src,eco/revision_b.patch $(RTL_LIST) $(RTL_FILES) $(wildcard tests/unit/*),,$(BUILD_B)))
-$(eval $(call signature,revb_generic,flow/scripts/revb_generic.tcl,$(BUILD_B)/revb_src.sig,$(BUILD_B)))
-$(eval $(call signature,revb_start,flow/scripts/revb_netlist.tcl,$(REVA)/final.sig,$(BUILD_B)))
-$(eval $(call signature,revb_cut,flow/scripts/revb_cut.py,$(BUILD_B)/revb_generic.sig $(BUILD_B)/revb_start.sig,$(BUILD_B)))
-$(eval $(call signature,revb_map,flow/scripts/revb_map.tcl,$(BUILD_B)/revb_cut.sig,$(BUILD_B)))
-$(eval $(call signature,revb_patch,$(REVB_PATCH_SCRIPTS),$(BUILD_B)/revb_map.sig,$(BUILD_B)))
+$(eval $(call signature,revb_synth,flow/scripts/revb_synth.tcl flow/scripts/revb_slot_patch.v,$(BUILD_B)/revb_src.sig,$(BUILD_B)))
+$(eval $(call signature,revb_edits,flow/scripts/revb_edits.tcl,$(BUILD_B)/revb_synth.sig $(REVA)/final.sig,$(BUILD_B)))
+$(eval $(call signature,revb_patch,$(REVB_PATCH_SCRIPTS),$(BUILD_B)/revb_edits.sig,$(BUILD_B)))
 $(eval $(call signature,revb_round1,$(COMMON) $(ECO_SCRIPTS) flow/scripts/revb_round.tcl,$(BUILD_B)/revb_patch.sig,$(BUILD_B)))
 $(eval $(call signature,revb_final,$(COMMON) $(ECO_SCRIPTS) flow/scripts/revb_round.tcl,$(BUILD_B)/revb_round1.sig,$(BUILD_B)))
 
@@ -315,25 +310,22 @@ $(REVB_SRC)/rtl/files.f: $(BUILD_B)/revb_src.sig
 	cp -r rtl tests $(REVB_SRC)/
 	cd $(REVB_SRC) && patch -p1 -s < $(CURDIR)/eco/revision_b.patch
 
-$(BUILD_B)/generic_b.v $(BUILD_B)/synth_b.v &: $(BUILD_B)/revb_generic.sig $(REVB_SRC)/rtl/files.f
-	$(REVB_ENV) yosys -q -l $(BUILD_B)/logs/generic_b.log -c flow/scripts/revb_generic.tcl > /dev/null
-	test -s $(BUILD_B)/generic_b.v && test -s $(BUILD_B)/synth_b.v
+$(BUILD_B)/synth_b.v $(BUILD_B)/revb_cells.v &: $(BUILD_B)/revb_synth.sig $(REVB_SRC)/rtl/files.f
+	$(REVB_ENV) yosys -q -l $(BUILD_B)/logs/revb_synth.log -c flow/scripts/revb_synth.tcl > /dev/null
+	test -s $(BUILD_B)/synth_b.v && test -s $(BUILD_B)/revb_cells.v
 
-$(BUILD_B)/start.v: $(BUILD_B)/revb_start.sig $(REVA)/final.odb
-	@mkdir -p $(BUILD_B)/logs
-	REVB_START=$(REVA)/final.odb $(REVB_ENV) $(OPENROAD) flow/scripts/revb_netlist.tcl 2>&1 \
-	  | tee $(BUILD_B)/logs/start_netlist.log
-	test -s $@
+$(BUILD_B)/revb_edits.txt: $(BUILD_B)/revb_edits.sig $(BUILD_B)/revb_cells.v $(REVA)/final.odb
+	REVB_START=$(REVA)/final.odb REVB_SYNTH=$(REVA)/results/1_synth.v $(REVB_ENV) $(OPENROAD) \
+	  flow/scripts/revb_edits.tcl 2>&1 | tee $(BUILD_B)/logs/revb_edits.log
+	@test -s $@
 
-$(BUILD_B)/revb_cone.v: $(BUILD_B)/revb_cut.sig $(BUILD_B)/start.v $(BUILD_B)/generic_b.v
-	$(REVB_CUT) 2>&1 | tee $(BUILD_B)/logs/revb_cut.log
-
-$(BUILD_B)/revb_cells.v: $(BUILD_B)/revb_map.sig $(BUILD_B)/revb_cone.v
-	$(REVB_ENV) yosys -q -l $(BUILD_B)/logs/revb_map.log -c flow/scripts/revb_map.tcl > /dev/null
-	test -s $@
-
-$(BUILD_B)/revb_edits.txt: $(BUILD_B)/revb_cells.v
-	$(REVB_CUT) --check $(BUILD_B)/revb_cells.v 2>&1 | tee $(BUILD_B)/logs/revb_check.log
+# Count the patch on revision A's synthesized netlist, before any layout
+eco-b-count: $(BUILD_B)/revb_cells.v $(BUILD)/synth.done
+	@mkdir -p $(BUILD_B)/count/reports
+	cp $(BUILD_B)/revb_cells.v $(BUILD_B)/count/
+	REVB_START=$(BUILD)/orfs/results/ihp-sg13g2/sbd/base/1_synth.odb REVB_SYNTH=$(BUILD)/results/1_synth.v \
+	  REVB_OUT=$(BUILD_B)/count $(OPENROAD) flow/scripts/revb_edits.tcl 2>&1 | tee $(BUILD_B)/count/revb_edits.log
+	grep -E '^(revb_patch|slot[0-9]_patch)' $(BUILD_B)/count/reports/revb_edits.txt
 
 $(BUILD_B)/patched.odb: $(BUILD_B)/revb_patch.sig $(BUILD_B)/revb_edits.txt $(REVA)/final.odb
 	REVB_START=$(REVA)/final.odb $(REVB_ENV) $(OPENROAD) flow/scripts/revb_patch.tcl 2>&1 \
