@@ -147,6 +147,14 @@ $(VIEWS_DIR)/pin_order.csv: $(VIEWS_FROM)/final.odb scripts/pin_order.tcl
 	PIN_DB=$(VIEWS_FROM)/final.odb PIN_OUT=$@ $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(VIEWS_DIR)/work/pin_order.log
 	test -s $@
 
+# Revision B's sign-off holds its pin order to revision A's committed file, so make signoff writes it too
+ifneq ($(VIEWS_DIR),$(VIEWS_DIR_B))
+$(VIEWS_DIR_B)/pin_order.csv: $(VIEWS_FROM_B)/final.odb scripts/pin_order.tcl
+	@mkdir -p $(VIEWS_DIR_B)/work
+	PIN_DB=$(VIEWS_FROM_B)/final.odb PIN_OUT=$@ $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(VIEWS_DIR_B)/work/pin_order.log
+	test -s $@
+endif
+
 $(VIEWS_DIR)/models.done: $(VIEWS_FROM)/final.odb $(VIEWS_FROM)/final.def $(VIEWS_FROM)/final.v $(VIEWS_FROM)/sbd.gds \
     $(VIEWS_FROM)/final_slow.spef $(VIEWS_FROM)/final_fast.spef $(VIEWS_DIR)/sbd_typ.spef $(VIEWS_DIR)/pin_order.csv \
     $(VIEW_SCRIPTS)
@@ -266,7 +274,7 @@ power-sources: $(BUILD)/pdn.odb
 	CHECK_DB=$(BUILD)/pdn.odb OUT=signoff/sbd_power.toml $(OPENROAD) scripts/power_sources.tcl
 
 # Sign-off: the flow to GDS, then the sign-off command and the project's own checks
-signoff: $(BUILD)/sbd.gds $(VIEWS_DIR)/pin_order.csv eco-b
+signoff: $(BUILD)/sbd.gds $(VIEWS_DIR)/pin_order.csv eco-b $(VIEWS_DIR_B)/pin_order.csv
 	scripts/signoff.sh
 
 # Proofs of the mutant survivors, outside CI; each runs one SymbiYosys job at a time
@@ -279,6 +287,14 @@ proofs:
 # The observable mutation in tests/cases must end in FAIL
 proofs-case:
 	PROOF_DIR=$(PROOF_DIR)/case formal/run.sh --case
+
+# Revision A's bit timing with the late change's boundary against the frozen RTL; the case must fail
+.PHONY: boundary-proof boundary-proof-case
+boundary-proof:
+	PROOF_DIR=$(PROOF_DIR) formal/boundary.sh
+
+boundary-proof-case:
+	PROOF_DIR=$(PROOF_DIR) formal/boundary.sh --case
 
 # Revision B
 # The functional ECO works on revision A's final routed database. The patch is applied to a copy of the RTL, and

@@ -73,6 +73,19 @@ foreach {match instance connections} $instances {
   dict set ports $slot instance $instance
 }
 set slots [lsort -integer [dict keys $ports]]
+
+# Note the pins of the module's own cells on each port
+# A port whose parent net lost its name to a removed buffer is found from these pins instead.
+if {![regexp {module sbd_sync_step\s*\([^)]*\);(.*?)endmodule} $synth_text -> module_body]} {
+  fail "no module sbd_sync_step in $synth_netlist"
+}
+set port_pins [dict create]
+foreach {match master name connections} \
+    [regexp -all -inline {(sg13g2_\w+)\s+(\\\S+|\S+)\s*\(((?:\s*\.\w+\([^;]*?\),?)+)\s*\);} $module_body] {
+  foreach {match pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $connections] {
+    dict lappend port_pins [string trim $net] [list [net_name [string trim $name]] $pin]
+  }
+}
 report_figure $report revb_slots [llength $slots]
 
 # Read one slot's mapped patch
@@ -95,9 +108,10 @@ set patch_inputs {shift_size fall_0 point_late point_value hard_sync_ok resync_o
 set patch_outputs {stepped sync_before sync}
 
 # Name the instances and nets that each slot joins
-proc find_inst_like {pattern} {
+proc find_inst_like {pattern {sequential 0}} {
   set found {}
   foreach inst [$::block getInsts] {
+    if {$sequential && ![[$inst getMaster] isSequential]} continue
     if {[regexp $pattern [$inst getName]]} { lappend found $inst }
   }
   return $found
@@ -139,6 +153,47 @@ proc boundary_leaks {slot prefix output_nets} {
   return $leaks
 }
 
+# Follow a net back through buffers to the net of the gate that drives it
+proc source_net {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Find a port's net from the module's pins on it, by a vote of their sources
+# A pin that repair swapped reads another net; a source inside the module never counts.
+proc port_net_by_pins {prefix port} {
+  if {![dict exists $::port_pins $port]} { fail "port $port has no pin inside the module" }
+  set votes [dict create]
+  foreach entry [dict get $::port_pins $port] {
+    lassign $entry cell pin
+    set inst [$::block findInst $prefix$cell]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set source [source_net [$iterm getNet]]
+    set inside 0
+    foreach other [$source getITerms] {
+      if {[$other isOutputSignal] && [string first $prefix [[$other getInst] getName]] == 0} { set inside 1 }
+    }
+    if {!$inside} { dict incr votes [$source getName] }
+  }
+  set best ""
+  set total 0
+  dict for {name count} $votes {
+    incr total $count
+    if {$best eq "" || $count > [dict get $votes $best]} { set best $name }
+  }
+  if {$best eq "" || 2 * [dict get $votes $best] <= $total} { fail "port $port: no net holds a majority of its pins" }
+  puts "revb_edits: $prefix port $port found by its pins on $best ([dict get $votes $best] of $total)"
+  return [$::block findNet $best]
+}
+
 set out [open $build_dir/revb_edits.txt w]
 set moved 0
 set cells 0
@@ -155,13 +210,18 @@ foreach slot $slots {
   report_figure $report slot${slot}_boundary_cells [llength $boundary]
   if {![llength $boundary]} { fail "slot $slot has no cell under $prefix" }
   set port_nets [dict create]
+  set by_pins 0
   dict for {port name} $slot_ports {
     if {$port eq "instance"} continue
     if {[regexp {^[0-9]+'} $name]} { fail "slot $slot port $port is tied to $name" }
     set net [find_net $name]
-    if {$net eq "NULL"} { fail "slot $slot port $port: no net $name in the database" }
+    if {$net eq "NULL"} {
+      set net [port_net_by_pins $prefix $port]
+      incr by_pins
+    }
     dict set port_nets $port [$net getName]
   }
+  report_figure $report slot${slot}_ports_found_by_pins $by_pins
   set output_nets [dict create]
   dict for {port net} $port_nets {
     if {[regexp {^(step_count|stepped|sync_before|sync)(\[|$)} $port]} { dict set output_nets $net $port }
@@ -174,7 +234,7 @@ foreach slot $slots {
   set command [dict create]
   foreach {field register} {command_addr hold_addr command_data hold_data} {
     for {set bit 0} {$bit < 8} {incr bit} {
-      set flops [find_inst_like "^${slot_name}\\.u_ring_segment\\.${register}\\\\?\\\[$bit\\\\?\\\]\\\$"]
+      set flops [find_inst_like "^${slot_name}\\.u_ring_segment\\.${register}\\\\?\\\[$bit\\\\?\\\]\\\$" 1]
       if {[llength $flops] != 1} { fail "slot $slot: [llength $flops] registers for $register\[$bit\]" }
       dict set command "$field\[$bit\]" [inst_net [lindex $flops 0] Q]
     }
@@ -182,7 +242,7 @@ foreach slot $slots {
   set gates [find_inst_like "^${slot_name}\\.u_config_gate\\.u_cell\$"]
   if {[llength $gates] != 1} { fail "slot $slot: [llength $gates] configuration gates" }
   dict set command config_write [inst_net [lindex $gates 0] GATE]
-  set siblings [find_inst_like "^${slot_name}\\.bit_len\\\\?\\\[0\\\\?\\\]\\\$"]
+  set siblings [find_inst_like "^${slot_name}\\.bit_len\\\\?\\\[0\\\\?\\\]\\\$" 1]
   if {[llength $siblings] != 1} { fail "slot $slot: [llength $siblings] registers for bit_len\[0\]" }
   set sibling [lindex $siblings 0]
   set reset [inst_net $sibling RESET_B]

@@ -36,11 +36,13 @@ write_verilog -noexpr -noattr $out/synth_b.v
 tee -o $out/synth_b_stat.txt stat -liberty $platform_lib
 
 # Map one slot's patch: revision B's boundary module and the jump-width write decode
+# The patch is mapped for speed, because the compare lies on stage 6 after the shift size, where an area
+# mapping left seven levels and a stage-6 miss of 0.83 ns in the trial at placement.
 design -reset
 read_verilog $rtl_dir/sbd_sync_step.v flow/scripts/revb_slot_patch.v
 hierarchy -check -top revb_slot_patch
 synth -top revb_slot_patch -flatten
-abc -liberty $platform_lib {*}$dont_use
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -liberty $platform_lib {*}$dont_use
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 opt_clean -purge
 write_verilog -noexpr -noattr $out/revb_cells.v
