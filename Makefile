@@ -269,6 +269,24 @@ path-excerpts:
 	PATHS_DB=$(PICTURE_DB) PATHS_OUT=$(PICTURES) $(OPENROAD) scripts/worst_paths.tcl 2>&1 | tee $(PICTURES)/worst_paths.log
 	cp $(PICTURES)/worst_paths.rst runs/worst_paths.rst
 
+# Revision B's cells by slot with its patch cells marked
+.PHONY: pictures-b
+pictures-b:
+	@mkdir -p $(BUILD_B)/pictures
+	PICTURE_DB=$(BUILD_B)/final.odb PICTURE_TABLE=$(BUILD_B)/pictures/slot_cells.txt $(OPENROAD) scripts/slot_cells.tcl \
+	  2>&1 | tee $(BUILD_B)/pictures/slot_cells.log
+	klayout -zz -r scripts/slot_picture.py -rd table=$(BUILD_B)/pictures/slot_cells.txt \
+	  -rd png=$(BUILD_B)/pictures/layout_b.png
+	cp $(BUILD_B)/pictures/layout_b.png runs/
+
+# The same excerpts of revision B's final database
+.PHONY: path-excerpts-b
+path-excerpts-b:
+	@mkdir -p $(BUILD_B)/pictures
+	PATHS_DB=$(BUILD_B)/final.odb PATHS_OUT=$(BUILD_B)/pictures $(OPENROAD) scripts/worst_paths.tcl 2>&1 \
+	  | tee $(BUILD_B)/pictures/worst_paths.log
+	cp $(BUILD_B)/pictures/worst_paths.rst runs/worst_paths_b.rst
+
 # Feed points for static IR, committed in the sign-off configuration
 power-sources: $(BUILD)/pdn.odb
 	CHECK_DB=$(BUILD)/pdn.odb OUT=signoff/sbd_power.toml $(OPENROAD) scripts/power_sources.tcl

@@ -29,7 +29,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller]} continue
   set name [$inst getName]
-  if {[regexp {gen_slot\\?\[([0-9]+)\\?\]} $name -> slot]} {
+  if {[regexp {^revb_|\.sjw\\?\[} $name]} {
+    set label patch
+  } elseif {[regexp {gen_slot\\?\[([0-9]+)\\?\]} $name -> slot]} {
     set label $slot
   } elseif {[regexp {^u_[a-z_]+\.} $name]} {
     set label shared
@@ -79,7 +81,7 @@ for {set round 1} {$round <= 100} {incr round} {
     set votes [dict create]
     foreach other $neighbours($i) {
       set label [lindex $labels $other]
-      if {$label ne ""} { dict incr votes $label }
+      if {$label ni {"" patch}} { dict incr votes $label }
     }
     if {![dict size $votes]} continue
     set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]

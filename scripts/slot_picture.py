@@ -87,7 +87,16 @@ cell_layers = {}
 for label in slots + ["shared", "none"]:
     cell_layers[label] = layer(f"cells {label}", colour_of(label))
 for label, _, box in cells:
-    top.shapes(cell_layers.get(label, cell_layers["none"])).insert(box)
+    if label != "patch":
+        top.shapes(cell_layers.get(label, cell_layers["none"])).insert(box)
+
+# Revision B's patch cells, drawn larger and on top, so that they show at the picture's scale
+patch_cells = [box for label, _, box in cells if label == "patch"]
+if patch_cells:
+    patch_layer = layer("revision B patch", "#ff0000", "#000000")
+    for box in patch_cells:
+        top.shapes(patch_layer).insert(pya.DBox(box.center(), box.center()).enlarged(5, 5))
+    print(f"slot_picture: {len(patch_cells)} patch cells marked")
 
 # SRAMs in a light tint of their slot's colour, with the memory named on them
 macro_layers = {}
@@ -137,6 +146,8 @@ for label in slots:
 entries.append((cell_layers["shared"], f"shared units: {counts[('shared', 'name')]:,} by name, "
                 f"{counts[('shared', 'net')]:,} through nets"))
 entries.append((cell_layers["none"], f"no slot found: {counts[('none', 'none')]:,}"))
+if patch_cells:
+    entries.append((patch_layer, f"revision B patch: {len(patch_cells):,} cells, drawn 10 um wide"))
 for group, sides in pin_sides.items():
     where = ", ".join(f"{side} {count}" for side, count in sides.most_common())
     entries.append((pin_layers[group], f"{pin_titles[group]} pins: {where}"))

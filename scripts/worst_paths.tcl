@@ -108,7 +108,7 @@ proc trim_path {lines} {
       lappend arrival $line
       if {[string match "*data arrival time*" $line]} { set part required }
     } elseif {$part eq "required"} {
-      if {[regexp {clock network delay|library (setup|hold) time|data required time} $line]} { lappend tail $line }
+      if {[regexp {clock network delay|clock uncertainty|clock reconvergence pessimism|library (setup|hold) time|data required time} $line]} { lappend tail $line }
       if {[string match "*data required time*" $line]} { set part summary }
     } elseif {[regexp {slack \(} $line]} {
       lappend tail $line

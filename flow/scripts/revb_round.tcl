@@ -22,6 +22,14 @@ trace add variable ::stage6_required_ns write {apply {{args} {
   set ::stage6_required_ns $::revb_stage6_required_ns
 }}}
 
+# Repair setup only on the paths that the change touched
+# Revision A's rounds repair every path under 0.15 ns, which would add cells on revision A's own paths (its
+# worst is +0.082 ns). Revision B's rounds repair under 0.03 ns.
+set revb_setup_margin_ns 0.03
+trace add variable ::eco_setup_margin write {apply {{args} {
+  set ::eco_setup_margin $::revb_setup_margin_ns
+}}}
+
 # Run revision A's ECO round on revision B's routed database
 # The round is started in a folder whose build/flow is revision B's build folder, so that it reads and writes
 # there with revision A's script unchanged.
