@@ -363,3 +363,68 @@ The plan of the late change in the specification (Revision B engineering change)
      - note
      - The patch does not touch the ring segment; its registers read nothing of the patch, so they are revision A's, which the simulation of every register confirms.
      - the cut's simulation, sign-off ``equiv``
+
+The late change's boundary
+--------------------------
+
+The boundary in the specification (Late change, The late change's boundary) was read before revision A was laid out again by a reviewer who was given only the requirements, the plan and the specification, and who worked an edge beyond 16 x ``SJW`` after a sample point, ``SJW`` 0 and 255, a hard synchronization, and revision A's logic outside the boundary through it. The reviewer read an earlier wording, in which the flow held the module with dont_touch. The figures in the findings are the reviewer's estimates. The covering runs are recorded in ``runs/eco_b.rst`` (attempt 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - B1
+     - The 0.6 ns of stage-6 slack kept in revision A was sized for one select, but revision B now puts a compare where revision A has a zero test, about 0.3 to 0.5 ns more.
+     - serious
+     - The specification's basis is restated for the compare. The trial of revision B at placement measured the clamp: revision A's stage 6 less revision B's after repair is 0.55 to 0.65 ns per slot, so revision A keeps at least 0.6 ns and both revisions' stage 6 are recorded at placement and on the final databases.
+     - ``flow/scripts/revb_trial.tcl``, ``scripts/stage6_slack.tcl`` on both final databases
+   * - B2
+     - The boundary changes revision A's RTL and netlist after both were frozen.
+     - serious
+     - New freezes are declared with their reason. Revision A's bit timing with the boundary is proved equal to the frozen RTL's by Yosys, registers and outputs matched by name, and revision A is signed off again.
+     - ``make boundary-proof`` (1,026 of 1,026 equivalences; ``make boundary-proof-case`` fails), ``make signoff``
+   * - B3
+     - A hard synchronization and a resynchronization permitted for the same edge would be clamped in revision B.
+     - minor
+     - The decoder never permits both: for each order they come from exclusive states of its one-hot state (``in_idle``, ``in_wait``, ``in_start`` with the sampled bit, ``in_eof`` with ``at_last``) in ``sbd_frame_decoder``. This is read from the RTL and not asserted. The bench's hard synchronization at SOF runs with ``SJW`` 0 and 255.
+     - ``+test=jump_width`` on both revisions
+   * - B4
+     - An edge beyond 16 x ``SJW`` after a sample point.
+     - note
+     - Worked through by the reviewer: the bit at the point is sampled and the clamped point cannot fall back into the word.
+     - ``+test=jump_width`` (late and early by more than, exactly and less than 16 x ``SJW``)
+   * - B5
+     - ``SJW`` 0 clears ``sync`` and ``sync_before`` as well as the step; ``SJW`` 255 is beyond by three routes, of which the bench's 4100-sample edge takes one.
+     - minor
+     - ``SJW`` 0 is meant to make no resynchronization at all (specification, Late change). No run drives shifts of 4080, 4081, 4095 or 4096 samples, so the other two routes at ``SJW`` 255 are covered only by the equivalence of revision B's netlist with its RTL, not by a directed run.
+     - sign-off ``equiv`` on revision B; directed runs not added
+   * - B6
+     - Whether the module's replacement alone, with the register and its decode, is revision B.
+     - serious
+     - Before any layout, revision A's synthesized netlist with the edits applied, and revision A's placed database with the edits applied, were both proved equal to revision B's synthesis.
+     - ``signoff run --only equiv`` on both (6 of 6 each), sign-off ``equiv`` on revision B's final database
+   * - B7
+     - Whether the count covers the sync decision, and the choice of the muxed shift size.
+     - note
+     - The patch per slot is revision B's whole module (sync decision, compare, step select) and the write decode: 59 gates mapped for area, 66 mapped for speed, and 8 flops. Two compares on the sources would need 93 per slot.
+     - ``make eco-b-count``, ``revb_cells_stat.txt``
+   * - B8
+     - The ``fall_0`` gating of revision A's step count must not change its function.
+     - note
+     - Covered by the equivalence proof of B2, which matches every register.
+     - ``make boundary-proof``
+   * - B9
+     - dont_touch blocks sizing, and the boundary should be checked for being intact.
+     - minor
+     - The module is not held with dont_touch, because ``repair_design`` stopped with an error on a dont_touch load when tried on the synthesized netlist. Revision B finds each port by its parent net's name or, where a removed buffer took the name, by a vote of the module's pins, and fails if any cell outside the module reads a net inside it.
+     - ``flow/scripts/revb_edits.tcl`` (``revb_edits.txt`` report: cells, ports found by pins, leaks per slot)
+   * - B10
+     - The two free places on the stage-6 leaves are no longer used, and a new scan link may need a hold buffer.
+     - note
+     - The jump-width flops sit on the configuration leaves, so the stage-6 reserve stays unused by revision B. Hold buffers count in the cell budget.
+     - ``revb.txt``, ``scripts/check_frozen_b.tcl``

@@ -631,7 +631,7 @@ At the slow corner a scan flop (``sg13g2_sdfrbpq_1``) costs 0.44 to 0.53 ns from
    * - Left for logic and wire at library delay, 6.16 / 1.05
      - 5.86
 
-Stage 6 therefore has about 5.9 ns of logic and wire. Revision A must keep at least 0.6 ns of stage 6 slack at the slow corner, or the clamp's delay as measured on the trial of revision B if that is more. The 0.6 ns covers the select that revision B adds on the shift (a ``mux2``, 0.30 to 0.36 ns derated) and the wire to cells placed in free sites. Every run records stage 6's slack.
+Stage 6 therefore has about 5.9 ns of logic and wire. Revision A must keep at least 0.6 ns of stage 6 slack at the slow corner, or the clamp's delay as measured on the trial of revision B if that is more. The 0.6 ns covers the compare that revision B puts where revision A tests the shift for whole steps, and the wire to cells placed in free sites. The trial of revision B at placement (run record *Revision B ECO*, attempt 4) measured 0.55 to 0.65 ns between the two revisions' stage-6 slack, with the patch mapped for speed and repaired. Every run records stage 6's slack.
 
 SRAM read
 ~~~~~~~~~
@@ -676,8 +676,8 @@ Revision A shifts the CAN sampling phase by the whole measured error at a resync
 The ring frame reserves the 8-bit field from the start, and stage 6 forms the resynchronized phase from a shift. Revision B then adds three things per slot:
 
 * the jump-width register (8 flops on existing leaves and on the slot's scan chain)
-* a compare of the shift's magnitude with the jump width times 16
-* one select on the shift
+* a compare of the shift's magnitude with the jump width times 16, which replaces the step select
+* the jump width in place of the step count, and the sync decision gated by a zero jump width
 
 Revision A accepts a write to ``SJW`` and ignores it. Nothing in revision A reads the field, so synthesis removes its register there, and revision B adds it as new flops.
 
@@ -688,6 +688,55 @@ Revision B is delivered as follows:
 * Revision B has its own sign-off configuration with the same limits and a ``[frozen]`` table. The outline, pins, macros, grid and clock tree are frozen.
 
 The patch is synthesized against revision A during the trial netlist, and its added cells are counted against the budget above. Revision B's stage 6 is tried at placement to measure the clamp's delay.
+
+The late change's boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A keeps the logic that revision B replaces in a module of its own in each slot's bit timing, ``sbd_sync_step``: the sync decision, the step select and the step count. Synthesis keeps the module as a hierarchy of its own (``SYNTH_KEEP_MODULES`` in ``flow/config.mk``) and flattens the rest. Yosys runs ABC on each module apart, so ABC sees the module's ports as primary inputs and outputs: it cannot fold the rest of stage 6 into the module, nor use the module's function outside it. The step adder and the count selects read only the module's outputs. Each port's net keeps the name that synthesis gave it in the parent, and the flow changes no net's name, so revision B finds every port by that name in revision A's database. Repair may size the module's cells, swap their pins, buffer their nets and clone their gates, which changes no port's function. The module is not held with dont_touch, because ``repair_design`` stops with an error when it must buffer a net whose loads include a dont_touch cell (tried on the synthesized netlist).
+
+The boundary was set after three attempts at revision B on the netlist frozen at ``15af7b1`` missed the cell limit and setup (run record *Revision B ECO*). There, ``(* keep *)`` on the step count and its select kept the wires but made no boundary: ABC read the shift size's bits beside them and used revision A's equality of stepped and direct counts, so the patch had to rebuild 34 count registers' next state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Revision A
+     - Revision B
+   * - ``shift_size[19:0]``
+     - in
+     - the zero tests of bits 19 to 12 and 3 to 0, and the step count
+     - the compare with 16 x ``SJW``
+   * - ``fall_0``, ``point_late``, ``point_value``
+     - in
+     - the first falling edge, its order against the word's sample point and the sampled value there
+     - the same
+   * - ``hard_sync_ok[2:0]``, ``resync_ok[2:0]``
+     - in
+     - the frame decoder's permission for a hard synchronization and a resynchronization, for an edge before the sample point, after a sampled 0 and after a sampled 1
+     - the same, each resynchronization term gated by ``SJW`` not 0
+   * - ``sjw[7:0]``
+     - in
+     - none
+     - the jump-width register
+   * - ``step_count[7:0]``
+     - out
+     - bits 11 to 4 of the shift size, held at 0 without a falling edge
+     - ``SJW``
+   * - ``stepped``
+     - out
+     - the shift is a whole number of 16-sample steps below 4096
+     - a resynchronization whose shift is beyond 16 x ``SJW``
+   * - ``sync_before``, ``sync``
+     - out
+     - a hard synchronization or a resynchronization by an edge before the sample point, and by any edge
+     - the same with the gated resynchronization terms
+
+Without a falling edge ``sync`` is 0 and the counts run free, so the step adder's result is not selected; revision A's step count is held at 0 there so that each of its bits is driven by a gate of the module, which revision B replaces, and not by the shift size's own net. Outside the module, revision A reads only the shift's direction (``shift_back``), which the adder uses in both revisions: a clamped shift keeps its direction. The shift size itself is read nowhere else.
+
+The module takes the shift size after its select, not its two sources (``size_now`` and ``size_late``) and the select. A compare of each source and a select after them maps to 73 cells per slot against 44 for one compare (Yosys and ABC against the slow library, measured on the module alone), so with the 8 flops and their write decode (12 cells) the patch would be 93 cells per slot, 372 in all, over the 300 allowed for it. The compare therefore starts after the shift select, and revision A's stage-6 slack of at least 0.6 ns is kept for it.
+
+Revision B's ECO replaces the module's cells in each slot: the loads of ``stepped``, ``sync_before`` and ``sync`` move to the outputs of the newly mapped module, and those of each ``step_count`` bit to the matching ``sjw`` flop. The old cells are then left without loads and are removed. The only other new logic is the register's write decode: each flop loads ``command_data[i]`` when the slot's configuration write is to address 5, from the slot's command registers and the enable of its configuration gate.
 
 Sign-off
 --------
@@ -768,6 +817,8 @@ RTL freeze
 
 The RTL is frozen at ``9c09a5a``, whose last change cleared each slot's field strobe through the slot's active flag after the SRAM input check failed on it (review finding m5). From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the testbench's coverage runs in CI on every landing. Revision B stays a patch in ``eco/`` against the frozen RTL.
 
+The RTL was changed once after that freeze, at ``104d389``, to put the late change's boundary into revision A (see `Late change`_), because three attempts at revision B on the netlist of ``15af7b1`` missed the cell limit and setup (run record *Revision B ECO*). The change moves the sync decision, the step select and the step count into ``sbd_sync_step`` and holds the step count at 0 without a falling edge. ``make boundary-proof`` proves the bit timing with it equal to the frozen RTL's, every register and output matched, and the bench, coverage and mutant runs were repeated on it. The RTL is frozen again at ``104d389``.
+
 The netlist of revision A is frozen at commit ``15af7b1``, whose flow scripts build the database that revision B starts from: ``build/flow/final.odb`` from ``make signoff`` at that commit, with ``final.v``, ``final.def`` and the slow and fast extractions beside it. Revision B changes none of revision A's RTL or scripts, so ``make`` still rebuilds that database.
 
 Measured
@@ -818,7 +869,7 @@ The die outline is the L of the floorplan: a bounding box of 2360 x 1180 um (2,7
 Revision B engineering change
 -----------------------------
 
-Revision B is made by a script on revision A's final routed database (``make eco-b``, written to ``build/flow_b``). The patch in ``eco/`` is the only statement of the change: ``make`` applies it to a copy of the RTL, and no cell of a whole synthesis of revision B enters the database. A whole synthesis counts 711 cells more than revision A, because ABC remaps the flat netlist (`Stage-6 slack at placement`, Revision B).
+Revision B is made by a script on revision A's final routed database (``make eco-b``, written to ``build/flow_b``). The patch in ``eco/`` is the only statement of the change: ``make`` applies it to a copy of the RTL, and no cell of a whole synthesis of revision B enters the database.
 
 What is mapped
 ~~~~~~~~~~~~~~
@@ -830,30 +881,23 @@ What is mapped
      - Function
      - Joins revision A at
    * - ``sjw`` register
-     - 8 scan flops, loaded by a configuration write to address 5
-     - the slot's command registers, its configuration gate's leaves, its scan chain
-   * - Jump width clamp
-     - ``jump_on``, ``resync_on``, ``resync_used`` and ``beyond`` (shift size above 16 x ``SJW``)
-     - every net of revision A that carries ``step_count`` (driven by ``sjw``) or ``stepped``
-   * - Sync decision
-     - ``sync_before``, ``sync_after`` and ``sync`` with ``resync_on`` in place of ``resync_ok``
-     - every net of revision A that carries one of them
-   * - Count registers
-     - the next state of each phase count bit whose logic in revision A ignores the step select
-     - the register's D pin
+     - 8 scan flops, loaded on a configuration write to address 5
+     - the slot's command registers and configuration gate enable, its configuration gate's leaves, its scan chain
+   * - Revision B's ``sbd_sync_step``
+     - the sync decision with ``resync_on`` in place of ``resync_ok``, the compare of the shift size with 16 x ``SJW`` and the step select
+     - the boundary's input nets; the loads of ``stepped``, ``sync_before`` and ``sync``
+   * - Step count
+     - the ``sjw`` register itself
+     - the loads of each ``step_count`` bit
 
-Revision A has no net of its own for ``resync_ok``, for bits 19 to 12 and 3 to 1 of the shift size, or for the compare, so the patch carries their logic too. ABC also used the fact that revision A's stepped and direct counts are equal (both put the phase at 0), so some count bits in revision A do not read ``stepped`` at all. The kept nets therefore do not isolate the clamp, and the next state of those bits is mapped from the patch.
-
-Yosys brings the patched copy to generic gates with the flow's own synthesis steps, so that the frame decoder's one-hot state and the register names are those of revision A (``flow/scripts/revb_generic.tcl``). ``flow/scripts/revb_cut.py`` cuts the cone of each target back to registers and to nets of revision A that the edit leaves alone, and ABC maps the cone to the library at the slow corner without the platform's excluded cells (``flow/scripts/revb_map.tcl``). An input that revision A carries inverted is cut as an inverted input, so that ABC absorbs the inverter.
+Yosys maps revision B whole as the reference that sign-off's equivalence reads, and maps one slot's patch alone: revision B's ``sbd_sync_step`` and the write decode (``flow/scripts/revb_slot_patch.v``), with the flow's ABC speed script against the slow library (``flow/scripts/revb_synth.tcl``). The patch is 66 gates and 8 flops per slot. It is mapped for speed because the compare lies on stage 6 after the shift size: mapped for area (59 gates) it left a seven-level compare, which the trial at placement could not repair.
 
 How nets are found
 ~~~~~~~~~~~~~~~~~~
 
-Registers are found by instance name without Yosys's type suffix. The 16 registers without a name are paired by their next state, and the rest of them by order. A flop with an asynchronous set holds the inverse of its register in revision A, and is read so.
+``flow/scripts/revb_edits.tcl`` reads the kept instances' port connections in revision A's synthesized netlist, which name the parent's net on each port, and finds those nets in revision A's database. A net that lost its name to a buffer removed at the floorplan is found instead by a vote of the module's own pins on that port, each followed back through buffers, with any source inside the module left out. The jump-width flops' inputs are found by instance name: the slot's ``hold_addr`` and ``hold_data`` registers, the enable of its configuration gate, and ``bit_len[0]`` for the reset net and the clock leaf. The script fails if any cell outside a module reads a net inside it, which a clone or an unnamed buffer would do.
 
-Every other net is found by its function. Revision A's netlist and the generic netlist are simulated on the same register states, 2,048 vectors at a time with blocks of biased vectors, and a signal of revision B is taken from a revision A net that gives the same response, or the inverse, on two such stimuli. Repair in revision A swapped the pins of symmetric inputs, added buffers, clones and inverter pairs, so the pins of the synthesized netlist only name the kept nets' response, by a vote of their load pins. Every net with that response then carries the signal, and each carrier that is not a buffer or an inverter of another gets its loads moved to the patch. The carriers' drivers stay and give the patch the shift size. A net behind a carrier is never taken as an input.
-
-The cut is checked before the database changes. The edited netlist is simulated against revision B at every register input and output port over 13 stimuli, a quarter of their vectors with a zero jump width. Then Yosys proves, slot by slot, that every register that reads the patch has revision B's next state. A counterexample joins the stimuli, and the cut is made again until the proof passes. The mapped patch is proved once more before it is inserted.
+The edits move the loads of each output port's net to the patch, connect the patch's gates and add the flops. The old module's cells are then left without loads and are removed. ``make eco-b-count`` applies the same script to revision A's synthesized netlist, before any layout, and reports the patch per slot. The edited synthesized netlist and the edited placed database were proved equal to revision B's synthesis with ``signoff run --only equiv`` before the ECO ran on a routed database.
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -867,14 +911,14 @@ Routing and repair
 
 Every net of the clock trees and its driver are held with ``set_dont_touch`` before any repair. Repair runs on revision A's extraction and on placement estimates for the new nets, with no margin, so that it acts only on misses: ``repair_design``, then setup with ``repair_timing``, the removal of the delay lines that this setup repair strung (as in every repair stage of revision A), and hold. The new and resized cells are legalized again, the nets whose pins changed get new guides from the incremental global route, their wires are destroyed, and the detailed router routes them among the kept wires. Antennas are repaired in up to three rounds before fill, and the result is timed on its own extraction with the timing ECO's procedures.
 
-The routed patch then takes two rounds of revision A's timing ECO, each on the last one's extraction (``flow/scripts/revb_round.tcl``). Two things differ from revision A's rounds. The SRAM clock trim only reports, because the clock trees are frozen. Stage 6 is held to setup alone, since the 0.6 ns that revision A keeps there is for the clamp, which revision B has in.
+The routed patch then takes two rounds of revision A's timing ECO, each on the last one's extraction (``flow/scripts/revb_round.tcl``). Three things differ from revision A's rounds. The SRAM clock trim only reports, because the clock trees are frozen. Stage 6 is held to setup alone, since the 0.6 ns that revision A keeps there is for the clamp, which revision B has in. Setup is repaired under 0.03 ns instead of 0.15 ns, so that the rounds leave revision A's own paths alone.
 
 Cell budget
 ~~~~~~~~~~~
 
 The specification allows 400 cells added or moved. A cell of revision A whose place, orientation or master changes counts as moved, and every new cell counts as added, diodes and repair buffers too. Fill and removed cells are not counted. ``build/flow_b/reports/revb.txt`` gives the counts, the cells held in hand and each slot's stage-6 setup slack before and after, and ends in FAIL when the count is over 400. ``scripts/check_frozen_b.tcl`` counts the same from the two databases and also holds the macros' places and the grid's wires.
 
-The cut that the proof accepts maps to 860 gates and 32 flops on revision A's final database of ``15af7b1``, over twice the limit before any repair, and the ECO with its two timing rounds adds 1,133 cells and resizes 151 (run record *Revision B ECO*). A compare of the shift with the jump width written from the registers made the cut larger still (1,423 gates). The limit cannot be met while revision A's netlist merges the clamp's inputs into the counts' next state.
+The patch is 264 gates and 32 flops, 296 cells against the 300 planned for it (``make eco-b-count``). The three attempts on revision A's netlist of ``15af7b1``, before the boundary, mapped 844 to 1,423 gates and ended at 1,284 cells added or resized (run record *Revision B ECO*).
 
 .. _Interface and behaviour: interface.html
 .. _Integration notes: integration.html

@@ -235,6 +235,65 @@ After round 2, 34 endpoints of stage 6 miss, 19 of them in slot 1 (``lag[1]`` -0
 
 A last setup repair that routes only the nets it changes was tried on round 2's database, so that the other routes and their extraction would stay: it resized cells on 37 nets, read +0.007 ns on its estimates and -0.166 ns on its own extraction. The estimates that the resizer takes for a resized cell's nets are shorter than their routes, as everywhere in this flow. The same repair on global-route parasitics (``estimate_parasitics -global_routing``), sizing only, with a 0.2 ns margin, changed 226 nets and read -0.176 ns on its extraction. Both were dropped, and their script is not kept.
 
+Attempt 4: the late change's boundary in revision A
+--------------------------------------------------
+
+The three attempts above started from a netlist that could not reach the limit, so revision A was built again with the late change's boundary (specification, The late change's boundary): at ``104d389`` the sync decision, the step select and the step count of each slot sit in ``sbd_sync_step``, which synthesis keeps as a module of its own. ``make boundary-proof`` proves the new bit timing equal to the frozen RTL's (1,026 of 1,026 equivalences), and the bench, the unit bench, coverage and mutants were run again on it (runs/mutants.rst).
+
+The ECO is now a replacement of the module. ``flow/scripts/revb_synth.tcl`` maps revision B's module with the jump-width write decode for one slot, and ``flow/scripts/revb_edits.tcl`` (about 300 lines in place of the 1,079-line cut tool, which stays in the history at ``1529227``) finds each slot's port nets and writes the edits that ``flow/scripts/revb_patch.tcl`` applies as before.
+
+Count before layout
+~~~~~~~~~~~~~~~~~~~
+
+``make eco-b-count`` runs the edits on revision A's synthesized netlist of ``104d389``::
+
+    slot0_boundary_cells 39
+    slot0_boundary_leaks 0
+    revb_patch_gates_per_slot 59
+    slot0_patch_cells 67
+    revb_patch_gates 236
+    revb_patch_flops 32
+
+Revision A's module is 39 cells per slot. The patch is revision B's module (sync decision, compare, step select) and the write decode, 59 gates mapped for area, with 8 flops: 268 cells in all, against the 300 planned for the patch. A compare on each of the shift size's two sources, with a select after them, maps to 73 gates per slot for the module alone, 372 cells in all with the decode and flops, so the module takes the selected shift size.
+
+Before any layout, the edits applied to revision A's synthesized netlist were proved equal to revision B's whole synthesis (``signoff run`` with the configuration pointed at that netlist, ``--only equiv``: 6 of 6 items passed).
+
+Trial at placement
+~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/revb_trial.tcl`` applies the edits to revision A's placed database (``build/flow/place.odb`` of ``104d389``), puts each new gate at the mean of its neighbours, and times stage 6 on placement estimates before and after ``repair_design`` and ``repair_timing`` with no margin. Revision A's ports were found by name except ``point_late`` and ``point_value`` in slots 0 to 2 and ``point_late`` in slot 3, whose parent nets lost their names to buffers removed at the floorplan and were found by the module's pins (2 of 2 votes each). The edited placed database also passed ``--only equiv`` (6 of 6).
+
+.. list-table:: Stage-6 slack at placement (ns)
+   :header-rows: 1
+
+   * - Slot
+     - Revision A
+     - B, area mapping, repaired
+     - B, speed mapping, unrepaired
+     - B, speed mapping, repaired
+   * - 0
+     - 0.625
+     - -0.647
+     - -1.068
+     - 0.072
+   * - 1
+     - 0.582
+     - -0.833
+     - -2.496
+     - 0.011
+   * - 2
+     - 0.706
+     - -0.620
+     - -0.259
+     - 0.062
+   * - 3
+     - 0.658
+     - -0.544
+     - -0.577
+     - 0.011
+
+With the area mapping the worst paths ran through a seven-level ripple compare (``or4``, ``a221oi``, ``o21ai``, ``a22oi`` in turn, 2.4 ns from the shift size to ``stepped`` in slot 1) and a five-level sync decision, and the repair could not mend them. The flow's ABC speed script maps the same logic in 66 gates per slot (1.14 ns against 1.34 ns from shift size to ``stepped`` on the module alone with 30 fF loads), and the repaired trial then meets setup in every slot. The patch is therefore mapped for speed: 264 gates and 32 flops, 296 cells. The trial's repair added 76 buffers and resized 56 cells, so the trial says the 400-cell limit will be close.
+
 Failed or not checked
 ---------------------
 

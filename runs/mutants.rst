@@ -5,6 +5,8 @@ The mutant check of the full sign-off run on the final design passes on its thre
 
 After the bench change below, ``signoff run signoff/sbd.toml --only bench,coverage,mutants -j 2`` passes with 29 of 30 in ``all`` and 18 of 20 in ``control``: mutant 99 is caught by ``test=resets``, and 25, 98 and 106 survive. Coverage is 99.87% of lines and 99.02% of branches. ``signoff run signoff/sbd.toml --only gatesim -j 2`` passes all 24 items with the new pulses on the synthesized and the final netlists.
 
+The late change's boundary added ``rtl/sbd_sync_step.v`` at ``104d389``, which changed the draw. ``signoff run signoff/sbd.toml --only lock,design,bench,coverage,mutants -j 6`` on that RTL passes with 28 of 30 in ``all`` (93.3%, one proved equivalent and one set aside by the command's rule) and 18 of 20 in ``control`` (90%). Its survivors are 26 and 107 (the sites of 25 and 106 below, now numbered one higher), 98 (the same), and a new one, 16: ``test_mode`` inverted at the scan-enable pin of slot 0's pattern-memory clock gate. With that mutation the gate stays open in functional mode, so the pattern memory sees clock edges while its gate's enable (``read | write_valid | ~sweep_done``) is low. Its own enable ``A_MEN`` (``read | write_valid``) is then low too, and the kit's model does nothing on an edge without ``A_MEN``. In test mode the gate follows its enable, which still covers every access. Survivor 16 is therefore argued unobservable at the ports from the RTL and the kit's model; no proof or bench check was written for it, so the ``all`` score is one below the 29 of 30 before the change. Coverage on the same run is 99.87% of lines and 99.02% of branches as before.
+
 .. list-table::
    :header-rows: 1
 
