@@ -373,7 +373,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
         set name [$neighbour getName]
         set known [expr {[dict exists $::cells_before $name] || [dict exists $placed $name]}]
         # Leave the jump-width flops out, so that the clamp stays by stage 6
-        if {!$known || [string match *.sjw\[* $name]} continue
+        if {!$known || [regexp {\.sjw\\?\[} $name]} continue
         lassign [centre $neighbour] x y
         lappend xs $x
         lappend ys $y
@@ -397,7 +397,7 @@ proc net_centre {net inst} {
   set ys {}
   foreach other [$net getITerms] {
     set neighbour [$other getInst]
-    if {$neighbour eq $inst || [string match *.sjw\[* [$neighbour getName]]} continue
+    if {$neighbour eq $inst || [regexp {\.sjw\\?\[} [$neighbour getName]]} continue
     lassign [centre $neighbour] x y
     lappend xs $x
     lappend ys $y
