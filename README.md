@@ -95,6 +95,7 @@ The project's own checks, for what `signoff` does not measure:
 | `scripts/sram_inputs.tcl` | no flop with an asynchronous reset drives an SRAM port that writes |
 | `scripts/clock_report.tcl` | skew and insertion per domain at slow and fast, SRAM clock lead, sinks per leaf buffer, free places for the late change |
 | `scripts/stage6_slack.tcl` | each slot's stage-6 slack on the routed design, extracted as sign-off does at the slow corner: at least 0.6 ns in revision A, setup met in revision B (`CHECK_REVISION=b`) |
+| `formal/boundary.sh` (`make boundary-proof`) | revision A's bit timing with the late change's boundary proved equal to the frozen RTL's |
 | `scripts/check_frozen_b.tcl` | revision B's macro places, grid wires and cells added, resized or moved against revision A's database |
 
 Each was seen to fail on a bad input kept under `tests/cases/`.
@@ -114,7 +115,8 @@ Each was seen to fail on a bad input kept under `tests/cases/`.
 | `make gds` | GDS from the final database |
 | `make views` | hand-off views of revision A in `build/flow/views`: routed database, GDS, abstract LEF, a timing model per corner (slow, typical, fast), each written in a session of its own, netlist, SPEF per corner, a standalone SDC per mode, the pin order, and the sign-off run's timing and IR reports (needs that run in `build/signoff/full`) |
 | `make views-check` | each corner's timing model against flat timing of the same database and extraction, 20 ps per arc; `make views-check-case` must see a short arc fail |
-| `make eco-b` | revision B in `build/flow_b`: the patch applied to a copy of the RTL, its cut mapped and inserted into revision A's final database, placed by its nets' centres, routed, then two rounds of revision A's timing ECO with stage 6 held to setup; GDS |
+| `make eco-b` | revision B in `build/flow_b`: the patch applied to a copy of the RTL, revision B's boundary module and the jump-width write decode mapped per slot, inserted in place of revision A's module in its final database, placed by its nets' centres, routed, then two rounds of revision A's timing ECO with stage 6 held to setup; GDS |
+| `make eco-b-count` | the same edits on revision A's synthesized netlist, before any layout, with the patch's cells per slot |
 | `make check-frozen-b` | revision B's macros, grid and cell count against revision A's database; `make check-frozen-b-case` must see a moved macro fail |
 | `make views-b`, `make views-check-b` | the same views and check for revision B, from `build/flow_b` and its sign-off run in `build/signoff/full_b` |
 | `make signoff` | everything above, revision B included, then `scripts/signoff.sh`: the full `signoff run` of each revision and the project's own checks on each (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
@@ -122,6 +124,8 @@ Each was seen to fail on a bad input kept under `tests/cases/`.
 | `make power-sources` | the static IR feed points in `signoff/sbd_power.toml` |
 | `make pictures` | `runs/layout_slots.png` (cells by slot, SRAMs and pins of `build/flow/final.odb`) and `runs/congestion.png` (free tracks per gcell in `build/flow/groute.odb`), made in `PICTURES` (default `build/flow/pictures`) |
 | `make path-excerpts` | `runs/worst_paths.rst`: the five worst setup paths at slow, the five worst hold paths at fast and each slot's stage 6 on `build/flow/final.odb` |
+| `make pictures-b`, `make path-excerpts-b` | `runs/layout_b.png` (revision B by slot with its patch cells marked) and `runs/worst_paths_b.rst` from `build/flow_b/final.odb` |
+| `make boundary-proof` | Yosys proof that revision A's bit timing with the late change's boundary equals the frozen RTL's; `make boundary-proof-case` must see a wrong step count fail |
 | `bash tb/run.sh [--revision b]` | the testbench's 12 runs on revision A or B |
 | `bash tests/unit/run.sh` | the stage-6 unit bench |
 | `make proofs` | SymbiYosys proofs for mutant survivors 25, 98 and 106 in `PROOF_DIR` (default `build/proofs`); `make proofs-case` must see an observable mutation fail |
