@@ -8,16 +8,19 @@ proc strengthen_drivers {report_file prefix {margin 0.1}} {
   set violators $::build_dir/reports/${prefix}_violators.txt
   report_check_types -max_slew -max_capacitance -max_count 2000 -corner slow > $violators
   set drivers {}
+  set driven [dict create]
   set file [open $violators]
   while {[gets $file line] >= 0} {
     if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> name limit slack]
         && $slack < $margin * $limit} {
       set pin [get_pins -quiet $name]
       if {$pin eq ""} continue
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set net [get_nets -of_objects $pin]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         set inst [get_cells -of_objects $driver]
         if {[lsearch -exact $drivers [get_full_name $inst]] < 0} {
           lappend drivers [get_full_name $inst]
+          dict set driven [get_full_name $inst] $net
         }
       }
     }
@@ -43,11 +46,11 @@ proc strengthen_drivers {report_file prefix {margin 0.1}} {
       replace_cell $inst $larger
       incr resized
     } else {
-      set output [get_pins -of_objects $inst -filter "direction == output"]
       set location [[sta::sta_to_db_inst $inst] getLocation]
       set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
       set location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $output] -location $location \
+      # Buffer the net that is over the limit, which is the only one of a driver with two outputs
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [dict get $driven $name] -location $location \
         -buffer_name ${prefix}_drive_$buffered -net_name ${prefix}_drive_net_$buffered
       incr buffered
     }
