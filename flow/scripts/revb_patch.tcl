@@ -266,7 +266,22 @@ foreach entry $new_flops {
   lassign $entry inst sibling
   set gate [gate_of [[$sibling findITerm CLK] getNet]]
   if {$gate eq ""} { error "no clock gate above [$sibling getName]" }
-  lassign [centre $sibling] sx sy
+  # Aim at the revision A cells that the flop drives, the step adder beside stage 6, so that its nets stay short
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst || ![dict exists $cells_before [$load getName]]} continue
+    lassign [centre $load] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs]} {
+    set sx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set sy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  } else {
+    lassign [centre $sibling] sx sy
+  }
   set best ""
   foreach {net sinks} [leaves_of $gate] {
     set count [expr {[llength $sinks] + ([dict exists $leaf_use $net] ? [dict get $leaf_use $net] : 0)}]
