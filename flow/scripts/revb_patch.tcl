@@ -504,10 +504,48 @@ report_figure $report revb_clock_nets_held $clock_nets
 # Only misses are repaired, so that the repair stays on the paths that the change touches.
 set cells_repair [dict create]
 foreach inst [$block getInsts] { dict set cells_repair [$inst getName] [[$inst getMaster] getName] }
+# Copy an extraction without the nets named in skip
+# A net that the change gave new or moved pins keeps revision A's routed parasitics if its extraction is read,
+# which left the resizer blind to the new wire: in a trial on revision A's routed database a nor3_1 drove
+# 270 um to the patch (1.17 ns) after a repair that had seen no miss. Such nets take placement estimates instead.
+proc write_spef_without {source target skip} {
+  set in [open $source]
+  set out [open $target w]
+  set ids [dict create]
+  set skipping 0
+  set left 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*([0-9]+) (\S+)$} $line -> id name] && [dict exists $skip [string map {\\ ""} $name]]} {
+      dict set ids "*$id" 1
+    }
+    if {[regexp {^\*D_NET (\S+)} $line -> id]} {
+      set skipping [dict exists $ids $id]
+      incr left $skipping
+    }
+    if {!$skipping} {
+      puts $out $line
+    } elseif {[string match {\*END*} $line]} {
+      set skipping 0
+    }
+  }
+  close $in
+  close $out
+  return $left
+}
+set pins_patched [net_pins]
+set changed_before_repair [dict create]
+dict for {name list} $pins_patched {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
+    dict set changed_before_repair [string map {\\ ""} $name] 1
+  }
+}
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/start_$corner.spef
+  set left [write_spef_without $build_dir/start_$corner.spef $build_dir/start_kept_$corner.spef $changed_before_repair]
+  read_spef -corner $corner $build_dir/start_kept_$corner.spef
 }
+report_figure $report revb_estimated_nets [dict size $changed_before_repair]
+report_figure $report revb_extraction_nets_left_out $left
 report_extracted patched
 repair_design
 catch {repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_last_gasp} message
