@@ -71,7 +71,15 @@ module sbd_record_writer #(
     wire        commit_lost = ~due & lost_pending & room;
     wire        commit_next = commit_due | commit_lost;
     wire [1:0]  dropped = commit_due ? {1'b0, collide} : (due ? {1'b0, second_valid} + {1'b0, first_valid} : 2'd0);
-    wire [16:0] lost_sum = {1'b0, lost_count} + {15'd0, dropped};
+
+    // Count the dropped records ahead of the grant
+    // The grant reaches slot 3 late, so the sums for one and two dropped records are formed from the count
+    // alone and the grant only selects between them. They are kept, or synthesis shares one adder after the
+    // select again.
+    (* keep *) wire [16:0] lost_one = {1'b0, lost_count} + 17'd1;
+    (* keep *) wire [16:0] lost_two = {1'b0, lost_count} + 17'd2;
+    wire [15:0] lost_plus_one = lost_one[16] ? 16'hFFFF : lost_one[15:0];
+    wire [15:0] lost_plus_two = lost_two[16] ? 16'hFFFF : lost_two[15:0];
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -91,7 +99,7 @@ module sbd_record_writer #(
                 lost_count <= 16'd0;
             end else if (dropped != 2'd0) begin
                 lost_pending <= 1'b1;
-                lost_count <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
+                lost_count <= dropped[1] ? lost_plus_two : lost_plus_one;
             end
         end
     end
