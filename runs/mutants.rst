@@ -5,7 +5,35 @@ The mutant check of the full sign-off run on the final design passes on its thre
 
 After the bench change below, ``signoff run signoff/sbd.toml --only bench,coverage,mutants -j 2`` passes with 29 of 30 in ``all`` and 18 of 20 in ``control``: mutant 99 is caught by ``test=resets``, and 25, 98 and 106 survive. Coverage is 99.87% of lines and 99.02% of branches. ``signoff run signoff/sbd.toml --only gatesim -j 2`` passes all 24 items with the new pulses on the synthesized and the final netlists.
 
-The late change's boundary added ``rtl/sbd_sync_step.v`` at ``104d389``, which changed the draw. ``signoff run signoff/sbd.toml --only lock,design,bench,coverage,mutants -j 6`` on that RTL passes with 28 of 30 in ``all`` (93.3%, one proved equivalent and one set aside by the command's rule) and 18 of 20 in ``control`` (90%). Its survivors are 26 and 107 (the sites of 25 and 106 below, now numbered one higher), 98 (the same), and a new one, 16: ``test_mode`` inverted at the scan-enable pin of slot 0's pattern-memory clock gate. With that mutation the gate stays open in functional mode, so the pattern memory sees clock edges while its gate's enable (``read | write_valid | ~sweep_done``) is low. Its own enable ``A_MEN`` (``read | write_valid``) is then low too, and the kit's model does nothing on an edge without ``A_MEN``. In test mode the gate follows its enable, which still covers every access. Survivor 16 is therefore argued unobservable at the ports from the RTL and the kit's model; no proof or bench check was written for it, so the ``all`` score is one below the 29 of 30 before the change. Coverage on the same run is 99.87% of lines and 99.02% of branches as before.
+The late change's boundary added ``rtl/sbd_sync_step.v`` at ``104d389``, and the record writer's lost-count sums changed at ``46a4f62``, and each change redrew the mutants. ``signoff run signoff/sbd.toml --only lock,design,bench,coverage,mutants`` passed on both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``all``
+     - ``control``
+     - Survivors
+     - Lines, branches
+   * - ``9c09a5a`` (above)
+     - 29 of 30
+     - 18 of 20
+     - 25, 98, 106
+     - 99.87%, 99.02%
+   * - ``104d389``
+     - 28 of 30
+     - 18 of 20
+     - 16, 26, 98, 107
+     - 99.87%, 99.02%
+   * - ``46a4f62``
+     - 30 of 30
+     - 17 of 20
+     - 94, 99, 108
+     - 99.87%, 98.54%
+
+At ``46a4f62`` survivor 99 is ``s8_event_valid`` never reset (98 above, proof ``match_reset``) and 108 is ``second_valid`` stuck at 0 in ``busy`` (106 above, proof ``record_writer``). Survivor 94 is new: bit 11 of the kept sum for two dropped records stuck at 1. That sum is selected only when two records are dropped in one word, which needs a record in the word right after a word with two (a field and an END or ERROR). No protocol can give that within the stimulus limits, since a field needs at least one bit time after the previous record, and an END needs a select edge in another word, so the bench never drops two records at once, and branch coverage lists the same select (``rtl/sbd_record_writer.v`` line 102) as not taken. This is argued from the protocols and not proved. Before the change the same case went through a shared adder, which no mutant of that draw hit. The ``control`` score is therefore one below the 18 of 20 before the change, and the branch coverage 0.48 points below.
+
+At ``104d389`` survivor 16 was ``test_mode`` inverted at the scan-enable pin of slot 0's pattern-memory clock gate. With that mutation the gate stays open in functional mode, so the pattern memory sees clock edges while its gate's enable (``read | write_valid | ~sweep_done``) is low. Its own enable ``A_MEN`` (``read | write_valid``) is then low too, and the kit's model does nothing on an edge without ``A_MEN``. At ``46a4f62`` the command set this mutant aside by its rule for RAM idle pins.
 
 .. list-table::
    :header-rows: 1
