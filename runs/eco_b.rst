@@ -294,6 +294,29 @@ Trial at placement
 
 With the area mapping the worst paths ran through a seven-level ripple compare (``or4``, ``a221oi``, ``o21ai``, ``a22oi`` in turn, 2.4 ns from the shift size to ``stepped`` in slot 1) and a five-level sync decision, and the repair could not mend them. The flow's ABC speed script maps the same logic in 66 gates per slot (1.14 ns against 1.34 ns from shift size to ``stepped`` on the module alone with 30 fF loads), and the repaired trial then meets setup in every slot. The patch is therefore mapped for speed: 264 gates and 32 flops, 296 cells. The trial's repair added 76 buffers and resized 56 cells, so the trial says the 400-cell limit will be close.
 
+Trial on a routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch stage (``flow/scripts/revb_patch.tcl``) was tried on revision A's routed database of ``104d389`` (``build/flow/route.odb``, before its timing rounds, in ``build/flow_b/rtrial``), to check the script before revision A's final database existed. That database still had revision A's own route-level misses (setup -0.365 ns, hold -0.324 ns on its extraction), which the patch stage's repair also worked on, so its cell count is not revision B's.
+
+.. list-table:: Patch stage on revision A's routed database of 104d389
+   :header-rows: 1
+
+   * - Figure
+     - Extraction of revision A for all nets
+     - Placement estimates for the changed nets
+   * - Setup WNS after the repair, on its parasitics (ns)
+     - -0.008
+     - -0.006
+   * - Stage 6 on the stage's own extraction, slots 0 to 3 (ns)
+     - -0.752, -0.734, -0.166, -0.484
+     - -0.106, -0.232, +0.225, +0.068
+   * - Setup WNS on the stage's own extraction (ns)
+     - -0.775
+     - -0.267
+
+In the first run, the repair read revision A's extraction for every net, so a net that the edit gave new pins kept its old routed parasitics. Slot 0's worst path then ran through ``resync_ok[0]``, whose ``nor3_1`` in the decoder drove 270 um to the patch (0.067 pF, 1.17 ns) after a repair that had seen no miss. The stage now leaves those nets (574 changed, of which 278 were in the extraction) out of the extraction that it reads, so they take placement estimates, which brought stage 6 up by 0.4 to 0.6 ns. The other nets were already revision A's, and the extraction's setup miss of -0.365 ns on revision A's lost counters (described above under the specification's RTL freeze, fixed in ``46a4f62``) stayed.
+
 Failed or not checked
 ---------------------
 
