@@ -342,3 +342,39 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      -
      -
      - `eco_b.rst`
+   * - revision A with the late change's boundary
+     - ``104d389``
+     - first timing round, stopped
+     - -0.371 after round 1 (-0.365 on the route's extraction)
+     - -8.38
+     - +0.043
+     - 0
+     - not run
+     -
+     - 28,030
+     - 0.745 at route, on placement estimates
+     - `eco_b.rst`, specification (RTL freeze)
+   * - revision B trial at placement on that netlist
+     - ``104d389`` with the patch
+     - placement, repaired on estimates
+     - +0.005
+     -
+     - not judged
+     - not run
+     - not run
+     -
+     - 296 patch cells
+     - +0.011 (0.072, 0.011, 0.062, 0.011)
+     - `eco_b.rst`
+   * - revision B patch stage on that netlist's routed database
+     - ``104d389`` with the patch
+     - patch routed, trial
+     - -0.267 (revision A's own -0.365 included)
+     - -12.4
+     - -0.012
+     - 0
+     - not run
+     -
+     - 439 added, 60 resized (revision A's own repairs included)
+     - -0.232 (-0.106, -0.232, +0.225, +0.068)
+     - `eco_b.rst`

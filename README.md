@@ -95,7 +95,7 @@ The project's own checks, for what `signoff` does not measure:
 | `scripts/sram_inputs.tcl` | no flop with an asynchronous reset drives an SRAM port that writes |
 | `scripts/clock_report.tcl` | skew and insertion per domain at slow and fast, SRAM clock lead, sinks per leaf buffer, free places for the late change |
 | `scripts/stage6_slack.tcl` | each slot's stage-6 slack on the routed design, extracted as sign-off does at the slow corner: at least 0.6 ns in revision A, setup met in revision B (`CHECK_REVISION=b`) |
-| `formal/boundary.sh` (`make boundary-proof`) | revision A's bit timing with the late change's boundary proved equal to the frozen RTL's |
+| `formal/boundary.sh` (`make boundary-proof`) | revision A's bit timing with the late change's boundary, and its record writer, proved equal to the frozen RTL's |
 | `scripts/check_frozen_b.tcl` | revision B's macro places, grid wires and cells added, resized or moved against revision A's database |
 
 Each was seen to fail on a bad input kept under `tests/cases/`.
@@ -125,7 +125,7 @@ Each was seen to fail on a bad input kept under `tests/cases/`.
 | `make pictures` | `runs/layout_slots.png` (cells by slot, SRAMs and pins of `build/flow/final.odb`) and `runs/congestion.png` (free tracks per gcell in `build/flow/groute.odb`), made in `PICTURES` (default `build/flow/pictures`) |
 | `make path-excerpts` | `runs/worst_paths.rst`: the five worst setup paths at slow, the five worst hold paths at fast and each slot's stage 6 on `build/flow/final.odb` |
 | `make pictures-b`, `make path-excerpts-b` | `runs/layout_b.png` (revision B by slot with its patch cells marked) and `runs/worst_paths_b.rst` from `build/flow_b/final.odb` |
-| `make boundary-proof` | Yosys proof that revision A's bit timing with the late change's boundary equals the frozen RTL's; `make boundary-proof-case` must see a wrong step count fail |
+| `make boundary-proof` | Yosys proofs that revision A's bit timing with the late change's boundary and its record writer equal the frozen RTL's; `make boundary-proof-case` must see a wrong step count fail |
 | `bash tb/run.sh [--revision b]` | the testbench's 12 runs on revision A or B |
 | `bash tests/unit/run.sh` | the stage-6 unit bench |
 | `make proofs` | SymbiYosys proofs for mutant survivors 25, 98 and 106 in `PROOF_DIR` (default `build/proofs`); `make proofs-case` must see an observable mutation fail |
