@@ -15,11 +15,12 @@ set corner_libs [dict create \
   fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_dir/lib/${sram_sp}_fast_1p32V_m55C.lib $sram_dir/lib/${sram_tp}_fast_1p32V_m55C.lib]]
 set site CoreSite
-set threads 8
+set threads 12
 
 # Floorplan
 # The die is a 2:1 rectangle with its northeast corner notched, and the core follows the L at a fixed inset.
 set utilization 0.53
+set die_height 1180.0
 set aspect_ratio 2.0
 set notch_width 0.4
 set notch_height 0.5

@@ -58,11 +58,15 @@ report_figure $report macro_area_um2 [format %.0f $macro_area]
 
 # Size the L
 # The core is the die's L inset on every edge, so its area is (W - 2i)(H - 2i) - nw nh W H with W = a H.
+# The outline is frozen at the height that the first netlist's cells needed at the starting utilization, so a
+# later netlist keeps the floorplan, pins, macro rows and grid; the height it would need is only reported.
 set needed [expr {($cell_area + $macro_area) / $utilization}]
 set a [expr {$aspect_ratio * (1.0 - $notch_width * $notch_height)}]
 set b [expr {-2.0 * $core_inset * ($aspect_ratio + 1.0)}]
 set c [expr {4.0 * $core_inset * $core_inset - $needed}]
-set height [expr {ceil((-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) / 2.0) * 2.0}]
+report_figure $report needed_die_height_um \
+  [expr {ceil((-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) / 2.0) * 2.0}]
+set height $die_height
 set width [expr {$aspect_ratio * $height}]
 set notch_x [expr {$width * (1.0 - $notch_width)}]
 set notch_y [expr {$height * (1.0 - $notch_height)}]
