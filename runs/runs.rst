@@ -378,3 +378,15 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - 439 added, 60 resized (revision A's own repairs included)
      - -0.232 (-0.106, -0.232, +0.225, +0.068)
      - `eco_b.rst`
+   * - revision A with the boundary and the record writer change
+     - ``46a4f62``
+     - final database, dropped
+     - +0.271 (+0.220 on the route's extraction)
+     - 0
+     - +0.057
+     - 0
+     - not run
+     -
+     - 28,615 final
+     - passed the 0.6 ns check (slots 2 and 3: 0.783, 0.804)
+     - this table; the die had grown to 2368 x 1184 um, so the outline goal, 157 pins and the grid moved, and ``clk`` skew read 713 ps (slot 1's record writer read side behind a 0.54 pF leaf net)
