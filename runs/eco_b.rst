@@ -294,6 +294,15 @@ Trial at placement
 
 With the area mapping the worst paths ran through a seven-level ripple compare (``or4``, ``a221oi``, ``o21ai``, ``a22oi`` in turn, 2.4 ns from the shift size to ``stepped`` in slot 1) and a five-level sync decision, and the repair could not mend them. The flow's ABC speed script maps the same logic in 66 gates per slot (1.14 ns against 1.34 ns from shift size to ``stepped`` on the module alone with 30 fF loads), and the repaired trial then meets setup in every slot. The patch is therefore mapped for speed: 264 gates and 32 flops, 296 cells. The trial's repair added 76 buffers and resized 56 cells, so the trial says the 400-cell limit will be close.
 
+Revision A rebuilt
+~~~~~~~~~~~~~~~~~~
+
+Revision A was laid out three times with the boundary in this session:
+
+* At ``104d389`` the first timing round left -0.371 ns on the extraction, all on the record writers' lost counters of slots 3 and 2. The path started at the drain's ``last_grant``, whose clock leaf arrived 0.88 ns after the counters' (a 0.48 pF leaf net), crossed the L to slot 3 in 3.1 ns and then spent 2.7 ns in the writer's 16-bit saturating adder after the grant. The round could not repair it, so the run was stopped and the writer was changed at its cause: at ``46a4f62`` the sums for one and two dropped records are formed from the count alone and the grant only selects between them (``make boundary-proof`` proves the writer unchanged).
+* At ``46a4f62`` the route's extraction read +0.220 ns and the final database +0.271 ns with hold +0.057 ns, but the floorplan stage had sized the die from the cells' area, and 0.5% more area grew it to 2368 x 1184 um: the outline goal, 157 pins and the grid moved, and the clock report read 713 ps of ``clk`` skew against 300 ps (slot 1's record writer read side behind a 0.54 pF leaf net). The run was dropped, and at ``966a610`` the floorplan keeps the 2360 x 1180 um outline of ``15af7b1``.
+* At ``966a610`` the whole flow ran again at 12 threads, pinned so that revision B could follow in the session.
+
 Trial on a routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
