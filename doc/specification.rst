@@ -819,7 +819,7 @@ The RTL is frozen at ``9c09a5a``, whose last change cleared each slot's field st
 
 The RTL was changed once after that freeze, at ``104d389``, to put the late change's boundary into revision A (see `Late change`_), because three attempts at revision B on the netlist of ``15af7b1`` missed the cell limit and setup (run record *Revision B ECO*). The change moves the sync decision, the step select and the step count into ``sbd_sync_step`` and holds the step count at 0 without a falling edge. ``make boundary-proof`` proves the bit timing with it equal to the frozen RTL's, every register and output matched, and the bench, coverage and mutant runs were repeated on it. A second change at ``46a4f62`` forms the record writer's lost-count sums for one and two dropped records ahead of the drain's grant, so that the grant only selects between them. On the layout of ``104d389`` the grant, launched late by its clock leaf, reached slot 3's lost counters across the L and then passed a 16-bit saturating adder, 0.371 ns short after the first timing round, which the round could not repair. ``make boundary-proof`` proves the record writer equal to the frozen RTL's too. The RTL is frozen again at ``46a4f62``.
 
-The netlist of revision A is frozen at commit ``15af7b1``, whose flow scripts build the database that revision B starts from: ``build/flow/final.odb`` from ``make signoff`` at that commit, with ``final.v``, ``final.def`` and the slow and fast extractions beside it. Revision B changes none of revision A's RTL or scripts, so ``make`` still rebuilds that database.
+The netlist of revision A is frozen at commit ``966a610``, whose RTL (``46a4f62``) and flow scripts build the database that revision B starts from: ``build/flow/final.odb`` as ``make`` builds it at that commit, with ``final.v``, ``final.def`` and the slow and fast extractions beside it. Revision B changes none of revision A's RTL or scripts, so ``make`` still rebuilds that database. The floorplan keeps the outline of the first freeze (``15af7b1``, release 1.0), 2360 x 1180 um, whatever area a later netlist needs, so that the pins, macro rows and grid stay where they were; the floorplan stage reports the height that the cells would need at 53% (``needed_die_height_um``).
 
 Measured
 --------
