@@ -390,3 +390,15 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - 28,615 final
      - passed the 0.6 ns check (slots 2 and 3: 0.783, 0.804)
      - this table; the die had grown to 2368 x 1184 um, so the outline goal, 157 pins and the grid moved, and ``clk`` skew read 713 ps (slot 1's record writer read side behind a 0.54 pF leaf net)
+   * - revision A with the boundary, outline held at 2360 x 1180 um
+     - ``966a610``
+     - final database (``make gds`` from an empty build folder, 12 threads, 7,843 s)
+     - +0.146 (-0.325 on the route's extraction; +0.121 and +0.102 after rounds 1 and 2)
+     - 0
+     - +0.049 (+0.066 at slow)
+     - 0
+     - not run when this row was written
+     -
+     - not counted yet
+     - not read yet on the final database (the last round's stage-6 check before its repair read 0.541 ns)
+     - flow figures from the stages' logs; the sign-off run, the own checks and revision B's ECO on this database were started and had not ended

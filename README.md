@@ -8,6 +8,8 @@ The picture is the final database of revision A, flow `15af7b1` (`make pictures`
 
 ## Status
 
+Revision A's netlist is frozen again at `966a610` (RTL `46a4f62`, with the late change's boundary; see Netlist freeze in the specification). `make gds` from an empty build folder at 12 threads rebuilt it to GDS on the held outline of 2360 x 1180 um: the flow's extraction gives setup +0.146 ns at slow (TNS 0) and hold +0.049 ns at fast, +0.066 ns at slow, with no slew or capacitance miss (runs table). Its sign-off run, its own checks and revision B's ECO on it had not ended when this was written, so revision A at `966a610` is **not yet signed off**, and release 1.1 is not made. The table below still gives release 1.0, revision A at `15af7b1`.
+
 Revision A is signed off. `make signoff` from a clean checkout with an empty build folder rebuilt every stage at the pinned 8 threads, from synthesis through placement, the clock trees, routing and three rounds of the timing ECO to GDS, and the full `signoff run` on that database gave `SIGNOFF PASS sbd: 29 passed` in both modes at the slow, typical and fast corners (`lock` not applicable in the clone, which has no lock folder beside it). Every own check passes on the same database. The figures below come from that run at commit `15af7b1` (`SIGNOFF_RECORD=1 make signoff`, recorded in `runs/signoff.csv`), unless a row names another run. Revision B, the late change, starts from this database (see Netlist freeze).
 
 | Target (specification) | Measured | Run |
