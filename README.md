@@ -69,11 +69,11 @@ The hand-off of each revision is made by `make views` (revision A, `build/flow/v
 
 ## Netlist freeze
 
-Revision A is frozen at commit `15af7b1`: its RTL (unchanged since `9c09a5a`) and its flow scripts. The database that revision B starts from is `build/flow/final.odb` as `make signoff` builds it at that commit, with `final.v`, `final.def` and the slow and fast extractions beside it. A stage reruns only when its inputs' content changes, so a clean checkout rebuilds the same database at 8 threads.
+Revision A is frozen again at commit `966a610`: its RTL (`46a4f62`, with the late change's boundary) and its flow scripts, with the outline held at 2360 x 1180 um so that pins, macro rows and grid stay where release 1.0 has them. The database that revision B starts from is `build/flow/final.odb` as `make gds` builds it at that commit, with `final.v`, `final.def` and the slow and fast extractions beside it. Stages run pinned at 12 threads. Release 1.0 (revision A at `15af7b1`, the first freeze) still builds from its commit.
 
 ## RTL freeze
 
-The RTL is frozen at `9c09a5a`. Its last change cleared each slot's field strobe through the slot's active flag, because `scripts/sram_inputs.tcl` found an asynchronous reset on a flop that selects the pattern memory's read. The full sign-off runs called for no further RTL change: their timing misses were long routed nets, not logic depth, and the timing ECO closed them. From now on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage with the bench.
+The RTL is frozen at `46a4f62`. After the first freeze (`9c09a5a`) it changed twice, each proved equal to the frozen function by `make boundary-proof`: `104d389` put the late change's boundary (`sbd_sync_step`) into the bit timing, because revision B's three attempts on the netlist of `15af7b1` missed the cell limit and setup (runs/eco_b.rst), and `46a4f62` formed the record writer's lost-count sums ahead of the drain's grant, after the first timing round of `104d389` read -0.371 ns on that path. From now on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage with the bench.
 
 ## Tools
 
