@@ -30,8 +30,13 @@ The late change's boundary added ``rtl/sbd_sync_step.v`` at ``104d389``, and the
      - 17 of 20
      - 94, 99, 108
      - 99.87%, 98.54%
+   * - ``46a4f62``, ``test=records`` extended
+     - 28 and 29 of 30
+     - 18 of 20
+     - 16, 26 (first run only), 99, 108
+     - 99.87%, 99.27%
 
-At ``46a4f62`` survivor 99 is ``s8_event_valid`` never reset (98 above, proof ``match_reset``) and 108 is ``second_valid`` stuck at 0 in ``busy`` (106 above, proof ``record_writer``). Survivor 94 is new: bit 11 of the kept sum for two dropped records stuck at 1. That sum is selected only when two records are dropped in one word, which needs a record in the word right after a word with two (a field and an END or ERROR). No protocol can give that within the stimulus limits, since a field needs at least one bit time after the previous record, and an END needs a select edge in another word, so the bench never drops two records at once, and branch coverage lists the same select (``rtl/sbd_record_writer.v`` line 102) as not taken. This is argued from the protocols and not proved. Before the change the same case went through a shared adder, which no mutant of that draw hit. The ``control`` score is therefore one below the 18 of 20 before the change, and the branch coverage 0.48 points below.
+At ``46a4f62`` survivor 99 is ``s8_event_valid`` never reset (98 above, proof ``match_reset``) and 108 is ``second_valid`` stuck at 0 in ``busy`` (106 above, proof ``record_writer``). Survivor 94 is new: bit 11 of the kept sum for two dropped records stuck at 1. That sum is selected only when two records are dropped at one edge, which needs a record in the word right after a word with two (a field and an END or ERROR) while the buffer is full or a LOST record is pending. The bench gave that pair of words only with room in the buffer, so it never dropped two records at once, and branch coverage listed the same select (``rtl/sbd_record_writer.v`` line 102) as not taken. Before the change the same case went through a shared adder, which no mutant of that draw hit. The ``control`` score was therefore one below the 18 of 20 before the change, and the branch coverage 0.48 points below. An extended ``test=records`` now catches it (see `Survivor 94`_).
 
 At ``104d389`` survivor 16 was ``test_mode`` inverted at the scan-enable pin of slot 0's pattern-memory clock gate. With that mutation the gate stays open in functional mode, so the pattern memory sees clock edges while its gate's enable (``read | write_valid | ~sweep_done``) is low. Its own enable ``A_MEN`` (``read | write_valid``) is then low too, and the kit's model does nothing on an edge without ``A_MEN``. At ``46a4f62`` the command set this mutant aside by its rule for RAM idle pins.
 
@@ -57,6 +62,11 @@ At ``104d389`` survivor 16 was ``test_mode`` inverted at the scan-enable pin of 
      - ``rtl/sbd_match.v`` line 143 (3)
      - ``s7_field_valid`` never reset
      - ``test=resets``: a reset across one clock edge in test mode
+     - caught
+   * - 94 (at ``46a4f62``)
+     - ``rtl/sbd_record_writer.v`` line 80 (3)
+     - bit 11 of ``lost_two`` stuck at 1
+     - ``test=records``: two records dropped at one edge with full buffers
      - caught
    * - 106
      - ``rtl/sbd_record_writer.v`` line 144 (0)
@@ -146,6 +156,23 @@ In functional mode the slots' reset is released on the second ``clk`` edge after
    ERROR cycle 133824: trigger or record after a short rst_n pulse
 
 Note that a pulse with no clock edge at all cannot be used. The original RTL then keeps ``fld_valid`` and ``word_valid``, which have no reset, and raises a trigger after the pulse too. The specification asks only that test mode open the clock gates and bypass the synchronizers, so a reset in test mode must span a clock edge.
+
+Survivor 94
+-----------
+
+I2C gives two records in one word followed by a record in the next within the protocol limits. A repeated START 2 or 3 samples after the ninth bit's SCL rise ends the byte's field and the transfer in one word, and a STOP 8 samples later writes an END in the next word, as the interface's Records section states. ``test=i2c`` sends this with room in the buffer, where the older END is kept and only the newer one is dropped. The other protocols cannot give it. Every UART and CAN field, END and ERROR falls at a sampled bit, and a slot samples one bit per word, so no word holds two records. SPI gives a field and an END in one word when select goes inactive after the last sampling edge, but select must then stay inactive and then active for 8 samples each, so the next END comes two words later at the earliest.
+
+``test=records`` now ends with two phases on all four slots, which decode one I2C bus while the stream is stopped:
+
+* 45 transactions of 6 records fill the drain queue with one record of each slot and each buffer with 256, and two repeated STARTs after the ninth bit follow. Each slot must keep 257 records and write one LOST record that counts the other 21.
+* A START and a STOP every 16 samples give 68,000 END records, and one repeated START after the ninth bit follows. Each slot must keep 257 records and write one LOST record with the saturated count 65535. This also takes the saturating selects of both sums (lines 81 and 82), which were not taken before.
+
+The original RTL passes every run of the bench. The bench built on a copy of the RTL with bit 11 of ``lost_two`` forced to 1 in every slot fails ``test=records`` with::
+
+   MISMATCH cycle 41385 record: expected valid 1 data 58000015, got valid 1 data 58000815
+   ERROR cycle 41400: slot 0 LOST record counts 2069, expected 21
+
+``signoff run signoff/sbd.toml --only lock,design,bench,coverage,mutants -j 2`` passed twice on the extended bench. Mutant 94 (slot 3) is caught by ``test=records`` in both, and ``control`` is 18 of 20 with survivors 99 and 108 as above. Lines are 99.87% (760 of 761) and branches 99.27% (409 of 412). The ``all`` score was 28 of 30 in the first run and 29 of 30 in the second. Mutant 16 (``test_mode`` at slot 0's pattern-memory gate, as at ``104d389``) survived both, and mutant 26 (``gap_return``, 25 above) the first, because the command neither set them aside nor proved them in those runs. Both runs shared the machine with a layout run, and whether that load kept the command's proofs from ending is not shown. The bench takes no part in those verdicts. An earlier run with only the first phase gave 30 of 30, with 16 set aside, and 18 of 20. The twelve runs take 5.3 s together, 1.2 s of it in ``test=records``.
 
 Survivor 98
 -----------

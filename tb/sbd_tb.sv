@@ -1223,6 +1223,26 @@ module sbd_tb;
         i2c_stop(p);
     endfunction
 
+    // Repeated START `delay` + 2 samples after the ninth bit's SCL rise, then a STOP 8 samples later. The word
+    // of the START gives a FIELD and an END, the next word the STOP's END.
+    static function void i2c_restart_stop(i2c_link_t p, int delay);
+      longint rise;
+      longint t;
+      i2c_start(p);
+      i2c_byte(p, 8'hA0, 0);
+      for (int b = 7; b >= 0; b--)
+        void'(i2c_bit(p, 8'h5A >> b));
+      i2c_align(p);
+      t = line_end(p.scl);
+      rise = i2c_bit(p, 1, int'((8 + delay - ((t + 1 + 2 * p.quarter) % 8)) % 8));
+      line_truncate(p.scl, rise);
+      line_truncate(p.sda, rise);
+      i2c_hold(p, 1, 1, 2 + delay);
+      i2c_hold(p, 1, 0, 8);
+      i2c_hold(p, 1, 1, 16);
+      i2c_idle(p, 24);
+    endfunction
+
     static function void i2c_idle(i2c_link_t p, int samples);
       i2c_align(p);
       i2c_hold(p, 1, 1, samples);
@@ -1906,6 +1926,41 @@ module sbd_tb;
       end
     endtask
 
+    // Check each slot's records from `first` on: 257 kept of `sent`, and one LOST record counting `lost`
+    static function void check_lost_records(int first, int sent, int lost);
+      int kept [SLOTS];
+      int lost_records [SLOTS];
+      int lost_total [SLOTS];
+      for (int i = 0; i < SLOTS; i++) begin
+        kept[i] = 0;
+        lost_records[i] = 0;
+        lost_total[i] = 0;
+      end
+
+      // Count the records of each slot
+      for (int k = first; k < record_log.size(); k++) begin
+        int slot;
+        slot = int'(record_log[k][31:29]);
+        if (slot >= SLOTS)
+          continue;
+        if (record_log[k][28:27] == KIND_LOST) begin
+          lost_records[slot]++;
+          lost_total[slot] += int'(record_log[k][15:0]);
+        end else begin
+          kept[slot]++;
+        end
+      end
+
+      // Compare with what was sent
+      for (int i = 0; i < SLOTS; i++) begin
+        progress($sformatf("slot %0d: %0d records sent, %0d kept, %0d LOST records counting %0d", i, sent, kept[i],
+                           lost_records[i], lost_total[i]));
+        check(kept[i] == 257, $sformatf("slot %0d kept %0d records with the stream stopped, expected 257", i, kept[i]));
+        check(lost_records[i] == 1, $sformatf("slot %0d wrote %0d LOST records, expected 1", i, lost_records[i]));
+        check(lost_total[i] == lost, $sformatf("slot %0d LOST record counts %0d, expected %0d", i, lost_total[i], lost));
+      end
+    endfunction
+
     // Record backpressure, buffer overflow and LOST records
     static task test_records();
       spi_link_t  p;
@@ -1915,6 +1970,8 @@ module sbd_tb;
       counts_t    base;
       counts_t    got;
       int         lost_seen;
+      int         records_before;
+      int         generated;
 
       reset_all();
       setup[0] = uart_setup(0, 16, 8, 8, 0, 0);
@@ -2041,6 +2098,69 @@ module sbd_tb;
         if ((record_log[k][28:27] == KIND_LOST) && (record_log[k][15:0] > 0))
           lost_seen++;
       check(lost_seen >= 2, "no LOST record with a count");
+
+      // Two records dropped at one edge
+      // Every slot decodes one I2C bus. With the stream stopped, the drain queue takes one record of each slot and
+      // each buffer 256, and every later record is dropped. The repeated START after the ninth bit then gives a
+      // FIELD and an END in one word and the STOP's END in the next, so two records are dropped at one commit edge.
+      progress("two records dropped at one edge with full buffers");
+      begin
+        bit [47:0] frames [SEGMENTS];
+
+        // Put every slot on the I2C bus
+        frames_clear(frames);
+        for (int i = 0; i < SLOTS; i++)
+          frames[i+1] = frame_config(0, 32'h0);
+        ring_transfer(frames);
+        for (int i = 0; i < SLOTS; i++)
+          setup[i] = i2c_setup(5, 6);
+        configure(4'b1111, 4'b1111, 0, 4'b1111);
+      end
+      ready_mode = READY_LOW;
+      records_before = record_log.size();
+      generated = 0;
+
+      // Fill the drain queue and the buffers
+      i2c_idle(q, 16);
+      for (int k = 0; k < 45; k++) begin
+        i2c_transaction(q, 8'hA0 + 2 * (k % 4), '{k, 8'h5A, 8'hC3, 8'h0F}, 1);
+        generated += 6;
+        i2c_idle(q, 12);
+      end
+
+      // Drop a FIELD and an END in one word and an END in the next
+      for (int k = 0; k < 2; k++) begin
+        i2c_restart_stop(q, k);
+        generated += 4;
+      end
+      wait_traffic_done();
+      for (int i = 0; i < SLOTS; i++)
+        check(u_model.lost_pending[i] == 1, $sformatf("slot %0d buffer did not overflow", i));
+      ready_mode = READY_HIGH;
+      wait_records_drained();
+      check_lost_records(records_before, generated, generated - 257);
+
+      // Saturated LOST count
+      // A START and a STOP 8 samples apart give one END every 16 samples, so the lost count reaches 65535 after
+      // about 131,000 words. The pair of drops at the end then finds the count saturated.
+      progress("LOST count saturation with full buffers");
+      ready_mode = READY_LOW;
+      records_before = record_log.size();
+      generated = 0;
+      for (int piece = 0; piece < 17; piece++) begin
+        for (int k = 0; k < 4000; k++) begin
+          i2c_hold(q, 1, 0, 8);
+          i2c_hold(q, 1, 1, 8);
+          generated++;
+        end
+        wait_traffic_done();
+      end
+      i2c_restart_stop(q, 0);
+      generated += 4;
+      wait_traffic_done();
+      ready_mode = READY_HIGH;
+      wait_records_drained();
+      check_lost_records(records_before, generated, 65535);
     endtask
 
     // Disable and enable in mid-frame with a hit in flight, enable on a busy
