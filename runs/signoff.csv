@@ -2,19 +2,19 @@ name,figure,value
 sbd,bench_trigger_latency,11
 sbd,bench_trigger_latency_spread,0
 sbd,bench_words_per_cycle,1
-sbd,cell_area_um2,646541
+sbd,cell_area_um2,651045
 sbd,core_area_um2,2.6307e+06
 sbd,die_area_um2,2.7848e+06
-sbd,excepted_endpoints,4858
+sbd,excepted_endpoints,4866
 sbd,exceptions,20
-sbd,hold_slack_ns,0.053736
+sbd,hold_slack_ns,0.049195
 sbd,max_delays_ns,67.272
 sbd,period_ns,7.272
-sbd,power_mw,43.3554
-sbd,setup_slack_ns,0.082093
-sbd,synth_cells,35025
-sbd,timed_endpoints,21748
-sbd,wire_length_um,2.4798e+06
+sbd,power_mw,42.6972
+sbd,setup_slack_ns,0.119584
+sbd,synth_cells,36259
+sbd,timed_endpoints,21752
+sbd,wire_length_um,2.47193e+06
 sbd_eco,bench_trigger_latency,11
 sbd_eco,bench_trigger_latency_spread,0
 sbd_eco,bench_words_per_cycle,1
