@@ -296,12 +296,12 @@ The plan of the late change in the specification (Revision B engineering change)
    * - E7
      - Nothing reserves or measures free sites beside stage 6.
      - serious
-     - Not reserved in revision A, whose flow is frozen. Legalization's displacement of each new cell is measured, and the ECO's verdict fails above 60 um. The run moved new cells 5.6 um on average and 79.2 um at worst, so this finding stays open.
+     - Not reserved in revision A, whose flow is frozen. Legalization's displacement of each new cell is measured, and the ECO's verdict fails above 60 um. On revision A of ``966a610`` the ECO moved new cells 7.4 um on average and 60.0 um at worst, within the limit. The earlier run on ``15af7b1`` moved them 79.2 um at worst.
      - ``revb.txt`` (``revb_displacement_*``)
    * - E8
      - New cells pushed tens of um away cost stage 6 its reserve.
      - serious
-     - Displacement is reported and limited as in E7, and each slot's stage-6 slack is reported before and after. Stage 6 misses setup in every slot (-0.626 to -1.286 ns), so this finding stays open.
+     - Displacement is reported and limited as in E7, and each slot's stage-6 slack is reported before and after. On revision A of ``966a610`` stage 6 of revision B keeps +0.210, +0.056, +0.212 and +0.129 ns in slots 0 to 3. The earlier attempts on ``15af7b1`` missed it in every slot.
      - ``revb.txt``, ``scripts/stage6_slack.tcl`` on revision B
    * - E9
      - Placing the clamp at the centroid of all its pins pulls it toward the ``sjw`` flops.
@@ -341,7 +341,7 @@ The plan of the late change in the specification (Revision B engineering change)
    * - E16
      - The 400 cells are not enough once repair, diodes and resized cells count.
      - serious
-     - Every new cell counts as added and every resized or moved cell of revision A as moved; ``revb.txt`` and ``scripts/check_frozen_b.tcl`` fail over 400. The limit is missed: 1,152 cells (E2).
+     - Every new cell counts as added and every resized or moved cell of revision A as moved; ``revb.txt`` and ``scripts/check_frozen_b.tcl`` fail over 400. On revision A of ``966a610`` the count is 378 added and 21 resized, 399 against 400. The attempts on ``15af7b1`` missed it (1,152 and 1,284 cells).
      - ``revb.txt``, ``scripts/check_frozen_b.tcl``
    * - E17
      - Repair may size or buffer the frozen clock tree.

@@ -53,7 +53,7 @@ The drops of the two levels add. A cell in the block sees the block's drop plus 
      - Measured
    * - ``sbd``, feed points to cells
      - 1.0% (12 mV)
-     - 0.22% on ``VDD`` (2.69 mV) and 0.28% on ``VSS`` (3.36 mV) at 43.36 mW, sign-off run of ``make signoff`` at ``15af7b1``
+     - revision A: 0.23% on ``VDD`` (2.77 mV) and 0.28% on ``VSS`` (3.34 mV) at 42.70 mW, full sign-off run of ``966a610``; revision B: 0.24% on ``VDD`` (2.82 mV) and 0.28% on ``VSS`` (3.33 mV) at 42.65 mW, full sign-off run of its database
    * - Chip grid, pads to feed points
      - 2.0% (24 mV)
      - not part of this block
@@ -84,7 +84,7 @@ The block has its own clock tree for each clock, which starts at the clock pin. 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The table gives the clock arrival at the block's registers, clock gates and SRAMs left out, from ``scripts/clock_report.tcl`` on revision A's final database (``build/flow/final.odb`` of flow ``15af7b1``) with its slow and fast extractions (``CHECK_SPEF=build/flow/final_CORNER.spef``). That run drives each clock pin with an ``sg13g2_buf_4``, as the constraints do, and it times the slow and fast corners only. Its means equal the clock arrivals of the sign-off run. The SRAM clock pins are clocked about 0.8 ns ahead of the registers.
+The table gives the clock arrival at the block's registers, clock gates and SRAMs left out, from ``scripts/clock_report.tcl`` on revision A's final database (``build/flow/final.odb`` of flow ``966a610``, the release 1.1 build) with its slow and fast extractions (``CHECK_SPEF=build/flow/final_CORNER.spef``). That run drives each clock pin with an ``sg13g2_buf_4``, as the constraints do, and it times the slow and fast corners only. Its means equal the clock arrivals of the sign-off run. The SRAM clock pins are clocked about 0.8 ns ahead of the registers.
 
 .. list-table::
    :header-rows: 1
@@ -96,26 +96,26 @@ The table gives the clock arrival at the block's registers, clock gates and SRAM
      - Mean (ns)
    * - ``clk``
      - slow
-     - 2.148
-     - 2.424
-     - 2.259
+     - 2.232
+     - 2.515
+     - 2.342
    * - ``clk``
      - fast
-     - 0.920
-     - 1.066
-     - 0.971
+     - 0.937
+     - 1.086
+     - 0.994
    * - ``ring_clk``
      - slow
-     - 2.052
-     - 2.133
-     - 2.066
+     - 2.085
+     - 2.278
+     - 2.160
    * - ``ring_clk``
      - fast
-     - 0.870
+     - 0.879
+     - 0.950
      - 0.906
-     - 0.883
 
-The ``clk`` pin carries 0.316 pF and ``ring_clk`` 0.101 pF, so the driver is a large part of these figures: the ``sg13g2_buf_4`` takes 0.39 ns at slow into ``clk``. The Liberty models count from the pin with a sharp edge instead, and give the mean register arrival on the extracted layout as the clock pin's clock tree path. ``make views`` on the same database measured these:
+The ``sg13g2_buf_4`` that drives each clock pin in that run is a large part of these figures, since it drives the pin's trunk wire as well as the pin. The Liberty models count from the pin with a sharp edge instead, and give the mean register arrival on the extracted layout as the clock pin's clock tree path. ``make views`` on the same database measured these:
 
 .. list-table::
    :header-rows: 1
@@ -125,15 +125,15 @@ The ``clk`` pin carries 0.316 pF and ``ring_clk`` 0.101 pF, so the driver is a l
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 2.105
-     - 1.339
-     - 0.920
+     - 2.038
+     - 1.302
+     - 0.897
    * - ``ring_clk``
-     - 1.738
-     - 1.129
-     - 0.796
+     - 1.790
+     - 1.158
+     - 0.812
 
-Revision B keeps revision A's clock tree. On its final database (``make eco-b`` at ``525f489``) the clock report gives ``clk`` 2.153 to 2.411 ns with a mean of 2.257 ns at slow and 0.922 to 1.062 ns with a mean of 0.970 ns at fast, and ``ring_clk`` 2.048 to 2.134 ns (mean 2.064 ns) and 0.869 to 0.908 ns (mean 0.883 ns). Its views carry 2.106, 1.340 and 0.920 ns for ``clk`` and 1.736, 1.128 and 0.796 ns for ``ring_clk`` at slow, typical and fast, within 2 ps of revision A's.
+Revision B keeps revision A's clock tree. On its final database (``make eco-b`` on revision A of ``966a610``) the clock report gives ``clk`` 2.220 to 2.507 ns with a mean of 2.333 ns at slow and 0.934 to 1.084 ns with a mean of 0.992 ns at fast, and ``ring_clk`` 2.088 to 2.279 ns (mean 2.162 ns) and 0.882 to 0.951 ns (mean 0.908 ns). Its views carry 2.037, 1.301 and 0.896 ns for ``clk`` and 1.792, 1.159 and 0.813 ns for ``ring_clk`` at slow, typical and fast, within 2 ps of revision A's, and its 736 compared arcs agree with flat timing within 0.3 ps.
 
 Budgets
 ~~~~~~~
@@ -271,7 +271,7 @@ Timing models
 
 Each model holds a clock-to-output arc for every output and the setup and hold of every input that a register captures, counted from the clock pin and including the block's own tree. The arcs leave out OCV derates, clock uncertainty and input drivers, which the top applies. Output delays are tabled against the load on the pin. With propagated clocks at the top, the chip's tree up to the pin adds to the arcs. With ideal clocks, STA places the block's registers at the clock's ideal latency and takes the clock tree path off every arc, so the figures hold when that latency stands for the registers' mean arrival, which is how the port budgets count.
 
-``make views-check`` (and ``make views-check-b``) times each corner's model in OpenSTA, once with propagated clocks and once with ideal clocks at the mean register arrival, against flat timing of the same database and extraction. It compares ``clk`` to ``trig_*``, ``rec_data`` and ``rec_valid``, ``ring_clk`` to ``ring_dout``, and the setup and hold of ``sample_data``, ``rec_ready``, ``ring_din`` and ``ring_upd``, each bit and edge on its own. It fails when any arc differs by more than 20 ps. On revision A of flow ``15af7b1`` all 736 compared arcs agree within 0.4 ps at every corner in both modes, for example ``clk`` to ``trig_valid`` at 10 fF, 2.673 ns at slow, 1.693 ns at typical and 1.149 ns at fast.
+``make views-check`` (and ``make views-check-b``) times each corner's model in OpenSTA, once with propagated clocks and once with ideal clocks at the mean register arrival, against flat timing of the same database and extraction. It compares ``clk`` to ``trig_*``, ``rec_data`` and ``rec_valid``, ``ring_clk`` to ``ring_dout``, and the setup and hold of ``sample_data``, ``rec_ready``, ``ring_din`` and ``ring_upd``, each bit and edge on its own. It fails when any arc differs by more than 20 ps. On revision A of flow ``966a610`` all 736 compared arcs agree within 0.4 ps at every corner in both modes, for example ``clk`` to ``trig_valid`` at 10 fF, 2.759 ns at slow, 1.744 ns at typical and 1.184 ns at fast.
 
 .. _Specification: specification.html
 .. _Interface and behaviour: interface.html

@@ -824,7 +824,7 @@ The netlist of revision A is frozen at commit ``966a610``, whose RTL (``46a4f62`
 Measured
 --------
 
-The die outline is the L of the floorplan: a bounding box of 2360 x 1180 um (2,784,800 um2, the outline goal) with a 944 x 590 um notch at the northeast corner, 2,227,840 um2 in all. The core follows it 20 um inside, 2,077,515 um2, and the utilization below is measured on it. The measured figures come from ``make signoff`` at ``15af7b1`` from a clean checkout (the full sign-off run on the final design, recorded in ``runs/signoff.csv``), and from the run records in ``runs/``.
+The die outline is the L of the floorplan: a bounding box of 2360 x 1180 um (2,784,800 um2, the outline goal) with a 944 x 590 um notch at the northeast corner, 2,227,840 um2 in all. The core follows it 20 um inside, 2,077,515 um2, and the utilization below is measured on it. The measured figures come from the build of release 1.1 (flow ``966a610``, rebuilt from an empty build folder, with the full sign-off run of each revision recorded in ``runs/signoff.csv``), and from the run records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -834,37 +834,37 @@ The die outline is the L of the floorplan: a bounding box of 2360 x 1180 um (2,7
      - Measured
    * - Standard cells, synthesized
      - 28,200
-     - 27,628
+     - 28,615 (buffers and ties aside)
    * - Die outline
      - 2360 x 1180 um, 944 x 590 um notch
      - 2360 x 1180 um, 944 x 590 um notch
    * - Utilization of the L-shaped core
      - 52.7%
-     - 53.11% after scan replacement by the floorplan stage's count, 59.18% on the final design
+     - 53.46% after scan replacement by the floorplan stage's count
    * - Stage 6 slack, revision A, slow corner
      - at least 0.6 ns
-     - 0.734, 0.734, 0.827 and 0.807 ns in slots 0 to 3 on the final design, met
+     - 0.772, 0.754, 0.879 and 0.743 ns in slots 0 to 3 on the final design, met
    * - Setup and hold slack
      - not negative
-     - setup +0.082 ns at the slow corner, hold +0.054 ns at the slow and the fast corner, met
+     - revision A: setup +0.120 ns at the slow corner, hold +0.049 ns at the fast corner; revision B: setup +0.056 ns, hold +0.049 ns; met
    * - Slew and capacitance limits
      - none over
      - none over, met
    * - Clock skew, extracted
      - 300 ps ``clk``, 400 ps ``ring_clk``
-     - ``clk`` 276 ps at slow and 146 ps at fast, ``ring_clk`` 81 and 36 ps, met
+     - ``clk`` 283 ps at slow and 149 ps at fast, ``ring_clk`` 193 and 71 ps, met
    * - Clock insertion, extracted, mean register arrival
      - about 1.8 ns at slow
-     - ``clk`` 2.259 ns at slow and 0.971 ns at fast, ``ring_clk`` 2.066 and 0.883 ns
+     - ``clk`` 2.342 ns at slow and 0.994 ns at fast, ``ring_clk`` 2.160 and 0.906 ns
    * - SRAM clock lead at slow
      - 0.8 +- 0.2 ns
-     - 0.721 to 0.940 ns, met
+     - 0.663 to 0.934 ns, met
    * - Revision B setup at slow, stage 6 with the clamp
      - not negative
-     - -0.143 ns (stage 6 -0.002, -0.143, -0.075 and -0.066 ns) after ``make eco-b`` at ``525f489``, missed
+     - +0.056 ns (stage 6 +0.210, +0.056, +0.212 and +0.129 ns in slots 0 to 3) after ``make eco-b`` on revision A of ``966a610``, met
    * - Revision B cells added or moved
      - at most 400
-     - 1,133 added and 151 resized, 1,284 in all, missed
+     - 378 added and 21 resized, 399 in all, met
 
 Revision B engineering change
 -----------------------------

@@ -326,8 +326,56 @@ The patch stage (``flow/scripts/revb_patch.tcl``) was tried on revision A's rout
 
 In the first run, the repair read revision A's extraction for every net, so a net that the edit gave new pins kept its old routed parasitics. Slot 0's worst path then ran through ``resync_ok[0]``, whose ``nor3_1`` in the decoder drove 270 um to the patch (0.067 pF, 1.17 ns) after a repair that had seen no miss. The stage now leaves those nets (574 changed, of which 278 were in the extraction) out of the extraction that it reads, so they take placement estimates, which brought stage 6 up by 0.4 to 0.6 ns. The other nets were already revision A's, and the extraction's setup miss of -0.365 ns on revision A's lost counters (described above under the specification's RTL freeze, fixed in ``46a4f62``) stayed.
 
+Revision B on revision A of 966a610
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-b`` ran on revision A's final database of ``966a610``, which ``make gds`` had rebuilt from an empty build folder in the same session (at 12 threads, as every stage of revision B). The patch stage, the two timing rounds and the GDS took 41 minutes, beside revision A's sign-off run. The edits found every port net of the four boundary modules, and the patch is the planned one: 66 gates and 8 flops per slot, 264 gates and 32 flops in all, which replace 160 cells of revision A's modules. The 32 flops joined 32 leaves of their slots' configuration gates. Legalization moved new cells 7.4 um on average and 60.0 um at worst.
+
+.. list-table:: Revision B on 966a610, flow extraction at slow and fast
+   :header-rows: 1
+
+   * - Figure
+     - Revision A (start)
+     - After the patch
+     - Round 1
+     - Round 2 (final)
+   * - Setup WNS, slow (ns)
+     - +0.120
+     - -0.252
+     - -0.026
+     - +0.056
+   * - Setup TNS, slow (ns)
+     - 0
+     - -6.781
+     - -0.040
+     - 0
+   * - Stage 6, slots 0 to 3 (ns)
+     - 0.772, 0.754, 0.879, 0.743
+     - -0.061, -0.252, +0.009, -0.106
+     - not split
+     - +0.210, +0.056, +0.212, +0.129
+   * - Hold WNS, fast (ns)
+     - +0.049
+     - +0.048
+     - +0.056
+     - +0.049
+   * - New cells, changed nets
+     -
+     - 365 added, 8 resized, 666 nets
+     - 7, 80
+     - 3, 19
+   * - Slew and capacitance misses
+     - 0, 0
+     - 0, 0
+     - 9, 0
+     - 0, 0
+
+The stage-6 figures of the final column are ``scripts/stage6_slack.tcl`` with ``CHECK_REVISION=b`` on ``build/flow_b/final.odb``, and those of the patch column the patch stage's own extraction. Stage 6 loses 0.53 to 0.70 ns between the revisions, within the 0.55 to 0.65 ns that the trial at placement predicted except in slot 1. ``scripts/check_frozen_b.tcl`` counts 378 cells added and 21 resized, 0 moved, 399 against the limit of 400 (160 removed): the patch's 296 cells, the buffers of the patch stage's repair and of the two rounds, 11 antenna diodes (8, 2 and 1 in the three global routes), and the cells that the repairs resized. The macros and the 36,721 supply shapes are where revision A has them.
+
 Failed or not checked
 ---------------------
+
+On ``966a610`` revision B meets every target that the flow and the project's own checks measure, with one cell to spare under the limit. The list below is of the earlier attempts on ``15af7b1`` (``525f489``):
 
 * Setup at slow: -0.143 ns after two rounds (stage 6 -0.002, -0.143, -0.075 and -0.066 ns). Three attempts missed it; a third round (-0.179 ns) and two repairs that reroute only their own nets (-0.166 and -0.176 ns) did not help.
 * The 400-cell limit: 1,133 added and 151 resized (1,284). The proved cut alone needs 892.

@@ -402,3 +402,27 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - not counted yet
      - not read yet on the final database (the last round's stage-6 check before its repair read 0.541 ns)
      - flow figures from the stages' logs; the sign-off run, the own checks and revision B's ECO on this database were started and had not ended
+   * - revision A with the boundary, rebuilt and signed off
+     - ``966a610``
+     - final database and GDS (``make gds`` from an empty build folder, 12 threads, 4,499 s), full sign-off run
+     - +0.120 (-0.350 on the route's extraction; +0.203 and +0.062 after rounds 1 and 2)
+     - 0
+     - +0.049 (+0.092 at slow)
+     - 0
+     - clean (``SIGNOFF PASS sbd: 30 passed``)
+     - 651,045
+     - 28,615 (``size``)
+     - 0.743 (0.772, 0.754, 0.879, 0.743)
+     - README Status, ``runs/signoff.csv``; the same commit gave the row above on another machine
+   * - revision B by ``make eco-b`` on revision A of ``966a610``
+     - ``46a4f62`` with ``eco/revision_b.patch``
+     - final database and GDS (patch, two timing rounds), full sign-off run
+     - +0.056 (-0.252 after the patch, -0.026 after round 1)
+     - 0
+     - +0.049 (+0.092 at slow)
+     - 0
+     - clean (``SIGNOFF FAIL`` only on a stale pending row, then the release run)
+     - 655,546
+     - 378 added, 21 resized (399 of 400)
+     - 0.056 (0.210, 0.056, 0.212, 0.129), against setup
+     - ``eco_b.rst``, README Status

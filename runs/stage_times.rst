@@ -1,42 +1,60 @@
 Stage times
 ===========
 
-Wall time of each stage of ``make signoff`` from a clean checkout with an empty build folder, at the pinned 8 threads, on flow ``15af7b1`` (``build/flow/reports/stage_times.txt``, written by the Makefile as each stage ends). The machine has 15 cores, and other runs of up to 9 threads shared it during the routing and ECO stages.
+Wall time of each stage of revision A from an empty build folder (``build/flow/reports/stage_times.txt``, written by the Makefile as each stage ends). The first column is ``make signoff`` on flow ``15af7b1`` at the pinned 8 threads, with other runs of up to 9 threads sharing the 15 cores during the routing and ECO stages. The second is ``make gds`` on flow ``966a610`` at the pinned 12 threads on 2026-12-22, beside a 2-job run of the bench and mutants, followed by the sign-off run beside ``make eco-b``.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Wall time (s)
+     - ``15af7b1``, 8 threads (s)
+     - ``966a610``, 12 threads (s)
    * - synthesis (ORFS)
      - 55
+     - 35
    * - floorplan, macros, pins, power grid
      - 4
+     - 3
    * - global placement
      - 193
+     - 79
    * - scan replacement and stitching
+     - 2
      - 2
    * - repair after placement
      - 63
+     - 36
    * - detailed placement
      - 34
+     - 21
    * - clock tree
      - 107
+     - 71
    * - repair after the tree
      - 57
+     - 35
    * - global route with repair and antennas
      - 487
+     - 223
    * - detailed route
      - 1,069
+     - 902
    * - timing ECO, round 1
      - 1,354
+     - 1,138
    * - timing ECO, round 2
      - 1,468
+     - 1,005
    * - timing ECO, round 3 (final)
      - 1,581
+     - 949
    * - GDS
      - 54
-   * - ``signoff run`` (8 jobs) and the own checks
-     - about 1,620
+     - about 60
+   * - ``signoff run`` and the own checks
+     - about 1,620 (8 jobs)
+     - about 1,705 (4 jobs, beside revision B's ECO), own checks 120
 
-The flow from synthesis to GDS took 6,528 s (1 h 49 min). The first run of round 1 was stopped after about 25 minutes, when the SRAM clock trim was added to the ECO rounds, and the stages from round 1 on were run again from the same routed database; the table gives the second run. The stages up to global route gave the same figures as a build of the same scripts in another folder earlier the same day, so the run repeats exactly at 8 threads.
+The flow of ``15af7b1`` from synthesis to GDS took 6,528 s (1 h 49 min). The first run of round 1 was stopped after about 25 minutes, when the SRAM clock trim was added to the ECO rounds, and the stages from round 1 on were run again from the same routed database; the table gives the second run. The stages up to global route gave the same figures as a build of the same scripts in another folder earlier the same day, so the run repeats exactly at 8 threads.
+
+The flow of ``966a610`` took 4,499 s of stages (1 h 15 min) to the final database. The same commit at the same 12 threads took 7,843 s on the machine of an earlier session, with routing at 1,858 s and the ECO rounds at 1,344 to 1,816 s, and its detailed routes came out different: the route's extraction read -0.325 ns there and -0.350 ns here, and the final round +0.146 and +0.120 ns. The stages repeat exactly only on one machine, so every figure of the README names its own run.

@@ -61,3 +61,5 @@ Not checked
 -----------
 
 The comparison reads the same extraction on both sides. That extraction leaves 595 drivers without parasitics, each on a net with no load (unloaded inverter outputs in the bit timing and unused SRAM read ports), so none of them is on a compared arc. The models assume a sharp edge at the clock pins, while the constraints drive them with an ``sg13g2_buf_4`` (0.39 ns at slow into ``clk``). The full ``make views-b``, which collects revision B's sign-off reports, needs the sign-off run of revision B in ``build/signoff/full_b``.
+
+On the databases of release 1.1 (flow ``966a610`` from an empty build folder, and ``make eco-b`` on it), ``make views views-check`` gave PASS at every corner, 736 arcs each, largest difference 0.4 ps at slow and 0.3 ps at typical and fast, with ``clk`` to ``trig_valid`` at 2.759, 1.744 and 1.184 ns and ``clk`` mean register arrivals of 2.038, 1.302 and 0.897 ns. ``make views-b views-check-b`` gave PASS at every corner, 736 arcs each, largest difference 0.3 ps. Each corner's model was written in an openroad session of its own. The pin order built from each final database equals ``doc/pin_order.csv`` (sign-off ``rebuilt`` on both revisions).

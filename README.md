@@ -4,68 +4,68 @@
 
 ![Final layout by slot](runs/layout_slots.png)
 
-The picture is the final database of revision A, flow `15af7b1` (`make pictures`, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface. `runs/congestion.png` shows the free tracks per layer after global route.
+The picture is the final database of revision A, flow `966a610` (`make pictures`, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface. `runs/layout_b.png` shows revision B with its patch cells marked, and `runs/congestion.png` the free tracks per layer after global route.
 
 ## Status
 
-Revision A's netlist is frozen again at `966a610` (RTL `46a4f62`, with the late change's boundary; see Netlist freeze in the specification). `make gds` from an empty build folder at 12 threads rebuilt it to GDS on the held outline of 2360 x 1180 um: the flow's extraction gives setup +0.146 ns at slow (TNS 0) and hold +0.049 ns at fast, +0.066 ns at slow, with no slew or capacitance miss (runs table). Its sign-off run, its own checks and revision B's ECO on it had not ended when this was written, so revision A at `966a610` is **not yet signed off**, and release 1.1 is not made. The table below still gives release 1.0, revision A at `15af7b1`.
+Release 1.1 holds both revisions, and both are signed off. The figures below come from one build made from an empty build folder on 2026-12-22, with the flow and RTL frozen at `966a610`. The checkout moved from `0aa7f66` to `d370fae` while it ran, by the bench change `038c0f7` (runs/mutants.rst) and the run records, none of which touches a flow or RTL file. The sign-off runs of revision A ran at `038c0f7` (`--record`) and `2cee283` (`--release`), those of revision B at `2cee283` and `d370fae`: `make gds` rebuilt revision A at the pinned 12 threads, `make eco-b` then made revision B on revision A's final database, and `signoff run --record` ran on each database beside the other's stages, followed by every own check of `scripts/signoff.sh` (runs/stage_times.rst). These are the stages and checks of `make signoff`, run as separate commands so that revision B's ECO overlapped revision A's sign-off run. The results:
 
-Revision A is signed off. `make signoff` from a clean checkout with an empty build folder rebuilt every stage at the pinned 8 threads, from synthesis through placement, the clock trees, routing and three rounds of the timing ECO to GDS, and the full `signoff run` on that database gave `SIGNOFF PASS sbd: 29 passed` in both modes at the slow, typical and fast corners (`lock` not applicable in the clone, which has no lock folder beside it). Every own check passes on the same database. The figures below come from that run at commit `15af7b1` (`SIGNOFF_RECORD=1 make signoff`, recorded in `runs/signoff.csv`), unless a row names another run. Revision B, the late change, starts from this database (see Netlist freeze).
+- revision A, `signoff run signoff/sbd.toml --record`: `SIGNOFF PASS sbd: 30 passed`; `--release`: `SIGNOFF PASS sbd: 31 passed`
+- revision B, `signoff run signoff/sbd_eco.toml --record`: `SIGNOFF FAIL sbd_eco: 30 passed; failed: slack`, whose one failed item was the stale row `sbd_eco:slack` of the earlier attempts in `signoff/pending` (nothing failed under it, and setup passed at every corner), so the rows were removed; `--release` after that: `SIGNOFF PASS sbd_eco: 32 passed`
+- own checks: 6 of 6 pass on revision A and 6 of 6 on revision B
 
-| Target (specification) | Measured | Run |
-|---|---|---|
-| Main clock 137.5 MHz at slow, 1.08 V, 125 C, with OCV | setup WNS +0.082 ns at slow, +1.794 ns at typical, +2.398 ns at fast; met | full sign-off run |
-| Hold at every corner | WNS +0.054 ns at slow, +0.082 ns at typical, +0.054 ns at fast, in both modes; met | same |
-| Slew, capacitance and fanout | no pin over a limit; worst slew 0.506 ns against 0.595 ns at an SRAM address pin | same |
-| Ring clock 50 MHz, asynchronous, crossings by listed schemes | met; `crossings` passes | same |
-| Stage-6 slack kept for revision B (at least 0.6 ns) | 0.734, 0.734, 0.827, 0.807 ns in slots 0 to 3; met | `scripts/stage6_slack.tcl` on `build/flow/final.odb` (in `make signoff`) |
-| Trigger latency at most 11 cycles, equal for every protocol and slot | 11 cycles, spread 0 | full sign-off run (`bench`, `goals`) |
-| One word per cycle in every slot | 1.0 words per cycle | same |
-| Starting utilization 53% | 53.11% by the floorplan stage's count after scan replacement; 54.27% counting every placed instance of `scan.odb`, 59.18% on the final design | `build/flow/reports/floorplan.txt`; `scripts/check_floorplan.tcl` |
-| Die outline, bounding box at most 2,784,800 um2 | 2360 x 1180 um (2,784,800 um2) with a 944 x 590 um notch at the northeast corner; core 20 um inside, 2,077,515 um2 | full sign-off run (`goals`) |
-| Static IR drop within 3% per rail | 0.22% on VDD (2.69 mV) and 0.28% on VSS (3.36 mV) at 43.36 mW, fed at the TopMetal1 straps' crossings with the chip's TopMetal2 stripes; the block's share is 1% (integration notes) | full sign-off run (`power`, `ir`) |
-| Routing, DRC, LVS, antennas | no router violation, DRC and LVS clean, no antenna violation | full sign-off run |
-| About 31,000 cells, SLOTS 3 to 5 | 27,628 cells at 4 slots after synthesis without ABC's buffers (35,025 with them) | `make synth`; runs/slots.rst |
-| Coverage 90% lines and branches | 99.87% lines, 99.02% branches | full sign-off run |
-| Mutants 85% of 30 and 70% of 20 | 29 of 30, 18 of 20; survivors 25, 98 and 106 argued by proofs (`make proofs`, runs/mutants.rst) | full sign-off run |
-| Gate-level bench, equivalence, RTL match | pass on the synthesized and the final netlists | full sign-off run |
-| Clock skew per domain (bounds 300 ps for `clk`, 400 ps for `ring_clk`, specification, Clock trees and scan) | `clk` 276 ps at slow, 146 ps at fast; `ring_clk` 81 and 36 ps; met | `scripts/clock_report.tcl` on `build/flow/final.odb` with its extraction; runs/clock_tree.rst |
-| SRAM clock lead 0.8 +- 0.2 ns at slow | 0.721 to 0.940 ns for all 12 clock pins; met | same |
-| Leaf buffers at most 6 sinks, free places for the late change | no leaf over 6; each slot keeps 21 free places on its configuration leaves (8 needed) and 75 to 208 on its stage-6 leaves (2 needed) | same |
-| Scan shift through every chain | 6 chains of 892, 891, 891, 891, 481 and 483 flops shift | `scripts/scan_shift.sh build/flow/final.odb` |
-| Timing models agree with flat timing | within 0.4 ps at every corner, against a 20 ps tolerance | `make views views-check` on the same database; runs/timing_model.rst |
+| Target (specification) | Revision A | Revision B | Run |
+|---|---|---|---|
+| Main clock 137.5 MHz at slow, 1.08 V, 125 C, with OCV | setup WNS +0.120 ns at slow, +1.830 ns at typical, +2.405 ns at fast; met | +0.056 ns at slow (slot 1's stage 6), +1.826 ns at typical, +2.406 ns at fast; met | full sign-off run of each revision |
+| Hold at every corner | +0.092 ns at slow, +0.099 ns at typical, +0.049 ns at fast, both modes; met | +0.092, +0.081, +0.049 ns; met | same |
+| Slew, capacitance and fanout | no pin over a limit; worst slew 0.496 ns against 0.595 ns at an SRAM data pin | no pin over a limit; worst slew 0.497 ns | same |
+| Ring clock 50 MHz, asynchronous, crossings by listed schemes | met; `crossings` passes | met | same |
+| Stage 6: revision A keeps at least 0.6 ns, revision B meets setup | 0.772, 0.754, 0.879, 0.743 ns in slots 0 to 3; met | +0.210, +0.056, +0.212, +0.129 ns; met | `scripts/stage6_slack.tcl` on each final database (`CHECK_REVISION=b` for B) |
+| Revision B: at most 400 cells added or moved | | 378 added, 21 resized, 0 moved: 399; met (160 removed) | `scripts/check_frozen_b.tcl` |
+| Revision B: patch at synthesis | | 66 gates and 8 flops per slot, 296 cells | `make eco-b-count`; `revb_edits.txt` of `make eco-b` |
+| Revision B: outline, pins, pin order, macros, grid, clock tree frozen | | `frozen` passes (32 new flops excepted), pin order held by `[[rebuilt]]`, 8 macros and 36,721 supply shapes unchanged | full sign-off run; `scripts/check_frozen_b.tcl` |
+| Trigger latency at most 11 cycles, equal for every protocol and slot | 11 cycles, spread 0 | 11, spread 0 | full sign-off run (`bench`, `goals`) |
+| One word per cycle in every slot | 1.0 words per cycle | 1.0 | same |
+| Starting utilization 53% | 53.46% by the floorplan stage's count after scan replacement; 54.63% counting every placed instance of `scan.odb` | revision A's floorplan | `build/flow/reports/floorplan.txt`; `scripts/check_floorplan.tcl` |
+| Die outline, bounding box at most 2,784,800 um2 | 2360 x 1180 um (2,784,800 um2) with a 944 x 590 um notch at the northeast corner; core 20 um inside, 2,077,515 um2 | the same | full sign-off run (`goals`) |
+| Static IR drop within 3% per rail | 0.23% on VDD (2.77 mV), 0.28% on VSS (3.34 mV) at 42.70 mW; the block's share is 1% (integration notes) | 0.24% (2.82 mV), 0.28% (3.33 mV) at 42.65 mW | full sign-off run (`power`, `ir`) |
+| Routing, DRC, LVS, antennas | no router violation, DRC and LVS clean, no antenna violation | the same | full sign-off run |
+| About 31,000 cells, SLOTS 3 to 5 | 28,615 cells at 4 slots, buffers and ties aside (`size`) | 23,747 by the same count of revision B's reference synthesis (`synth_b.v`) | full sign-off run; runs/slots.rst |
+| Coverage 90% lines and branches | 99.87% lines, 99.27% branches | 99.87%, 99.27% | full sign-off run |
+| Mutants 85% of 30 and 70% of 20 | 30 of 30, 18 of 20; survivors 99 and 108 | 28 of 30, 18 of 20; survivors 16, 26, 99 and 107 | full sign-off run; runs/mutants.rst |
+| Gate-level bench, equivalence, RTL match | pass on the synthesized and the final netlists | pass | full sign-off run |
+| Clock skew per domain (bounds 300 ps for `clk`, 400 ps for `ring_clk`) | `clk` 283 ps at slow, 149 ps at fast; `ring_clk` 193 and 71 ps; met | `clk` 287 and 150 ps, `ring_clk` 191 and 70 ps; met | `scripts/clock_report.tcl` on each final database with its extraction |
+| SRAM clock lead 0.8 +- 0.2 ns at slow | 0.663 to 0.934 ns for all 12 clock pins; met | 0.665 to 0.940 ns; met | same |
+| Leaf buffers at most 6 sinks, free places for the late change | no leaf over 6; 21 free places on each slot's configuration leaves (8 needed), 121 to 189 on its stage-6 leaves (2 needed) | 13 left on each slot's configuration leaves | same |
+| Scan shift through every chain | 6 chains of 892, 891, 891, 891, 481 and 483 flops shift | 900, 899, 899, 899, 481 and 483 | `scripts/scan_shift.sh` on each final database |
+| Four-state reset, SRAM inputs | pass | pass on the patched RTL and the final database | `tb/reset_x.sh` (`RESET_X_RTL` for B); `scripts/sram_inputs.tcl` |
+| Timing models agree with flat timing | 736 arcs within 0.4 ps at every corner, against a 20 ps tolerance | within 0.3 ps | `make views views-check`, `make views-b views-check-b`; runs/timing_model.rst |
 
-Closed: the RTL and its freeze, the testbench, coverage and mutant scores, the floorplan, scan, the clock trees and their bounds, routing, the timing ECO with its SRAM clock trim, the 0.6 ns of stage-6 slack kept for revision B, every check of `signoff`, and every own check. `signoff/pending` lists only revision B's misses.
+Closed: the RTL and its freeze, the testbench, coverage and mutant scores, the floorplan, scan, the clock trees and their bounds, routing, the timing ECO with its SRAM clock trim, revision A's stage-6 reserve, revision B's ECO within 400 cells with setup met, every check of `signoff` on both revisions, and every own check. `signoff/pending` is empty and has been removed.
 
 Open:
 
-- Mutant 98 is proved harmless only in functional mode outside a reset; its one extra slot-clock edge inside a reset is argued, not proved (runs/mutants.rst).
+- Revision B's cell count is 399 against 400, so the limit leaves no room for a further repair round on revision B.
+- Mutant 98 of the earlier draw (99 now) is proved harmless only in functional mode outside a reset; its one extra slot-clock edge inside a reset is argued, not proved (runs/mutants.rst). Revision B's draw leaves mutant 16 (`test_mode` at slot 0's pattern-memory clock gate), which is argued from the kit's model and not proved, and 26, which the project's proofs cover as 25.
 - The trunks to neighbouring regions run side by side from the hub, so they share only the hub, and OCV is charged on each as unshared path (runs/clock_tree.rst). The tree's cells stay movable by the later repairs.
-- Static IR rose from 0.14% to 0.28% with the new tree, and power from 40.73 to 43.36 mW; the worst VDD drop sits at the `clk` trunk's first buffer next to the west pin.
-- Revision B is not signed off: it misses setup by 0.143 ns and the 400-cell limit with 1,284 cells after three attempts (see Revision B).
-- `make signoff` builds and signs off revision B after revision A; its run in a clean checkout carried the build folder over, so no stage was rebuilt from an empty one for revision B.
+- Slot 3's record memory read clock (`B_CLK`) leads by 0.663 ns at slow in revision A and 0.665 ns in revision B, near the window's lower end of 0.6 ns.
+- The same commit at the same thread count gave other detailed routes on the machine of an earlier session (final setup +0.146 ns there, +0.120 ns here), so the stages repeat exactly only on one machine (runs/stage_times.rst).
+- DRC in both release runs passed with two notes of the command: the kit's extra rules were not run, because the design has over 10,000 cells, and density was not checked. No own check stands in for either.
+- `make signoff` as one command was not run from an empty build folder in this form; its stages and checks were run one by one as described above.
 
 ## Revision B
 
-Revision B (`eco/revision_b.patch`, the CAN resynchronization jump width) is made by `make eco-b` on revision A's final database of `15af7b1` and is **not signed off**. Its function is proved: the cut is proved register by register with Yosys, and the sign-off run of `signoff/sbd_eco.toml` passes every check but slack, with the pin order held to revision A's committed file by `[[rebuilt]]` (added after the run and passed alone by `--only rebuilt`): `signoff run signoff/sbd_eco.toml --record -j 8` on `build/flow_b/final.odb` of `525f489` gave `SIGNOFF OPEN sbd_eco (not signed off): 29 passed; open: slack`, recorded in `runs/signoff.csv`. The bench's directed runs of the clamp pass on both revisions. The figures below come from `make eco-b` at commit `525f489` (patch, then two rounds of revision A's timing ECO) and the runs named in each row.
+Revision B (`eco/revision_b.patch`, the CAN resynchronization jump width) is made by `make eco-b` on revision A's final database of `966a610` and is signed off. Revision A carries the late change's boundary (`sbd_sync_step`, one per slot, kept through synthesis), so the ECO replaces each slot's module with revision B's, mapped for speed with the jump-width flops and their write decode: 66 gates and 8 flops per slot. The patch stage then places, repairs and routes only what it touched, and two rounds of revision A's timing ECO follow with stage 6 held to setup. The flow's extraction read -0.252 ns after the patch, -0.026 ns after round 1 and +0.056 ns after round 2 (runs/eco_b.rst, with the picture `runs/layout_b.png`). The bench's directed runs of the clamp pass on both revisions.
 
-| Target | Revision B | Run |
-|---|---|---|
-| Setup at slow, stage 6 with the clamp (at least 0 ns; revision A keeps 0.6 ns for it) | -0.143 ns, TNS -1.26 ns, 34 stage-6 endpoints of 9,522 (19 in slot 1, 7 in slots 2 and 3 each, 1 in slot 0); stage 6 -0.002, -0.143, -0.075 and -0.066 ns in slots 0 to 3: **missed** | `make eco-b` extraction; `scripts/stage6_slack.tcl` with `CHECK_REVISION=b` |
-| At most 400 cells added or moved | 1,284 (1,133 added, 151 resized, 0 moved; 513 removed): **missed** | `make check-frozen-b` |
-| Hold, slew, capacitance | hold +0.053 ns at fast, +0.064 ns at slow, no pin over a limit | `make eco-b` extraction; sign-off run |
-| Frozen outline, pins, pin order, macros, grid, clock tree | `[frozen]` passes with the 32 new flops excepted; macros and grid unchanged; clock report passes (`clk` skew 258 / 141 ps at slow / fast, `ring_clk` 86 / 39 ps, SRAM leads 0.724 to 0.972 ns, 13 free places left per configuration gate) | sign-off run; `make check-frozen-b`; `scripts/clock_report.tcl` |
-| Scan shift with the new flops | 6 chains of 900, 899, 899, 899, 481 and 483 flops shift | `scripts/scan_shift.sh build/flow_b/final.odb` |
-| Timing models agree with flat timing | within 0.4 ps at every corner, against a 20 ps tolerance | `make views-b views-check-b` on the same database; runs/timing_model.rst |
-| Four-state reset, SRAM inputs | pass on the patched RTL and on the final database | `tb/reset_x.sh` with `RESET_X_RTL`; `scripts/sram_inputs.tcl` |
+Three earlier attempts on revision A of `15af7b1` missed both setup (-0.143 ns at best) and the cell limit (1,284 cells), because that netlist did not isolate the clamp: the patch had to rebuild revision A's count logic (runs/eco_b.rst).
 
-Three attempts missed setup (runs/eco_b.rst). The first mapped the planned cut and ran one timing round (-0.574 ns, 1,748 cells). The second compared the shift with the jump width from the registers instead of the late shift size (-1.123 ns after its patch, 1,423 patch gates), because the cut then had to rebuild more of revision A's count logic. The third keeps the first cut, places the patch by the centres of its nets, removes the delay lines of the patch's own repair and runs two rounds with stage 6 held to setup alone (-0.871, -0.260, -0.143 ns); a third round read -0.179 ns, and repairs that reroute only their own nets -0.166 and -0.176 ns. The cause is revision A's netlist: synthesis used the equality of revision A's stepped and direct counts, so the kept nets `step_count` and `stepped` do not isolate the clamp, the patch drives 33 stage-6 register inputs itself, after revision A's shift-size logic, and the patch alone is 860 gates and 32 flops against the 400-cell limit.
+## Release 1.1
+
+Release 1.1 is revision A and revision B as built from commit `d370fae`, tagged `release-1.1` on the commit that adds these documents, whose design and flow files equal `d370fae`'s. The figures are those of the Status table: `signoff run signoff/sbd.toml --release` gave `SIGNOFF PASS sbd: 31 passed` and `signoff run signoff/sbd_eco.toml --release` gave `SIGNOFF PASS sbd_eco: 32 passed`, each on the database named above. The hand-off of each revision is made by `make views` (revision A, `build/flow/views`) and `make views-b` (revision B, `build/flow_b/views`): the routed database and DEF, the GDS, the abstract LEF, a Liberty timing model per corner (slow, typical, fast), each written in a session of its own, the netlist, the SPEF per corner, a standalone SDC for each mode (`func`, `shift`), the pin order (`doc/pin_order.csv`, held by `[[rebuilt]]`) and the sign-off run's timing and IR reports (revision B's views of this release take them from its release run, `make views-b SIGNOFF_OUT_B=build/signoff/release_b`). `doc/integration.rst` gives the pin order, the insertion delay per clock and corner, the IR shares, the reset and clock needs, and the jump-width field that revision B adds at the ring.
 
 ## Release 1.0
 
-Release 1.0 is revision A at commit `15af7b1`, with the figures of the Status table: `signoff run signoff/sbd.toml --release` on the database that `make signoff` rebuilt from a clean checkout gave `SIGNOFF PASS sbd: 31 passed`. Revision B is not part of it, since it is not signed off (see Revision B and `signoff/pending`). `signoff run signoff/sbd_eco.toml --release -j 10` on revision B's database of `525f489` gave `SIGNOFF FAIL sbd_eco (not signed off): 30 passed; failed: slack` (setup -0.143 ns); in a release run a listed miss fails. Revision B's database was made by `make eco-b` in the main checkout at `525f489`, on revision A's database from the clean checkout. `make signoff` in the clean checkout at `f520d63`, with its build folder carried over, rebuilt nothing (every stage's signature held) and ran both sign-offs and every own check: `SIGNOFF PASS sbd: 30 passed` for revision A, `SIGNOFF OPEN sbd_eco (not signed off): 30 passed; open: slack` for revision B, and 12 own checks passed with revision B's stage 6 and cell count failing. That script then counted the OPEN verdict as a passed step, so it now passes a sign-off step only on SIGNOFF PASS.
-
-The hand-off of each revision is made by `make views` (revision A, `build/flow/views`) and `make views-b` (revision B, `build/flow_b/views`): the routed database and DEF, the GDS, the abstract LEF, a Liberty timing model per corner (slow, typical, fast), the netlist, the SPEF per corner, a standalone SDC for each mode (`func`, `shift`), the pin order (`doc/pin_order.csv`, held by `[[rebuilt]]`) and the sign-off run's timing and IR reports. `doc/integration.rst` gives the pin order, the insertion delay per clock and corner, the IR shares, the reset and clock needs, and the jump-width field that revision B adds at the ring.
+Release 1.0 is revision A at commit `15af7b1` (RTL `9c09a5a`): `make signoff` from a clean checkout with an empty build folder at 8 threads and `signoff run signoff/sbd.toml --release` gave `SIGNOFF PASS sbd: 31 passed`, with setup +0.082 ns and hold +0.054 ns. Its commit still builds it. Revision B was not part of it.
 
 ## Netlist freeze
 
