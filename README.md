@@ -51,7 +51,7 @@ Open:
 - Mutant 98 of the earlier draw (99 now) is proved harmless only in functional mode outside a reset; its one extra slot-clock edge inside a reset is argued, not proved (runs/mutants.rst). Revision B's draw leaves mutant 16 (`test_mode` at slot 0's pattern-memory clock gate), which is argued from the kit's model and not proved, and 26, which the project's proofs cover as 25.
 - The trunks to neighbouring regions run side by side from the hub, so they share only the hub, and OCV is charged on each as unshared path (runs/clock_tree.rst). The tree's cells stay movable by the later repairs.
 - Slot 3's record memory read clock (`B_CLK`) leads by 0.663 ns at slow in revision A and 0.665 ns in revision B, near the window's lower end of 0.6 ns.
-- The same commit at the same thread count gave other detailed routes on the machine of an earlier session (final setup +0.146 ns there, +0.120 ns here), so the stages repeat exactly only on one machine (runs/stage_times.rst).
+- The detailed route does not repeat exactly at a fixed thread count. The same commit at 12 threads gave +0.146 ns final setup on an earlier session's machine and +0.120 ns here, and a second build on this machine matched this one through global route but read -0.325 ns instead of -0.350 ns on the route's extraction (runs/stage_times.rst). Revision B's cell count, 399 of 400, therefore depends on the routed database that it starts from.
 - DRC in both release runs passed with two notes of the command: the kit's extra rules were not run, because the design has over 10,000 cells, and density was not checked. No own check stands in for either.
 - `make signoff` as one command was not run from an empty build folder in this form; its stages and checks were run one by one as described above.
 
