@@ -861,10 +861,10 @@ The die outline is the L of the floorplan: a bounding box of 2360 x 1180 um (2,7
      - 0.663 to 0.934 ns, met
    * - Revision B setup at slow, stage 6 with the clamp
      - not negative
-     - +0.056 ns (stage 6 +0.210, +0.056, +0.212 and +0.129 ns in slots 0 to 3) after ``make eco-b`` on revision A of ``966a610``, met
+     - +0.056 ns (stage 6 +0.210, +0.056, +0.212 and +0.129 ns in slots 0 to 3) after ``make eco-b`` on revision A of ``966a610``, met; a second build of the same commit gave -0.020 ns (run record *Revision B ECO*, Second build)
    * - Revision B cells added or moved
      - at most 400
-     - 378 added and 21 resized, 399 in all, met
+     - 378 added and 21 resized, 399 in all, met; 406 on the second build, missed
 
 Revision B engineering change
 -----------------------------

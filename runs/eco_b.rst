@@ -372,10 +372,36 @@ Revision B on revision A of 966a610
 
 The stage-6 figures of the final column are ``scripts/stage6_slack.tcl`` with ``CHECK_REVISION=b`` on ``build/flow_b/final.odb``, and those of the patch column the patch stage's own extraction. Stage 6 loses 0.53 to 0.70 ns between the revisions, within the 0.55 to 0.65 ns that the trial at placement predicted except in slot 1. ``scripts/check_frozen_b.tcl`` counts 378 cells added and 21 resized, 0 moved, 399 against the limit of 400 (160 removed): the patch's 296 cells, the buffers of the patch stage's repair and of the two rounds, 11 antenna diodes (8, 2 and 1 in the three global routes), and the cells that the repairs resized. The macros and the 36,721 supply shapes are where revision A has them.
 
+Second build
+~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of ``b39deab`` with an empty build folder, on the same machine at the same 12 threads, repeated revision A's figures through global route, and its detailed route then diverged (-0.325 against -0.350 ns on the route's extraction). Its revision A ended at +0.146 ns setup. ``make eco-b`` on that database gave:
+
+.. list-table:: Revision B on two builds of 966a610
+   :header-rows: 1
+
+   * - Figure
+     - Release build
+     - Second build
+   * - Setup after the patch, round 1, round 2 (ns)
+     - -0.252, -0.026, +0.056
+     - -0.309, -0.055, -0.020
+   * - Stage 6, slots 0 to 3, final (ns)
+     - +0.210, +0.056, +0.212, +0.129
+     - +0.216, +0.079, +0.180, -0.020
+   * - Cells added and resized (limit 400)
+     - 378 + 21 = 399
+     - 385 + 21 = 406
+   * - Worst legalization move of a new cell (limit 60 um)
+     - 60.0 um
+     - 79.2 um (the patch stage's verdict FAIL)
+
+The patch itself is the same on both (296 cells), so the spread comes from revision A's routed database: the repair buffers and diodes that the patch and the rounds add, and where legalization finds room for the new cells, follow the route. The ECO keeps no margin for that spread, so revision B's closure is a property of one database and not of the flow. A fix would need room in the cell budget (a smaller repair, or fewer repair buffers on the patch's own nets) and free sites beside stage 6 that do not depend on the route, and was not tried in this session.
+
 Failed or not checked
 ---------------------
 
-On ``966a610`` revision B meets every target that the flow and the project's own checks measure, with one cell to spare under the limit. The list below is of the earlier attempts on ``15af7b1`` (``525f489``):
+On the release build of ``966a610`` revision B meets every target that the flow and the project's own checks measure, with one cell to spare under the limit. On the second build it misses setup, the cell limit and the displacement limit (above). The list below is of the earlier attempts on ``15af7b1`` (``525f489``):
 
 * Setup at slow: -0.143 ns after two rounds (stage 6 -0.002, -0.143, -0.075 and -0.066 ns). Three attempts missed it; a third round (-0.179 ns) and two repairs that reroute only their own nets (-0.166 and -0.176 ns) did not help.
 * The 400-cell limit: 1,133 added and 151 resized (1,284). The proved cut alone needs 892.

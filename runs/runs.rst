@@ -426,3 +426,27 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - 378 added, 21 resized (399 of 400)
      - 0.056 (0.210, 0.056, 0.212, 0.129), against setup
      - ``eco_b.rst``, README Status
+   * - second build of revision A (``make signoff`` in a fresh clone of ``b39deab``)
+     - ``46a4f62``
+     - final database and GDS (12 threads)
+     - +0.146 (-0.325 on the route's extraction)
+     - 0
+     - +0.049 (+0.066 at slow)
+     - 0
+     - see README
+     -
+     -
+     - not read
+     - ``eco_b.rst`` (Second build); the flow's figures equal the release build's through global route
+   * - revision B on the second build
+     - ``46a4f62`` with ``eco/revision_b.patch``
+     - final database (patch stage verdict FAIL on a 79.2 um move)
+     - -0.020 (-0.309 after the patch, -0.055 after round 1)
+     - -0.020
+     - +0.049 (+0.065 at slow)
+     - 0
+     - see README
+     -
+     - 385 added, 21 resized (406 of 400)
+     - -0.020 (0.216, 0.079, 0.180, -0.020)
+     - ``eco_b.rst`` (Second build)

@@ -41,13 +41,15 @@ Release 1.1 holds both revisions, and both are signed off. The figures below com
 | Four-state reset, SRAM inputs | pass | pass on the patched RTL and the final database | `tb/reset_x.sh` (`RESET_X_RTL` for B); `scripts/sram_inputs.tcl` |
 | Timing models agree with flat timing | 736 arcs within 0.4 ps at every corner, against a 20 ps tolerance | within 0.3 ps | `make views views-check`, `make views-b views-check-b`; runs/timing_model.rst |
 
+A second build of the same flow does not reproduce revision B's closure. `make signoff` in a fresh clone of `b39deab` with an empty build folder (same machine, same 12 threads) gave revision A a different detailed route and a final setup of +0.146 ns (hold +0.049 ns), and `make eco-b` on that database ended with setup **-0.020 ns** (slot 3's stage 6), **406 cells** against 400 (385 added, 21 resized) and a new cell legalized 79.2 um from its place against the patch stage's 60 um limit. So the release 1.1 databases meet every target, but the ECO has no margin for the spread of revision A's detailed route: the flow as committed passes revision B on some builds and misses it on others (runs/eco_b.rst).
+
 Against release 1.0 (revision A at `15af7b1`), setup (+0.120 against +0.082 ns), stage 6 (0.743 against 0.734 ns at worst), power (42.70 against 43.36 mW) and the mutant and coverage scores are better. Four figures are worse, all within their bounds. Hold at fast is +0.049 ns against +0.054 ns, because the timing rounds repair hold to a margin of 0.05 ns and stop there. `clk` skew is 283 ps against 276 ps. `ring_clk` skew is 193 ps against 81 ps: the clock arrival of each `ring_clk` register at slow (read in an ad hoc openroad session on `build/flow/final.odb` with its slow extraction, not committed) puts slot 3's ring segment earliest at 2.19 ns and slot 2's segment, the global segment and the ring reset synchronizer latest at 2.35 to 2.39 ns, so the tree builder balanced the ring's branches across the L less closely in this build than in release 1.0's. Slot 3's record memory read clock leads by 0.663 ns against 0.721 ns before, and its cause was not looked into.
 
 Closed: the RTL and its freeze, the testbench, coverage and mutant scores, the floorplan, scan, the clock trees and their bounds, routing, the timing ECO with its SRAM clock trim, revision A's stage-6 reserve, revision B's ECO within 400 cells with setup met, every check of `signoff` on both revisions, and every own check. `signoff/pending` is empty and has been removed.
 
 Open:
 
-- Revision B's cell count is 399 against 400, so the limit leaves no room for a further repair round on revision B.
+- Revision B is not robust: its cell count is 399 against 400 on the release build, and a second build from an empty folder missed setup by 0.020 ns, the cell limit with 406 and the 60 um displacement limit with 79.2 um (see above). The release stands on the databases named here; a rebuild is not guaranteed to give them.
 - Mutant 98 of the earlier draw (99 now) is proved harmless only in functional mode outside a reset; its one extra slot-clock edge inside a reset is argued, not proved (runs/mutants.rst). Revision B's draw leaves mutant 16 (`test_mode` at slot 0's pattern-memory clock gate), which is argued from the kit's model and not proved, and 26, which the project's proofs cover as 25.
 - The trunks to neighbouring regions run side by side from the hub, so they share only the hub, and OCV is charged on each as unshared path (runs/clock_tree.rst). The tree's cells stay movable by the later repairs.
 - Slot 3's record memory read clock (`B_CLK`) leads by 0.663 ns at slow in revision A and 0.665 ns in revision B, near the window's lower end of 0.6 ns.
