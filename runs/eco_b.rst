@@ -396,6 +396,8 @@ Second build
      - 60.0 um
      - 79.2 um (the patch stage's verdict FAIL)
 
+``scripts/signoff.sh`` in that clone gave ``SIGNOFF PASS sbd: 30 passed`` with every own check of revision A, and ``SIGNOFF FAIL sbd_eco (not signed off): 30 passed; failed: slack`` with ``scripts/stage6_slack.tcl`` and ``scripts/check_frozen_b.tcl`` failing on revision B (11 steps passed, 3 failed).
+
 The patch itself is the same on both (296 cells), so the spread comes from revision A's routed database: the repair buffers and diodes that the patch and the rounds add, and where legalization finds room for the new cells, follow the route. The ECO keeps no margin for that spread, so revision B's closure is a property of one database and not of the flow. A fix would need room in the cell budget (a smaller repair, or fewer repair buffers on the patch's own nets) and free sites beside stage 6 that do not depend on the route, and was not tried in this session.
 
 Failed or not checked

@@ -41,7 +41,7 @@ Release 1.1 holds both revisions, and both are signed off. The figures below com
 | Four-state reset, SRAM inputs | pass | pass on the patched RTL and the final database | `tb/reset_x.sh` (`RESET_X_RTL` for B); `scripts/sram_inputs.tcl` |
 | Timing models agree with flat timing | 736 arcs within 0.4 ps at every corner, against a 20 ps tolerance | within 0.3 ps | `make views views-check`, `make views-b views-check-b`; runs/timing_model.rst |
 
-A second build of the same flow does not reproduce revision B's closure. `make signoff` in a fresh clone of `b39deab` with an empty build folder (same machine, same 12 threads) gave revision A a different detailed route and a final setup of +0.146 ns (hold +0.049 ns), and `make eco-b` on that database ended with setup **-0.020 ns** (slot 3's stage 6), **406 cells** against 400 (385 added, 21 resized) and a new cell legalized 79.2 um from its place against the patch stage's 60 um limit. So the release 1.1 databases meet every target, but the ECO has no margin for the spread of revision A's detailed route: the flow as committed passes revision B on some builds and misses it on others (runs/eco_b.rst).
+A second build of the same flow does not reproduce revision B's closure. `make signoff` in a fresh clone of `b39deab` with an empty build folder (same machine, same 12 threads) gave revision A a different detailed route and a final setup of +0.146 ns (hold +0.049 ns), and `make eco-b` on that database ended with setup **-0.020 ns** (slot 3's stage 6), **406 cells** against 400 (385 added, 21 resized) and a new cell legalized 79.2 um from its place against the patch stage's 60 um limit. That run's `scripts/signoff.sh` ended with 11 steps passed and 3 failed: `SIGNOFF PASS sbd: 30 passed` and every own check of revision A, but `SIGNOFF FAIL sbd_eco (not signed off): 30 passed; failed: slack` and revision B's stage-6 and cell-count checks. So the release 1.1 databases meet every target, but the ECO has no margin for the spread of revision A's detailed route: the flow as committed passes revision B on some builds and misses it on others (runs/eco_b.rst).
 
 Against release 1.0 (revision A at `15af7b1`), setup (+0.120 against +0.082 ns), stage 6 (0.743 against 0.734 ns at worst), power (42.70 against 43.36 mW) and the mutant and coverage scores are better. Four figures are worse, all within their bounds. Hold at fast is +0.049 ns against +0.054 ns, because the timing rounds repair hold to a margin of 0.05 ns and stop there. `clk` skew is 283 ps against 276 ps. `ring_clk` skew is 193 ps against 81 ps: the clock arrival of each `ring_clk` register at slow (read in an ad hoc openroad session on `build/flow/final.odb` with its slow extraction, not committed) puts slot 3's ring segment earliest at 2.19 ns and slot 2's segment, the global segment and the ring reset synchronizer latest at 2.35 to 2.39 ns, so the tree builder balanced the ring's branches across the L less closely in this build than in release 1.0's. Slot 3's record memory read clock leads by 0.663 ns against 0.721 ns before, and its cause was not looked into.
 
