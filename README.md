@@ -8,7 +8,7 @@ The picture is the final database of revision A, flow `966a610` (`make pictures`
 
 ## Status
 
-Release 1.1 holds both revisions, and both are signed off. The figures below come from one build made from an empty build folder on 2026-12-22, with the flow and RTL frozen at `966a610`. The checkout moved from `0aa7f66` to `d370fae` while it ran, by the bench change `038c0f7` (runs/mutants.rst) and the run records, none of which touches a flow or RTL file. The sign-off runs of revision A ran at `038c0f7` (`--record`) and `2cee283` (`--release`), those of revision B at `2cee283` and `d370fae`: `make gds` rebuilt revision A at the pinned 12 threads, `make eco-b` then made revision B on revision A's final database, and `signoff run --record` ran on each database beside the other's stages, followed by every own check of `scripts/signoff.sh` (runs/stage_times.rst). These are the stages and checks of `make signoff`, run as separate commands so that revision B's ECO overlapped revision A's sign-off run. The results:
+Release 1.1 holds both revisions, and the databases of its build are both signed off. A second build does not reproduce revision B's closure (below), so a rebuild of revision B is not assured to pass. The figures below come from one build made from an empty build folder on 2026-12-22, with the flow and RTL frozen at `966a610`. The checkout moved from `0aa7f66` to `d370fae` while it ran, by the bench change `038c0f7` (runs/mutants.rst) and the run records, none of which touches a flow or RTL file. The sign-off runs of revision A ran at `038c0f7` (`--record`) and `2cee283` (`--release`), those of revision B at `2cee283` and `d370fae`: `make gds` rebuilt revision A at the pinned 12 threads, `make eco-b` then made revision B on revision A's final database, and `signoff run --record` ran on each database beside the other's stages, followed by every own check of `scripts/signoff.sh` (runs/stage_times.rst). These are the stages and checks of `make signoff`, run as separate commands so that revision B's ECO overlapped revision A's sign-off run. The results:
 
 - revision A, `signoff run signoff/sbd.toml --record`: `SIGNOFF PASS sbd: 30 passed`; `--release`: `SIGNOFF PASS sbd: 31 passed`
 - revision B, `signoff run signoff/sbd_eco.toml --record`: `SIGNOFF FAIL sbd_eco: 30 passed; failed: slack`, whose one failed item was the stale row `sbd_eco:slack` of the earlier attempts in `signoff/pending` (nothing failed under it, and setup passed at every corner), so the rows were removed; `--release` after that: `SIGNOFF PASS sbd_eco: 32 passed`
