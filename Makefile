@@ -375,7 +375,7 @@ define revb_round
 	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(REVB_ROUND)/
 	ln -s $(abspath $(BUILD_B)) $(REVB_ROUND)/build/flow
 	cd $(REVB_ROUND) && ECO_IN=$(1) ECO_OUT=$(2) $(OPENROAD) flow/scripts/revb_round.tcl 2>&1 \
-	  | tee $(CURDIR)/$(BUILD_B)/logs/revb_$(2).log
+	  | tee $(abspath $(BUILD_B))/logs/revb_$(2).log
 	@test -s $@
 endef
 
@@ -384,6 +384,34 @@ $(BUILD_B)/round1.odb: $(BUILD_B)/revb_round1.sig $(BUILD_B)/patched.odb
 
 $(BUILD_B)/final.odb: $(BUILD_B)/revb_final.sig $(BUILD_B)/round1.odb
 	$(call revb_round,round1,final)
+	$(revb_extra_rounds)
+
+# Run up to two more rounds while the last one ends with a setup or hold miss on its own extraction
+# Each round routes every net again, and its extraction has read up to 0.157 ns worse than the repair's own
+# figure, so a round can end below zero after a repair that met its margin. The last round is kept as final.
+define revb_extra_rounds
+	@for extra in 1 2 0; do \
+	  setup=$$(sed -n 's/^final_extracted_wns_ns //p' $(BUILD_B)/reports/final.txt); \
+	  hold=$$(sed -n 's/^final_extracted_hold_wns_ns //p' $(BUILD_B)/reports/final.txt); \
+	  if [ -z "$$setup" ] || [ -z "$$hold" ]; then echo "revb: FAIL, no extracted slack in $(BUILD_B)/reports/final.txt"; exit 1; fi; \
+	  if awk -v setup=$$setup -v hold=$$hold 'BEGIN { exit !(setup >= 0 && hold >= 0) }'; then \
+	    echo "revb: setup $$setup ns, hold $$hold ns after the last round"; exit 0; fi; \
+	  if [ $$extra = 0 ]; then echo "revb: setup $$setup ns, hold $$hold ns after two extra rounds"; exit 0; fi; \
+	  echo "revb: setup $$setup ns, hold $$hold ns after the last round, extra round $$extra"; \
+	  for file in final.odb final.def final.v final_slow.spef final_fast.spef reports/final.txt; do \
+	    mv $(BUILD_B)/$$file $(BUILD_B)/$$(echo $$file | sed "s/final/extra$$extra/") || exit 1; done; \
+	  rm -rf $(REVB_ROUND) && mkdir -p $(REVB_ROUND)/build && \
+	  ln -s $(CURDIR)/flow $(CURDIR)/constraints $(REVB_ROUND)/ && ln -s $(abspath $(BUILD_B)) $(REVB_ROUND)/build/flow && \
+	  (cd $(REVB_ROUND) && ECO_IN=extra$$extra ECO_OUT=final $(OPENROAD) flow/scripts/revb_round.tcl 2>&1 \
+	    | tee $(abspath $(BUILD_B))/logs/revb_extra$$extra.log); \
+	  test -s $(BUILD_B)/final.odb && test -s $(BUILD_B)/reports/final.txt || { echo "revb: FAIL, extra round $$extra"; exit 1; }; \
+	done
+endef
+
+# Apply the extra rounds' rule to a finished revision B
+.PHONY: eco-b-extra
+eco-b-extra:
+	$(revb_extra_rounds)
 
 $(BUILD_B)/design.json: design.json $(REVB_SRC)/rtl/files.f
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \

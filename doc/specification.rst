@@ -902,16 +902,18 @@ The edits move the loads of each output port's net to the patch, connect the pat
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fill is taken out first, since it covers every free site. Gates that the change left without a load are removed, repeatedly, but never flops, ties, clock gates, diodes or gates that had no load in revision A already. Each new gate is then put at the centre of the placed pins that it joins, the ``sjw`` flops left out, so that the clamp stays beside stage 6. A chain of new gates placed this way leans towards the revision A cells at one end of it, so every new gate is then moved to the mean of the centres of its nets, new gates included and each net counted once, until the mean move is under 0.2 um. ``detailed_placement`` runs with every cell of revision A locked, and the ECO reports how far legalization took each new cell from its place (limit 60 um).
+The fill is taken out first, since it covers every free site. Gates that the change left without a load are removed, repeatedly, but never flops, ties, clock gates, diodes or gates that had no load in revision A already. They are removed before anything is placed, so that the sites that they free beside stage 6 take new cells. The ``sjw`` flops are placed next (below), and each new gate is then put at the centre of the placed pins that it joins, the ``sjw`` flops left out, so that the clamp stays beside stage 6. A chain of new gates placed this way leans towards the revision A cells at one end of it, so every new gate is then moved to the mean of the centres of its nets, new gates included and each net counted once, until the mean move is under 0.2 um. ``detailed_placement`` runs with every cell of revision A locked, and the ECO reports how far legalization took each new cell from its place (limit 60 um).
 
-Each ``sjw`` flop takes the reset net of a configuration register of its slot, joins the nearest leaf of its slot's configuration gate that drives fewer than 6 sinks, and is placed at the centre of that leaf's sinks. No leaf goes beyond 6, and a slot without a leaf with room stops the ECO with a message. Each new flop joins its slot's scan chain ahead of the chain flop nearest to it: it takes that flop's scan input after any hold buffer, and its scan enable, and that flop takes the new flop's output. No synchronizer stage is chosen.
+Each ``sjw`` flop joins a leaf of its slot's configuration gate that drives fewer than 6 sinks. Of the leaves that have a free stretch of row for the flop (16.8 um) within 30 um of their sinks' centre, it takes the one nearest to the revision A cells that the flop drives, and otherwise the leaf whose free stretch is nearest. The flop goes on that stretch before any gate is placed. A flop put at its leaf's centre lands among that leaf's flops, with no free stretch wide enough nearby, and legalization took one 79.2 um away in a second build of revision A. The ECO reports each flop's distance from its leaf's sinks' centre, with the same 60 um limit. No leaf goes beyond 6, and a slot without a leaf with room stops the ECO with a message.
+
+The flop's reset and scan enable are joined to the net of the same buffer tree (the configuration register's reset, ``scan_en``) that is nearest to the flop and has fewer than 8 loads. Most of the nets next to the flops already drive 8, the library's fanout limit, and joining them there made ``repair_design`` add 26 buffers in the first runs. Each new flop joins its slot's scan chain ahead of the chain flop nearest to it: it takes that flop's scan input after any hold buffer, and that flop takes the new flop's output. No synchronizer stage is chosen.
 
 Routing and repair
 ~~~~~~~~~~~~~~~~~~
 
 Every net of the clock trees and its driver are held with ``set_dont_touch`` before any repair. Repair runs on revision A's extraction and on placement estimates for the new nets, with no margin, so that it acts only on misses: ``repair_design``, then setup with ``repair_timing``, the removal of the delay lines that this setup repair strung (as in every repair stage of revision A), and hold. The new and resized cells are legalized again, the nets whose pins changed get new guides from the incremental global route, their wires are destroyed, and the detailed router routes them among the kept wires. Antennas are repaired in up to three rounds before fill, and the result is timed on its own extraction with the timing ECO's procedures.
 
-The routed patch then takes two rounds of revision A's timing ECO, each on the last one's extraction (``flow/scripts/revb_round.tcl``). Three things differ from revision A's rounds. The SRAM clock trim only reports, because the clock trees are frozen. Stage 6 is held to setup alone, since the 0.6 ns that revision A keeps there is for the clamp, which revision B has in. Setup is repaired under 0.03 ns instead of 0.15 ns, so that the rounds leave revision A's own paths alone.
+The routed patch then takes two rounds of revision A's timing ECO, each on the last one's extraction (``flow/scripts/revb_round.tcl``). Three things differ from revision A's rounds. The SRAM clock trim only reports, because the clock trees are frozen. Stage 6 is held to setup alone, since the 0.6 ns that revision A keeps there is for the clamp, which revision B has in. Setup is repaired under 0.10 ns instead of 0.15 ns, so that the rounds leave revision A's own paths (+0.120 ns at worst) mostly alone. Each round routes every net again, and the extraction after it read from 0.003 ns better to 0.092 ns worse than the repair's own figure in the builds of ``966a610``, so a smaller margin leaves the result to the route. If the last round still ends with a setup or hold miss on its own extraction, up to two more rounds run on it, and the last one is kept as the final database (``make eco-b-extra`` applies the same rule to a finished revision B).
 
 Cell budget
 ~~~~~~~~~~~

@@ -201,6 +201,39 @@ foreach flop [dict get $edits flop] {
 report_figure $report revb_patch_cells [llength $new_cells]
 report_figure $report revb_new_flops [llength $new_flops]
 
+# Sweep the gates that the change left without a load, until none is left
+# Flops, ties, clock gates, diodes and the gates that had no load in revision A already stay. The sweep runs
+# before anything is placed, so that the sites that it frees beside stage 6 take new cells.
+set removed {}
+while {1} {
+  set dead {}
+  foreach inst [dead_cells] {
+    if {![dict exists $dead_before [$inst getName]]} { lappend dead $inst }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    lappend removed [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend nets [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+    }
+  }
+}
+report_figure $report revb_cells_removed [llength $removed]
+set new_cells {}
+foreach name $new_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { lappend new_cells $inst }
+}
+set out [open $build_dir/reports/revb_removed.txt w]
+puts $out [join $removed "\n"]
+close $out
+global_connect
+
 # Place a cell's centre at a point
 proc place_at {inst x y} {
   set master [$inst getMaster]
@@ -261,7 +294,124 @@ proc leaves_of {gate} {
   return $leaves
 }
 
+# Free stretches of each row, from the cells of revision A and the hard blockages
+# A flop put at its leaf's centre lands among that leaf's flops, where legalization took one 79.2 um in a
+# second build of revision A. Each new flop goes instead to the nearest stretch of free sites that holds it.
+set site_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend site_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
+}
+set row_base [tcl::mathfunc::min {*}[lmap row $site_rows {lindex $row 1}]]
+set row_height [expr {[lindex $site_rows 0 3] - [lindex $site_rows 0 1]}]
+set taken [dict create]
+proc take {y x0 x1} {
+  dict lappend ::taken $y [list $x0 $x1]
+}
+proc take_box {box} {
+  set first [expr {max(0, ([$box yMin] - $::row_base) / $::row_height)}]
+  set last [expr {([$box yMax] - $::row_base - 1) / $::row_height}]
+  for {set index $first} {$index <= $last} {incr index} {
+    take [expr {$::row_base + $index * $::row_height}] [$box xMin] [$box xMax]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && [$inst isPlaced]} { take_box [$inst getBBox] }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { take_box [$blockage getBBox] }
+}
+
+# Find the free sites nearest a point that hold a cell of a given width
+proc free_place {width x y} {
+  set rows [lsort -real -index 0 [lmap row $::site_rows {
+    list [expr {abs(([lindex $row 1] + [lindex $row 3]) / 2.0 - $y)}] $row
+  }]]
+  set best ""
+  foreach entry $rows {
+    lassign $entry dy row
+    if {$best ne "" && $dy >= [lindex $best 0]} break
+    lassign $row x0 y0 x1 y1 site orient
+    set used [lsort -integer -index 0 [expr {[dict exists $::taken $y0] ? [dict get $::taken $y0] : {}}]]
+    set start $x0
+    foreach span [concat $used [list [list $x1 $x1]]] {
+      lassign $span from to
+      set left [expr {$x0 + int(ceil(($start - $x0) / double($site))) * $site}]
+      set right [expr {min($from, $x1)}]
+      if {$right - $left >= $width} {
+        set want [expr {$x0 + round(($x - $width / 2.0 - $x0) / double($site)) * $site}]
+        set at [expr {max($left, min($want, $left + (($right - $left - $width) / $site) * $site))}]
+        set cost [expr {$dy + abs($at + $width / 2.0 - $x)}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $at $y0 $orient] }
+      }
+      set start [expr {max($start, $to)}]
+    }
+  }
+  return $best
+}
+
+# Put a cell on the sites that free_place found, and mark them taken
+proc put_at {inst place} {
+  lassign $place cost at y0 orient
+  $inst setOrient $orient
+  $inst setLocation $at $y0
+  $inst setPlacementStatus PLACED
+  take $y0 $at [expr {$at + [[$inst getMaster] getWidth]}]
+}
+
+# A net of the same buffer tree as a given net, with room under the fanout limit and nearest a point
+# The new flops' reset and scan enable are joined where the tree has room, since joining them to their
+# neighbours' nets, most of which hold 8 loads, made repair add 26 buffers in the first runs.
+proc tree_nets {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  set nets {}
+  set stack [list $net]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend stack [[$inst findITerm X] getNet] }
+    }
+  }
+  return $nets
+}
+
+proc net_with_room {net term x y} {
+  set best ""
+  foreach candidate [tree_nets $net] {
+    set loads 0
+    set xs {}
+    set ys {}
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      if {[[$iterm getMTerm] getName] ne $term || ![[$iterm getInst] isPlaced]} continue
+      lassign [centre [$iterm getInst]] cx cy
+      lappend xs $cx
+      lappend ys $cy
+    }
+    if {![llength $xs] || $loads >= $::fanout_limit} continue
+    set distance [expr {abs([tcl::mathop::+ {*}$xs] / [llength $xs] - $x) + abs([tcl::mathop::+ {*}$ys] / [llength $ys] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
+  }
+  if {$best eq ""} { return $net }
+  return [lindex $best 0]
+}
+set fanout_limit 8
+
 set leaf_use [dict create]
+set leaf_free_um 30.0
+set leaf_distance_worst 0.0
 foreach entry $new_flops {
   lassign $entry inst sibling
   set gate [gate_of [[$sibling findITerm CLK] getNet]]
@@ -282,6 +432,8 @@ foreach entry $new_flops {
   } else {
     lassign [centre $sibling] sx sy
   }
+  # Take the leaf nearest those cells that has free sites for the flop within 30 um of its sinks' centre
+  set width [[$inst getMaster] getWidth]
   set best ""
   foreach {net sinks} [leaves_of $gate] {
     set count [expr {[llength $sinks] + ([dict exists $leaf_use $net] ? [dict get $leaf_use $net] : 0)}]
@@ -293,22 +445,39 @@ foreach entry $new_flops {
       set cx [expr {$cx + $x / [llength $sinks]}]
       set cy [expr {$cy + $y / [llength $sinks]}]
     }
+    set place [free_place $width $cx $cy]
+    if {$place eq ""} continue
+    set near [expr {[lindex $place 0] <= $leaf_free_um * $dbu}]
     set distance [expr {abs($cx - $sx) + abs($cy - $sy)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $net $distance $cx $cy]
+    set key [list [expr {!$near}] [expr {$near ? $distance : [lindex $place 0]}]]
+    if {$best eq "" || [lindex $key 0] < [lindex $best 0 0] ||
+        ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
+      set best [list $key $net $place $cx $cy]
     }
   }
   if {$best eq ""} {
     report_figure $report revb_no_leaf_for [$inst getName]
     error "no leaf of [$gate getName] has room for [$inst getName] within $leaf_sink_limit sinks"
   }
-  lassign $best net distance cx cy
+  lassign $best key net place cx cy
   [$inst findITerm CLK] connect $net
   dict incr leaf_use $net
-  place_at $inst $cx $cy
-  puts "revb: [$inst getName] on [$net getName]"
+  put_at $inst $place
+  lassign [centre $inst] fx fy
+  set leaf_distance [expr {(abs($fx - $cx) + abs($fy - $cy)) / double($dbu)}]
+  set leaf_distance_worst [expr {max($leaf_distance_worst, $leaf_distance)}]
+  puts "revb: [$inst getName] on [$net getName], [format %.1f $leaf_distance] um from its sinks' centre"
+
+  # Join the reset where its tree has room
+  set reset [[$inst findITerm RESET_B] getNet]
+  set reset_room [net_with_room $reset RESET_B $fx $fy]
+  if {$reset_room ne $reset} {
+    [$inst findITerm RESET_B] disconnect
+    [$inst findITerm RESET_B] connect $reset_room
+  }
 }
 report_figure $report revb_leaves_joined [dict size $leaf_use]
+report_figure $report revb_flop_leaf_distance_worst_um [format %.1f $leaf_distance_worst]
 
 # Join each new flop to its slot's chain ahead of the nearest chain flop
 # The new flop takes that flop's scan input as it stands, after any hold buffer, and its scan enable.
@@ -333,42 +502,10 @@ foreach entry $new_flops {
   set enable [[$next findITerm SCE] getNet]
   [$next findITerm SCD] disconnect
   [$inst findITerm SCD] connect $scan_in
-  [$inst findITerm SCE] connect $enable
+  [$inst findITerm SCE] connect [net_with_room $enable SCE $fx $fy]
   [$next findITerm SCD] connect [[$inst findITerm Q] getNet]
   puts "revb: [$inst getName] ahead of [$next getName] on chain $slot"
 }
-
-# Sweep the gates that the change left without a load, until none is left
-# Flops, ties, clock gates, diodes and the gates that had no load in revision A already stay.
-set removed {}
-while {1} {
-  set dead {}
-  foreach inst [dead_cells] {
-    if {![dict exists $dead_before [$inst getName]]} { lappend dead $inst }
-  }
-  if {![llength $dead]} break
-  foreach inst $dead {
-    lappend removed [$inst getName]
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend nets [$iterm getNet] }
-    }
-    odb::dbInst_destroy $inst
-    foreach net $nets {
-      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
-    }
-  }
-}
-report_figure $report revb_cells_removed [llength $removed]
-set new_cells {}
-foreach name $new_names {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} { lappend new_cells $inst }
-}
-set out [open $build_dir/reports/revb_removed.txt w]
-puts $out [join $removed "\n"]
-close $out
-global_connect
 
 # Put each new gate at the centre of the placed cells that it joins, and gates that join only new cells at
 # the centre of their neighbours
@@ -634,6 +771,10 @@ report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_c
 report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 
 set verdict PASS
+if {$leaf_distance_worst > $displacement_limit_um} {
+  puts "revb: FAIL, a new flop was placed [format %.1f $leaf_distance_worst] um from its leaf, against $displacement_limit_um um"
+  set verdict FAIL
+}
 if {$worst > $displacement_limit_um} {
   puts "revb: FAIL, a new cell was legalized [format %.1f $worst] um from its place, against $displacement_limit_um um"
   set verdict FAIL

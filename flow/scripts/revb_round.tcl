@@ -24,8 +24,9 @@ trace add variable ::stage6_required_ns write {apply {{args} {
 
 # Repair setup only on the paths that the change touched
 # Revision A's rounds repair every path under 0.15 ns, which would add cells on revision A's own paths (its
-# worst is +0.082 ns). Revision B's rounds repair under 0.03 ns.
-set revb_setup_margin_ns 0.03
+# worst is +0.120 ns). Revision B's rounds repair under 0.10 ns: each round routes every net again, and the
+# extraction that follows has read 0.003 ns better to 0.092 ns worse than the repair's own figure.
+set revb_setup_margin_ns 0.10
 trace add variable ::eco_setup_margin write {apply {{args} {
   set ::eco_setup_margin $::revb_setup_margin_ns
 }}}
