@@ -296,12 +296,12 @@ The plan of the late change in the specification (Revision B engineering change)
    * - E7
      - Nothing reserves or measures free sites beside stage 6.
      - serious
-     - Not reserved in revision A, whose flow is frozen. Legalization's displacement of each new cell is measured, and the ECO's verdict fails above 60 um. On revision A of ``966a610`` the ECO moved new cells 7.4 um on average and 60.0 um at worst, within the limit. The earlier run on ``15af7b1`` moved them 79.2 um at worst.
+     - Not reserved in revision A, whose flow is frozen. Legalization's displacement of each new cell is measured, and the ECO's verdict fails above 60 um. Since ``18eb4e0`` the dead gates are removed before anything is placed, and each ``sjw`` flop goes on free sites found from the rows near its leaf, its distance from the leaf's centre held to the same 60 um. On two builds of revision A of ``966a610`` new cells then moved 4.3 um on average and 19.1 um at worst, and the flops sit within 32.1 um of their leaves. Before that, flops placed at their leaves' centres moved 60.0 and 79.2 um on the same two builds.
      - ``revb.txt`` (``revb_displacement_*``)
    * - E8
      - New cells pushed tens of um away cost stage 6 its reserve.
      - serious
-     - Displacement is reported and limited as in E7, and each slot's stage-6 slack is reported before and after. On revision A of ``966a610`` stage 6 of revision B keeps +0.210, +0.056, +0.212 and +0.129 ns in slots 0 to 3. The earlier attempts on ``15af7b1`` missed it in every slot.
+     - Displacement is reported and limited as in E7, and each slot's stage-6 slack is reported before and after. On revision A of ``966a610`` (release build) stage 6 of revision B keeps +0.217, +0.032, +0.226 and +0.108 ns in slots 0 to 3, and +0.255, +0.083, +0.110 and +0.267 ns on a second build. The earlier attempts on ``15af7b1`` missed it in every slot.
      - ``revb.txt``, ``scripts/stage6_slack.tcl`` on revision B
    * - E9
      - Placing the clamp at the centroid of all its pins pulls it toward the ``sjw`` flops.
@@ -341,7 +341,7 @@ The plan of the late change in the specification (Revision B engineering change)
    * - E16
      - The 400 cells are not enough once repair, diodes and resized cells count.
      - serious
-     - Every new cell counts as added and every resized or moved cell of revision A as moved; ``revb.txt`` and ``scripts/check_frozen_b.tcl`` fail over 400. On revision A of ``966a610`` the count is 378 added and 21 resized, 399 against 400. The attempts on ``15af7b1`` missed it (1,152 and 1,284 cells).
+     - Every new cell counts as added and every resized or moved cell of revision A as moved; ``revb.txt`` and ``scripts/check_frozen_b.tcl`` fail over 400. On revision A of ``966a610`` the count is 354 added and 21 resized, 375 against 400, and 382 on a second build, since the new flops' reset and scan enable join nets with room and repair adds 28 fewer buffers. The attempts on ``15af7b1`` missed it (1,152 and 1,284 cells).
      - ``revb.txt``, ``scripts/check_frozen_b.tcl``
    * - E17
      - Repair may size or buffer the frozen clock tree.

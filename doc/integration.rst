@@ -53,7 +53,7 @@ The drops of the two levels add. A cell in the block sees the block's drop plus 
      - Measured
    * - ``sbd``, feed points to cells
      - 1.0% (12 mV)
-     - revision A: 0.23% on ``VDD`` (2.77 mV) and 0.28% on ``VSS`` (3.34 mV) at 42.70 mW, full sign-off run of ``966a610``; revision B: 0.24% on ``VDD`` (2.82 mV) and 0.28% on ``VSS`` (3.33 mV) at 42.65 mW, full sign-off run of its database
+     - revision A: 0.23% on ``VDD`` (2.77 mV) and 0.28% on ``VSS`` (3.34 mV) at 42.70 mW, full sign-off run of ``966a610``; revision B: 0.23% on ``VDD`` (2.82 mV) and 0.28% on ``VSS`` (3.34 mV) at 42.65 mW, full sign-off run of its database
    * - Chip grid, pads to feed points
      - 2.0% (24 mV)
      - not part of this block
@@ -133,7 +133,7 @@ The ``sg13g2_buf_4`` that drives each clock pin in that run is a large part of t
      - 1.158
      - 0.812
 
-Revision B keeps revision A's clock tree. On its final database (``make eco-b`` on revision A of ``966a610``) the clock report gives ``clk`` 2.220 to 2.507 ns with a mean of 2.333 ns at slow and 0.934 to 1.084 ns with a mean of 0.992 ns at fast, and ``ring_clk`` 2.088 to 2.279 ns (mean 2.162 ns) and 0.882 to 0.951 ns (mean 0.908 ns). Its views carry 2.037, 1.301 and 0.896 ns for ``clk`` and 1.792, 1.159 and 0.813 ns for ``ring_clk`` at slow, typical and fast, within 2 ps of revision A's, and its 736 compared arcs agree with flat timing within 0.3 ps.
+Revision B keeps revision A's clock tree. On its final database (``make eco-b`` of ``18eb4e0`` on revision A of ``966a610``) the clock report gives ``clk`` 2.230 to 2.504 ns with a mean of 2.341 ns at slow and 0.937 to 1.080 ns with a mean of 0.994 ns at fast, and ``ring_clk`` 2.089 to 2.280 ns (mean 2.163 ns) and 0.880 to 0.951 ns (mean 0.908 ns). Its views carry 2.037, 1.301 and 0.896 ns for ``clk`` and 1.792, 1.159 and 0.813 ns for ``ring_clk`` at slow, typical and fast, within 2 ps of revision A's, and its 736 compared arcs agree with flat timing within 0.3 ps.
 
 Budgets
 ~~~~~~~

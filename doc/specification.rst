@@ -824,7 +824,7 @@ The netlist of revision A is frozen at commit ``966a610``, whose RTL (``46a4f62`
 Measured
 --------
 
-The die outline is the L of the floorplan: a bounding box of 2360 x 1180 um (2,784,800 um2, the outline goal) with a 944 x 590 um notch at the northeast corner, 2,227,840 um2 in all. The core follows it 20 um inside, 2,077,515 um2, and the utilization below is measured on it. The measured figures come from the build of release 1.1 (flow ``966a610``, rebuilt from an empty build folder, with the full sign-off run of each revision recorded in ``runs/signoff.csv``), and from the run records in ``runs/``.
+The die outline is the L of the floorplan: a bounding box of 2360 x 1180 um (2,784,800 um2, the outline goal) with a 944 x 590 um notch at the northeast corner, 2,227,840 um2 in all. The core follows it 20 um inside, 2,077,515 um2, and the utilization below is measured on it. The measured figures come from the build of release 1.2 (revision A by flow ``966a610``, rebuilt from an empty build folder, and revision B by the ECO of ``18eb4e0`` on it, with the full sign-off run of each revision recorded in ``runs/signoff.csv``), and from the run records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -846,7 +846,7 @@ The die outline is the L of the floorplan: a bounding box of 2360 x 1180 um (2,7
      - 0.772, 0.754, 0.879 and 0.743 ns in slots 0 to 3 on the final design, met
    * - Setup and hold slack
      - not negative
-     - revision A: setup +0.120 ns at the slow corner, hold +0.049 ns at the fast corner; revision B: setup +0.056 ns, hold +0.049 ns; met
+     - revision A: setup +0.120 ns at the slow corner, hold +0.049 ns at the fast corner; revision B: setup +0.033 ns, hold +0.060 ns; met
    * - Slew and capacitance limits
      - none over
      - none over, met
@@ -861,10 +861,10 @@ The die outline is the L of the floorplan: a bounding box of 2360 x 1180 um (2,7
      - 0.663 to 0.934 ns, met
    * - Revision B setup at slow, stage 6 with the clamp
      - not negative
-     - +0.056 ns (stage 6 +0.210, +0.056, +0.212 and +0.129 ns in slots 0 to 3) after ``make eco-b`` on revision A of ``966a610``, met; a second build of the same commit gave -0.020 ns (run record *Revision B ECO*, Second build)
+     - +0.032 ns (stage 6 +0.217, +0.032, +0.226 and +0.108 ns in slots 0 to 3) after ``make eco-b`` of ``18eb4e0`` on revision A of ``966a610``, met; +0.083 ns on a second build of revision A (run record *Revision B ECO*, Closure on both builds)
    * - Revision B cells added or moved
      - at most 400
-     - 378 added and 21 resized, 399 in all, met; 406 on the second build, missed
+     - 354 added and 21 resized, 375 in all, met; 382 on the second build, met
 
 Revision B engineering change
 -----------------------------

@@ -398,7 +398,83 @@ Second build
 
 ``scripts/signoff.sh`` in that clone gave ``SIGNOFF PASS sbd: 30 passed`` with every own check of revision A, and ``SIGNOFF FAIL sbd_eco (not signed off): 30 passed; failed: slack`` with ``scripts/stage6_slack.tcl`` and ``scripts/check_frozen_b.tcl`` failing on revision B (11 steps passed, 3 failed).
 
-The patch itself is the same on both (296 cells), so the spread comes from revision A's routed database: the repair buffers and diodes that the patch and the rounds add, and where legalization finds room for the new cells, follow the route. The ECO keeps no margin for that spread, so revision B's closure is a property of one database and not of the flow. A fix would need room in the cell budget (a smaller repair, or fewer repair buffers on the patch's own nets) and free sites beside stage 6 that do not depend on the route, and was not tried in this session.
+The patch itself is the same on both (296 cells), so the spread comes from revision A's routed database: the repair buffers and diodes that the patch and the rounds add, and where legalization finds room for the new cells, follow the route. The ECO kept no margin for that spread, so revision B's closure was a property of one database and not of the flow. The next section gives the fix.
+
+Closure on both builds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The two builds were read side by side (``build/flow_b/reports/revb.txt`` and the databases of both). Three things, each independent of the route, set how close revision B came to its limits.
+
+* Every worst legalization move was an ``sjw`` flop. Each was put at the centre of its clock leaf's sinks, among that leaf's flops, where no stretch of free row holds a 16.8 um flop. In the second build, ``gen_slot[0].u_slot.sjw[6]`` went from (774, 857) to (716, 878), 79.2 um. The gates moved less than 25.2 um. The dead-gate sweep, which frees 160 cells' sites beside stage 6, also ran only after the flops had been placed.
+* 58 and 60 of the added cells were ``fanout`` buffers of ``repair_design``. About 30 sit on the ``sjw`` nets, which carry the moved ``step_count`` loads as well as the patch's and run to 9 to 13 loads against the library's limit of 8. The other 26 sat on the reset and ``scan_en`` trees: each slot's 8 new flops joined one reset net, that of ``bit_len[0]`` (in slot 0 it had 5 loads, so 13 after) and the scan enable net of their chain neighbour, most of which already drive 8.
+* The rounds repair setup under 0.03 ns on estimates for the nets that they change, and then route every net again. The extraction after a round read from 0.003 ns better to 0.092 ns worse than the repair's own figure (4 rounds on the two builds), so the margin did not cover the route.
+
+The fix (``18eb4e0``) keeps the patch and the rounds' method and changes only revision B's scripts. The sweep runs before anything is placed. Each flop goes on the nearest stretch of free sites that holds it, at the leaf nearest to its loads among those with such a stretch within 30 um of the leaf's centre, and the stage reports the flop's distance from that centre against the same 60 um limit. Its reset and scan enable join the nearest net of the same buffer tree with fewer than 8 loads. The rounds repair setup under 0.10 ns, and if the last round still ends with a setup or hold miss on its extraction, up to two more rounds run (neither build needed one). ``make eco-b`` then ran on both builds' revision A at once, 12 threads each, in about 50 minutes.
+
+.. list-table:: Revision B on two builds of 966a610, with the fix
+   :header-rows: 1
+
+   * - Figure
+     - Release build, before
+     - Release build, after
+     - Second build, before
+     - Second build, after
+   * - Worst legalization move, mean (limit 60 um)
+     - 60.0, 7.4 um
+     - 19.1, 4.3 um
+     - 79.2, 7.5 um
+     - 19.1, 4.3 um
+   * - Worst ``sjw`` flop from its leaf's centre (limit 60 um)
+     - not measured
+     - 32.1 um
+     - not measured
+     - 32.1 um
+   * - Cells after the patch stage (added, resized)
+     - 365, 8
+     - 337, 9
+     - 366, 7
+     - 340, 7
+   * - Setup after the patch (ns)
+     - -0.252
+     - -0.383
+     - -0.309
+     - -0.451
+   * - Round 1: repaired on estimates, extracted (ns)
+     - +0.051, -0.026
+     - +0.107, -0.050
+     - +0.037, -0.055
+     - +0.117, +0.037
+   * - Round 2: repaired on estimates, extracted (ns)
+     - +0.053, +0.056
+     - +0.109, +0.032
+     - +0.038, -0.020
+     - +0.104, +0.083
+   * - Stage 6, slots 0 to 3 (ns)
+     - +0.210, +0.056, +0.212, +0.129
+     - +0.217, +0.032, +0.226, +0.108
+     - +0.216, +0.079, +0.180, -0.020
+     - +0.255, +0.083, +0.110, +0.267
+   * - Hold at fast (ns)
+     - +0.049
+     - +0.060
+     - +0.049
+     - +0.051
+   * - Cells added and resized (limit 400)
+     - 378 + 21 = 399
+     - 354 + 21 = 375
+     - 385 + 21 = 406
+     - 364 + 18 = 382
+   * - ``fanout`` buffers, antenna diodes among them
+     - 58, 11
+     - 31, 10
+     - 60, 13
+     - 33, 14
+
+Stage 6 is ``scripts/stage6_slack.tcl`` with ``CHECK_REVISION=b``, the cells ``scripts/check_frozen_b.tcl``, and the other figures the stages' reports. Setup after the patch is worse than before on both builds: the worst path (slot 1, ``state[2]`` to ``ahead[20]``) is the same chain as before, with an ``sg13g2_nand3_1`` of the patch driving 66 to 70 fF across the 320 um between the boundary's inputs and the count logic, which the rounds then upsize and buffer. The fix did not aim at that stage, and the rounds closed it on both builds.
+
+``signoff run signoff/sbd_eco.toml`` gave ``SIGNOFF PASS sbd_eco: 31 passed`` on each build's revision B (``--record`` at ``18eb4e0`` on the release build, a plain run in the second build's clone). On both, ``scripts/stage6_slack.tcl``, ``scripts/check_frozen_b.tcl``, ``scripts/scan_shift.sh`` (900, 899, 899, 899, 481 and 483 flops), ``scripts/sram_inputs.tcl``, ``scripts/clock_report.tcl`` (``clk`` skew 274 and 285 ps at slow, SRAM leads 0.664 to 0.937 ns on the release build) and ``tb/reset_x.sh`` on the patched RTL pass.
+
+The release build ends with +0.032 ns in slot 1. Its round 1 read 0.157 ns worse on its extraction than on the repair's figure, the largest gap of the 8 rounds run on the two builds so far. A last round with such a gap would leave the final database about 0.05 ns short, and the extra rounds are there for that case. The cell count leaves 18 to 25 cells in hand, enough for about two more rounds at the 4 to 13 cells that each round added.
 
 Failed or not checked
 ---------------------

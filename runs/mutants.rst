@@ -45,6 +45,11 @@ The late change's boundary added ``rtl/sbd_sync_step.v`` at ``104d389``, and the
      - 18 of 20
      - 16, 26, 99, 107
      - 99.87%, 99.27%
+   * - revision B, full sign-off run of release 1.2
+     - 29 of 30
+     - 18 of 20
+     - 26, 99, 107
+     - 99.87%, 99.27%
 
 At ``46a4f62`` survivor 99 is ``s8_event_valid`` never reset (98 above, proof ``match_reset``) and 108 is ``second_valid`` stuck at 0 in ``busy`` (106 above, proof ``record_writer``). Survivor 94 is new: bit 11 of the kept sum for two dropped records stuck at 1. That sum is selected only when two records are dropped at one edge, which needs a record in the word right after a word with two (a field and an END or ERROR) while the buffer is full or a LOST record is pending. The bench gave that pair of words only with room in the buffer, so it never dropped two records at once, and branch coverage listed the same select (``rtl/sbd_record_writer.v`` line 102) as not taken. Before the change the same case went through a shared adder, which no mutant of that draw hit. The ``control`` score was therefore one below the 18 of 20 before the change, and the branch coverage 0.48 points below. An extended ``test=records`` now catches it (see `Survivor 94`_).
 
@@ -182,7 +187,7 @@ The original RTL passes every run of the bench. The bench built on a copy of the
    MISMATCH cycle 41385 record: expected valid 1 data 58000015, got valid 1 data 58000815
    ERROR cycle 41400: slot 0 LOST record counts 2069, expected 21
 
-``signoff run signoff/sbd.toml --only lock,design,bench,coverage,mutants -j 2`` passed twice on the extended bench. Mutant 94 (slot 3) is caught by ``test=records`` in both, and ``control`` is 18 of 20 with survivors 99 and 108 as above. Lines are 99.87% (760 of 761) and branches 99.27% (409 of 412). The ``all`` score was 28 of 30 in the first run and 29 of 30 in the second. Mutant 16 (``test_mode`` at slot 0's pattern-memory gate, as at ``104d389``) survived both, and mutant 26 (``gap_return``, 25 above) the first, because the command neither set them aside nor proved them in those runs. Both runs shared the machine with a layout run, and whether that load kept the command's proofs from ending is not shown. The bench takes no part in those verdicts. An earlier run with only the first phase gave 30 of 30, with 16 set aside, and 18 of 20. The twelve runs take 5.3 s together, 1.2 s of it in ``test=records``. The full sign-off run of revision A on the release build set 15 and 16 aside and gave 30 of 30. Revision B's draw left 16 and 26 as survivors: 26 is ``gap_return``, which the proofs cover as 25, and 16 is the pattern-memory gate's ``test_mode``, which is argued above from the kit's model and not proved.
+``signoff run signoff/sbd.toml --only lock,design,bench,coverage,mutants -j 2`` passed twice on the extended bench. Mutant 94 (slot 3) is caught by ``test=records`` in both, and ``control`` is 18 of 20 with survivors 99 and 108 as above. Lines are 99.87% (760 of 761) and branches 99.27% (409 of 412). The ``all`` score was 28 of 30 in the first run and 29 of 30 in the second. Mutant 16 (``test_mode`` at slot 0's pattern-memory gate, as at ``104d389``) survived both, and mutant 26 (``gap_return``, 25 above) the first, because the command neither set them aside nor proved them in those runs. Both runs shared the machine with a layout run, and whether that load kept the command's proofs from ending is not shown. The bench takes no part in those verdicts. An earlier run with only the first phase gave 30 of 30, with 16 set aside, and 18 of 20. The twelve runs take 5.3 s together, 1.2 s of it in ``test=records``. The full sign-off run of revision A on the release build set 15 and 16 aside and gave 30 of 30. Revision B's draw left 16 and 26 as survivors: 26 is ``gap_return``, which the proofs cover as 25, and 16 is the pattern-memory gate's ``test_mode``, which is argued above from the kit's model and not proved. In revision B's full sign-off run of release 1.2 (``18eb4e0``, on the same patched RTL and bench) the command set 15 and 16 aside by its rule and drew again, which left 26 as the only survivor of ``all`` (29 of 30); ``control`` kept 99 and 107.
 
 Survivor 98
 -----------

@@ -450,3 +450,27 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - 385 added, 21 resized (406 of 400)
      - -0.020 (0.216, 0.079, 0.180, -0.020)
      - ``eco_b.rst`` (Second build)
+   * - revision B by ``make eco-b`` of ``18eb4e0`` (flops on free sites, reset and scan enable with room, stage 6 to 0.10 ns) on revision A of ``966a610``
+     - ``46a4f62`` with ``eco/revision_b.patch``
+     - final database and GDS (patch, two timing rounds, no extra round), full sign-off run
+     - +0.032 (-0.383 after the patch, -0.050 after round 1)
+     - 0
+     - +0.060 (+0.106 at slow)
+     - 0
+     - clean (``SIGNOFF PASS sbd_eco: 31 passed``)
+     - 655,418
+     - 354 added, 21 resized (375 of 400)
+     - 0.032 (0.217, 0.032, 0.226, 0.108), against setup
+     - ``eco_b.rst`` (Closure on both builds), README Status
+   * - the same ECO on the second build's revision A
+     - ``46a4f62`` with ``eco/revision_b.patch``
+     - final database and GDS (no extra round), full sign-off run
+     - +0.083 (-0.451 after the patch, +0.037 after round 1)
+     - 0
+     - +0.051 (+0.087 at slow)
+     - 0
+     - clean (``SIGNOFF PASS sbd_eco: 31 passed``)
+     - 655,270
+     - 364 added, 18 resized (382 of 400)
+     - 0.083 (0.255, 0.083, 0.110, 0.267), against setup
+     - ``eco_b.rst`` (Closure on both builds)
