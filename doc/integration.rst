@@ -133,7 +133,7 @@ The ``sg13g2_buf_4`` that drives each clock pin in that run is a large part of t
      - 1.158
      - 0.812
 
-Revision B keeps revision A's clock tree. On its final database (``make eco-b`` of ``18eb4e0`` on revision A of ``966a610``) the clock report gives ``clk`` 2.230 to 2.504 ns with a mean of 2.341 ns at slow and 0.937 to 1.080 ns with a mean of 0.994 ns at fast, and ``ring_clk`` 2.089 to 2.280 ns (mean 2.163 ns) and 0.880 to 0.951 ns (mean 0.908 ns). Its views carry 2.037, 1.301 and 0.896 ns for ``clk`` and 1.792, 1.159 and 0.813 ns for ``ring_clk`` at slow, typical and fast, within 2 ps of revision A's, and its 736 compared arcs agree with flat timing within 0.3 ps.
+Revision B keeps revision A's clock tree. On its final database (``make eco-b`` of ``18eb4e0`` on revision A of ``966a610``) the clock report gives ``clk`` 2.230 to 2.504 ns with a mean of 2.341 ns at slow and 0.937 to 1.080 ns with a mean of 0.994 ns at fast, and ``ring_clk`` 2.089 to 2.280 ns (mean 2.163 ns) and 0.880 to 0.951 ns (mean 0.908 ns). Its views carry 2.040, 1.303 and 0.898 ns for ``clk`` and 1.791, 1.159 and 0.814 ns for ``ring_clk`` at slow, typical and fast, within 2 ps of revision A's, and its 736 compared arcs agree with flat timing within 0.3 ps.
 
 Budgets
 ~~~~~~~

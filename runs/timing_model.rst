@@ -57,6 +57,8 @@ On the rebuilt database of flow ``15af7b1`` (new clock tree), ``make views views
 
 On revision B's final database (``make eco-b`` on ``15af7b1``), ``make views-check-b`` gave PASS at every corner, 736 arcs each, largest difference 0.4 ps at slow and 0.3 ps at typical and fast. On the database of ``make eco-b`` at ``525f489``, ``make views-b`` wrote every view from that database and its sign-off run in ``build/signoff/full_b``, and ``make views-check-b`` gave PASS at every corner, 736 arcs each, largest difference 0.4 ps at slow, 0.2 ps at typical and 0.3 ps at fast.
 
+On revision B of release 1.2 (``make eco-b`` of ``18eb4e0`` on revision A of ``966a610``), ``make views-b SIGNOFF_OUT_B=build/signoff/release_b`` wrote every view from that database and its release run, and ``make views-check-b`` gave PASS at every corner, 736 arcs each, largest difference 0.3 ps at every corner. The ``clk`` pin carries 2.040, 1.303 and 0.898 ns and ``ring_clk`` 1.791, 1.159 and 0.814 ns at slow, typical and fast.
+
 Not checked
 -----------
 

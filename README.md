@@ -8,64 +8,70 @@ The picture is the final database of revision A, flow `966a610` (`make pictures`
 
 ## Status
 
-Release 1.1 holds both revisions, and the databases of its build are both signed off. A second build does not reproduce revision B's closure (below), so a rebuild of revision B is not assured to pass. The figures below come from one build made from an empty build folder on 2026-12-22, with the flow and RTL frozen at `966a610`. The checkout moved from `0aa7f66` to `d370fae` while it ran, by the bench change `038c0f7` (runs/mutants.rst) and the run records, none of which touches a flow or RTL file. The sign-off runs of revision A ran at `038c0f7` (`--record`) and `2cee283` (`--release`), those of revision B at `2cee283` and `d370fae`: `make gds` rebuilt revision A at the pinned 12 threads, `make eco-b` then made revision B on revision A's final database, and `signoff run --record` ran on each database beside the other's stages, followed by every own check of `scripts/signoff.sh` (runs/stage_times.rst). These are the stages and checks of `make signoff`, run as separate commands so that revision B's ECO overlapped revision A's sign-off run. The results:
+Release 1.2 holds both revisions, and both are signed off: revision A as built for release 1.1 (flow `966a610`, RTL `46a4f62`, the same database), and revision B made again on that database by the ECO of `18eb4e0`. The ECO now places its new flops on free sites by their clock leaves, joins their reset and scan enable where those trees have room, repairs stage 6 to 0.10 ns, and runs up to two more timing rounds if the last one ends with a miss. Revision B's closure then held on both builds of revision A that exist, the one whose figures are below and a second build of the same commit, on which the earlier ECO had failed (runs/eco_b.rst, Closure on both builds).
+
+Revision A was rebuilt by `make gds` from an empty build folder at the pinned 12 threads on 2026-12-22 (runs/stage_times.rst). Its sign-off run ran at `038c0f7` (`--record`) and again on the files of `42471a0` (`--release`); no flow or RTL file of revision A changed after `966a610`. Revision B was made by `make eco-b` at `18eb4e0` on that database, and its sign-off runs ran at `18eb4e0` (`--record`) and on the files of `42471a0` (`--release`), followed by every own check of `scripts/signoff.sh` run one by one. The results:
 
 - revision A, `signoff run signoff/sbd.toml --record`: `SIGNOFF PASS sbd: 30 passed`; `--release`: `SIGNOFF PASS sbd: 31 passed`
-- revision B, `signoff run signoff/sbd_eco.toml --record`: `SIGNOFF FAIL sbd_eco: 30 passed; failed: slack`, whose one failed item was the stale row `sbd_eco:slack` of the earlier attempts in `signoff/pending` (nothing failed under it, and setup passed at every corner), so the rows were removed; `--release` after that: `SIGNOFF PASS sbd_eco: 32 passed`
+- revision B, `signoff run signoff/sbd_eco.toml --record`: `SIGNOFF PASS sbd_eco: 31 passed`; `--release`: `SIGNOFF PASS sbd_eco: 32 passed`
 - own checks: 6 of 6 pass on revision A and 6 of 6 on revision B
 
 | Target (specification) | Revision A | Revision B | Run |
 |---|---|---|---|
-| Main clock 137.5 MHz at slow, 1.08 V, 125 C, with OCV | setup WNS +0.120 ns at slow, +1.830 ns at typical, +2.405 ns at fast; met | +0.056 ns at slow (slot 1's stage 6), +1.826 ns at typical, +2.406 ns at fast; met | full sign-off run of each revision |
-| Hold at every corner | +0.092 ns at slow, +0.099 ns at typical, +0.049 ns at fast, both modes; met | +0.092, +0.081, +0.049 ns; met | same |
-| Slew, capacitance and fanout | no pin over a limit; worst slew 0.496 ns against 0.595 ns at an SRAM data pin | no pin over a limit; worst slew 0.497 ns | same |
+| Main clock 137.5 MHz at slow, 1.08 V, 125 C, with OCV | setup WNS +0.120 ns at slow, +1.830 ns at typical, +2.405 ns at fast; met | +0.033 ns at slow (slot 1's stage 6), +1.830 ns at typical, +2.406 ns at fast; met | full sign-off run of each revision |
+| Hold at every corner | +0.092 ns at slow, +0.099 ns at typical, +0.049 ns at fast, both modes; met | +0.106, +0.094, +0.060 ns; met | same |
+| Slew, capacitance and fanout | no pin over a limit; worst slew 0.496 ns against 0.595 ns at an SRAM data pin | no pin over a limit; worst slew 0.496 ns | same |
 | Ring clock 50 MHz, asynchronous, crossings by listed schemes | met; `crossings` passes | met | same |
-| Stage 6: revision A keeps at least 0.6 ns, revision B meets setup | 0.772, 0.754, 0.879, 0.743 ns in slots 0 to 3; met | +0.210, +0.056, +0.212, +0.129 ns; met | `scripts/stage6_slack.tcl` on each final database (`CHECK_REVISION=b` for B) |
-| Revision B: at most 400 cells added or moved | | 378 added, 21 resized, 0 moved: 399; met (160 removed) | `scripts/check_frozen_b.tcl` |
+| Stage 6: revision A keeps at least 0.6 ns, revision B meets setup | 0.772, 0.754, 0.879, 0.743 ns in slots 0 to 3; met | +0.217, +0.032, +0.226, +0.108 ns; met | `scripts/stage6_slack.tcl` on each final database (`CHECK_REVISION=b` for B) |
+| Revision B: at most 400 cells added or moved | | 354 added, 21 resized, 0 moved: 375; met (160 removed) | `scripts/check_frozen_b.tcl` |
 | Revision B: patch at synthesis | | 66 gates and 8 flops per slot, 296 cells | `make eco-b-count`; `revb_edits.txt` of `make eco-b` |
 | Revision B: outline, pins, pin order, macros, grid, clock tree frozen | | `frozen` passes (32 new flops excepted), pin order held by `[[rebuilt]]`, 8 macros and 36,721 supply shapes unchanged | full sign-off run; `scripts/check_frozen_b.tcl` |
 | Trigger latency at most 11 cycles, equal for every protocol and slot | 11 cycles, spread 0 | 11, spread 0 | full sign-off run (`bench`, `goals`) |
 | One word per cycle in every slot | 1.0 words per cycle | 1.0 | same |
 | Starting utilization 53% | 53.46% by the floorplan stage's count after scan replacement; 54.63% counting every placed instance of `scan.odb` | revision A's floorplan | `build/flow/reports/floorplan.txt`; `scripts/check_floorplan.tcl` |
 | Die outline, bounding box at most 2,784,800 um2 | 2360 x 1180 um (2,784,800 um2) with a 944 x 590 um notch at the northeast corner; core 20 um inside, 2,077,515 um2 | the same | full sign-off run (`goals`) |
-| Static IR drop within 3% per rail | 0.23% on VDD (2.77 mV), 0.28% on VSS (3.34 mV) at 42.70 mW; the block's share is 1% (integration notes) | 0.24% (2.82 mV), 0.28% (3.33 mV) at 42.65 mW | full sign-off run (`power`, `ir`) |
+| Static IR drop within 3% per rail | 0.23% on VDD (2.77 mV), 0.28% on VSS (3.34 mV) at 42.70 mW; the block's share is 1% (integration notes) | 0.23% (2.82 mV), 0.28% (3.34 mV) at 42.65 mW | full sign-off run (`power`, `ir`) |
 | Routing, DRC, LVS, antennas | no router violation, DRC and LVS clean, no antenna violation | the same | full sign-off run |
 | About 31,000 cells, SLOTS 3 to 5 | 28,615 cells at 4 slots, buffers and ties aside (`size`) | 23,747 by the same count of revision B's reference synthesis (`synth_b.v`) | full sign-off run; runs/slots.rst |
 | Coverage 90% lines and branches | 99.87% lines, 99.27% branches | 99.87%, 99.27% | full sign-off run |
-| Mutants 85% of 30 and 70% of 20 | 30 of 30, 18 of 20; survivors 99 and 108 | 28 of 30, 18 of 20; survivors 16, 26, 99 and 107 | full sign-off run; runs/mutants.rst |
+| Mutants 85% of 30 and 70% of 20 | 30 of 30, 18 of 20; survivors 99 and 108 | 29 of 30, 18 of 20; survivors 26, 99 and 107 (15 and 16 set aside by the command's rule and redrawn) | full sign-off run; runs/mutants.rst |
 | Gate-level bench, equivalence, RTL match | pass on the synthesized and the final netlists | pass | full sign-off run |
-| Clock skew per domain (bounds 300 ps for `clk`, 400 ps for `ring_clk`) | `clk` 283 ps at slow, 149 ps at fast; `ring_clk` 193 and 71 ps; met | `clk` 287 and 150 ps, `ring_clk` 191 and 70 ps; met | `scripts/clock_report.tcl` on each final database with its extraction |
-| SRAM clock lead 0.8 +- 0.2 ns at slow | 0.663 to 0.934 ns for all 12 clock pins; met | 0.665 to 0.940 ns; met | same |
+| Clock skew per domain (bounds 300 ps for `clk`, 400 ps for `ring_clk`) | `clk` 283 ps at slow, 149 ps at fast; `ring_clk` 193 and 71 ps; met | `clk` 274 and 143 ps, `ring_clk` 191 and 70 ps; met | `scripts/clock_report.tcl` on each final database with its extraction |
+| SRAM clock lead 0.8 +- 0.2 ns at slow | 0.663 to 0.934 ns for all 12 clock pins; met | 0.664 to 0.937 ns; met | same |
 | Leaf buffers at most 6 sinks, free places for the late change | no leaf over 6; 21 free places on each slot's configuration leaves (8 needed), 121 to 189 on its stage-6 leaves (2 needed) | 13 left on each slot's configuration leaves | same |
 | Scan shift through every chain | 6 chains of 892, 891, 891, 891, 481 and 483 flops shift | 900, 899, 899, 899, 481 and 483 | `scripts/scan_shift.sh` on each final database |
 | Four-state reset, SRAM inputs | pass | pass on the patched RTL and the final database | `tb/reset_x.sh` (`RESET_X_RTL` for B); `scripts/sram_inputs.tcl` |
-| Timing models agree with flat timing | 736 arcs within 0.4 ps at every corner, against a 20 ps tolerance | within 0.3 ps | `make views views-check`, `make views-b views-check-b`; runs/timing_model.rst |
+| Timing models agree with flat timing | 736 arcs within 0.4 ps at every corner, against a 20 ps tolerance | 736 arcs within 0.3 ps at every corner | `make views views-check`, `make views-b views-check-b`; runs/timing_model.rst |
 
-A second build of the same flow does not reproduce revision B's closure. `make signoff` in a fresh clone of `b39deab` with an empty build folder (same machine, same 12 threads) gave revision A a different detailed route and a final setup of +0.146 ns (hold +0.049 ns), and `make eco-b` on that database ended with setup **-0.020 ns** (slot 3's stage 6), **406 cells** against 400 (385 added, 21 resized) and a new cell legalized 79.2 um from its place against the patch stage's 60 um limit. That run's `scripts/signoff.sh` ended with 11 steps passed and 3 failed: `SIGNOFF PASS sbd: 30 passed` and every own check of revision A, but `SIGNOFF FAIL sbd_eco (not signed off): 30 passed; failed: slack` and revision B's stage-6 and cell-count checks. So the release 1.1 databases meet every target, but the ECO has no margin for the spread of revision A's detailed route: the flow as committed passes revision B on some builds and misses it on others (runs/eco_b.rst).
+A second build of revision A (`make signoff` in a fresh clone of `b39deab` with an empty build folder, same machine, same 12 threads) took a different detailed route and ended at +0.146 ns setup, with `SIGNOFF PASS sbd: 30 passed` and every own check of revision A. The earlier ECO missed revision B on it (setup -0.020 ns, 406 cells, a 79.2 um legalization move). `make eco-b` of `18eb4e0` on that same database gives setup +0.083 ns, stage 6 +0.255, +0.083, +0.110 and +0.267 ns, 382 cells (364 added, 18 resized), 19.1 um at worst, and `signoff run signoff/sbd_eco.toml` there gives `SIGNOFF PASS sbd_eco: 31 passed`, with stage 6, the frozen check, scan shift, SRAM inputs, the clock report and the reset check all passing.
 
 Against release 1.0 (revision A at `15af7b1`), setup (+0.120 against +0.082 ns), stage 6 (0.743 against 0.734 ns at worst), power (42.70 against 43.36 mW) and the mutant and coverage scores are better. Four figures are worse, all within their bounds. Hold at fast is +0.049 ns against +0.054 ns, because the timing rounds repair hold to a margin of 0.05 ns and stop there. `clk` skew is 283 ps against 276 ps. `ring_clk` skew is 193 ps against 81 ps: the clock arrival of each `ring_clk` register at slow (read in an ad hoc openroad session on `build/flow/final.odb` with its slow extraction, not committed) puts slot 3's ring segment earliest at 2.19 ns and slot 2's segment, the global segment and the ring reset synchronizer latest at 2.35 to 2.39 ns, so the tree builder balanced the ring's branches across the L less closely in this build than in release 1.0's. Slot 3's record memory read clock leads by 0.663 ns against 0.721 ns before, and its cause was not looked into.
 
-Closed: the RTL and its freeze, the testbench, coverage and mutant scores, the floorplan, scan, the clock trees and their bounds, routing, the timing ECO with its SRAM clock trim, revision A's stage-6 reserve, revision B's ECO within 400 cells with setup met, every check of `signoff` on both revisions, and every own check. `signoff/pending` is empty and has been removed.
+Closed: the RTL and its freeze, the testbench, coverage and mutant scores, the floorplan, scan, the clock trees and their bounds, routing, the timing ECO with its SRAM clock trim, revision A's stage-6 reserve, revision B's ECO within 400 cells with setup met on both builds of revision A, every check of `signoff` on both revisions, and every own check. `signoff/pending` is empty and has been removed.
 
 Open:
 
-- Revision B is not robust: its cell count is 399 against 400 on the release build, and a second build from an empty folder missed setup by 0.020 ns, the cell limit with 406 and the 60 um displacement limit with 79.2 um (see above). The release stands on the databases named here; a rebuild is not guaranteed to give them.
-- Mutant 98 of the earlier draw (99 now) is proved harmless only in functional mode outside a reset; its one extra slot-clock edge inside a reset is argued, not proved (runs/mutants.rst). Revision B's draw leaves mutant 16 (`test_mode` at slot 0's pattern-memory clock gate), which is argued from the kit's model and not proved, and 26, which the project's proofs cover as 25.
+- Revision B's margins are small. Slot 1's stage 6 keeps +0.032 ns on the release build, and 25 cells are left under the limit (18 on the second build). A round's extraction has read up to 0.157 ns worse than its repair's figure, so a build can still end a round below zero; the extra rounds are made for that case, but neither build needed one, so they have run only on a stand-in folder (`make eco-b-extra` with a fake report), not on a database.
+- Mutant 98 of the earlier draw (99 now) is proved harmless only in functional mode outside a reset; its one extra slot-clock edge inside a reset is argued, not proved (runs/mutants.rst). In revision B's draw, survivor 26 is covered by the project's proof of 25, and mutant 16 (`test_mode` at slot 0's pattern-memory clock gate, argued from the kit's model in release 1.1) is now set aside by the command's own rule.
 - The trunks to neighbouring regions run side by side from the hub, so they share only the hub, and OCV is charged on each as unshared path (runs/clock_tree.rst). The tree's cells stay movable by the later repairs.
-- Slot 3's record memory read clock (`B_CLK`) leads by 0.663 ns at slow in revision A and 0.665 ns in revision B, near the window's lower end of 0.6 ns.
-- The detailed route does not repeat exactly at a fixed thread count. The same commit at 12 threads gave +0.146 ns final setup on an earlier session's machine and +0.120 ns here, and a second build on this machine matched this one through global route but read -0.325 ns instead of -0.350 ns on the route's extraction (runs/stage_times.rst). Revision B's cell count, 399 of 400, therefore depends on the routed database that it starts from.
+- Slot 3's record memory read clock (`B_CLK`) leads by 0.663 ns at slow in revision A and 0.664 ns in revision B, near the window's lower end of 0.6 ns.
+- The detailed route does not repeat exactly at a fixed thread count. The same commit at 12 threads gave +0.146 ns final setup on an earlier session's machine and +0.120 ns here, and the second build on this machine matched this one through global route but read -0.325 ns instead of -0.350 ns on the route's extraction (runs/stage_times.rst).
 - DRC in both release runs passed with two notes of the command: the kit's extra rules were not run, because the design has over 10,000 cells, and density was not checked. No own check stands in for either.
-- `make signoff` as one command was not run from an empty build folder in this form; its stages and checks were run one by one as described above.
+- `make signoff` as one command was not run from an empty build folder with the ECO of `18eb4e0`; revision A's stages and revision B's were run as separate commands, as described above, and the second build's revision B was made by `make eco-b` on the database of its earlier `make signoff`.
 
 ## Revision B
 
-Revision B (`eco/revision_b.patch`, the CAN resynchronization jump width) is made by `make eco-b` on revision A's final database of `966a610` and is signed off. Revision A carries the late change's boundary (`sbd_sync_step`, one per slot, kept through synthesis), so the ECO replaces each slot's module with revision B's, mapped for speed with the jump-width flops and their write decode: 66 gates and 8 flops per slot. The patch stage then places, repairs and routes only what it touched, and two rounds of revision A's timing ECO follow with stage 6 held to setup. The flow's extraction read -0.252 ns after the patch, -0.026 ns after round 1 and +0.056 ns after round 2 (runs/eco_b.rst, with the picture `runs/layout_b.png`). The bench's directed runs of the clamp pass on both revisions.
+Revision B (`eco/revision_b.patch`, the CAN resynchronization jump width) is made by `make eco-b` on revision A's final database of `966a610` and is signed off. Revision A carries the late change's boundary (`sbd_sync_step`, one per slot, kept through synthesis), so the ECO replaces each slot's module with revision B's, mapped for speed with the jump-width flops and their write decode: 66 gates and 8 flops per slot. The patch stage then places, repairs and routes only what it touched, and two rounds of revision A's timing ECO follow with stage 6 held to setup and repaired to 0.10 ns. The flow's extraction read -0.383 ns after the patch, -0.050 ns after round 1 and +0.032 ns after round 2 (runs/eco_b.rst, with the picture `runs/layout_b.png`). The bench's directed runs of the clamp pass on both revisions.
 
-Three earlier attempts on revision A of `15af7b1` missed both setup (-0.143 ns at best) and the cell limit (1,284 cells), because that netlist did not isolate the clamp: the patch had to rebuild revision A's count logic (runs/eco_b.rst).
+Three earlier attempts on revision A of `15af7b1` missed both setup (-0.143 ns at best) and the cell limit (1,284 cells), because that netlist did not isolate the clamp: the patch had to rebuild revision A's count logic. Release 1.1's ECO met every limit on its build with 1 cell to spare, and missed on a second build (runs/eco_b.rst).
+
+## Release 1.2
+
+Release 1.2 is revision A of release 1.1 (flow `966a610`) and revision B made on it by the ECO of `18eb4e0`, tagged `release-1.2` on the commit that adds these documents, whose design and flow files equal those of `18eb4e0`. The figures are those of the Status table: `signoff run signoff/sbd.toml --release` gave `SIGNOFF PASS sbd: 31 passed` and `signoff run signoff/sbd_eco.toml --release` gave `SIGNOFF PASS sbd_eco: 32 passed`, each on the database named above. The hand-off of each revision is made by `make views` (revision A, `build/flow/views`) and `make views-b` (revision B, `build/flow_b/views`): the routed database and DEF, the GDS, the abstract LEF, a Liberty timing model per corner (slow, typical, fast), each written in a session of its own, the netlist, the SPEF per corner, a standalone SDC for each mode (`func`, `shift`), the pin order (`doc/pin_order.csv`, held by `[[rebuilt]]`) and the sign-off run's timing and IR reports (revision A's views are those of release 1.1, made from its sign-off run in `build/signoff/full`, and revision B's take them from its release run, `make views-b SIGNOFF_OUT_B=build/signoff/release_b`). `doc/integration.rst` gives the pin order, the insertion delay per clock and corner, the IR shares, the reset and clock needs, and the jump-width field that revision B adds at the ring.
 
 ## Release 1.1
 
-Release 1.1 is revision A and revision B as built from commit `d370fae`, tagged `release-1.1` on the commit that adds these documents, whose design and flow files equal `d370fae`'s. The figures are those of the Status table: `signoff run signoff/sbd.toml --release` gave `SIGNOFF PASS sbd: 31 passed` and `signoff run signoff/sbd_eco.toml --release` gave `SIGNOFF PASS sbd_eco: 32 passed`, each on the database named above. The hand-off of each revision is made by `make views` (revision A, `build/flow/views`) and `make views-b` (revision B, `build/flow_b/views`): the routed database and DEF, the GDS, the abstract LEF, a Liberty timing model per corner (slow, typical, fast), each written in a session of its own, the netlist, the SPEF per corner, a standalone SDC for each mode (`func`, `shift`), the pin order (`doc/pin_order.csv`, held by `[[rebuilt]]`) and the sign-off run's timing and IR reports (revision B's views of this release take them from its release run, `make views-b SIGNOFF_OUT_B=build/signoff/release_b`). `doc/integration.rst` gives the pin order, the insertion delay per clock and corner, the IR shares, the reset and clock needs, and the jump-width field that revision B adds at the ring.
+Release 1.1 (tag `release-1.1`, design and flow files of `d370fae`) is revision A as above and revision B by the earlier ECO, whose database of that build met every target with 399 cells (setup +0.056 ns) and was signed off (`SIGNOFF PASS sbd_eco: 32 passed`); a second build of it missed revision B. Its commit still builds it.
 
 ## Release 1.0
 
@@ -121,7 +127,8 @@ Each was seen to fail on a bad input kept under `tests/cases/`.
 | `make gds` | GDS from the final database |
 | `make views` | hand-off views of revision A in `build/flow/views`: routed database, GDS, abstract LEF, a timing model per corner (slow, typical, fast), each written in a session of its own, netlist, SPEF per corner, a standalone SDC per mode, the pin order, and the sign-off run's timing and IR reports (needs that run in `build/signoff/full`) |
 | `make views-check` | each corner's timing model against flat timing of the same database and extraction, 20 ps per arc; `make views-check-case` must see a short arc fail |
-| `make eco-b` | revision B in `build/flow_b`: the patch applied to a copy of the RTL, revision B's boundary module and the jump-width write decode mapped per slot, inserted in place of revision A's module in its final database, placed by its nets' centres, routed, then two rounds of revision A's timing ECO with stage 6 held to setup; GDS |
+| `make eco-b` | revision B in `build/flow_b`: the patch applied to a copy of the RTL, revision B's boundary module and the jump-width write decode mapped per slot, inserted in place of revision A's module in its final database, placed by its nets' centres, routed, then two rounds of revision A's timing ECO with stage 6 held to setup, and up to two more while the last ends with a setup or hold miss; GDS |
+| `make eco-b-extra` | the extra rounds' rule alone, on a finished revision B |
 | `make eco-b-count` | the same edits on revision A's synthesized netlist, before any layout, with the patch's cells per slot |
 | `make check-frozen-b` | revision B's macros, grid and cell count against revision A's database; `make check-frozen-b-case` must see a moved macro fail |
 | `make views-b`, `make views-check-b` | the same views and check for revision B, from `build/flow_b` and its sign-off run in `build/signoff/full_b` |
