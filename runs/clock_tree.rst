@@ -114,6 +114,17 @@ On the final database each slot keeps 21 free places on its configuration leaves
 
 The stock tree on its own final database (flow ``4870374``) read 386 ps and 218 ps for ``clk`` and 676 and 385 ps for ``ring_clk`` on the same extraction, which is worse than its placement estimates (360 and 511 ps at slow).
 
+Slot 3's record memory read clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the release build of ``966a610`` slot 3's record memory ``B_CLK`` leads by 0.663 ns at slow, 0.06 ns above the window's lower end, while ``A_CLK`` of the same memory leads by 0.910 ns. The tree stage's log gives the cause::
+
+    delay buffers: sg13g2_buf_4 0.143 sg13g2_buf_1 0.113 ns
+    lead round 1: gen_slot\[3\].u_slot.u_record_writer.u_record_memory.u_macro/B_CLK 324 ps early
+    lead round 2: gen_slot\[3\].u_slot.u_record_writer.u_record_memory.u_macro/B_CLK -203 ps early
+
+The trim covered 85% of the 324 ps with two ``sg13g2_buf_4`` at the pin (``clock_pad_134`` and ``clock_pad_135``), counted at the measured mean of 0.143 ns each, and they moved the pin by 527 ps. They sit at the end of the 1.7 mm wire from ``sram_clock_11`` (``sg13g2_buf_8``), where the slow edge gives each buffer about twice the mean delay. The trim only adds buffers, so the pin stayed at 0.597 ns on the tree stage's estimates and reads 0.663 ns once routed. The tree stage is frozen with revision A. A trim that measures the delay of a buffer where it is placed, or that takes one out when a pin ends late, would avoid it.
+
 Open
 ----
 
