@@ -430,6 +430,14 @@ $(BUILD_B)/sbd.gds: $(BUILD_B)/final.odb
 	  -rd out_file=$@ -rd tech_file=$(BUILD_B)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 \
 	  | tee $(BUILD_B)/logs/gds.log
 
+# The kit's density rules on each revision's GDS
+# They hold the chip, which gets its fill at chip finishing; the block carries none, so they read low here.
+.PHONY: density density-b
+density: $(BUILD)/sbd.gds
+	scripts/density.sh $(BUILD)/sbd.gds $(BUILD)/density
+density-b: $(BUILD_B)/sbd.gds
+	scripts/density.sh $(BUILD_B)/sbd.gds $(BUILD_B)/density
+
 # Revision B's own frozen checks: macros' places, the grid's wires and the 400-cell limit
 .PHONY: check-frozen-b check-frozen-b-case
 check-frozen-b: $(BUILD_B)/final.odb

@@ -203,6 +203,53 @@ Record stream
 
 Records leave on a 32-bit valid/ready stream. A record is transferred at every rising edge of ``clk`` at which ``rec_valid`` and ``rec_ready`` are both high, and ``rec_data`` holds while ``rec_valid`` is high and ``rec_ready`` is low. ``rec_ready`` feeds only the flops of a skid buffer, so you can drive it from logic within its 3.6 ns budget, and you may hold it low for any length of time. The slot buffers then fill, and records that find a full buffer are dropped and counted in a LOST record. Records of one slot leave in the order in which they were decoded. ``rec_valid`` is low while ``rst_n`` is asserted. The record format and the drain's timing are in `Interface and behaviour`_ (Records).
 
+Fill
+----
+
+The block carries no fill. Its GDS holds the cells, the routes and the grid only, so the kit's density rules, which hold the whole chip, read low on the block alone. You must add Activ, GatPoly and metal fill over the block at chip finishing, as over the rest of the chip. ``make density`` and ``make density-b`` run the kit's density rules on each revision's GDS, over its bounding box (notch included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Revision A
+     - Revision B
+     - Kit's bounds
+   * - Activ
+     - 25.82%
+     - 25.85%
+     - 35 to 55%
+   * - GatPoly
+     - 16.76%
+     - 16.73%
+     - at least 15%
+   * - Metal1
+     - 20.87%
+     - 20.92%
+     - 35 to 60%
+   * - Metal2
+     - 12.86%
+     - 12.95%
+     - 35 to 60%
+   * - Metal3
+     - 15.20%
+     - 15.42%
+     - 35 to 60%
+   * - Metal4
+     - 13.84%
+     - 13.84%
+     - 35 to 60%
+   * - Metal5
+     - 13.51%
+     - 13.47%
+     - 35 to 60%
+   * - TopMetal1
+     - 4.34%
+     - 4.34%
+     - 25 to 70%
+
+TopMetal2 is empty, since it belongs to the chip grid. The block's timing is signed off without fill, so the chip's fill adds wire capacitance that the sign-off runs do not see.
+
 Revision B
 ----------
 

@@ -56,7 +56,7 @@ Open:
 - The trunks to neighbouring regions run side by side from the hub, so they share only the hub, and OCV is charged on each as unshared path (runs/clock_tree.rst). The tree's cells stay movable by the later repairs.
 - Slot 3's record memory read clock (`B_CLK`) leads by 0.663 ns at slow in revision A and 0.664 ns in revision B, near the window's lower end of 0.6 ns. The tree stage's log of the release build (`build/flow/logs/cts.log`) shows the cause: its lead trim read the pin 324 ps early, added two `sg13g2_buf_4` delay buffers at the pin, counted at their measured mean of 0.143 ns each, and the next round read it 203 ps late. The buffers sit at the end of the pin's 1.7 mm wire from its `sg13g2_buf_8`, where the slow edge gives each about twice its mean delay, and the trim only adds delay, so it could not take one back. Revision A's flow is frozen, so this stays; a trim that measures a buffer where it puts it, or removes one when the pin ends late, would fix it.
 - The detailed route does not repeat exactly at a fixed thread count. The same commit at 12 threads gave +0.146 ns final setup on an earlier session's machine and +0.120 ns here, and the second build on this machine matched this one through global route but read -0.325 ns instead of -0.350 ns on the route's extraction (runs/stage_times.rst).
-- DRC in both release runs passed with two notes of the command: the kit's extra rules were not run, because the design has over 10,000 cells, and density was not checked. No own check stands in for either.
+- DRC in both release runs passed with two notes of the command: the kit's extra rules were not run, because the design has over 10,000 cells, and density was not checked. No own check stands in for the extra rules. For density, `make density` and `make density-b` run the kit's density rules and fail on both revisions: the block carries no fill, so Activ reads 25.8% (minimum 35%), Metal1 to Metal5 12.9 to 20.9% (minimum 35%) and TopMetal1 4.3% (minimum 25%). Fill is left to chip finishing, and the timing is signed off without it (runs/density.rst, integration notes).
 - `make signoff` as one command was not run from an empty build folder with the ECO of `18eb4e0`; revision A's stages and revision B's were run as separate commands, as described above, and the second build's revision B was made by `make eco-b` on the database of its earlier `make signoff`.
 
 ## Revision B
@@ -109,8 +109,9 @@ The project's own checks, for what `signoff` does not measure:
 | `scripts/stage6_slack.tcl` | each slot's stage-6 slack on the routed design, extracted as sign-off does at the slow corner: at least 0.6 ns in revision A, setup met in revision B (`CHECK_REVISION=b`) |
 | `formal/boundary.sh` (`make boundary-proof`) | revision A's bit timing with the late change's boundary, and its record writer, proved equal to the frozen RTL's |
 | `scripts/check_frozen_b.tcl` | revision B's macro places, grid wires and cells added, resized or moved against revision A's database |
+| `scripts/density.sh GDS` (`make density`, `make density-b`) | the kit's density rules on a revision's GDS; fails on both revisions, since the block carries no fill (runs/density.rst) |
 
-Each was seen to fail on a bad input kept under `tests/cases/`.
+Each was seen to fail on a bad input kept under `tests/cases/`, except `scripts/density.sh`, which fails on both revisions' GDS as they are and on a missing GDS or deck.
 
 ## Build
 
