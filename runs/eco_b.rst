@@ -476,6 +476,8 @@ Stage 6 is ``scripts/stage6_slack.tcl`` with ``CHECK_REVISION=b``, the cells ``s
 
 The release build ends with +0.032 ns in slot 1. Its round 1 read 0.157 ns worse on its extraction than on the repair's figure, the largest gap of the 8 rounds run on the two builds so far. A last round with such a gap would leave the final database about 0.05 ns short, and the extra rounds are there for that case. The cell count leaves 18 to 25 cells in hand, enough for about two more rounds at the 4 to 13 cells that each round added.
 
+``make signoff`` of ``db6a990`` in a fresh clone with an empty build folder (a third build) then rebuilt both revisions and ran ``scripts/signoff.sh``: ``SIGNOFF PASS sbd: 30 passed``, ``SIGNOFF PASS sbd_eco: 31 passed``, and ``signoff.sh: 14 passed, 0 failed``. Its revision A matched the second build's (+0.146 ns), and its revision B the second build's revision B with the fix (+0.083 ns, stage 6 +0.255, +0.083, +0.110 and +0.267 ns, 364 added and 18 resized, 19.1 um at worst). The extra rounds' rule read ``revb: setup 0.083 ns, hold 0.051 ns after the last round`` and ran none.
+
 Failed or not checked
 ---------------------
 

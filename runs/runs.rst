@@ -474,3 +474,15 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - 364 added, 18 resized (382 of 400)
      - 0.083 (0.255, 0.083, 0.110, 0.267), against setup
      - ``eco_b.rst`` (Closure on both builds)
+   * - third build: ``make signoff`` in a fresh clone of ``db6a990``, empty build folder, both revisions
+     - ``46a4f62``, with ``eco/revision_b.patch`` for B
+     - final databases and GDS of both revisions, ``scripts/signoff.sh`` (14 passed, 0 failed)
+     - A +0.146 (-0.325 on the route's extraction), B +0.083
+     - 0
+     - A +0.049, B +0.051
+     - 0
+     - clean (``SIGNOFF PASS sbd: 30 passed``, ``SIGNOFF PASS sbd_eco: 31 passed``)
+     -
+     - B: 364 added, 18 resized (382 of 400)
+     - A 0.723; B 0.083 (0.255, 0.083, 0.110, 0.267)
+     - ``eco_b.rst``, ``stage_times.rst``

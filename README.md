@@ -43,7 +43,7 @@ Revision A was rebuilt by `make gds` from an empty build folder at the pinned 12
 | Four-state reset, SRAM inputs | pass | pass on the patched RTL and the final database | `tb/reset_x.sh` (`RESET_X_RTL` for B); `scripts/sram_inputs.tcl` |
 | Timing models agree with flat timing | 736 arcs within 0.4 ps at every corner, against a 20 ps tolerance | 736 arcs within 0.3 ps at every corner | `make views views-check`, `make views-b views-check-b`; runs/timing_model.rst |
 
-A second build of revision A (`make signoff` in a fresh clone of `b39deab` with an empty build folder, same machine, same 12 threads) took a different detailed route and ended at +0.146 ns setup, with `SIGNOFF PASS sbd: 30 passed` and every own check of revision A. The earlier ECO missed revision B on it (setup -0.020 ns, 406 cells, a 79.2 um legalization move). `make eco-b` of `18eb4e0` on that same database gives setup +0.083 ns, stage 6 +0.255, +0.083, +0.110 and +0.267 ns, 382 cells (364 added, 18 resized), 19.1 um at worst, and `signoff run signoff/sbd_eco.toml` there gives `SIGNOFF PASS sbd_eco: 31 passed`, with stage 6, the frozen check, scan shift, SRAM inputs, the clock report and the reset check all passing.
+A second build of revision A (`make signoff` in a fresh clone of `b39deab` with an empty build folder, same machine, same 12 threads) took a different detailed route and ended at +0.146 ns setup, with `SIGNOFF PASS sbd: 30 passed` and every own check of revision A. The earlier ECO missed revision B on it (setup -0.020 ns, 406 cells, a 79.2 um legalization move). `make eco-b` of `18eb4e0` on that same database gives setup +0.083 ns, stage 6 +0.255, +0.083, +0.110 and +0.267 ns, 382 cells (364 added, 18 resized), 19.1 um at worst, and `signoff run signoff/sbd_eco.toml` there gives `SIGNOFF PASS sbd_eco: 31 passed`, with stage 6, the frozen check, scan shift, SRAM inputs, the clock report and the reset check all passing. A third build, `make signoff` in a fresh clone of `db6a990` with an empty build folder, rebuilt both revisions in 2 h 16 min and ended with `SIGNOFF PASS sbd: 30 passed`, `SIGNOFF PASS sbd_eco: 31 passed` and `signoff.sh: 14 passed, 0 failed`; its revisions repeated the second build's (A +0.146 ns, B +0.083 ns and 382 cells).
 
 Against release 1.0 (revision A at `15af7b1`), setup (+0.120 against +0.082 ns), stage 6 (0.743 against 0.734 ns at worst), power (42.70 against 43.36 mW) and the mutant and coverage scores are better. Four figures are worse, all within their bounds. Hold at fast is +0.049 ns against +0.054 ns, because the timing rounds repair hold to a margin of 0.05 ns and stop there. `clk` skew is 283 ps against 276 ps. `ring_clk` skew is 193 ps against 81 ps: the clock arrival of each `ring_clk` register at slow (read in an ad hoc openroad session on `build/flow/final.odb` with its slow extraction, not committed) puts slot 3's ring segment earliest at 2.19 ns and slot 2's segment, the global segment and the ring reset synchronizer latest at 2.35 to 2.39 ns, so the tree builder balanced the ring's branches across the L less closely in this build than in release 1.0's. Slot 3's record memory read clock leads by 0.663 ns against 0.721 ns before, because the tree stage's lead trim overshot on it (below).
 
@@ -51,13 +51,13 @@ Closed: the RTL and its freeze, the testbench, coverage and mutant scores, the f
 
 Open:
 
-- Revision B's margins are small. Slot 1's stage 6 keeps +0.032 ns on the release build, and 25 cells are left under the limit (18 on the second build). A round's extraction has read up to 0.157 ns worse than its repair's figure, so a build can still end a round below zero; the extra rounds are made for that case, but neither build needed one, so they have run only on a stand-in folder (`make eco-b-extra` with a fake report), not on a database.
+- Revision B's margins are small. Slot 1's stage 6 keeps +0.032 ns on the release build, and 25 cells are left under the limit (18 on the second build). A round's extraction has read up to 0.157 ns worse than its repair's figure, so a build can still end a round below zero; the extra rounds are made for that case, but no build has needed one, so they have run only on a stand-in folder (`make eco-b-extra` with a fake report), not on a database.
 - Mutant 98 of the earlier draw (99 now) is proved harmless only in functional mode outside a reset; its one extra slot-clock edge inside a reset is argued, not proved (runs/mutants.rst). In revision B's draw, survivor 26 is covered by the project's proof of 25, and mutant 16 (`test_mode` at slot 0's pattern-memory clock gate, argued from the kit's model in release 1.1) is now set aside by the command's own rule.
 - The trunks to neighbouring regions run side by side from the hub, so they share only the hub, and OCV is charged on each as unshared path (runs/clock_tree.rst). The tree's cells stay movable by the later repairs.
 - Slot 3's record memory read clock (`B_CLK`) leads by 0.663 ns at slow in revision A and 0.664 ns in revision B, near the window's lower end of 0.6 ns. The tree stage's log of the release build (`build/flow/logs/cts.log`) shows the cause: its lead trim read the pin 324 ps early, added two `sg13g2_buf_4` delay buffers at the pin, counted at their measured mean of 0.143 ns each, and the next round read it 203 ps late. The buffers sit at the end of the pin's 1.7 mm wire from its `sg13g2_buf_8`, where the slow edge gives each about twice its mean delay, and the trim only adds delay, so it could not take one back. Revision A's flow is frozen, so this stays; a trim that measures a buffer where it puts it, or removes one when the pin ends late, would fix it.
 - The detailed route does not repeat exactly at a fixed thread count. The same commit at 12 threads gave +0.146 ns final setup on an earlier session's machine and +0.120 ns here, and the second build on this machine matched this one through global route but read -0.325 ns instead of -0.350 ns on the route's extraction (runs/stage_times.rst).
 - DRC in both release runs passed with two notes of the command: the kit's extra rules were not run, because the design has over 10,000 cells, and density was not checked. No own check stands in for the extra rules. For density, `make density` and `make density-b` run the kit's density rules and fail on both revisions: the block carries no fill, so Activ reads 25.8% (minimum 35%), Metal1 to Metal5 12.9 to 20.9% (minimum 35%) and TopMetal1 4.3% (minimum 25%). Fill is left to chip finishing, and the timing is signed off without it (runs/density.rst, integration notes).
-- `make signoff` as one command was not run from an empty build folder with the ECO of `18eb4e0`; revision A's stages and revision B's were run as separate commands, as described above, and the second build's revision B was made by `make eco-b` on the database of its earlier `make signoff`.
+- The release databases were made by separate commands (`make gds`, then `make eco-b`), as described above. `make signoff` as one command from an empty build folder passed on the third build, whose databases are not the release's.
 
 ## Revision B
 
