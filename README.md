@@ -8,7 +8,7 @@ The picture is the final database of revision A, flow `966a610` (`make pictures`
 
 ## Status
 
-Release 1.2 holds both revisions, and both are signed off: revision A as built for release 1.1 (flow `966a610`, RTL `46a4f62`, the same database), and revision B made again on that database by the ECO of `18eb4e0`. The ECO now places its new flops on free sites by their clock leaves, joins their reset and scan enable where those trees have room, repairs stage 6 to 0.10 ns, and runs up to two more timing rounds if the last one ends with a miss. Revision B's closure then held on both builds of revision A that exist, the one whose figures are below and a second build of the same commit, on which the earlier ECO had failed (runs/eco_b.rst, Closure on both builds).
+Release 1.2 holds both revisions, and both are signed off: revision A as built for release 1.1 (flow `966a610`, RTL `46a4f62`, the same database), and revision B made again on that database by the ECO of `18eb4e0`. The ECO now places its new flops on free sites by their clock leaves, joins their reset and scan enable where those trees have room, repairs stage 6 to 0.10 ns, and runs up to two more timing rounds if the last one ends with a miss. Revision B's closure then held on all three builds of revision A that exist: the one whose figures are below, a second build of the same commit, on which the earlier ECO had failed, and a third made by `make signoff` from an empty build folder (runs/eco_b.rst, Closure on both builds).
 
 Revision A was rebuilt by `make gds` from an empty build folder at the pinned 12 threads on 2026-12-22 (runs/stage_times.rst). Its sign-off run ran at `038c0f7` (`--record`) and again on the files of `42471a0` (`--release`); no flow or RTL file of revision A changed after `966a610`. Revision B was made by `make eco-b` at `18eb4e0` on that database, and its sign-off runs ran at `18eb4e0` (`--record`) and on the files of `42471a0` (`--release`), followed by every own check of `scripts/signoff.sh` run one by one. The results:
 
