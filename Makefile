@@ -38,7 +38,7 @@ ci-flow: $(BUILD)/ci.done
 # and the signature of the stage before it. A fourth argument puts the signature in another build folder.
 COMMON := flow/settings.tcl flow/scripts/open.tcl constraints/sbd_func.sdc
 RTL_FILES = $(shell grep -v '^\s*\(\#\|$$\)' $(RTL_LIST) 2>/dev/null)
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/config.mk
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/config.mk flow/synth_netlist.sha256
 
 define signature
 $(or $(4),$(BUILD))/$(1).sig: FORCE $(3)
@@ -69,10 +69,25 @@ $(eval $(call signature,final,$(COMMON) $(ECO_SCRIPTS) flow/scripts/final.tcl,$(
 $(eval $(call signature,ci,$(COMMON) flow/scripts/ci_checks.tcl,$(BUILD)/scan.sig))
 
 # Synthesis
+# Yosys does not always give the same netlist from the same inputs: in one synthesis of six from one commit, seven
+# of the buffers that insbuf adds after the tie cells had their names in another order, and the layout of that
+# netlist differs from the first placement on (runs/release_build.rst). Revision A's netlist is frozen, so with the
+# committed RTL list synthesis runs again, up to SYNTH_ATTEMPTS times, until its digest (scripts/synth_digest.sh)
+# is the one in flow/synth_netlist.sha256, and fails otherwise. SYNTH_DIGEST= (empty) takes any netlist.
+SYNTH_ATTEMPTS ?= 4
+SYNTH_DIGEST ?= $(if $(filter rtl/files.f,$(RTL_LIST)),$(shell grep -v '^#' flow/synth_netlist.sha256 2>/dev/null))
 $(BUILD)/synth.done: $(BUILD)/synth.sig
 	@test -s $(RTL_LIST) || { echo "no RTL list $(RTL_LIST)"; exit 1; }
-	$(ORFS) clean_synth > /dev/null
-	start=$$(date +%s) && $(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log && \
+	start=$$(date +%s) && for attempt in $$(seq 1 $(SYNTH_ATTEMPTS)); do \
+	  $(ORFS) clean_synth > /dev/null && $(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log || exit 1; \
+	  digest=$$(scripts/synth_digest.sh $(BUILD)/orfs/results/ihp-sg13g2/sbd/base/1_2_yosys.v) || exit 1; \
+	  echo "synth: attempt $$attempt, netlist digest $$digest" | tee -a $(BUILD)/logs/synth_attempts.log; \
+	  if [ -z "$(SYNTH_DIGEST)" ] || [ "$$digest" = "$(SYNTH_DIGEST)" ]; then break; fi; \
+	  if [ $$attempt -ge $(SYNTH_ATTEMPTS) ]; then \
+	    echo "synth: FAIL, no netlist of $(SYNTH_ATTEMPTS) attempts has revision A's frozen digest $(SYNTH_DIGEST)"; \
+	    exit 1; \
+	  fi; \
+	done && \
 	  echo "synth $(FLOW_THREADS) threads $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
 	mkdir -p $(BUILD)/results
 	cp $(BUILD)/orfs/results/ihp-sg13g2/sbd/base/1_2_yosys.v $(BUILD)/results/1_synth.v

@@ -74,7 +74,14 @@ set after [grid $block]
 verdict grid [expr {$before eq $after && [llength $before] > 0}] \
   "[llength $after] shapes on the supply nets against [llength $before] in revision A"
 
-# Count the cells added, resized and moved, fill aside; removed cells are reported
+# Count the cells added, resized and moved, by the sign-off command's rules
+# - added: a name that revision A lacks, fill, decap and antenna diodes aside (the command does not count the
+#   diodes that antenna repair places; they are counted here on a line of their own)
+# - resized: a name of revision A on another master
+# - moved: a name of revision A at another place or orientation, resized or not, so that a cell that was resized
+#   and then moved by legalization counts under both, as the command counts it
+# The limit of 400 is judged on the cells that the change touched, each once: added, diodes, resized, and moved
+# without a resize.
 proc cells {block} {
   set cells [dict create]
   foreach inst [$block getInsts] {
@@ -87,24 +94,33 @@ proc cells {block} {
 set before [cells $start_block]
 set after [cells $block]
 set added 0
+set diodes 0
 set resized 0
 set moved 0
+set moved_only 0
 dict for {name entry} $after {
   if {![dict exists $before $name]} {
-    incr added
+    if {[string match sg13g2_antenna* [lindex $entry 0]]} {
+      incr diodes
+    } else {
+      incr added
+    }
     continue
   }
   lassign [dict get $before $name] master location orient
+  set other_place [expr {$location ne [lindex $entry 1] || $orient ne [lindex $entry 2]}]
   if {$master ne [lindex $entry 0]} {
     incr resized
-  } elseif {$location ne [lindex $entry 1] || $orient ne [lindex $entry 2]} {
+  }
+  if {$other_place} {
     incr moved
+    if {$master eq [lindex $entry 0]} { incr moved_only }
   }
 }
 set removed [llength [lmap name [dict keys $before] {expr {[dict exists $after $name] ? [continue] : $name}}]]
-set total [expr {$added + $resized + $moved}]
+set total [expr {$added + $diodes + $resized + $moved_only}]
 verdict cells [expr {$total <= $cell_limit}] \
-  "$added added, $resized resized, $moved moved ($total against $cell_limit), $removed removed"
+  "$added added, $resized resized, $moved moved, $removed removed (the command's counts); $diodes antenna diodes added; $total cells touched against $cell_limit"
 
 if {$failed} {
   puts "check_frozen_b: FAIL, $failed checks"

@@ -130,3 +130,7 @@ reason = "held by clk from its decision until the request falls, and read by the
 scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is held for a whole test session, and held low by case analysis in the functional mode"
+
+# The kit's whole DRC deck, its extra rules too, at every run, --release included
+[decks]
+extra_rules = true
