@@ -453,6 +453,14 @@ density: $(BUILD)/sbd.gds
 density-b: $(BUILD_B)/sbd.gds
 	scripts/density.sh $(BUILD_B)/sbd.gds $(BUILD_B)/density
 
+# Timing with the kit's fill over the block (runs/density.rst, Trial fill); FILL_DRC=1 adds the command's DRC
+# with the density rules on the filled GDS
+.PHONY: fill-trial fill-trial-b
+fill-trial: $(BUILD)/sbd.gds
+	scripts/fill_trial.sh a
+fill-trial-b: $(BUILD_B)/sbd.gds
+	scripts/fill_trial.sh b
+
 # Revision B's own frozen checks: macros' places, the grid's wires and the 400-cell limit
 .PHONY: check-frozen-b check-frozen-b-case
 check-frozen-b: $(BUILD_B)/final.odb

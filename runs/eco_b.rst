@@ -478,6 +478,46 @@ The release build ends with +0.032 ns in slot 1. Its round 1 read 0.157 ns worse
 
 ``make signoff`` of ``db6a990`` in a fresh clone with an empty build folder (a third build) then rebuilt both revisions and ran ``scripts/signoff.sh``: ``SIGNOFF PASS sbd: 30 passed``, ``SIGNOFF PASS sbd_eco: 31 passed``, and ``signoff.sh: 14 passed, 0 failed``. Its revision A matched the second build's (+0.146 ns), and its revision B the second build's revision B with the fix (+0.083 ns, stage 6 +0.255, +0.083, +0.110 and +0.267 ns, 364 added and 18 resized, 19.1 um at worst). The extra rounds' rule read ``revb: setup 0.083 ns, hold 0.051 ns after the last round`` and ran none.
 
+Counts and reroutes against the sign-off command
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the third build's revision B the command's ``[frozen]`` figures were 350 cells added, 18 resized, 13 moved, 160 removed and 14,028 nets rerouted, while ``scripts/check_frozen_b.tcl`` of ``db6a990`` counted 364 added, 18 resized and 0 moved. Both read the same two databases. The command's own listing of each database (``build/signoff/full_b/frozen/start.txt`` and ``final.txt``: each instance's name, master, place and orientation) was compared name by name:
+
+* Added: 364 names are new in revision B, fill aside. 14 of them are ``sg13g2_antennanp`` diodes of the antenna repair, and 364 - 14 = 350: the command does not count the diodes.
+* Resized: 18 cells of revision A are on another master in revision B, in both counts.
+* Moved: the 13 that the command counts as moved are all among those 18. Each was resized by a timing round and then moved by legalization by 0.5 to 26.5 um, x and y added (for example ``_51557_``, ``sg13g2_nor3_1`` to ``_2``, from (1584.96, 264.60) to (1584.96, 260.82) and from R0 to MX; ``gen_slot[1].u_slot.u_frame_decoder.state[10]``, ``sdfrbpq_1`` to ``_2``, 12.0 um west and 11.3 um south). The script counted a cell that was both resized and moved as resized only; the command counts it under both. No cell of revision A moved without a resize.
+* Removed: 160 in both (the dead gates of the patch).
+
+The script now counts by the command's rules (``93b94c0``): added without the diodes, resized, and moved whether resized or not; it reports the diodes on their own, and judges the 400-cell limit on every cell that the change touched, each once (added, diodes, resized, and moved without a resize). On the third build it reads ``350 added, 18 resized, 13 moved, 160 removed (the command's counts); 14 antenna diodes added; 382 cells touched against 400``. The README quotes the command's figures.
+
+The 14,028 rerouted nets come from the timing rounds, not from the patch. The stages' DEF files were compared net by net with revision A's (a net counts when its routed segments and vias are not the same set):
+
+.. list-table:: Nets of revision A routed differently in revision B, third build
+   :header-rows: 1
+
+   * - Stage
+     - Nets whose pins changed (stage report)
+     - Nets of revision A routed differently from revision A
+     - New nets
+     - Routed differently from the stage before
+   * - patch (``patched.def``)
+     - 652
+     - 845
+     - 331
+     - 845
+   * - round 1 (``round1.def``)
+     - 102
+     - 13,694
+     - 344
+     - 14,124
+   * - round 2 (``final.def``)
+     - 21
+     - 13,519
+     - 350
+     - 11,867
+
+The patch stage destroys the wires of the nets whose pins changed and routes those alone. Each timing round is revision A's own ``flow/scripts/eco_round.tcl``, which destroys the wires of every signal net and routes all of them again on their guides: kept wires made the detailed router stop on some of them as diagonal (DRT-1010) in revision A's rounds. A net whose pins did not change keeps its guide, but the router, working again on every net, takes another track or via on about a third of them. 13,519 + 350 = 13,869 nets differ by this count; the command's 14,028 was not broken down further. The reroute does not count against the cell limit, and the nets stay within their old guides; keeping the untouched nets' wires in revision B's rounds was not tried.
+
 Failed or not checked
 ---------------------
 
