@@ -474,3 +474,32 @@ check-frozen-b-case:
 	  grep "^check_frozen_b:" $(BUILD_B)/logs/check_frozen_b_case.log; \
 	  if grep -q "macros FAIL" $(BUILD_B)/logs/check_frozen_b_case.log; then echo "the moved macro failed, as it must"; \
 	  else echo "FAIL the moved macro passed"; exit 1; fi
+
+# The fill trial's scripts must fail on bad inputs: an unknown fill model, an empty rectangle list, a DEF without an
+# outline, and no revision
+.PHONY: fill-cases
+fill-cases:
+	@test -s $(BUILD)/final.odb && test -s $(BUILD)/sbd.gds || { echo "FAIL fill-cases needs $(BUILD)/final.odb and sbd.gds"; exit 1; }
+	@mkdir -p build/checks/fill_cases
+	@failed=0; \
+	FILL_DB_IN=$(BUILD)/final.odb FILL_RECTS=tests/cases/fill_rects_empty.txt FILL_DB_OUT=build/checks/fill_cases/x.odb \
+	  FILL_AS=floating $(OPENROAD) scripts/fill_db.tcl > build/checks/fill_cases/model.log 2>&1 \
+	  && { echo "FAIL fill_db.tcl took an unknown fill model"; failed=1; } || grep "^fill_db: FAIL" build/checks/fill_cases/model.log; \
+	FILL_DB_IN=$(BUILD)/final.odb FILL_RECTS=tests/cases/fill_rects_empty.txt FILL_DB_OUT=build/checks/fill_cases/x.odb \
+	  FILL_AS=ground $(OPENROAD) scripts/fill_db.tcl > build/checks/fill_cases/empty.log 2>&1 \
+	  && { echo "FAIL fill_db.tcl took an empty list"; failed=1; } || grep "^fill_db: FAIL" build/checks/fill_cases/empty.log; \
+	$${PYTHON_EXE:-python3} scripts/layer_density.py $(BUILD)/sbd.gds tests/cases/no_diearea.def \
+	  > build/checks/fill_cases/outline.log 2>&1 \
+	  && { echo "FAIL layer_density.py took a DEF without an outline"; failed=1; } || cat build/checks/fill_cases/outline.log; \
+	scripts/fill_trial.sh > build/checks/fill_cases/revision.log 2>&1 \
+	  && { echo "FAIL fill_trial.sh ran without a revision"; failed=1; } || cat build/checks/fill_cases/revision.log; \
+	if [ $$failed = 0 ]; then echo "fill-cases: each bad input failed, as it must"; else exit 1; fi
+
+# Synthesis must fail when no attempt gives the frozen netlist's digest; it runs in a build folder of its own
+.PHONY: synth-case
+synth-case:
+	@mkdir -p build/checks
+	@$(MAKE) --no-print-directory synth BUILD=build/synth_case SYNTH_DIGEST=0000 SYNTH_ATTEMPTS=1 \
+	  > build/checks/synth_case.log 2>&1 \
+	  && { echo "FAIL synthesis took a netlist whose digest is not the frozen one"; exit 1; } \
+	  || { grep "^synth: " build/checks/synth_case.log; echo "synth-case: the wrong digest failed, as it must"; }

@@ -24,6 +24,8 @@ import time
 
 import klayout.db as db
 
+from outline import die_outline
+
 if len(sys.argv) < 5:
     sys.exit("fill: FAIL, usage: fill.py IN.gds IN.def OUT.gds OUT_rects.txt [OUT_summary.txt]")
 source, die_def, target, rects_file = sys.argv[1:5]
@@ -54,16 +56,7 @@ def shapes(number, *datatypes):
 
 
 # The outline: the DEF's DIEAREA polygon, the notch left out
-points = []
-with open(die_def) as handle:
-    for line in handle:
-        if line.startswith("DIEAREA"):
-            numbers = [int(v) for v in line.replace("(", " ").replace(")", " ").split()[1:-1]]
-            points = [db.Point(numbers[i], numbers[i + 1]) for i in range(0, len(numbers), 2)]
-            break
-if len(points) < 4:
-    sys.exit(f"fill: FAIL, no DIEAREA polygon in {die_def}")
-die = db.Region(db.Polygon(points))
+die, corners = die_outline(die_def, "fill")
 inside = die.sized(-um(1.0))
 
 macros = db.Region()
@@ -159,7 +152,7 @@ with open(rects_file, "w") as out:
     out.write("\n".join(rects) + "\n")
 text = "\n".join(summary)
 print(text)
-print(f"fill: {len(rects)} rectangles, outline of {len(points)} corners from {die_def}")
+print(f"fill: {len(rects)} rectangles, outline of {corners} corners from {die_def}")
 if summary_file:
     with open(summary_file, "w") as out:
         out.write(text + "\n")

@@ -49,15 +49,26 @@ if ! FILL_DB_IN=$flow/final.odb FILL_RECTS=$out/${tag}_rects.txt FILL_DB_OUT=$ou
     exit 1
 fi
 
+# Run the sign-off command on a copy of the revision's configuration with one file changed
+# Run as: command_on_copy COPY SED_EXPRESSION GROUP OUT_FOLDER LOG EXPECTED_LINE...
+# A copy that lacks an expected line is not run.
+command_on_copy() {
+    local copy=$1 expression=$2 group=$3 folder=$4 log=$5
+    shift 5
+    sed "$expression" "$config" > "$copy"
+    local expected
+    for expected in "$@"; do
+        if ! grep -qxF "$expected" "$copy"; then
+            echo "fill_trial: FAIL, $config gave no line '$expected' in $copy"
+            exit 1
+        fi
+    done
+    signoff run "$copy" --only "$group" -j "$jobs" --out "$folder" > "$log" 2>&1
+}
+
 # The sign-off command's timing group on the copy
-# A configuration whose files.odb line is not found is not run.
-trial=$out/sbd_fill_${tag}.toml
-sed "s|^odb = \"$odb_line\"|odb = \"$out/${tag}_ground.odb\"|" "$config" > "$trial"
-if ! grep -q "^odb = \"$out/${tag}_ground.odb\"" "$trial"; then
-    echo "fill_trial: FAIL, $config has no line odb = \"$odb_line\""
-    exit 1
-fi
-signoff run "$trial" --only timing -j "$jobs" --out "build/signoff/fill_$tag" > "$out/${tag}_timing.log" 2>&1
+command_on_copy "$out/sbd_fill_${tag}.toml" "s|^odb = \"$odb_line\"|odb = \"$out/${tag}_ground.odb\"|" \
+    timing "build/signoff/fill_$tag" "$out/${tag}_timing.log" "odb = \"$out/${tag}_ground.odb\""
 grep -E "^(PASS|FAIL|figures)" "$out/${tag}_timing.log" | sed 's/^/fill_trial: /'
 if ! grep -q "^PASS  slack" "$out/${tag}_timing.log"; then
     echo "fill_trial: FAIL, the command's slack check did not pass on the filled copy ($out/${tag}_timing.log)"
@@ -76,14 +87,9 @@ fi
 
 # The command's DRC and the kit's density rules on the filled GDS
 if [ "${FILL_DRC:-0}" = 1 ]; then
-    drc=$out/sbd_fill_drc_${tag}.toml
-    sed "s|^gds = \"$gds_line\"|gds = \"$out/${tag}_filled.gds\"|; s|^extra_rules = true|extra_rules = true\ndensity = true|" \
-        "$config" > "$drc"
-    if ! grep -q "^density = true" "$drc" || ! grep -q "^gds = \"$out/${tag}_filled.gds\"" "$drc"; then
-        echo "fill_trial: FAIL, $config has no gds line or no extra_rules line to set density beside"
-        exit 1
-    fi
-    signoff run "$drc" --only drc -j "$jobs" --out "build/signoff/fill_drc_$tag" > "$out/${tag}_drc.log" 2>&1
+    command_on_copy "$out/sbd_fill_drc_${tag}.toml" \
+        "s|^gds = \"$gds_line\"|gds = \"$out/${tag}_filled.gds\"|; s|^extra_rules = true|extra_rules = true\ndensity = true|" \
+        drc "build/signoff/fill_drc_$tag" "$out/${tag}_drc.log" "density = true" "gds = \"$out/${tag}_filled.gds\""
     grep -E "^(PASS|FAIL)|fail |note:|^SIGNOFF" "$out/${tag}_drc.log" | sed 's/^/fill_trial: /'
     # The density rules measure over the bounding box, whose notch is empty, so this step's verdict is printed
     # for the record (runs/density.rst) and does not decide the trial; a run that gave no verdict fails it.

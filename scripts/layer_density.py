@@ -9,22 +9,15 @@ import sys
 
 import klayout.db as db
 
+from outline import die_outline
+
 if len(sys.argv) != 3:
     sys.exit("layer_density: FAIL, usage: layer_density.py GDS DEF")
 gds, def_file = sys.argv[1:]
 layout = db.Layout()
 layout.read(gds)
 top = layout.top_cell()
-points = []
-with open(def_file) as handle:
-    for line in handle:
-        if line.startswith("DIEAREA"):
-            numbers = [int(v) for v in line.replace("(", " ").replace(")", " ").split()[1:-1]]
-            points = [db.Point(numbers[i], numbers[i + 1]) for i in range(0, len(numbers), 2)]
-            break
-if len(points) < 4:
-    sys.exit(f"layer_density: FAIL, no DIEAREA polygon in {def_file}")
-outline = db.Region(db.Polygon(points))
+outline, _ = die_outline(def_file, "layer_density")
 area = outline.area()
 box_area = top.bbox().area()
 for name, number in (("Activ", 1), ("GatPoly", 5), ("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50),
