@@ -53,7 +53,7 @@ The drops of the two levels add. A cell in the block sees the block's drop plus 
      - Measured
    * - ``sbd``, feed points to cells
      - 1.0% (12 mV)
-     - revision A: 0.23% on ``VDD`` (2.77 mV) and 0.28% on ``VSS`` (3.34 mV) at 42.70 mW, full sign-off run of ``966a610``; revision B: 0.23% on ``VDD`` (2.82 mV) and 0.28% on ``VSS`` (3.34 mV) at 42.65 mW, full sign-off run of its database
+     - revision A: 0.23% on ``VDD`` (2.79 mV) and 0.28% on ``VSS`` (3.32 mV) at 42.70 mW; revision B: 0.23% on ``VDD`` (2.81 mV) and 0.28% on ``VSS`` (3.30 mV) at 42.66 mW; release runs of release 1.3
    * - Chip grid, pads to feed points
      - 2.0% (24 mV)
      - not part of this block
@@ -84,7 +84,7 @@ The block has its own clock tree for each clock, which starts at the clock pin. 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The table gives the clock arrival at the block's registers, clock gates and SRAMs left out, from ``scripts/clock_report.tcl`` on revision A's final database (``build/flow/final.odb`` of flow ``966a610``, the release 1.1 build) with its slow and fast extractions (``CHECK_SPEF=build/flow/final_CORNER.spef``). That run drives each clock pin with an ``sg13g2_buf_4``, as the constraints do, and it times the slow and fast corners only. Its means equal the clock arrivals of the sign-off run. The SRAM clock pins are clocked about 0.8 ns ahead of the registers.
+The table gives the clock arrival at the block's registers, clock gates and SRAMs left out, from ``scripts/clock_report.tcl`` on revision A's final database of release 1.3 (``build/flow/final.odb`` of ``make signoff`` at ``93b94c0``) with its slow and fast extractions (``CHECK_SPEF=build/flow/final_CORNER.spef``). That run drives each clock pin with an ``sg13g2_buf_4``, as the constraints do, and it times the slow and fast corners only. Its means equal the clock arrivals of the sign-off run. The SRAM clock pins are clocked about 0.8 ns ahead of the registers.
 
 .. list-table::
    :header-rows: 1
@@ -96,24 +96,24 @@ The table gives the clock arrival at the block's registers, clock gates and SRAM
      - Mean (ns)
    * - ``clk``
      - slow
-     - 2.232
-     - 2.515
-     - 2.342
+     - 2.220
+     - 2.503
+     - 2.331
    * - ``clk``
      - fast
-     - 0.937
-     - 1.086
-     - 0.994
+     - 0.934
+     - 1.080
+     - 0.991
    * - ``ring_clk``
      - slow
      - 2.085
-     - 2.278
-     - 2.160
+     - 2.277
+     - 2.161
    * - ``ring_clk``
      - fast
-     - 0.879
+     - 0.880
      - 0.950
-     - 0.906
+     - 0.908
 
 The ``sg13g2_buf_4`` that drives each clock pin in that run is a large part of these figures, since it drives the pin's trunk wire as well as the pin. The Liberty models count from the pin with a sharp edge instead, and give the mean register arrival on the extracted layout as the clock pin's clock tree path. ``make views`` on the same database measured these:
 
@@ -125,15 +125,15 @@ The ``sg13g2_buf_4`` that drives each clock pin in that run is a large part of t
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 2.038
-     - 1.302
-     - 0.897
+     - 2.037
+     - 1.301
+     - 0.896
    * - ``ring_clk``
-     - 1.790
-     - 1.158
-     - 0.812
+     - 1.793
+     - 1.160
+     - 0.814
 
-Revision B keeps revision A's clock tree. On its final database (``make eco-b`` of ``18eb4e0`` on revision A of ``966a610``) the clock report gives ``clk`` 2.230 to 2.504 ns with a mean of 2.341 ns at slow and 0.937 to 1.080 ns with a mean of 0.994 ns at fast, and ``ring_clk`` 2.089 to 2.280 ns (mean 2.163 ns) and 0.880 to 0.951 ns (mean 0.908 ns). Its views carry 2.040, 1.303 and 0.898 ns for ``clk`` and 1.791, 1.159 and 0.814 ns for ``ring_clk`` at slow, typical and fast, within 2 ps of revision A's, and its 736 compared arcs agree with flat timing within 0.3 ps.
+Revision B keeps revision A's clock tree. On its final database of release 1.3 (``make eco-b`` within the same ``make signoff``) the clock report gives ``clk`` 2.219 to 2.504 ns with a mean of 2.330 ns at slow and 0.933 to 1.078 ns with a mean of 0.991 ns at fast, and ``ring_clk`` 2.087 to 2.278 ns (mean 2.162 ns) and 0.880 to 0.950 ns (mean 0.907 ns). Its views carry 2.033, 1.299 and 0.895 ns for ``clk`` and 1.792, 1.159 and 0.814 ns for ``ring_clk`` at slow, typical and fast, within 4 ps of revision A's, and its 736 compared arcs agree with flat timing within 0.4 ps.
 
 Budgets
 ~~~~~~~
@@ -206,49 +206,97 @@ Records leave on a 32-bit valid/ready stream. A record is transferred at every r
 Fill
 ----
 
-The block carries no fill. Its GDS holds the cells, the routes and the grid only, so the kit's density rules, which hold the whole chip, read low on the block alone. You must add Activ, GatPoly and metal fill over the block at chip finishing, as over the rest of the chip. ``make density`` and ``make density-b`` run the kit's density rules on each revision's GDS, over its bounding box (notch included):
+The block carries no fill, and its timing is signed off without it. Its GDS holds the cells, the routes and the grid only. You add Activ, GatPoly and metal fill over the block at chip finishing, as over the rest of the chip, within the rules below; the measurements behind them are in the run records (``runs/density.rst``).
+
+Rules for the chip's fill over the block:
+
+* Use the kit's fill patterns (squares of 1 + d + 1 um on a step of 1 + 2d + 1 um, then 1 um squares, on Metal1 to Metal5; 5 x 10 um on TopMetal1; the kit's Activ and GatPoly patterns), at least 0.42 um from drawn metal and pins on Metal1 to Metal5 and 3 um on TopMetal1, and keep each SRAM's outline clear by 1 um (3 um on TopMetal1).
+* Put at least 1.0 um between fill shapes (d above) on Metal1 to Metal5. A denser fill costs the block more than it has measured margin for (below), so time the block again with your fill before you use one.
+* Leave the notch to the neighbour and TopMetal2 to the chip grid.
+
+What the fill costs. Timing with the fill tied to ground (an upper bound: chip fill floats and couples less), by the sign-off command's timing group on each revision's filled database, worst setup at slow and hold at fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fill on Metal1 to Metal5
+     - Revision A setup, hold
+     - Revision B setup, hold
+   * - none (as signed off)
+     - +0.146, +0.049 ns
+     - +0.083, +0.051 ns
+   * - kit's default (1.5 and 2.0 um)
+     - +0.081, +0.052 ns
+     - +0.033, +0.052 ns
+   * - 1.0 um
+     - +0.044, +0.054 ns
+     - +0.004, +0.052 ns
+   * - 0.7 um
+     - +0.021, +0.055 ns
+     - -0.028, +0.052 ns
+   * - 0.42 um (the kit's minimum)
+     - +0.000, +0.056 ns
+     - -0.048, +0.053 ns
+
+The worst path with fill is revision A's ``u_trigger_combine.combined_pos[1]`` and revision B's stage 6 of slot 1. Hold only improves. Revision A's stage 6 keeps 0.663 ns at worst with the default fill, against its 0.6 ns reserve.
+
+Density, by the kit's density rules over the block's bounding box (the notch is 20% of the box and holds nothing; over the L-shaped outline each figure is 1.25 times this), for revision A (revision B within 0.2 points):
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Revision A
-     - Revision B
+     - No fill
+     - Kit's default fill
+     - Fill at 1.0 um
      - Kit's bounds
    * - Activ
      - 25.82%
-     - 25.85%
+     - 28.70%
+     - 28.70%
      - 35 to 55%
    * - GatPoly
      - 16.76%
-     - 16.73%
+     - 17.06%
+     - 17.06%
      - at least 15%
    * - Metal1
      - 20.87%
-     - 20.92%
+     - 25.39%
+     - 26.92%
      - 35 to 60%
    * - Metal2
      - 12.86%
-     - 12.95%
+     - 21.53%
+     - 23.88%
      - 35 to 60%
    * - Metal3
      - 15.20%
-     - 15.42%
+     - 22.02%
+     - 25.78%
      - 35 to 60%
    * - Metal4
      - 13.84%
-     - 13.84%
+     - 22.98%
+     - 28.27%
      - 35 to 60%
    * - Metal5
      - 13.51%
-     - 13.47%
+     - 22.84%
+     - 27.68%
      - 35 to 60%
    * - TopMetal1
      - 4.34%
-     - 4.34%
+     - 21.82%
+     - 21.82%
+     - 25 to 70%
+   * - TopMetal2
+     - 0%
+     - 0%
+     - 0%
      - 25 to 70%
 
-TopMetal2 is empty, since it belongs to the chip grid. The block's timing is signed off without fill, so the chip's fill adds wire capacitance that the sign-off runs do not see.
+Density stays a check of the chip. The global minimums are measured over the whole die, with the neighbour in the notch and the chip grid on TopMetal2. Of the 800 um windows, those that lie mostly inside the outline reach 25% with fill at 1.0 um on every layer except two Metal2 windows (23.5% and 24.7%) that take 19% and 26% of their area from the notch; the kit's default fill leaves 20 such windows at 21.6 to 25.0% on Metal1 to Metal5. Activ cannot reach 35% from the block's side, since every row is full of cells and Activ fill goes only into the core margin and beside the SRAMs, and TopMetal1 reaches 21.8% with the kit's pattern.
 
 Revision B
 ----------
@@ -318,7 +366,7 @@ Timing models
 
 Each model holds a clock-to-output arc for every output and the setup and hold of every input that a register captures, counted from the clock pin and including the block's own tree. The arcs leave out OCV derates, clock uncertainty and input drivers, which the top applies. Output delays are tabled against the load on the pin. With propagated clocks at the top, the chip's tree up to the pin adds to the arcs. With ideal clocks, STA places the block's registers at the clock's ideal latency and takes the clock tree path off every arc, so the figures hold when that latency stands for the registers' mean arrival, which is how the port budgets count.
 
-``make views-check`` (and ``make views-check-b``) times each corner's model in OpenSTA, once with propagated clocks and once with ideal clocks at the mean register arrival, against flat timing of the same database and extraction. It compares ``clk`` to ``trig_*``, ``rec_data`` and ``rec_valid``, ``ring_clk`` to ``ring_dout``, and the setup and hold of ``sample_data``, ``rec_ready``, ``ring_din`` and ``ring_upd``, each bit and edge on its own. It fails when any arc differs by more than 20 ps. On revision A of flow ``966a610`` all 736 compared arcs agree within 0.4 ps at every corner in both modes, for example ``clk`` to ``trig_valid`` at 10 fF, 2.759 ns at slow, 1.744 ns at typical and 1.184 ns at fast.
+``make views-check`` (and ``make views-check-b``) times each corner's model in OpenSTA, once with propagated clocks and once with ideal clocks at the mean register arrival, against flat timing of the same database and extraction. It compares ``clk`` to ``trig_*``, ``rec_data`` and ``rec_valid``, ``ring_clk`` to ``ring_dout``, and the setup and hold of ``sample_data``, ``rec_ready``, ``ring_din`` and ``ring_upd``, each bit and edge on its own. It fails when any arc differs by more than 20 ps. On revision A of release 1.3 all 736 compared arcs agree within 0.4 ps at every corner in both modes, for example ``clk`` to ``trig_valid`` at 10 fF, 2.758 ns at slow, 1.743 ns at typical and 1.183 ns at fast.
 
 .. _Specification: specification.html
 .. _Interface and behaviour: interface.html

@@ -203,3 +203,9 @@ What stays open is the one extra slot-clock edge that the mutant gives inside a 
 - The record memory entry that the extra edge may write lies outside the unread range, and every address is written again by a commit before it is read.
 
 The mutant therefore stays a survivor without a test, and the argument above is the only answer to the part that the proof leaves out.
+
+Release 1.3
+-----------
+
+The release 1.3 build (``make signoff`` of ``93b94c0``) drew the same mutants for revision A as the third build. In the full runs of revision A, that of the release 1.3 build's ``scripts/signoff.sh`` and that of the third build, the command proved mutant 26 (``gap_return`` stuck at 1, ``rtl/sbd_frame_decoder.v`` line 570) equivalent and gave 30 of 30 in ``all``; in the ``--release`` run of revision A of the release 1.3 build, made at 4 cores while revision B's ECO ran on the same machine, 26 survived and ``all`` was 29 of 30 (``build/signoff/release_a/mutants/mutants.csv``). Both pass the bar of 85%. ``control`` was 18 of 20 in both, with survivors 99 and 108 as above. Revision B's release run: 29 of 30 in ``all`` (survivor 26, with 15 and 16 set aside by the command's rule and redrawn) and 18 of 20 in ``control`` (survivors 99 and 107).
+

@@ -22,7 +22,7 @@ What differed
 
 The synthesized netlist. With the path taken out, the second and third builds' ``1_2_yosys.v`` are identical (digest ``bb739a27...``), and the release 1.2 build's (``3d68f9cf...``) differs from them in 9 lines: seven ``sg13g2_buf_1`` that Yosys's ``insbuf`` puts after the tie cell (``_61704_`` to ``_61710_``, driving ``scan_out[0]`` to ``scan_out[5]`` and one bit of a slot's bit-timing compare) carry their names in another order. The netlists are the same circuit; the cells are listed by name, so the placer reads seven instances in another order, and global placement, which is not exact under a change of order, starts another layout from there. From then on nothing is comparable: the DEF files of the route, ``eco1``, ``eco`` and ``final`` stages (the only stages that write one) differ between the release 1.2 build and the other two, and are identical between the second and the third.
 
-Synthesis does not repeat. Twelve syntheses of the same commit were run on this machine for this comparison (eight at once in fresh clones, the rest as single runs): ten gave ``bb739a27...`` and two gave the release 1.2 build's ``3d68f9cf...``. The two were a clone among eight started together and the first attempt of a single run; the next attempt of that run gave ``bb739a27...``. Which internal order of Yosys or ABC decides the names was not traced.
+Synthesis does not repeat. Fourteen syntheses of the same RTL list, RTL and synthesis settings were run on this machine (commits ``d47598d`` to ``36b42e0``, which do not differ in them): two and then six at once in fresh clones, two runs side by side that made three (the checks of the digest rule, one of them in two attempts), and three single runs (the release 1.3 build, CI, and the digest rule's bad-input case). Twelve gave ``bb739a27...`` and two gave the release 1.2 build's ``3d68f9cf...``: one clone of the six started together, and the first attempt of a run beside one other, whose second attempt gave ``bb739a27...``. Which internal order of Yosys or ABC decides the names was not traced.
 
 The layout stages do repeat: with the same netlist, the second and third builds, made at different times from different commits with equal stage signatures, have identical DEF files at every routed stage, so placement, the tree, the route and the timing rounds gave the same result at 12 threads. An earlier record put the difference down to detailed routing not repeating run to run; that was wrong, since the two builds compared then had different netlists.
 
@@ -34,6 +34,6 @@ Fix
 Revision A's netlist is frozen, so synthesis is now held to it (``93b94c0``). With the committed RTL list, ``make synth`` runs synthesis, takes the digest of its netlist with the path taken out (``scripts/synth_digest.sh``), and runs it again, up to ``SYNTH_ATTEMPTS`` (4) times in all, until the digest is the one in ``flow/synth_netlist.sha256``, the netlist of the second and third builds; otherwise it fails. Each attempt's digest is written to ``build/flow/logs/synth_attempts.log``. The digest file is one of synthesis's signed inputs. ``SYNTH_DIGEST=`` (empty) takes any netlist, for other RTL.
 
 * On a bad input it fails: ``make synth SYNTH_DIGEST=0000 SYNTH_ATTEMPTS=2`` in a fresh clone ran two attempts (digests ``3d68f9cf...`` and ``bb739a27...``) and ended ``synth: FAIL, no netlist of 2 attempts has revision A's frozen digest 0000``, exit 2.
-* With the committed digest it passed on attempt 1 in a fresh clone, and on attempt 1 in the release 1.3 build.
+* With the committed digest it passed on attempt 1 in a fresh clone, in the release 1.3 build and in CI at ``36b42e0``.
 
 The release 1.2 databases stay what they were; release 1.3 is built by ``make signoff`` from an empty build folder with the held netlist, and its figures are those of that build (README).

@@ -486,3 +486,39 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - B: 364 added, 18 resized (382 of 400)
      - A 0.723; B 0.083 (0.255, 0.083, 0.110, 0.267)
      - ``eco_b.rst``, ``stage_times.rst``
+   * - release 1.3 build: ``make signoff`` in a fresh clone of ``93b94c0``, empty build folder, both revisions (synthesis held to the frozen netlist, attempt 1)
+     - ``46a4f62``, with ``eco/revision_b.patch`` for B
+     - final databases and GDS of both revisions, ``scripts/signoff.sh`` (14 passed, 0 failed), then ``--release`` of each
+     - A +0.146, B +0.083 (DEF files identical to the third build's at every routed stage)
+     - 0
+     - A +0.049, B +0.051
+     - 0
+     - clean (``SIGNOFF PASS sbd: 31 passed``, SIGNOFF PASS sbd_eco: 32 passed at ``--release``)
+     - A 650,780; B 655,269
+     - B: 350 added, 18 resized, 13 moved by the command's count (382 cells touched with 14 diodes)
+     - A 0.723; B 0.083 (0.255, 0.083, 0.110, 0.267)
+     - README Status, ``release_build.rst``, ``drc.rst``
+   * - trial fill on the third build, kit's default fill tied to ground (``scripts/fill_trial.sh``)
+     - ``46a4f62``, with ``eco/revision_b.patch`` for B
+     - filled copies of both final databases, the command's timing group and stage 6
+     - A +0.081, B +0.033
+     - 0
+     - A +0.052, B +0.052
+     - 0
+     - all 862 rules pass on the filled GDS; density rules fail
+     -
+     -
+     - A 0.663; B 0.033 (0.178, 0.033, 0.059, 0.205)
+     - ``density.rst`` (Trial fill)
+   * - the same with fill at 1.0, 0.7 and 0.42 um spacing
+     - the same
+     - filled copies, the command's slack check (stage 6 of B at 1.0 and 0.42 um)
+     - A +0.044, +0.021, +0.000; B +0.004, -0.028, -0.048
+     - 
+     - A +0.054, +0.055, +0.056; B +0.052, +0.052, +0.053
+     - 0
+     - density only (``scripts/density.sh`` at 1.0 and 0.7 um)
+     -
+     -
+     - B at 1.0 um 0.004; at 0.42 um -0.048
+     - ``density.rst`` (Trial fill)

@@ -57,6 +57,9 @@ Wall time of each stage of revision A from an empty build folder (``build/flow/r
 
 The flow of ``15af7b1`` from synthesis to GDS took 6,528 s (1 h 49 min). The first run of round 1 was stopped after about 25 minutes, when the SRAM clock trim was added to the ECO rounds, and the stages from round 1 on were run again from the same routed database; the table gives the second run. The stages up to global route gave the same figures as a build of the same scripts in another folder earlier the same day, so the run repeats exactly at 8 threads.
 
-The flow of ``966a610`` took 4,499 s of stages (1 h 15 min) to the final database. The same commit at the same 12 threads took 7,843 s on the machine of an earlier session, with routing at 1,858 s and the ECO rounds at 1,344 to 1,816 s, and its detailed routes came out different: the route's extraction read -0.325 ns there and -0.350 ns here, and the final round +0.146 and +0.120 ns. A second build of the same commit from an empty build folder in a fresh clone, on this session's machine and at the same 12 threads, gave the same figures through global route and then -0.325 ns on the route's extraction, so the detailed route does not repeat exactly from run to run even on one machine, and every figure of the README names its own run.
+The flow of ``966a610`` took 4,499 s of stages (1 h 15 min) to the final database. The same commit at the same 12 threads took 7,843 s on the machine of an earlier session, with routing at 1,858 s and the ECO rounds at 1,344 to 1,816 s, and its detailed routes came out different: the route's extraction read -0.325 ns there and -0.350 ns here, and the final round +0.146 and +0.120 ns. A second build of the same commit from an empty build folder in a fresh clone, on this session's machine and at the same 12 threads, gave the same figures through global route and then -0.325 ns on the route's extraction, and every figure of the README names its own run. The conclusion drawn then, that the detailed route does not repeat from run to run, was wrong: the two builds had different synthesized netlists (seven buffers named in another order), and from the same netlist the layout stages repeat exactly (runs/release_build.rst). The figures read up to global route agreed although the layouts already differed there.
 
 ``make signoff`` of ``db6a990`` in a fresh clone with an empty build folder (the third build, 12 threads, with no other run on the machine after its first 15 minutes) took 2 h 16 min in all: 59 minutes to revision A's final database (route 791 s, rounds 797, 729 and 716 s), 36 minutes for ``make eco-b`` and 41 minutes for ``scripts/signoff.sh`` (the sign-off runs 1,148 s and 1,098 s at 8 jobs, 14 steps). Its revision A read -0.325 ns on the route's extraction and +0.146 ns at the end, as the second build did, and its revision B repeated the second build's revision B: +0.083 ns, 382 cells.
+
+``make signoff`` of ``93b94c0`` (the release 1.3 build: a fresh clone, an empty build folder, 12 threads) took 2 h 41 min in all, with the fill trials, both ``--release`` runs, a ``--record`` run and the views running beside it from the route stage on: route 1,142 s and rounds 1,060, 855 and 799 s, then ``make eco-b`` and ``scripts/signoff.sh`` (sign-off runs 1,209 s and 1,311 s at 8 jobs, 14 steps). Every routed stage's DEF file is identical to the third build's.
+

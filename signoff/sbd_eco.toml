@@ -131,6 +131,7 @@ scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is held for a whole test session, and held low by case analysis in the functional mode"
 
-# The kit's whole DRC deck, its extra rules too, at every run, --release included
+# The kit's whole DRC deck, its extra rules too, at every run but a --release, which leaves them out over 10,000
+# cells whatever this says (its note); make signoff's full runs of the same databases hold them
 [decks]
 extra_rules = true

@@ -4,66 +4,71 @@
 
 ![Final layout by slot](runs/layout_slots.png)
 
-The picture is the final database of revision A, flow `966a610` (`make pictures`, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface. `runs/layout_b.png` shows revision B with its patch cells marked, and `runs/congestion.png` the free tracks per layer after global route.
+The picture is the final database of revision A of release 1.3 (`make pictures` on the `make signoff` build of `93b94c0`, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface. `runs/layout_b.png` shows revision B with its patch cells marked, and `runs/congestion.png` the free tracks per layer after global route.
 
 ## Status
 
-Release 1.2 holds both revisions, and both are signed off: revision A as built for release 1.1 (flow `966a610`, RTL `46a4f62`, the same database), and revision B made again on that database by the ECO of `18eb4e0`. The ECO now places its new flops on free sites by their clock leaves, joins their reset and scan enable where those trees have room, repairs stage 6 to 0.10 ns, and runs up to two more timing rounds if the last one ends with a miss. Revision B's closure then held on all three builds of revision A that exist: the one whose figures are below, a second build of the same commit, on which the earlier ECO had failed, and a third made by `make signoff` from an empty build folder (runs/eco_b.rst, Closure on both builds).
+Release 1.3 holds both revisions, built by one `make signoff` in a fresh clone of `93b94c0` with an empty build folder (12 threads, 2026-12-23), and both are signed off on that build's databases:
 
-Revision A was rebuilt by `make gds` from an empty build folder at the pinned 12 threads on 2026-12-22 (runs/stage_times.rst). Its sign-off run ran at `038c0f7` (`--record`) and again on the files of `42471a0` (`--release`); no flow or RTL file of revision A changed after `966a610`. Revision B was made by `make eco-b` at `18eb4e0` on that database, and its sign-off runs ran at `18eb4e0` (`--record`) and on the files of `42471a0` (`--release`), followed by every own check of `scripts/signoff.sh` run one by one. The results:
+- revision A, `signoff run signoff/sbd.toml --release`: `SIGNOFF PASS sbd: 31 passed`
+- revision B, `signoff run signoff/sbd_eco.toml --release`: `SIGNOFF PASS sbd_eco: 32 passed`
+- `make signoff` itself (`scripts/signoff.sh`: the full run of each revision and every own check): `SIGNOFF PASS sbd: 31 passed`, `SIGNOFF PASS sbd_eco: 32 passed`, `signoff.sh: 14 passed, 0 failed`, 2 h 41 min with other runs beside it
 
-- revision A, `signoff run signoff/sbd.toml --record`: `SIGNOFF PASS sbd: 30 passed`; `--release`: `SIGNOFF PASS sbd: 31 passed`
-- revision B, `signoff run signoff/sbd_eco.toml --record`: `SIGNOFF PASS sbd_eco: 31 passed`; `--release`: `SIGNOFF PASS sbd_eco: 32 passed`
-- own checks: 6 of 6 pass on revision A and 6 of 6 on revision B
+The build repeated the second and third builds of revision A and B exactly: its DEF files at route, after each timing round and at the end are identical to the third build's, so the figures below are also those of the third build. The release 1.2 build differed because its synthesis gave the same netlist with seven buffers named in another order, which changed the layout from placement on; synthesis is now held to the frozen netlist (runs/release_build.rst). `93b94c0` differs from release 1.2's design and flow files only in that hold and in the sign-off configurations' DRC setting; the later commits add scripts for the fill trial, run records and documents.
 
 | Target (specification) | Revision A | Revision B | Run |
 |---|---|---|---|
-| Main clock 137.5 MHz at slow, 1.08 V, 125 C, with OCV | setup WNS +0.120 ns at slow, +1.830 ns at typical, +2.405 ns at fast; met | +0.033 ns at slow (slot 1's stage 6), +1.830 ns at typical, +2.406 ns at fast; met | full sign-off run of each revision |
-| Hold at every corner | +0.092 ns at slow, +0.099 ns at typical, +0.049 ns at fast, both modes; met | +0.106, +0.094, +0.060 ns; met | same |
-| Slew, capacitance and fanout | no pin over a limit; worst slew 0.496 ns against 0.595 ns at an SRAM data pin | no pin over a limit; worst slew 0.496 ns | same |
+| Main clock 137.5 MHz at slow, 1.08 V, 125 C, with OCV | setup WNS +0.146 ns at slow, +1.826 ns at typical, +2.410 ns at fast; met | +0.083 ns at slow (slot 1's stage 6), +1.828 ns at typical, +2.409 ns at fast; met | `--release` run of each revision |
+| Hold at every corner | +0.066 ns at slow, +0.088 ns at typical, +0.049 ns at fast, both modes; met | +0.087, +0.091, +0.051 ns; met | same |
+| Slew, capacitance and fanout | no pin over a limit; worst slew 0.495 ns against 0.595 ns at an SRAM data pin | no pin over a limit; worst slew 0.497 ns | same |
 | Ring clock 50 MHz, asynchronous, crossings by listed schemes | met; `crossings` passes | met | same |
-| Stage 6: revision A keeps at least 0.6 ns, revision B meets setup | 0.772, 0.754, 0.879, 0.743 ns in slots 0 to 3; met | +0.217, +0.032, +0.226, +0.108 ns; met | `scripts/stage6_slack.tcl` on each final database (`CHECK_REVISION=b` for B) |
-| Revision B: at most 400 cells added or moved | | 354 added, 21 resized, 0 moved: 375; met (160 removed) | `scripts/check_frozen_b.tcl` |
+| Stage 6: revision A keeps at least 0.6 ns, revision B meets setup | 0.723, 0.727, 0.847, 0.742 ns in slots 0 to 3; met | +0.255, +0.083, +0.110, +0.267 ns; met | `scripts/stage6_slack.tcl` on each final database (`CHECK_REVISION=b` for B) |
+| Revision B: at most 400 cells added or moved | | the command's count: 350 added, 18 resized, 13 moved (all 13 among the resized), 160 removed; with the 14 antenna diodes, 382 cells touched; met | `--release` run (`frozen`); `scripts/check_frozen_b.tcl` |
 | Revision B: patch at synthesis | | 66 gates and 8 flops per slot, 296 cells | `make eco-b-count`; `revb_edits.txt` of `make eco-b` |
-| Revision B: outline, pins, pin order, macros, grid, clock tree frozen | | `frozen` passes (32 new flops excepted), pin order held by `[[rebuilt]]`, 8 macros and 36,721 supply shapes unchanged | full sign-off run; `scripts/check_frozen_b.tcl` |
-| Trigger latency at most 11 cycles, equal for every protocol and slot | 11 cycles, spread 0 | 11, spread 0 | full sign-off run (`bench`, `goals`) |
+| Revision B: outline, pins, pin order, macros, grid, clock tree frozen | | `frozen` passes (32 new flops excepted), pin order held by `[[rebuilt]]`, 8 macros and 36,721 supply shapes unchanged | `--release` run; `scripts/check_frozen_b.tcl` |
+| Trigger latency at most 11 cycles, equal for every protocol and slot | 11 cycles, spread 0 | 11, spread 0 | `--release` run (`bench`, `goals`) |
 | One word per cycle in every slot | 1.0 words per cycle | 1.0 | same |
-| Starting utilization 53% | 53.46% by the floorplan stage's count after scan replacement; 54.63% counting every placed instance of `scan.odb` | revision A's floorplan | `build/flow/reports/floorplan.txt`; `scripts/check_floorplan.tcl` |
-| Die outline, bounding box at most 2,784,800 um2 | 2360 x 1180 um (2,784,800 um2) with a 944 x 590 um notch at the northeast corner; core 20 um inside, 2,077,515 um2 | the same | full sign-off run (`goals`) |
-| Static IR drop within 3% per rail | 0.23% on VDD (2.77 mV), 0.28% on VSS (3.34 mV) at 42.70 mW; the block's share is 1% (integration notes) | 0.23% (2.82 mV), 0.28% (3.34 mV) at 42.65 mW | full sign-off run (`power`, `ir`) |
-| Routing, DRC, LVS, antennas | no router violation, DRC and LVS clean, no antenna violation | the same | full sign-off run |
-| About 31,000 cells, SLOTS 3 to 5 | 28,615 cells at 4 slots, buffers and ties aside (`size`) | 23,747 by the same count of revision B's reference synthesis (`synth_b.v`) | full sign-off run; runs/slots.rst |
-| Coverage 90% lines and branches | 99.87% lines, 99.27% branches | 99.87%, 99.27% | full sign-off run |
-| Mutants 85% of 30 and 70% of 20 | 30 of 30, 18 of 20; survivors 99 and 108 | 29 of 30, 18 of 20; survivors 26, 99 and 107 (15 and 16 set aside by the command's rule and redrawn) | full sign-off run; runs/mutants.rst |
-| Gate-level bench, equivalence, RTL match | pass on the synthesized and the final netlists | pass | full sign-off run |
-| Clock skew per domain (bounds 300 ps for `clk`, 400 ps for `ring_clk`) | `clk` 283 ps at slow, 149 ps at fast; `ring_clk` 193 and 71 ps; met | `clk` 274 and 143 ps, `ring_clk` 191 and 70 ps; met | `scripts/clock_report.tcl` on each final database with its extraction |
-| SRAM clock lead 0.8 +- 0.2 ns at slow | 0.663 to 0.934 ns for all 12 clock pins; met | 0.664 to 0.937 ns; met | same |
+| Starting utilization 53% | 53.46% by the floorplan stage's count after scan replacement | revision A's floorplan | `build/flow/reports/floorplan.txt`; `scripts/check_floorplan.tcl` |
+| Die outline, bounding box at most 2,784,800 um2 | 2360 x 1180 um (2,784,800 um2) with a 944 x 590 um notch at the northeast corner; core 20 um inside | the same | `--release` run (`goals`) |
+| Static IR drop within 3% per rail | 0.23% on VDD (2.79 mV), 0.28% on VSS (3.32 mV) at 42.70 mW; the block's share is 1% (integration notes) | 0.23% (2.81 mV), 0.28% (3.30 mV) at 42.66 mW | `--release` run (`power`, `ir`) |
+| Routing, DRC, LVS, antennas | no router violation, DRC (all 862 rules in the full run, 590 in the release run) and LVS clean, no antenna violation | the same | `--release` and full runs; runs/drc.rst |
+| About 31,000 cells, SLOTS 3 to 5 | 28,615 cells at 4 slots, buffers and ties aside (`size`) | 23,747 by the same count of revision B's reference synthesis (`synth_b.v`) | `--release` run; runs/slots.rst |
+| Coverage 90% lines and branches | 99.87% lines, 99.27% branches | 99.87%, 99.27% | `--release` run |
+| Mutants 85% of 30 and 70% of 20 | 29 of 30, 18 of 20 in the release run; survivors 26, 99 and 108 (15 and 16 set aside by the command's rule and redrawn); 30 of 30 in the full run of the same build, which proved 26 equivalent | 29 of 30, 18 of 20; survivors 26, 99 and 107 (15 and 16 set aside by the command's rule and redrawn) | `--release` run; runs/mutants.rst |
+| Gate-level bench, equivalence, RTL match | pass on the synthesized and the final netlists | pass | `--release` run |
+| Clock skew per domain (bounds 300 ps for `clk`, 400 ps for `ring_clk`) | `clk` 283 ps at slow, 147 ps at fast; `ring_clk` 192 and 70 ps; met | `clk` 285 and 145 ps, `ring_clk` 192 and 70 ps; met | `scripts/clock_report.tcl` on each final database with its extraction |
+| SRAM clock lead 0.8 +- 0.2 ns at slow | 0.668 to 0.936 ns for all 12 clock pins; met | 0.668 to 0.933 ns; met | same |
 | Leaf buffers at most 6 sinks, free places for the late change | no leaf over 6; 21 free places on each slot's configuration leaves (8 needed), 121 to 189 on its stage-6 leaves (2 needed) | 13 left on each slot's configuration leaves | same |
 | Scan shift through every chain | 6 chains of 892, 891, 891, 891, 481 and 483 flops shift | 900, 899, 899, 899, 481 and 483 | `scripts/scan_shift.sh` on each final database |
 | Four-state reset, SRAM inputs | pass | pass on the patched RTL and the final database | `tb/reset_x.sh` (`RESET_X_RTL` for B); `scripts/sram_inputs.tcl` |
-| Timing models agree with flat timing | 736 arcs within 0.4 ps at every corner, against a 20 ps tolerance | 736 arcs within 0.3 ps at every corner | `make views views-check`, `make views-b views-check-b`; runs/timing_model.rst |
+| Timing models agree with flat timing | 736 arcs within 0.4 ps at every corner, against a 20 ps tolerance | 736 arcs within 0.4 ps at every corner | `make views views-check`, `make views-b views-check-b` on the release runs; runs/timing_model.rst |
 
-A second build of revision A (`make signoff` in a fresh clone of `b39deab` with an empty build folder, same machine, same 12 threads) took a different detailed route and ended at +0.146 ns setup, with `SIGNOFF PASS sbd: 30 passed` and every own check of revision A. The earlier ECO missed revision B on it (setup -0.020 ns, 406 cells, a 79.2 um legalization move). `make eco-b` of `18eb4e0` on that same database gives setup +0.083 ns, stage 6 +0.255, +0.083, +0.110 and +0.267 ns, 382 cells (364 added, 18 resized), 19.1 um at worst, and `signoff run signoff/sbd_eco.toml` there gives `SIGNOFF PASS sbd_eco: 31 passed`, with stage 6, the frozen check, scan shift, SRAM inputs, the clock report and the reset check all passing. A third build, `make signoff` in a fresh clone of `db6a990` with an empty build folder, rebuilt both revisions in 2 h 16 min and ended with `SIGNOFF PASS sbd: 30 passed`, `SIGNOFF PASS sbd_eco: 31 passed` and `signoff.sh: 14 passed, 0 failed`; its revisions repeated the second build's (A +0.146 ns, B +0.083 ns and 382 cells).
+Timing with the chip's fill was measured on the same databases (runs/density.rst): with the kit's fill tied to ground, an upper bound, revision A keeps +0.081 ns and revision B +0.033 ns at slow, and hold +0.052 ns; with fill at 1.0 um spacing, which brings every 800 um window inside the block to the kit's 25% but two Metal2 windows that reach into the notch, +0.044 and +0.004 ns. The block is signed off without fill, and the integration notes give the fill that the chip may put over it.
 
-Against release 1.0 (revision A at `15af7b1`), setup (+0.120 against +0.082 ns), stage 6 (0.743 against 0.734 ns at worst), power (42.70 against 43.36 mW) and the mutant and coverage scores are better. Four figures are worse, all within their bounds. Hold at fast is +0.049 ns against +0.054 ns, because the timing rounds repair hold to a margin of 0.05 ns and stop there. `clk` skew is 283 ps against 276 ps. `ring_clk` skew is 193 ps against 81 ps: the clock arrival of each `ring_clk` register at slow (read in an ad hoc openroad session on `build/flow/final.odb` with its slow extraction, not committed) puts slot 3's ring segment earliest at 2.19 ns and slot 2's segment, the global segment and the ring reset synchronizer latest at 2.35 to 2.39 ns, so the tree builder balanced the ring's branches across the L less closely in this build than in release 1.0's. Slot 3's record memory read clock leads by 0.663 ns against 0.721 ns before, because the tree stage's lead trim overshot on it (below).
+The kit's whole DRC deck (main and extra rules, 862) passes on both revisions with no marker, in the full runs of this build and of the third build; a `--release` run leaves the extra rules out over 10,000 cells whatever the configuration says (runs/drc.rst).
 
-Closed: the RTL and its freeze, the testbench, coverage and mutant scores, the floorplan, scan, the clock trees and their bounds, routing, the timing ECO with its SRAM clock trim, revision A's stage-6 reserve, revision B's ECO within 400 cells with setup met on both builds of revision A, every check of `signoff` on both revisions, and every own check. `signoff/pending` is empty and has been removed.
+Closed: the RTL and its freeze, the testbench, coverage and mutant scores, the floorplan, scan, the clock trees and their bounds, routing, the timing ECO with its SRAM clock trim, revision A's stage-6 reserve, revision B's ECO within 400 cells, every check of `signoff` on both revisions, the kit's whole DRC deck on both, release figures from one `make signoff`, and every own check. `signoff/pending` is empty and has been removed.
 
 Open:
 
-- Revision B's margins are small. Slot 1's stage 6 keeps +0.032 ns on the release build, and 25 cells are left under the limit (18 on the second build). A round's extraction has read up to 0.157 ns worse than its repair's figure, so a build can still end a round below zero; the extra rounds are made for that case, but no build has needed one, so they have run only on a stand-in folder (`make eco-b-extra` with a fake report), not on a database.
-- Mutant 98 of the earlier draw (99 now) is proved harmless only in functional mode outside a reset; its one extra slot-clock edge inside a reset is argued, not proved (runs/mutants.rst). In revision B's draw, survivor 26 is covered by the project's proof of 25, and mutant 16 (`test_mode` at slot 0's pattern-memory clock gate, argued from the kit's model in release 1.1) is now set aside by the command's own rule.
+- Revision B's margins are small. Slot 1's stage 6 keeps +0.083 ns, and 18 cells are left under the limit. A round's extraction has read up to 0.157 ns worse than its repair's figure, so a build can still end a round below zero; the extra rounds are made for that case, but no build has needed one, so they have run only on a stand-in folder (`make eco-b-extra` with a fake report), not on a database.
+- Fill: the kit's default fill leaves 20 of the 800 um windows inside the block at 21.6 to 25.0% on Metal1 to Metal5, against 25%. A fill dense enough for the windows costs revision B most of its margin in the grounded bound (+0.004 ns at 1.0 um spacing; at 0.7 um -0.028 ns and at 0.42 um -0.048 ns, which would miss). Floating fill, as chips use, costs less, but no extraction here models it, and the block was not closed with fill in its database (runs/density.rst).
+- Density over the bounding box fails on the block alone with any fill (global minimums, windows that take most of their area from the notch, TopMetal2): a check of the chip.
+- A `--release` run holds only the main DRC rules; the extra rules are held by the full runs of the same build.
+- Synthesis does not repeat from run to run (two of fourteen runs gave seven buffers in another order). `make synth` now runs it again until the netlist is the frozen one, up to four attempts, and fails otherwise; the Yosys or ABC order behind it was not traced.
+- Mutant 98 of the earlier draw (99 now) is proved harmless only in functional mode outside a reset; its one extra slot-clock edge inside a reset is argued, not proved (runs/mutants.rst). Mutant 26 (`gap_return`) survived in revision A's release run, while the command proved it equivalent in the full runs of revision A in the same build and in the third build, which drew the same mutants; whether the command's proof of it ends in time varies from run to run (runs/mutants.rst). The project's proof of 25 covers it. Mutant 16 (`test_mode` at slot 0's pattern-memory clock gate) is set aside by the command's own rule.
 - The trunks to neighbouring regions run side by side from the hub, so they share only the hub, and OCV is charged on each as unshared path (runs/clock_tree.rst). The tree's cells stay movable by the later repairs.
-- Slot 3's record memory read clock (`B_CLK`) leads by 0.663 ns at slow in revision A and 0.664 ns in revision B, near the window's lower end of 0.6 ns. The tree stage's log of the release build (`build/flow/logs/cts.log`) shows the cause: its lead trim read the pin 324 ps early, added two `sg13g2_buf_4` delay buffers at the pin, counted at their measured mean of 0.143 ns each, and the next round read it 203 ps late. The buffers sit at the end of the pin's 1.7 mm wire from its `sg13g2_buf_8`, where the slow edge gives each about twice its mean delay, and the trim only adds delay, so it could not take one back. Revision A's flow is frozen, so this stays; a trim that measures a buffer where it puts it, or removes one when the pin ends late, would fix it.
-- The detailed route does not repeat exactly at a fixed thread count. The same commit at 12 threads gave +0.146 ns final setup on an earlier session's machine and +0.120 ns here, and the second build on this machine matched this one through global route but read -0.325 ns instead of -0.350 ns on the route's extraction (runs/stage_times.rst).
-- DRC in both release runs passed with two notes of the command: the kit's extra rules were not run, because the design has over 10,000 cells, and density was not checked. No own check stands in for the extra rules. For density, `make density` and `make density-b` run the kit's density rules and fail on both revisions: the block carries no fill, so Activ reads 25.8% (minimum 35%), Metal1 to Metal5 12.9 to 20.9% (minimum 35%) and TopMetal1 4.3% (minimum 25%). Fill is left to chip finishing, and the timing is signed off without it (runs/density.rst, integration notes).
-- The release databases were made by separate commands (`make gds`, then `make eco-b`), as described above. `make signoff` as one command from an empty build folder passed on the third build, whose databases are not the release's.
+- Slot 3's record memory read clock (`B_CLK`) leads by 0.668 ns at slow in both revisions, near the window's lower end of 0.6 ns, because the tree stage's lead trim overshot there (runs/clock_tree.rst: it adds delay buffers counted at their mean delay, which at the end of that pin's 1.7 mm wire give about twice that, and it never removes one). Revision A's flow is frozen, so this stays.
 
 ## Revision B
 
-Revision B (`eco/revision_b.patch`, the CAN resynchronization jump width) is made by `make eco-b` on revision A's final database of `966a610` and is signed off. Revision A carries the late change's boundary (`sbd_sync_step`, one per slot, kept through synthesis), so the ECO replaces each slot's module with revision B's, mapped for speed with the jump-width flops and their write decode: 66 gates and 8 flops per slot. The patch stage then places, repairs and routes only what it touched, and two rounds of revision A's timing ECO follow with stage 6 held to setup and repaired to 0.10 ns. The flow's extraction read -0.383 ns after the patch, -0.050 ns after round 1 and +0.032 ns after round 2 (runs/eco_b.rst, with the picture `runs/layout_b.png`). The bench's directed runs of the clamp pass on both revisions.
+Revision B (`eco/revision_b.patch`, the CAN resynchronization jump width) is made by `make eco-b` on revision A's final database (in release 1.3 within the same `make signoff`) and is signed off. Revision A carries the late change's boundary (`sbd_sync_step`, one per slot, kept through synthesis), so the ECO replaces each slot's module with revision B's, mapped for speed with the jump-width flops and their write decode: 66 gates and 8 flops per slot. The patch stage then places, repairs and routes only what it touched, and two rounds of revision A's timing ECO follow with stage 6 held to setup and repaired to 0.10 ns. On the release 1.3 build the flow's extraction read -0.451 ns after the patch, +0.037 ns after round 1 and +0.083 ns after round 2, and no extra round ran (runs/eco_b.rst, with the picture `runs/layout_b.png`). The bench's directed runs of the clamp pass on both revisions.
 
 Three earlier attempts on revision A of `15af7b1` missed both setup (-0.143 ns at best) and the cell limit (1,284 cells), because that netlist did not isolate the clamp: the patch had to rebuild revision A's count logic. Release 1.1's ECO met every limit on its build with 1 cell to spare, and missed on a second build (runs/eco_b.rst).
+
+## Release 1.3
+
+Release 1.3 is revision A and revision B as built by one `make signoff` in a fresh clone of `93b94c0` with an empty build folder, tagged `release-1.3` on the commit that adds these documents. Its design and flow files are those of `93b94c0`; later commits add the fill trial's scripts, bad-input cases, run records, documents and a corrected comment on the DRC setting in the two sign-off configurations. The figures are those of the Status table: `signoff run signoff/sbd.toml --release` gave `SIGNOFF PASS sbd: 31 passed` and `signoff run signoff/sbd_eco.toml --release` gave `SIGNOFF PASS sbd_eco: 32 passed`, on that build's databases. The hand-off views of both revisions come from that build: `make views views-check SIGNOFF_OUT=build/signoff/release_a` (revision A, `build/flow/views`) and `make views-b views-check-b SIGNOFF_OUT_B=build/signoff/release_b` (revision B, `build/flow_b/views`), with the same contents as in release 1.2 below. `doc/integration.rst` gives the pin order, the insertion delay per clock and corner, the IR shares, the reset and clock needs, the jump-width field of revision B, and the fill that the chip may put over the block.
 
 ## Release 1.2
 
@@ -79,7 +84,7 @@ Release 1.0 is revision A at commit `15af7b1` (RTL `9c09a5a`): `make signoff` fr
 
 ## Netlist freeze
 
-Revision A is frozen again at commit `966a610`: its RTL (`46a4f62`, with the late change's boundary) and its flow scripts, with the outline held at 2360 x 1180 um so that pins, macro rows and grid stay where release 1.0 has them. The database that revision B starts from is `build/flow/final.odb` as `make gds` builds it at that commit, with `final.v`, `final.def` and the slow and fast extractions beside it. Stages run pinned at 12 threads. Release 1.0 (revision A at `15af7b1`, the first freeze) still builds from its commit.
+Revision A is frozen again at commit `966a610`: its RTL (`46a4f62`, with the late change's boundary) and its flow scripts, with the outline held at 2360 x 1180 um so that pins, macro rows and grid stay where release 1.0 has them. The database that revision B starts from is `build/flow/final.odb` as `make gds` builds it at that commit, with `final.v`, `final.def` and the slow and fast extractions beside it. Stages run pinned at 12 threads. Since `93b94c0` the synthesized netlist itself is held: `make synth` takes only the netlist whose digest is in `flow/synth_netlist.sha256` (the netlist of the second, third and release 1.3 builds), since Yosys does not always name seven buffers in the same order (runs/release_build.rst). Release 1.0 (revision A at `15af7b1`, the first freeze) still builds from its commit.
 
 ## RTL freeze
 
@@ -110,14 +115,17 @@ The project's own checks, for what `signoff` does not measure:
 | `formal/boundary.sh` (`make boundary-proof`) | revision A's bit timing with the late change's boundary, and its record writer, proved equal to the frozen RTL's |
 | `scripts/check_frozen_b.tcl` | revision B's macro places, grid wires and cells added, resized or moved against revision A's database |
 | `scripts/density.sh GDS` (`make density`, `make density-b`) | the kit's density rules on a revision's GDS; fails on both revisions, since the block carries no fill (runs/density.rst) |
+| `scripts/synth_digest.sh` with `make synth` | synthesis runs again, up to 4 attempts, until its netlist is revision A's frozen one (`flow/synth_netlist.sha256`); `make synth-case` must see a wrong digest fail |
+| `scripts/fill_trial.sh a\|b` (`make fill-trial`, `make fill-trial-b`) | the kit's fill over the block (`scripts/fill.py`), a database copy with the fill as a grounded net (`scripts/fill_db.tcl`), the command's timing group and stage 6 on it; `FILL_SPACING_UM` for a denser fill, `FILL_DRC=1` for the command's DRC with the density rules on the filled GDS; `make fill-cases` must see bad inputs fail |
+| `scripts/layer_density.py GDS DEF` | each layer's density over the block's outline and over its bounding box |
 
-Each was seen to fail on a bad input kept under `tests/cases/`, except `scripts/density.sh`, which fails on both revisions' GDS as they are and on a missing GDS or deck.
+Each was seen to fail on a bad input kept under `tests/cases/` or named in its make target, except `scripts/density.sh`, which fails on both revisions' GDS as they are and on a missing GDS or deck.
 
 ## Build
 
 | Command | What it does |
 |---|---|
-| `make synth` | ORFS synthesis |
+| `make synth` | ORFS synthesis, run again until the netlist's digest is revision A's frozen one (`SYNTH_DIGEST=` takes any) |
 | `make floorplan` | L-shaped floorplan, macro rows, pins, power grid |
 | `make place` | global placement with slots 0 and 1 fenced into the west arm, scan stitching, repair, detailed placement |
 | `make cts` | clock trees and repair after them |
@@ -134,6 +142,7 @@ Each was seen to fail on a bad input kept under `tests/cases/`, except `scripts/
 | `make check-frozen-b` | revision B's macros, grid and cell count against revision A's database; `make check-frozen-b-case` must see a moved macro fail |
 | `make views-b`, `make views-check-b` | the same views and check for revision B, from `build/flow_b` and its sign-off run in `build/signoff/full_b` |
 | `make signoff` | everything above, revision B included, then `scripts/signoff.sh`: the full `signoff run` of each revision and the project's own checks on each (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
+| `make fill-trial`, `make fill-trial-b` | timing of each revision with the kit's fill tied to ground (runs/density.rst) |
 | `make ci-flow` | the flow through global placement with its checks |
 | `make power-sources` | the static IR feed points in `signoff/sbd_power.toml` |
 | `make pictures` | `runs/layout_slots.png` (cells by slot, SRAMs and pins of `build/flow/final.odb`) and `runs/congestion.png` (free tracks per gcell in `build/flow/groute.odb`), made in `PICTURES` (default `build/flow/pictures`) |
