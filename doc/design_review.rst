@@ -301,7 +301,7 @@ The plan of the late change in the specification (Revision B engineering change)
    * - E8
      - New cells pushed tens of um away cost stage 6 its reserve.
      - serious
-     - Displacement is reported and limited as in E7, and each slot's stage-6 slack is reported before and after. On revision A of ``966a610`` (release build) stage 6 of revision B keeps +0.217, +0.032, +0.226 and +0.108 ns in slots 0 to 3, and +0.255, +0.083, +0.110 and +0.267 ns on a second build. The earlier attempts on ``15af7b1`` missed it in every slot.
+     - Displacement is reported and limited as in E7, and each slot's stage-6 slack is reported before and after. On revision A of ``966a610`` (release 1.2 build) stage 6 of revision B keeps +0.217, +0.032, +0.226 and +0.108 ns in slots 0 to 3, and +0.255, +0.083, +0.110 and +0.267 ns on the second, third and release 1.3 builds. The earlier attempts on ``15af7b1`` missed it in every slot.
      - ``revb.txt``, ``scripts/stage6_slack.tcl`` on revision B
    * - E9
      - Placing the clamp at the centroid of all its pins pulls it toward the ``sjw`` flops.
@@ -341,7 +341,7 @@ The plan of the late change in the specification (Revision B engineering change)
    * - E16
      - The 400 cells are not enough once repair, diodes and resized cells count.
      - serious
-     - Every new cell counts as added and every resized or moved cell of revision A as moved; ``revb.txt`` and ``scripts/check_frozen_b.tcl`` fail over 400. On revision A of ``966a610`` the count is 354 added and 21 resized, 375 against 400, and 382 on a second build, since the new flops' reset and scan enable join nets with room and repair adds 28 fewer buffers. The attempts on ``15af7b1`` missed it (1,152 and 1,284 cells).
+     - Every new cell counts as added and every resized or moved cell of revision A as moved; ``revb.txt`` and ``scripts/check_frozen_b.tcl`` fail over 400. On revision A of ``966a610`` the count is 354 added and 21 resized, 375 against 400, and 382 on a second build, since the new flops' reset and scan enable join nets with room and repair adds 28 fewer buffers. The release 1.3 build gives the second build's count: by the sign-off command's rules 350 added, 18 resized and 13 moved (resized cells that legalization then moved), and 14 antenna diodes, 382 cells touched. The attempts on ``15af7b1`` missed it (1,152 and 1,284 cells).
      - ``revb.txt``, ``scripts/check_frozen_b.tcl``
    * - E17
      - Repair may size or buffer the frozen clock tree.

@@ -824,7 +824,7 @@ The netlist of revision A is frozen at commit ``966a610``, whose RTL (``46a4f62`
 Measured
 --------
 
-The die outline is the L of the floorplan: a bounding box of 2360 x 1180 um (2,784,800 um2, the outline goal) with a 944 x 590 um notch at the northeast corner, 2,227,840 um2 in all. The core follows it 20 um inside, 2,077,515 um2, and the utilization below is measured on it. The measured figures come from the build of release 1.2 (revision A by flow ``966a610``, rebuilt from an empty build folder, and revision B by the ECO of ``18eb4e0`` on it, with the full sign-off run of each revision recorded in ``runs/signoff.csv``), and from the run records in ``runs/``.
+The die outline is the L of the floorplan: a bounding box of 2360 x 1180 um (2,784,800 um2, the outline goal) with a 944 x 590 um notch at the northeast corner, 2,227,840 um2 in all. The core follows it 20 um inside, 2,077,515 um2, and the utilization below is measured on it. The measured figures come from the build of release 1.3 (both revisions by one ``make signoff`` of ``93b94c0`` from an empty build folder, with the ``--release`` run of each revision and the project's own checks of ``scripts/signoff.sh``), and from the run records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -843,28 +843,28 @@ The die outline is the L of the floorplan: a bounding box of 2360 x 1180 um (2,7
      - 53.46% after scan replacement by the floorplan stage's count
    * - Stage 6 slack, revision A, slow corner
      - at least 0.6 ns
-     - 0.772, 0.754, 0.879 and 0.743 ns in slots 0 to 3 on the final design, met
+     - 0.723, 0.727, 0.847 and 0.742 ns in slots 0 to 3 on the final design, met
    * - Setup and hold slack
      - not negative
-     - revision A: setup +0.120 ns at the slow corner, hold +0.049 ns at the fast corner; revision B: setup +0.033 ns, hold +0.060 ns; met
+     - revision A: setup +0.146 ns at the slow corner, hold +0.049 ns at the fast corner; revision B: setup +0.083 ns, hold +0.051 ns; met
    * - Slew and capacitance limits
      - none over
      - none over, met
    * - Clock skew, extracted
      - 300 ps ``clk``, 400 ps ``ring_clk``
-     - ``clk`` 283 ps at slow and 149 ps at fast, ``ring_clk`` 193 and 71 ps, met
+     - ``clk`` 283 ps at slow and 147 ps at fast, ``ring_clk`` 192 and 70 ps, met
    * - Clock insertion, extracted, mean register arrival
      - about 1.8 ns at slow
-     - ``clk`` 2.342 ns at slow and 0.994 ns at fast, ``ring_clk`` 2.160 and 0.906 ns
+     - ``clk`` 2.331 ns at slow and 0.991 ns at fast, ``ring_clk`` 2.161 and 0.908 ns
    * - SRAM clock lead at slow
      - 0.8 +- 0.2 ns
-     - 0.663 to 0.934 ns, met
+     - 0.668 to 0.936 ns, met
    * - Revision B setup at slow, stage 6 with the clamp
      - not negative
-     - +0.032 ns (stage 6 +0.217, +0.032, +0.226 and +0.108 ns in slots 0 to 3) after ``make eco-b`` of ``18eb4e0`` on revision A of ``966a610``, met; +0.083 ns on a second build of revision A (run record *Revision B ECO*, Closure on both builds)
+     - +0.083 ns (stage 6 +0.255, +0.083, +0.110 and +0.267 ns in slots 0 to 3), met; with the kit's fill tied to ground +0.033 ns (run record *Layer density and fill*)
    * - Revision B cells added or moved
      - at most 400
-     - 354 added and 21 resized, 375 in all, met; 382 on the second build, met
+     - by the sign-off command's count 350 added, 18 resized and 13 moved (the 13 among the resized), 160 removed; 382 cells touched with 14 antenna diodes, met
 
 Revision B engineering change
 -----------------------------
