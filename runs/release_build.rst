@@ -20,11 +20,11 @@ What was the same
 What differed
 -------------
 
-The synthesized netlist. With the path taken out, the second and third builds' ``1_2_yosys.v`` are identical (digest ``bb739a27...``), and the release 1.2 build's (``3d68f9cf...``) differs from them in 9 lines: seven ``sg13g2_buf_1`` that Yosys's ``insbuf`` puts after the tie cell (``_61704_`` to ``_61710_``, driving ``scan_out[0]`` to ``scan_out[5]`` and one bit of a slot's bit-timing compare) carry their names in another order. The netlists are the same circuit; the cells are listed by name, so the placer reads seven instances in another order, and global placement, which is not exact under a change of order, starts another layout from there. From then on nothing is comparable: the DEF files of the route, ``eco1``, ``eco`` and ``final`` stages (the only stages that write one) differ between the release 1.2 build and the other two, and are identical between the second and the third.
+The synthesized netlist. With the path taken out, the second and third builds' ``1_2_yosys.v`` are identical (digest ``bb739a27...``), and the release 1.2 build's (``3d68f9cf...``) differs from them in 9 lines: seven ``sg13g2_buf_1`` that Yosys's ``insbuf`` puts after the tie cell (``_61704_`` to ``_61710_``, driving ``scan_out[0]`` to ``scan_out[5]`` and one bit of a slot's bit-timing compare) carry their names in another order. The netlists are the same circuit, but the seven instance names are paired with their connections in another order, so the placer reads the same seven buffers with their connections in another order, and global placement, which is not exact under a change of order, starts another layout from there. From then on nothing is comparable: the DEF files of the route, ``eco1``, ``eco`` and ``final`` stages (the only stages that write one) differ between the release 1.2 build and the other two, and are identical between the second and the third.
 
 Synthesis does not repeat. Fourteen syntheses of the same RTL list, RTL and synthesis settings were run on this machine (commits ``d47598d`` to ``36b42e0``, which do not differ in them): two and then six at once in fresh clones, two runs side by side that made three (the checks of the digest rule, one of them in two attempts), and three single runs (the release 1.3 build, CI, and the digest rule's bad-input case). Twelve gave ``bb739a27...`` and two gave the release 1.2 build's ``3d68f9cf...``: one clone of the six started together, and the first attempt of a run beside one other, whose second attempt gave ``bb739a27...``. Which internal order of Yosys or ABC decides the names was not traced.
 
-The layout stages do repeat: with the same netlist, the second and third builds, made at different times from different commits with equal stage signatures, have identical DEF files at every routed stage, so placement, the tree, the route and the timing rounds gave the same result at 12 threads. An earlier record put the difference down to detailed routing not repeating run to run; that was wrong, since the two builds compared then had different netlists.
+The layout stages do repeat: with the same netlist, the second and third builds, made at different times from different commits with equal stage signatures, have identical DEF files at every routed stage, so placement, the tree, the route and the timing rounds gave the same result at 12 threads. An earlier record put the difference down to detailed routing not repeating run to run; that was wrong, since the two builds compared then had different netlists. The release 1.3 build, made with the netlist held (below), has DEF files identical to the third build's at every routed stage of both revisions (route, ``eco1``, ``eco``, ``final``, and revision B's ``patched``, ``round1`` and ``final``).
 
 The other concurrent runs and the environment could not be compared for the release 1.2 build: its shell environment and the load at its time were not recorded.
 

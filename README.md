@@ -13,6 +13,7 @@ Release 1.3 holds both revisions, built by one `make signoff` in a fresh clone o
 - revision A, `signoff run signoff/sbd.toml --release`: `SIGNOFF PASS sbd: 31 passed`
 - revision B, `signoff run signoff/sbd_eco.toml --release`: `SIGNOFF PASS sbd_eco: 32 passed`
 - `make signoff` itself (`scripts/signoff.sh`: the full run of each revision and every own check): `SIGNOFF PASS sbd: 31 passed`, `SIGNOFF PASS sbd_eco: 32 passed`, `signoff.sh: 14 passed, 0 failed`, 2 h 41 min with other runs beside it
+- CI (`.ci/run` in a fresh clone with an empty `HOME`): `ci: 5 passed, 0 failed` at `36b42e0` and at `6045c5a`
 - `runs/signoff.csv` from `--record` runs on the same databases: `SIGNOFF PASS sbd: 30 passed` and `SIGNOFF PASS sbd_eco: 31 passed` (the record check is not applicable in a `--record` run)
 
 The build repeated the second and third builds of revision A and B exactly: its DEF files at route, after each timing round and at the end are identical to the third build's, so the figures below are also those of the third build. The release 1.2 build differed because its synthesis gave the same netlist with seven buffers named in another order, which changed the layout from placement on; synthesis is now held to the frozen netlist (runs/release_build.rst). `93b94c0` differs from release 1.2's design and flow files only in that hold and in the sign-off configurations' DRC setting; the later commits add scripts for the fill trial, run records and documents.
