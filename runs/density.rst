@@ -226,4 +226,4 @@ Failed or not checked
 * Every figure with fill is an upper bound: the fill is tied to ground, because the extraction has no floating fill. How much less floating fill costs was not measured.
 * The density rules still fail on the block alone, with any fill, over the bounding box: the global minimums and the windows that take most of their area from the notch. They are left to the chip (integration notes).
 * Only the default fill was run through the whole DRC deck; the denser fills were checked for density only (their shapes follow the same keep-outs, and 0.42 um is the kit's own minimum).
-* The trial ran on the third build's databases, which equal the release 1.3 build's (README); it was not repeated on the release build.
+* The trial ran on the third build's databases, which equal the release 1.3 build's (README). ``scripts/fill_trial.sh a`` and ``b`` were then run on the release 1.3 build's databases with the default fill and gave the same figures (+0.080628 and +0.033323 ns, the same stage 6, ``fill_trial: PASS``); the denser fills were not repeated there.

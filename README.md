@@ -13,7 +13,7 @@ Release 1.3 holds both revisions, built by one `make signoff` in a fresh clone o
 - revision A, `signoff run signoff/sbd.toml --release`: `SIGNOFF PASS sbd: 31 passed`
 - revision B, `signoff run signoff/sbd_eco.toml --release`: `SIGNOFF PASS sbd_eco: 32 passed`
 - `make signoff` itself (`scripts/signoff.sh`: the full run of each revision and every own check): `SIGNOFF PASS sbd: 31 passed`, `SIGNOFF PASS sbd_eco: 32 passed`, `signoff.sh: 14 passed, 0 failed`, 2 h 41 min with other runs beside it
-- CI (`.ci/run` in a fresh clone with an empty `HOME`): `ci: 5 passed, 0 failed` at `36b42e0` and at `6045c5a`
+- CI (`.ci/run` in a fresh clone with an empty `HOME`): `ci: 5 passed, 0 failed` at `36b42e0`, at `6045c5a` and at `39c9539` (tag `release-1.3`)
 - `runs/signoff.csv` from `--record` runs on the same databases: `SIGNOFF PASS sbd: 30 passed` and `SIGNOFF PASS sbd_eco: 31 passed` (the record check is not applicable in a `--record` run)
 
 The build repeated the second and third builds of revision A and B exactly: its DEF files at route, after each timing round and at the end are identical to the third build's, so the figures below are also those of the third build. The release 1.2 build differed because its synthesis gave the same netlist with seven buffers named in another order, which changed the layout from placement on; synthesis is now held to the frozen netlist (runs/release_build.rst). `93b94c0` differs from release 1.2's design and flow files only in that hold and in the sign-off configurations' DRC setting; the later commits add scripts for the fill trial, run records and documents.
@@ -45,7 +45,7 @@ The build repeated the second and third builds of revision A and B exactly: its 
 | Four-state reset, SRAM inputs | pass | pass on the patched RTL and the final database | `tb/reset_x.sh` (`RESET_X_RTL` for B); `scripts/sram_inputs.tcl` |
 | Timing models agree with flat timing | 736 arcs within 0.4 ps at every corner, against a 20 ps tolerance | 736 arcs within 0.4 ps at every corner | `make views views-check`, `make views-b views-check-b` on the release runs; runs/timing_model.rst |
 
-Timing with the chip's fill was measured on the same databases (runs/density.rst): with the kit's fill tied to ground, an upper bound, revision A keeps +0.081 ns and revision B +0.033 ns at slow, and hold +0.052 ns; with fill at 1.0 um spacing, which brings every 800 um window inside the block to the kit's 25% but two Metal2 windows that reach into the notch, +0.044 and +0.004 ns. The block is signed off without fill, and the integration notes give the fill that the chip may put over it.
+Timing with the chip's fill was measured on the same databases (runs/density.rst; the default fill on the release build itself, the denser fills on the third build): with the kit's fill tied to ground, an upper bound, revision A keeps +0.081 ns and revision B +0.033 ns at slow, and hold +0.052 ns; with fill at 1.0 um spacing, which brings every 800 um window inside the block to the kit's 25% but two Metal2 windows that reach into the notch, +0.044 and +0.004 ns. The block is signed off without fill, and the integration notes give the fill that the chip may put over it.
 
 The kit's whole DRC deck (main and extra rules, 862) passes on both revisions with no marker, in the full runs of this build and of the third build; a `--release` run leaves the extra rules out over 10,000 cells whatever the configuration says (runs/drc.rst).
 
