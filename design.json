@@ -21,7 +21,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.272, "target_ns": 7.272},
+    {"port": "clk", "period_ns": 6.666, "target_ns": 6.666},
     {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -35,18 +35,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=resets",
-      "+test=ring",
-      "+test=records",
-      "+test=enable",
-      "+test=uart",
-      "+test=can",
-      "+test=can_resync",
-      "+test=spi",
-      "+test=i2c",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=workload +period_ns=6.666",
+      "+test=resets +period_ns=6.666",
+      "+test=ring +period_ns=6.666",
+      "+test=records +period_ns=6.666",
+      "+test=enable +period_ns=6.666",
+      "+test=uart +period_ns=6.666",
+      "+test=can +period_ns=6.666",
+      "+test=can_resync +period_ns=6.666",
+      "+test=spi +period_ns=6.666",
+      "+test=i2c +period_ns=6.666",
+      "+test=random +seed=1 +period_ns=6.666",
+      "+test=random +seed=2 +period_ns=6.666"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,7 +2,7 @@
 
 source /opt/signoff/sdc.tcl
 
-set clk_period 7.272
+set clk_period 6.666
 set ring_period 20.0
 
 # Clocks

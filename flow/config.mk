@@ -29,7 +29,7 @@ export SYNTH_HIERARCHICAL = 0
 # The late change's boundary stays a module of its own, so ABC maps it apart from the rest of stage 6
 export SYNTH_KEEP_MODULES = sbd_sync_step
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 7272
+export ABC_CLOCK_PERIOD_IN_PS = 6666
 
 # Threads
 export NUM_CORES ?= 8

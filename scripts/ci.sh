@@ -10,7 +10,7 @@ source scripts/steps.sh
 step tools bash -c 'for tool in yosys openroad verilator iverilog signoff make python3; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done'
 
 # Run the function checks on the RTL, coverage included since the RTL freeze
-step function signoff run signoff/sbd.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step function signoff run signoff/sbd_150.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Check that no control output is unknown after reset
 step reset-x bash tb/reset_x.sh
@@ -19,6 +19,6 @@ step reset-x bash tb/reset_x.sh
 step flow make ci-flow NUM_CORES="$jobs"
 
 # Judge constraints on the placed database
-step early signoff run signoff/sbd.toml -j "$jobs" --early build/flow/scan.odb --out build/signoff/ci-early
+step early signoff run signoff/sbd_150.toml -j "$jobs" --early build/flow/scan.odb --out build/signoff/ci-early
 
 finish ci

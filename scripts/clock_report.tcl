@@ -11,7 +11,7 @@ if {$database eq "" || ![file exists $database]} {
 # Limits
 # A leaf drives at most 6 sinks, so that flops added by the late change can join existing leaves.
 # Port budgets count from each domain's mean register arrival, and sign-off holds port registers to 300 ps from
-# it at 7.272 ns (the larger of its 2% and 300 ps). A spread of at most 300 ps keeps every register that close
+# it at 6.666 ns (the larger of its 2% and 300 ps). A spread of at most 300 ps keeps every register that close
 # wherever the mean falls, so that any register can serve a port. ring_clk gets 2% of its 20 ns period.
 set leaf_sink_limit 6
 set late_config_flops 8

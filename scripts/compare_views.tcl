@@ -13,7 +13,7 @@ set load_pf 0.010
 # Ports by clock
 set outputs [dict create clk {trig_valid trig_pos* trig_slot* rec_data* rec_valid} ring_clk {ring_dout}]
 set inputs [dict create clk {sample_data* rec_ready} ring_clk {ring_din ring_upd}]
-set periods [dict create clk 7.272 ring_clk 20.0]
+set periods [dict create clk 6.666 ring_clk 20.0]
 
 set step [expr {[info exists ::env(COMPARE_STEP)] ? $::env(COMPARE_STEP) : "flat"}]
 set views $::env(COMPARE_VIEWS)

@@ -16,8 +16,8 @@ cd "$(dirname "$0")/.."
 
 rev=${1:-}
 case "$rev" in
-    a) config=signoff/sbd.toml; flow=build/flow; odb_line='build/flow/final.odb'; gds_line='build/flow/sbd.gds' ;;
-    b) config=signoff/sbd_eco.toml; flow=build/flow_b; odb_line='$build_b/final.odb'; gds_line='$build_b/sbd.gds' ;;
+    a) config=signoff/sbd_150.toml; flow=build/flow; odb_line='build/flow/final.odb'; gds_line='build/flow/sbd.gds' ;;
+    b) config=signoff/sbd_150_eco.toml; flow=build/flow_b; odb_line='$build_b/final.odb'; gds_line='$build_b/sbd.gds' ;;
     *) echo "fill_trial: FAIL, give the revision, a or b"; exit 1 ;;
 esac
 out=build/fill

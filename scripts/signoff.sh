@@ -23,7 +23,7 @@ signoff_pass() {
 }
 
 # Run every check of the sign-off command on the routed design
-step signoff signoff_pass signoff run signoff/sbd.toml -j "$jobs" "${record[@]}" --out build/signoff/full
+step signoff signoff_pass signoff run signoff/sbd_150.toml -j "$jobs" "${record[@]}" --out build/signoff/full
 
 # Run the project's own checks
 openroad_check() {
@@ -41,7 +41,7 @@ step stage6-slack openroad_check scripts/stage6_slack.tcl
 
 # Revision B: the same command on the ECO's database, with the frozen table, then the own checks on it
 database_b=build/flow_b/final.odb
-step signoff-b signoff_pass signoff run signoff/sbd_eco.toml -j "$jobs" "${record[@]}" --out build/signoff/full_b
+step signoff-b signoff_pass signoff run signoff/sbd_150_eco.toml -j "$jobs" "${record[@]}" --out build/signoff/full_b
 step reset-x-b env RESET_X_RTL=build/flow_b/src/rtl bash tb/reset_x.sh
 step scan-shift-b scripts/scan_shift.sh "$database_b"
 step sram-inputs-b env CHECK_DB=$database_b openroad -no_init -threads 4 -exit scripts/sram_inputs.tcl

@@ -7,7 +7,7 @@ PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 out=build/tb/verilator
-period_ns=7.272
+period_ns=6.666
 revision=a
 case_file=
 

@@ -1,4 +1,4 @@
-include = ["signoff/sbd.limits.toml", "signoff/sbd_power.toml"]
+include = ["signoff/sbd_150.limits.toml", "signoff/sbd_power.toml"]
 design = "design.json"
 
 # A flat block of 31,000 cells and 8 SRAMs needs more than the stock time-outs
