@@ -58,11 +58,12 @@ def parse(block, path):
         if m and section is not None:
             delay, time, _, pin, cell = m.groups()
             section.append((float(delay), float(time), pin, cell))
-        if section is launch and m and (m.group(4).endswith("/CLK") or m.group(4).endswith("/CLK_A")
-                                        or m.group(4).endswith("/CLK_B") or "(in)" in line and False):
-            # the startpoint's clock pin ends the launch clock path
-            if m.group(4).split("/")[0] == start.split("/")[0] or m.group(4).startswith(start):
-                section = data
+        # The startpoint's clock pin, or an input port, ends the launch clock path
+        if section is launch and m and (m.group(4) == start or m.group(4).startswith(start + "/")):
+            if m.group(4) == start:
+                launch.pop()
+                data.append((float(m.group(1)), float(m.group(2)), m.group(4), m.group(5)))
+            section = data
         if section is capture and "data required time" in line:
             section = None
     if setup is None:
@@ -116,6 +117,10 @@ def classify(p):
     slot = re.search(r"gen_slot\[(\d)\]", end)
     if slot and re.search(r"u_bit_timing|u_frame_decoder", end):
         return f"stage 6, slot {slot.group(1)}"
+    # A register that synthesis left without its name is put in the class of its startpoint's loop
+    slot = re.search(r"gen_slot\[(\d)\]", start)
+    if "." not in end and slot and re.search(r"u_bit_timing|u_frame_decoder|u_slot\.sjw", start):
+        return f"stage 6, slot {slot.group(1)} (unnamed endpoint)"
     if end.startswith("u_trigger_combine"):
         return "slot hits into the trigger combine"
     if "u_record_drain" in start and re.search(r"u_record_writer|u_record_drain", end):

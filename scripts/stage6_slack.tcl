@@ -49,6 +49,23 @@ foreach cell [all_registers] {
     }
   }
 }
+
+# Add the registers that synthesis left without a name, in the loop of the slot where their worst path starts
+# On release 1.3's netlist these were four of each decoder's control registers (_61539_ to _61554_).
+set unnamed 0
+foreach cell [all_registers] {
+  if {![regexp {^_[0-9]+_$} [get_full_name $cell]]} continue
+  set data [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+  if {$data eq ""} continue
+  set paths [find_timing_paths -corner slow -path_delay max -to $data]
+  if {![llength $paths]} continue
+  set start [get_full_name [get_property [lindex $paths 0] startpoint]]
+  if {[regexp {slot[^0-9.]*([0-9]+)[^.]*\.} $start -> slot] && [regexp {u_bit_timing|u_frame_decoder|\.sjw} $start]} {
+    dict lappend stage6 $slot $data
+    incr unnamed
+  }
+}
+puts "stage6_slack: $unnamed unnamed registers counted in a slot's loop"
 if {[dict size $stage6] == 0} {
   puts "stage6_slack: FAIL, no stage-6 registers found"
   exit 1
