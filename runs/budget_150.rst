@@ -207,4 +207,4 @@ Revision A must keep about 1.0 ns on stage 6 (the ECO's cost of 0.47 to 0.74 ns,
      - +0.250
      - none
 
-``scripts/budget_paths.py`` on a copy of A's report cut at 200,000 characters: ``budget_paths: FAIL, /tmp/truncated.txt names 374 endpoints and holds 46 paths`` (exit 1).
+``scripts/budget_paths.py`` on a copy of A's report cut at 200,000 characters: ``budget_paths: FAIL, /tmp/truncated.txt names 374 endpoints and holds 27 paths`` (exit 1).
