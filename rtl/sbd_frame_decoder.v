@@ -601,61 +601,100 @@ module sbd_frame_decoder (
     end
 
     // Tell the bit timing where an edge may synchronize: in the present
-    // state, and in the state after a sampled 0 or 1. The states after a bit
-    // are decoded here directly, because the full next state settles too late.
-    wire        uart;
-    wire        can;
-    wire        in_wait;
-    wire        in_idle;
-    wire        in_gap;
-    wire        in_start;
-    wire        in_bits;
-    wire        in_stop;
-    wire        in_crc_delim;
-    wire        in_ack;
-    wire        in_ack_delim;
-    wire        in_eof;
-    wire        in_other;
-    wire        crc_zero;
-    wire [1:0]  hard_after;
-    wire [1:0]  resync_after;
-
-    assign uart = protocol_copy == UART;
-    assign can = protocol_copy == CAN;
-    assign in_wait = state == WAIT;
-    assign in_idle = state == IDLE;
-    assign in_gap = state == GAP;
-    assign in_start = state == START;
-    assign in_bits = state == BITS;
-    assign in_stop = state == STOP;
-    assign in_crc_delim = state == CRC_DELIM;
-    assign in_ack = state == ACK;
-    assign in_ack_delim = state == ACK_DELIM;
-    assign in_eof = state == EOF;
-    assign in_other = ~(in_wait | in_idle | in_start | in_bits | in_crc_delim | in_ack | in_ack_delim | in_eof);
-    assign crc_zero = crc == 15'd0;
-
-    genvar w;
-    generate
-        for (w = 0; w < 2; w = w + 1) begin : gen_after
-            wire b;
-
-            assign b = w;
-            assign hard_after[w] = (uart & (in_idle | in_gap | (in_wait & b & at_last) | (in_start & b) | (in_stop & at_last & b & ~stop_bad)))
-                | (can & (in_idle | (in_wait & b & at_last) | (in_start & b) | (in_eof & b & at_last)));
-            assign resync_after[w] = can & ((in_start & ~b)
-                | ((in_bits | in_crc_delim) & stuff_due & (b != run_level))
-                | (in_bits & ~stuff_due)
-                | (in_crc_delim & ~stuff_due & crc_zero & b)
-                | in_ack
-                | (in_ack_delim & b)
-                | (in_eof & b & ~at_last)
-                | in_other);
+    // state, and in the state after a sampled 0 or 1. The permissions are
+    // registers loaded from the next state, because decoding them from the
+    // state put about ten gates in front of the sync decision.
+    //
+    // Each register holds the CAN permission when protocol bit 0 is set and
+    // the UART one when it is clear, and the outputs gate it with the timed
+    // protocols. Both permissions are equal in the reset state, so the reset
+    // value does not depend on the protocol copy, which has no reset.
+    function [5:0] allow;
+        input       can_side;
+        input [3:0] at_state;
+        input       last;
+        input       bad_stop;
+        input       stuff;
+        input       level;
+        input       crc_clear;
+        reg         idle_now;
+        reg         gap_now;
+        reg         wait_now;
+        reg         start_now;
+        reg         bits_now;
+        reg         stop_now;
+        reg         delim_now;
+        reg         ack_now;
+        reg         ack_delim_now;
+        reg         eof_now;
+        reg         other_now;
+        reg  [1:0]  hard_uart;
+        reg  [1:0]  hard_can;
+        reg  [1:0]  resync_can;
+        integer     i;
+        begin
+            idle_now = at_state == IDLE;
+            gap_now = at_state == GAP;
+            wait_now = at_state == WAIT;
+            start_now = at_state == START;
+            bits_now = at_state == BITS;
+            stop_now = at_state == STOP;
+            delim_now = at_state == CRC_DELIM;
+            ack_now = at_state == ACK;
+            ack_delim_now = at_state == ACK_DELIM;
+            eof_now = at_state == EOF;
+            other_now = ~(wait_now | idle_now | start_now | bits_now | delim_now | ack_now | ack_delim_now | eof_now);
+            for (i = 0; i < 2; i = i + 1) begin
+                hard_uart[i] = idle_now | gap_now | (wait_now & i[0] & last) | (start_now & i[0]) | (stop_now & last & i[0] & ~bad_stop);
+                hard_can[i] = idle_now | (wait_now & i[0] & last) | (start_now & i[0]) | (eof_now & i[0] & last);
+                resync_can[i] = (start_now & ~i[0])
+                    | ((bits_now | delim_now) & stuff & (i[0] != level))
+                    | (bits_now & ~stuff)
+                    | (delim_now & ~stuff & crc_clear & i[0])
+                    | ack_now
+                    | (ack_delim_now & i[0])
+                    | (eof_now & i[0] & ~last)
+                    | other_now;
+            end
+            if (can_side) begin
+                allow = {resync_can, ~wait_now & ~idle_now, hard_can, idle_now};
+            end else begin
+                allow = {5'd0, idle_now | gap_now} | {3'd0, hard_uart, 1'b0};
+            end
         end
-    endgenerate
+    endfunction
 
-    assign hard_sync_ok = {hard_after, (uart & (in_idle | in_gap)) | (can & in_idle)};
-    assign resync_ok = {resync_after, can & ~in_wait & ~in_idle};
+    // Form the registers that the permissions read, one cycle ahead
+    wire [3:0]  state_next;
+    wire [3:0]  remaining_next;
+    wire        stop_bad_next;
+    wire [2:0]  run_next;
+    wire        run_level_next;
+    wire [14:0] crc_next;
+    wire [5:0]  allow_next;
+    reg  [2:0]  hard_allow;
+    reg  [2:0]  resync_allow;
+
+    assign state_next = active ? chosen_state : WAIT;
+    assign remaining_next = active ? chosen_remaining : idle_last;
+    assign stop_bad_next = !bit_valid ? stop_bad : pick ? gen_bit[1].next_stop_bad : gen_bit[0].next_stop_bad;
+    assign run_next = !bit_valid ? run : pick ? gen_bit[1].next_run : gen_bit[0].next_run;
+    assign run_level_next = !bit_valid ? run_level : pick ? gen_bit[1].next_run_level : gen_bit[0].next_run_level;
+    assign crc_next = !bit_valid ? crc : pick ? gen_bit[1].next_crc : gen_bit[0].next_crc;
+    assign allow_next = allow(protocol[0], state_next, remaining_next == 4'd0, stop_bad_next, run_next == 3'd5, run_level_next, crc_next == 15'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hard_allow <= 3'b100;
+            resync_allow <= 3'b000;
+        end else begin
+            hard_allow <= allow_next[2:0];
+            resync_allow <= allow_next[5:3];
+        end
+    end
+
+    assign hard_sync_ok = hard_allow & {3{timed}};
+    assign resync_ok = resync_allow & {3{timed}};
 
     // Control registers
     always @(posedge clk or negedge rst_n) begin

@@ -34,7 +34,7 @@ for revision in A B; do
         opt -purge
         dfflibmap -liberty $lib -dont_use sg13g2_dfrbp_2
         opt
-        abc -script $flow/scripts/abc_area.script -liberty $lib -constr $out/abc.constr -D 7272 -dont_use sg13g2_lgcp_1 -dont_use sg13g2_sighold -dont_use sg13g2_slgcp_1 -dont_use sg13g2_dfrbp_2
+        abc -script $flow/scripts/abc_area.script -liberty $lib -constr $out/abc.constr -D 6666 -dont_use sg13g2_lgcp_1 -dont_use sg13g2_sighold -dont_use sg13g2_slgcp_1 -dont_use sg13g2_dfrbp_2
         opt_clean
         tee -q -o $run/cells.txt stat -liberty $lib
         write_verilog -noattr $run/loop_stage.v

@@ -5,7 +5,7 @@ read_verilog $::env(NETLIST)
 link_design loop_stage
 
 # Main clock, uncertainty and derate of the specification
-create_clock -name clk -period 7.272 [get_ports clk]
+create_clock -name clk -period 6.666 [get_ports clk]
 set_clock_uncertainty 0.22 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
