@@ -65,6 +65,22 @@ for revision in a b; do
     done
 done
 
+# The lag count-down now counts down lag less 8, a register of its own, so its nets keep their names with
+# another meaning and are left unmatched
+{
+    echo gen_less[1].minuend
+    echo gen_less[1].difference
+    echo gen_less[1].zeros
+    echo gen_less[1].borrow_in
+    for k in 0 1 2 3 4; do
+        echo "gen_less[1].gen_block[$k].less"
+    done
+    for k in 0 1 2 3; do
+        echo "gen_less[1].gen_block[$k].gen_next.zero"
+    done
+} > "$out/sbd_bit_timing_unmatched.txt"
+: > "$out/sbd_frame_decoder_unmatched.txt"
+
 # Prove one unit equal to its released copy, registers and outputs matched by name
 failed=0
 prove() {
@@ -86,7 +102,7 @@ proc
 opt_clean
 flatten
 async2sync
-equiv_make released current equiv
+equiv_make -blacklist $out/${unit}_unmatched.txt released current equiv
 hierarchy -top equiv
 equiv_simple -seq $seq
 equiv_induct -seq $seq

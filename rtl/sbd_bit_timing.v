@@ -51,6 +51,11 @@ module sbd_bit_timing (
     reg  [20:0] ahead;
     reg  [20:0] lag;
 
+    // Lag less 8 is a register of its own, loaded from each candidate less 8,
+    // so that the shift measure and the step base no longer wait for a
+    // count-down of lag
+    reg  [17:0] lag_less;
+
     // Hold three more copies of the sample point, one each for the counts at
     // the edge, the shift and the sync decision, so that no select fans out
     // to every count bit. They are held inverted, or synthesis merges them
@@ -84,7 +89,14 @@ module sbd_bit_timing (
     wire        sync;
 
     wire [17:0] ahead_upper_less;
-    wire [17:0] lag_upper_less;
+    wire [17:0] lag_less_less;
+    wire [17:0] span_now_less;
+    wire [17:0] span_less_less;
+    wire [17:0] lag_wrap_less;
+    wire [17:0] lag_free_less;
+    wire [17:0] lag_less_next;
+    wire [20:3] lag_base_less;
+    wire [17:0] step_less;
     wire [17:0] start_upper;
     wire [17:0] start_upper_less;
     wire [3:0]  ahead_low_sum;
@@ -101,7 +113,7 @@ module sbd_bit_timing (
     wire        borrow_1;
     wire        borrow_late;
     wire        borrow_late_1;
-    wire [3:0]  lag_zeros;
+    wire        lag_zero;
     wire [16:0] upper;
     wire [16:0] upper_1;
     wire [17:0] upper_late;
@@ -171,7 +183,7 @@ module sbd_bit_timing (
 
     // Count down one word
     assign ahead_minus_8 = {ahead_upper_less, ahead[2:0]};
-    assign lag_minus_8 = {lag_upper_less, lag[2:0]};
+    assign lag_minus_8 = {lag_less, lag[2:0]};
     assign ahead_free = ahead[20] ? ahead_wrap : ahead_minus_8;
     assign lag_free = ahead[20] ? lag_wrap : lag_minus_8;
 
@@ -182,11 +194,12 @@ module sbd_bit_timing (
     // count less 8.
     assign borrow = lag[2:0] < fall_pos_0;
     assign borrow_1 = lag[2:0] <= fall_pos_0;
-    assign upper = borrow ? lag_upper_less[16:0] : lag[19:3];
-    assign upper_1 = borrow_1 ? lag_upper_less[16:0] : lag[19:3];
+    assign upper = borrow ? lag_less[16:0] : lag[19:3];
+    assign upper_1 = borrow_1 ? lag_less[16:0] : lag[19:3];
 
-    // Take the sign from a zero test of lag, ahead of the count-down
-    assign back_now = lag[20] ^ (borrow & (&lag_zeros) & ~lag[19]);
+    // Take the sign from a zero test of lag
+    assign lag_zero = lag[18:3] == 16'd0;
+    assign back_now = lag[20] ^ (borrow & lag_zero & ~lag[19]);
 
     assign size_now = back_now ? ~{upper_1, lag[2:0] + ~fall_pos_0} : {upper, lag[2:0] - fall_pos_0};
 
@@ -234,8 +247,8 @@ module sbd_bit_timing (
     genvar r;
     genvar k;
     generate
-        for (r = 0; r < 2; r = r + 1) begin : gen_step
-            wire [20:0] augend;
+        for (r = 0; r < 3; r = r + 1) begin : gen_step
+            wire [20:3] augend;
             wire [7:0]  turn;
             wire [7:0]  low_total;
             wire [2:0]  carry;
@@ -243,7 +256,12 @@ module sbd_bit_timing (
             (* keep *) wire [8:0] upper_less;
             wire [8:0]  upper_total;
 
-            assign augend = base[21 * r +: 21];
+            if (r < 2) begin : gen_base
+                assign augend = base[21 * r + 3 +: 18];
+            end else begin : gen_base_less
+                assign augend = lag_base_less[20:3];
+            end
+
             assign turn = augend[11:4] ^ {8{~shift_back}};
             assign carry[0] = 1'b0;
 
@@ -260,14 +278,18 @@ module sbd_bit_timing (
             assign upper_more = augend[20:12] + 9'd1;
             assign upper_less = augend[20:12] - 9'd1;
             assign upper_total = !carry[2] ? augend[20:12] : shift_back ? upper_more : upper_less;
-            assign step[21 * r +: 21] = {upper_total, low_total ^ {8{~shift_back}}, augend[3:0]};
+            if (r < 2) begin : gen_sum
+                assign step[21 * r +: 21] = {upper_total, low_total ^ {8{~shift_back}}, augend[3], base[21 * r +: 3]};
+            end else begin : gen_sum_less
+                assign step_less = {upper_total, low_total ^ {8{~shift_back}}, augend[3]};
+            end
         end
     endgenerate
 
     // Count down the upper bits of ahead, lag and the restart count in blocks
     // too, for the same reason
     generate
-        for (r = 0; r < 4; r = r + 1) begin : gen_less
+        for (r = 0; r < 6; r = r + 1) begin : gen_less
             wire [17:0] minuend;
             wire [17:0] difference;
             wire [4:0]  borrow_in;
@@ -277,15 +299,20 @@ module sbd_bit_timing (
                 assign minuend = ahead[20:3];
                 assign ahead_upper_less = difference;
             end else if (r == 1) begin : gen_lag
-                assign minuend = lag[20:3];
-                assign lag_upper_less = difference;
-                assign lag_zeros = zeros;
+                assign minuend = lag_less;
+                assign lag_less_less = difference;
             end else if (r == 2) begin : gen_start
                 assign minuend = {1'b0, sample_pt[19:3]};
                 assign start_upper = difference;
-            end else begin : gen_start_less
+            end else if (r == 3) begin : gen_start_less
                 assign minuend = start_upper;
                 assign start_upper_less = difference;
+            end else if (r == 4) begin : gen_span
+                assign minuend = len_span[20:3];
+                assign span_now_less = difference;
+            end else begin : gen_span_less
+                assign minuend = span_upper_less;
+                assign span_less_less = difference;
             end
 
             assign borrow_in[0] = 1'b1;
@@ -309,6 +336,13 @@ module sbd_bit_timing (
         end
     endgenerate
 
+    // Form lag less 8 for each candidate. The wrap takes its upper bits from
+    // the constants as they stand now, not from their next values.
+    assign lag_wrap_less = lag_low_sum[3] ? span_now_less : span_less_less;
+    assign lag_free_less = ahead[20] ? lag_wrap_less : lag_less_less;
+    assign lag_base_less = base_late ? lag_wrap_less : lag_less_less;
+    assign lag_less_next = !active ? 18'h3FFFF : !sync ? lag_free_less : stepped ? step_less : 18'h3FFFE;
+
     // Load the counts, restarting them while the slot is inactive
     assign ahead_next = !active ? {start_upper, sample_pt[2:0]} : !sync ? ahead_free : stepped ? step[20:0] : ahead_direct;
     assign lag_next = !active ? 21'd0 : !sync ? lag_free : stepped ? step[41:21] : lag_direct;
@@ -317,12 +351,14 @@ module sbd_bit_timing (
         if (!rst_n) begin
             ahead <= 21'd0;
             lag <= 21'd0;
+            lag_less <= 18'h3FFFF;
             base_point_n <= 4'hF;
             shift_point_n <= 4'hF;
             sync_point_n <= 4'hF;
         end else begin
             ahead <= ahead_next;
             lag <= lag_next;
+            lag_less <= lag_less_next;
             base_point_n <= ~{ahead_next[20], ahead_next[2:0]};
             shift_point_n <= ~{ahead_next[20], ahead_next[2:0]};
             sync_point_n <= ~{ahead_next[20], ahead_next[2:0]};
