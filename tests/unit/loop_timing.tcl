@@ -33,6 +33,21 @@ foreach path [find_timing_paths {*}$stage_6 -path_delay max -group_path_count 8 
     puts [format "  %6.3f  %-32s %s" [get_property $path slack] [register_name [get_property $path startpoint]] [register_name [get_property $path endpoint]]]
 }
 
+# Time the class that limited release 1.3 after routing, decoder registers to the counts
+proc registers_named {pattern} {
+    set found {}
+    foreach cell [all_registers -cells] {
+        set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+        if {$outputs ne "" && [string match $pattern [get_full_name [get_nets -of_objects [lindex $outputs 0]]]]} {
+            lappend found $cell
+        }
+    }
+    return $found
+}
+set counts [concat [registers_named u_bit_timing.ahead*] [registers_named u_bit_timing.lag*] [registers_named u_bit_timing.gen_less?1?.minuend*]]
+set decoder_slack [get_property [lindex [find_timing_paths -from [registers_named u_frame_decoder.*] -to $counts -path_delay max] 0] slack]
+
 report_checks {*}$stage_6 -path_delay max -fields {fanout slew} -digits 3
 puts "worst slack, stage 6: [format %.3f [get_property [lindex [find_timing_paths {*}$stage_6 -path_delay max] 0] slack]]"
+puts "worst slack, decoder to counts: [format %.3f $decoder_slack]"
 puts "worst slack, all paths: [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
