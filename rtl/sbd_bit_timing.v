@@ -238,23 +238,24 @@ module sbd_bit_timing (
     assign ahead_direct = {direct_low_sum[3] ? start_upper : start_upper_less, direct_low_sum[2:0]};
     assign lag_direct = {18'h3FFFF, fall_pos_0};
 
-    // Apply the steps at the edge. One adder serves both directions, since
+    // Apply the steps at the edge. Both directions are added in parallel
+    // and the direction selects last, because the shift's sign settles
+    // after the step count in revision B. A subtraction uses
     // a - s = ~(~a + s). Bits 11 to 4 are added in blocks summed for either
     // carry in, and bits 20 to 12 are taken from the base or the base plus
     // or minus 1. The block sums and the upper candidates are kept, or
     // synthesis folds the selects back into a ripple carry, which misses the
     // cycle.
     genvar r;
+    genvar d;
     genvar k;
     generate
         for (r = 0; r < 3; r = r + 1) begin : gen_step
             wire [20:3] augend;
-            wire [7:0]  turn;
-            wire [7:0]  low_total;
-            wire [2:0]  carry;
+            wire [17:0] forward;
+            wire [17:0] backward;
             (* keep *) wire [8:0] upper_more;
             (* keep *) wire [8:0] upper_less;
-            wire [8:0]  upper_total;
 
             if (r < 2) begin : gen_base
                 assign augend = base[21 * r + 3 +: 18];
@@ -262,26 +263,41 @@ module sbd_bit_timing (
                 assign augend = lag_base_less[20:3];
             end
 
-            assign turn = augend[11:4] ^ {8{~shift_back}};
-            assign carry[0] = 1'b0;
-
-            for (k = 0; k < 2; k = k + 1) begin : gen_block
-                (* keep *) wire [4:0] sum_0;
-                (* keep *) wire [4:0] sum_1;
-
-                assign sum_0 = {1'b0, turn[4 * k +: 4]} + {1'b0, step_count[4 * k +: 4]};
-                assign sum_1 = {1'b0, turn[4 * k +: 4]} + {1'b0, step_count[4 * k +: 4]} + 5'd1;
-                assign low_total[4 * k +: 4] = carry[k] ? sum_1[3:0] : sum_0[3:0];
-                assign carry[k + 1] = carry[k] ? sum_1[4] : sum_0[4];
-            end
-
             assign upper_more = augend[20:12] + 9'd1;
             assign upper_less = augend[20:12] - 9'd1;
-            assign upper_total = !carry[2] ? augend[20:12] : shift_back ? upper_more : upper_less;
+
+            for (d = 0; d < 2; d = d + 1) begin : gen_way
+                wire [7:0]  turned;
+                wire [7:0]  low_sum;
+                wire [2:0]  block_carry;
+                wire [8:0]  upper_sum;
+
+                assign turned = (d == 1) ? augend[11:4] : ~augend[11:4];
+                assign block_carry[0] = 1'b0;
+
+                for (k = 0; k < 2; k = k + 1) begin : gen_block
+                    (* keep *) wire [4:0] plain;
+                    (* keep *) wire [4:0] carried;
+
+                    assign plain = {1'b0, turned[4 * k +: 4]} + {1'b0, step_count[4 * k +: 4]};
+                    assign carried = {1'b0, turned[4 * k +: 4]} + {1'b0, step_count[4 * k +: 4]} + 5'd1;
+                    assign low_sum[4 * k +: 4] = block_carry[k] ? carried[3:0] : plain[3:0];
+                    assign block_carry[k + 1] = block_carry[k] ? carried[4] : plain[4];
+                end
+
+                assign upper_sum = !block_carry[2] ? augend[20:12] : (d == 1) ? upper_more : upper_less;
+
+                if (d == 1) begin : gen_forward
+                    assign forward = {upper_sum, low_sum, augend[3]};
+                end else begin : gen_backward
+                    assign backward = {upper_sum, ~low_sum, augend[3]};
+                end
+            end
+
             if (r < 2) begin : gen_sum
-                assign step[21 * r +: 21] = {upper_total, low_total ^ {8{~shift_back}}, augend[3], base[21 * r +: 3]};
+                assign step[21 * r +: 21] = {shift_back ? forward : backward, base[21 * r +: 3]};
             end else begin : gen_sum_less
-                assign step_less = {upper_total, low_total ^ {8{~shift_back}}, augend[3]};
+                assign step_less = shift_back ? forward : backward;
             end
         end
     endgenerate
