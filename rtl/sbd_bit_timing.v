@@ -95,6 +95,12 @@ module sbd_bit_timing (
     wire [17:0] lag_wrap_less;
     wire [17:0] lag_free_less;
     wire [17:0] lag_less_next;
+    wire [17:0] lag_less_stepped;
+    wire [17:0] lag_less_set;
+    wire [20:0] ahead_stepped;
+    wire [20:0] ahead_set;
+    wire [20:0] lag_stepped;
+    wire [20:0] lag_set;
     wire [20:3] lag_base_less;
     wire [17:0] step_less;
     wire [17:0] start_upper;
@@ -357,11 +363,19 @@ module sbd_bit_timing (
     assign lag_wrap_less = lag_low_sum[3] ? span_now_less : span_less_less;
     assign lag_free_less = ahead[20] ? lag_wrap_less : lag_less_less;
     assign lag_base_less = base_late ? lag_wrap_less : lag_less_less;
-    assign lag_less_next = !active ? 18'h3FFFF : !sync ? lag_free_less : stepped ? step_less : 18'h3FFFE;
+    assign lag_less_stepped = !active ? 18'h3FFFF : !sync ? lag_free_less : step_less;
+    assign lag_less_set = !active ? 18'h3FFFF : !sync ? lag_free_less : 18'h3FFFE;
+    assign lag_less_next = stepped ? lag_less_stepped : lag_less_set;
 
     // Load the counts, restarting them while the slot is inactive
-    assign ahead_next = !active ? {start_upper, sample_pt[2:0]} : !sync ? ahead_free : stepped ? step[20:0] : ahead_direct;
-    assign lag_next = !active ? 21'd0 : !sync ? lag_free : stepped ? step[41:21] : lag_direct;
+    assign ahead_stepped = !active ? {start_upper, sample_pt[2:0]} : !sync ? ahead_free : step[20:0];
+    assign ahead_set = !active ? {start_upper, sample_pt[2:0]} : !sync ? ahead_free : ahead_direct;
+    assign lag_stepped = !active ? 21'd0 : !sync ? lag_free : step[41:21];
+    assign lag_set = !active ? 21'd0 : !sync ? lag_free : lag_direct;
+
+    // Select by the step decision last, since it settles last
+    assign ahead_next = stepped ? ahead_stepped : ahead_set;
+    assign lag_next = stepped ? lag_stepped : lag_set;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
