@@ -17,7 +17,7 @@ The bit timing holds lag less 8 (``lag_less``, the upper 18 bits) as a register,
 
 The step adders sum both directions in parallel, and the shift's sign (``shift_back``) selects between them last. In revision B the step count is the jump-width register, so the sign was the latest input of the adder and its fanout tree sat in front of the carry selects. The count selects then take the step decision (``stepped``) last, since it settles after the sync decision in both revisions.
 
-Neither change touches a port, the late change's boundary (``u_sync_step``) or revision B's patch.
+None of these changes touches a port, the late change's boundary (``u_sync_step``) or revision B's patch.
 
 Results
 -------
