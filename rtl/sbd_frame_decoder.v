@@ -664,24 +664,39 @@ module sbd_frame_decoder (
         end
     endfunction
 
-    // Form the registers that the permissions read, one cycle ahead
-    wire [3:0]  state_next;
-    wire [3:0]  remaining_next;
-    wire        stop_bad_next;
-    wire [2:0]  run_next;
-    wire        run_level_next;
-    wire [14:0] crc_next;
+    genvar w;
+
+    // Form the permissions of every next-state candidate
+    // Only the bit's valid flag settles late, so each candidate is decoded on its own and that flag selects last.
+    wire [3:0]  fresh_remaining;
+    wire [5:0]  allow_idle;
+    wire [5:0]  allow_event;
+    wire [5:0]  allow_event_bit [0:1];
+    wire [5:0]  allow_fresh [0:1];
+    wire [5:0]  allow_after [0:1];
+    wire [5:0]  allow_bit;
     wire [5:0]  allow_next;
     reg  [2:0]  hard_allow;
     reg  [2:0]  resync_allow;
 
-    assign state_next = active ? chosen_state : WAIT;
-    assign remaining_next = active ? chosen_remaining : idle_last;
-    assign stop_bad_next = !bit_valid ? stop_bad : pick ? gen_bit[1].next_stop_bad : gen_bit[0].next_stop_bad;
-    assign run_next = !bit_valid ? run : pick ? gen_bit[1].next_run : gen_bit[0].next_run;
-    assign run_level_next = !bit_valid ? run_level : pick ? gen_bit[1].next_run_level : gen_bit[0].next_run_level;
-    assign crc_next = !bit_valid ? crc : pick ? gen_bit[1].next_crc : gen_bit[0].next_crc;
-    assign allow_next = allow(protocol[0], state_next, remaining_next == 4'd0, stop_bad_next, run_next == 3'd5, run_level_next, crc_next == 15'd0);
+    assign fresh_remaining = ((protocol_copy == SPI) ? spi_last : 4'd8) - 4'd1;
+    assign allow_idle = allow(protocol[0], WAIT, idle_last == 4'd0, stop_bad, run == 3'd5, run_level, crc == 15'd0);
+    assign allow_event = allow(protocol[0], event_state, event_remaining == 4'd0, stop_bad, run == 3'd5, run_level, crc == 15'd0);
+
+    generate
+        for (w = 0; w < 2; w = w + 1) begin : gen_allow
+            assign allow_event_bit[w] = allow(protocol[0], event_state, event_remaining == 4'd0, gen_bit[w].next_stop_bad,
+                gen_bit[w].next_run == 3'd5, gen_bit[w].next_run_level, gen_bit[w].next_crc == 15'd0);
+            assign allow_fresh[w] = allow(protocol[0], BITS, fresh_remaining == 4'd0, gen_bit[w].next_stop_bad,
+                gen_bit[w].next_run == 3'd5, gen_bit[w].next_run_level, gen_bit[w].next_crc == 15'd0);
+            assign allow_after[w] = allow(protocol[0], gen_bit[w].after_state, gen_bit[w].after_remaining == 4'd0,
+                gen_bit[w].next_stop_bad, gen_bit[w].next_run == 3'd5, gen_bit[w].next_run_level, gen_bit[w].next_crc == 15'd0);
+        end
+    endgenerate
+
+    // Select the candidate, the bit's valid flag last
+    assign allow_bit = (~timed & event_first & event_stop) ? allow_event_bit[pick] : take_fresh ? allow_fresh[pick] : allow_after[pick];
+    assign allow_next = !active ? allow_idle : bit_valid ? allow_bit : allow_event;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
