@@ -132,7 +132,7 @@ module sbd #(
     // Slots
     wire [SLOTS-1:0]    ring_out;
     wire [SLOTS-1:0]    hit;
-    wire [3*SLOTS-1:0]  hit_pos;
+    wire [7*SLOTS-1:0]  hit_within;
     wire [SLOTS-1:0]    grant;
     wire [SLOTS-1:0]    pending;
     wire [32*SLOTS-1:0] read_data;
@@ -162,7 +162,7 @@ module sbd #(
                 .lanes         (lanes[15 * i +: 15]),
                 .sel           (sel_q[24 * i +: 24]),
                 .hit           (hit[i]),
-                .hit_pos       (hit_pos[3 * i +: 3]),
+                .hit_within    (hit_within[7 * i +: 7]),
                 .grant         (grant[i]),
                 .pending       (pending[i]),
                 .read_data     (read_data[32 * i +: 32])
@@ -179,7 +179,7 @@ module sbd #(
         .clk          (clk),
         .rst_n        (rst_sync_n),
         .hit          (hit),
-        .hit_pos      (hit_pos),
+        .hit_within   (hit_within),
         .config_write (global_write),
         .command_addr (global_addr),
         .command_data (global_data),

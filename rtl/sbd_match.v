@@ -24,7 +24,7 @@ module sbd_match (
     output wire        swept,
 
     output reg         hit,
-    output reg  [2:0]  hit_pos,
+    output reg  [6:0]  hit_within,
     output reg         field_valid,
     output reg  [15:0] field_word,
     output reg  [7:0]  field_index,
@@ -187,20 +187,35 @@ module sbd_match (
     wire [15:0] mask = pattern_q[31:16];
     wire        matched = ((s8_word & mask) == pattern) && !s8_past;
 
+    wire        hit_next = s8_field_valid & matched;
+
+    // Mark the samples from the hit's position on
+    // Bit p is set when the slot hits at sample p or earlier, and a hit at sample 7 sets none. The combine
+    // then finds the earliest hit of all slots in a few gates after the long wires, with no compare chain.
+    reg  [6:0]  within_next;
+    integer     sample;
+
+    always @(*) begin
+        for (sample = 0; sample < 7; sample = sample + 1) begin
+            within_next[sample] = hit_next & (s8_pos <= sample[2:0]);
+        end
+    end
+
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             hit <= 1'b0;
+            hit_within <= 7'd0;
             field_valid <= 1'b0;
             event_valid <= 1'b0;
         end else begin
-            hit <= s8_field_valid & matched;
+            hit <= hit_next;
+            hit_within <= within_next;
             field_valid <= s8_field_valid;
             event_valid <= s8_event_valid;
         end
     end
 
     always @(posedge gated_clk) begin
-        hit_pos <= s8_pos;
         field_word <= s8_word;
         field_index <= s8_index;
         field_past <= s8_past;

@@ -21,7 +21,7 @@ module sbd_slot #(
     input  wire [23:0] sel,
 
     output wire        hit,
-    output wire [2:0]  hit_pos,
+    output wire [6:0]  hit_within,
 
     input  wire        grant,
     output wire        pending,
@@ -349,7 +349,7 @@ module sbd_slot #(
         .pattern_done   (pattern_done),
         .swept          (swept),
         .hit            (hit),
-        .hit_pos        (hit_pos),
+        .hit_within     (hit_within),
         .field_valid    (field_valid),
         .field_word     (field_word),
         .field_index    (field_index),

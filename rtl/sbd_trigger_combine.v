@@ -7,7 +7,7 @@ module sbd_trigger_combine #(
     input  wire               rst_n,
 
     input  wire [SLOTS-1:0]   hit,
-    input  wire [3*SLOTS-1:0] hit_pos,
+    input  wire [7*SLOTS-1:0] hit_within,
 
     input  wire               config_write,
     input  wire [7:0]         command_addr,
@@ -39,19 +39,26 @@ module sbd_trigger_combine #(
         end
     end
 
-    // Find the earliest position among the masked hits
+    // Gather the masked hits' sample marks
     wire [SLOTS-1:0] masked = hit & trig_mask;
-    reg  [2:0]       earliest;
+    reg  [6:0]       any_within;
     integer          slot;
 
     always @(*) begin
-        earliest = 3'd7;
+        any_within = 7'd0;
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-            if (masked[slot] && (hit_pos[3 * slot +: 3] < earliest)) begin
-                earliest = hit_pos[3 * slot +: 3];
-            end
+            any_within = any_within | (hit_within[7 * slot +: 7] & {7{trig_mask[slot]}});
         end
     end
+
+    // Take the earliest position from where the marks begin, 7 when none is set
+    // Each slot's marks run from its hit's sample up to bit 6, and so does their OR, so the position is
+    // decoded from the boundary alone. A priority encoder would give the same result with more gates.
+    wire [2:0] earliest;
+
+    assign earliest[2] = ~any_within[3];
+    assign earliest[1] = (~any_within[1] & any_within[3]) | ~any_within[5];
+    assign earliest[0] = (~any_within[0] & any_within[1]) | (~any_within[2] & any_within[3]) | (~any_within[4] & any_within[5]) | ~any_within[6];
 
     // Stage 10
     reg             combined_valid;
