@@ -29,11 +29,7 @@ module sbd_record_drain #(
     reg  [31:0]      queue_data_3;
 
     reg  [SLOTS-1:0] last_grant;
-
-    // Count entries and reads in flight before the edge
-    wire [2:0] queue_count = {2'd0, queue_valid[0]} + {2'd0, queue_valid[1]} + {2'd0, queue_valid[2]} + {2'd0, queue_valid[3]};
-    wire [2:0] flight_count = {2'd0, flight_valid[0]} + {2'd0, flight_valid[1]} + {2'd0, flight_valid[2]};
-    wire       space = (queue_count + flight_count) < 3'd4;
+    reg              space;
 
     // Prefer pending slots above the last granted one, then wrap to the lowest
     reg  [SLOTS-1:0] above;
@@ -46,19 +42,40 @@ module sbd_record_drain #(
         end
     end
 
-    wire [SLOTS-1:0] upper = pending & above;
-    wire [SLOTS-1:0] candidates = (|upper) ? upper : pending;
-    wire [SLOTS-1:0] chosen = candidates & (~candidates + {{(SLOTS - 1){1'b0}}, 1'b1});
+    // Choose a pending slot when no slot ahead of it in this round is pending
+    // The order depends on the last grant alone, which settles early, so the late pending bits only pass
+    // an AND-OR.
+    reg  [SLOTS-1:0] chosen;
+    reg              blocked;
+    integer          other;
 
-    assign grant = space ? chosen : {SLOTS{1'b0}};
+    always @(*) begin
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+            blocked = 1'b0;
+            for (other = 0; other < SLOTS; other = other + 1) begin
+                if (other < slot) begin
+                    blocked = blocked | (pending[other] & (above[other] | ~above[slot]));
+                end
+                if (other > slot) begin
+                    blocked = blocked | (pending[other] & above[other] & ~above[slot]);
+                end
+            end
+            chosen[slot] = pending[slot] & ~blocked;
+        end
+    end
+
+    assign grant = {SLOTS{space}} & chosen;
+
+    // Flag a grant whenever a slot is pending and there is space
+    wire        granting = space & (|pending);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flight_valid <= 3'd0;
             last_grant <= {1'b1, {(SLOTS - 1){1'b0}}};
         end else begin
-            flight_valid <= {flight_valid[1:0], |grant};
-            if (|grant) begin
+            flight_valid <= {flight_valid[1:0], granting};
+            if (granting) begin
                 last_grant <= grant;
             end
         end
@@ -84,43 +101,64 @@ module sbd_record_drain #(
     end
 
     wire        push = flight_valid[2];
-    wire        pop = queue_valid[0] & rec_ready;
+    wire [2:0]  still_flying = {2'd0, flight_valid[0]} + {2'd0, flight_valid[1]};
 
-    // Shift on a transfer and fill the first free entry
-    wire [3:0]  shifted_valid = pop ? {1'b0, queue_valid[3:1]} : queue_valid;
-    wire [2:0]  load_shift = pop ? queue_valid[3:1] : 3'd0;
-    wire [3:0]  load_push = {4{push}} & ~shifted_valid & {shifted_valid[2:0], 1'b1};
+    // Find the loads and the space for rec_ready low and high
+    // rec_ready arrives with most of the period spent at the port, so it only selects between the cases.
+    // Space is registered so that the grant crossing the die is the round-robin choice alone. It always
+    // equals the count of the queue and flight registers below 4. The cases are kept, or synthesis moves
+    // the select back into the logic.
+    (* keep *) reg [7:0] valid_case;
+    (* keep *) reg [7:0] push_case;
+    (* keep *) reg [1:0] space_case;
+    reg         case_pop;
+    reg  [3:0]  case_shifted;
+    reg  [3:0]  case_push;
+    reg  [2:0]  case_held;
+    integer     ready;
+
+    always @(*) begin
+        for (ready = 0; ready < 2; ready = ready + 1) begin
+            // Shift on a transfer and fill the first free entry
+            case_pop = (ready == 1) & queue_valid[0];
+            case_shifted = case_pop ? {1'b0, queue_valid[3:1]} : queue_valid;
+            case_push = {4{push}} & ~case_shifted & {case_shifted[2:0], 1'b1};
+            valid_case[4 * ready +: 4] = case_shifted | case_push;
+            push_case[4 * ready +: 4] = case_push;
+
+            // Count the entries and the reads still in flight
+            case_held = {2'd0, case_shifted[0] | case_push[0]} + {2'd0, case_shifted[1] | case_push[1]}
+                      + {2'd0, case_shifted[2] | case_push[2]} + {2'd0, case_shifted[3] | case_push[3]} + still_flying;
+            space_case[ready] = granting ? (case_held < 3'd3) : (case_held < 3'd4);
+        end
+    end
+
+    // Move the entries up for a transfer, then let rec_ready pick the moved or the held ones
+    wire [3:0]  load_push = rec_ready ? push_case[7:4] : push_case[3:0];
+    wire [2:0]  moving = queue_valid[0] ? queue_valid[3:1] : 3'd0;
+    (* keep *) wire [31:0] head_moved = moving[0] ? queue_data_1 : queue_head;
+    (* keep *) wire [31:0] data_1_moved = moving[1] ? queue_data_2 : queue_data_1;
+    (* keep *) wire [31:0] data_2_moved = moving[2] ? queue_data_3 : queue_data_2;
+    wire [31:0] head_staying = rec_ready ? head_moved : queue_head;
+    wire [31:0] data_1_staying = rec_ready ? data_1_moved : queue_data_1;
+    wire [31:0] data_2_staying = rec_ready ? data_2_moved : queue_data_2;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_valid <= 4'd0;
             queue_head <= 32'd0;
+            space <= 1'b1;
         end else begin
-            queue_valid <= shifted_valid | load_push;
-            if (load_push[0]) begin
-                queue_head <= push_data;
-            end else if (load_shift[0]) begin
-                queue_head <= queue_data_1;
-            end
+            queue_valid <= rec_ready ? valid_case[7:4] : valid_case[3:0];
+            space <= rec_ready ? space_case[1] : space_case[0];
+            queue_head <= load_push[0] ? push_data : head_staying;
         end
     end
 
     always @(posedge clk) begin
-        if (load_push[1]) begin
-            queue_data_1 <= push_data;
-        end else if (load_shift[1]) begin
-            queue_data_1 <= queue_data_2;
-        end
-
-        if (load_push[2]) begin
-            queue_data_2 <= push_data;
-        end else if (load_shift[2]) begin
-            queue_data_2 <= queue_data_3;
-        end
-
-        if (load_push[3]) begin
-            queue_data_3 <= push_data;
-        end
+        queue_data_1 <= load_push[1] ? push_data : data_1_staying;
+        queue_data_2 <= load_push[2] ? push_data : data_2_staying;
+        queue_data_3 <= load_push[3] ? push_data : queue_data_3;
     end
 
     assign rec_data = queue_head;

@@ -57,20 +57,14 @@ module sbd_record_writer #(
     wire [31:0] first_record = field_valid ? field_record : event_record;
     wire        pair = rec_en & field_valid & event_valid;
 
-    // Find whether 256 records are unread after this edge
-    // The grant arrives late from the drain, so it only makes the last select.
+    // Find whether 256 records are unread after this edge, with and without a grant
     wire        full_granted = (unread == 9'd256) & commit_q;
     wire        full_idle = ((unread == 9'd256) & ~commit_q) | ((unread == 9'd255) & commit_q);
-    wire        room = ~(grant ? full_granted : full_idle);
 
     // Choose what is committed at the next edge
     wire        due = second_valid | first_valid;
     wire [31:0] due_record = second_valid ? second_record : first_record;
     wire        collide = second_valid & first_valid;
-    wire        commit_due = due & ~lost_pending & room;
-    wire        commit_lost = ~due & lost_pending & room;
-    wire        commit_next = commit_due | commit_lost;
-    wire [1:0]  dropped = commit_due ? {1'b0, collide} : (due ? {1'b0, second_valid} + {1'b0, first_valid} : 2'd0);
 
     // Count the dropped records ahead of the grant
     // The grant reaches slot 3 late, so the sums for one and two dropped records are formed from the count
@@ -80,6 +74,41 @@ module sbd_record_writer #(
     (* keep *) wire [16:0] lost_two = {1'b0, lost_count} + 17'd2;
     wire [15:0] lost_plus_one = lost_one[16] ? 16'hFFFF : lost_one[15:0];
     wire [15:0] lost_plus_two = lost_two[16] ? 16'hFFFF : lost_two[15:0];
+
+    // Step the write pointer ahead of the commit
+    (* keep *) wire [7:0] write_pointer_plus_one = write_pointer + 8'd1;
+
+    // Work out the commit and the lost count's update for an idle and for a granted edge
+    // The grant crosses the die from the drain and arrives late, so it only selects between these cases.
+    // The cases are kept, or synthesis moves the select back into the logic.
+    (* keep *) reg [1:0] commit_case;
+    (* keep *) reg [1:0] lost_case;
+    (* keep *) reg [1:0] count_case;
+    (* keep *) reg [1:0] two_case;
+    reg         case_room;
+    reg         case_due;
+    reg         case_lost;
+    reg  [1:0]  case_dropped;
+    integer     granted;
+
+    always @(*) begin
+        for (granted = 0; granted < 2; granted = granted + 1) begin
+            case_room = (granted == 1) ? ~full_granted : ~full_idle;
+            case_due = due & ~lost_pending & case_room;
+            case_lost = ~due & lost_pending & case_room;
+            case_dropped = case_due ? {1'b0, collide} : (due ? {1'b0, second_valid} + {1'b0, first_valid} : 2'd0);
+
+            commit_case[granted] = case_due | case_lost;
+            lost_case[granted] = case_lost;
+            count_case[granted] = case_lost | (case_dropped != 2'd0);
+            two_case[granted] = case_dropped[1];
+        end
+    end
+
+    wire        commit_next = grant ? commit_case[1] : commit_case[0];
+    wire        commit_lost = grant ? lost_case[1] : lost_case[0];
+    wire        lost_update = grant ? count_case[1] : count_case[0];
+    wire        lost_two_more = grant ? two_case[1] : two_case[0];
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -92,14 +121,11 @@ module sbd_record_writer #(
             second_valid <= pair;
             commit_q <= commit_next;
             if (commit_next) begin
-                write_pointer <= write_pointer + 8'd1;
+                write_pointer <= write_pointer_plus_one;
             end
-            if (commit_lost) begin
-                lost_pending <= 1'b0;
-                lost_count <= 16'd0;
-            end else if (dropped != 2'd0) begin
-                lost_pending <= 1'b1;
-                lost_count <= dropped[1] ? lost_plus_two : lost_plus_one;
+            if (lost_update) begin
+                lost_pending <= ~commit_lost;
+                lost_count <= commit_lost ? 16'd0 : (lost_two_more ? lost_plus_two : lost_plus_one);
             end
         end
     end
@@ -123,8 +149,11 @@ module sbd_record_writer #(
         .read_data    (memory_dout)
     );
 
-    // Count committed and ungranted records
-    wire [7:0]  read_next = read_pointer + {7'd0, grant};
+    // Count committed and ungranted records, with the sums formed ahead of the grant
+    (* keep *) wire [7:0] read_pointer_plus_one = read_pointer + 8'd1;
+    (* keep *) wire [8:0] unread_kept = unread + {8'd0, commit_q};
+    (* keep *) wire [8:0] unread_granted = unread + {8'd0, commit_q} - 9'd1;
+    wire [7:0]  read_next = grant ? read_pointer_plus_one : read_pointer;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -132,7 +161,7 @@ module sbd_record_writer #(
             pending <= 1'b0;
             read_pointer <= 8'd0;
         end else begin
-            unread <= unread + {8'd0, commit_q} - {8'd0, grant};
+            unread <= grant ? unread_granted : unread_kept;
             pending <= commit_q | (unread > 9'd1) | ((unread == 9'd1) & ~grant);
             read_pointer <= read_next;
         end
