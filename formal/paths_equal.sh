@@ -1,0 +1,110 @@
+#!/usr/bin/env bash
+# Trigger and drain paths against release 1.3
+set -u
+cd "$(dirname "$0")/.."
+
+# The released RTL, and the result the proofs must give
+release=release-1.3
+expect=PASS
+case_patch=
+if [ "${1:-}" = "--case" ]; then
+    case_patch=tests/cases/paths_equal_wrong_bit.patch
+    expect=FAIL
+fi
+seq=${PROOF_SEQ:-2}
+limit=${PROOF_SECONDS:-1800}
+
+out=${PROOF_DIR:-build/proofs}/paths${case_patch:+-case}
+rm -rf "$out"
+mkdir -p "$out/rtl" "$out/release/rtl"
+for tool in yosys git patch timeout; do
+    command -v $tool > /dev/null || { echo "paths_equal: $tool is not on PATH"; exit 1; }
+done
+for file in $(cat rtl/files.f); do
+    git show "$release:$file" > "$out/release/$file" || { echo "paths_equal: no $release in the history"; exit 1; }
+done
+cp $(cat rtl/files.f) "$out/rtl/"
+if [ -n "$case_patch" ]; then
+    patch -s -d "$out" -p1 < "$case_patch" || { echo "paths_equal: $case_patch does not apply"; exit 1; }
+    echo "paths_equal: applied $case_patch"
+fi
+
+# Model the clock-gate cell as a plain AND, so that both sides share each gated clock
+# The proofs step every register on each cycle whatever its clock, so the latch adds nothing to them.
+cat > "$out/clock_gate_model.v" <<VERILOG
+module sg13g2_slgcp_1 (
+    output GCLK,
+    input  GATE,
+    input  CLK,
+    input  SCE
+);
+    assign GCLK = CLK & (GATE | SCE);
+endmodule
+VERILOG
+
+# Prove one module, or the whole block, equal to its released copy, registers matched by name
+# Both sides' SRAM boxes drive the same matched read data, but a box can keep a copy on each side, and
+# the induction has no model for it. The induction leaves the boxes out, so that a difference ends as an
+# unproven cell and not as an error.
+failed=0
+prove() {
+    local top=$1 name=$2
+    shift 2
+    local files=$*
+    local released=$(for file in $files; do echo "$out/release/rtl/$file"; done)
+    local current=$(for file in $files; do echo "$out/rtl/$file"; done)
+    cat > "$out/$name.ys" <<YOSYS
+read_verilog -lib formal/macros.v
+read_verilog $out/clock_gate_model.v
+read_verilog $(echo $released)
+hierarchy -top $top
+proc
+opt_clean
+flatten
+rename $top released
+design -stash released
+read_verilog -lib formal/macros.v
+read_verilog $out/clock_gate_model.v
+read_verilog $(echo $current)
+hierarchy -top $top
+proc
+opt_clean
+flatten
+rename $top current
+design -stash current
+design -copy-from released -as released released
+design -copy-from current -as current current
+async2sync
+equiv_make released current equiv
+hierarchy -top equiv
+equiv_simple -seq $seq
+equiv_induct -seq $seq -ignore-unknown-cells
+equiv_status -assert
+YOSYS
+    echo "paths_equal: proving $top equal to $release (-seq $seq)"
+    local start=$SECONDS
+    local result=FAIL
+    timeout "$limit" yosys -q -l "$out/$name.log" "$out/$name.ys" > /dev/null 2>&1
+    local code=$?
+    [ $code -eq 0 ] && result=PASS
+    if [ $code -eq 124 ]; then
+        echo "paths_equal: $top FAIL, the proof did not end within $limit s"
+        failed=1
+        return
+    fi
+    grep -q 'Of those cells' "$out/$name.log" || { echo "paths_equal: $top FAIL, the proof did not run"; failed=1; return; }
+    grep -E 'Of those cells' "$out/$name.log" | sed "s/^ */paths_equal: $top: /"
+    grep -E '^ *Unproven \$equiv' "$out/$name.log" | head -5 | sed "s/^ */paths_equal: $top: /"
+    echo "paths_equal: $top $result ($((SECONDS - start)) s)"
+    [ "$result" = PASS ] || failed=1
+}
+
+# Check the drain and the writer alone, then the whole block for the hit marks, which cross from
+# the match units into the combine
+prove sbd_record_drain record_drain sbd_record_drain.v
+prove sbd_record_writer record_writer sbd_sram_tp.v sbd_record_writer.v
+prove sbd block $(sed 's|^rtl/||' rtl/files.f)
+
+result=$([ $failed -eq 0 ] && echo PASS || echo FAIL)
+echo "paths_equal: $result, expected $expect"
+[ "$result" = "$expect" ]
