@@ -329,6 +329,17 @@ boundary-proof:
 boundary-proof-case:
 	PROOF_DIR=$(PROOF_DIR) formal/boundary.sh --case
 
+# The grade's restructured units against release 1.3: stage 6 of both revisions, then the trigger and drain paths;
+# each case must fail
+.PHONY: grade-proofs grade-proofs-case
+grade-proofs:
+	PROOF_DIR=$(PROOF_DIR) formal/stage6_equal.sh
+	PROOF_DIR=$(PROOF_DIR) formal/paths_equal.sh
+
+grade-proofs-case:
+	PROOF_DIR=$(PROOF_DIR) formal/stage6_equal.sh --case
+	PROOF_DIR=$(PROOF_DIR) formal/paths_equal.sh --case
+
 # Revision B
 # The functional ECO works on revision A's final routed database. The patch is applied to a copy of the RTL, and
 # only the late change's boundary module and the jump-width register's write decode are mapped, per slot; the

@@ -41,17 +41,6 @@ fi
         echo "gen_step[$r].carry"
         echo "gen_step[$r].upper_total"
     done
-    # Lag's count-down now counts down lag less 8, a register of its own
-    echo "gen_less[1].minuend"
-    echo "gen_less[1].difference"
-    echo "gen_less[1].zeros"
-    echo "gen_less[1].borrow_in"
-    for k in 0 1 2 3 4; do
-        echo "gen_less[1].gen_block[$k].less"
-    done
-    for k in 0 1 2 3; do
-        echo "gen_less[1].gen_block[$k].gen_next.zero"
-    done
 } > "$out/bit_timing_unmatched.txt"
 : > "$out/record_writer_unmatched.txt"
 

@@ -24,6 +24,13 @@ for file in $(cat rtl/files.f); do
     git show "$release:$file" > "$out/release/$file" || { echo "paths_equal: no $release in the history"; exit 1; }
 done
 cp $(cat rtl/files.f) "$out/rtl/"
+
+# Keep release 1.3's stage-6 units on both sides
+# formal/stage6_equal.sh proves the restructured ones equal at their ports, and their new registers would need a
+# deeper induction than this whole-block proof runs.
+for file in sbd_bit_timing.v sbd_frame_decoder.v sbd_sync_step.v; do
+    cp "$out/release/rtl/$file" "$out/rtl/$file"
+done
 if [ -n "$case_patch" ]; then
     patch -s -d "$out" -p1 < "$case_patch" || { echo "paths_equal: $case_patch does not apply"; exit 1; }
     echo "paths_equal: applied $case_patch"

@@ -51,11 +51,6 @@ module sbd_bit_timing (
     reg  [20:0] ahead;
     reg  [20:0] lag;
 
-    // Lag less 8 is a register of its own, loaded from each candidate less 8,
-    // so that the shift measure and the step base no longer wait for a
-    // count-down of lag
-    reg  [17:0] lag_less;
-
     // Hold three more copies of the sample point, one each for the counts at
     // the edge, the shift and the sync decision, so that no select fans out
     // to every count bit. They are held inverted, or synthesis merges them
@@ -89,20 +84,7 @@ module sbd_bit_timing (
     wire        sync;
 
     wire [17:0] ahead_upper_less;
-    wire [17:0] lag_less_less;
-    wire [17:0] span_now_less;
-    wire [17:0] span_less_less;
-    wire [17:0] lag_wrap_less;
-    wire [17:0] lag_free_less;
-    wire [17:0] lag_less_next;
-    wire [17:0] lag_less_stepped;
-    wire [17:0] lag_less_set;
-    wire [20:0] ahead_stepped;
-    wire [20:0] ahead_set;
-    wire [20:0] lag_stepped;
-    wire [20:0] lag_set;
-    wire [20:3] lag_base_less;
-    wire [17:0] step_less;
+    wire [17:0] lag_upper_less;
     wire [17:0] start_upper;
     wire [17:0] start_upper_less;
     wire [3:0]  ahead_low_sum;
@@ -119,7 +101,7 @@ module sbd_bit_timing (
     wire        borrow_1;
     wire        borrow_late;
     wire        borrow_late_1;
-    wire        lag_zero;
+    wire [3:0]  lag_zeros;
     wire [16:0] upper;
     wire [16:0] upper_1;
     wire [17:0] upper_late;
@@ -189,7 +171,7 @@ module sbd_bit_timing (
 
     // Count down one word
     assign ahead_minus_8 = {ahead_upper_less, ahead[2:0]};
-    assign lag_minus_8 = {lag_less, lag[2:0]};
+    assign lag_minus_8 = {lag_upper_less, lag[2:0]};
     assign ahead_free = ahead[20] ? ahead_wrap : ahead_minus_8;
     assign lag_free = ahead[20] ? lag_wrap : lag_minus_8;
 
@@ -200,12 +182,11 @@ module sbd_bit_timing (
     // count less 8.
     assign borrow = lag[2:0] < fall_pos_0;
     assign borrow_1 = lag[2:0] <= fall_pos_0;
-    assign upper = borrow ? lag_less[16:0] : lag[19:3];
-    assign upper_1 = borrow_1 ? lag_less[16:0] : lag[19:3];
+    assign upper = borrow ? lag_upper_less[16:0] : lag[19:3];
+    assign upper_1 = borrow_1 ? lag_upper_less[16:0] : lag[19:3];
 
-    // Take the sign from a zero test of lag
-    assign lag_zero = lag[18:3] == 16'd0;
-    assign back_now = lag[20] ^ (borrow & lag_zero & ~lag[19]);
+    // Take the sign from a zero test of lag, ahead of the count-down
+    assign back_now = lag[20] ^ (borrow & (&lag_zeros) & ~lag[19]);
 
     assign size_now = back_now ? ~{upper_1, lag[2:0] + ~fall_pos_0} : {upper, lag[2:0] - fall_pos_0};
 
@@ -244,74 +225,49 @@ module sbd_bit_timing (
     assign ahead_direct = {direct_low_sum[3] ? start_upper : start_upper_less, direct_low_sum[2:0]};
     assign lag_direct = {18'h3FFFF, fall_pos_0};
 
-    // Apply the steps at the edge. Both directions are added in parallel
-    // and the direction selects last, because the shift's sign settles
-    // after the step count in revision B. A subtraction uses
+    // Apply the steps at the edge. One adder serves both directions, since
     // a - s = ~(~a + s). Bits 11 to 4 are added in blocks summed for either
     // carry in, and bits 20 to 12 are taken from the base or the base plus
     // or minus 1. The block sums and the upper candidates are kept, or
     // synthesis folds the selects back into a ripple carry, which misses the
     // cycle.
     genvar r;
-    genvar d;
     genvar k;
     generate
-        for (r = 0; r < 3; r = r + 1) begin : gen_step
-            wire [20:3] augend;
-            wire [17:0] forward;
-            wire [17:0] backward;
+        for (r = 0; r < 2; r = r + 1) begin : gen_step
+            wire [20:0] augend;
+            wire [7:0]  turn;
+            wire [7:0]  low_total;
+            wire [2:0]  carry;
             (* keep *) wire [8:0] upper_more;
             (* keep *) wire [8:0] upper_less;
+            wire [8:0]  upper_total;
 
-            if (r < 2) begin : gen_base
-                assign augend = base[21 * r + 3 +: 18];
-            end else begin : gen_base_less
-                assign augend = lag_base_less[20:3];
+            assign augend = base[21 * r +: 21];
+            assign turn = augend[11:4] ^ {8{~shift_back}};
+            assign carry[0] = 1'b0;
+
+            for (k = 0; k < 2; k = k + 1) begin : gen_block
+                (* keep *) wire [4:0] sum_0;
+                (* keep *) wire [4:0] sum_1;
+
+                assign sum_0 = {1'b0, turn[4 * k +: 4]} + {1'b0, step_count[4 * k +: 4]};
+                assign sum_1 = {1'b0, turn[4 * k +: 4]} + {1'b0, step_count[4 * k +: 4]} + 5'd1;
+                assign low_total[4 * k +: 4] = carry[k] ? sum_1[3:0] : sum_0[3:0];
+                assign carry[k + 1] = carry[k] ? sum_1[4] : sum_0[4];
             end
 
             assign upper_more = augend[20:12] + 9'd1;
             assign upper_less = augend[20:12] - 9'd1;
-
-            for (d = 0; d < 2; d = d + 1) begin : gen_way
-                wire [7:0]  turned;
-                wire [7:0]  low_sum;
-                wire [2:0]  block_carry;
-                wire [8:0]  upper_sum;
-
-                assign turned = (d == 1) ? augend[11:4] : ~augend[11:4];
-                assign block_carry[0] = 1'b0;
-
-                for (k = 0; k < 2; k = k + 1) begin : gen_block
-                    (* keep *) wire [4:0] plain;
-                    (* keep *) wire [4:0] carried;
-
-                    assign plain = {1'b0, turned[4 * k +: 4]} + {1'b0, step_count[4 * k +: 4]};
-                    assign carried = {1'b0, turned[4 * k +: 4]} + {1'b0, step_count[4 * k +: 4]} + 5'd1;
-                    assign low_sum[4 * k +: 4] = block_carry[k] ? carried[3:0] : plain[3:0];
-                    assign block_carry[k + 1] = block_carry[k] ? carried[4] : plain[4];
-                end
-
-                assign upper_sum = !block_carry[2] ? augend[20:12] : (d == 1) ? upper_more : upper_less;
-
-                if (d == 1) begin : gen_forward
-                    assign forward = {upper_sum, low_sum, augend[3]};
-                end else begin : gen_backward
-                    assign backward = {upper_sum, ~low_sum, augend[3]};
-                end
-            end
-
-            if (r < 2) begin : gen_sum
-                assign step[21 * r +: 21] = {shift_back ? forward : backward, base[21 * r +: 3]};
-            end else begin : gen_sum_less
-                assign step_less = shift_back ? forward : backward;
-            end
+            assign upper_total = !carry[2] ? augend[20:12] : shift_back ? upper_more : upper_less;
+            assign step[21 * r +: 21] = {upper_total, low_total ^ {8{~shift_back}}, augend[3:0]};
         end
     endgenerate
 
     // Count down the upper bits of ahead, lag and the restart count in blocks
     // too, for the same reason
     generate
-        for (r = 0; r < 6; r = r + 1) begin : gen_less
+        for (r = 0; r < 4; r = r + 1) begin : gen_less
             wire [17:0] minuend;
             wire [17:0] difference;
             wire [4:0]  borrow_in;
@@ -321,20 +277,15 @@ module sbd_bit_timing (
                 assign minuend = ahead[20:3];
                 assign ahead_upper_less = difference;
             end else if (r == 1) begin : gen_lag
-                assign minuend = lag_less;
-                assign lag_less_less = difference;
+                assign minuend = lag[20:3];
+                assign lag_upper_less = difference;
+                assign lag_zeros = zeros;
             end else if (r == 2) begin : gen_start
                 assign minuend = {1'b0, sample_pt[19:3]};
                 assign start_upper = difference;
-            end else if (r == 3) begin : gen_start_less
+            end else begin : gen_start_less
                 assign minuend = start_upper;
                 assign start_upper_less = difference;
-            end else if (r == 4) begin : gen_span
-                assign minuend = len_span[20:3];
-                assign span_now_less = difference;
-            end else begin : gen_span_less
-                assign minuend = span_upper_less;
-                assign span_less_less = difference;
             end
 
             assign borrow_in[0] = 1'b1;
@@ -358,37 +309,20 @@ module sbd_bit_timing (
         end
     endgenerate
 
-    // Form lag less 8 for each candidate. The wrap takes its upper bits from
-    // the constants as they stand now, not from their next values.
-    assign lag_wrap_less = lag_low_sum[3] ? span_now_less : span_less_less;
-    assign lag_free_less = ahead[20] ? lag_wrap_less : lag_less_less;
-    assign lag_base_less = base_late ? lag_wrap_less : lag_less_less;
-    assign lag_less_stepped = !active ? 18'h3FFFF : !sync ? lag_free_less : step_less;
-    assign lag_less_set = !active ? 18'h3FFFF : !sync ? lag_free_less : 18'h3FFFE;
-    assign lag_less_next = stepped ? lag_less_stepped : lag_less_set;
-
     // Load the counts, restarting them while the slot is inactive
-    assign ahead_stepped = !active ? {start_upper, sample_pt[2:0]} : !sync ? ahead_free : step[20:0];
-    assign ahead_set = !active ? {start_upper, sample_pt[2:0]} : !sync ? ahead_free : ahead_direct;
-    assign lag_stepped = !active ? 21'd0 : !sync ? lag_free : step[41:21];
-    assign lag_set = !active ? 21'd0 : !sync ? lag_free : lag_direct;
-
-    // Select by the step decision last, since it settles last
-    assign ahead_next = stepped ? ahead_stepped : ahead_set;
-    assign lag_next = stepped ? lag_stepped : lag_set;
+    assign ahead_next = !active ? {start_upper, sample_pt[2:0]} : !sync ? ahead_free : stepped ? step[20:0] : ahead_direct;
+    assign lag_next = !active ? 21'd0 : !sync ? lag_free : stepped ? step[41:21] : lag_direct;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ahead <= 21'd0;
             lag <= 21'd0;
-            lag_less <= 18'h3FFFF;
             base_point_n <= 4'hF;
             shift_point_n <= 4'hF;
             sync_point_n <= 4'hF;
         end else begin
             ahead <= ahead_next;
             lag <= lag_next;
-            lag_less <= lag_less_next;
             base_point_n <= ~{ahead_next[20], ahead_next[2:0]};
             shift_point_n <= ~{ahead_next[20], ahead_next[2:0]};
             sync_point_n <= ~{ahead_next[20], ahead_next[2:0]};
