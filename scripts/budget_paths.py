@@ -123,7 +123,8 @@ def classify(p):
         return f"stage 6, slot {slot.group(1)} (unnamed endpoint)"
     if end.startswith("u_trigger_combine"):
         return "slot hits into the trigger combine"
-    if "u_record_drain" in start and re.search(r"u_record_writer|u_record_drain", end):
+    # The grant's round trip starts at a writer's pending flag and crosses the drain
+    if re.search(r"u_record_drain|u_record_writer\.pending", start) and re.search(r"u_record_writer|u_record_drain", end):
         return "drain into the record writers"
     if p["port"]:
         return "ports"

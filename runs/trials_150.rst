@@ -1,0 +1,93 @@
+Trials of the 150 MHz grade
+===========================
+
+Each trial is a checkout of the main line with ``clk`` at 6.666 ns, laid out by the project's flow from an empty build folder with the stage threads set to 6 or 8 in the trial's copy of the flow settings (the committed count is 12). Synthesis ran with ``SYNTH_DIGEST=`` since the grade's netlist has no frozen digest yet. The RTL of each trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - RTL
+     - Tree
+   * - ``t0``
+     - release 1.3's units (main line at ``5eeeb84``)
+     - release 1.3's
+   * - ``t1``
+     - frame decoder with registered permissions decoded from the chosen next state, bit timing with lag less 8 as a register, both-way step adders and the step decision last
+     - release 1.3's
+   * - ``t2``
+     - ``t1`` with the permissions decoded per next-state candidate, plus the trigger and drain paths (runs/paths_150.rst)
+     - release 1.3's
+   * - ``t3``
+     - ``t2`` with release 1.3's bit timing (the RTL of ``b06996b``)
+     - release 1.3's
+
+Synthesis and placement
+-----------------------
+
+Slack is at the slow corner in ns on the flow's placement estimates. Global placement is before any repair, so it shows the logic and the placement; after the resize stage every trial is repaired towards the flow's 0.7 ns setup margin, and the figures bunch near it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cells at synthesis
+     - Cell area (um2)
+     - Global placement, WNS
+     - Global placement, stage 6 slots 0-3
+     - Detailed placement, stage 6
+     - After the tree, stage 6
+     - Global route, WNS and stage 6
+   * - release 1.3
+     - 28,617
+     - 428,244
+     -
+     -
+     -
+     -
+     -
+   * - ``t0``
+     - 28,617
+     - 428,244
+     - -0.893
+     - -0.278, -0.893, 0.311, -0.531
+     - 0.600, 0.591, 0.658, 0.633
+     - 0.690, 0.578, 0.682, 0.682
+     - 0.003; 0.189, 0.147, 0.202, 0.209
+   * - ``t1``
+     - 32,158
+     - 465,755
+     - -1.549
+     - -1.216, -1.549, 0.291, 0.058
+     - -0.143, -0.464, 0.258, -0.085
+     - not run
+     - not run
+   * - ``t2``
+     - 32,892
+     - 475,034
+     - -2.259
+     - -0.725, -2.259, -0.013, -0.267
+     - 0.250, -0.667, 0.521, 0.643
+     - not run
+     - not run
+   * - ``t3``
+     - 30,377
+     - 445,270
+     - -0.717
+     - -0.547, -0.717, 0.183, 0.165
+     - 0.554, 0.602, 0.633, 0.640
+     - 0.661, 0.695, 0.689, 0.675
+     - 0.384; 0.472, 0.428, 0.412, 0.384
+
+``t1``'s worst paths ran from slot 1's edge position through the sync decision and the decoder's chosen next state into the new permission registers (-0.464 ns after repair), because the decode of the permissions then followed the next state. ``t2`` decoded the permissions for each candidate and let the bit's valid flag select last, which removed those paths, but slot 1's loop still lost 1.4 ns against ``t0`` before repair: its worst path ran from the edge position through the shift measure and four large buffers of a wire inside the west arm into the step adders that ``t1`` had doubled. With release 1.3's bit timing (``t3``) the loop is the best of the four before repair, and the grade's first synthesis counts 30,377 cells, 1,760 (6%) more than release 1.3's 28,617, for 4% more cell area.
+
+Routed trial of ``t3``
+----------------------
+
+``make gds`` went on from ``t3``'s global route (6 threads: detailed route 1,079 s, the three ECO rounds 1,238, 1,272 and 1,402 s). The flow's extraction read -0.997 ns after detailed routing and +0.004 ns after the last round, with hold at +0.032 ns. ``signoff run signoff/sbd_150.toml --only timing -j 3``::
+
+    FAIL  clocks       14 of 16 items passed, 161 s
+            fail slew/func/typ_1p20V_25C: 395.87 ps (at most 150), gen_slot[3].u_slot.u_record_writer.read_data[31]$_DFF_P_/CLK; 2 of 4566 pins over
+    figures: period_ns=6.666 setup_slack_ns=0.004232 hold_slack_ns=0.031591
+
+Every setup and hold path is met, and two clock pins of slot 3's record writer break the clock slew limit on release 1.3's tree. ``scripts/stage6_slack.tcl`` gives stage 6 as 0.513, 0.758, 0.773 and 0.724 ns, against release 1.3's 0.117, 0.121, 0.206 and 0.089 ns at this period, so the RTL bought 0.40 to 0.68 ns and is still about 0.3 to 0.5 ns short of the 1.0 ns that revision B needs. ``scripts/budget_paths.py`` on the command's slow extraction finds 62 endpoints under 0.4 ns. All but one are the grant's round trip from a writer's pending flag through the drain into another writer (worst +0.004 ns, gen_slot[2]'s pending into gen_slot[3]'s ``port_a_data[10]``: 2.35 ns of logic, 3.11 ns of repeaters on the two long wires, 0.24 ns of unshared clock). The trigger combine and the drain's own registers keep more than 0.4 ns.
