@@ -54,6 +54,9 @@ VERILOG
 # the induction has no model for it. The induction leaves the boxes out, so that a difference ends as an
 # unproven cell and not as an error.
 failed=0
+released_expose=
+current_expose=
+copies=
 prove() {
     local top=$1 name=$2
     shift 2
@@ -68,6 +71,7 @@ hierarchy -top $top
 proc
 opt_clean
 flatten
+${released_expose:+expose $released_expose}
 rename $top released
 design -stash released
 read_verilog -lib formal/macros.v
@@ -77,6 +81,7 @@ hierarchy -top $top
 proc
 opt_clean
 flatten
+${current_expose:+expose $current_expose}
 rename $top current
 design -stash current
 design -copy-from released -as released released
@@ -84,6 +89,7 @@ design -copy-from current -as current current
 async2sync
 equiv_make released current equiv
 hierarchy -top equiv
+$copies
 equiv_simple -seq $seq
 equiv_induct -seq $seq -ignore-unknown-cells
 equiv_status -assert
@@ -106,10 +112,31 @@ YOSYS
     [ "$result" = PASS ] || failed=1
 }
 
-# Check the drain and the writer alone, then the whole block for the hit marks, which cross from
-# the match units into the combine
+# Check the drain alone with its grant and space shown on both sides
+# The grant is now internal and space an output, so each side exposes the other's port.
+released_expose=w:space
+current_expose=w:grant
 prove sbd_record_drain record_drain sbd_record_drain.v
+released_expose=
+current_expose=
+
+# Check the writer alone
 prove sbd_record_writer record_writer sbd_sram_tp.v sbd_record_writer.v
+
+# Match each slot's copy of the last grant to the drain's register
+# A copy has no name in release 1.3. Without its own equivalence the induction can start from a copy that
+# differs from the drain's and reach a grant that release 1.3 never gives, at any depth, because the
+# pending bits can stay low.
+slots=$(sed -n 's/^ *parameter SLOTS *= *\([0-9]*\).*/\1/p' rtl/sbd.v)
+copies="cd equiv"
+for ((slot = 0; slot < slots; slot++)); do
+    copies+=$'\n'"equiv_add \\u_record_drain.last_grant_gold \\gen_slot[$slot].u_slot.last_grant_gate"
+done
+copies+=$'\ncd ..'
+echo "paths_equal: $slots copies of the last grant matched to u_record_drain.last_grant"
+
+# Check the whole block for the hit marks, which cross from the match units into the combine, and for the
+# grant that each slot forms beside its writer
 prove sbd block $(sed 's|^rtl/||' rtl/files.f)
 
 result=$([ $failed -eq 0 ] && echo PASS || echo FAIL)

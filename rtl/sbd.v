@@ -133,7 +133,7 @@ module sbd #(
     wire [SLOTS-1:0]    ring_out;
     wire [SLOTS-1:0]    hit;
     wire [7*SLOTS-1:0]  hit_within;
-    wire [SLOTS-1:0]    grant;
+    wire                space;
     wire [SLOTS-1:0]    pending;
     wire [32*SLOTS-1:0] read_data;
 
@@ -146,7 +146,8 @@ module sbd #(
             wire ring_in = (POSITION == 0) ? global_out : ring_out[PREVIOUS];
 
             sbd_slot #(
-                .SLOT (i)
+                .SLOT  (i),
+                .SLOTS (SLOTS)
             ) u_slot (
                 .clk           (clk),
                 .rst_n         (rst_sync_n),
@@ -163,7 +164,8 @@ module sbd #(
                 .sel           (sel_q[24 * i +: 24]),
                 .hit           (hit[i]),
                 .hit_within    (hit_within[7 * i +: 7]),
-                .grant         (grant[i]),
+                .all_pending   (pending),
+                .space         (space),
                 .pending       (pending[i]),
                 .read_data     (read_data[32 * i +: 32])
             );
@@ -196,7 +198,7 @@ module sbd #(
         .rst_n     (rst_sync_n),
         .pending   (pending),
         .read_data (read_data),
-        .grant     (grant),
+        .space     (space),
         .rec_data  (rec_data),
         .rec_valid (rec_valid),
         .rec_ready (rec_ready)

@@ -8,7 +8,7 @@ module sbd_record_drain #(
 
     input  wire [SLOTS-1:0]    pending,
     input  wire [32*SLOTS-1:0] read_data,
-    output wire [SLOTS-1:0]    grant,
+    output reg                 space,
 
     output wire [31:0]         rec_data,
     output wire                rec_valid,
@@ -29,7 +29,6 @@ module sbd_record_drain #(
     reg  [31:0]      queue_data_3;
 
     reg  [SLOTS-1:0] last_grant;
-    reg              space;
 
     // Prefer pending slots above the last granted one, then wrap to the lowest
     reg  [SLOTS-1:0] above;
@@ -43,8 +42,9 @@ module sbd_record_drain #(
     end
 
     // Choose a pending slot when no slot ahead of it in this round is pending
-    // The order depends on the last grant alone, which settles early, so the late pending bits only pass
-    // an AND-OR.
+    // Every slot forms its own grant bit from the same pending bits, space and a copy of the last grant, so
+    // this must stay identical to the slot's round robin. The order depends on the last grant alone, which
+    // settles early, so the late pending bits only pass an AND-OR.
     reg  [SLOTS-1:0] chosen;
     reg              blocked;
     integer          other;
@@ -64,7 +64,7 @@ module sbd_record_drain #(
         end
     end
 
-    assign grant = {SLOTS{space}} & chosen;
+    wire [SLOTS-1:0] grant = {SLOTS{space}} & chosen;
 
     // Flag a grant whenever a slot is pending and there is space
     wire        granting = space & (|pending);
@@ -105,9 +105,8 @@ module sbd_record_drain #(
 
     // Find the loads and the space for rec_ready low and high
     // rec_ready arrives with most of the period spent at the port, so it only selects between the cases.
-    // Space is registered so that the grant crossing the die is the round-robin choice alone. It always
-    // equals the count of the queue and flight registers below 4. The cases are kept, or synthesis moves
-    // the select back into the logic.
+    // Space is registered and sent to every slot. It always equals the count of the queue and flight
+    // registers below 4. The cases are kept, or synthesis moves the select back into the logic.
     (* keep *) reg [7:0] valid_case;
     (* keep *) reg [7:0] push_case;
     (* keep *) reg [1:0] space_case;

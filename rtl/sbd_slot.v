@@ -1,7 +1,8 @@
 // Decode slot
 
 module sbd_slot #(
-    parameter SLOT = 0
+    parameter SLOT  = 0,
+    parameter SLOTS = 4
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -23,7 +24,8 @@ module sbd_slot #(
     output wire        hit,
     output wire [6:0]  hit_within,
 
-    input  wire        grant,
+    input  wire [SLOTS-1:0] all_pending,
+    input  wire        space,
     output wire        pending,
     output wire [31:0] read_data
 );
@@ -360,6 +362,54 @@ module sbd_slot #(
         .event_word     (event_word),
         .busy           (match_busy)
     );
+
+    // Round robin beside the writer
+    // The slot forms its own grant from every slot's pending bit, the drain's space and a copy of the
+    // drain's last grant, so that the grant does not cross the die again. The copy must load exactly as the
+    // drain's does. Space is taken from the drain and not copied, because its next value waits for rec_ready
+    // at the south pins.
+    reg  [SLOTS-1:0] last_grant;
+    reg  [SLOTS-1:0] above;
+    reg  [SLOTS-1:0] chosen;
+    reg              blocked;
+    integer          s;
+    integer          t;
+
+    // Mark the slots after the last grant
+    always @(*) begin
+        above[0] = 1'b0;
+        for (s = 1; s < SLOTS; s = s + 1) begin
+            above[s] = above[s - 1] | last_grant[s - 1];
+        end
+    end
+
+    // Choose the first pending slot of this round
+    always @(*) begin
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            blocked = 1'b0;
+            for (t = 0; t < SLOTS; t = t + 1) begin
+                if (t < s) begin
+                    blocked = blocked | (all_pending[t] & (above[t] | ~above[s]));
+                end
+                if (t > s) begin
+                    blocked = blocked | (all_pending[t] & above[t] & ~above[s]);
+                end
+            end
+            chosen[s] = all_pending[s] & ~blocked;
+        end
+    end
+
+    wire [SLOTS-1:0] grants = {SLOTS{space}} & chosen;
+    wire             grant = grants[SLOT];
+
+    // Follow the drain's last grant
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_grant <= {1'b1, {(SLOTS - 1){1'b0}}};
+        end else if (space & (|all_pending)) begin
+            last_grant <= grants;
+        end
+    end
 
     // Records
     sbd_record_writer #(
