@@ -90,5 +90,6 @@ proc report_class {label from to} {
 
 report_class "hits into the combine" $slots $combined
 report_class "drain into the writers" $drain $slot_ends
-report_class "pending through the drain" $pending [concat $slot_ends $drain_ends]
+report_class "pending into the writers" $pending $slot_ends
+report_class "pending into the drain" $pending $drain_ends
 report_class "rec_ready into the drain" [get_ports rec_ready] $drain_ends
