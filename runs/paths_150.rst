@@ -81,3 +81,48 @@ Not checked
 -----------
 
 No placement or routing was run on this RTL, so the routed slack of both classes, the cost of the 16 wires that the marks add across the die, and revision B's ECO on it are open. The proofs rest on matching registers by name at ``-seq 2`` with the clocks left out, as the project's boundary proof does. The keeps and the worked-out cases cost 562 cells (1.6%) in the trial, which the next synthesis counts against the specification's estimate.
+
+Grant formed beside each writer
+-------------------------------
+
+After the changes above, the worst routed path of the block was the record grant's round trip in one cycle, at +0.004 ns at slow. It starts at a writer's ``pending`` register, crosses to the round robin in the drain at the die's centre, and returns as ``grant`` to the writer's commit, ``port_a_data``, write pointer and SRAM read enable. Of its delay, 2.35 ns is logic and 3.1 ns is repeaters on the two long wires.
+
+Each slot now forms its own grant bit next to its writer. The four ``pending`` bits and the drain's ``space`` register are sent to every slot, and each slot keeps its own copy of ``last_grant``, which it loads with the grant vector that it forms itself, under the same condition and with the same reset value as the drain's register. The drain still forms the same grant vector for its flight and queue registers, and it no longer drives a grant port. The writer is unchanged, so the late change's boundary proof still passes without new unmatched names. ``space`` is taken from the drain and not copied, because its next value depends on ``rec_ready``, which arrives at the south pins with 3.6 ns already spent.
+
+After the change, no path from a ``pending`` register to a writer passes through the drain, and the path from the drain's ``space`` register to a writer crosses the die once, as before. The trial cannot show the wire that was removed, so its figures show only that the logic stayed about the same::
+
+    paths_timing: class pending into the writers: worst 3.465 ns, gen_slot[3].u_slot.pending to gen_slot[1].u_slot.u_record_writer.lost_count[8], 22 cells deep; deepest of 200 endpoints 23 cells; 0 below 0.6 ns
+    paths_timing: class pending into the drain: worst 4.411 ns, gen_slot[1].u_slot.pending to u_record_drain.last_grant[1], 11 cells deep; deepest of 8 endpoints 11 cells; 0 below 0.6 ns
+
+.. list-table:: Worst slack and depth before wires, slow corner, 6.666 ns
+   :header-rows: 1
+
+   * - Class
+     - Before (ns, cells)
+     - After (ns, cells)
+   * - Pending bits into the writers
+     - 3.628, 21 (through the drain)
+     - 3.465, 22 (through the slot's own round robin)
+   * - Pending bits into the drain
+     - 4.493, 12
+     - 4.411, 11
+   * - Drain into the writers
+     - 3.348, 22
+     - no named path
+   * - Cells, flops
+     - 37,684, 4,566
+     - 37,716, 4,578
+
+The trial does not name the drain's ``space`` register in either netlist, so the class of the drain into the writers covers only ``last_grant`` before, and nothing after. Timed from that register by hand, ``space`` reaches the writers with 3.76 ns of slack. The copies add 12 flops and 32 cells.
+
+The proof of the whole block now matches each slot's copy of ``last_grant`` to the drain's register with ``equiv_add``, besides the registers matched by name. A copy has no counterpart by name in release 1.3, and without that match the induction can start from a copy that differs from the drain's, at any depth, since the pending bits can stay low. The drain alone is proved with ``grant`` and ``space`` exposed as outputs on both sides. Every proof passes at ``-seq 2``::
+
+    paths_equal: 4 copies of the last grant matched to u_record_drain.last_grant
+    paths_equal: sbd: Of those cells 18162 are proven and 0 are unproven.
+    paths_equal: PASS, expected PASS
+
+With ``--case`` the script still fails on bit 2 of the earliest position, as it must. A trial copy of the slot that loads its ``last_grant`` without ``space`` left the 16 bits of the copies unproven, so the match is not vacuous.
+
+The bench passed all 12 runs of the design file on both revisions with 0 mismatches, and revision B's patch applies with an offset of 2 lines in ``sbd_slot.v``. Verilator lint with ``-Wall`` over the bench's sources gives the same 389 warnings as before the change, and none is new.
+
+The direct wire from one slot's ``pending`` to another slot's round robin is as long as the Manhattan distance between the two slots. For slots on opposite sides of the drain, that can be close to the two wires that it replaces, so the gain depends on placement. No placement or routing was run on this change.
