@@ -156,3 +156,29 @@ Open
 - The insertion is 1.96 ns, not 1.8 ns. On the kit's clock wire estimates slot 3's pattern memory pin was reached at 1.22 ns at best, on a spine with no other load, and the registers are held 0.7 ns after it. The latest register branch, slot 3's stage 6, arrives at 1.96 ns on its own.
 - Revision B's ECO, the fill trial and the sign-off command were not run on this tree. The clock trim of the timing ECO was not run either.
 - The specification's tree plan and measured figures still describe the previous tree.
+
+Routed trial
+------------
+
+The spine tree was laid out with the grade's RTL of ``b06996b`` as trial ``t4`` (8 threads), beside ``t3``, which has the same RTL on release 1.3's tree. At global route a few of its leaves already carried long wires: the drain's ``last_grant[2]`` got its clock at 2.788 ns with a 0.711 ns slew at slow, behind a ``sg13g2_buf_8`` leaf loaded with 0.322 pF and six delay buffers ahead of the shared region's root, and three more clock pins in slot 1 read 0.27 to 0.39 ns. Stage 6 read 0.065, 0.319, 0.113 and 0.120 ns at global route (``t3``: 0.472, 0.428, 0.412, 0.384). The timing ECO rounds then did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow extraction (ns)
+     - ``t3``, release 1.3's tree
+     - ``t4``, spine tree
+   * - after detailed routing
+     - -0.997
+     - -0.953
+   * - after ECO round 1
+     - -0.002
+     - -0.510
+   * - after ECO round 2
+     - -0.097
+     - -0.422
+   * - after the last round
+     - +0.004
+     - stopped
+
+``t4`` was stopped after the second round, and the grade keeps release 1.3's tree (``5dc843b``). The spine tree's leaves need a diameter bound that holds on routed wires before it can be tried again; its insertion of 1.96 ns therefore stays an open target of the grade.
