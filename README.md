@@ -1,12 +1,30 @@
 # sbd: serial-bus decode and trigger block
 
-`sbd` is the serial-bus decode and trigger block of a mixed-signal oscilloscope acquisition ASIC, built in IHP SG13G2 for a 137.5 MHz main clock. Every cycle it takes a 160-bit sample word (20 thresholded lines, 8 samples each at 1.1 GSa/s), decodes UART, classic CAN, SPI and I2C traffic in 4 decode slots, compares each decoded field with a pattern held in the slot's SRAM, and raises one trigger with its sample position exactly 11 cycles after the word that caused it. Every decoded field is also written as a 32-bit record to a buffer in its slot and drained onto a valid/ready stream. Configuration and patterns load over a register ring on its own 50 MHz clock. The block is flat, about 28,000 cells and 8 SRAM macros, on an L-shaped outline whose notch holds the trigger interpolator.
+`sbd` is the serial-bus decode and trigger block of a mixed-signal oscilloscope acquisition ASIC, built in IHP SG13G2 in two speed grades of its main clock: 137.5 MHz (release 1.3) and 150 MHz (the main line, for a 1.2 GSa/s instrument). Every cycle it takes a 160-bit sample word (20 thresholded lines, 8 samples each at 1.1 GSa/s), decodes UART, classic CAN, SPI and I2C traffic in 4 decode slots, compares each decoded field with a pattern held in the slot's SRAM, and raises one trigger with its sample position exactly 11 cycles after the word that caused it. Every decoded field is also written as a 32-bit record to a buffer in its slot and drained onto a valid/ready stream. Configuration and patterns load over a register ring on its own 50 MHz clock. The block is flat, about 28,000 to 30,000 cells and 8 SRAM macros, on an L-shaped outline whose notch holds the trigger interpolator.
 
 ![Final layout by slot](runs/layout_slots.png)
 
 The picture is the final database of revision A of release 1.3 (`make pictures` on the `make signoff` build of `93b94c0`, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface. `runs/layout_b.png` shows revision B with its patch cells marked, and `runs/congestion.png` the free tracks per layer after global route.
 
 ## Status
+
+The main line builds the 150 MHz grade (`clk` at 6.666 ns, every other target as in the 137.5 MHz grade, limits in `signoff/sbd_150.limits.toml`, configurations `signoff/sbd_150.toml` for revision A and `signoff/sbd_150_eco.toml` for revision B). The 137.5 MHz grade is release 1.3, built by the commit of tag `release-1.3` (`39c9539`, design and flow files of `93b94c0`); its figures follow under "Release 1.3: the 137.5 MHz grade".
+
+The 150 MHz grade is not signed off. No `make signoff` of it has run, and neither revision has a `--release` run. What stands:
+
+| Item | Figure | Run |
+|---|---|---|
+| Budget on release 1.3's databases at 6.666 ns | A -0.460 ns (trigger combine), B -0.523 ns (stage 6), with the 1.0 um fill -0.562 and -0.602 ns; A's stage 6 0.117, 0.121, 0.206, 0.089 ns | runs/budget_150.rst |
+| RTL changes, proved equal to release 1.3's units | decoder's sync permissions registered per next-state candidate; trigger position from registered marks; drain's space registered; writers work out both grant cases; each slot forms its own grant | `make grade-proofs` (PASS), `make grade-proofs-case` (FAIL as it must); runs/stage6_150.rst, runs/paths_150.rst |
+| Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision (at `b06996b` and again with the local grant) | `tb/run.sh`, `tb/run.sh --revision b` |
+| Cells at the grade's first synthesis | 30,377 (release 1.3: 28,617) at `b06996b` | trials_150.rst |
+| Routed trial `t3` of revision A (RTL of `b06996b`, release 1.3's tree, 6 threads) | setup +0.004 ns at slow, hold +0.032 ns; stage 6 0.513, 0.758, 0.773, 0.724 ns; 2 clock pins over the clock slew limit | `signoff run signoff/sbd_150.toml --only timing`; runs/trials_150.rst |
+
+Open in the grade: stage 6 keeps 0.51 to 0.77 ns in revision A where revision B's ECO needs about 1.0 ns; the grant's round trip is the worst routed path (+0.004 ns in `t3`, addressed by the local grant, whose routed trial has not ended); the spine clock tree (1.96 ns insertion at the tree stage) was withdrawn after its routed trial, so the insertion is still release 1.3's 2.3 to 2.4 ns; revision B's ECO, the fill trial, the views and every other own check have not run on a routed database of the grade's final RTL. `signoff/pending` is absent, since neither configuration has been run whole.
+
+## Release 1.3: the 137.5 MHz grade
+
+The sign-off configurations of the releases below were named `signoff/sbd.toml` and `signoff/sbd_eco.toml` at their commits.
 
 Release 1.3 holds both revisions, built by one `make signoff` in a fresh clone of `93b94c0` with an empty build folder (12 threads, 2026-12-23), and both are signed off on that build's databases:
 
@@ -70,7 +88,7 @@ Three earlier attempts on revision A of `15af7b1` missed both setup (-0.143 ns a
 
 ## Release 1.3
 
-Release 1.3 is revision A and revision B as built by one `make signoff` in a fresh clone of `93b94c0` with an empty build folder, tagged `release-1.3` on the commit that adds these documents. Its design and flow files are those of `93b94c0`; later commits add the fill trial's scripts, bad-input cases, run records, documents and a corrected comment on the DRC setting in the two sign-off configurations. The figures are those of the Status table: `signoff run signoff/sbd.toml --release` gave `SIGNOFF PASS sbd: 31 passed` and `signoff run signoff/sbd_eco.toml --release` gave `SIGNOFF PASS sbd_eco: 32 passed`, on that build's databases. The hand-off views of both revisions come from that build: `make views views-check SIGNOFF_OUT=build/signoff/release_a` (revision A, `build/flow/views`) and `make views-b views-check-b SIGNOFF_OUT_B=build/signoff/release_b` (revision B, `build/flow_b/views`), with the same contents as in release 1.2 below. `doc/integration.rst` gives the pin order, the insertion delay per clock and corner, the IR shares, the reset and clock needs, the jump-width field of revision B, and the fill that the chip may put over the block.
+Release 1.3 (the 137.5 MHz grade) is revision A and revision B as built by one `make signoff` in a fresh clone of `93b94c0` with an empty build folder, tagged `release-1.3` on the commit that adds these documents. Its design and flow files are those of `93b94c0`; later commits add the fill trial's scripts, bad-input cases, run records, documents and a corrected comment on the DRC setting in the two sign-off configurations. The figures are those of the Status table: `signoff run signoff/sbd.toml --release` gave `SIGNOFF PASS sbd: 31 passed` and `signoff run signoff/sbd_eco.toml --release` gave `SIGNOFF PASS sbd_eco: 32 passed`, on that build's databases. The hand-off views of both revisions come from that build: `make views views-check SIGNOFF_OUT=build/signoff/release_a` (revision A, `build/flow/views`) and `make views-b views-check-b SIGNOFF_OUT_B=build/signoff/release_b` (revision B, `build/flow_b/views`), with the same contents as in release 1.2 below. `doc/integration.rst` gives the pin order, the insertion delay per clock and corner, the IR shares, the reset and clock needs, the jump-width field of revision B, and the fill that the chip may put over the block.
 
 ## Release 1.2
 
@@ -86,7 +104,7 @@ Release 1.0 is revision A at commit `15af7b1` (RTL `9c09a5a`): `make signoff` fr
 
 ## Netlist freeze
 
-Revision A is frozen again at commit `966a610`: its RTL (`46a4f62`, with the late change's boundary) and its flow scripts, with the outline held at 2360 x 1180 um so that pins, macro rows and grid stay where release 1.0 has them. The database that revision B starts from is `build/flow/final.odb` as `make gds` builds it at that commit, with `final.v`, `final.def` and the slow and fast extractions beside it. Stages run pinned at 12 threads. Since `93b94c0` the synthesized netlist itself is held: `make synth` takes only the netlist whose digest is in `flow/synth_netlist.sha256` (the netlist of the second, third and release 1.3 builds), since Yosys does not always name seven buffers in the same order (runs/release_build.rst). Release 1.0 (revision A at `15af7b1`, the first freeze) still builds from its commit.
+Revision A is frozen again at commit `966a610`: its RTL (`46a4f62`, with the late change's boundary) and its flow scripts, with the outline held at 2360 x 1180 um so that pins, macro rows and grid stay where release 1.0 has them. The database that revision B starts from is `build/flow/final.odb` as `make gds` builds it at that commit, with `final.v`, `final.def` and the slow and fast extractions beside it. Stages run pinned at 12 threads. Since `93b94c0` the synthesized netlist itself is held: `make synth` takes only the netlist whose digest is in `flow/synth_netlist.sha256` (release 1.3's netlist at its tag, the 150 MHz grade's netlist of `5dc843b` on the main line, which is not frozen yet), since Yosys does not always name seven buffers in the same order (runs/release_build.rst). Release 1.0 (revision A at `15af7b1`, the first freeze) still builds from its commit.
 
 ## RTL freeze
 
@@ -102,7 +120,7 @@ The landing checks, which CI runs:
 
     scripts/ci.sh
 
-They run `signoff run signoff/sbd.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through global placement and scan stitching with the floorplan check, and `signoff run --early` on the placed database.
+They run `signoff run signoff/sbd_150.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through global placement and scan stitching with the floorplan check, and `signoff run --early` on the placed database.
 
 The project's own checks, for what `signoff` does not measure:
 
@@ -150,6 +168,7 @@ Each was seen to fail on a bad input kept under `tests/cases/` or named in its m
 | `make pictures` | `runs/layout_slots.png` (cells by slot, SRAMs and pins of `build/flow/final.odb`) and `runs/congestion.png` (free tracks per gcell in `build/flow/groute.odb`), made in `PICTURES` (default `build/flow/pictures`) |
 | `make path-excerpts` | `runs/worst_paths.rst`: the five worst setup paths at slow, the five worst hold paths at fast and each slot's stage 6 on `build/flow/final.odb` |
 | `make pictures-b`, `make path-excerpts-b` | `runs/layout_b.png` (revision B by slot with its patch cells marked) and `runs/worst_paths_b.rst` from `build/flow_b/final.odb` |
+| `make grade-proofs` | Yosys proofs that the 150 MHz grade's restructured units equal release 1.3's: stage 6 of both revisions (`formal/stage6_equal.sh`), the drain and writers alone and the whole block for the trigger marks and the slots' grants (`formal/paths_equal.sh`); `make grade-proofs-case` must see both cases fail |
 | `make boundary-proof` | Yosys proofs that revision A's bit timing with the late change's boundary and its record writer equal the frozen RTL's; `make boundary-proof-case` must see a wrong step count fail |
 | `bash tb/run.sh [--revision b]` | the testbench's 12 runs on revision A or B |
 | `bash tests/unit/run.sh` | the stage-6 unit bench |
