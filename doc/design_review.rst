@@ -428,3 +428,43 @@ The boundary in the specification (Late change, The late change's boundary) was 
      - note
      - The jump-width flops sit on the configuration leaves, so the stage-6 reserve stays unused by revision B. Hold buffers count in the cell budget.
      - ``revb.txt``, ``scripts/check_frozen_b.tcl``
+
+Speed grade: 150 MHz
+--------------------
+
+The plan of the 150 MHz grade in the specification was read against the requirements, the grade's locked limits and release 1.3's figures. The covering runs are listed as they stand on the main line; a finding whose covering run has not yet passed is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - G1
+     - Revision A's stage-6 reserve was set below what the ECO costs (0.47 to 0.74 ns on release 1.3), so slot 2 would end near -0.14 ns.
+     - serious
+     - Revision A aims at about 1.0 ns per slot and is frozen only when ``make eco-b`` on its routed trial closes revision B. Open: the routed trial ``t3`` keeps 0.513 to 0.773 ns.
+     - ``scripts/stage6_slack.tcl`` and ``make eco-b`` on each routed trial (runs/trials_150.rst)
+   * - G2
+     - Fill came last and was in no budget.
+     - serious
+     - The budget timed release 1.3's databases with and without the 1.0 um fill and gives each class its fill cost (0.06 to 0.13 ns). Open: the fill trial has not run on a routed trial of the grade.
+     - runs/budget_150.rst; ``FILL_SPACING_UM=1.0 scripts/fill_trial.sh a|b`` on each routed trial
+   * - G3
+     - Revision B's rounds would spend the 400-cell limit on revision A's other paths, and a compacted loop could take B's free sites.
+     - serious
+     - The trigger and drain classes were restructured in the RTL (routed ``t3``: every class but the grant's round trip above 0.4 ns). Open: the ECO trial's cells in hand by the command's ``frozen`` count.
+     - ``signoff run signoff/sbd_150_eco.toml`` (``frozen``) and ``scripts/check_frozen_b.tcl`` on the ECO trial
+   * - G4
+     - The draft limits scaled the port budgets with the period.
+     - serious
+     - The locked limits keep 2.9, 2.6 and 3.6 ns. The ports keep +0.25 ns on release 1.3's layout at 6.666 ns.
+     - the command's port budgets in every timing run of the grade (runs/budget_150.rst)
+   * - G5
+     - Placement and tree work came before the RTL changes that are certainly needed.
+     - serious
+     - The RTL changes were decided by synthesis and placement trials and proved before the tree was reworked; the tree rework was judged on the same RTL.
+     - runs/trials_150.rst (``t0`` to ``t3``), runs/stage6_150.rst, runs/paths_150.rst, ``make grade-proofs``
