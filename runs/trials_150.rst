@@ -91,3 +91,8 @@ Routed trial of ``t3``
     figures: period_ns=6.666 setup_slack_ns=0.004232 hold_slack_ns=0.031591
 
 Every setup and hold path is met, and two clock pins of slot 3's record writer break the clock slew limit on release 1.3's tree. ``scripts/stage6_slack.tcl`` gives stage 6 as 0.513, 0.758, 0.773 and 0.724 ns, against release 1.3's 0.117, 0.121, 0.206 and 0.089 ns at this period, so the RTL bought 0.40 to 0.68 ns and is still about 0.3 to 0.5 ns short of the 1.0 ns that revision B needs. ``scripts/budget_paths.py`` on the command's slow extraction finds 62 endpoints under 0.4 ns. All but one are the grant's round trip from a writer's pending flag through the drain into another writer (worst +0.004 ns, gen_slot[2]'s pending into gen_slot[3]'s ``port_a_data[10]``: 2.35 ns of logic, 3.11 ns of repeaters on the two long wires, 0.24 ns of unshared clock). The trigger combine and the drain's own registers keep more than 0.4 ns.
+
+Synthesis does not repeat
+-------------------------
+
+The grade's netlist of ``5dc843b`` (digest ``f1f6902b...``) was written into the synthesis guard, but the next synthesis of the same commit in trial ``t5`` gave ``5ad1b096...``, and CI's four attempts at ``0bfcedc`` gave four more digests (``7c31720f...``, ``64828431...``, ``7f318f47...``, ``b51c222b...``), so ``make synth`` failed. Release 1.3's RTL gave its frozen netlist in 12 of 14 runs; the grade's RTL has not repeated once. The guard therefore holds no digest on the main line until the cause is traced, and a routed trial or release build of the grade is a build of whatever netlist its synthesis gives.
