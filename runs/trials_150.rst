@@ -96,3 +96,8 @@ Synthesis does not repeat
 -------------------------
 
 The grade's netlist of ``5dc843b`` (digest ``f1f6902b...``) was written into the synthesis guard, but the next synthesis of the same commit in trial ``t5`` gave ``5ad1b096...``, and CI's four attempts at ``0bfcedc`` gave four more digests (``7c31720f...``, ``64828431...``, ``7f318f47...``, ``b51c222b...``), so ``make synth`` failed. Release 1.3's RTL gave its frozen netlist in 12 of 14 runs; the grade's RTL has not repeated once. The guard therefore holds no digest on the main line until the cause is traced, and a routed trial or release build of the grade is a build of whatever netlist its synthesis gives.
+
+Revision B on ``t3``
+--------------------
+
+``make eco-b`` on ``t3``'s final database (6 threads, 57 min). The patch left stage 6 at -0.067, -0.179, -0.025 and -0.192 ns on the flow's extraction (revision A's 0.758, 0.758, 0.773, 0.724 ns on the same extraction), and the flow's extraction then read -0.192 ns after the patch, +0.023 ns after round 1 (8 new cells) and +0.026 ns after round 2, with hold at +0.036 ns, so no extra round ran. The flow's count (``revb.txt``): 330 cells added, 9 resized, 0 moved, 163 removed, 61 in hand against 400. The sign-off command's ``frozen`` count, its timing, ``scripts/check_frozen_b.tcl`` and the fill trial were not run on this database.

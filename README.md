@@ -19,8 +19,9 @@ The 150 MHz grade is not signed off. No `make signoff` of it has run, and neithe
 | Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision (at `b06996b` and again with the local grant) | `tb/run.sh`, `tb/run.sh --revision b` |
 | Cells at the grade's first synthesis | 30,377 (release 1.3: 28,617) at `b06996b` | trials_150.rst |
 | Routed trial `t3` of revision A (RTL of `b06996b`, release 1.3's tree, 6 threads) | setup +0.004 ns at slow, hold +0.032 ns; stage 6 0.513, 0.758, 0.773, 0.724 ns; 2 clock pins over the clock slew limit | `signoff run signoff/sbd_150.toml --only timing`; runs/trials_150.rst |
+| Revision B by `make eco-b` on `t3` | flow extraction +0.026 ns setup, +0.036 ns hold after two rounds; 330 added, 9 resized, 0 moved, 61 cells in hand by the flow's count | `make eco-b`; runs/trials_150.rst (the command's `frozen` count and timing not run) |
 
-Open in the grade: stage 6 keeps 0.51 to 0.77 ns in revision A where revision B's ECO needs about 1.0 ns; the grant's round trip is the worst routed path (+0.004 ns in `t3`, addressed by the local grant, whose routed trial has not ended); the spine clock tree (1.96 ns insertion at the tree stage) was withdrawn after its routed trial, so the insertion is still release 1.3's 2.3 to 2.4 ns; revision B's ECO, the fill trial, the views and every other own check have not run on a routed database of the grade's final RTL. `signoff/pending` is absent, since neither configuration has been run whole.
+Open in the grade: stage 6 keeps 0.51 to 0.77 ns in revision A where revision B's ECO needs about 1.0 ns; the grant's round trip is the worst routed path (+0.004 ns in `t3`, addressed by the local grant, whose routed trial has not ended); the spine clock tree (1.96 ns insertion at the tree stage) was withdrawn after its routed trial, so the insertion is still release 1.3's 2.3 to 2.4 ns; the grade's synthesis gives a different netlist from run to run, so its netlist cannot yet be frozen; revision B's ECO has run only on `t3` (RTL before the local grant), and the fill trial, the views and every other own check have not run on a routed database of the grade's final RTL. A reworked spine tree (no clock pin over 0.25 ns at global route, stage 6 0.404 to 0.472 ns) exists only as a global-route trial outside the main line. `signoff/pending` is absent, since neither configuration has been run whole.
 
 ## Release 1.3: the 137.5 MHz grade
 
