@@ -74,12 +74,16 @@ $(eval $(call signature,ci,$(COMMON) flow/scripts/ci_checks.tcl,$(BUILD)/scan.si
 # netlist differs from the first placement on (runs/release_build.rst). Revision A's netlist is frozen, so with the
 # committed RTL list synthesis runs again, up to SYNTH_ATTEMPTS times, until its digest (scripts/synth_digest.sh)
 # is the one in flow/synth_netlist.sha256, and fails otherwise. SYNTH_DIGEST= (empty) takes any netlist.
-SYNTH_ATTEMPTS ?= 4
+# Yosys runs its passes on one thread (YOSYS_MAX_THREADS=1): with its default thread count, no two of nine
+# syntheses of the 150 MHz grade's RTL gave the same netlist; on one thread twelve syntheses in two checkouts gave
+# one of two netlists, which differ only in the order of the buffers after the tie cells (runs/trials_150.rst).
+# Eight attempts leave about one build in 256 without the frozen netlist.
+SYNTH_ATTEMPTS ?= 8
 SYNTH_DIGEST ?= $(if $(filter rtl/files.f,$(RTL_LIST)),$(shell grep -v '^#' flow/synth_netlist.sha256 2>/dev/null))
 $(BUILD)/synth.done: $(BUILD)/synth.sig
 	@test -s $(RTL_LIST) || { echo "no RTL list $(RTL_LIST)"; exit 1; }
 	start=$$(date +%s) && for attempt in $$(seq 1 $(SYNTH_ATTEMPTS)); do \
-	  $(ORFS) clean_synth > /dev/null && $(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log || exit 1; \
+	  $(ORFS) clean_synth > /dev/null && YOSYS_MAX_THREADS=1 $(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log || exit 1; \
 	  digest=$$(scripts/synth_digest.sh $(BUILD)/orfs/results/ihp-sg13g2/sbd/base/1_2_yosys.v) || exit 1; \
 	  echo "synth: attempt $$attempt, netlist digest $$digest" | tee -a $(BUILD)/logs/synth_attempts.log; \
 	  if [ -z "$(SYNTH_DIGEST)" ] || [ "$$digest" = "$(SYNTH_DIGEST)" ]; then break; fi; \

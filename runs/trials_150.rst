@@ -97,6 +97,8 @@ Synthesis does not repeat
 
 The grade's netlist of ``5dc843b`` (digest ``f1f6902b...``) was written into the synthesis guard, but the next synthesis of the same commit in trial ``t5`` gave ``5ad1b096...``, and CI's four attempts at ``0bfcedc`` gave four more digests (``7c31720f...``, ``64828431...``, ``7f318f47...``, ``b51c222b...``), so ``make synth`` failed. Release 1.3's RTL gave its frozen netlist in 12 of 14 runs; the grade's RTL has not repeated once. The guard therefore holds no digest on the main line until the cause is traced, and a routed trial or release build of the grade is a build of whatever netlist its synthesis gives.
 
+Cause and fix. Three syntheses of ``57018a8``'s RTL in one checkout gave three digests (``f5546244...``, ``d6a0116a...``, ``49999b0c...``). The netlists are equal up to line 222,923 of 256,009; what differs is the block of buffers that ``insbuf`` puts after the tie cells for the kept wires of the bit timing's step adders (``gen_step[*].upper_more``, ``upper_less``, 141 buffers from one ``sg13g2_tielo``, and one ``gen_less[2].gen_block[4].less`` pass-through per slot): their order, and so the buffers' instance names, changes from run to run. Running the same synthesis under ``setarch -R`` (no address randomization) still gave a new digest each time (``4d68e269...``, ``0acf31bb...``, ``dd7d3a2e...``). With Yosys held to one thread (``YOSYS_MAX_THREADS=1``), sixteen syntheses in two checkouts of different path length (``/var/cache/sbd-150/s1`` and ``s2_longer_path_name``, flow threads 12 and 7, with and without ``setarch -R``) gave one of only two netlists, ``d45c809e...`` (8 runs) and ``60461c2c...`` (8 runs), which differ only in where the slot 3 ``less`` pass-through buffer sits in that block. ``make synth`` therefore runs Yosys on one thread and tries up to eight times for the frozen digest ``d45c809e...``; the cause of the remaining two-way choice was not traced.
+
 Revision B on ``t3``
 --------------------
 
