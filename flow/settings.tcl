@@ -87,15 +87,28 @@ set cap_margin 20
 set max_slew_ns 1.0
 
 # Clock tree
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_cluster_size 6
-set cts_cluster_diameter 40
-set cts_buffer_distance 60
+# A spine buffer every 600 um is quicker than every 300 um, since at the slow corner an sg13g2_buf_16 costs more
+# than the clock wire it drives. The registers are held late enough for the farthest SRAM pin to keep 0.7 ns of
+# its 0.8 ns lead, because its spine cannot reach it sooner.
+# A slot's stage 6 and its edge filters (373 flops) stay on one gate with leaves of 6, which keeps them to three
+# levels below it and leaves 4 or 5 free places on them. The late change adds no flop there.
+# Branches, levels and leaves each keep to one side of the middle SRAM rows and within a span (width plus
+# height of their sinks' box). A leaf that reached across a row on placement estimates routed 1.5 mm around it.
+set branch_sinks 160
+set branch_span 800.0
+set level_span 600.0
+set leaf_span 150.0
+set leaf_sinks 5
+set stage6_leaf_sinks 6
+set trunk_step 600.0
+set spine_fanout 7
+set spine_tie 150.0
+set sram_stub 200.0
 set sram_clock_lead 0.8
 set sram_lead_tolerance 0.05
+set sram_lead_give 0.1
 set branch_tolerance 0.02
-set trunk_step 300.0
-set branch_sinks 160
+set fast_weight 0.05
 set hold_margin 0.03
 
 # Routing

@@ -75,7 +75,7 @@ proc add_buffer {name master input x y} {
 
 # Take the SRAM clocks off the nets
 # The SRAMs are clocked about 0.8 ns ahead of the registers at the slow corner to cover their inputs' hold.
-# The tree builder would balance them with the registers, so they are hung on the finished tree instead.
+# They get spines of their own, apart from the registers, and are trimmed to their lead after the balance.
 # A 1P is clocked by a gate of its own, which moves with it. A 2P write port behind the slot's gate gets a
 # copy of that gate beside it, with the same enable, so that its clock can be taken early too.
 set early {}
@@ -104,9 +104,8 @@ foreach inst [$block getInsts] {
         set gate $copy
       }
       set iterm [$gate findITerm CLK]
-      set net [[[$source getInst] findITerm CLK] getNet]
     }
-    lappend early [list $iterm $net $inst]
+    lappend early $iterm
     $iterm disconnect
   }
 }
@@ -135,14 +134,10 @@ proc slot_of {name} {
   return shared
 }
 
-# Split pins into groups by location
+# Split points into groups by location
 # A few rounds of k-means from seeds spread along the wider side, so that each group stands compact.
-proc split_by_place {iterms count} {
-  set points [lmap iterm $iterms {
-    set box [$iterm getBBox]
-    list [$box xCenter] [$box yCenter] $iterm
-  }]
-  if {$count <= 1} { return [list $iterms] }
+proc cluster {points count} {
+  if {$count <= 1} { return [list $points] }
   set xs [lsort -real [lmap point $points {lindex $point 0}]]
   set ys [lsort -real [lmap point $points {lindex $point 1}]]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
@@ -174,7 +169,55 @@ proc split_by_place {iterms count} {
       }
     }]
   }
-  return [lmap group $groups {expr {[llength $group] ? [lmap point $group {lindex $point 2}] : [continue]}}]
+  return [lmap group $groups {expr {[llength $group] ? $group : [continue]}}]
+}
+
+# Return the width plus the height of the box around points, in um
+proc extent {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}
+}
+
+# Sort points by their side of the middle SRAM rows
+# No clock wire can cross a row, so a net with sinks on both sides runs around it through the west channel
+# or the inner-corner gap, up to 1.5 mm. Points in the channel and the gap are sorted by height too.
+proc sides {points} {
+  set north {}
+  set south {}
+  foreach point $points {
+    if {[lindex $point 1] < $::notch_y} { lappend south $point } else { lappend north $point }
+  }
+  lmap side [list $north $south] {if {![llength $side]} continue; set side}
+}
+
+# Split pins into branches of about size pins, each on one side of the middle rows and within branch_span um
+proc split_by_place {iterms size} {
+  set points [lmap iterm $iterms {
+    set box [$iterm getBBox]
+    list [$box xCenter] [$box yCenter] $iterm
+  }]
+  set groups {}
+  foreach side [sides $points] {
+    set pending [cluster $side [expr {int(ceil([llength $side] / double($size)))}]]
+    while {[llength $pending]} {
+      set pending [lassign $pending group]
+      set parts [expr {[extent $group] > $::branch_span ? [cluster $group 2] : [list $group]}]
+      if {[llength $parts] > 1} { lappend pending {*}$parts } else { lappend groups $group }
+    }
+  }
+  lmap group $groups {lmap point $group {lindex $point 2}}
+}
+
+# Take the sinks whose cells match a pattern out of a list, and return them and the rest
+proc take_matching {sinks pattern} {
+  set taken {}
+  set rest {}
+  foreach iterm $sinks {
+    if {[regexp $pattern [[$iterm getInst] getName]]} { lappend taken $iterm } else { lappend rest $iterm }
+  }
+  return [list $taken $rest]
 }
 
 # Cut the sinks into branches
@@ -182,12 +225,19 @@ proc split_by_place {iterms count} {
 # keeps its first group, and each other group gets a copy of the gate with the same enable. A group of free
 # flops gets a root buffer. Each branch driver stands at the centroid of its flops and belongs to the region
 # of the slot that most of its flops serve.
+# A slot's stage 6 (bit timing and frame decoder) with the edge filters that feed it keeps one gate, so that
+# the loop's paths part only below it. The trigger combine gets a root buffer of its own.
+set stage6_pattern {u_bit_timing|u_frame_decoder|u_edge_filter}
 set branches {}
-set branch_nets {}
 foreach gate $gates {
   set net [[$gate findITerm GCLK] getNet]
   set sinks [loads $net]
-  set groups [split_by_place $sinks [expr {int(ceil([llength $sinks] / double($branch_sinks)))}]]
+  set groups {}
+  if {[string match *u_slot_gate* [$gate getName]]} {
+    lassign [take_matching $sinks $stage6_pattern] stage6 sinks
+    lappend groups $stage6
+  }
+  lappend groups {*}[split_by_place $sinks $branch_sinks]
   foreach group $groups index [lsearch -all $groups *] {
     if {$index == 0} {
       set driver $gate
@@ -205,27 +255,27 @@ foreach gate $gates {
       $driver setPlacementStatus PLACED
     }
     $driver setLocation {*}[free_point {*}[centroid $group]]
-    lappend branches [list clk [slot_of [$gate getName]] $driver [$driver findITerm CLK] $group]
-    lappend branch_nets [[[$driver findITerm GCLK] getNet] getName]
+    set leaf [expr {$index == 0 && [string match *u_slot_gate* [$gate getName]] ? $stage6_leaf_sinks : $leaf_sinks}]
+    lappend branches [list clk [slot_of [$gate getName]] $driver [$driver findITerm CLK] $group $leaf]
   }
 }
 foreach clock {clk ring_clk} {
   set port_net [[$block findBTerm $clock] getNet]
-  set sinks [dict get $free $clock]
-  set groups [split_by_place $sinks [expr {int(ceil([llength $sinks] / double($branch_sinks)))}]]
+  lassign [take_matching [dict get $free $clock] u_trigger_combine] combine sinks
+  set groups [split_by_place $sinks $branch_sinks]
+  if {[llength $combine]} { lappend groups $combine }
   foreach group $groups index [lsearch -all $groups *] {
     set slots [dict create]
     foreach iterm $group { dict incr slots [slot_of [[$iterm getInst] getName]] }
     set region [lindex [lsort -stride 2 -index 1 -integer -decreasing $slots] 0]
     set name ${clock}_root_$index
-    set root_net [add_buffer $name sg13g2_buf_8 $port_net {*}[centroid $group]]
+    set root_net [add_buffer $name sg13g2_buf_16 $port_net {*}[centroid $group]]
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $root_net
     }
     set driver [$block findInst $name]
-    lappend branches [list $clock $region $driver [$driver findITerm A] $group]
-    lappend branch_nets [$root_net getName]
+    lappend branches [list $clock $region $driver [$driver findITerm A] $group $leaf_sinks]
   }
 }
 foreach branch $branches {
@@ -234,71 +284,136 @@ foreach branch $branches {
 }
 detailed_placement
 
-# Build the leaf levels below every branch driver
-clock_tree_synthesis -buf_list $cts_buffers -root_buf sg13g2_buf_8 -clk_nets [join $branch_nets " "] \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
-detailed_placement
-
-# Split the leaves that the builder left over the sink limit
-# A copy of the leaf buffer beside it takes the sinks furthest from it.
-set split 0
-foreach net [$block getNets] {
-  set source [driver $net]
-  if {$source eq "" || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} continue
-  set sinks [lmap iterm [loads $net] {
-    expr {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] getMaster] ne $gate_master ? $iterm : [continue]}
-  }]
-  if {[llength $sinks] <= $cts_cluster_size} continue
-  set inst [$source getInst]
-  set input [[$inst findITerm A] getNet]
-  lassign [$inst getLocation] x y
-  set far [lsort -real -decreasing -index 1 [lmap iterm $sinks {
-    set box [$iterm getBBox]
-    list $iterm [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
-  }]]
-  set output [add_buffer [$inst getName]_split [[$inst getMaster] getName] $input $x $y]
-  foreach entry [lrange $far 0 [expr {[llength $sinks] / 2 - 1}]] {
-    set iterm [lindex $entry 0]
-    $iterm disconnect
-    $iterm connect $output
+# Split points into a given number of groups of at most limit points each
+# Each cut halves the group across its wider side, so the groups stay compact and even. With a span, the
+# sides of the middle rows are kept apart and a group wider than span um is cut again.
+proc partition {points count limit {span ""}} {
+  if {$span ne ""} {
+    set halves [sides $points]
+    if {[llength $halves] > 1} {
+      return [concat {*}[lmap half $halves {
+        partition $half [expr {int(ceil([llength $half] / double($limit)))}] $limit $span
+      }]]
+    }
+    if {$count <= 1 && [llength $points] > 1 && [extent $points] > $span} { set count 2 }
   }
-  incr split
+  if {$count <= 1} { return [list $points] }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set left [expr {$count / 2}]
+  set right [expr {$count - $left}]
+  set size [llength $sorted]
+  set cut [expr {round(double($size) * $left / $count)}]
+  set cut [expr {max($size - $right * $limit, min($left * $limit, $cut))}]
+  return [concat [partition [lrange $sorted 0 $cut-1] $left $limit $span] \
+    [partition [lrange $sorted $cut end] $right $limit $span]]
 }
-puts "leaves split: $split"
+
+# Put a buffer over each group of input pins and return the new buffers' input pins with their places
+proc group_buffers {pins master groups} {
+  set made {}
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+    set name clock_tree_[incr ::tree_buffers]
+    set output [add_buffer $name $master [[lindex $group 0 2] getNet] $x $y]
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set inst [$::block findInst $name]
+    lassign [$inst getLocation] bx by
+    lappend made [list $bx $by [$inst findITerm A]]
+  }
+  return $made
+}
+
+# Build the levels below every branch driver
+# Leaves take at most leaf_sinks flops within leaf_span um, which leaves free places for the late change, and
+# every level above drives at most 8 buffers within level_span um, the library's fanout limit. A level that
+# the span would leave no smaller is cut by count alone. A clock gate drives one buffer, since the gate is weak.
+set tree_buffers 0
+set fanout_limit 8
+foreach branch $branches {
+  lassign $branch clock region driver input group leaf
+  set pins [lmap iterm $group {
+    set box [$iterm getBBox]
+    list [$box xCenter] [$box yCenter] $iterm
+  }]
+  set groups [partition $pins [expr {int(ceil([llength $pins] / double($leaf)))}] $leaf $leaf_span]
+  set pins [group_buffers $pins sg13g2_buf_8 $groups]
+  set levels 1
+  while {[llength $pins] > $fanout_limit} {
+    set count [expr {int(ceil([llength $pins] / double($fanout_limit)))}]
+    set groups [partition $pins $count $fanout_limit $level_span]
+    if {[llength $groups] >= [llength $pins]} { set groups [partition $pins $count $fanout_limit] }
+    set pins [group_buffers $pins sg13g2_buf_16 $groups]
+    incr levels
+  }
+  if {[$driver getMaster] eq $gate_master} {
+    set pins [group_buffers $pins sg13g2_buf_16 [list $pins]]
+    incr levels
+    lassign [lindex $pins 0] x y
+    $driver setLocation {*}[free_point $x $y]
+  }
+  set top [expr {[llength $pins] > 1 ? [format "%.0f um" [extent $pins]] : "one buffer"}]
+  puts "levels below [$driver getName]: $levels, [llength [lindex $branch 4]] flops, top net over $top"
+}
+puts "branch tree buffers: $tree_buffers"
 detailed_placement
 
-# Place a chain of trunk buffers through points and return the net at its end
-# A buffer stands about every trunk_step um along the way, and the last one at the end.
-proc trunk {name input points} {
+# Return the point at a distance along a polyline
+proc point_along {points along} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from ax ay
+    lassign $to bx by
+    set span [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$along <= $span} {
+      set fraction [expr {$span > 0 ? $along / double($span) : 0.0}]
+      return [list [expr {round($ax + ($bx - $ax) * $fraction)}] [expr {round($ay + ($by - $ay) * $fraction)}]]
+    }
+    set along [expr {$along - $span}]
+  }
+  return [lindex $points end]
+}
+
+# Place a chain of trunk buffers along points and return the net at its end
+# The first buffer stands at the start, so that the net it branches off sees one short stub, and the next
+# ones about every trunk_step um. Each buffer is kept with its distance from the pin and the stretch of
+# the way that its net covers, so that later chains can branch off it.
+set spine {}
+proc trunk {name input points start} {
   global dbu trunk_step
-  set legs {}
+  set corners {}
   set length 0.0
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
-    lappend legs [list {*}$from {*}$to]
     set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend corners [list $length $to]
   }
   set count [expr {max(1, int(ceil($length / $dbu / $trunk_step)))}]
   set net $input
-  for {set index 1} {$index <= $count} {incr index} {
+  for {set index 0} {$index < $count} {incr index} {
     set along [expr {$length * $index / $count}]
-    foreach leg $legs {
-      lassign $leg ax ay bx by
-      set span [expr {abs($bx - $ax) + abs($by - $ay)}]
-      if {$along <= $span || $leg eq [lindex $legs end]} break
-      set along [expr {$along - $span}]
+    set next [expr {$length * ($index + 1) / $count}]
+    set place [point_along $points $along]
+    set net [add_buffer ${name}_[expr {$index + 1}] sg13g2_buf_16 $net {*}$place]
+    set stretch [list $place]
+    foreach corner $corners {
+      lassign $corner at point
+      if {$at > $along && $at < $next} { lappend stretch $point }
     }
-    set fraction [expr {$span > 0 ? min(1.0, $along / $span) : 1.0}]
-    set x [expr {round($ax + ($bx - $ax) * $fraction)}]
-    set y [expr {round($ay + ($by - $ay) * $fraction)}]
-    set net [add_buffer ${name}_$index sg13g2_buf_16 $net $x $y]
-    lappend ::trunk_nets $net
+    lappend stretch [point_along $points $next]
+    lappend ::spine [list $net [expr {$start + $along / $dbu}] $stretch]
   }
   return $net
 }
 
 # Find the openings through the middle SRAM rows
-# No signal crosses an SRAM row from north to south, so a branch to the west arm turns north in the west
+# No signal crosses an SRAM row from north to south, so a way into the west arm turns north in the west
 # channel or in the gap at the inner corner of the notch.
 set middle {}
 foreach inst [$block getInsts] {
@@ -317,57 +432,121 @@ foreach left [lrange $middle 0 end-1] right [lrange $middle 1 end] {
 }
 puts "openings at x [lmap x $openings {expr {$x / $dbu}}] um"
 
-# Build each trunk from its pin to a hub in the south band and on to a tap in each region
-# The hub stands in the south band in line with the pin. A region in the west arm is reached through the
-# opening that gives it the shortest way.
-set trunk_nets {}
+# Return the way between two points and its length in um
+# Both ends on one side of the middle rows: across, then up or down. Otherwise through the shortest opening.
+proc way {from to} {
+  global notch_y openings dbu
+  lassign $from fx fy
+  lassign $to tx ty
+  if {($fy < $notch_y) == ($ty < $notch_y)} {
+    set points [list $from [list $tx $fy] $to]
+  } else {
+    set best 1e15
+    foreach opening $openings {
+      set length [expr {abs($opening - $fx) + abs($ty - $fy) + abs($tx - $opening)}]
+      if {$length < $best} {
+        set best $length
+        set points [list $from [list $opening $fy] [list $opening $ty] $to]
+      }
+    }
+  }
+  set length 0.0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set length [expr {$length + (abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])) / double($dbu)}]
+  }
+  return [list $points $length]
+}
+
+# Build a spine from each clock's pin to each region and to the SRAMs on each side
+# A slot's spine carries only that slot's branches, so that its gate copies share the spine up to where the
+# first one leaves it, and the far ends are reached in as few stages as the distance allows. The SRAMs get
+# spines of their own, since the farthest must be clocked their lead ahead of the registers.
+set hung {}
 foreach clock {clk ring_clk} {
   set port [$block findBTerm $clock]
   set box [$port getBBox]
   set pin [free_point [$box xCenter] [$box yCenter]]
-  set members [dict create]
-  foreach branch $branches {
-    lassign $branch branch_clock region driver
-    if {$branch_clock eq $clock} { dict lappend members $region $driver }
-  }
-  set tap_points [dict map {region drivers} $members {
-    set x 0.0
-    set y 0.0
-    foreach driver $drivers {
-      lassign [$driver getLocation] dx dy
-      set x [expr {$x + $dx}]
-      set y [expr {$y + $dy}]
-    }
-    list [expr {round($x / [llength $drivers])}] [expr {round($y / [llength $drivers])}]
-  }]
-  set south [lmap {region point} $tap_points {expr {[lindex $point 1] < $notch_y ? [lindex $point 1] : [continue]}}]
-  set hub [free_point [lindex $pin 0] [expr {round([tcl::mathop::+ {*}$south] / [llength $south])}]]
-  set hub_net [trunk ${clock}_trunk [$port getNet] [list $pin $hub]]
-  set taps [dict create]
-  dict for {region point} $tap_points {
-    lassign $hub hx hy
-    lassign $point tx ty
-    if {$ty < $notch_y} {
-      set way [list $hub [list $tx $hy] $point]
-    } else {
-      set best_length 1e15
-      foreach opening $openings {
-        set length [expr {abs($opening - $hx) + abs($ty - $hy) + abs($tx - $opening)}]
-        if {$length < $best_length} {
-          set best_length $length
-          set way [list $hub [list $opening $hy] [list $opening $ty] $point]
-        }
-      }
-    }
-    dict set taps $region [trunk ${clock}_tap_$region $hub_net $way]
-  }
 
-  # Move the branch drivers from the port net to their taps
+  # Collect the branch drivers and SRAM pins to reach, by region
+  set targets {}
   foreach branch $branches {
     lassign $branch branch_clock region driver input
-    if {$branch_clock ne $clock} continue
-    $input disconnect
-    $input connect [dict get $taps $region]
+    if {$branch_clock eq $clock} { lappend targets [list $region $input {*}[$driver getLocation]] }
+  }
+  if {$clock eq "clk"} {
+    foreach iterm $early {
+      set inst [$iterm getInst]
+      set pins [expr {[$inst getMaster] eq $gate_master ? [[[$inst findITerm GCLK] getNet] getITerms] : [list $iterm]}]
+      set sram_pin [lindex [lmap term $pins {expr {[[[$term getInst] getMaster] isBlock] ? $term : [continue]}}] 0]
+      set box [$sram_pin getBBox]
+      set place [free_point [$box xCenter] [$box yCenter]]
+      if {$inst ne [$sram_pin getInst]} { $inst setLocation {*}$place }
+      set side [expr {[lindex $place 1] < $notch_y ? "south" : "north"}]
+      lappend targets [list sram_$side $iterm {*}$place]
+      lappend hung [list $iterm $sram_pin]
+    }
+  }
+  set groups [dict create]
+  foreach target $targets { dict lappend groups [lindex $target 0] $target }
+  set south_ys [lmap target $targets {expr {[lindex $target 3] < $notch_y ? [lindex $target 3] : [continue]}}]
+  set band_y [expr {round([tcl::mathop::+ {*}$south_ys] / double([llength $south_ys]))}]
+
+  # Lay out one spine a group, along the group's mean height out to its farthest member
+  # The port drives the SRAM spines and one buffer, which drives the first buffer of every other spine beside it.
+  set root [add_buffer ${clock}_spine_root sg13g2_buf_16 [$port getNet] {*}$pin]
+  set spine {}
+  set spine_group [dict create]
+  dict for {group members} $groups {
+    set ys [lmap target $members {lindex $target 3}]
+    set line_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set far_x [tcl::mathfunc::max {*}[lmap target $members {lindex $target 2}]]
+    set points [lindex [way [list [lindex $pin 0] $band_y] [list $far_x $line_y]] 0]
+    if {$line_y < $notch_y} { set points [list [list [lindex $pin 0] $line_y] [list $far_x $line_y]] }
+    set first [llength $spine]
+    trunk ${clock}_spine_$group [expr {[string match sram_* $group] ? [$port getNet] : $root}] [list $pin {*}$points] 0.0
+    foreach entry [lrange $spine $first end] { dict set spine_group [lindex $entry 0] $group }
+  }
+
+  # Hang each target on its group's spine where it reaches the target by the shortest way
+  # A branch leaves the spine at a buffer, so that the spine's wire carries no load part way. Of two ways
+  # within spine_tie um, the target takes the one that leaves the spine later. SRAM pins close to the spine
+  # join its net at the nearest point, the rest get a chain of their own.
+  set hangs 0
+  foreach target $targets {
+    lassign $target group iterm x y
+    set best ""
+    foreach entry $spine {
+      lassign $entry net reached stretch
+      if {[dict get $spine_group $net] ne $group || [llength [loads $net]] > $spine_fanout} continue
+      if {![string match sram_* $group]} { set stretch [lrange $stretch 0 0] }
+      set offset 0.0
+      foreach from $stretch to [lrange $stretch 1 end] {
+        lassign $from ax ay
+        if {$to eq ""} { set to $from }
+        lassign $to bx by
+        set px [expr {max(min($ax, $bx), min(max($ax, $bx), $x))}]
+        set py [expr {max(min($ay, $by), min(max($ay, $by), $y))}]
+        set leaves [expr {$reached + ($offset + abs($px - $ax) + abs($py - $ay)) / double($dbu)}]
+        set route [way [list $px $py] [list $x $y]]
+        set total [expr {$leaves + [lindex $route 1]}]
+        if {$best eq "" || $total < [lindex $best 0] - $spine_tie || ($total < [lindex $best 0] + $spine_tie && $leaves > [lindex $best 1])} {
+          set best [list $total $leaves $net $route]
+        }
+        set offset [expr {$offset + abs($bx - $ax) + abs($by - $ay)}]
+      }
+    }
+    lassign $best total leaves net route
+    if {[string match sram_* $group] && [lindex $route 1] <= $sram_stub} {
+      set end $net
+    } else {
+      set kept $spine
+      set end [trunk ${clock}_hang_[incr hangs] $net [lindex $route 0] $leaves]
+      set spine $kept
+    }
+    $iterm disconnect
+    $iterm connect $end
+    puts [format "trunk %s: %s %s/%s at %.0f um from the pin, %.0f um off the spine" $clock $group \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $total [lindex $route 1]]
   }
 }
 detailed_placement
@@ -376,54 +555,13 @@ detailed_placement
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-# Read a pin's slow-corner clock arrival in ns, midway between early and late
-proc arrival {iterm clock} {
+# Read a pin's clock arrival in ns, midway between early and late
+proc arrival {iterm clock {corner slow}} {
   set pin [lindex [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 0]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $times $clock slow]} { return "" }
-  return [expr {[dict get $times $clock slow] * 1e9}]
+  if {![dict exists $times $clock $corner]} { return "" }
+  return [expr {[dict get $times $clock $corner] * 1e9}]
 }
-
-# Hang each SRAM clock pin on the trunk
-# The pin joins the trunk net nearest in place whose arrival leaves room for its lead, through a buffer
-# beside that net's driver so that the trunk sees one small load. Delay buffers go in later beside the pin.
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set mean [mean_clock_arrival clk slow]
-set candidates {}
-foreach net $trunk_nets {
-  set load [lindex [loads $net] 0]
-  set at [arrival $load clk]
-  if {$at eq ""} continue
-  set source [driver $net]
-  lappend candidates [list $net $at [[$source getInst] getLocation]]
-}
-set hung {}
-foreach entry $early {
-  lassign $entry iterm root macro
-  set inst [$iterm getInst]
-  set box [$iterm getBBox]
-  set x [$box xCenter]
-  set y [$box yCenter]
-  set best ""
-  set best_cost 1e15
-  foreach candidate $candidates {
-    lassign $candidate net at place
-    set distance [expr {(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / double($dbu)}]
-    set cost [expr {$distance + 3000.0 * max(0.0, $at - ($mean - $sram_clock_lead - 0.5))}]
-    if {$cost < $best_cost} {
-      set best [list $net $place]
-      set best_cost $cost
-    }
-  }
-  lassign $best net place
-  set name sram_clock_[llength $hung]
-  $iterm connect [add_buffer $name sg13g2_buf_8 $net {*}$place]
-  set pins [expr {[$inst getMaster] eq $gate_master ? [[[$inst findITerm GCLK] getNet] getITerms] : [list $iterm]}]
-  set pin [lindex [lmap term $pins {expr {[[[$term getInst] getMaster] isBlock] ? $term : [continue]}}] 0]
-  lappend hung [list $iterm $pin]
-}
-detailed_placement
 
 # Put delay buffers ahead of a pin and return how many
 # The delay of each kind of buffer is measured on those already placed, so that the rounds converge from
@@ -451,6 +589,19 @@ proc pad {input short place} {
   return $added
 }
 
+# Take out the delay buffer right ahead of a pin and return how many
+proc unpad {input} {
+  set source [driver [$input getNet]]
+  if {$source eq "" || ![string match clock_pad_* [[$source getInst] getName]]} { return 0 }
+  set buffer [$source getInst]
+  set net [$input getNet]
+  $input disconnect
+  $input connect [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  return 1
+}
+
 # Measure the pad delays placed so far
 proc measure_pads {} {
   global pads pad_delay block
@@ -458,6 +609,7 @@ proc measure_pads {} {
   foreach entry $pads {
     lassign $entry name master
     set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} continue
     foreach clock {clk ring_clk} {
       set in [arrival [$buffer findITerm A] $clock]
       set out [arrival [$buffer findITerm X] $clock]
@@ -474,23 +626,45 @@ proc measure_pads {} {
 }
 
 # Balance the branches
-# Each round times every branch's mean register arrival at slow and puts delay buffers ahead of the branch
-# drivers that are early against the latest branch of their clock in the first round.
+# Each round times every branch's mean register arrival and puts delay buffers ahead of the branch drivers
+# that are early against the latest branch of their clock in the first round, and takes the last one out
+# again where a branch ends late. A branch near the pin is mostly delay buffers and one far out mostly wire,
+# and cells speed up more than wires at the fast corner, so the arrival balanced leans fast_weight towards the
+# fast one, scaled to the slow corner.
 for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   if {[llength $pads]} { measure_pads }
-  set means [dict create]
+  set slow_means [dict create]
+  set fast_means [dict create]
   foreach branch $branches {
     lassign $branch clock region driver input group
-    set times [lmap iterm $group {
-      set at [arrival $iterm $clock]
-      expr {$at eq "" ? [continue] : $at}
-    }]
-    dict set means $clock [$driver getName] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach corner {slow fast} {
+      set times [lmap iterm $group {
+        set at [arrival $iterm $clock $corner]
+        expr {$at eq "" ? [continue] : $at}
+      }]
+      dict set ${corner}_means $clock [$driver getName] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
   }
   if {$round == 1} {
+    set scale [dict map {clock values} $slow_means {
+      expr {[tcl::mathop::+ {*}[dict values $values]] / [tcl::mathop::+ {*}[dict values [dict get $fast_means $clock]]]}
+    }]
+  }
+  set means [dict map {clock values} $slow_means {
+    dict map {name slow} $values {
+      expr {(1 - $fast_weight) * $slow + $fast_weight * [dict get $scale $clock] * [dict get $fast_means $clock $name]}
+    }
+  }]
+  if {$round == 1} {
     set latest [dict map {clock values} $means {tcl::mathfunc::max {*}[dict values $values]}]
+
+    # Hold the registers late enough for the latest SRAM pin to keep most of its lead
+    set sram_latest [tcl::mathfunc::max {*}[lmap entry $hung {arrival [lindex $entry 1] clk}]]
+    set floor [expr {$sram_latest + $sram_clock_lead - $sram_lead_give}]
+    puts [format "balance: latest clk branch %.3f ns, latest SRAM pin %.3f ns" [dict get $latest clk] $sram_latest]
+    if {[dict get $latest clk] < $floor} { dict set latest clk $floor }
   }
   set added 0
   foreach branch $branches {
@@ -499,6 +673,8 @@ for {set round 1} {$round <= 8} {incr round} {
     puts [format "balance round %d: %s %s %s, %.0f ps early" $round $clock $region [$driver getName] [expr {$short * 1000}]]
     if {$short > $branch_tolerance} {
       incr added [pad $input $short [$driver getLocation]]
+    } elseif {$round > 1 && -$short > $pad_least * [dict get $pad_delay sg13g2_buf_1]} {
+      incr added [unpad $input]
     }
   }
   detailed_placement
@@ -539,7 +715,7 @@ write_db $build_dir/cts.odb
 report_figure $report clk_mean_arrival_slow_ns [format %.3f [mean_clock_arrival clk slow]]
 report_figure $report ring_clk_mean_arrival_slow_ns [format %.3f [mean_clock_arrival ring_clk slow]]
 report_figure $report clock_branches [llength $branches]
-report_figure $report clock_delay_buffers [llength $pads]
+report_figure $report clock_delay_buffers [llength [lmap entry $pads {expr {[$block findInst [lindex $entry 0]] eq "NULL" ? [continue] : 1}}]]
 foreach entry $hung {
   lassign $entry iterm pin
   report_figure $report "sram_clock_lead_ns [[$pin getInst] getName]/[[$pin getMTerm] getName]" \
