@@ -182,3 +182,62 @@ The spine tree was laid out with the grade's RTL of ``b06996b`` as trial ``t4`` 
      - stopped
 
 ``t4`` was stopped after the second round, and the grade keeps release 1.3's tree (``5dc843b``). The spine tree's leaves need a diameter bound that holds on routed wires before it can be tried again; its insertion of 1.96 ns therefore stays an open target of the grade.
+
+Leaves on routed wires
+----------------------
+
+The first routed trial of this tree failed at global route. Four clock pins read over 0.25 ns of slew at slow, and the worst launched the drain into slot 3's record writer 0.8 ns after the mean::
+
+    2.788  u_record_drain.last_grant[2]$_DFFE_PN0P_/CLK   slew 0.711 ns
+           behind clock_tree_749 (sg13g2_buf_8), 0.322 pF
+    groute_wns_ns -0.020
+    groute_hold_wns_ns -0.342
+
+That leaf held four of slot 1's record writer flops at y 593 to 601 um and the drain flop at y 404 um, with the slot 1 SRAM row between them. Its driver, a mid of ``clk_root_2``, also drove leaves on both sides. The free flops of the shared branches were split by k-means on distance alone, so ``clk_root_2`` took the drain and the line select in the southwest corner together with 28 record writer flops north of the row, and ``clk_root_4`` took slot 0 and 1 flops north of the row with slot 2 and the global segment south of it. The levels below then cut each group by count, which let one far flop join a leaf. On placement estimates such a net looks 200 um long, but no clock wire can cross an SRAM row, so the router took it around through the west channel or the inner-corner gap. Of the trial's 870 leaves, 12 reached across a row and 61 more spanned over 150 um on one side.
+
+The script now sorts every group by its side of the middle rows before it cuts it. The branches are split on each side, and a branch wider than 800 um (``branch_span``, width plus height) is split again. This now puts the ring reset synchronizer in a branch of its own, where before it was 800 um from its root. Each level below a branch keeps to one side, with leaves within 150 um (``leaf_span``) and mids within 600 um (``level_span``, the spine's buffer step). A level that the span would leave no smaller is cut by count alone. The shared and ungated flops now make 13 ``clk`` and 8 ``ring_clk`` branches, not 8 and 4. The stage-6 gates have one more level (four), but their leaves are more compact, so the latest branch arrives at 1.932 ns, not 1.970 ns.
+
+.. list-table:: Global route at slow unless marked
+   :header-rows: 1
+
+   * - Figure
+     - Spine tree, first trial
+     - Spans by side
+   * - Clock pins over 0.25 ns slew
+     - 4, worst 0.711 ns
+     - 0
+   * - ``clk`` / ``ring_clk`` mean insertion, tree stage (ns)
+     - 1.973 / 1.513
+     - 1.933 / 1.496
+   * - ``clk`` skew slow / fast, post-tree database (ps)
+     - not measured
+     - 222 / 200
+   * - ``ring_clk`` skew slow / fast, post-tree database (ps)
+     - not measured
+     - 114 / 177
+   * - SRAM leads at slow, tree stage (ns)
+     - 0.744 to 0.894
+     - 0.700 to 0.883
+   * - Leaves across a middle row (placement)
+     - 12
+     - 0
+   * - Post-tree WNS, hold WNS (ns)
+     - 0.375, 0.031
+     - 0.634, 0.031
+   * - WNS, hold WNS (ns)
+     - -0.020, -0.342
+     - 0.404, -0.060
+   * - Stage 6, slots 0 to 3 (ns)
+     - 0.065, 0.319, 0.113, 0.120
+     - 0.404, 0.442, 0.472, 0.406
+
+The clock report passes on the post-tree database, with placement estimates. Every slot keeps 21 to 39 free places on its configuration leaves and 24 to 37 on its stage-6 leaves.
+
+Open
+~~~~
+
+- Stage 6 of slot 0 keeps 0.404 ns, against 0.47 ns with release 1.3's tree. Slots 1 to 3 match or beat it. The worst path runs from slot 0's edge filter into ``lag[19]``. It was not traced further.
+- Both columns come from the same netlist, but the first trial ran at 8 threads and this run at 4, so the placements differ.
+- The skew and SRAM leads were not measured on global-route parasitics. The insertion figures are from the tree stage.
+- Nothing past global route was run. Detailed route, the timing ECO rounds, revision B's ECO and the fill trial are still to be run on this tree.
+- Two leaves and two mids still have sinks on both sides of y 570 um. They stand in the west channel and the inner-corner gap, where no row lies between them.
