@@ -91,6 +91,26 @@ foreach blockage [$block getBlockages] {
 set mode [expr {$timing_driven ? "-timing_driven" : ""}]
 global_placement -density $place_density {*}$mode
 
+# Let the buffers that timing-driven placement added join the fence, and place again from where they are
+# The buffers join no group, so the exclusive fence pushes those on slots 0 and 1 out of the band, where they
+# stretch the slot's nets (slot 1's stage 6 read -2.97 ns at this stage with them outside).
+set slot_of [slot_labels $block]
+set joined 0
+set unplaced 0
+dict for {inst slot} $slot_of {
+  if {($slot eq "0" || $slot eq "1") && ![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+    incr joined
+    set box [$inst getBBox]
+    if {[$box xMin] < $band_left || [$box xMax] > $band_right || [$box yMin] < $band_bottom || [$box yMax] > $band_top} {
+      $inst setPlacementStatus NONE
+      incr unplaced
+    }
+  }
+}
+puts "joined $joined cells of slots 0 and 1 to the fence, $unplaced of them outside it to be placed again"
+global_placement -incremental -density $place_density
+
 # Put every cell on its own side of the middle-west row
 # The buffers that timing-driven placement adds join no group, and cells of the drain and the line select
 # that the SRAMs' pins pull into the band stay there. Each goes to the nearest row on its own side, where
