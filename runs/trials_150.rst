@@ -97,9 +97,21 @@ Synthesis does not repeat
 
 The grade's netlist of ``5dc843b`` (digest ``f1f6902b...``) was written into the synthesis guard, but the next synthesis of the same commit in trial ``t5`` gave ``5ad1b096...``, and CI's four attempts at ``0bfcedc`` gave four more digests (``7c31720f...``, ``64828431...``, ``7f318f47...``, ``b51c222b...``), so ``make synth`` failed. Release 1.3's RTL gave its frozen netlist in 12 of 14 runs; the grade's RTL has not repeated once. The guard therefore holds no digest on the main line until the cause is traced, and a routed trial or release build of the grade is a build of whatever netlist its synthesis gives.
 
-Cause and fix. Three syntheses of ``57018a8``'s RTL in one checkout gave three digests (``f5546244...``, ``d6a0116a...``, ``49999b0c...``). The netlists are equal up to line 222,923 of 256,009; what differs is the block of buffers that ``insbuf`` puts after the tie cells for the kept wires of the bit timing's step adders (``gen_step[*].upper_more``, ``upper_less``, 141 buffers from one ``sg13g2_tielo``, and one ``gen_less[2].gen_block[4].less`` pass-through per slot): their order, and so the buffers' instance names, changes from run to run. Running the same synthesis under ``setarch -R`` (no address randomization) still gave a new digest each time (``4d68e269...``, ``0acf31bb...``, ``dd7d3a2e...``). With Yosys held to one thread (``YOSYS_MAX_THREADS=1``), sixteen syntheses in two checkouts of different path length (``/var/cache/sbd-150/s1`` and ``s2_longer_path_name``, flow threads 12 and 7, with and without ``setarch -R``) gave one of only two netlists, ``d45c809e...`` (8 runs) and ``60461c2c...`` (8 runs), which differ only in where the slot 3 ``less`` pass-through buffer sits in that block. ``make synth`` therefore runs Yosys on one thread and tries up to eight times for the frozen digest ``d45c809e...``; the cause of the remaining two-way choice was not traced.
+Cause and fix. Three syntheses of ``57018a8``'s RTL in one checkout gave three digests (``f5546244...``, ``d6a0116a...``, ``49999b0c...``). The netlists are equal up to line 222,923 of 256,009; what differs is the block of buffers that ``insbuf`` puts after the tie cells for the kept wires of the bit timing's step adders (``gen_step[*].upper_more``, ``upper_less``, 141 buffers from one ``sg13g2_tielo``, and one ``gen_less[2].gen_block[4].less`` pass-through per slot): their order, and so the buffers' instance names, changes from run to run. Running the same synthesis under ``setarch -R`` (no address randomization) still gave a new digest each time (``4d68e269...``, ``0acf31bb...``, ``dd7d3a2e...``). With Yosys held to one thread (``YOSYS_MAX_THREADS=1``), fourteen syntheses in two checkouts of different path length (``/var/cache/sbd-150/s1`` and ``s2_longer_path_name``, flow threads 12 and 7, with and without ``setarch -R``) gave one of only two netlists, ``d45c809e...`` (7 runs) and ``60461c2c...`` (7 runs), which differ only in where the slot 3 ``less`` pass-through buffer sits in that block. ``make synth`` therefore runs Yosys on one thread and tries up to eight times for the frozen digest ``d45c809e...``; the cause of the remaining two-way choice was not traced. The builds ``r1``, ``r2`` and ``r3`` below each got ``d45c809e...`` at the first attempt.
 
 Revision B on ``t3``
 --------------------
 
 ``make eco-b`` on ``t3``'s final database (6 threads, 57 min). The patch left stage 6 at -0.067, -0.179, -0.025 and -0.192 ns on the flow's extraction (revision A's 0.758, 0.758, 0.773, 0.724 ns on the same extraction), and the flow's extraction then read -0.192 ns after the patch, +0.023 ns after round 1 (8 new cells) and +0.026 ns after round 2, with hold at +0.036 ns, so no extra round ran. The flow's count (``revb.txt``): 330 cells added, 9 resized, 0 moved, 163 removed, 61 in hand against 400. The sign-off command's ``frozen`` count, its timing, ``scripts/check_frozen_b.tcl`` and the fill trial were not run on this database.
+
+Placement of slots 0 and 1 on the final RTL
+-------------------------------------------
+
+``r1`` (release 1.3's tree) and ``r2`` (the spine tree) are ``make signoff`` builds of ``72594b1`` and of the spine tree on it, side by side at 7 threads each. Both have the same placement, and slot 1's stage 6 read -2.972 ns at global placement, -0.277 ns after the resize stage (slots 0, 2, 3: 0.252, 0.511, 0.657 ns), -0.473/-0.413 ns after the tree stage and -0.542/-0.217 ns at global route. ``r1`` was stopped at detailed routing; ``r2`` went on (detailed route: -0.323 ns, stage 6 0.572, -0.323, 0.907, 0.775 ns).
+
+Cause: slot 1's worst path at global placement (``shift_point_n[0]`` to ``shift_point_n[3]``, read with ``/tmp``-free script on ``gplace.odb``) ran from the loop's registers near x = 810-1000 um out to buffers at (477, 590) um and (1360, 590) um and back. Those buffers were added by timing-driven global placement, join no group, and so the exclusive west-arm fence kept them out of the band; the step that then puts every cell on its own side clamped them onto the band's lower edge at whatever x the placer had left them.
+
+Trials from ``r1``'s floorplan (placement only, 7 threads):
+
+* ``p1``: timing-driven placement without keeping its buffers (``-keep_resize_below_overflow 0``). The resize stage then started from -6.1 ns with 4,044 buffers to add and ended at its pass limit with stage 6 at 0.010, 0.015, 0.011, 0.050 ns. Not taken.
+* ``p2``: after timing-driven placement, the buffers that the labelling puts on slots 0 and 1 join the fence (1,728 cells), the 680 of them lying outside it are unplaced, and an incremental global placement places them again beside their nets. Global placement: slot stage 6 -0.177, -0.151, -1.007, -1.288 ns (WNS -1.288); after the resize stage 0.639, 0.378, 0.682, 0.629 ns, WNS -0.055 ns on slot 3's SRAM read before the tree gives the SRAM its early clock. Taken (``4fbfd8e``); build ``r3`` is ``make signoff`` of that commit.
