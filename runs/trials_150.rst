@@ -109,7 +109,7 @@ Placement of slots 0 and 1 on the final RTL
 
 ``r1`` (release 1.3's tree) and ``r2`` (the spine tree) are ``make signoff`` builds of ``72594b1`` and of the spine tree on it, side by side at 7 threads each. Both have the same placement, and slot 1's stage 6 read -2.972 ns at global placement, -0.277 ns after the resize stage (slots 0, 2, 3: 0.252, 0.511, 0.657 ns), -0.473/-0.413 ns after the tree stage and -0.542/-0.217 ns at global route. ``r1`` was stopped at detailed routing; ``r2`` went on (detailed route: -0.323 ns, stage 6 0.572, -0.323, 0.907, 0.775 ns).
 
-Cause: slot 1's worst path at global placement (``shift_point_n[0]`` to ``shift_point_n[3]``, read with ``/tmp``-free script on ``gplace.odb``) ran from the loop's registers near x = 810-1000 um out to buffers at (477, 590) um and (1360, 590) um and back. Those buffers were added by timing-driven global placement, join no group, and so the exclusive west-arm fence kept them out of the band; the step that then puts every cell on its own side clamped them onto the band's lower edge at whatever x the placer had left them.
+Cause: slot 1's worst path at global placement (``shift_point_n[0]`` to ``shift_point_n[3]``, read on ``gplace.odb`` with the flow's ``open_stage`` and ``find_timing_paths``) ran from the loop's registers near x = 810-1000 um out to buffers at (477, 590) um and (1360, 590) um and back. Those buffers were added by timing-driven global placement, join no group, and so the exclusive west-arm fence kept them out of the band; the step that then puts every cell on its own side clamped them onto the band's lower edge at whatever x the placer had left them.
 
 Trials from ``r1``'s floorplan (placement only, 7 threads):
 
