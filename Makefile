@@ -38,7 +38,7 @@ ci-flow: $(BUILD)/ci.done
 # and the signature of the stage before it. A fourth argument puts the signature in another build folder.
 COMMON := flow/settings.tcl flow/scripts/open.tcl constraints/sbd_func.sdc
 RTL_FILES = $(shell grep -v '^\s*\(\#\|$$\)' $(RTL_LIST) 2>/dev/null)
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/config.mk flow/synth_netlist.sha256
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) flow/config.mk flow/synth_netlist.sha256 scripts/canonical_buffers.py
 
 define signature
 $(or $(4),$(BUILD))/$(1).sig: FORCE $(3)
@@ -69,22 +69,23 @@ $(eval $(call signature,final,$(COMMON) $(ECO_SCRIPTS) flow/scripts/final.tcl,$(
 $(eval $(call signature,ci,$(COMMON) flow/scripts/ci_checks.tcl,$(BUILD)/scan.sig))
 
 # Synthesis
-# Yosys does not always give the same netlist from the same inputs: in one synthesis of six from one commit, seven
-# of the buffers that insbuf adds after the tie cells had their names in another order, and the layout of that
-# netlist differs from the first placement on (runs/release_build.rst). Revision A's netlist is frozen, so with the
+# Yosys does not always give the same netlist from the same inputs: the buffers that hilomap and insbuf add after the
+# tie cells for kept constant and copied wires come out in an order, and so with instance names, that depend on the
+# host's memory layout and environment (runs/release_build.rst, runs/trials_150.rst). scripts/canonical_buffers.py
+# therefore sorts that run of buffers by the nets they join and renumbers them, the database is read again from the
+# sorted netlist, and Yosys runs on one thread (YOSYS_MAX_THREADS=1). Revision A's netlist is frozen, so with the
 # committed RTL list synthesis runs again, up to SYNTH_ATTEMPTS times, until its digest (scripts/synth_digest.sh)
 # is the one in flow/synth_netlist.sha256, and fails otherwise. SYNTH_DIGEST= (empty) takes any netlist.
-# Yosys runs its passes on one thread (YOSYS_MAX_THREADS=1): with its default thread count, no two of nine
-# syntheses of the 150 MHz grade's RTL gave the same netlist; on one thread twelve syntheses in two checkouts gave
-# one of two netlists, which differ only in the order of the buffers after the tie cells (runs/trials_150.rst).
-# Eight attempts leave about one build in 256 without the frozen netlist.
-SYNTH_ATTEMPTS ?= 8
+SYNTH_ATTEMPTS ?= 4
 SYNTH_DIGEST ?= $(if $(filter rtl/files.f,$(RTL_LIST)),$(shell grep -v '^#' flow/synth_netlist.sha256 2>/dev/null))
+SYNTH_RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/sbd/base
 $(BUILD)/synth.done: $(BUILD)/synth.sig
 	@test -s $(RTL_LIST) || { echo "no RTL list $(RTL_LIST)"; exit 1; }
 	start=$$(date +%s) && for attempt in $$(seq 1 $(SYNTH_ATTEMPTS)); do \
 	  $(ORFS) clean_synth > /dev/null && YOSYS_MAX_THREADS=1 $(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log || exit 1; \
-	  digest=$$(scripts/synth_digest.sh $(BUILD)/orfs/results/ihp-sg13g2/sbd/base/1_2_yosys.v) || exit 1; \
+	  scripts/canonical_buffers.py $(SYNTH_RESULTS)/1_2_yosys.v | tee -a $(BUILD)/logs/synth.log || exit 1; \
+	  rm -f $(SYNTH_RESULTS)/1_synth.odb && $(ORFS) synth 2>&1 | tee -a $(BUILD)/logs/synth.log || exit 1; \
+	  digest=$$(scripts/synth_digest.sh $(SYNTH_RESULTS)/1_2_yosys.v) || exit 1; \
 	  echo "synth: attempt $$attempt, netlist digest $$digest" | tee -a $(BUILD)/logs/synth_attempts.log; \
 	  if [ -z "$(SYNTH_DIGEST)" ] || [ "$$digest" = "$(SYNTH_DIGEST)" ]; then break; fi; \
 	  if [ $$attempt -ge $(SYNTH_ATTEMPTS) ]; then \

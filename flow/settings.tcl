@@ -15,7 +15,7 @@ set corner_libs [dict create \
   fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_dir/lib/${sram_sp}_fast_1p32V_m55C.lib $sram_dir/lib/${sram_tp}_fast_1p32V_m55C.lib]]
 set site CoreSite
-set threads 7
+set threads 12
 
 # Floorplan
 # The die is a 2:1 rectangle with its northeast corner notched, and the core follows the L at a fixed inset.

@@ -97,7 +97,9 @@ Synthesis does not repeat
 
 The grade's netlist of ``5dc843b`` (digest ``f1f6902b...``) was written into the synthesis guard, but the next synthesis of the same commit in trial ``t5`` gave ``5ad1b096...``, and CI's four attempts at ``0bfcedc`` gave four more digests (``7c31720f...``, ``64828431...``, ``7f318f47...``, ``b51c222b...``), so ``make synth`` failed. Release 1.3's RTL gave its frozen netlist in 12 of 14 runs; the grade's RTL has not repeated once. The guard therefore holds no digest on the main line until the cause is traced, and a routed trial or release build of the grade is a build of whatever netlist its synthesis gives.
 
-Cause and fix. Three syntheses of ``57018a8``'s RTL in one checkout gave three digests (``f5546244...``, ``d6a0116a...``, ``49999b0c...``). The netlists are equal up to line 222,923 of 256,009; what differs is the block of buffers that ``insbuf`` puts after the tie cells for the kept wires of the bit timing's step adders (``gen_step[*].upper_more``, ``upper_less``, 141 buffers from one ``sg13g2_tielo``, and one ``gen_less[2].gen_block[4].less`` pass-through per slot): their order, and so the buffers' instance names, changes from run to run. Running the same synthesis under ``setarch -R`` (no address randomization) still gave a new digest each time (``4d68e269...``, ``0acf31bb...``, ``dd7d3a2e...``). With Yosys held to one thread (``YOSYS_MAX_THREADS=1``), fourteen syntheses in two checkouts of different path length (``/var/cache/sbd-150/s1`` and ``s2_longer_path_name``, flow threads 12 and 7, with and without ``setarch -R``) gave one of only two netlists, ``d45c809e...`` (7 runs) and ``60461c2c...`` (7 runs), which differ only in where the slot 3 ``less`` pass-through buffer sits in that block. ``make synth`` therefore runs Yosys on one thread and tries up to eight times for the frozen digest ``d45c809e...``; the cause of the remaining two-way choice was not traced. The builds ``r1``, ``r2`` and ``r3`` below each got ``d45c809e...`` at the first attempt.
+Cause and fix. Three syntheses of ``57018a8``'s RTL in one checkout gave three digests (``f5546244...``, ``d6a0116a...``, ``49999b0c...``). The netlists are equal up to line 222,923 of 256,009; what differs is the block of buffers that ``insbuf`` puts after the tie cells for the kept wires of the bit timing's step adders (``gen_step[*].upper_more``, ``upper_less``, 141 buffers from one ``sg13g2_tielo``, and one ``gen_less[2].gen_block[4].less`` pass-through per slot): their order, and so the buffers' instance names, changes from run to run. Running the same synthesis under ``setarch -R`` (no address randomization) still gave a new digest each time (``4d68e269...``, ``0acf31bb...``, ``dd7d3a2e...``). With Yosys held to one thread (``YOSYS_MAX_THREADS=1``), fourteen syntheses in two checkouts of different path length (``/var/cache/sbd-150/s1`` and ``s2_longer_path_name``, flow threads 12 and 7, with and without ``setarch -R``) gave one of only two netlists, ``d45c809e...`` (7 runs) and ``60461c2c...`` (7 runs), which differ only in where the slot 3 ``less`` pass-through buffer sits in that block. ``make synth`` therefore runs Yosys on one thread and tries up to eight times for the frozen digest ``d45c809e...``; the cause of the remaining two-way choice was not traced. The builds ``r1``, ``r2`` and ``r3`` below each got ``d45c809e...`` at the first attempt, but CI's flow step (``.ci/run`` with ``env -i`` and an empty ``HOME``, at ``858a5c8``) got ``3a33c168...`` in all eight of its attempts, so the order also depends on the environment.
+
+The set of buffers does not change: in all six netlists kept (three from the default thread count, ``d45c809e...``, ``60461c2c...`` and CI's ``3a33c168...``) the 5,323 ``sg13g2_buf_1`` cells join the same (input, output) net pairs and use the same instance numbers; only which number goes with which pair, and the order of the 154 buffers that follow the tie cells, differs. ``scripts/canonical_buffers.py`` therefore sorts that run of buffers by output and input net and gives them their numbers in rising order; all six netlists then have the digest ``b3a1c807...``. ``make synth`` runs it on the netlist and reads the database again from the sorted netlist, and ``flow/synth_netlist.sha256`` holds ``b3a1c807...``. On a netlist with no tie cell (``/dev/null`` and a two-line empty module) the script ends ``canonical_buffers: FAIL, no tie cell`` with status 1.
 
 Revision B on ``t3``
 --------------------
@@ -114,4 +116,4 @@ Cause: slot 1's worst path at global placement (``shift_point_n[0]`` to ``shift_
 Trials from ``r1``'s floorplan (placement only, 7 threads):
 
 * ``p1``: timing-driven placement without keeping its buffers (``-keep_resize_below_overflow 0``). The resize stage then started from -6.1 ns with 4,044 buffers to add and ended at its pass limit with stage 6 at 0.010, 0.015, 0.011, 0.050 ns. Not taken.
-* ``p2``: after timing-driven placement, the buffers that the labelling puts on slots 0 and 1 join the fence (1,728 cells), the 680 of them lying outside it are unplaced, and an incremental global placement places them again beside their nets. Global placement: slot stage 6 -0.177, -0.151, -1.007, -1.288 ns (WNS -1.288); after the resize stage 0.639, 0.378, 0.682, 0.629 ns, WNS -0.055 ns on slot 3's SRAM read before the tree gives the SRAM its early clock. Taken (``4fbfd8e``); build ``r3`` is ``make signoff`` of that commit.
+* ``p2``: after timing-driven placement, the buffers that the labelling puts on slots 0 and 1 join the fence (1,728 cells), the 680 of them lying outside it are unplaced, and an incremental global placement places them again beside their nets. Global placement: slot stage 6 -0.177, -0.151, -1.007, -1.288 ns (WNS -1.288); after the resize stage 0.639, 0.378, 0.682, 0.629 ns, WNS -0.055 ns on slot 3's SRAM read before the tree gives the SRAM its early clock. Taken (``4fbfd8e``); build ``r3`` was ``make signoff`` of that commit, stopped after the tree stage (stage 6 after detailed placement 0.639, 0.378, 0.682, 0.629 ns, the same as ``p2``) when CI showed that its netlist depended on the environment.
