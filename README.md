@@ -106,7 +106,7 @@ Release 1.0 is revision A at commit `15af7b1` (RTL `9c09a5a`): `make signoff` fr
 
 ## Netlist freeze
 
-Revision A is frozen again at commit `966a610`: its RTL (`46a4f62`, with the late change's boundary) and its flow scripts, with the outline held at 2360 x 1180 um so that pins, macro rows and grid stay where release 1.0 has them. The database that revision B starts from is `build/flow/final.odb` as `make gds` builds it at that commit, with `final.v`, `final.def` and the slow and fast extractions beside it. Stages run pinned at 12 threads. Since `93b94c0` the synthesized netlist itself is held: `make synth` takes only the netlist whose digest is in `flow/synth_netlist.sha256` (release 1.3's netlist at its tag, the 150 MHz grade's netlist of `5dc843b` on the main line, which is not frozen yet), since Yosys does not always name seven buffers in the same order (runs/release_build.rst). Release 1.0 (revision A at `15af7b1`, the first freeze) still builds from its commit.
+Revision A is frozen again at commit `966a610`: its RTL (`46a4f62`, with the late change's boundary) and its flow scripts, with the outline held at 2360 x 1180 um so that pins, macro rows and grid stay where release 1.0 has them. The database that revision B starts from is `build/flow/final.odb` as `make gds` builds it at that commit, with `final.v`, `final.def` and the slow and fast extractions beside it. Stages run pinned at 12 threads. Since `93b94c0` the synthesized netlist itself is held: `make synth` takes only the netlist whose digest is in `flow/synth_netlist.sha256` (release 1.3's netlist at its tag, the 150 MHz grade's `b3a1c807...` on the main line), since Yosys does not always name the buffers after the tie cells in the same order (runs/release_build.rst). For the 150 MHz grade that order changed with every run and with the environment, so since `ec860e5` `scripts/canonical_buffers.py` sorts those buffers before the database is read, and Yosys runs on one thread; every netlist of the grade's RTL kept from the trials, CI included, then has the same digest (runs/trials_150.rst). Release 1.0 (revision A at `15af7b1`, the first freeze) still builds from its commit.
 
 ## RTL freeze
 
@@ -138,6 +138,7 @@ The project's own checks, for what `signoff` does not measure:
 | `scripts/check_frozen_b.tcl` | revision B's macro places, grid wires and cells added, resized or moved against revision A's database |
 | `scripts/density.sh GDS` (`make density`, `make density-b`) | the kit's density rules on a revision's GDS; fails on both revisions, since the block carries no fill (runs/density.rst) |
 | `scripts/synth_digest.sh` with `make synth` | synthesis runs again, up to 4 attempts, until its netlist is revision A's frozen one (`flow/synth_netlist.sha256`); `make synth-case` must see a wrong digest fail |
+| `scripts/canonical_buffers.py NETLIST` (in `make synth`) | puts the buffers after the tie cells in one order; fails on a netlist with no tie cell or no such buffer |
 | `scripts/fill_trial.sh a\|b` (`make fill-trial`, `make fill-trial-b`) | the kit's fill over the block (`scripts/fill.py`), a database copy with the fill as a grounded net (`scripts/fill_db.tcl`), the command's timing group and stage 6 on it; `FILL_SPACING_UM` for a denser fill, `FILL_DRC=1` for the command's DRC with the density rules on the filled GDS; `make fill-cases` must see bad inputs fail |
 | `scripts/layer_density.py GDS DEF` | each layer's density over the block's outline and over its bounding box |
 
