@@ -117,3 +117,8 @@ Trials from ``r1``'s floorplan (placement only, 7 threads):
 
 * ``p1``: timing-driven placement without keeping its buffers (``-keep_resize_below_overflow 0``). The resize stage then started from -6.1 ns with 4,044 buffers to add and ended at its pass limit with stage 6 at 0.010, 0.015, 0.011, 0.050 ns. Not taken.
 * ``p2``: after timing-driven placement, the buffers that the labelling puts on slots 0 and 1 join the fence (1,728 cells), the 680 of them lying outside it are unplaced, and an incremental global placement places them again beside their nets. Global placement: slot stage 6 -0.177, -0.151, -1.007, -1.288 ns (WNS -1.288); after the resize stage 0.639, 0.378, 0.682, 0.629 ns, WNS -0.055 ns on slot 3's SRAM read before the tree gives the SRAM its early clock. Taken (``4fbfd8e``); build ``r3`` was ``make signoff`` of that commit, stopped after the tree stage (stage 6 after detailed placement 0.639, 0.378, 0.682, 0.629 ns, the same as ``p2``) when CI showed that its netlist depended on the environment.
+
+Build ``r4`` (``make signoff`` of ``ec860e5``, 12 threads)
+----------------------------------------------------------
+
+Synthesis gave ``b3a1c807...`` at the first attempt, and placement repeated ``p2`` to the last figure (detailed placement: WNS -0.055 ns, stage 6 0.639, 0.378, 0.682, 0.629 ns); after the tree stage WNS +0.316 ns (slot 1's stage 6), stage 6 0.705, 0.316, 0.698, 0.703 ns, hold +0.030 ns. Global routing then ended with congestion (``GRT-0116``, 9,662 overflowing gcell edges: Metal2 3,744, Metal3 2,624, Metal4 2,851, Metal5 443), and ``make signoff`` stopped there. Of the 6,359 reported gcells, 3,360 lie over the notch (x > 1,450 um, y > 620 um), on nets of the slots' ring segments, slot 0's command bus, slot 3's bit length and record capture and one clock-tree net: nets between the west arm and the rest that found the channel and the inner-corner gap full and were pushed over the notch, where no wire may go (release 1.3's final DEF and ``r2``'s detailed route have no route point there). Against ``r2``'s placement, cell area per 100 um bin rose by 2,000 to 5,000 um2 along the band's west and east ends and fell by about 1,000 to 2,000 um2 in most bins south of it: the incremental global placement of ``p2`` re-placed every cell, not just the 680 buffers.
