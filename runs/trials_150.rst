@@ -122,3 +122,9 @@ Build ``r4`` (``make signoff`` of ``ec860e5``, 12 threads)
 ----------------------------------------------------------
 
 Synthesis gave ``b3a1c807...`` at the first attempt, and placement repeated ``p2`` to the last figure (detailed placement: WNS -0.055 ns, stage 6 0.639, 0.378, 0.682, 0.629 ns); after the tree stage WNS +0.316 ns (slot 1's stage 6), stage 6 0.705, 0.316, 0.698, 0.703 ns, hold +0.030 ns. Global routing then ended with congestion (``GRT-0116``, 9,662 overflowing gcell edges: Metal2 3,744, Metal3 2,624, Metal4 2,851, Metal5 443), and ``make signoff`` stopped there. Of the 6,359 reported gcells, 3,360 lie over the notch (x > 1,450 um, y > 620 um), on nets of the slots' ring segments, slot 0's command bus, slot 3's bit length and record capture and one clock-tree net: nets between the west arm and the rest that found the channel and the inner-corner gap full and were pushed over the notch, where no wire may go (release 1.3's final DEF and ``r2``'s detailed route have no route point there). Against ``r2``'s placement, cell area per 100 um bin rose by 2,000 to 5,000 um2 along the band's west and east ends and fell by about 1,000 to 2,000 um2 in most bins south of it: the incremental global placement of ``p2`` re-placed every cell, not just the 680 buffers.
+
+Trials after ``r4``
+-------------------
+
+* ``p3`` (12 threads, from ``r4``'s floorplan): instead of the incremental placement, only the 680 buffers left outside the band move, each to the centre of the other pins on its nets, held inside the band. Global placement: stage 6 -0.113, -2.469, 0.657, -0.076 ns; after the resize stage 0.333, -0.303, 0.511, 0.686 ns. Slot 1's own cells stay spread, so moving the buffers alone does not mend the loop; stopped before global route.
+* ``pb``: revision B's patched RTL (``eco/revision_b.patch`` applied to the RTL of ``ec860e5``) through the flow of ``ec860e5`` at 3 threads, synthesis with ``SYNTH_DIGEST=``. Detailed placement: WNS -0.058 ns, stage 6 0.007, -0.058, 0.480, 0.426 ns, hold -0.249 ns before the tree; after the tree WNS -0.042 ns, hold +0.027 ns, stage 6 0.314, -0.042, 0.360, 0.462 ns. Revision A's placement of the same flow (``r4``) read WNS -0.055 and +0.316 ns at the same points, so both revisions' placed timing is within 5% of the period (0.333 ns).

@@ -10,19 +10,27 @@ The picture is the final database of revision A of release 1.3 (`make pictures` 
 
 The main line builds the 150 MHz grade (`clk` at 6.666 ns, every other target as in the 137.5 MHz grade, limits in `signoff/sbd_150.limits.toml`, configurations `signoff/sbd_150.toml` for revision A and `signoff/sbd_150_eco.toml` for revision B). The 137.5 MHz grade is release 1.3, built by the commit of tag `release-1.3` (`39c9539`, design and flow files of `93b94c0`); its figures follow under "Release 1.3: the 137.5 MHz grade".
 
-The 150 MHz grade is not signed off. No `make signoff` of it has run, and neither revision has a `--release` run. What stands:
+The 150 MHz grade is not signed off and release 2.0 is not made. No `make signoff` of the grade has ended, and neither revision has a `--release` run. What stands (figures from the runs named; build folders are not committed):
 
 | Item | Figure | Run |
 |---|---|---|
 | Budget on release 1.3's databases at 6.666 ns | A -0.460 ns (trigger combine), B -0.523 ns (stage 6), with the 1.0 um fill -0.562 and -0.602 ns; A's stage 6 0.117, 0.121, 0.206, 0.089 ns | runs/budget_150.rst |
 | RTL changes, proved equal to release 1.3's units | decoder's sync permissions registered per next-state candidate; trigger position from registered marks; drain's space registered; writers work out both grant cases; each slot forms its own grant | `make grade-proofs` (PASS), `make grade-proofs-case` (FAIL as it must); runs/stage6_150.rst, runs/paths_150.rst |
-| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 0 failed` at `311cc5b` (bench, coverage and mutants on `signoff/sbd_150.toml`) | `.ci/run` |
+| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 0 failed` at `ec860e5` (bench, coverage and mutants on `signoff/sbd_150.toml`, the flow to placement with the frozen netlist) | `.ci/run` |
 | Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision (at `b06996b` and again with the local grant) | `tb/run.sh`, `tb/run.sh --revision b` |
-| Cells at the grade's first synthesis | 30,377 (release 1.3: 28,617) at `b06996b` | trials_150.rst |
+| Cells at the grade's first synthesis | 30,377 (release 1.3: 28,617) at `b06996b` | runs/trials_150.rst |
+| Synthesis repeats | every netlist of the grade's RTL kept (six, CI's included) has digest `b3a1c807...` after `scripts/canonical_buffers.py`; `make synth` holds it | runs/trials_150.rst |
+| Placed timing, revision A (`r4`, `ec860e5`, 12 threads) | detailed placement WNS -0.055 ns (within 5% of the period), stage 6 0.639, 0.378, 0.682, 0.629 ns; after the tree +0.316 ns | runs/trials_150.rst |
+| Placed timing, revision B (`pb`, the patched RTL through the same flow) | detailed placement WNS -0.058 ns, stage 6 0.007, -0.058, 0.480, 0.426 ns; after the tree -0.042 ns | runs/trials_150.rst |
 | Routed trial `t3` of revision A (RTL of `b06996b`, release 1.3's tree, 6 threads) | setup +0.004 ns at slow, hold +0.032 ns; stage 6 0.513, 0.758, 0.773, 0.724 ns; 2 clock pins over the clock slew limit | `signoff run signoff/sbd_150.toml --only timing`; runs/trials_150.rst |
 | Revision B by `make eco-b` on `t3` | flow extraction +0.026 ns setup, +0.036 ns hold after two rounds; 330 added, 9 resized, 0 moved, 61 cells in hand by the flow's count | `make eco-b`; runs/trials_150.rst (the command's `frozen` count and timing not run) |
 
-Open in the grade: stage 6 keeps 0.51 to 0.77 ns in revision A where revision B's ECO needs about 1.0 ns; the grant's round trip is the worst routed path (+0.004 ns in `t3`, addressed by the local grant, whose routed trial has not ended); the spine clock tree (1.96 ns insertion at the tree stage) was withdrawn after its routed trial, so the insertion is still release 1.3's 2.3 to 2.4 ns; the grade's synthesis gives a different netlist from run to run, so its netlist cannot yet be frozen; revision B's ECO has run only on `t3` (RTL before the local grant), and the fill trial, the views and every other own check have not run on a routed database of the grade's final RTL. A reworked spine tree (no clock pin over 0.25 ns at global route, stage 6 0.404 to 0.472 ns) exists only as a global-route trial outside the main line. `signoff/pending` is absent, since neither configuration has been run whole.
+Open in the grade:
+
+- `make signoff` of `ec860e5` (`r4`) stopped at global routing with 9,662 overflowing gcell edges, half of them over the notch: the placement step that brings timing-driven buffers into the west-arm fence (`4fbfd8e`) fixed slot 1's stage 6 (-0.277 to +0.378 ns after detailed placement) but re-placed every cell and crowded the band's ends. Moving only the buffers (trial `p3`) left slot 1 at -0.303 ns. So the main line's flow does not route today; the last trial that routed is `r2` (`72594b1` with the spine tree, placement before `4fbfd8e`).
+- Stage 6 of revision A keeps 0.3 to 0.7 ns at placement, where revision B's ECO needs about 1.0 ns; slot 1 is the weakest in every trial.
+- The spine clock tree is on the main line again (`03adfbf`); its insertion (1.93 ns at global route in its trial) and the clock report on a routed database of the grade have not been measured by a finished build.
+- Not run on the grade's final RTL: a finished routed database of either revision, the fill trial, the views, scan shift, reset, SRAM inputs, the clock report and `--release` runs. `signoff/pending` is absent, since neither configuration has been run whole.
 
 ## Release 1.3: the 137.5 MHz grade
 
