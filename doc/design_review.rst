@@ -446,7 +446,7 @@ The plan of the 150 MHz grade in the specification was read against the requirem
    * - G1
      - Revision A's stage-6 reserve was set below what the ECO costs (0.47 to 0.74 ns on release 1.3), so slot 2 would end near -0.14 ns.
      - serious
-     - Revision A aims at about 1.0 ns per slot and is frozen only when ``make eco-b`` on its routed trial closes revision B. Open: the routed trial ``t3`` keeps 0.513 to 0.773 ns.
+     - Revision A aims at about 1.0 ns per slot and is frozen only when ``make eco-b`` on its routed trial closes revision B. Open: the routed trial ``t3`` keeps 0.513 to 0.773 ns, and the later builds 0.3 to 0.7 ns at placement, slot 1 the lowest; revision A is not frozen.
      - ``scripts/stage6_slack.tcl`` and ``make eco-b`` on each routed trial (runs/trials_150.rst)
    * - G2
      - Fill came last and was in no budget.
@@ -456,7 +456,7 @@ The plan of the 150 MHz grade in the specification was read against the requirem
    * - G3
      - Revision B's rounds would spend the 400-cell limit on revision A's other paths, and a compacted loop could take B's free sites.
      - serious
-     - The trigger and drain classes were restructured in the RTL (routed ``t3``: every class but the grant's round trip above 0.4 ns). Open: the ECO trial's cells in hand by the command's ``frozen`` count.
+     - The trigger and drain classes were restructured in the RTL (routed ``t3``: every class but the grant's round trip above 0.4 ns), and placed timing of both revisions is within 5% of the period (``r4``: -0.055 ns, ``pb``: -0.058 ns after detailed placement). Open: the ECO trial's cells in hand by the command's ``frozen`` count, and a build of the main line that routes (``r4`` stopped at global route).
      - ``signoff run signoff/sbd_150_eco.toml`` (``frozen``) and ``scripts/check_frozen_b.tcl`` on the ECO trial
    * - G4
      - The draft limits scaled the port budgets with the period.
