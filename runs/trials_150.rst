@@ -127,4 +127,4 @@ Trials after ``r4``
 -------------------
 
 * ``p3`` (12 threads, from ``r4``'s floorplan): instead of the incremental placement, only the 680 buffers left outside the band move, each to the centre of the other pins on its nets, held inside the band. Global placement: stage 6 -0.113, -2.469, 0.657, -0.076 ns; after the resize stage 0.333, -0.303, 0.511, 0.686 ns. Slot 1's own cells stay spread, so moving the buffers alone does not mend the loop; stopped before global route.
-* ``pb``: revision B's patched RTL (``eco/revision_b.patch`` applied to the RTL of ``ec860e5``) through the flow of ``ec860e5`` at 3 threads, synthesis with ``SYNTH_DIGEST=``. Detailed placement: WNS -0.058 ns, stage 6 0.007, -0.058, 0.480, 0.426 ns, hold -0.249 ns before the tree; after the tree WNS -0.042 ns, hold +0.027 ns, stage 6 0.314, -0.042, 0.360, 0.462 ns. Revision A's placement of the same flow (``r4``) read WNS -0.055 and +0.316 ns at the same points, so both revisions' placed timing is within 5% of the period (0.333 ns).
+* ``pb``: revision B's patched RTL (``eco/revision_b.patch`` applied to the RTL of ``ec860e5``) through the flow of ``ec860e5`` at 3 threads, synthesis with ``SYNTH_DIGEST=``. Detailed placement: WNS -0.058 ns, stage 6 0.007, -0.058, 0.480, 0.426 ns, hold -0.249 ns before the tree; after the tree WNS -0.042 ns, hold +0.027 ns, stage 6 0.314, -0.042, 0.360, 0.462 ns. Revision A's placement of the same flow (``r4``) read WNS -0.055 and +0.316 ns at the same points, so both revisions' placed timing is within 5% of the period (0.333 ns). Its global route then ended with congestion as ``r4``'s did (8,952 overflowing edges: Metal2 3,210, Metal3 2,332, Metal4 2,960, Metal5 450).
