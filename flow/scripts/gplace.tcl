@@ -91,25 +91,50 @@ foreach blockage [$block getBlockages] {
 set mode [expr {$timing_driven ? "-timing_driven" : ""}]
 global_placement -density $place_density {*}$mode
 
-# Let the buffers that timing-driven placement added join the fence, and place again from where they are
-# The buffers join no group, so the exclusive fence pushes those on slots 0 and 1 out of the band, where they
-# stretch the slot's nets (slot 1's stage 6 read -2.97 ns at this stage with them outside).
+# Bring the buffers that timing-driven placement added on slots 0 and 1 into the band, beside their nets
+# The buffers join no group, so the exclusive fence keeps those on slots 0 and 1 out of the band, where they
+# stretch the slot's nets (slot 1's stage 6 read -2.97 ns at this stage with them outside). Each one left outside
+# moves to the centre of the other pins on its nets, held inside the band.
 set slot_of [slot_labels $block]
-set joined 0
-set unplaced 0
+set brought 0
 dict for {inst slot} $slot_of {
-  if {($slot eq "0" || $slot eq "1") && ![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
-    $group addInst $inst
-    incr joined
-    set box [$inst getBBox]
-    if {[$box xMin] < $band_left || [$box xMax] > $band_right || [$box yMin] < $band_bottom || [$box yMax] > $band_top} {
-      $inst setPlacementStatus NONE
-      incr unplaced
+  if {($slot ne "0" && $slot ne "1") || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] >= $band_left && [$box xMax] <= $band_right && [$box yMin] >= $band_bottom && [$box yMax] <= $band_top} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      set other_box [[$other getInst] getBBox]
+      set sum_x [expr {$sum_x + (([$other_box xMin] + [$other_box xMax]) / 2.0)}]
+      set sum_y [expr {$sum_y + (([$other_box yMin] + [$other_box yMax]) / 2.0)}]
+      incr count
     }
   }
+  if {!$count} continue
+  set x [expr {round($sum_x / $count - [$box getDX] / 2.0)}]
+  set y [expr {round($sum_y / $count - [$box getDY] / 2.0)}]
+  set x [expr {max($band_left, min($x, $band_right - [$box getDX]))}]
+  set y [expr {max($band_bottom, min($y, $band_top - [$box getDY]))}]
+  $inst setLocation $x $y
+  incr brought
 }
-puts "joined $joined cells of slots 0 and 1 to the fence, $unplaced of them outside it to be placed again"
-global_placement -incremental -density $place_density
+puts "brought $brought buffers of slots 0 and 1 into the band beside their nets"
+
+# Place again from there with every buffer of slots 0 and 1 in the fence
+# Moving the buffers alone leaves the slot's own cells spread (trial p3), and an incremental placement re-places
+# every cell at uniform density and crowds the band's ends until global routing overflows (build r4). This pass
+# starts from the present places at the same target density, timing-driven, and keeps no new buffer, since a
+# buffer it kept would again join no group.
+foreach inst [dict keys $slot_of] {
+  set slot [dict get $slot_of $inst]
+  if {($slot eq "0" || $slot eq "1") && ![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} { $group addInst $inst }
+}
+global_placement -skip_initial_place -density $place_density -keep_resize_below_overflow 0 {*}$mode
 
 # Put every cell on its own side of the middle-west row
 # The buffers that timing-driven placement adds join no group, and cells of the drain and the line select
