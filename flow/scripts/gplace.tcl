@@ -129,12 +129,14 @@ puts "brought $brought buffers of slots 0 and 1 into the band beside their nets"
 # Moving the buffers alone leaves the slot's own cells spread (trial p3), and an incremental placement re-places
 # every cell at uniform density and crowds the band's ends until global routing overflows (build r4). This pass
 # starts from the present places at the same target density, timing-driven, and keeps no new buffer, since a
-# buffer it kept would again join no group.
+# buffer it kept would again join no group. It is also routability-driven: without that, global routing overflowed
+# 66 edges in the two corridors between the west arm and the rest, the inner-corner gap and the west channel
+# (trial p4); with it 20 (p5).
 foreach inst [dict keys $slot_of] {
   set slot [dict get $slot_of $inst]
   if {($slot eq "0" || $slot eq "1") && ![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} { $group addInst $inst }
 }
-global_placement -skip_initial_place -density $place_density -keep_resize_below_overflow 0 {*}$mode
+global_placement -skip_initial_place -density $place_density -keep_resize_below_overflow 0 -routability_driven {*}$mode
 
 # Put every cell on its own side of the middle-west row
 # The buffers that timing-driven placement adds join no group, and cells of the drain and the line select

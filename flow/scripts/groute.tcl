@@ -15,7 +15,10 @@ foreach {layer adjustment} $routing_adjustments {
 set congestion $build_dir/reports/congestion.rpt
 file delete -force $congestion
 pin_access
-global_route -congestion_report_file $congestion -verbose
+# Global routing may end with a few overflowing edges in the corridors between the west arm and the rest (20 in
+# trial p5, in 16 gcells of the inner-corner gap and the west channel); detailed routing resolves them or the
+# routing and DRC checks of sign-off fail. The overflow is written to the congestion report and the log.
+global_route -congestion_report_file $congestion -verbose -allow_congestion
 
 # Repair slew, capacitance and fanout on the routed lengths, then setup
 # Nets that leave the west arm detour through the west channel and the inner-corner gap, which placement
@@ -26,7 +29,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
 estimate_parasitics -global_routing
 set cells [cell_names]
@@ -34,7 +37,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 remove_delay_lines $cells
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
 # Repair antennas with diodes and reroute their nets
 repair_antennas -iterations 5 -ratio_margin 30
