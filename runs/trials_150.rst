@@ -128,5 +128,6 @@ Trials after ``r4``
 
 * ``p3`` (12 threads, from ``r4``'s floorplan): instead of the incremental placement, only the 680 buffers left outside the band move, each to the centre of the other pins on its nets, held inside the band. Global placement: stage 6 -0.113, -2.469, 0.657, -0.076 ns; after the resize stage 0.333, -0.303, 0.511, 0.686 ns. Slot 1's own cells stay spread, so moving the buffers alone does not mend the loop; stopped before global route.
 * ``pb``: revision B's patched RTL (``eco/revision_b.patch`` applied to the RTL of ``ec860e5``) through the flow of ``ec860e5`` at 3 threads, synthesis with ``SYNTH_DIGEST=``. Detailed placement: WNS -0.058 ns, stage 6 0.007, -0.058, 0.480, 0.426 ns, hold -0.249 ns before the tree; after the tree WNS -0.042 ns, hold +0.027 ns, stage 6 0.314, -0.042, 0.360, 0.462 ns. Revision A's placement of the same flow (``r4``) read WNS -0.055 and +0.316 ns at the same points, so both revisions' placed timing is within 5% of the period (0.333 ns). Its global route then ended with congestion as ``r4``'s did (8,952 overflowing edges: Metal2 3,210, Metal3 2,332, Metal4 2,960, Metal5 450).
-* ``p4`` (5 threads, from ``r4``'s floorplan): ``p3``'s move of the 680 buffers, then all buffers of slots 0 and 1 join the fence and a second timing-driven global placement starts from the present places at the flow's target density (0.60) without keeping new buffers. Global placement: WNS -0.358 ns, stage 6 -0.176, -0.358, 0.243, -0.192 ns (``r4``: -1.288 ns; ``t3``: -0.717 ns). Detailed placement: WNS +0.521 ns, stage 6 0.602, 0.521, 0.666, 0.632 ns, hold -0.251 ns before the tree. Global route still ended with congestion, but with 66 overflowing edges (Metal2 16, Metal3 12, Metal4 24, Metal5 14) in 59 gcells, all in the two corridors between the west arm and the rest: the inner-corner gap (x 1,200-1,450 um, y 550-600 um, 38 gcells) and the west channel (x 0-200 um, y 350-450 um, 21 gcells). Taken into the flow (``621376f``) as the best placement so far; build ``r5`` is ``make signoff`` of that commit.
+* ``p4`` (5 threads, from ``r4``'s floorplan): ``p3``'s move of the 680 buffers, then all buffers of slots 0 and 1 join the fence and a second timing-driven global placement starts from the present places at the flow's target density (0.60) without keeping new buffers. Global placement: WNS -0.358 ns, stage 6 -0.176, -0.358, 0.243, -0.192 ns (``r4``: -1.288 ns; ``t3``: -0.717 ns). Detailed placement: WNS +0.521 ns, stage 6 0.602, 0.521, 0.666, 0.632 ns, hold -0.251 ns before the tree. Global route still ended with congestion, but with 66 overflowing edges (Metal2 16, Metal3 12, Metal4 24, Metal5 14) in 59 gcells, all in the two corridors between the west arm and the rest: the inner-corner gap (x 1,200-1,450 um, y 550-600 um, 38 gcells) and the west channel (x 0-200 um, y 350-450 um, 21 gcells). Taken into the flow (``621376f``). Build ``r5``, ``make signoff`` of that commit at 12 threads, repeated ``p4``'s figures exactly (detailed placement WNS +0.521 ns, the same 66 overflowing edges) and stopped at global route.
 * ``r2`` before it was stopped: the flow's extraction read -0.323 ns after detailed routing (stage 6 0.572, -0.323, 0.907, 0.775 ns) and -0.275 ns after the first ECO round; the second round was stopped.
+* ``p5`` (3 threads): ``p4`` with the second pass routability-driven. Global placement: WNS -0.552 ns, stage 6 -0.552, -0.397, 0.292, -0.116 ns; detailed placement: WNS +0.551 ns, stage 6 0.675, 0.619, 0.634, 0.719 ns. Global route: 20 overflowing edges (Metal2 3, Metal3 3, Metal4 6, Metal5 8) in 16 gcells, again in the inner-corner gap and the west channel only. Taken (``7d9e3dd``), with global routing allowed to end with such overflow for detailed routing to resolve, the routing and DRC checks of sign-off being the judge; build ``r6`` is ``make signoff`` of that commit at 12 threads.
