@@ -131,3 +131,18 @@ Trials after ``r4``
 * ``p4`` (5 threads, from ``r4``'s floorplan): ``p3``'s move of the 680 buffers, then all buffers of slots 0 and 1 join the fence and a second timing-driven global placement starts from the present places at the flow's target density (0.60) without keeping new buffers. Global placement: WNS -0.358 ns, stage 6 -0.176, -0.358, 0.243, -0.192 ns (``r4``: -1.288 ns; ``t3``: -0.717 ns). Detailed placement: WNS +0.521 ns, stage 6 0.602, 0.521, 0.666, 0.632 ns, hold -0.251 ns before the tree. Global route still ended with congestion, but with 66 overflowing edges (Metal2 16, Metal3 12, Metal4 24, Metal5 14) in 59 gcells, all in the two corridors between the west arm and the rest: the inner-corner gap (x 1,200-1,450 um, y 550-600 um, 38 gcells) and the west channel (x 0-200 um, y 350-450 um, 21 gcells). Taken into the flow (``621376f``). Build ``r5``, ``make signoff`` of that commit at 12 threads, repeated ``p4``'s figures exactly (detailed placement WNS +0.521 ns, the same 66 overflowing edges) and stopped at global route.
 * ``r2`` before it was stopped: the flow's extraction read -0.323 ns after detailed routing (stage 6 0.572, -0.323, 0.907, 0.775 ns) and -0.275 ns after the first ECO round; the second round was stopped.
 * ``p5`` (3 threads): ``p4`` with the second pass routability-driven. Global placement: WNS -0.552 ns, stage 6 -0.552, -0.397, 0.292, -0.116 ns; detailed placement: WNS +0.551 ns, stage 6 0.675, 0.619, 0.634, 0.719 ns. Global route: 20 overflowing edges (Metal2 3, Metal3 3, Metal4 6, Metal5 8) in 16 gcells, again in the inner-corner gap and the west channel only. Taken (``7d9e3dd``), with global routing allowed to end with such overflow for detailed routing to resolve, the routing and DRC checks of sign-off being the judge; build ``r6`` is ``make signoff`` of that commit at 12 threads.
+
+Build ``r6`` (``make signoff`` of ``7d9e3dd``, 12 threads)
+----------------------------------------------------------
+
+Placement repeated ``p5`` (detailed placement WNS +0.551 ns, stage 6 0.675, 0.619, 0.634, 0.719 ns). After the tree and its repair: WNS +0.527 ns, hold +0.030 ns, stage 6 0.702, 0.680, 0.725, 0.708 ns. ``scripts/clock_report.tcl`` on ``post_cts.odb`` (placement parasitics, no extraction; ``/var/cache/sbd-150/r6_clock_report.log``)::
+
+    clock_report: clk slow: 4095 registers, insertion 1.805 to 2.032 ns, mean 1.940 ns, skew 226 ps against 300 ps, pass
+    clock_report: clk fast: 4095 registers, insertion 0.844 to 1.026 ns, mean 0.929 ns, skew 182 ps against 300 ps, pass
+    clock_report: ring_clk slow: 483 registers, insertion 1.437 to 1.563 ns, mean 1.496 ns, skew 126 ps against 400 ps, pass
+    clock_report: ring_clk fast: 483 registers, insertion 0.639 to 0.833 ns, mean 0.763 ns, skew 194 ps against 400 ps, pass
+    clock_report: 0 SRAM clock pins more than 0.2 ns from the 0.8 ns lead at slow
+    clock_report: clk: 897 leaves, by sinks 1 (78), 2 (44), 3 (38), 4 (65), 5 (432), 6 (240), 1 also drive buffers, 0 dummy loads, 0 over 6, 1242 spare places
+    clock_report: PASS
+
+SRAM clock leads 0.712 to 0.897 ns at slow; every slot has 15 to 45 free places on its configuration leaves (8 needed) and 12 to 32 on its stage-6 leaves (2 needed). Global routing ended with the 20 overflowing edges of ``p5`` and went on, but after the antenna repair the stage's timing report stopped with ``EST-0005 Run global_route before estimating parasitics for global routing``: after an overflowing incremental route the router kept no routes, so neither parasitics nor guides were there, and ``make signoff`` stopped at the global route stage.
