@@ -145,4 +145,4 @@ Placement repeated ``p5`` (detailed placement WNS +0.551 ns, stage 6 0.675, 0.61
     clock_report: clk: 897 leaves, by sinks 1 (78), 2 (44), 3 (38), 4 (65), 5 (432), 6 (240), 1 also drive buffers, 0 dummy loads, 0 over 6, 1242 spare places
     clock_report: PASS
 
-SRAM clock leads 0.712 to 0.897 ns at slow; every slot has 15 to 45 free places on its configuration leaves (8 needed) and 12 to 32 on its stage-6 leaves (2 needed). Global routing ended with the 20 overflowing edges of ``p5`` and went on, but after the antenna repair the stage's timing report stopped with ``EST-0005 Run global_route before estimating parasitics for global routing``: after an overflowing incremental route the router kept no routes, so neither parasitics nor guides were there, and ``make signoff`` stopped at the global route stage.
+SRAM clock leads 0.712 to 0.897 ns at slow; every slot has 15 to 45 free places on its configuration leaves (8 needed) and 12 to 32 on its stage-6 leaves (2 needed). Global routing ended with the 20 overflowing edges of ``p5`` and went on, but after the antenna repair the stage's timing report stopped with ``EST-0005 Run global_route before estimating parasitics for global routing``: after an overflowing incremental route the router kept no routes for the parasitics (whether the guides for detailed routing were kept was not checked), and ``make signoff`` stopped at the global route stage.

@@ -20,17 +20,18 @@ The 150 MHz grade is not signed off and release 2.0 is not made. No `make signof
 | Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision (at `b06996b` and again with the local grant) | `tb/run.sh`, `tb/run.sh --revision b` |
 | Cells at the grade's first synthesis | 30,377 (release 1.3: 28,617) at `b06996b` | runs/trials_150.rst |
 | Synthesis repeats | every netlist of the grade's RTL kept (six, CI's included) has digest `b3a1c807...` after `scripts/canonical_buffers.py`; `make synth` holds it | runs/trials_150.rst |
-| Placed timing, revision A (`r4`, `ec860e5`, 12 threads) | detailed placement WNS -0.055 ns (within 5% of the period), stage 6 0.639, 0.378, 0.682, 0.629 ns; after the tree +0.316 ns | runs/trials_150.rst |
-| Placed timing, revision B (`pb`, the patched RTL through the same flow) | detailed placement WNS -0.058 ns, stage 6 0.007, -0.058, 0.480, 0.426 ns; after the tree -0.042 ns | runs/trials_150.rst |
+| Placed timing, revision A (`r6`, `7d9e3dd`, 12 threads) | detailed placement WNS +0.551 ns, stage 6 0.675, 0.619, 0.634, 0.719 ns; after the tree +0.527 ns, hold +0.030 ns, stage 6 0.702, 0.680, 0.725, 0.708 ns | `make signoff` (stopped at global route); runs/trials_150.rst |
+| Clock trees at the tree stage (`r6`, spine tree) | `clk` insertion mean 1.940 ns at slow (release 1.3: 2.2 to 2.5 ns), skew 226 ps slow, 182 ps fast (300 ps); `ring_clk` 126 and 194 ps (400 ps); SRAM leads 0.712 to 0.897 ns; no leaf over 6 sinks; 12 to 45 free places per slot; PASS | `scripts/clock_report.tcl` on `post_cts.odb`, placement parasitics; runs/trials_150.rst |
+| Placed timing, revision B (`pb`, the patched RTL through the flow of `ec860e5`) | detailed placement WNS -0.058 ns (within 5% of the period), stage 6 0.007, -0.058, 0.480, 0.426 ns; after the tree -0.042 ns; global route congested | runs/trials_150.rst |
 | Routed trial `t3` of revision A (RTL of `b06996b`, release 1.3's tree, 6 threads) | setup +0.004 ns at slow, hold +0.032 ns; stage 6 0.513, 0.758, 0.773, 0.724 ns; 2 clock pins over the clock slew limit | `signoff run signoff/sbd_150.toml --only timing`; runs/trials_150.rst |
 | Revision B by `make eco-b` on `t3` | flow extraction +0.026 ns setup, +0.036 ns hold after two rounds; 330 added, 9 resized, 0 moved, 61 cells in hand by the flow's count | `make eco-b`; runs/trials_150.rst (the command's `frozen` count and timing not run) |
 
 Open in the grade:
 
-- `make signoff` of `ec860e5` (`r4`) stopped at global routing with 9,662 overflowing gcell edges, half of them over the notch: the placement step that brings timing-driven buffers into the west-arm fence (`4fbfd8e`) fixed slot 1's stage 6 (-0.277 to +0.378 ns after detailed placement) but re-placed every cell and crowded the band's ends. Moving only the buffers (trial `p3`) left slot 1 at -0.303 ns. So the main line's flow does not route today; the last trial that routed is `r2` (`72594b1` with the spine tree, placement before `4fbfd8e`).
-- Stage 6 of revision A keeps 0.3 to 0.7 ns at placement, where revision B's ECO needs about 1.0 ns; slot 1 is the weakest in every trial.
-- The spine clock tree is on the main line again (`03adfbf`); its insertion (1.93 ns at global route in its trial) and the clock report on a routed database of the grade have not been measured by a finished build.
-- Not run on the grade's final RTL: a finished routed database of either revision, the fill trial, the views, scan shift, reset, SRAM inputs, the clock report and `--release` runs. `signoff/pending` is absent, since neither configuration has been run whole.
+- The main line's flow does not yet get past global routing. Slots 0 and 1 share the west arm's fence, and the buffers that timing-driven placement adds join no group, so the fence pushed them out and stretched slot 1's stage 6 (-2.97 ns at global placement). Bringing them in and placing again mended the loop (`621376f`, `7d9e3dd`: stage 6 0.68 to 0.73 ns after the tree), but the nets between the west arm and the rest then overflow the two corridors they share, the inner-corner gap and the west channel: 9,662 edges with an incremental pass (`r4`), 66 with a second timing-driven pass (`r5`), 20 with it routability-driven (`r6`). With global routing allowed to end with those 20, the router kept no routes for the stage's parasitics and `r6` stopped there (`EST-0005`). The last trial that routed is `r2` (`72594b1` with the spine tree, the placement before `621376f`): -0.323 ns after detailed routing and -0.275 ns after the first ECO round, slot 1's stage 6 the worst.
+- Revision A is not frozen, so revision B has no ECO on a grade database of the final RTL; its only ECO ran on `t3`.
+- Stage 6 of revision A keeps 0.6 to 0.7 ns after the tree in `r6`, where revision B's ECO needs about 1.0 ns.
+- Not run on the grade's final RTL: a routed database of either revision, the fill trial, the views, scan shift, reset, SRAM inputs, the clock report on a routed database and `--release` runs. `signoff/pending` is absent, since neither configuration has been run whole.
 
 ## Release 1.3: the 137.5 MHz grade
 
