@@ -44,6 +44,9 @@ repair_antennas -iterations 5 -ratio_margin 30
 detailed_placement
 check_placement -verbose
 
+# Route every net again: after an overflowing incremental route the router keeps no routes for the parasitics
+global_route -congestion_report_file $congestion -allow_congestion
+
 write_db $build_dir/groute.odb
 
 report_stage_timing groute global_routing
