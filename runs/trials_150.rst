@@ -146,3 +146,8 @@ Placement repeated ``p5`` (detailed placement WNS +0.551 ns, stage 6 0.675, 0.61
     clock_report: PASS
 
 SRAM clock leads 0.712 to 0.897 ns at slow; every slot has 15 to 45 free places on its configuration leaves (8 needed) and 12 to 32 on its stage-6 leaves (2 needed). Global routing ended with the 20 overflowing edges of ``p5`` and went on, but after the antenna repair the stage's timing report stopped with ``EST-0005 Run global_route before estimating parasitics for global routing``: after an overflowing incremental route the router kept no routes for the parasitics (whether the guides for detailed routing were kept was not checked), and ``make signoff`` stopped at the global route stage.
+
+Trial ``p6`` (``54c6822``, 12 threads, from ``r6``'s tree stage)
+-----------------------------------------------------------------
+
+The global route stage routes every net again after the antenna repair. Global route: WNS +0.360 ns (slot 1's stage 6), hold -0.058 ns before the hold repair of the routed stages, stage 6 0.640, 0.360, 0.652, 0.616 ns; the stage took 1,281 s. Detailed routing then started with 20 overflowing global-route edges to resolve.
