@@ -456,7 +456,7 @@ The plan of the 150 MHz grade in the specification was read against the requirem
    * - G3
      - Revision B's rounds would spend the 400-cell limit on revision A's other paths, and a compacted loop could take B's free sites.
      - serious
-     - The trigger and drain classes were restructured in the RTL (routed ``t3``: every class but the grant's round trip above 0.4 ns), and placed timing of both revisions is within 5% of the period (``r4``: -0.055 ns, ``pb``: -0.058 ns after detailed placement). Open: the ECO trial's cells in hand by the command's ``frozen`` count, and a build of the main line that routes (``r4`` stopped at global route).
+     - The trigger and drain classes were restructured in the RTL (routed ``t3``: every class but the grant's round trip above 0.4 ns), and placed timing of both revisions is within 5% of the period (``r4``: -0.055 ns, ``pb``: -0.058 ns after detailed placement). The spine tree at the tree stage of ``r6``: ``clk`` insertion mean 1.940 ns at slow, skew 226 ps, SRAM leads 0.712 to 0.897 ns, no leaf over 6 sinks, 12 to 45 free places per slot (``scripts/clock_report.tcl`` PASS). Open: the ECO trial's cells in hand by the command's ``frozen`` count, and a finished build of the main line (trial ``p6`` routed with 0 violations; its ECO rounds had not ended).
      - ``signoff run signoff/sbd_150_eco.toml`` (``frozen``) and ``scripts/check_frozen_b.tcl`` on the ECO trial
    * - G4
      - The draft limits scaled the port budgets with the period.
