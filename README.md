@@ -16,7 +16,7 @@ The 150 MHz grade is not signed off and release 2.0 is not made. No `make signof
 |---|---|---|
 | Budget on release 1.3's databases at 6.666 ns | A -0.460 ns (trigger combine), B -0.523 ns (stage 6), with the 1.0 um fill -0.562 and -0.602 ns; A's stage 6 0.117, 0.121, 0.206, 0.089 ns | runs/budget_150.rst |
 | RTL changes, proved equal to release 1.3's units | decoder's sync permissions registered per next-state candidate; trigger position from registered marks; drain's space registered; writers work out both grant cases; each slot forms its own grant | `make grade-proofs` (PASS), `make grade-proofs-case` (FAIL as it must); runs/stage6_150.rst, runs/paths_150.rst |
-| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 0 failed` at `ec860e5` (bench, coverage and mutants on `signoff/sbd_150.toml`, the flow to placement with the frozen netlist) | `.ci/run` |
+| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 0 failed` at `ec860e5` and at `179bcdc` (bench, coverage and mutants on `signoff/sbd_150.toml`, the flow to placement with the frozen netlist, which synthesis gave at the first attempt) | `.ci/run` |
 | Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision (at `b06996b` and again with the local grant) | `tb/run.sh`, `tb/run.sh --revision b` |
 | Cells at the grade's first synthesis | 30,377 (release 1.3: 28,617) at `b06996b` | runs/trials_150.rst |
 | Synthesis repeats | every netlist of the grade's RTL kept (six, CI's included) has digest `b3a1c807...` after `scripts/canonical_buffers.py`; `make synth` holds it | runs/trials_150.rst |
