@@ -152,3 +152,4 @@ Trial ``p6`` (``54c6822``, 12 threads, from ``r6``'s tree stage)
 
 The global route stage routes every net again after the antenna repair. Global route: WNS +0.360 ns (slot 1's stage 6), hold -0.058 ns before the hold repair of the routed stages, stage 6 0.640, 0.360, 0.652, 0.616 ns; the stage took 1,281 s. Detailed routing then started with 20 overflowing global-route edges to resolve.
 Detailed routing (836 s) ended with 0 violations and no antenna violation. The flow's extraction after detailed routing: WNS -0.309 ns, TNS -2.098 ns, hold +0.016 ns; stage 6 0.678, 0.531, 0.963, 0.828 ns (``r2``: 0.572, -0.323, 0.907, 0.775 ns). The worst paths are slot 3's own grant round trip, from its writer's ``pending`` into its ``port_a_data``, which the ECO rounds repair. ``make gds`` then went on from there.
+The flow's ECO rounds on ``p6`` (12 threads): extraction after detailed routing -0.677 ns (hold -0.061 ns at fast, -0.122 ns at slow before the hold repair); after round 1 (697 s, 98 new cells) +0.084 ns, hold +0.038 ns; after round 2 (815 s, 29 new cells) +0.035 ns, hold +0.047 ns.
