@@ -153,3 +153,17 @@ Trial ``p6`` (``54c6822``, 12 threads, from ``r6``'s tree stage)
 The global route stage routes every net again after the antenna repair. Global route: WNS +0.360 ns (slot 1's stage 6), hold -0.058 ns before the hold repair of the routed stages, stage 6 0.640, 0.360, 0.652, 0.616 ns; the stage took 1,281 s. Detailed routing then started with 20 overflowing global-route edges to resolve.
 Detailed routing (836 s) ended with 0 violations and no antenna violation. The flow's extraction after detailed routing: WNS -0.309 ns, TNS -2.098 ns, hold +0.016 ns; stage 6 0.678, 0.531, 0.963, 0.828 ns (``r2``: 0.572, -0.323, 0.907, 0.775 ns). The worst paths are slot 3's own grant round trip, from its writer's ``pending`` into its ``port_a_data``, which the ECO rounds repair. ``make gds`` then went on from there.
 The flow's ECO rounds on ``p6`` (12 threads): extraction after detailed routing -0.677 ns (hold -0.061 ns at fast, -0.122 ns at slow before the hold repair); after round 1 (697 s, 98 new cells) +0.084 ns, hold +0.038 ns; after round 2 (815 s, 29 new cells) +0.035 ns, hold +0.047 ns.
+After the last round (679 s, ``make gds`` ending with the GDS): +0.158 ns setup, +0.050 ns hold on the flow's extraction. ``signoff run signoff/sbd_150.toml --only timing -j 3`` on that database::
+
+    PASS  electrical   19 of 19 items passed, 105 s
+    PASS  parasitics   3 of 3 items passed, 106 s
+    PASS  corners      12 of 12 items passed, 106 s
+    PASS  slack        39 of 39 items passed, 106 s
+    PASS  clocks       16 of 16 items passed, 228 s
+    PASS  constrained  19 of 19 items passed, 228 s
+    PASS  sdc          21 of 21 items passed, 228 s
+    PASS  exceptions   3 of 3 items passed, 228 s
+    figures: period_ns=6.666 setup_slack_ns=0.15803 hold_slack_ns=0.049936 timed_endpoints=22074 exceptions=20 excepted_endpoints=5004 max_delays_ns=66.666
+    SIGNOFF PARTIAL sbd_150 (not signed off): 8 passed; not run: lock, design, bench, ...
+
+``scripts/stage6_slack.tcl`` on the same database: slot 0 0.697, slot 1 0.614, slot 2 0.742 ns pass, slot 3 0.562 ns FAIL against the project's 0.6 ns reserve for revision A. This is a trial, not a build of a commit from a clean checkout: ``p6`` is ``r6``'s build folder continued with the global route stage of ``54c6822``.
