@@ -167,3 +167,7 @@ After the last round (679 s, ``make gds`` ending with the GDS): +0.158 ns setup,
     SIGNOFF PARTIAL sbd_150 (not signed off): 8 passed; not run: lock, design, bench, ...
 
 ``scripts/stage6_slack.tcl`` on the same database: slot 0 0.697, slot 1 0.614, slot 2 0.742 ns pass, slot 3 0.562 ns FAIL against the project's 0.6 ns reserve for revision A. This is a trial, not a build of a commit from a clean checkout: ``p6`` is ``r6``'s build folder continued with the global route stage of ``54c6822``.
+
+The fill trial on ``p6``'s revision A (``FILL_SPACING_UM=1.0 FILL_JOBS=3 scripts/fill_trial.sh a``, the kit's fill at 1.0 um tied to ground): the command's timing group on the filled copy FAIL in ``slack`` only, setup -0.013 ns (0.171 ns of fill cost), hold +0.055 ns; stage 6 with fill 0.622, 0.501, 0.693, 0.604 ns (slot 1 under the 0.6 ns reserve). Revision A therefore does not keep setup with the chip's fill; the worst class with fill was not split out in this session.
+
+``make eco-b`` on ``p6`` first stopped in the patch: ``no leaf of gen_slot[2].u_slot.u_config_gate.u_cell has room for gen_slot[2].u_slot.sjw[5]`` after five of slot 2's eight new flops, although ``scripts/clock_report.tcl`` counted 21 free places on slot 2's configuration leaves. The spine tree copies a slot's configuration gate (``u_config_gate.u_cell_branch_1`` in slots 0 to 2, with the same ``GATE`` and ``SCE`` nets as ``u_cell``) and splits its sinks between the copies, and the patch looked only below the gate of the flop's neighbour. ``flow/scripts/revb_patch.tcl`` now takes the leaves of the gate and of its copies; ``make eco-b`` was started again with it.

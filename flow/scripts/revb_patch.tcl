@@ -409,6 +409,30 @@ proc net_with_room {net term x y} {
 }
 set fanout_limit 8
 
+# The leaves of a clock gate and of its copies
+# The clock tree splits a gate's sinks between the gate and copies of it with the same enable (u_cell_branch_N),
+# so a new flop may join a leaf below any of them.
+proc family_leaves {gate} {
+  set base [regsub {_branch_[0-9]+$} [$gate getName] ""]
+  if {![dict exists $::family_gates $base]} {
+    set gates {}
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      set prefix "${base}_branch_"
+      if {$name eq $base || ([string first $prefix $name] == 0 && [regexp {^[0-9]+$} [string range $name [string length $prefix] end]])} {
+        if {[[$inst getMaster] getName] eq [[$gate getMaster] getName]} { lappend gates $inst }
+      }
+    }
+    dict set ::family_gates $base $gates
+  }
+  set leaves [dict create]
+  foreach member [dict get $::family_gates $base] {
+    set leaves [dict merge $leaves [leaves_of $member]]
+  }
+  return $leaves
+}
+set family_gates [dict create]
+
 set leaf_use [dict create]
 set leaf_free_um 30.0
 set leaf_distance_worst 0.0
@@ -435,7 +459,7 @@ foreach entry $new_flops {
   # Take the leaf nearest those cells that has free sites for the flop within 30 um of its sinks' centre
   set width [[$inst getMaster] getWidth]
   set best ""
-  foreach {net sinks} [leaves_of $gate] {
+  foreach {net sinks} [family_leaves $gate] {
     set count [expr {[llength $sinks] + ([dict exists $leaf_use $net] ? [dict get $leaf_use $net] : 0)}]
     if {$count >= $leaf_sink_limit} continue
     set cx 0.0
