@@ -446,12 +446,12 @@ The plan of the 150 MHz grade in the specification was read against the requirem
    * - G1
      - Revision A's stage-6 reserve was set below what the ECO costs (0.47 to 0.74 ns on release 1.3), so slot 2 would end near -0.14 ns.
      - serious
-     - Revision A aims at about 1.0 ns per slot and is frozen only when ``make eco-b`` on its routed trial closes revision B. Open: the routed trial ``t3`` keeps 0.513 to 0.773 ns, and the later builds 0.3 to 0.7 ns at placement, slot 1 the lowest; revision A is not frozen.
+     - Revision A aims at about 1.0 ns per slot and is frozen only when ``make eco-b`` on its routed trial closes revision B. Open: the routed trial ``t3`` keeps 0.513 to 0.773 ns and ``p6`` 0.562 to 0.742 ns; ``make eco-b`` on ``p6`` ended at -0.027 ns after two rounds and -0.056 ns after an extra round, so revision A is not frozen.
      - ``scripts/stage6_slack.tcl`` and ``make eco-b`` on each routed trial (runs/trials_150.rst)
    * - G2
      - Fill came last and was in no budget.
      - serious
-     - The budget timed release 1.3's databases with and without the 1.0 um fill and gives each class its fill cost (0.06 to 0.13 ns). Open: the fill trial has not run on a routed trial of the grade.
+     - The budget timed release 1.3's databases with and without the 1.0 um fill and gives each class its fill cost (0.06 to 0.13 ns). Open: on ``p6`` revision A misses setup by 0.013 ns with the 1.0 um fill tied to ground; revision B's fill trial has not run.
      - runs/budget_150.rst; ``FILL_SPACING_UM=1.0 scripts/fill_trial.sh a|b`` on each routed trial
    * - G3
      - Revision B's rounds would spend the 400-cell limit on revision A's other paths, and a compacted loop could take B's free sites.

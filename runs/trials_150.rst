@@ -171,3 +171,5 @@ After the last round (679 s, ``make gds`` ending with the GDS): +0.158 ns setup,
 The fill trial on ``p6``'s revision A (``FILL_SPACING_UM=1.0 FILL_JOBS=3 scripts/fill_trial.sh a``, the kit's fill at 1.0 um tied to ground): the command's timing group on the filled copy FAIL in ``slack`` only, setup -0.013 ns (0.171 ns of fill cost), hold +0.055 ns; stage 6 with fill 0.622, 0.501, 0.693, 0.604 ns (slot 1 under the 0.6 ns reserve). Revision A therefore does not keep setup with the chip's fill; the worst class with fill was not split out in this session.
 
 ``make eco-b`` on ``p6`` first stopped in the patch: ``no leaf of gen_slot[2].u_slot.u_config_gate.u_cell has room for gen_slot[2].u_slot.sjw[5]`` after five of slot 2's eight new flops, although ``scripts/clock_report.tcl`` counted 21 free places on slot 2's configuration leaves. The spine tree copies a slot's configuration gate (``u_config_gate.u_cell_branch_1`` in slots 0 to 2, with the same ``GATE`` and ``SCE`` nets as ``u_cell``) and splits its sinks between the copies, and the patch looked only below the gate of the flop's neighbour. ``flow/scripts/revb_patch.tcl`` now takes the leaves of the gate and of its copies; ``make eco-b`` was started again with it.
+
+``make eco-b`` on ``p6`` with that change (12 threads): 264 patch cells, 32 new flops on 32 leaves (worst 29.8 um from a leaf's sinks), 164 cells removed; stage 6 after the patch -0.284, -0.422, 0.255, -0.231 ns on the route's estimate. The flow's extraction: -0.427 ns after the patch; -0.194 ns after round 1 (13 new cells; its repair had read +0.105 ns); -0.027 ns after round 2 (6 new cells), hold +0.053 ns; -0.056 ns after the first extra round (1 cell). The second extra round was running when this record was written. The flow's count (``revb.txt``) after the first extra round: 335 added, 1 resized, 0 moved, 64 in hand against 400. Revision B is not closed on this database; the sign-off command's ``frozen`` count and timing, ``scripts/check_frozen_b.tcl`` and the fill trial were not run on it.

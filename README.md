@@ -28,7 +28,7 @@ The 150 MHz grade is not signed off and release 2.0 is not made. No `make signof
 
 Open in the grade:
 
-- No build of the main line has ended: `r4`, `r5` and `r6` stopped at global routing, and the flow of `54c6822` has been run through detailed routing only, as trial `p6`. Slots 0 and 1 share the west arm's fence, and the buffers that timing-driven placement adds join no group, so the fence pushed them out and stretched slot 1's stage 6 (-2.97 ns at global placement). Bringing them in and placing again mended the loop (`621376f`, `7d9e3dd`: stage 6 0.68 to 0.73 ns after the tree), but the nets between the west arm and the rest then overflow the two corridors they share, the inner-corner gap and the west channel: 9,662 edges with an incremental pass (`r4`), 66 with a second timing-driven pass (`r5`), 20 with it routability-driven (`r6`). With global routing allowed to end with those 20, the router kept no routes for the stage's parasitics and `r6` stopped there (`EST-0005`); `54c6822` routes every net again after the antenna repair, and its trial `p6` reached global route with WNS +0.360 ns and stage 6 0.640, 0.360, 0.652, 0.616 ns, and detailed routing with 0 violations, WNS -0.309 ns (slot 3's grant round trip) and stage 6 0.678, 0.531, 0.963, 0.828 ns on the flow's extraction before any ECO round. After its three ECO rounds the sign-off command's timing group passes on it (`signoff run signoff/sbd_150.toml --only timing`: 8 of 8 groups, setup +0.158 ns, hold +0.050 ns, clocks PASS), and `scripts/stage6_slack.tcl` gives stage 6 0.697, 0.614, 0.742, 0.562 ns (slot 3 under the 0.6 ns reserve, FAIL). With the kit's fill at 1.0 um tied to ground it misses setup by 0.013 ns (`scripts/fill_trial.sh a`; stage 6 with fill 0.622, 0.501, 0.693, 0.604 ns). Revision B's patch first found no room on slot 2's configuration leaves, since the spine tree splits a configuration gate's sinks between the gate and a copy and the patch looked below one of them; it now takes both (`flow/scripts/revb_patch.tcl`). Revision B's ECO and the other sign-off groups had not ended at this commit. The routed trial before it, `r2` (`72594b1` with the spine tree, the placement before `621376f`): -0.323 ns after detailed routing and -0.275 ns after the first ECO round, slot 1's stage 6 the worst.
+- No build of the main line has ended: `r4`, `r5` and `r6` stopped at global routing, and the flow of `54c6822` has been run through detailed routing only, as trial `p6`. Slots 0 and 1 share the west arm's fence, and the buffers that timing-driven placement adds join no group, so the fence pushed them out and stretched slot 1's stage 6 (-2.97 ns at global placement). Bringing them in and placing again mended the loop (`621376f`, `7d9e3dd`: stage 6 0.68 to 0.73 ns after the tree), but the nets between the west arm and the rest then overflow the two corridors they share, the inner-corner gap and the west channel: 9,662 edges with an incremental pass (`r4`), 66 with a second timing-driven pass (`r5`), 20 with it routability-driven (`r6`). With global routing allowed to end with those 20, the router kept no routes for the stage's parasitics and `r6` stopped there (`EST-0005`); `54c6822` routes every net again after the antenna repair, and its trial `p6` reached global route with WNS +0.360 ns and stage 6 0.640, 0.360, 0.652, 0.616 ns, and detailed routing with 0 violations, WNS -0.309 ns (slot 3's grant round trip) and stage 6 0.678, 0.531, 0.963, 0.828 ns on the flow's extraction before any ECO round. After its three ECO rounds the sign-off command's timing group passes on it (`signoff run signoff/sbd_150.toml --only timing`: 8 of 8 groups, setup +0.158 ns, hold +0.050 ns, clocks PASS), and `scripts/stage6_slack.tcl` gives stage 6 0.697, 0.614, 0.742, 0.562 ns (slot 3 under the 0.6 ns reserve, FAIL). With the kit's fill at 1.0 um tied to ground it misses setup by 0.013 ns (`scripts/fill_trial.sh a`; stage 6 with fill 0.622, 0.501, 0.693, 0.604 ns). Revision B's patch first found no room on slot 2's configuration leaves, since the spine tree splits a configuration gate's sinks between the gate and a copy and the patch looked below one of them; it now takes both (`flow/scripts/revb_patch.tcl`). With that, `make eco-b` on `p6` read -0.427 ns after the patch, -0.194 ns after round 1, -0.027 ns after round 2 and -0.056 ns after the first extra round on the flow's extraction, hold +0.053 ns, with 335 cells added, 1 resized and 64 in hand by the flow's count: revision B does not close on this revision A, whose stage 6 (0.56 to 0.74 ns) is short of the ~1.0 ns planned. The routed trial before it, `r2` (`72594b1` with the spine tree, the placement before `621376f`): -0.323 ns after detailed routing and -0.275 ns after the first ECO round, slot 1's stage 6 the worst.
 - Revision A is not frozen, so revision B has no ECO on a grade database of the final RTL; its only ECO ran on `t3`.
 - Stage 6 of revision A keeps 0.6 to 0.7 ns after the tree in `r6`, where revision B's ECO needs about 1.0 ns.
 - Not run on the grade's final RTL: a routed database of either revision, the fill trial, the views, scan shift, reset, SRAM inputs, the clock report on a routed database and `--release` runs. `signoff/pending` is absent, since neither configuration has been run whole.
