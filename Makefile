@@ -62,7 +62,7 @@ $(eval $(call signature,post_cts,$(COMMON) flow/scripts/post_cts.tcl flow/script
 $(eval $(call signature,groute,$(COMMON) flow/scripts/groute.tcl flow/scripts/delay_lines.tcl,$(BUILD)/post_cts.sig))
 $(eval $(call signature,route,$(COMMON) flow/scripts/route.tcl,$(BUILD)/groute.sig))
 ECO_SCRIPTS := flow/scripts/eco_round.tcl flow/scripts/eco_drivers.tcl flow/scripts/delay_lines.tcl flow/scripts/extract.tcl \
-  flow/scripts/clock_trim.tcl
+  flow/scripts/clock_trim.tcl flow/scripts/fill_copy.sh scripts/fill.py scripts/fill_db.tcl scripts/outline.py
 $(eval $(call signature,eco1,$(COMMON) $(ECO_SCRIPTS) flow/scripts/eco1.tcl,$(BUILD)/route.sig))
 $(eval $(call signature,eco,$(COMMON) $(ECO_SCRIPTS) flow/scripts/eco.tcl,$(BUILD)/eco1.sig))
 $(eval $(call signature,final,$(COMMON) $(ECO_SCRIPTS) flow/scripts/final.tcl,$(BUILD)/eco.sig))
@@ -403,7 +403,7 @@ REVB_ROUND := $(BUILD_B)/round
 define revb_round
 	rm -rf $(REVB_ROUND)
 	mkdir -p $(REVB_ROUND)/build
-	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(REVB_ROUND)/
+	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/scripts $(REVB_ROUND)/
 	ln -s $(abspath $(BUILD_B)) $(REVB_ROUND)/build/flow
 	cd $(REVB_ROUND) && ECO_IN=$(1) ECO_OUT=$(2) $(OPENROAD) flow/scripts/revb_round.tcl 2>&1 \
 	  | tee $(abspath $(BUILD_B))/logs/revb_$(2).log
@@ -417,22 +417,28 @@ $(BUILD_B)/final.odb: $(BUILD_B)/revb_final.sig $(BUILD_B)/round1.odb
 	$(call revb_round,round1,final)
 	$(revb_extra_rounds)
 
-# Run up to two more rounds while the last one ends with a setup or hold miss on its own extraction
+# Run up to two more rounds while the last one ends with a setup or hold miss on its own extraction, without or
+# with the chip's fill
 # Each round routes every net again, and its extraction has read up to 0.157 ns worse than the repair's own
 # figure, so a round can end below zero after a repair that met its margin. The last round is kept as final.
 define revb_extra_rounds
 	@for extra in 1 2 0; do \
 	  setup=$$(sed -n 's/^final_extracted_wns_ns //p' $(BUILD_B)/reports/final.txt); \
 	  hold=$$(sed -n 's/^final_extracted_hold_wns_ns //p' $(BUILD_B)/reports/final.txt); \
-	  if [ -z "$$setup" ] || [ -z "$$hold" ]; then echo "revb: FAIL, no extracted slack in $(BUILD_B)/reports/final.txt"; exit 1; fi; \
-	  if awk -v setup=$$setup -v hold=$$hold 'BEGIN { exit !(setup >= 0 && hold >= 0) }'; then \
-	    echo "revb: setup $$setup ns, hold $$hold ns after the last round"; exit 0; fi; \
-	  if [ $$extra = 0 ]; then echo "revb: setup $$setup ns, hold $$hold ns after two extra rounds"; exit 0; fi; \
-	  echo "revb: setup $$setup ns, hold $$hold ns after the last round, extra round $$extra"; \
-	  for file in final.odb final.def final.v final_slow.spef final_fast.spef reports/final.txt; do \
+	  fsetup=$$(sed -n 's/^final_filled_wns_ns //p' $(BUILD_B)/reports/final.txt); \
+	  fhold=$$(sed -n 's/^final_filled_hold_wns_ns //p' $(BUILD_B)/reports/final.txt); \
+	  if [ -z "$$setup" ] || [ -z "$$hold" ] || [ -z "$$fsetup" ] || [ -z "$$fhold" ]; then \
+	    echo "revb: FAIL, no extracted slack without and with fill in $(BUILD_B)/reports/final.txt"; exit 1; fi; \
+	  figures="setup $$setup ns, hold $$hold ns, with fill $$fsetup and $$fhold ns"; \
+	  if awk -v a=$$setup -v b=$$hold -v c=$$fsetup -v d=$$fhold 'BEGIN { exit !(a >= 0 && b >= 0 && c >= 0 && d >= 0) }'; then \
+	    echo "revb: $$figures after the last round"; exit 0; fi; \
+	  if [ $$extra = 0 ]; then echo "revb: $$figures after two extra rounds"; exit 0; fi; \
+	  echo "revb: $$figures after the last round, extra round $$extra"; \
+	  for file in final.odb final.def final.v final_slow.spef final_fast.spef final_fill_slow.spef final_fill_fast.spef \
+	      final_fill_spef.md5 reports/final.txt; do \
 	    mv $(BUILD_B)/$$file $(BUILD_B)/$$(echo $$file | sed "s/final/extra$$extra/") || exit 1; done; \
 	  rm -rf $(REVB_ROUND) && mkdir -p $(REVB_ROUND)/build && \
-	  ln -s $(CURDIR)/flow $(CURDIR)/constraints $(REVB_ROUND)/ && ln -s $(abspath $(BUILD_B)) $(REVB_ROUND)/build/flow && \
+	  ln -s $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/scripts $(REVB_ROUND)/ && ln -s $(abspath $(BUILD_B)) $(REVB_ROUND)/build/flow && \
 	  (cd $(REVB_ROUND) && ECO_IN=extra$$extra ECO_OUT=final $(OPENROAD) flow/scripts/revb_round.tcl 2>&1 \
 	    | tee $(abspath $(BUILD_B))/logs/revb_extra$$extra.log); \
 	  test -s $(BUILD_B)/final.odb && test -s $(BUILD_B)/reports/final.txt || { echo "revb: FAIL, extra round $$extra"; exit 1; }; \
@@ -492,7 +498,7 @@ check-frozen-b-case:
 	  else echo "FAIL the moved macro passed"; exit 1; fi
 
 # The fill trial's scripts must fail on bad inputs: an unknown fill model, an empty rectangle list, a DEF without an
-# outline, and no revision
+# outline, no revision, no fill spacing for the ECO's fill copy, and an unknown layer to fill
 .PHONY: fill-cases
 fill-cases:
 	@test -s $(BUILD)/final.odb && test -s $(BUILD)/sbd.gds || { echo "FAIL fill-cases needs $(BUILD)/final.odb and sbd.gds"; exit 1; }
@@ -509,6 +515,12 @@ fill-cases:
 	  && { echo "FAIL layer_density.py took a DEF without an outline"; failed=1; } || cat build/checks/fill_cases/outline.log; \
 	scripts/fill_trial.sh > build/checks/fill_cases/revision.log 2>&1 \
 	  && { echo "FAIL fill_trial.sh ran without a revision"; failed=1; } || cat build/checks/fill_cases/revision.log; \
+	flow/scripts/fill_copy.sh $(BUILD)/final.odb $(BUILD)/final.def build/checks/fill_cases/copy \
+	  > build/checks/fill_cases/spacing.log 2>&1 \
+	  && { echo "FAIL fill_copy.sh ran without a fill spacing"; failed=1; } || cat build/checks/fill_cases/spacing.log; \
+	FILL_LAYERS=Metal9 $${PYTHON_EXE:-python3} scripts/fill.py $(BUILD)/sbd.gds $(BUILD)/final.def - \
+	  build/checks/fill_cases/layers.txt > build/checks/fill_cases/layers.log 2>&1 \
+	  && { echo "FAIL fill.py took an unknown layer"; failed=1; } || tail -1 build/checks/fill_cases/layers.log; \
 	if [ $$failed = 0 ]; then echo "fill-cases: each bad input failed, as it must"; else exit 1; fi
 
 # Synthesis must fail when no attempt gives the frozen netlist's digest; it runs in a build folder of its own

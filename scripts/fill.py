@@ -17,6 +17,8 @@ sg13g2_filler_TopMetal and sg13g2_filler_ActGatP in the kit's KLayout technology
   lies over a cell.
 Fill shapes are on the kit's fill datatype (22), in fill cells placed in the block's top cell. The rectangle list
 gives each fill shape in database units as 'LAYER x1 y1 x2 y2', for the database copy that extraction reads.
+FILL_LAYERS (a comma list of Metal1 to Metal5, TopMetal1 and Activ, which brings GatPoly) fills only those
+layers, so that several processes can share one fill; OUT.gds '-' writes no GDS.
 """
 import os
 import sys
@@ -118,35 +120,49 @@ def record(name, placed):
 spacing = os.environ.get("FILL_SPACING_UM")
 if spacing is not None and float(spacing) < 0.42:
     sys.exit(f"fill: FAIL, FILL_SPACING_UM {spacing} is under the kit's 0.42 um")
+all_layers = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "Activ")
+chosen = os.environ.get("FILL_LAYERS")
+chosen = all_layers if chosen is None else tuple(chosen.split(","))
+if not chosen or any(name not in all_layers for name in chosen):
+    sys.exit(f"fill: FAIL, FILL_LAYERS '{os.environ.get('FILL_LAYERS')}' is not a list of {', '.join(all_layers)}")
 for name, number, distance in (("Metal1", 8, 1.5), ("Metal2", 10, 1.5), ("Metal3", 30, 2.0),
                                ("Metal4", 50, 2.0), ("Metal5", 67, 2.0)):
-    metal(name, number, float(spacing) if spacing is not None else distance, 0.42)
+    if name in chosen:
+        metal(name, number, float(spacing) if spacing is not None else distance, 0.42)
 
 # TopMetal1
-drawn = shapes(126, 0, 2)
-area = inside - drawn.sized(um(3.0)) - macros.sized(um(3.0))
-tm1 = fill_cell("FILL_TopMetal1", 126, 5.0, 10.0)
-record("TopMetal1", place(area, tm1, 5.0, 10.0, 5.0 + 3.05, 10.0 + 3.05))
+if "TopMetal1" in chosen:
+    drawn = shapes(126, 0, 2)
+    area = inside - drawn.sized(um(3.0)) - macros.sized(um(3.0))
+    tm1 = fill_cell("FILL_TopMetal1", 126, 5.0, 10.0)
+    record("TopMetal1", place(area, tm1, 5.0, 10.0, 5.0 + 3.05, 10.0 + 3.05))
+
 
 # Activ and GatPoly, with the kit's keep-outs, outside every cell and macro
-activ = shapes(1, 0, 2)
-gatpoly = shapes(5, 0, 2)
-cont = shapes(6, 0)
-nwell = shapes(31, 0, 2)
-nwell_edge = nwell.sized(um(1.0)) - nwell.sized(-um(1.0))
-keep_activ = gatpoly.sized(um(1.1)) + cont.sized(um(1.1)) + activ.sized(um(0.42)) + nwell_edge
-nwell_edge_gp = nwell.sized(um(1.1)) - nwell.sized(-um(1.1))
-keep_gatpoly = (activ.sized(um(1.1)) + gatpoly.sized(um(1.1)) + cont.sized(um(1.1)) + nwell_edge_gp
-                + shapes(14, 0).sized(um(1.1)))
-devices = inside - cell_outlines - macros.sized(um(1.0)) - keep_activ - keep_gatpoly
-act = fill_cell("FILL_Activ", 1, 3.4, 3.4)
-placed = place(devices, act, 3.4, 3.4, 5.0, 5.0)
-record("Activ", placed)
-gp_area = devices - placed.sized(um(1.1))
-gp = fill_cell("FILL_GatPoly", 5, 5.0, 1.4)
-record("GatPoly", place(gp_area, gp, 5.0, 1.4, 10.0, 2.5))
+def devices_fill():
+    activ = shapes(1, 0, 2)
+    gatpoly = shapes(5, 0, 2)
+    cont = shapes(6, 0)
+    nwell = shapes(31, 0, 2)
+    nwell_edge = nwell.sized(um(1.0)) - nwell.sized(-um(1.0))
+    keep_activ = gatpoly.sized(um(1.1)) + cont.sized(um(1.1)) + activ.sized(um(0.42)) + nwell_edge
+    nwell_edge_gp = nwell.sized(um(1.1)) - nwell.sized(-um(1.1))
+    keep_gatpoly = (activ.sized(um(1.1)) + gatpoly.sized(um(1.1)) + cont.sized(um(1.1)) + nwell_edge_gp
+                    + shapes(14, 0).sized(um(1.1)))
+    devices = inside - cell_outlines - macros.sized(um(1.0)) - keep_activ - keep_gatpoly
+    act = fill_cell("FILL_Activ", 1, 3.4, 3.4)
+    placed = place(devices, act, 3.4, 3.4, 5.0, 5.0)
+    record("Activ", placed)
+    gp_area = devices - placed.sized(um(1.1))
+    gp = fill_cell("FILL_GatPoly", 5, 5.0, 1.4)
+    record("GatPoly", place(gp_area, gp, 5.0, 1.4, 10.0, 2.5))
 
-layout.write(target)
+
+if "Activ" in chosen:
+    devices_fill()
+
+if target != "-":
+    layout.write(target)
 with open(rects_file, "w") as out:
     out.write("# fill rectangles in database units, written by scripts/fill.py from " + source + "\n")
     out.write("\n".join(rects) + "\n")

@@ -29,11 +29,56 @@ set sram_trim_deadband 0.1
 # Stage 6 keeps 0.6 ns of setup slack in every slot for the revision B clamp (specification, stage 6)
 set stage6_required_ns 0.6
 
+# Revision B's rounds need more than the reserve at stage 6: its ECO on the first routed trial of this grade
+# left stage 6 short after the patch and ended 0.027 ns under setup with 64 cells in hand, and the grade's plan
+# asks for about 1.0 ns of stage-6 slack in revision A. The repair therefore aims 0.25 ns above the reserve.
+set stage6_headroom_ns 0.25
+
+# The chip's fill over the block, in account
+# The chip fills the block at chip finishing with the kit's patterns at 1.0 um between metal fill shapes
+# (integration notes), and both revisions must keep setup and hold with that fill tied to ground. Each round
+# repairs on the extraction of a copy of its input with that fill in it (flow/scripts/fill_copy.sh, the fill
+# trial's fill), and times its result both without the fill, as delivered, and with it.
+set eco_fill_spacing_um 1.0
+
 # Extract a routed database as sign-off does, each corner in a session of its own, and read both
 proc extract_corners {database prefix} {
   foreach {corner factor} {slow 1.12 fast 0.88} {
     exec env EXTRACT_DB=$database EXTRACT_SPEF=${prefix}_$corner.spef EXTRACT_FACTOR=$factor \
       openroad -no_init -threads $::threads -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# Extract a copy of a routed database with the chip's fill in it, and read both corners
+# The copy and its extraction are made again only when the database's content differs from the one they were
+# made of (the md5 stamp), so that a round's start reuses the last round's figures on the same database.
+proc extract_filled {name} {
+  set database $::build_dir/$name.odb
+  set prefix $::build_dir/${name}_fill
+  set md5 [lindex [exec md5sum $database] 0]
+  set stamp ${prefix}_spef.md5
+  set made 0
+  if {[file exists $stamp] && [file exists ${prefix}_slow.spef] && [file exists ${prefix}_fast.spef]} {
+    set handle [open $stamp]
+    set made [expr {[string trim [read $handle]] eq $md5}]
+    close $handle
+  }
+  if {!$made} {
+    file delete -force $stamp
+    exec env FILL_SPACING_UM=$::eco_fill_spacing_um flow/scripts/fill_copy.sh $database $::build_dir/$name.def \
+      $prefix >@ stdout 2>@ stderr
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+      exec env EXTRACT_DB=${prefix}_ground.odb EXTRACT_SPEF=${prefix}_$corner.spef EXTRACT_FACTOR=$factor \
+        openroad -no_init -threads $::threads -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
+    }
+    set handle [open $stamp w]
+    puts $handle $md5
+    close $handle
+  } else {
+    puts "eco: the fill copy of $database is up to date ($stamp)"
   }
   foreach corner {slow fast} {
     read_spef -corner $corner ${prefix}_$corner.spef
@@ -104,6 +149,8 @@ global_route -start_incremental
 estimate_parasitics -placement
 extract_corners $build_dir/$eco_in.odb $build_dir/$eco_in
 report_extracted ${eco_in}_extracted
+extract_filled $eco_in
+report_extracted ${eco_in}_filled
 
 # Bring the SRAM clock pins back into their lead window on the extracted routes
 trim_clocks $report $eco_out $sram_trim_deadband $sram_clock_lead
@@ -130,7 +177,8 @@ repair setup repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_r
 # exceptions. The exception stands for this repair only.
 set stage6 [stage6_pins]
 set period [get_property [get_clocks clk] period]
-set_max_delay [expr {$period - $stage6_required_ns - $eco_setup_margin}] -from [get_clocks clk] -to $stage6
+set_max_delay [expr {$period - $stage6_required_ns - $stage6_headroom_ns - $eco_setup_margin}] \
+  -from [get_clocks clk] -to $stage6
 report_figure $report ${eco_out}_stage6_tightened_wns_ns [format %.3f [worst_slack -corner slow -max]]
 repair stage6 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_last_gasp
 unset_path_exceptions -setup -from [get_clocks clk] -to $stage6
@@ -199,8 +247,13 @@ write_db $build_dir/$eco_out.odb
 write_def $build_dir/$eco_out.def
 write_verilog $build_dir/$eco_out.v
 
-# Time the result on its own extraction, which leaves each corner's SPEF beside the database
+# Time the result on its own extraction, which leaves each corner's SPEF beside the database, and then with the
+# chip's fill in account
 extract_corners $build_dir/$eco_out.odb $build_dir/$eco_out
 report_extracted ${eco_out}_extracted
+report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+extract_filled $eco_out
+report_extracted ${eco_out}_filled
 report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
 report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report

@@ -21,12 +21,18 @@ set revb_stage6_required_ns 0.0
 trace add variable ::stage6_required_ns write {apply {{args} {
   set ::stage6_required_ns $::revb_stage6_required_ns
 }}}
+trace add variable ::stage6_headroom_ns write {apply {{args} {
+  set ::stage6_headroom_ns 0.0
+}}}
 
 # Repair setup only on the paths that the change touched
 # Revision A's rounds repair every path under 0.15 ns, which would add cells on revision A's own paths (its
-# worst is +0.120 ns). Revision B's rounds repair under 0.10 ns: each round routes every net again, and the
-# extraction that follows has read 0.003 ns better to 0.092 ns worse than the repair's own figure.
-set revb_setup_margin_ns 0.10
+# worst is +0.120 ns). Revision B's rounds repair under 0.15 ns: each round routes every net again, and the
+# extraction that follows has read 0.003 ns better to 0.092 ns worse than the repair's own figure at 137.5 MHz,
+# and on the 150 MHz grade's first routed trial an extra round whose repair met 0.10 ns read -0.056 ns.
+# Revision A's rounds keep 0.15 ns with the chip's fill in account, so this margin still leaves its own paths
+# alone where their routes held.
+set revb_setup_margin_ns 0.15
 trace add variable ::eco_setup_margin write {apply {{args} {
   set ::eco_setup_margin $::revb_setup_margin_ns
 }}}
