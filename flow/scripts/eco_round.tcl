@@ -41,6 +41,9 @@ set stage6_headroom_ns 0.25
 # trial's fill), and times its result both without the fill, as delivered, and with it.
 set eco_fill_spacing_um 1.0
 
+# Revision A's rounds take out the delay lines that earlier stages' repairs left (revision B's keep every cell)
+set eco_old_delay_lines 1
+
 # Extract a routed database as sign-off does, each corner in a session of its own, and read both
 proc extract_corners {database prefix} {
   foreach {corner factor} {slow 1.12 fast 0.88} {
@@ -154,6 +157,12 @@ report_extracted ${eco_in}_filled
 
 # Bring the SRAM clock pins back into their lead window on the extracted routes
 trim_clocks $report $eco_out $sram_trim_deadband $sram_clock_lead
+
+# Take out the delay lines that earlier repairs left on the routed design (flow/scripts/delay_lines.tcl)
+if {$eco_old_delay_lines} {
+  report_figure $report ${eco_out}_old_delay_line_buffers [remove_old_delay_lines]
+  report_figure $report ${eco_out}_old_unlined_wns_ns [format %.3f [worst_slack -corner slow -max]]
+}
 
 # Run one repair, and go on with what it did if it stops
 # On a database routed by an earlier round, rebuffering can stop on a net whose global route it cannot follow

@@ -25,6 +25,11 @@ trace add variable ::stage6_headroom_ns write {apply {{args} {
   set ::stage6_headroom_ns 0.0
 }}}
 
+# Keep revision A's cells: the earlier stages' delay lines stay
+trace add variable ::eco_old_delay_lines write {apply {{args} {
+  set ::eco_old_delay_lines 0
+}}}
+
 # Repair setup only on the paths that the change touched
 # Revision A's rounds repair every path under 0.15 ns, which would add cells on revision A's own paths (its
 # worst is +0.120 ns). Revision B's rounds repair under 0.15 ns: each round routes every net again, and the
