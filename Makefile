@@ -62,7 +62,7 @@ $(eval $(call signature,post_cts,$(COMMON) flow/scripts/post_cts.tcl flow/script
 $(eval $(call signature,groute,$(COMMON) flow/scripts/groute.tcl flow/scripts/delay_lines.tcl,$(BUILD)/post_cts.sig))
 $(eval $(call signature,route,$(COMMON) flow/scripts/route.tcl,$(BUILD)/groute.sig))
 ECO_SCRIPTS := flow/scripts/eco_round.tcl flow/scripts/eco_drivers.tcl flow/scripts/delay_lines.tcl flow/scripts/extract.tcl \
-  flow/scripts/clock_trim.tcl flow/scripts/fill_copy.sh scripts/fill.py scripts/fill_db.tcl scripts/outline.py
+  flow/scripts/clock_trim.tcl flow/scripts/old_delay_lines.tcl flow/scripts/fill_copy.sh scripts/fill.py scripts/fill_db.tcl scripts/outline.py
 $(eval $(call signature,eco1,$(COMMON) $(ECO_SCRIPTS) flow/scripts/eco1.tcl,$(BUILD)/route.sig))
 $(eval $(call signature,eco,$(COMMON) $(ECO_SCRIPTS) flow/scripts/eco.tcl,$(BUILD)/eco1.sig))
 $(eval $(call signature,final,$(COMMON) $(ECO_SCRIPTS) flow/scripts/final.tcl,$(BUILD)/eco.sig))

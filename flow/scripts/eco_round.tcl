@@ -6,6 +6,7 @@
 source flow/scripts/open.tcl
 source flow/scripts/eco_drivers.tcl
 source flow/scripts/delay_lines.tcl
+source flow/scripts/old_delay_lines.tcl
 source flow/scripts/clock_trim.tcl
 open_stage $build_dir/$eco_in.odb 1
 exclude_cells
@@ -158,7 +159,7 @@ report_extracted ${eco_in}_filled
 # Bring the SRAM clock pins back into their lead window on the extracted routes
 trim_clocks $report $eco_out $sram_trim_deadband $sram_clock_lead
 
-# Take out the delay lines that earlier repairs left on the routed design (flow/scripts/delay_lines.tcl)
+# Take out the delay lines that earlier repairs left on the routed design (flow/scripts/old_delay_lines.tcl)
 if {$eco_old_delay_lines} {
   report_figure $report ${eco_out}_old_delay_line_buffers [remove_old_delay_lines]
   report_figure $report ${eco_out}_old_unlined_wns_ns [format %.3f [worst_slack -corner slow -max]]
