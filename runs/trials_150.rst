@@ -173,3 +173,20 @@ The fill trial on ``p6``'s revision A (``FILL_SPACING_UM=1.0 FILL_JOBS=3 scripts
 ``make eco-b`` on ``p6`` first stopped in the patch: ``no leaf of gen_slot[2].u_slot.u_config_gate.u_cell has room for gen_slot[2].u_slot.sjw[5]`` after five of slot 2's eight new flops, although ``scripts/clock_report.tcl`` counted 21 free places on slot 2's configuration leaves. The spine tree copies a slot's configuration gate (``u_config_gate.u_cell_branch_1`` in slots 0 to 2, with the same ``GATE`` and ``SCE`` nets as ``u_cell``) and splits its sinks between the copies, and the patch looked only below the gate of the flop's neighbour. ``flow/scripts/revb_patch.tcl`` now takes the leaves of the gate and of its copies; ``make eco-b`` was started again with it.
 
 ``make eco-b`` on ``p6`` with that change (12 threads): 264 patch cells, 32 new flops on 32 leaves (worst 29.8 um from a leaf's sinks), 164 cells removed; stage 6 after the patch -0.284, -0.422, 0.255, -0.231 ns on the route's estimate. The flow's extraction: -0.427 ns after the patch; -0.194 ns after round 1 (13 new cells; its repair had read +0.105 ns); -0.027 ns after round 2 (6 new cells), hold +0.053 ns; -0.056 ns after the first extra round (1 cell). The second extra round was running when this record was written. The flow's count (``revb.txt``) after the first extra round: 335 added, 1 resized, 0 moved, 64 in hand against 400. Revision B is not closed on this database; the sign-off command's ``frozen`` count and timing, ``scripts/check_frozen_b.tcl`` and the fill trial were not run on it.
+
+Build ``m1`` (``make gds`` from an empty build folder on a new machine, 12 threads)
+-----------------------------------------------------------------------------------
+
+The machine of the earlier builds was replaced, so every build folder was gone. ``make gds`` of ``3775791`` from an empty folder repeated ``p6`` exactly up to detailed routing: synthesis digest ``b3a1c807``, detailed placement WNS +0.551 ns and stage 6 0.675, 0.619, 0.634, 0.719 ns, after the tree +0.527 ns and hold +0.030 ns, global route +0.360 ns and stage 6 0.640, 0.360, 0.652, 0.616 ns, detailed route -0.309 ns, hold +0.016 ns, stage 6 0.678, 0.531, 0.963, 0.828 ns (all as ``p6``). The ECO rounds were then changed and run again from the routed database (below). One change (``760c711``) put a procedure in ``flow/scripts/delay_lines.tcl``, an input of the placement and routing stages' signatures too; the next ``make`` stopped within a minute in the resize stage, the file was put back to its earlier content (``34981e0``), the signatures were made again from that content and ``make -t`` dated the stage outputs after them, so the stages up to detailed routing stand as built from the same inputs.
+
+Fill in account (``37f2279``). Each ECO round extracts its input twice: as delivered, and as a copy with the fill trial's fill at 1.0 um tied to ground (``flow/scripts/fill_copy.sh``: the GDS streamed from the round's DEF, the six metal layers filled by six processes side by side, 57 s on ``route.odb``, then ``scripts/fill_db.tcl``); the repair reads the filled copy's extraction, and the round's result is timed both ways (``*_extracted_*`` and ``*_filled_*`` figures). On ``route.odb``: -0.677 ns as delivered, -0.983 ns with fill (hold -0.061 and -0.055 ns at fast). Revision A's stage-6 repair aims 0.25 ns above the 0.6 ns reserve. Revision B's rounds repair under 0.15 ns (0.10 before) and its extra rounds run until both views meet.
+
+First round with the fill in account (``37f2279``, kept for comparison, then run again): 195 new cells; as delivered +0.155 ns, hold +0.029 ns; with fill -0.008 ns, hold +0.039 ns. Stage 6 (``scripts/stage6_slack.tcl`` on ``eco1.odb`` and on its filled copy): 0.714, 0.515, 0.762, 0.961 ns as delivered, 0.592, 0.436, 0.711, 0.922 ns with fill. Slot 1's worst stage-6 path ran through a line of five buffers of one load each within 10 um (two added by the round, three by earlier stages) and one of three (two and one), 0.8 ns together: each repair stage removes only the delay lines that its own repair strung, so a line that grows by one or two buffers a stage stays.
+
+Old delay lines (``34981e0``, ``0e72e46``, ``3c9b793``). Revision A's first ECO round now takes out lines of repair buffers (named ``rebuffer`` or ``place``) of two within 15 um or three or more within 60 um, whatever their age, where the line's driver, buffers and loads lie within 40 um (``flow/scripts/old_delay_lines.tcl``). ``remove_buffers`` on routed nets stopped the incremental global route (``GRT-0703``), so each line's loads are moved onto its input net and its buffers deleted. Without the 40 um bound, a line in front of a long wire went and the worst path read -2.1 ns on ``route.odb``; with it, 14 buffers go there and WNS stays -0.309 ns.
+
+First round with the old lines out (``0e72e46``): 14 old buffers out, 183 new cells; as delivered +0.125 ns, hold +0.031 ns; with fill -0.017 ns, hold +0.040 ns. Stage 6: 0.766, 0.579, 0.792, 0.953 ns as delivered, 0.674, 0.492, 0.744, 0.905 ns with fill (0.05 to 0.08 ns more in slots 0 to 2 than without the removal). Slot 1's worst path with fill (+0.492 ns) now runs 27 gates from ``u_bit_timing.select_high`` into an unnamed decoder control register, through four single repair buffers of one load and 6 to 13 fF each (0.66 ns). The second round then stopped in its repair on the removal's edits (``EST-0104``, inconsistent parasitics), which the first had not met; from ``3c9b793`` only the first round removes old lines.
+
+Single buffers, tried and not taken. Removing also every single repair buffer of one load under 1.0 ns of setup slack within the same 40 um bound took 124 buffers out of ``route.odb`` and moved stage 6 on the placement estimate from 0.678, 0.531, 0.963, 0.828 ns to 0.720, 0.616, 0.932, 0.886 ns (WNS unchanged at -0.309 ns): 0.04 to 0.09 ns in three slots and 0.03 ns lost in slot 2. It was not put in the flow, since the rounds' repair adds such buffers again and the gain did not pay for running round 1 again in this session.
+
+Rounds 2 and 3 of ``m1`` (``3c9b793``): round 2, 67 new cells, +0.257 ns as delivered and +0.118 ns with fill, hold +0.046 and +0.061 ns; stage 6 0.757, 0.355, 0.892, 0.797 ns as delivered and 0.635, 0.239, 0.828, 0.747 ns with fill. Round 3 (``final``), 43 new cells: +0.287 ns as delivered, +0.182 ns with fill, hold +0.043 and +0.056 ns at fast (+0.131 and +0.138 ns at slow); stage 6 0.704, 0.292, 0.895, 0.801 ns as delivered (slot 1 FAIL against the 0.6 ns reserve) and 0.583, 0.182, 0.836, 0.759 ns with fill. Each round's stage-6 repair read slot 1 near 0.59 ns on its own view (tightened WNS -0.428 and -0.411 ns against 1.0 ns), and the new routes took 0.3 ns of it back: slot 1's worst path runs from ``u_bit_timing.select_high`` through ``_33831_``, a ``sg13g2_nand3_1`` (the kit's only NAND3 size) at x = 432 um that drives 46 fF over 250 um to ``place12724`` at x = 679 um (0.585 ns, output slew 0.645 ns, under the slew limit, so the design repair leaves it), then 0.34 ns in that ``buf_2`` and about 0.8 ns in five single repair buffers of one load. Slot 1's loop is spread over 450 um of the west arm. ``make fill-cases`` on this build: every bad input failed, the two new ones included (``fill_copy: FAIL, FILL_SPACING_UM is not set``; ``fill: FAIL, FILL_LAYERS 'Metal9' is not a list ...``).
