@@ -15,6 +15,22 @@ sbd,setup_slack_ns,0.14597
 sbd,synth_cells,36259
 sbd,timed_endpoints,21752
 sbd,wire_length_um,2.47306e+06
+sbd_150,bench_trigger_latency,11
+sbd_150,bench_trigger_latency_spread,0
+sbd_150,bench_words_per_cycle,1
+sbd_150,cell_area_um2,648741
+sbd_150,core_area_um2,2.6307e+06
+sbd_150,die_area_um2,2.7848e+06
+sbd_150,excepted_endpoints,5002
+sbd_150,exceptions,20
+sbd_150,hold_slack_ns,0.043334
+sbd_150,max_delays_ns,66.666
+sbd_150,period_ns,6.666
+sbd_150,power_mw,35.5694
+sbd_150,setup_slack_ns,0.28732
+sbd_150,synth_cells,38479
+sbd_150,timed_endpoints,22073
+sbd_150,wire_length_um,2.71224e+06
 sbd_eco,bench_trigger_latency,11
 sbd_eco,bench_trigger_latency_spread,0
 sbd_eco,bench_words_per_cycle,1
