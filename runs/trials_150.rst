@@ -190,3 +190,15 @@ First round with the old lines out (``0e72e46``): 14 old buffers out, 183 new ce
 Single buffers, tried and not taken. Removing also every single repair buffer of one load under 1.0 ns of setup slack within the same 40 um bound took 124 buffers out of ``route.odb`` and moved stage 6 on the placement estimate from 0.678, 0.531, 0.963, 0.828 ns to 0.720, 0.616, 0.932, 0.886 ns (WNS unchanged at -0.309 ns): 0.04 to 0.09 ns in three slots and 0.03 ns lost in slot 2. It was not put in the flow, since the rounds' repair adds such buffers again and the gain did not pay for running round 1 again in this session.
 
 Rounds 2 and 3 of ``m1`` (``3c9b793``): round 2, 67 new cells, +0.257 ns as delivered and +0.118 ns with fill, hold +0.046 and +0.061 ns; stage 6 0.757, 0.355, 0.892, 0.797 ns as delivered and 0.635, 0.239, 0.828, 0.747 ns with fill. Round 3 (``final``), 43 new cells: +0.287 ns as delivered, +0.182 ns with fill, hold +0.043 and +0.056 ns at fast (+0.131 and +0.138 ns at slow); stage 6 0.704, 0.292, 0.895, 0.801 ns as delivered (slot 1 FAIL against the 0.6 ns reserve) and 0.583, 0.182, 0.836, 0.759 ns with fill. Each round's stage-6 repair read slot 1 near 0.59 ns on its own view (tightened WNS -0.428 and -0.411 ns against 1.0 ns), and the new routes took 0.3 ns of it back: slot 1's worst path runs from ``u_bit_timing.select_high`` through ``_33831_``, a ``sg13g2_nand3_1`` (the kit's only NAND3 size) at x = 432 um that drives 46 fF over 250 um to ``place12724`` at x = 679 um (0.585 ns, output slew 0.645 ns, under the slew limit, so the design repair leaves it), then 0.34 ns in that ``buf_2`` and about 0.8 ns in five single repair buffers of one load. Slot 1's loop is spread over 450 um of the west arm. ``make fill-cases`` on this build: every bad input failed, the two new ones included (``fill_copy: FAIL, FILL_SPACING_UM is not set``; ``fill: FAIL, FILL_LAYERS 'Metal9' is not a list ...``).
+
+Revision A of ``m1``: sign-off runs and own checks
+--------------------------------------------------
+
+``signoff run signoff/sbd_150.toml --release -j 3`` on ``m1``'s revision A: 30 of 31 checks passed, ``record`` failed (``runs/signoff.csv has no row for sbd_150``); setup +0.287 ns at slow (slot 3's ``pending`` into slot 2's ``port_a_data[10]``), +1.497 ns at typical, +1.965 ns at fast; hold +0.131, +0.088, +0.043 ns; IR 0.267% on VDD and 0.142% on VSS at 35.57 mW; 30,439 cells by the ``size`` count. ``signoff run signoff/sbd_150.toml --record -j 3`` then gave ``SIGNOFF PASS sbd_150: 30 passed`` and the grade's rows of ``runs/signoff.csv``.
+
+Own checks on the same database (one at a time, 2 threads): ``tb/reset_x.sh`` PASS (and its broken copy caught), ``scripts/scan_shift.sh`` PASS, ``scripts/sram_inputs.tcl`` PASS (8 macros); ``scripts/check_floorplan.tcl`` on ``scan.odb`` FAIL, 1 of 646: utilization 55.65% is not within 2 points of 53% (the floorplan stage's count is 54.30%, and it needs a die 1,192 um high where the grade keeps 1,180 um); ``scripts/clock_report.tcl`` with the final extraction FAIL: ``clk`` at slow 1.661 to 2.062 ns, mean 1.868 ns, skew 401 ps against 300 ps (fast 0.735 to 0.873 ns, 138 ps; ``ring_clk`` 248 and 72 ps; SRAM leads within the window; leaves and free places pass); the same report on ``route.odb`` with its extraction reads 402 ps, so the routed tree, not the ECO, sets it (the tree stage measured 226 ps on placement parasitics); ``scripts/stage6_slack.tcl`` FAIL (slot 1, 0.292 ns); ``FILL_SPACING_UM=1.0 scripts/fill_trial.sh a``: the command's timing group PASS on the filled copy (setup +0.182 ns, hold +0.056 ns), stage 6 with fill FAIL (0.583, 0.182, 0.836, 0.759 ns).
+
+Revision B of ``m1``
+--------------------
+
+``make eco-b`` on ``m1``'s revision A (12 threads): 264 patch cells, 32 new flops on 32 leaves (worst 29.8 um from a leaf's sinks), 164 removed; the flow's count after the patch 332 added, 1 resized, 0 moved, 67 in hand. Stage 6 after the patch on the route's estimate -0.079, -0.220, 0.332, -0.024 ns. The flow's extraction, as delivered and with the chip's fill: -0.338 and -0.441 ns after the patch; -0.059 and -0.148 ns after round 1 (12 new cells; its repair read +0.128 ns); +0.008 and -0.046 ns after round 2, hold +0.040 ns; -0.074 and -0.157 ns after the first extra round; -0.025 and -0.081 ns after the second (6 new cells), hold +0.044 and +0.059 ns, kept as final by the rule. In round 2 and the first extra round the design repair stopped as it began (``RSZ-3006 Failed to insert buffer before loads for net net24296``) and so did the setup repair (``RSZ-0074 Failed to build tree from global routes for pin 'place11443/X' and net 'net11442' ... found route to 1 pins, expected 4``), so those rounds added no cell and only routed again; the second extra round's setup repair ran and added 6 cells. ``scripts/check_frozen_b.tcl`` PASS; ``scripts/stage6_slack.tcl`` with ``CHECK_REVISION=b``: slot 1 -0.025 ns FAIL.
