@@ -4,34 +4,49 @@
 
 ![Final layout by slot](runs/layout_slots.png)
 
-The picture is the final database of revision A of release 1.3 (`make pictures` on the `make signoff` build of `93b94c0`, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface. `runs/layout_b.png` shows revision B with its patch cells marked, and `runs/congestion.png` the free tracks per layer after global route.
+The picture is the final database of revision A of the 150 MHz grade, build `m1` (`make pictures` at `3c9b793`, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface; `runs/congestion.png` shows the free tracks per layer after global route of the same build, and `runs/worst_paths.rst` its worst paths. `runs/layout_b.png` and `runs/worst_paths_b.rst` are still release 1.3's revision B.
 
 ## Status
 
 The main line builds the 150 MHz grade (`clk` at 6.666 ns, every other target as in the 137.5 MHz grade, limits in `signoff/sbd_150.limits.toml`, configurations `signoff/sbd_150.toml` for revision A and `signoff/sbd_150_eco.toml` for revision B). The 137.5 MHz grade is release 1.3, built by the commit of tag `release-1.3` (`39c9539`, design and flow files of `93b94c0`); its figures follow under "Release 1.3: the 137.5 MHz grade".
 
-The 150 MHz grade is not signed off and release 2.0 is not made. No `make signoff` of the grade has ended, and neither revision has a `--release` run. What stands (figures from the runs named; build folders are not committed):
+The 150 MHz grade is not signed off as a release and release 2.0 is not made. Revision A of build `m1` passes `signoff run signoff/sbd_150.toml --release` (`SIGNOFF PASS sbd_150: 31 passed`), but it misses three of the project's own bounds (stage 6's reserve in slot 1, `clk` skew at slow, the floorplan check's utilization) and is not frozen, since revision B misses setup on it (`SIGNOFF OPEN sbd_150_eco`, `slack` listed in `signoff/pending`). The figures below are from build `m1`: `make gds` from an empty build folder of `3775791` (12 threads) through detailed routing, then the ECO rounds of `3c9b793` from that routed database, then `make eco-b` (runs/trials_150.rst, build `m1`, with the one re-dating of unchanged stages that it records). No `make signoff` of one commit has run end to end on the grade.
+
+| Target (specification) | Revision A (`m1`) | Revision B (`m1`) | Run |
+|---|---|---|---|
+| Main clock 150 MHz at slow, with OCV and 0.22 ns uncertainty | setup +0.287 ns at slow, +1.497 ns at typical, +1.965 ns at fast; met | -0.025 ns at slow (1 of 9,621 endpoints, slot 1's stage 6; round 2 of the ECO had read +0.008 ns), +1.495 ns at typical, +1.970 ns at fast; missed | A: `signoff run signoff/sbd_150.toml --release`; B: `signoff run signoff/sbd_150_eco.toml --record` (`SIGNOFF OPEN sbd_150_eco: 30 passed; open: slack`) |
+| Hold at every corner | +0.131 ns at slow, +0.088 ns at typical, +0.043 ns at fast; met | +0.132, +0.084, +0.044 ns; met | same |
+| Timing with the chip's fill (the kit's fill at 1.0 um, tied to ground) | setup +0.182 ns, hold +0.056 ns: the command's timing group passes on the filled copy | setup -0.081 ns, hold +0.059 ns (slack FAIL on the filled copy) | `FILL_SPACING_UM=1.0 scripts/fill_trial.sh a` and `b` |
+| Stage 6: A keeps at least 0.6 ns, B meets setup | 0.704, 0.292, 0.895, 0.801 ns in slots 0 to 3 (slot 1 FAIL); with fill 0.583, 0.182, 0.836, 0.759 ns | 0.157, -0.025, 0.219, 0.145 ns (slot 1 FAIL); with fill 0.107, -0.081, 0.145, 0.129 ns | `scripts/stage6_slack.tcl` on each final database and its filled copy |
+| Revision B: at most 400 cells added or moved, at least 50 in hand | | the command's counts: 341 added, 23 resized, 18 moved (among the resized), 164 removed, and 21 antenna diodes: 385 cells touched against 400, 15 in hand (the grade asks for 50); `frozen` passes | `scripts/check_frozen_b.tcl`; the command's run (`frozen`) |
+| Trigger latency 11 cycles, one word per cycle | 11 cycles, spread 0; 1 word per cycle | 11 cycles, spread 0; 1 word per cycle | `signoff run` (`bench`, `goals`) |
+| Clock skew (300 ps `clk`, 400 ps `ring_clk`) and insertion | `clk` 1.661 to 2.062 ns, mean 1.868 ns at slow (release 1.3: 2.22 to 2.50 ns), skew 401 ps at slow (FAIL), 138 ps at fast; `ring_clk` 248 and 72 ps; SRAM leads within 0.8 +- 0.2 ns; no leaf over 6 sinks; 15 to 21 free places per slot on configuration leaves | `clk` 1.657 to 2.061 ns, mean 1.872 ns, skew 405 ps at slow (FAIL); slot 3 has 7 free places left on its configuration leaves where the check asks 8 (FAIL: the check's bound is revision A's) | `scripts/clock_report.tcl` with the final extraction; the routed tree before any ECO round reads the same (402 ps) |
+| Static IR within 3% per rail | 0.267% on VDD (3.21 mV), 0.142% on VSS (1.7 mV) at 35.57 mW | 0.267% (3.20 mV), 0.142% (1.7 mV) at 35.52 mW | `--release` run (`power`, `ir`) |
+| Routing, DRC, LVS, antennas, equivalence, gate-level bench | pass (DRC main rules in the `--release` run, all 862 in the record run) | pass | the command's runs |
+| Coverage 90% lines and branches; mutants 85% of 30 and 70% of 20 | 99.88% lines, 99.35% branches; 27 of 30 caught (2 proved equivalent, 1 set aside), 18 of 20 | 99.88%, 99.35%; 90% and 90% | the command's runs |
+| Starting utilization 53% | 54.30% at the floorplan stage's count, 55.65% on the placed design after scan replacement (FAIL, 2 points): the outline is release 1.3's by the grade's terms and the netlist is larger | | `build/flow/reports/floorplan.txt`; `scripts/check_floorplan.tcl` |
+| Scan shift, four-state reset, SRAM inputs | pass | pass (reset on the patched RTL) | `scripts/scan_shift.sh`, `tb/reset_x.sh`, `scripts/sram_inputs.tcl` |
+| Cells | 30,439 (size check; release 1.3: 28,615) | 25,305 by the same count of revision B's reference synthesis | the command's runs |
+| Timing models agree with flat timing | 736 arcs within 20 ps at slow, typical and fast | not made | `make views views-check` |
+
+Also standing (earlier runs):
 
 | Item | Figure | Run |
 |---|---|---|
 | Budget on release 1.3's databases at 6.666 ns | A -0.460 ns (trigger combine), B -0.523 ns (stage 6), with the 1.0 um fill -0.562 and -0.602 ns; A's stage 6 0.117, 0.121, 0.206, 0.089 ns | runs/budget_150.rst |
 | RTL changes, proved equal to release 1.3's units | decoder's sync permissions registered per next-state candidate; trigger position from registered marks; drain's space registered; writers work out both grant cases; each slot forms its own grant | `make grade-proofs` (PASS), `make grade-proofs-case` (FAIL as it must); runs/stage6_150.rst, runs/paths_150.rst |
-| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 0 failed` at `ec860e5` and at `179bcdc` (bench, coverage and mutants on `signoff/sbd_150.toml`, the flow to placement with the frozen netlist, which synthesis gave at the first attempt) | `.ci/run` |
-| Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision (at `b06996b` and again with the local grant) | `tb/run.sh`, `tb/run.sh --revision b` |
-| Cells at the grade's first synthesis | 30,377 (release 1.3: 28,617) at `b06996b` | runs/trials_150.rst |
-| Synthesis repeats | every netlist of the grade's RTL kept (six, CI's included) has digest `b3a1c807...` after `scripts/canonical_buffers.py`; `make synth` holds it | runs/trials_150.rst |
-| Placed timing, revision A (`r6`, `7d9e3dd`, 12 threads) | detailed placement WNS +0.551 ns, stage 6 0.675, 0.619, 0.634, 0.719 ns; after the tree +0.527 ns, hold +0.030 ns, stage 6 0.702, 0.680, 0.725, 0.708 ns | `make signoff` (stopped at global route); runs/trials_150.rst |
-| Clock trees at the tree stage (`r6`, spine tree) | `clk` insertion mean 1.940 ns at slow (release 1.3: 2.2 to 2.5 ns), skew 226 ps slow, 182 ps fast (300 ps); `ring_clk` 126 and 194 ps (400 ps); SRAM leads 0.712 to 0.897 ns; no leaf over 6 sinks; 12 to 45 free places per slot; PASS | `scripts/clock_report.tcl` on `post_cts.odb`, placement parasitics; runs/trials_150.rst |
-| Placed timing, revision B (`pb`, the patched RTL through the flow of `ec860e5`) | detailed placement WNS -0.058 ns (within 5% of the period), stage 6 0.007, -0.058, 0.480, 0.426 ns; after the tree -0.042 ns; global route congested | runs/trials_150.rst |
-| Routed trial `t3` of revision A (RTL of `b06996b`, release 1.3's tree, 6 threads) | setup +0.004 ns at slow, hold +0.032 ns; stage 6 0.513, 0.758, 0.773, 0.724 ns; 2 clock pins over the clock slew limit | `signoff run signoff/sbd_150.toml --only timing`; runs/trials_150.rst |
-| Revision B by `make eco-b` on `t3` | flow extraction +0.026 ns setup, +0.036 ns hold after two rounds; 330 added, 9 resized, 0 moved, 61 cells in hand by the flow's count | `make eco-b`; runs/trials_150.rst (the command's `frozen` count and timing not run) |
+| Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision | `tb/run.sh`, `tb/run.sh --revision b`; `bench` in the command's runs of `m1` |
+| Synthesis repeats | digest `b3a1c807...` after `scripts/canonical_buffers.py`, again in `m1` at the first attempt | `make synth` |
+| Placed timing (`m1`, as `r6`) | detailed placement WNS +0.551 ns, stage 6 0.675, 0.619, 0.634, 0.719 ns; after the tree +0.527 ns, hold +0.030 ns; revision B's RTL placed (`pb`): -0.058 ns | runs/trials_150.rst |
+| CI (`.ci/run`, fresh clone, empty `HOME`) | see the last line of this section | `.ci/run` |
 
 Open in the grade:
 
-- No build of the main line has ended: `r4`, `r5` and `r6` stopped at global routing, and the flow of `54c6822` has been run through detailed routing only, as trial `p6`. Slots 0 and 1 share the west arm's fence, and the buffers that timing-driven placement adds join no group, so the fence pushed them out and stretched slot 1's stage 6 (-2.97 ns at global placement). Bringing them in and placing again mended the loop (`621376f`, `7d9e3dd`: stage 6 0.68 to 0.73 ns after the tree), but the nets between the west arm and the rest then overflow the two corridors they share, the inner-corner gap and the west channel: 9,662 edges with an incremental pass (`r4`), 66 with a second timing-driven pass (`r5`), 20 with it routability-driven (`r6`). With global routing allowed to end with those 20, the router kept no routes for the stage's parasitics and `r6` stopped there (`EST-0005`); `54c6822` routes every net again after the antenna repair, and its trial `p6` reached global route with WNS +0.360 ns and stage 6 0.640, 0.360, 0.652, 0.616 ns, and detailed routing with 0 violations, WNS -0.309 ns (slot 3's grant round trip) and stage 6 0.678, 0.531, 0.963, 0.828 ns on the flow's extraction before any ECO round. After its three ECO rounds the sign-off command's timing group passes on it (`signoff run signoff/sbd_150.toml --only timing`: 8 of 8 groups, setup +0.158 ns, hold +0.050 ns, clocks PASS), and `scripts/stage6_slack.tcl` gives stage 6 0.697, 0.614, 0.742, 0.562 ns (slot 3 under the 0.6 ns reserve, FAIL). With the kit's fill at 1.0 um tied to ground it misses setup by 0.013 ns (`scripts/fill_trial.sh a`; stage 6 with fill 0.622, 0.501, 0.693, 0.604 ns). Revision B's patch first found no room on slot 2's configuration leaves, since the spine tree splits a configuration gate's sinks between the gate and a copy and the patch looked below one of them; it now takes both (`flow/scripts/revb_patch.tcl`). With that, `make eco-b` on `p6` read -0.427 ns after the patch, -0.194 ns after round 1, -0.027 ns after round 2 and -0.056 ns after the first extra round on the flow's extraction, hold +0.053 ns, with 335 cells added, 1 resized and 64 in hand by the flow's count: revision B does not close on this revision A, whose stage 6 (0.56 to 0.74 ns) is short of the ~1.0 ns planned. The routed trial before it, `r2` (`72594b1` with the spine tree, the placement before `621376f`): -0.323 ns after detailed routing and -0.275 ns after the first ECO round, slot 1's stage 6 the worst.
-- Revision A is not frozen, so revision B has no ECO on a grade database of the final RTL; its only ECO ran on `t3`.
-- Stage 6 of revision A keeps 0.6 to 0.7 ns after the tree in `r6`, where revision B's ECO needs about 1.0 ns.
-- Not run on the grade's final RTL: a routed database of either revision, the fill trial, the views, scan shift, reset, SRAM inputs, the clock report on a routed database and `--release` runs. `signoff/pending` is absent, since neither configuration has been run whole.
+- Revision B misses setup. Attempts: `t3` (older RTL, release 1.3's tree, no fill in account: +0.026 ns on the flow's extraction), `p6` (-0.027 ns after two rounds, -0.056 ns after an extra round), `m1` (rounds repair with the chip's fill in account, margin 0.15 ns: +0.008 ns and -0.046 ns with fill after two rounds, -0.025 and -0.081 ns after two extra rounds, which keep the last round). The limit is revision A's stage 6 in slot 1: the patch costs it 0.5 to 0.7 ns and slot 1 keeps 0.29 ns in `m1`. `signoff/pending` lists `sbd_150_eco:slack`.
+- Revision A's stage 6 in slot 1 (0.292 ns) is under the 0.6 ns reserve. The loop is spread over 450 um of the west arm; its worst path has a `sg13g2_nand3_1` driving 46 fF over 250 um (0.59 ns), which the design repair does not see (slew 0.645 ns, under the limit), and each ECO round's new routes took back about 0.3 ns of what its repair read. A placement of slot 1's loop that keeps it compact, or a repair of weak drivers on long stage-6 wires, is the next step.
+- `clk` skew at slow is 401 ps on the routed tree with its extraction, over the 300 ps bound (226 ps at the tree stage on placement parasitics): the ungated registers span 1.661 to 2.062 ns. The command's clock checks pass, and timing counts the real skew.
+- Utilization after placement is 55.65% against 53% +- 2 points: the grade's netlist is 6% larger than release 1.3's on release 1.3's outline.
+- Revision A is not frozen, since `make eco-b` does not close revision B on it, and revision B keeps 15 cells in hand, not 50. Revision B's views were not made.
 
 ## Release 1.3: the 137.5 MHz grade
 
@@ -148,7 +163,7 @@ The project's own checks, for what `signoff` does not measure:
 | `scripts/density.sh GDS` (`make density`, `make density-b`) | the kit's density rules on a revision's GDS; fails on both revisions, since the block carries no fill (runs/density.rst) |
 | `scripts/synth_digest.sh` with `make synth` | synthesis runs again, up to 4 attempts, until its netlist is revision A's frozen one (`flow/synth_netlist.sha256`); `make synth-case` must see a wrong digest fail |
 | `scripts/canonical_buffers.py NETLIST` (in `make synth`) | puts the buffers after the tie cells in one order; fails on a netlist with no tie cell or no such buffer |
-| `scripts/fill_trial.sh a\|b` (`make fill-trial`, `make fill-trial-b`) | the kit's fill over the block (`scripts/fill.py`), a database copy with the fill as a grounded net (`scripts/fill_db.tcl`), the command's timing group and stage 6 on it; `FILL_SPACING_UM` for a denser fill, `FILL_DRC=1` for the command's DRC with the density rules on the filled GDS; `make fill-cases` must see bad inputs fail |
+| `scripts/fill_trial.sh a\|b` (`make fill-trial`, `make fill-trial-b`) | the kit's fill over the block (`scripts/fill.py`), a database copy with the fill as a grounded net (`scripts/fill_db.tcl`), the command's timing group and stage 6 on it; `FILL_SPACING_UM` for a denser fill, `FILL_DRC=1` for the command's DRC with the density rules on the filled GDS; `make fill-cases` must see bad inputs fail, `flow/scripts/fill_copy.sh` (the ECO's fill copy) and `FILL_LAYERS` among them |
 | `scripts/layer_density.py GDS DEF` | each layer's density over the block's outline and over its bounding box |
 
 Each was seen to fail on a bad input kept under `tests/cases/` or named in its make target, except `scripts/density.sh`, which fails on both revisions' GDS as they are and on a missing GDS or deck.
@@ -163,7 +178,7 @@ Each was seen to fail on a bad input kept under `tests/cases/` or named in its m
 | `make cts` | clock trees and repair after them |
 | `make groute` | global route with repair on its parasitics, antenna diodes |
 | `make route` | detailed route, antenna repair, fill |
-| `make eco` | two rounds of the timing ECO on the routed design: repair on extraction, new guides for the changed nets, a new route on the kept guides |
+| `make eco` | two rounds of the timing ECO on the routed design: repair on the extraction of a copy with the chip's fill at 1.0 um tied to ground (`flow/scripts/fill_copy.sh`), new guides for the changed nets, a new route on the kept guides; the first round also takes out earlier stages' delay lines (`flow/scripts/old_delay_lines.tcl`); each round is timed without and with the fill |
 | `make final` | the third and last ECO round, which GDS and sign-off read |
 | `make gds` | GDS from the final database |
 | `make views` | hand-off views of revision A in `build/flow/views`: routed database, GDS, abstract LEF, a timing model per corner (slow, typical, fast), each written in a session of its own, netlist, SPEF per corner, a standalone SDC per mode, the pin order, and the sign-off run's timing and IR reports (needs that run in `build/signoff/full`) |
@@ -173,7 +188,7 @@ Each was seen to fail on a bad input kept under `tests/cases/` or named in its m
 | `make eco-b-count` | the same edits on revision A's synthesized netlist, before any layout, with the patch's cells per slot |
 | `make check-frozen-b` | revision B's macros, grid and cell count against revision A's database; `make check-frozen-b-case` must see a moved macro fail |
 | `make views-b`, `make views-check-b` | the same views and check for revision B, from `build/flow_b` and its sign-off run in `build/signoff/full_b` |
-| `make signoff` | everything above, revision B included, then `scripts/signoff.sh`: the full `signoff run` of each revision and the project's own checks on each (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | everything above, revision B included, then `scripts/signoff.sh`: the full `signoff run` of each revision and the project's own checks on each, the fill trial at 1.0 um included (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
 | `make fill-trial`, `make fill-trial-b` | timing of each revision with the kit's fill tied to ground (runs/density.rst) |
 | `make ci-flow` | the flow through global placement with its checks |
 | `make power-sources` | the static IR feed points in `signoff/sbd_power.toml` |
