@@ -42,42 +42,6 @@ trace add variable ::eco_setup_margin write {apply {{args} {
   set ::eco_setup_margin $::revb_setup_margin_ns
 }}}
 
-# Let a repair that stops on one net go on without it
-# In build m1's second round and both its extra rounds, the design repair stopped on one net (RSZ-3006, no buffer
-# could go before its loads) and the setup repair on another (RSZ-0074, a global route that reaches 1 of its 4
-# pins) as they began, so those rounds added no cell and only routed again. Each repair is now run again with the
-# net that it stopped on held dont_touch, up to 10 times, and the nets are released after it.
-foreach command {repair_design repair_timing} {
-  rename $command revb_$command
-  proc $command {args} [string map [list @COMMAND@ $command] {
-    set held {}
-    set message ""
-    for {set attempt 0} {$attempt < 10} {incr attempt} {
-      set output ""
-      if {![catch {tee -variable output [list revb_@COMMAND@ {*}$args]} message]} {
-        set message ""
-        break
-      }
-      # The error's text is in the log, not in the error, which gives only its code
-      if {![regexp {(RSZ-0074|RSZ-3006)} $message -> code] ||
-          !([regexp {\[ERROR RSZ-0074\][^\n]* and net '([^']+)'} $output -> net] ||
-            [regexp {\[ERROR RSZ-3006\][^\n]* for net (\S+)} $output -> net]) ||
-          [get_nets -quiet $net] eq "" || $net in $held} {
-        break
-      }
-      puts "revb: @COMMAND@ stopped on $net ($code), run again with the net held"
-      set_dont_touch [get_nets $net]
-      lappend held $net
-    }
-    foreach net $held {
-      unset_dont_touch [get_nets $net]
-    }
-    if {$message ne ""} {
-      error $message
-    }
-  }]
-}
-
 # Run revision A's ECO round on revision B's routed database
 # The round is started in a folder whose build/flow is revision B's build folder, so that it reads and writes
 # there with revision A's script unchanged.
