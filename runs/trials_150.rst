@@ -202,3 +202,5 @@ Revision B of ``m1``
 --------------------
 
 ``make eco-b`` on ``m1``'s revision A (12 threads): 264 patch cells, 32 new flops on 32 leaves (worst 29.8 um from a leaf's sinks), 164 removed; the flow's count after the patch 332 added, 1 resized, 0 moved, 67 in hand. Stage 6 after the patch on the route's estimate -0.079, -0.220, 0.332, -0.024 ns. The flow's extraction, as delivered and with the chip's fill: -0.338 and -0.441 ns after the patch; -0.059 and -0.148 ns after round 1 (12 new cells; its repair read +0.128 ns); +0.008 and -0.046 ns after round 2, hold +0.040 ns; -0.074 and -0.157 ns after the first extra round; -0.025 and -0.081 ns after the second (6 new cells), hold +0.044 and +0.059 ns, kept as final by the rule. In round 2 and the first extra round the design repair stopped as it began (``RSZ-3006 Failed to insert buffer before loads for net net24296``) and so did the setup repair (``RSZ-0074 Failed to build tree from global routes for pin 'place11443/X' and net 'net11442' ... found route to 1 pins, expected 4``), so those rounds added no cell and only routed again; the second extra round's setup repair ran and added 6 cells. ``scripts/check_frozen_b.tcl`` PASS; ``scripts/stage6_slack.tcl`` with ``CHECK_REVISION=b``: slot 1 -0.025 ns FAIL.
+
+A retry of revision B's stopped repairs, tried and taken out (``b6c5768``, reverted by ``482bc76``): each repair of revision B's rounds ran again with the net it stopped on held ``dont_touch``. ``make eco-b BUILD_B=build/flow_b2`` from ``m1``'s revision A repeated the patch and round 1 exactly (-0.059 ns, -0.148 ns with fill, 12 new cells); in round 2 the design repair went on after holding ``net24296``, but the setup repair and the stage-6 repair stopped again on ``net11442`` with it held (``RSZ-0074``: its global route reaches 1 of its 4 pins), and the repair added no cell. The run was stopped there. Why the incremental global route of that net, driven by ``place11443``, misses three of its pins after round 1 was not traced.

@@ -4,7 +4,7 @@
 
 ![Final layout by slot](runs/layout_slots.png)
 
-The picture is the final database of revision A of the 150 MHz grade, build `m1` (`make pictures` at `3c9b793`, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface; `runs/congestion.png` shows the free tracks per layer after global route of the same build, and `runs/worst_paths.rst` its worst paths. `runs/layout_b.png` and `runs/worst_paths_b.rst` are still release 1.3's revision B.
+The picture is the final database of revision A of the 150 MHz grade, build `m1` (`make pictures` at `3c9b793`, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface; `runs/congestion.png` shows the free tracks per layer after global route of the same build, and `runs/worst_paths.rst` its worst paths. `runs/layout_b.png` and `runs/worst_paths_b.rst` show revision B of the same build, its patch cells marked (`make pictures-b path-excerpts-b`).
 
 ## Status
 
