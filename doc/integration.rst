@@ -135,7 +135,7 @@ The ``sg13g2_buf_4`` that drives each clock pin in that run is a large part of t
 
 Revision B keeps revision A's clock tree. On its final database of release 1.3 (``make eco-b`` within the same ``make signoff``) the clock report gives ``clk`` 2.219 to 2.504 ns with a mean of 2.330 ns at slow and 0.933 to 1.078 ns with a mean of 0.991 ns at fast, and ``ring_clk`` 2.087 to 2.278 ns (mean 2.162 ns) and 0.880 to 0.950 ns (mean 0.907 ns). Its views carry 2.033, 1.299 and 0.895 ns for ``clk`` and 1.792, 1.159 and 0.814 ns for ``ring_clk`` at slow, typical and fast, within 4 ps of revision A's, and its 736 compared arcs agree with flat timing within 0.4 ps.
 
-The 150 MHz grade (main line, not released) has a tree of its own. ``scripts/clock_report.tcl`` on revision A's final database of build ``m1`` (``make gds`` of ``3c9b793``) with its slow and fast extractions gives ``clk`` 1.661 to 2.062 ns with a mean of 1.868 ns at slow and 0.735 to 0.873 ns with a mean of 0.814 ns at fast, and ``ring_clk`` 1.263 to 1.510 ns (mean 1.357 ns) and 0.573 to 0.646 ns (mean 0.603 ns); the sign-off run of that database gives mean ``clk`` arrivals of 1.868, 1.197 and 0.815 ns at slow, typical and fast. The grade's ``clk`` skew at slow, 401 ps, is over the project's 300 ps bound (README, open items). The grade's views were not made.
+The 150 MHz grade (main line, not released) has a tree of its own. ``scripts/clock_report.tcl`` on revision A's final database of build ``m1`` (``make gds`` of ``3c9b793``) with its slow and fast extractions gives ``clk`` 1.661 to 2.062 ns with a mean of 1.868 ns at slow and 0.735 to 0.873 ns with a mean of 0.814 ns at fast, and ``ring_clk`` 1.263 to 1.510 ns (mean 1.357 ns) and 0.573 to 0.646 ns (mean 0.603 ns); the sign-off run of that database gives mean ``clk`` arrivals of 1.868, 1.197 and 0.815 ns at slow, typical and fast. The grade's ``clk`` skew at slow, 401 ps, is over the project's 300 ps bound (README, open items). ``make views`` of that database puts 1.710, 1.099 and 0.756 ns for ``clk`` and 1.299, 0.837 and 0.583 ns for ``ring_clk`` at slow, typical and fast in the grade's timing models, which agree with flat timing within 20 ps on all 736 compared arcs.
 
 Budgets
 ~~~~~~~

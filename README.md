@@ -10,7 +10,7 @@ The picture is the final database of revision A of the 150 MHz grade, build `m1`
 
 The main line builds the 150 MHz grade (`clk` at 6.666 ns, every other target as in the 137.5 MHz grade, limits in `signoff/sbd_150.limits.toml`, configurations `signoff/sbd_150.toml` for revision A and `signoff/sbd_150_eco.toml` for revision B). The 137.5 MHz grade is release 1.3, built by the commit of tag `release-1.3` (`39c9539`, design and flow files of `93b94c0`); its figures follow under "Release 1.3: the 137.5 MHz grade".
 
-The 150 MHz grade is not signed off as a release and release 2.0 is not made. Revision A of build `m1` passes `signoff run signoff/sbd_150.toml --release` (`SIGNOFF PASS sbd_150: 31 passed`), but it misses three of the project's own bounds (stage 6's reserve in slot 1, `clk` skew at slow, the floorplan check's utilization) and is not frozen, since revision B misses setup on it (`SIGNOFF OPEN sbd_150_eco`, `slack` listed in `signoff/pending`). The figures below are from build `m1`: `make gds` from an empty build folder of `3775791` (12 threads) through detailed routing, then the ECO rounds of `3c9b793` from that routed database, then `make eco-b` (runs/trials_150.rst, build `m1`, with the one re-dating of unchanged stages that it records). No `make signoff` of one commit has run end to end on the grade.
+The 150 MHz grade is not signed off as a release and release 2.0 is not made. Revision A of build `m1` passes `signoff run signoff/sbd_150.toml --release` (`SIGNOFF PASS sbd_150: 31 passed`), but it misses three of the project's own bounds (stage 6's reserve in slot 1, `clk` skew at slow, the floorplan check's utilization) and is not frozen, since revision B misses setup on it: `signoff run signoff/sbd_150_eco.toml --record` gave `SIGNOFF OPEN sbd_150_eco: 30 passed; open: slack` (`slack` listed in `signoff/pending`), and `--release` `SIGNOFF FAIL sbd_150_eco: 31 passed; failed: slack`. The figures below are from build `m1`: `make gds` from an empty build folder of `3775791` (12 threads) through detailed routing, then the ECO rounds of `3c9b793` from that routed database, then `make eco-b` (runs/trials_150.rst, build `m1`, with the one re-dating of unchanged stages that it records). No `make signoff` of one commit has run end to end on the grade.
 
 | Target (specification) | Revision A (`m1`) | Revision B (`m1`) | Run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ The 150 MHz grade is not signed off as a release and release 2.0 is not made. Re
 | Starting utilization 53% | 54.30% at the floorplan stage's count, 55.65% on the placed design after scan replacement (FAIL, 2 points): the outline is release 1.3's by the grade's terms and the netlist is larger | | `build/flow/reports/floorplan.txt`; `scripts/check_floorplan.tcl` |
 | Scan shift, four-state reset, SRAM inputs | pass | pass (reset on the patched RTL) | `scripts/scan_shift.sh`, `tb/reset_x.sh`, `scripts/sram_inputs.tcl` |
 | Cells | 30,439 (size check; release 1.3: 28,615) | 25,305 by the same count of revision B's reference synthesis | the command's runs |
-| Timing models agree with flat timing | 736 arcs within 20 ps at slow, typical and fast | not made | `make views views-check` |
+| Timing models agree with flat timing | 736 arcs within 20 ps at slow, typical and fast | 736 arcs within 20 ps at every corner | `make views views-check`, `make views-b views-check-b` on `m1` (revision B's from its record run) |
 
 Also standing (earlier runs):
 
@@ -38,7 +38,7 @@ Also standing (earlier runs):
 | Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision | `tb/run.sh`, `tb/run.sh --revision b`; `bench` in the command's runs of `m1` |
 | Synthesis repeats | digest `b3a1c807...` after `scripts/canonical_buffers.py`, again in `m1` at the first attempt | `make synth` |
 | Placed timing (`m1`, as `r6`) | detailed placement WNS +0.551 ns, stage 6 0.675, 0.619, 0.634, 0.719 ns; after the tree +0.527 ns, hold +0.030 ns; revision B's RTL placed (`pb`): -0.058 ns | runs/trials_150.rst |
-| CI (`.ci/run`, fresh clone, empty `HOME`) | see the last line of this section | `.ci/run` |
+| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 0 failed` at `86674b3` (bench, coverage and mutants on `signoff/sbd_150.toml`, the flow to placement, `--early`); later commits change `flow/scripts/revb_round.tcl` (back to its `3c9b793` content), which CI does not run, and documents | `.ci/run` |
 
 Open in the grade:
 
@@ -46,7 +46,7 @@ Open in the grade:
 - Revision A's stage 6 in slot 1 (0.292 ns) is under the 0.6 ns reserve. The loop is spread over 450 um of the west arm; its worst path has a `sg13g2_nand3_1` driving 46 fF over 250 um (0.59 ns), which the design repair does not see (slew 0.645 ns, under the limit), and each ECO round's new routes took back about 0.3 ns of what its repair read. A placement of slot 1's loop that keeps it compact, or a repair of weak drivers on long stage-6 wires, is the next step.
 - `clk` skew at slow is 401 ps on the routed tree with its extraction, over the 300 ps bound (226 ps at the tree stage on placement parasitics): the ungated registers span 1.661 to 2.062 ns. The command's clock checks pass, and timing counts the real skew.
 - Utilization after placement is 55.65% against 53% +- 2 points: the grade's netlist is 6% larger than release 1.3's on release 1.3's outline.
-- Revision A is not frozen, since `make eco-b` does not close revision B on it, and revision B keeps 15 cells in hand, not 50. Revision B's views were not made.
+- Revision A is not frozen, since `make eco-b` does not close revision B on it, and revision B keeps 15 cells in hand, not 50.
 
 ## Release 1.3: the 137.5 MHz grade
 
