@@ -522,3 +522,27 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      -
      - B at 1.0 um 0.004; at 0.42 um -0.048
      - ``density.rst`` (Trial fill)
+   * - 150 MHz grade, trial ``p6``: ``r6``'s build folder (``7d9e3dd``) continued with the global route of ``54c6822``, 12 threads
+     - ``8a2e1d0``, with ``eco/revision_b.patch`` for B
+     - final database of A (three ECO rounds, no fill in account), the command's timing group; ``make eco-b``
+     - A +0.158 (-0.309 routed); B -0.027 after round 2, -0.056 after an extra round (flow's extraction)
+     - 
+     - A +0.050; B +0.053
+     - 20 edges at global route
+     - 0 router violations
+     -
+     - B: 335 added, 1 resized by the flow's count
+     - A 0.562 (0.697, 0.614, 0.742, 0.562); with fill 0.501
+     - ``trials_150.rst`` (``p6``)
+   * - 150 MHz grade, build ``m1``: ``make gds`` of ``3775791`` from an empty build folder to detailed routing, ECO rounds of ``3c9b793`` (fill in account), ``make eco-b``, 12 threads
+     - ``8a2e1d0``, with ``eco/revision_b.patch`` for B
+     - final databases and GDS of both revisions, ``--record`` and ``--release`` of each, own checks, views
+     - A +0.287 (-0.677 routed on the ECO's extraction, +0.182 with fill); B -0.025 (-0.081 with fill)
+     - A 0; B -0.025
+     - A +0.043; B +0.044
+     - 20 edges at global route
+     - 0 (``SIGNOFF PASS sbd_150: 31 passed`` at ``--release``; B ``SIGNOFF FAIL sbd_150_eco: 31 passed; failed: slack``)
+     - A 648,741; B 653,157
+     - A 30,439; B: 341 added, 23 resized, 18 moved by the command's count (385 touched with 21 diodes)
+     - A 0.292 (0.704, 0.292, 0.895, 0.801), with fill 0.182; B -0.025 (0.157, -0.025, 0.219, 0.145)
+     - ``trials_150.rst`` (``m1``), README Status
