@@ -47,6 +47,9 @@ Open in the grade:
 - `clk` skew at slow is 401 ps on the routed tree with its extraction, over the 300 ps bound (226 ps at the tree stage on placement parasitics): the ungated registers span 1.661 to 2.062 ns. The command's clock checks pass, and timing counts the real skew.
 - Utilization after placement is 55.65% against 53% +- 2 points: the grade's netlist is 6% larger than release 1.3's on release 1.3's outline.
 - Revision A is not frozen, since `make eco-b` does not close revision B on it, and revision B keeps 15 cells in hand, not 50.
+- In `m1`'s revision B, round 2 and the first extra round repaired nothing: the design repair stopped on `net24296` (`RSZ-3006`) and the setup repair on `net11442`, whose incremental global route reaches 1 of its 4 pins (`RSZ-0074`); holding the net `dont_touch` and running the repair again did not get past it (tried and taken out, runs/trials_150.rst). The cause of that route was not traced.
+- A fill trial's stage-6 part fails with the checks above (A's slots 0 and 1 under 0.6 ns with fill; B's slot 1), while A's setup and hold with fill pass the command's timing group.
+- Not run on the grade: `make signoff` of one commit end to end from an empty folder (`m1`'s layout stages ran at `3775791` and its ECO at `3c9b793`, with equal layout-stage inputs), the kit's density rules on the filled GDS (`FILL_DRC=1`), and the grade's proofs of the mutant survivors (`make proofs`).
 
 ## Release 1.3: the 137.5 MHz grade
 
