@@ -169,7 +169,7 @@ $(VIEWS_DIR)/pin_order.csv: $(VIEWS_FROM)/final.odb scripts/pin_order.tcl
 
 # Revision B's sign-off holds its pin order to revision A's committed file, so make signoff writes it too
 ifneq ($(VIEWS_DIR),$(VIEWS_DIR_B))
-$(VIEWS_DIR_B)/pin_order.csv: $(VIEWS_FROM_B)/final.odb scripts/pin_order.tcl
+$(VIEWS_DIR_B)/pin_order.csv: $(VIEWS_FROM_B)/final.odb $(VIEWS_FROM_B)/best.done scripts/pin_order.tcl
 	@mkdir -p $(VIEWS_DIR_B)/work
 	PIN_DB=$(VIEWS_FROM_B)/final.odb PIN_OUT=$@ $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(VIEWS_DIR_B)/work/pin_order.log
 	test -s $@
@@ -355,7 +355,7 @@ REVB_SRC := $(BUILD_B)/src
 REVB_ENV := REVB_RTL=$(REVB_SRC)/rtl REVB_OUT=$(BUILD_B)
 .PHONY: eco-b gds-b eco-b-count
 
-eco-b: $(BUILD_B)/final.odb $(BUILD_B)/sbd.gds $(BUILD_B)/design.json $(BUILD_B)/synth_b.v
+eco-b: $(BUILD_B)/best.done $(BUILD_B)/sbd.gds $(BUILD_B)/design.json $(BUILD_B)/synth_b.v
 gds-b: $(BUILD_B)/sbd.gds
 
 # Revision B's stages rerun on their inputs' content as revision A's do; revision A's final signature stands for
@@ -368,6 +368,7 @@ $(eval $(call signature,revb_edits,flow/scripts/revb_edits.tcl,$(BUILD_B)/revb_s
 $(eval $(call signature,revb_patch,$(REVB_PATCH_SCRIPTS),$(BUILD_B)/revb_edits.sig,$(BUILD_B)))
 $(eval $(call signature,revb_round1,$(COMMON) $(ECO_SCRIPTS) flow/scripts/revb_round.tcl,$(BUILD_B)/revb_patch.sig,$(BUILD_B)))
 $(eval $(call signature,revb_final,$(COMMON) $(ECO_SCRIPTS) flow/scripts/revb_round.tcl,$(BUILD_B)/revb_round1.sig,$(BUILD_B)))
+$(eval $(call signature,revb_best,flow/scripts/revb_best_round.sh,$(BUILD_B)/revb_final.sig,$(BUILD_B)))
 
 $(REVB_SRC)/rtl/files.f: $(BUILD_B)/revb_src.sig
 	rm -rf $(REVB_SRC)
@@ -420,7 +421,8 @@ $(BUILD_B)/final.odb: $(BUILD_B)/revb_final.sig $(BUILD_B)/round1.odb
 # Run up to two more rounds while the last one ends with a setup or hold miss on its own extraction, without or
 # with the chip's fill
 # Each round routes every net again, and its extraction has read up to 0.157 ns worse than the repair's own
-# figure, so a round can end below zero after a repair that met its margin. The last round is kept as final.
+# figure, so a round can end below zero after a repair that met its margin. The last round is written as final,
+# and best.done then keeps the best round (below).
 define revb_extra_rounds
 	@for extra in 1 2 0; do \
 	  setup=$$(sed -n 's/^final_extracted_wns_ns //p' $(BUILD_B)/reports/final.txt); \
@@ -437,6 +439,8 @@ define revb_extra_rounds
 	  for file in final.odb final.def final.v final_slow.spef final_fast.spef final_fill_slow.spef final_fill_fast.spef \
 	      final_fill_spef.md5 reports/final.txt; do \
 	    mv $(BUILD_B)/$$file $(BUILD_B)/$$(echo $$file | sed "s/final/extra$$extra/") || exit 1; done; \
+	  for file in reports/final_drc.rpt reports/final_antennas.rpt reports/final_violators.txt; do \
+	    if [ -e $(BUILD_B)/$$file ]; then mv $(BUILD_B)/$$file $(BUILD_B)/$$(echo $$file | sed "s/final/extra$$extra/"); fi; done; \
 	  rm -rf $(REVB_ROUND) && mkdir -p $(REVB_ROUND)/build && \
 	  ln -s $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/scripts $(REVB_ROUND)/ && ln -s $(abspath $(BUILD_B)) $(REVB_ROUND)/build/flow && \
 	  (cd $(REVB_ROUND) && ECO_IN=extra$$extra ECO_OUT=final $(OPENROAD) flow/scripts/revb_round.tcl 2>&1 \
@@ -444,6 +448,12 @@ define revb_extra_rounds
 	  test -s $(BUILD_B)/final.odb && test -s $(BUILD_B)/reports/final.txt || { echo "revb: FAIL, extra round $$extra"; exit 1; }; \
 	done
 endef
+
+# Keep the best of the last round and the extra rounds' inputs as final (flow/scripts/revb_best_round.sh)
+# The script touches the files it moves to final.*, and best.done is written after them.
+$(BUILD_B)/best.done: $(BUILD_B)/revb_best.sig $(BUILD_B)/final.odb
+	flow/scripts/revb_best_round.sh $(BUILD_B) 2>&1 | tee $(BUILD_B)/logs/revb_best.log
+	touch $@
 
 # Apply the extra rounds' rule to a finished revision B
 .PHONY: eco-b-extra
@@ -456,7 +466,7 @@ $(BUILD_B)/design.json: design.json $(REVB_SRC)/rtl/files.f
 	  d["bench"]["plusargs"] = [p + " +revision=b" for p in d["bench"]["plusargs"]]; \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(REVB_SRC) $@
 
-$(BUILD_B)/sbd.gds: $(BUILD_B)/final.odb
+$(BUILD_B)/sbd.gds: $(BUILD_B)/final.odb $(BUILD_B)/best.done
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(BUILD_B)/klayout.lyt --reference-dir $(BUILD_B) --map-files $(PLATFORM_DIR)/sg13g2.map \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -485,7 +495,7 @@ fill-trial-b: $(BUILD_B)/sbd.gds
 
 # Revision B's own frozen checks: macros' places, the grid's wires and the 400-cell limit
 .PHONY: check-frozen-b check-frozen-b-case
-check-frozen-b: $(BUILD_B)/final.odb
+check-frozen-b: $(BUILD_B)/final.odb $(BUILD_B)/best.done
 	CHECK_START=$(REVA)/final.odb CHECK_DB=$(BUILD_B)/final.odb $(OPENROAD) scripts/check_frozen_b.tcl
 
 # The check must fail on a revision B whose macro has moved
