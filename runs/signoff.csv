@@ -34,19 +34,19 @@ sbd_150,wire_length_um,2.71224e+06
 sbd_150_eco,bench_trigger_latency,11
 sbd_150_eco,bench_trigger_latency_spread,0
 sbd_150_eco,bench_words_per_cycle,1
-sbd_150_eco,cell_area_um2,653157
+sbd_150_eco,cell_area_um2,653081
 sbd_150_eco,core_area_um2,2.6307e+06
 sbd_150_eco,die_area_um2,2.7848e+06
 sbd_150_eco,excepted_endpoints,5194
 sbd_150_eco,exceptions,20
-sbd_150_eco,hold_slack_ns,0.043511
+sbd_150_eco,hold_slack_ns,0.040131
 sbd_150_eco,max_delays_ns,66.666
 sbd_150_eco,period_ns,6.666
-sbd_150_eco,power_mw,35.5247
-sbd_150_eco,setup_slack_ns,-0.024541
+sbd_150_eco,power_mw,35.5204
+sbd_150_eco,setup_slack_ns,0.008461
 sbd_150_eco,synth_cells,25307
 sbd_150_eco,timed_endpoints,22265
-sbd_150_eco,wire_length_um,2.75393e+06
+sbd_150_eco,wire_length_um,2.7532e+06
 sbd_eco,bench_trigger_latency,11
 sbd_eco,bench_trigger_latency_spread,0
 sbd_eco,bench_words_per_cycle,1
