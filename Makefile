@@ -455,6 +455,11 @@ $(BUILD_B)/best.done: $(BUILD_B)/revb_best.sig $(BUILD_B)/final.odb
 	flow/scripts/revb_best_round.sh $(BUILD_B) 2>&1 | tee $(BUILD_B)/logs/revb_best.log
 	touch $@
 
+# Bad inputs of the best-round step must fail, and its good case must keep the best round
+.PHONY: eco-b-best-case
+eco-b-best-case:
+	tests/cases/revb_best_cases.sh
+
 # Apply the extra rounds' rule to a finished revision B
 .PHONY: eco-b-extra
 eco-b-extra:

@@ -186,7 +186,7 @@ Each was seen to fail on a bad input kept under `tests/cases/` or named in its m
 | `make gds` | GDS from the final database |
 | `make views` | hand-off views of revision A in `build/flow/views`: routed database, GDS, abstract LEF, a timing model per corner (slow, typical, fast), each written in a session of its own, netlist, SPEF per corner, a standalone SDC per mode, the pin order, and the sign-off run's timing and IR reports (needs that run in `build/signoff/full`) |
 | `make views-check` | each corner's timing model against flat timing of the same database and extraction, 20 ps per arc; `make views-check-case` must see a short arc fail |
-| `make eco-b` | revision B in `build/flow_b`: the patch applied to a copy of the RTL, revision B's boundary module and the jump-width write decode mapped per slot, inserted in place of revision A's module in its final database, placed by its nets' centres, routed, then two rounds of revision A's timing ECO with stage 6 held to setup, and up to two more while the last ends with a setup or hold miss; GDS |
+| `make eco-b` | revision B in `build/flow_b`: the patch applied to a copy of the RTL, revision B's boundary module and the jump-width write decode mapped per slot, inserted in place of revision A's module in its final database, placed by its nets' centres, routed, then two rounds of revision A's timing ECO with stage 6 held to setup, and up to two more while the last ends with a setup or hold miss without or with the chip's fill; the best of those rounds is kept as final (`flow/scripts/revb_best_round.sh`: the highest worse-of-two-views setup figure with hold met; `make eco-b-best-case` must see its bad inputs fail); GDS |
 | `make eco-b-extra` | the extra rounds' rule alone, on a finished revision B |
 | `make eco-b-count` | the same edits on revision A's synthesized netlist, before any layout, with the patch's cells per slot |
 | `make check-frozen-b` | revision B's macros, grid and cell count against revision A's database; `make check-frozen-b-case` must see a moved macro fail |
