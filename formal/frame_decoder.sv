@@ -1,4 +1,6 @@
-// Frame decoder against mutant 25
+// Frame decoder against a mutant that may change one register only while the protocol is SPI or I2C
+// Mutant 25 (frame_decoder.sby): gap_return. With FREE_ALLOW (frame_decoder_allow.sby), mutant 23 of the
+// 150 MHz grade's draw: resync_allow[2], which the outputs gate with timed (protocol UART or CAN).
 
 module proof_body (
     input  wire        clk,
@@ -121,10 +123,21 @@ module proof_body (
     // the slot is enabled, and the proof of the ring segment spaces its writes beyond the enable's delay.
     assign inputs_allowed = !active || (protocol == protocol_before);
 
-    // Compare every register but gap_return, which may differ only while the protocol is SPI or I2C
-    wire gap_return_free = (original.protocol_copy == SPI) || (original.protocol_copy == I2C);
+    // The register that may differ only while the protocol is SPI or I2C
+    wire protocol_free = (original.protocol_copy == SPI) || (original.protocol_copy == I2C);
+`ifdef FREE_ALLOW
+    wire free_equal = original.resync_allow[2] == mutant.resync_allow[2];
+    wire kept_equal = (original.gap_return == mutant.gap_return)
+        && (original.hard_allow == mutant.hard_allow)
+        && (original.resync_allow[1:0] == mutant.resync_allow[1:0]);
+`else
+    wire free_equal = original.gap_return == mutant.gap_return;
+    wire kept_equal = 1'b1;
+`endif
 
-    wire others_equal = (original.state == mutant.state)
+    // Compare every other register
+    wire others_equal = kept_equal
+        && (original.state == mutant.state)
         && (original.remaining == mutant.remaining)
         && (original.fields == mutant.fields)
         && (original.part == mutant.part)
@@ -157,10 +170,10 @@ module proof_body (
         && (original.evt_word == mutant.evt_word)
         && (original.protocol_copy == protocol_before);
 
-    assign invariant = others_equal && ((original.gap_return == mutant.gap_return) || gap_return_free);
+    assign invariant = others_equal && (free_equal || protocol_free);
 
     // Start from power-up, with the reset asserted and both copies alike
-    assign start_allowed = others_equal && (original.gap_return == mutant.gap_return) && !rst_n;
+    assign start_allowed = others_equal && free_equal && !rst_n;
 
     assign goal = (hard_sync_ok_original == hard_sync_ok_mutant)
         && (resync_ok_original == resync_ok_mutant)

@@ -9,14 +9,18 @@ out=${PROOF_DIR:-build/proofs}
 proofs=(
     "record_writer formal/mutants/106.patch PASS"
     "frame_decoder formal/mutants/25.patch PASS"
+    "frame_decoder_allow formal/mutants/23.patch PASS"
     "ring_spacing - PASS"
     "match_reset formal/mutants/98.patch PASS"
 )
 
-# The bad case: an observable mutation that the record writer's proof must reject
+# The bad cases: an observable mutation that the record writer's proof must reject, one that the frame decoder's
+# proof with FREE_ALLOW must reject, and mutant 25 there, since that proof holds gap_return equal
 if [ "${1:-}" = "--case" ]; then
     proofs=(
         "record_writer tests/cases/mutant_observable.patch FAIL"
+        "frame_decoder_allow tests/cases/mutant_allow_timed.patch FAIL"
+        "frame_decoder_allow formal/mutants/25.patch FAIL"
     )
 fi
 
@@ -38,7 +42,7 @@ for entry in "${proofs[@]}"; do
 
     # Stage the original RTL and the proof files
     cp rtl/*.v "$stage/rtl/"
-    cp formal/macros.v formal/proof_top.v formal/clock_gate_model.v formal/$name.sby formal/$name.sv "$stage/"
+    cp formal/macros.v formal/proof_top.v formal/clock_gate_model.v formal/*.sby formal/*.sv "$stage/"
 
     # Apply the mutation to a copy and rename its module
     if [ "$patch" != - ]; then

@@ -209,3 +209,10 @@ Release 1.3
 
 The release 1.3 build (``make signoff`` of ``93b94c0``) drew the same mutants for revision A as the third build. In the full runs of revision A, that of the release 1.3 build's ``scripts/signoff.sh`` and that of the third build, the command proved mutant 26 (``gap_return`` stuck at 1, ``rtl/sbd_frame_decoder.v`` line 570) equivalent and gave 30 of 30 in ``all``; in the ``--release`` run of revision A of the release 1.3 build, made at 4 cores while revision B's ECO ran on the same machine, 26 survived and ``all`` was 29 of 30 (``build/signoff/release_a/mutants/mutants.csv``). Both pass the bar of 85%. ``control`` was 18 of 20 in both, with survivors 99 and 108 as above. Revision B's release run: 29 of 30 in ``all`` (survivor 26, with 15 and 16 set aside by the command's rule and redrawn) and 18 of 20 in ``control`` (survivors 99 and 107).
 
+
+The 150 MHz grade
+-----------------
+
+The grade's RTL gives the command another draw. In every full, record and release run of build ``m1`` (revision A: ``build/signoff/full``, ``release_a``; revision B: ``full_b``, ``release_b``, ``rec_b_best``) ``all`` is 27 of 30 (9 and 22 proved equivalent by the command, 15 set aside) with survivors 16, 23 and 26, and ``control`` 18 of 20 (96 proved equivalent) with survivors 99 and 107 in revision A, 99 and 108 in revision B. 16 is the pattern-memory gate's ``test_mode`` (argued above), 26 is ``gap_return`` (the proof of 25), 99 is ``s8_event_valid`` never reset (the proof of 98), and 107 and 108 are the record writer's ``second_valid`` (the proof of 106); each of those patches still applies to the grade's RTL and ``make proofs`` passes on it.
+
+Mutant 23 is new with the grade: bit 5 of ``allow_event_bit[pick]`` stuck at 0 where ``allow_bit`` selects it (``rtl/sbd_frame_decoder.v`` line 698, slot 3). That candidate is taken only with ``timed`` low (SPI or I2C), and bit 5 lands in ``resync_allow[2]``, which the outputs gate with ``timed`` on the next tick; the protocol changes only in a tick with ``active`` low, where ``allow_next`` takes ``allow_idle``. ``frame_decoder_allow`` (``formal/frame_decoder_allow.sby``: the frame decoder's harness with ``FREE_ALLOW``, ``formal/mutants/23.patch``) proves it under the same condition on the protocol as the proof of 25: every register of the two copies agrees, ``gap_return``, ``hard_allow`` and ``resync_allow[1:0]`` included, but ``resync_allow[2]``, which may differ only while ``protocol_copy`` is SPI or I2C, and every output agrees. ``make proofs PROOF_DIR=/var/cache/sbd-150/proofs2``: PASS by k-induction in 9 s (106, 25, 98 and the ring spacing PASS as before). ``make proofs-case`` must see two new cases fail, and does: the same harness on bit 5 of ``allow_after[pick]`` stuck at 0 (``tests/cases/mutant_allow_timed.patch``, which changes ``resync_ok`` under CAN) fails the goal at step 4 of the base case, and on mutant 25 it fails the invariant at step 2, since that harness holds ``gap_return`` equal, which shows that ``FREE_ALLOW`` takes effect.

@@ -204,3 +204,14 @@ Revision B of ``m1``
 ``make eco-b`` on ``m1``'s revision A (12 threads): 264 patch cells, 32 new flops on 32 leaves (worst 29.8 um from a leaf's sinks), 164 removed; the flow's count after the patch 332 added, 1 resized, 0 moved, 67 in hand. Stage 6 after the patch on the route's estimate -0.079, -0.220, 0.332, -0.024 ns. The flow's extraction, as delivered and with the chip's fill: -0.338 and -0.441 ns after the patch; -0.059 and -0.148 ns after round 1 (12 new cells; its repair read +0.128 ns); +0.008 and -0.046 ns after round 2, hold +0.040 ns; -0.074 and -0.157 ns after the first extra round; -0.025 and -0.081 ns after the second (6 new cells), hold +0.044 and +0.059 ns, kept as final by the rule. In round 2 and the first extra round the design repair stopped as it began (``RSZ-3006 Failed to insert buffer before loads for net net24296``) and so did the setup repair (``RSZ-0074 Failed to build tree from global routes for pin 'place11443/X' and net 'net11442' ... found route to 1 pins, expected 4``), so those rounds added no cell and only routed again; the second extra round's setup repair ran and added 6 cells. ``scripts/check_frozen_b.tcl`` PASS; ``scripts/stage6_slack.tcl`` with ``CHECK_REVISION=b``: slot 1 -0.025 ns FAIL.
 
 A retry of revision B's stopped repairs, tried and taken out (``b6c5768``, reverted by ``482bc76``): each repair of revision B's rounds ran again with the net it stopped on held ``dont_touch``. ``make eco-b BUILD_B=build/flow_b2`` from ``m1``'s revision A repeated the patch and round 1 exactly (-0.059 ns, -0.148 ns with fill, 12 new cells); in round 2 the design repair went on after holding ``net24296``, but the setup repair and the stage-6 repair stopped again on ``net11442`` with it held (``RSZ-0074``: its global route reaches 1 of its 4 pins), and the repair added no cell. The run was stopped there. Why the incremental global route of that net, driven by ``place11443``, misses three of its pins after round 1 was not traced.
+
+Revision B of ``m1`` with the best round kept (``57ed287``)
+-----------------------------------------------------------
+
+The rule of the extra rounds kept the last round, although round 2 (``extra1.odb``, +0.008 ns as delivered and -0.046 ns with fill) was better than both extra rounds in both views: the first extra round added no cell and only routed again (-0.074 and -0.157 ns), and the second added 6 (-0.025 and -0.081 ns). ``flow/scripts/revb_best_round.sh`` (stage ``revb_best``, ``make eco-b``) now judges the last round and the extra rounds' inputs by the worse of their two setup figures, with hold met in both views, and moves the best to ``final.*`` (the last round to ``extra3.*``). On ``m1``'s revision B it kept round 2 (log ``build/flow_b/logs/revb_best.log``); ``make build/flow_b/sbd.gds`` made its GDS again. ``make eco-b-best-case`` sees the step's bad inputs fail.
+
+On that database:
+
+- ``signoff run signoff/sbd_150_eco.toml --record -j 3``: the first run stopped in ``slack`` with ``nothing fails under the pending row sbd_150_eco:slack: remove the row``; with the row taken out (``signoff/pending`` then empty and removed) the run gave ``SIGNOFF PASS sbd_150_eco: 31 passed; not applicable: levels, faults, record``. Setup +0.008 ns at slow (slot 1's ``u_edge_filter_0.fall_pos[0]`` into ``u_bit_timing.lag[19]``), +1.500 ns at typical, +1.970 ns at fast; hold +0.136, +0.081, +0.040 ns; the ``frozen`` counts 335 added, 19 resized, 15 moved, 164 removed; IR 0.266% on VDD, 0.143% on VSS at 35.52 mW; lines 99.88%, branches 99.35%.
+- Own checks (2 threads each): ``tb/reset_x.sh`` on the patched RTL PASS, ``scripts/scan_shift.sh`` PASS, ``scripts/sram_inputs.tcl`` PASS, ``scripts/check_frozen_b.tcl`` PASS (335 added, 19 resized, 15 moved, 164 removed, 19 antenna diodes: 373 cells touched against 400, 27 in hand), ``scripts/stage6_slack.tcl`` with ``CHECK_REVISION=b`` PASS (0.220, 0.008, 0.341, 0.154 ns); ``scripts/clock_report.tcl`` FAIL (``clk`` skew 409 ps at slow; slot 3 has 7 free places on its configuration leaves against revision A's bound of 8); ``FILL_SPACING_UM=1.0 scripts/fill_trial.sh b`` FAIL (the command's ``slack`` on the filled copy, 38 of 39 items; stage 6 with fill 0.099, -0.046, 0.254, 0.135 ns).
+- ``make proofs`` on the grade's RTL: the four proofs (survivors 106, 25 and 98 of release 1.3's draw, and the ring spacing) PASS; ``make proofs-case`` ends in FAIL as it must.

@@ -202,7 +202,7 @@ Each was seen to fail on a bad input kept under `tests/cases/` or named in its m
 | `make boundary-proof` | Yosys proofs that revision A's bit timing with the late change's boundary and its record writer equal the frozen RTL's; `make boundary-proof-case` must see a wrong step count fail |
 | `bash tb/run.sh [--revision b]` | the testbench's 12 runs on revision A or B |
 | `bash tests/unit/run.sh` | the stage-6 unit bench |
-| `make proofs` | SymbiYosys proofs for mutant survivors 25, 98 and 106 in `PROOF_DIR` (default `build/proofs`); `make proofs-case` must see an observable mutation fail |
+| `make proofs` | SymbiYosys proofs for mutant survivors 25, 98 and 106 of release 1.3's draw (26, 99, 107 and 108 of the 150 MHz grade's) and 23 of the grade's, in `PROOF_DIR` (default `build/proofs`); `make proofs-case` must see three bad cases fail |
 
 Each stage saves a database in `build/flow` (revision B's in `build/flow_b`) and reruns only when the content of its inputs changes.
 
