@@ -53,7 +53,7 @@ The drops of the two levels add. A cell in the block sees the block's drop plus 
      - Measured
    * - ``sbd``, feed points to cells
      - 1.0% (12 mV)
-     - revision A: 0.23% on ``VDD`` (2.79 mV) and 0.28% on ``VSS`` (3.32 mV) at 42.70 mW; revision B: 0.23% on ``VDD`` (2.81 mV) and 0.28% on ``VSS`` (3.30 mV) at 42.66 mW; release runs of release 1.3
+     - revision A: 0.23% on ``VDD`` (2.79 mV) and 0.28% on ``VSS`` (3.32 mV) at 42.70 mW; revision B: 0.23% on ``VDD`` (2.81 mV) and 0.28% on ``VSS`` (3.30 mV) at 42.66 mW; release runs of release 1.3. Release 2.0 (150 MHz): revision A 0.267% on ``VDD`` (3.21 mV) and 0.142% on ``VSS`` (1.7 mV) at 35.57 mW; revision B 0.266% (3.19 mV) and 0.143% (1.71 mV) at 35.52 mW
    * - Chip grid, pads to feed points
      - 2.0% (24 mV)
      - not part of this block
@@ -135,7 +135,7 @@ The ``sg13g2_buf_4`` that drives each clock pin in that run is a large part of t
 
 Revision B keeps revision A's clock tree. On its final database of release 1.3 (``make eco-b`` within the same ``make signoff``) the clock report gives ``clk`` 2.219 to 2.504 ns with a mean of 2.330 ns at slow and 0.933 to 1.078 ns with a mean of 0.991 ns at fast, and ``ring_clk`` 2.087 to 2.278 ns (mean 2.162 ns) and 0.880 to 0.950 ns (mean 0.907 ns). Its views carry 2.033, 1.299 and 0.895 ns for ``clk`` and 1.792, 1.159 and 0.814 ns for ``ring_clk`` at slow, typical and fast, within 4 ps of revision A's, and its 736 compared arcs agree with flat timing within 0.4 ps.
 
-The 150 MHz grade (main line, not released) has a tree of its own. ``scripts/clock_report.tcl`` on revision A's final database of build ``m1`` (``make gds`` of ``3c9b793``) with its slow and fast extractions gives ``clk`` 1.661 to 2.062 ns with a mean of 1.868 ns at slow and 0.735 to 0.873 ns with a mean of 0.814 ns at fast, and ``ring_clk`` 1.263 to 1.510 ns (mean 1.357 ns) and 0.573 to 0.646 ns (mean 0.603 ns); the sign-off run of that database gives mean ``clk`` arrivals of 1.868, 1.197 and 0.815 ns at slow, typical and fast. The grade's ``clk`` skew at slow, 401 ps, is over the project's 300 ps bound (README, open items). ``make views`` of that database puts 1.710, 1.099 and 0.756 ns for ``clk`` and 1.299, 0.837 and 0.583 ns for ``ring_clk`` at slow, typical and fast in the grade's timing models, which agree with flat timing within 20 ps on all 736 compared arcs.
+The 150 MHz grade (release 2.0) has a tree of its own. ``scripts/clock_report.tcl`` on revision A's final database of the release 2.0 build with its slow and fast extractions gives ``clk`` 1.661 to 2.062 ns with a mean of 1.868 ns at slow and 0.735 to 0.873 ns with a mean of 0.814 ns at fast, and ``ring_clk`` 1.263 to 1.510 ns (mean 1.357 ns) and 0.573 to 0.646 ns (mean 0.603 ns); the sign-off run of that database gives mean ``clk`` arrivals of 1.868, 1.197 and 0.815 ns at slow, typical and fast. On revision B the report gives ``clk`` 1.653 to 2.062 ns (mean 1.872 ns) and 0.732 to 0.873 ns (mean 0.815 ns), and ``ring_clk`` 1.265 to 1.512 ns (mean 1.358 ns) and 0.574 to 0.645 ns (mean 0.603 ns). The grade's ``clk`` skew at slow, 401 ps in revision A and 409 ps in revision B, is over the project's 300 ps bound (README, open items). The views of release 2.0 put 1.710, 1.099 and 0.756 ns for ``clk`` and 1.299, 0.837 and 0.583 ns for ``ring_clk`` at slow, typical and fast in revision A's timing models, and 1.712, 1.100, 0.756 and 1.300, 0.837, 0.583 ns in revision B's; each corner's model is written in a session of its own, and each agrees with flat timing within 0.4 ps on all 736 compared arcs.
 
 Budgets
 ~~~~~~~

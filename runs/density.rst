@@ -227,3 +227,13 @@ Failed or not checked
 * The density rules still fail on the block alone, with any fill, over the bounding box: the global minimums and the windows that take most of their area from the notch. They are left to the chip (integration notes).
 * Only the default fill was run through the whole DRC deck; the denser fills were checked for density only (their shapes follow the same keep-outs, and 0.42 um is the kit's own minimum).
 * The trial ran on the third build's databases, which equal the release 1.3 build's (README). ``scripts/fill_trial.sh a`` and ``b`` were then run on the release 1.3 build's databases with the default fill and gave the same figures (+0.080628 and +0.033323 ns, the same stage 6, ``fill_trial: PASS``); the denser fills were not repeated there.
+
+The 150 MHz grade: density rules on the filled GDS
+--------------------------------------------------
+
+``FILL_SPACING_UM=1.0 FILL_DRC=1 FILL_JOBS=3 scripts/fill_trial.sh a`` on revision A of build ``m1`` (equal to release 2.0's revision A, README): the timing group on the filled copy as before (setup +0.182 ns, hold +0.056 ns; stage 6 FAIL in slot 1, 0.182 ns), then the command's DRC with the density rules on the filled GDS (1,607 s): ``FAIL  drc  3 of 17 items passed``. The markers (``build/signoff/fill_drc_a_s1.0/drc/density.lyrdb``):
+
+* global minimums of 35% over the bounding box: ``AFil.g`` and ``M1.j`` to ``M5.j``, and ``TM1.c`` and ``TM2.c`` (TopMetal2 is left to the chip);
+* 800 x 800 um windows under 25%: Activ and Metal1, Metal3 and Metal4 in the windows x 1200 to 2000 and 1560 to 2360, y 380 to 1180; Metal2 in six windows with x from 800 to 2360 and y 0 to 800 or 380 to 1180; Metal5 in three of those.
+
+Each window marker reaches into the notch (x over 1416 um and y over 590 um), so no window wholly inside the outline fails, which is the grade's binding density rule; the window minimums of the markers and the global minimums are the chip's, since the neighbour's fill lies in the notch. Revision B's filled GDS was not run through the density rules; its layout differs from revision A's only in the ECO's cells and wires.

@@ -546,3 +546,15 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - A 30,439; B: 341 added, 23 resized, 18 moved by the command's count (385 touched with 21 diodes)
      - A 0.292 (0.704, 0.292, 0.895, 0.801), with fill 0.182; B -0.025 (0.157, -0.025, 0.219, 0.145)
      - ``trials_150.rst`` (``m1``), README Status
+   * - 150 MHz grade, release 2.0 build ``r2``: ``SIGNOFF_RECORD=1 make signoff`` in a fresh clone of ``01eee28`` with an empty build folder, 12 threads (equal to ``m1``, revision B keeping its best round)
+     - ``8a2e1d0``, with ``eco/revision_b.patch`` for B
+     - final databases and GDS of both revisions, ``--release`` of each, ``scripts/signoff.sh``, views of both
+     - A +0.287 (+0.182 with fill); B +0.008 (-0.046 with fill)
+     - A 0; B 0
+     - A +0.043; B +0.040
+     - 20 edges at global route
+     - 0 (``SIGNOFF PASS sbd_150: 31 passed``, ``SIGNOFF PASS sbd_150_eco: 32 passed`` at ``--release``)
+     - A 648,741; B 653,080
+     - A 30,439; B: 335 added, 19 resized, 15 moved by the command's count (373 touched with 19 diodes)
+     - A 0.292 (0.704, 0.292, 0.895, 0.801), with fill 0.182; B 0.008 (0.220, 0.008, 0.341, 0.154), with fill -0.046
+     - ``trials_150.rst`` (``r2``), README Status

@@ -215,3 +215,18 @@ On that database:
 - ``signoff run signoff/sbd_150_eco.toml --record -j 3``: the first run stopped in ``slack`` with ``nothing fails under the pending row sbd_150_eco:slack: remove the row``; with the row taken out (``signoff/pending`` then empty and removed) the run gave ``SIGNOFF PASS sbd_150_eco: 31 passed; not applicable: levels, faults, record``. Setup +0.008 ns at slow (slot 1's ``u_edge_filter_0.fall_pos[0]`` into ``u_bit_timing.lag[19]``), +1.500 ns at typical, +1.970 ns at fast; hold +0.136, +0.081, +0.040 ns; the ``frozen`` counts 335 added, 19 resized, 15 moved, 164 removed; IR 0.266% on VDD, 0.143% on VSS at 35.52 mW; lines 99.88%, branches 99.35%.
 - Own checks (2 threads each): ``tb/reset_x.sh`` on the patched RTL PASS, ``scripts/scan_shift.sh`` PASS, ``scripts/sram_inputs.tcl`` PASS, ``scripts/check_frozen_b.tcl`` PASS (335 added, 19 resized, 15 moved, 164 removed, 19 antenna diodes: 373 cells touched against 400, 27 in hand), ``scripts/stage6_slack.tcl`` with ``CHECK_REVISION=b`` PASS (0.220, 0.008, 0.341, 0.154 ns); ``scripts/clock_report.tcl`` FAIL (``clk`` skew 409 ps at slow; slot 3 has 7 free places on its configuration leaves against revision A's bound of 8); ``FILL_SPACING_UM=1.0 scripts/fill_trial.sh b`` FAIL (the command's ``slack`` on the filled copy, 38 of 39 items; stage 6 with fill 0.099, -0.046, 0.254, 0.135 ns).
 - ``make proofs`` on the grade's RTL: the four proofs (survivors 106, 25 and 98 of release 1.3's draw, and the ring spacing) PASS; ``make proofs-case`` ends in FAIL as it must.
+
+Release 2.0 build ``r2`` (``make signoff`` of ``01eee28`` in a fresh clone, empty build folder, 12 threads)
+---------------------------------------------------------------------------------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` in a fresh clone of ``01eee28`` (design and flow files of ``57ed287``) with an empty build folder under ``/var/cache``, started at 03:04 and ended at 07:09 on 2026-12-24, beside other runs on the machine (the sign-off runs of ``m1``'s revision B, the fill trial with the density rules, CI). Synthesis gave digest ``b3a1c807`` at the first attempt. Stage times: placement 566 s, global route 1,466 s, detailed route 825 s, ECO rounds 1,004, 899 and 884 s. The DEF files after detailed routing (``route.def``) and after the last ECO round of revision A (``final.def``), the netlist ``final.v``, and revision B's final DEF are identical to build ``m1``'s, so ``r2`` repeats ``m1`` exactly: the flow's extraction -0.677 ns after routing, +0.125, +0.257 and +0.287 ns after the rounds (+0.182 ns with fill); revision B -0.338 ns after the patch, -0.059 after round 1, +0.008 after round 2 (-0.046 ns with fill), -0.074 and -0.025 ns after the extra rounds, and ``revb_best`` kept round 2.
+
+The clone has the lock beside it (a link from the clone's parent folder to the machine's lock folder, which is not part of the repository), so ``lock`` compares: a first ``--release`` run without it gave ``N/A lock ... nothing was compared`` and was stopped. The ``--release`` runs were made on the build's databases as soon as each revision was done, before ``scripts/signoff.sh`` renewed the clone's ``runs/signoff.csv``; their record rows are those of ``m1``'s ``--record`` runs on the same databases (identical DEF files):
+
+- ``signoff run signoff/sbd_150.toml -j 3 --release --out build/signoff/release_a``: ``SIGNOFF PASS sbd_150: 31 passed; not applicable: frozen, levels, faults``.
+- ``signoff run signoff/sbd_150_eco.toml -j 3 --release --out build/signoff/release_b``: ``SIGNOFF PASS sbd_150_eco: 32 passed; not applicable: levels, faults``.
+- ``scripts/signoff.sh`` within ``make signoff``: ``SIGNOFF PASS sbd_150: 30 passed`` (1,427 s) and ``SIGNOFF PASS sbd_150_eco: 31 passed`` (1,298 s) in the full ``--record`` runs, which left ``runs/signoff.csv`` unchanged; own checks: reset, scan shift, SRAM inputs PASS on both revisions, stage 6 and ``scripts/check_frozen_b.tcl`` PASS on revision B; floorplan (55.65%), clock report (401 ps), stage 6 (slot 1, 0.292 ns) and the fill trial's stage-6 part FAIL on revision A; clock report (409 ps, slot 3's 7 free places) and the fill trial (-0.046 ns) FAIL on revision B; ``signoff.sh: 10 passed, 6 failed``.
+- ``make views views-check SIGNOFF_OUT=build/signoff/release_a``: each corner's model written in a session of its own; ``clk`` at 1.710, 1.099 and 0.756 ns and ``ring_clk`` at 1.299, 0.837 and 0.583 ns at slow, typical and fast; 736 arcs within 0.4 ps of flat timing at every corner (tolerance 20 ps); the views' pin order equals ``doc/pin_order.csv``.
+- ``make views-b views-check-b SIGNOFF_OUT_B=build/signoff/release_b``: ``clk`` at 1.712, 1.100 and 0.756 ns and ``ring_clk`` at 1.300, 0.837 and 0.583 ns; 736 arcs within 0.3 ps at every corner; pin order equal to ``doc/pin_order.csv``.
+
+Where ``clk``'s skew comes from. ``scripts/clock_report.tcl`` on ``m1``'s revision A (final database, final extractions), with a dump of each register's slow arrival, its place and its leaf driver added after the arrivals are timed (a copy of the script outside the repository, not part of the flow): 4,095 registers. By x: west of 600 um 1,609 registers at 1.781 to 2.062 ns (mean 1.913 ns); 600 to 1,200 um 1,479 at 1.732 to 2.003 ns (mean 1.869); 1,200 to 1,800 um 583 at 1.709 to 1.964 ns (mean 1.827); east of 1,800 um 424 at 1.661 to 1.889 ns (mean 1.747). The earliest are slot 3's record writer and match registers near x = 2,030 to 2,230 um; the 189 registers over 2.0 ns are all ``u_line_select``'s, beside the west pins, on leaves ``clock_tree_837`` to ``clock_tree_897`` of 5 sinks each. The skew is a west-to-east gradient of the routed tree that the tree stage, on placement parasitics, read as 226 ps.

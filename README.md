@@ -1,55 +1,66 @@
 # sbd: serial-bus decode and trigger block
 
-`sbd` is the serial-bus decode and trigger block of a mixed-signal oscilloscope acquisition ASIC, built in IHP SG13G2 in two speed grades of its main clock: 137.5 MHz (release 1.3) and 150 MHz (the main line, for a 1.2 GSa/s instrument). Every cycle it takes a 160-bit sample word (20 thresholded lines, 8 samples each at 1.1 GSa/s), decodes UART, classic CAN, SPI and I2C traffic in 4 decode slots, compares each decoded field with a pattern held in the slot's SRAM, and raises one trigger with its sample position exactly 11 cycles after the word that caused it. Every decoded field is also written as a 32-bit record to a buffer in its slot and drained onto a valid/ready stream. Configuration and patterns load over a register ring on its own 50 MHz clock. The block is flat, about 28,000 to 30,000 cells and 8 SRAM macros, on an L-shaped outline whose notch holds the trigger interpolator.
+`sbd` is the serial-bus decode and trigger block of a mixed-signal oscilloscope acquisition ASIC, built in IHP SG13G2 in two speed grades of its main clock: 137.5 MHz (release 1.3) and 150 MHz (release 2.0, the main line, for a 1.2 GSa/s instrument). Every cycle it takes a 160-bit sample word (20 thresholded lines, 8 samples each at 1.1 GSa/s), decodes UART, classic CAN, SPI and I2C traffic in 4 decode slots, compares each decoded field with a pattern held in the slot's SRAM, and raises one trigger with its sample position exactly 11 cycles after the word that caused it. Every decoded field is also written as a 32-bit record to a buffer in its slot and drained onto a valid/ready stream. Configuration and patterns load over a register ring on its own 50 MHz clock. The block is flat, about 28,000 to 30,000 cells and 8 SRAM macros, on an L-shaped outline whose notch holds the trigger interpolator.
 
 ![Final layout by slot](runs/layout_slots.png)
 
-The picture is the final database of revision A of the 150 MHz grade, build `m1` (`make pictures` at `3c9b793`, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface; `runs/congestion.png` shows the free tracks per layer after global route of the same build, and `runs/worst_paths.rst` its worst paths. `runs/layout_b.png` and `runs/worst_paths_b.rst` show revision B of the same build, its patch cells marked (`make pictures-b path-excerpts-b`).
+The picture is the final database of revision A of release 2.0 (the 150 MHz grade), build `r2` (`make pictures` in the clone of `01eee28`, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface; `runs/congestion.png` shows the free tracks per layer after global route of the same build, and `runs/worst_paths.rst` its worst paths. `runs/layout_b.png` and `runs/worst_paths_b.rst` show revision B of the same build, its patch cells marked (`make pictures-b path-excerpts-b`); the excerpts carry the clock uncertainty and the CRPR lines.
 
 ## Status
 
-The main line builds the 150 MHz grade (`clk` at 6.666 ns, every other target as in the 137.5 MHz grade, limits in `signoff/sbd_150.limits.toml`, configurations `signoff/sbd_150.toml` for revision A and `signoff/sbd_150_eco.toml` for revision B). The 137.5 MHz grade is release 1.3, built by the commit of tag `release-1.3` (`39c9539`, design and flow files of `93b94c0`); its figures follow under "Release 1.3: the 137.5 MHz grade".
+The main line is release 2.0, the 150 MHz grade (`clk` at 6.666 ns, every other target as in the 137.5 MHz grade, limits in `signoff/sbd_150.limits.toml`, configurations `signoff/sbd_150.toml` for revision A and `signoff/sbd_150_eco.toml` for revision B), tagged `release-2.0`. The 137.5 MHz grade is release 1.3, built by the commit of tag `release-1.3` (`39c9539`, design and flow files of `93b94c0`); its figures follow under "Release 1.3: the 137.5 MHz grade".
 
-The 150 MHz grade is not signed off as a release and release 2.0 is not made. Revision A of build `m1` passes `signoff run signoff/sbd_150.toml --release` (`SIGNOFF PASS sbd_150: 31 passed`), but it misses three of the project's own bounds (stage 6's reserve in slot 1, `clk` skew at slow, the floorplan check's utilization) and is not frozen, since revision B misses setup on it: `signoff run signoff/sbd_150_eco.toml --record` gave `SIGNOFF OPEN sbd_150_eco: 30 passed; open: slack` (`slack` listed in `signoff/pending`), and `--release` `SIGNOFF FAIL sbd_150_eco: 31 passed; failed: slack`. The figures below are from build `m1`: `make gds` from an empty build folder of `3775791` (12 threads) through detailed routing, then the ECO rounds of `3c9b793` from that routed database, then `make eco-b` (runs/trials_150.rst, build `m1`, with the one re-dating of unchanged stages that it records). No `make signoff` of one commit has run end to end on the grade.
+Release 2.0 holds both revisions, built by one `SIGNOFF_RECORD=1 make signoff` in a fresh clone of `01eee28` with an empty build folder (12 threads, 2026-12-24; build `r2`), and both pass the sign-off command on that build's databases:
 
-| Target (specification) | Revision A (`m1`) | Revision B (`m1`) | Run |
-|---|---|---|---|
-| Main clock 150 MHz at slow, with OCV and 0.22 ns uncertainty | setup +0.287 ns at slow, +1.497 ns at typical, +1.965 ns at fast; met | -0.025 ns at slow (1 of 9,621 endpoints, slot 1's stage 6; round 2 of the ECO had read +0.008 ns), +1.495 ns at typical, +1.970 ns at fast; missed | A: `signoff run signoff/sbd_150.toml --release`; B: `signoff run signoff/sbd_150_eco.toml --record` (`SIGNOFF OPEN sbd_150_eco: 30 passed; open: slack`) |
-| Hold at every corner | +0.131 ns at slow, +0.088 ns at typical, +0.043 ns at fast; met | +0.132, +0.084, +0.044 ns; met | same |
-| Timing with the chip's fill (the kit's fill at 1.0 um, tied to ground) | setup +0.182 ns, hold +0.056 ns: the command's timing group passes on the filled copy | setup -0.081 ns, hold +0.059 ns (slack FAIL on the filled copy) | `FILL_SPACING_UM=1.0 scripts/fill_trial.sh a` and `b` |
-| Stage 6: A keeps at least 0.6 ns, B meets setup | 0.704, 0.292, 0.895, 0.801 ns in slots 0 to 3 (slot 1 FAIL); with fill 0.583, 0.182, 0.836, 0.759 ns | 0.157, -0.025, 0.219, 0.145 ns (slot 1 FAIL); with fill 0.107, -0.081, 0.145, 0.129 ns | `scripts/stage6_slack.tcl` on each final database and its filled copy |
-| Revision B: at most 400 cells added or moved, at least 50 in hand | | the command's counts: 341 added, 23 resized, 18 moved (among the resized), 164 removed, and 21 antenna diodes: 385 cells touched against 400, 15 in hand (the grade asks for 50); `frozen` passes | `scripts/check_frozen_b.tcl`; the command's run (`frozen`) |
-| Trigger latency 11 cycles, one word per cycle | 11 cycles, spread 0; 1 word per cycle | 11 cycles, spread 0; 1 word per cycle | `signoff run` (`bench`, `goals`) |
-| Clock skew (300 ps `clk`, 400 ps `ring_clk`) and insertion | `clk` 1.661 to 2.062 ns, mean 1.868 ns at slow (release 1.3: 2.22 to 2.50 ns), skew 401 ps at slow (FAIL), 138 ps at fast; `ring_clk` 248 and 72 ps; SRAM leads within 0.8 +- 0.2 ns; no leaf over 6 sinks; 15 to 21 free places per slot on configuration leaves | `clk` 1.657 to 2.061 ns, mean 1.872 ns, skew 405 ps at slow (FAIL); slot 3 has 7 free places left on its configuration leaves where the check asks 8 (FAIL: the check's bound is revision A's) | `scripts/clock_report.tcl` with the final extraction; the routed tree before any ECO round reads the same (402 ps) |
-| Static IR within 3% per rail | 0.267% on VDD (3.21 mV), 0.142% on VSS (1.7 mV) at 35.57 mW | 0.267% (3.20 mV), 0.142% (1.7 mV) at 35.52 mW | `--release` run (`power`, `ir`) |
-| Routing, DRC, LVS, antennas, equivalence, gate-level bench | pass (DRC main rules in the `--release` run, all 862 in the record run) | pass | the command's runs |
-| Coverage 90% lines and branches; mutants 85% of 30 and 70% of 20 | 99.88% lines, 99.35% branches; 27 of 30 caught (2 proved equivalent, 1 set aside), 18 of 20 | 99.88%, 99.35%; 90% and 90% | the command's runs |
-| Starting utilization 53% | 54.30% at the floorplan stage's count, 55.65% on the placed design after scan replacement (FAIL, 2 points): the outline is release 1.3's by the grade's terms and the netlist is larger | | `build/flow/reports/floorplan.txt`; `scripts/check_floorplan.tcl` |
-| Scan shift, four-state reset, SRAM inputs | pass | pass (reset on the patched RTL) | `scripts/scan_shift.sh`, `tb/reset_x.sh`, `scripts/sram_inputs.tcl` |
-| Cells | 30,439 (size check; release 1.3: 28,615) | 25,305 by the same count of revision B's reference synthesis | the command's runs |
-| Timing models agree with flat timing | 736 arcs within 20 ps at slow, typical and fast | 736 arcs within 20 ps at every corner | `make views views-check`, `make views-b views-check-b` on `m1` (revision B's from its record run) |
+- revision A, `signoff run signoff/sbd_150.toml --release`: `SIGNOFF PASS sbd_150: 31 passed; not applicable: frozen, levels, faults`
+- revision B, `signoff run signoff/sbd_150_eco.toml --release`: `SIGNOFF PASS sbd_150_eco: 32 passed; not applicable: levels, faults`
+- `make signoff` itself (`scripts/signoff.sh`: the full run of each revision with `--record`, and every own check): `SIGNOFF PASS sbd_150: 30 passed` and `SIGNOFF PASS sbd_150_eco: 31 passed` in the full runs (with `--record`; `runs/signoff.csv` came out unchanged), then `signoff.sh: 10 passed, 6 failed`: the floorplan, clock report, stage 6 and fill trial of revision A and the clock report and fill trial of revision B fail, as listed under Open; 4 h 05 min from 03:04, with other runs beside it
 
-Also standing (earlier runs):
+Build `r2` repeated build `m1` exactly: its DEF files after detailed routing and after the last ECO round of revision A, and revision B's final DEF, are identical to `m1`'s (runs/trials_150.rst). Revision A was therefore not built again for B, and its figures are those of `m1`. Revision B keeps its best ECO round since `57ed287` (`flow/scripts/revb_best_round.sh`), which on this build is round 2.
+
+Release 2.0 goes out with targets open, each listed below with its best figure and what limits it, after three attempts (`t3`, `p6`, `m1`) at closing them: the grade's rule that revision A is frozen only when `make eco-b` closes revision B with the chip's fill and 50 cells in hand is not met, so revision A is released but not frozen by that rule; revision B misses setup with the chip's fill; and revision A misses three of the project's own bounds (stage 6's reserve in slot 1, `clk` skew at slow, utilization). `signoff/pending` is empty and removed: every item of the command passes on both revisions.
+
+| Target (specification) | 2.0, revision A | 2.0, revision B | 1.3 (137.5 MHz), A / B | Run |
+|---|---|---|---|---|
+| Main clock at slow, with OCV and uncertainty (150 MHz: 0.22 ns) | setup +0.287 ns at slow, +1.497 ns at typical, +1.965 ns at fast; met | +0.008 ns at slow (slot 1's stage 6), +1.500 ns at typical, +1.970 ns at fast; met | +0.146 / +0.083 ns at slow | `--release` run of each revision |
+| Hold at every corner | +0.131 ns at slow, +0.088 ns at typical, +0.043 ns at fast; met | +0.136, +0.081, +0.040 ns; met | +0.066 / +0.087 ns at slow, +0.049 / +0.051 ns at fast | same |
+| Timing with the chip's fill (the kit's fill at 1.0 um, tied to ground) | setup +0.182 ns, hold +0.056 ns: the command's timing group passes on the filled copy | setup -0.046 ns (FAIL), hold +0.055 ns | +0.044 / +0.004 ns (not part of 1.3's sign-off) | `FILL_SPACING_UM=1.0 scripts/fill_trial.sh a` and `b` |
+| Stage 6: A keeps at least 0.6 ns, B meets setup | 0.704, 0.292, 0.895, 0.801 ns in slots 0 to 3 (slot 1 FAIL); with fill 0.583, 0.182, 0.836, 0.759 ns | 0.220, 0.008, 0.341, 0.154 ns; with fill 0.099, -0.046, 0.254, 0.135 ns (slot 1 FAIL) | A 0.723 to 0.847 ns; B +0.083 to +0.267 ns | `scripts/stage6_slack.tcl` on each final database and its filled copy |
+| Revision B: at most 400 cells added or moved; the grade asks 50 in hand | | the command's counts: 335 added, 19 resized, 15 moved (among the resized), 164 removed, and 19 antenna diodes: 373 cells touched against 400, 27 in hand (FAIL against 50); `frozen` passes | 382 touched, 18 in hand | `--release` run (`frozen`); `scripts/check_frozen_b.tcl` |
+| Trigger latency 11 cycles, one word per cycle | 11 cycles, spread 0; 1 word per cycle | 11, spread 0; 1 | 11, spread 0; 1 | `--release` run (`bench`, `goals`) |
+| Clock skew (300 ps `clk`, 400 ps `ring_clk`) and insertion | `clk` 1.661 to 2.062 ns, mean 1.868 ns at slow, skew 401 ps (FAIL), 138 ps at fast; `ring_clk` 248 and 72 ps; SRAM leads within 0.8 +- 0.2 ns; no leaf over 6 sinks; 15 to 21 free places per slot on configuration leaves | `clk` 1.653 to 2.062 ns, skew 409 ps at slow (FAIL), 141 ps at fast; `ring_clk` 247 and 71 ps; slot 3 has 7 free places left on its configuration leaves where the check asks 8 (FAIL: the bound is revision A's) | `clk` 2.22 to 2.50 ns, skew 283 / 285 ps | `scripts/clock_report.tcl` with the final extraction |
+| Static IR within 3% per rail | 0.267% on VDD (3.21 mV), 0.142% on VSS (1.7 mV) at 35.57 mW | 0.266% (3.19 mV), 0.143% (1.71 mV) at 35.52 mW | 0.23% and 0.28% at 42.70 / 42.66 mW | `--release` run (`power`, `ir`) |
+| Routing, DRC, LVS, antennas, equivalence, gate-level bench | pass | pass | pass | `--release` and full runs |
+| Coverage 90% lines and branches | 99.88% lines, 99.35% branches | 99.88%, 99.35% | 99.87%, 99.27% | `--release` run |
+| Mutants 85% of 30 and 70% of 20 | 27 of 30 (90%; 2 proved equivalent, 1 set aside), 18 of 20 (90%); survivors 16, 23, 26, 99, 107, of which 23, 26, 99 and 107 are proved harmless by `make proofs` and 16 is argued | 27 of 30, 18 of 20; survivors 16, 23, 26, 99, 108 | 29 of 30, 18 of 20 | `--release` run; `make proofs`; runs/mutants.rst |
+| Starting utilization 53% | 54.30% at the floorplan stage's count, 55.65% on the placed design after scan replacement (FAIL, 2 points): the outline is release 1.3's by the grade's terms and the netlist is larger | revision A's floorplan | 53.46% | `build/flow/reports/floorplan.txt`; `scripts/check_floorplan.tcl` |
+| Scan shift, four-state reset, SRAM inputs | pass | pass (reset on the patched RTL) | pass | `scripts/scan_shift.sh`, `tb/reset_x.sh`, `scripts/sram_inputs.tcl` |
+| Cells (about 31,000, SLOTS 3 to 5) | 30,439 at 4 slots (`size`) | 25,305 by the same count of revision B's reference synthesis | 28,615 / 23,747 | `--release` run |
+| Timing models agree with flat timing | 736 arcs within 0.4 ps at slow, typical and fast (tolerance 20 ps) | 736 arcs within 0.3 ps at every corner | 736 arcs within 0.4 ps | `make views views-check`, `make views-b views-check-b` on build `r2` |
+
+Also standing for the grade (earlier runs and runs beside the build):
 
 | Item | Figure | Run |
 |---|---|---|
 | Budget on release 1.3's databases at 6.666 ns | A -0.460 ns (trigger combine), B -0.523 ns (stage 6), with the 1.0 um fill -0.562 and -0.602 ns; A's stage 6 0.117, 0.121, 0.206, 0.089 ns | runs/budget_150.rst |
 | RTL changes, proved equal to release 1.3's units | decoder's sync permissions registered per next-state candidate; trigger position from registered marks; drain's space registered; writers work out both grant cases; each slot forms its own grant | `make grade-proofs` (PASS), `make grade-proofs-case` (FAIL as it must); runs/stage6_150.rst, runs/paths_150.rst |
-| Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision | `tb/run.sh`, `tb/run.sh --revision b`; `bench` in the command's runs of `m1` |
-| Synthesis repeats | digest `b3a1c807...` after `scripts/canonical_buffers.py`, again in `m1` at the first attempt | `make synth` |
-| Placed timing (`m1`, as `r6`) | detailed placement WNS +0.551 ns, stage 6 0.675, 0.619, 0.634, 0.719 ns; after the tree +0.527 ns, hold +0.030 ns; revision B's RTL placed (`pb`): -0.058 ns | runs/trials_150.rst |
-| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 0 failed` at `86674b3` (bench, coverage and mutants on `signoff/sbd_150.toml`, the flow to placement, `--early`); later commits change `flow/scripts/revb_round.tcl` (back to its `3c9b793` content), which CI does not run, and documents | `.ci/run` |
+| Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision; `bench` 16 of 16 items in both `--release` runs of `r2` | `tb/run.sh`, `tb/run.sh --revision b`; the command's runs |
+| Proofs of the mutant survivors | 23 (new with the grade), 25 (26 of the grade's draw), 98 (99) and 106 (107, 108) PASS, the ring spacing PASS; three bad cases FAIL as they must | `make proofs`, `make proofs-case`; runs/mutants.rst |
+| Synthesis repeats | digest `b3a1c807...` after `scripts/canonical_buffers.py`, at the first attempt in `m1` and in `r2` | `make synth` |
+| Placed timing (`r2`, as `m1` and `r6`) | detailed placement WNS +0.551 ns, stage 6 0.675, 0.619, 0.634, 0.719 ns; after the tree +0.527 ns, hold +0.030 ns; revision B's RTL placed (`pb`): -0.058 ns | runs/trials_150.rst |
+| CI (`.ci/run`, fresh clone, empty `HOME`) | @CI@ | `.ci/run` |
 
-Open in the grade:
+Open in release 2.0:
 
-- Revision B misses setup. Attempts: `t3` (older RTL, release 1.3's tree, no fill in account: +0.026 ns on the flow's extraction), `p6` (-0.027 ns after two rounds, -0.056 ns after an extra round), `m1` (rounds repair with the chip's fill in account, margin 0.15 ns: +0.008 ns and -0.046 ns with fill after two rounds, -0.025 and -0.081 ns after two extra rounds, which keep the last round). The limit is revision A's stage 6 in slot 1: the patch costs it 0.5 to 0.7 ns and slot 1 keeps 0.29 ns in `m1`. `signoff/pending` lists `sbd_150_eco:slack`.
-- Revision A's stage 6 in slot 1 (0.292 ns) is under the 0.6 ns reserve. The loop is spread over 450 um of the west arm; its worst path has a `sg13g2_nand3_1` driving 46 fF over 250 um (0.59 ns), which the design repair does not see (slew 0.645 ns, under the limit), and each ECO round's new routes took back about 0.3 ns of what its repair read. A placement of slot 1's loop that keeps it compact, or a repair of weak drivers on long stage-6 wires, is the next step.
-- `clk` skew at slow is 401 ps on the routed tree with its extraction, over the 300 ps bound (226 ps at the tree stage on placement parasitics): the ungated registers span 1.661 to 2.062 ns. The command's clock checks pass, and timing counts the real skew.
-- Utilization after placement is 55.65% against 53% +- 2 points: the grade's netlist is 6% larger than release 1.3's on release 1.3's outline.
-- Revision A is not frozen, since `make eco-b` does not close revision B on it, and revision B keeps 15 cells in hand, not 50.
-- In `m1`'s revision B, round 2 and the first extra round repaired nothing: the design repair stopped on `net24296` (`RSZ-3006`) and the setup repair on `net11442`, whose incremental global route reaches 1 of its 4 pins (`RSZ-0074`); holding the net `dont_touch` and running the repair again did not get past it (tried and taken out, runs/trials_150.rst). The cause of that route was not traced.
-- A fill trial's stage-6 part fails with the checks above (A's slots 0 and 1 under 0.6 ns with fill; B's slot 1), while A's setup and hold with fill pass the command's timing group.
-- Not run on the grade: `make signoff` of one commit end to end from an empty folder (`m1`'s layout stages ran at `3775791` and its ECO at `3c9b793`, with equal layout-stage inputs), the kit's density rules on the filled GDS (`FILL_DRC=1`), and the grade's proofs of the mutant survivors (`make proofs`).
+- Revision B with the chip's fill: setup -0.046 ns at slow with the 1.0 um fill tied to ground (slot 1's stage 6); without fill it meets setup by only +0.008 ns. Attempts: `t3` (older RTL, release 1.3's tree, no fill in account: +0.026 ns on the flow's extraction), `p6` (-0.027 ns), `m1` and `r2` (rounds repair with the fill in account, margin 0.15 ns; round 2 +0.008 ns and -0.046 ns with fill, kept as best; the two extra rounds routed again to -0.074/-0.157 and -0.025/-0.081 ns). The limit is revision A's stage 6 in slot 1: the patch costs it 0.5 to 0.7 ns and slot 1 keeps 0.292 ns. A margin of 0.008 ns is within what a round's routing moves (up to 0.16 ns), so a build that routes differently may miss.
+- Revision A is not frozen by the grade's rule, since `make eco-b` does not close revision B with the fill, and revision B keeps 27 cells in hand, not 50.
+- Revision A's stage 6 in slot 1 (0.292 ns; 0.182 ns with fill) is under the 0.6 ns reserve. The loop is spread over 450 um of the west arm; its worst path has a `sg13g2_nand3_1` driving 46 fF over 250 um (0.59 ns), which the design repair does not see (slew 0.645 ns, under the limit), and each ECO round's new routes took back about 0.3 ns of what its repair read. A placement of slot 1's loop that keeps it compact, or a repair of weak drivers on long stage-6 wires, is the next step.
+- `clk` skew at slow is 401 ps on the routed tree with its extraction, over the 300 ps bound (226 ps at the tree stage on placement parasitics). The arrivals fall from west to east: registers west of x = 600 um, beside the west pins, arrive at 1.78 to 2.06 ns (mean 1.91 ns), slot 3's east of x = 1,800 um at 1.66 to 1.89 ns (mean 1.75 ns), and the 189 registers over 2.0 ns are all the line select's, on leaves of 5 sinks (a dump of `scripts/clock_report.tcl`'s arrivals on `m1`, runs/trials_150.rst). The command's clock checks pass, and timing counts the real skew.
+- Utilization after placement is 55.65% against 53% +- 2 points: the grade's netlist is 6% larger than release 1.3's on release 1.3's outline, which the grade keeps.
+- On revision B, slot 3's configuration leaves keep 7 free places where `scripts/clock_report.tcl` asks revision A's 8.
+- In revision B's round 2 the design repair stopped on `net24296` (`RSZ-3006`) and the setup repair on `net11442`, whose incremental global route reaches 1 of its 4 pins (`RSZ-0074`), so the round only routed again; the cause was not traced.
+- The fill trials' stage-6 parts fail with the checks above, and the kit's density rules on revision A's filled GDS (`FILL_DRC=1`, on `m1`) fail only in windows that reach into the notch and in the global minimums over the bounding box, which are the chip's (runs/density.rst); no window wholly inside the outline fails. Revision B's filled GDS was not run through them.
+- Noticed and left alone: the step adders' kept wires (`upper_more`, `upper_less`) end as tie-driven dummies.
 
 ## Release 1.3: the 137.5 MHz grade
 
@@ -113,7 +124,13 @@ Open:
 
 Revision B (`eco/revision_b.patch`, the CAN resynchronization jump width) is made by `make eco-b` on revision A's final database (in release 1.3 within the same `make signoff`) and is signed off. Revision A carries the late change's boundary (`sbd_sync_step`, one per slot, kept through synthesis), so the ECO replaces each slot's module with revision B's, mapped for speed with the jump-width flops and their write decode: 66 gates and 8 flops per slot. The patch stage then places, repairs and routes only what it touched, and two rounds of revision A's timing ECO follow with stage 6 held to setup and repaired to 0.10 ns. On the release 1.3 build the flow's extraction read -0.451 ns after the patch, +0.037 ns after round 1 and +0.083 ns after round 2, and no extra round ran (runs/eco_b.rst, with the picture `runs/layout_b.png`). The bench's directed runs of the clamp pass on both revisions.
 
+In release 2.0 (150 MHz) the same ECO adds 264 patch cells, repairs with the chip's fill in account, and keeps its best round (`flow/scripts/revb_best_round.sh`): on build `r2` the flow's extraction read -0.338 ns after the patch, -0.059 ns after round 1 and +0.008 ns after round 2 (-0.046 ns with fill), and the two extra rounds that the fill figure called for routed again to -0.074 and -0.025 ns, so round 2 was kept (runs/trials_150.rst).
+
 Three earlier attempts on revision A of `15af7b1` missed both setup (-0.143 ns at best) and the cell limit (1,284 cells), because that netlist did not isolate the clamp: the patch had to rebuild revision A's count logic. Release 1.1's ECO met every limit on its build with 1 cell to spare, and missed on a second build (runs/eco_b.rst).
+
+## Release 2.0
+
+Release 2.0 (the 150 MHz grade) is revision A and revision B as built by one `SIGNOFF_RECORD=1 make signoff` in a fresh clone of `01eee28` with an empty build folder (build `r2`), tagged `release-2.0` on the commit that adds these documents. Its design and flow files are those of `57ed287`; later commits add `make eco-b-best-case`, the proof of mutant 23 and its bad cases, run records, pictures and documents, and none of them is an input of a flow stage. The verdicts and figures are those of the Status table: `signoff run signoff/sbd_150.toml --release` gave `SIGNOFF PASS sbd_150: 31 passed` and `signoff run signoff/sbd_150_eco.toml --release` gave `SIGNOFF PASS sbd_150_eco: 32 passed` on that build's databases. The hand-off views of both revisions come from that build: `make views views-check SIGNOFF_OUT=build/signoff/release_a` (revision A, `build/flow/views`) and `make views-b views-check-b SIGNOFF_OUT_B=build/signoff/release_b` (revision B, `build/flow_b/views`), with the contents listed under release 1.2. The release goes out with the open items of the Status section; revision A is not frozen by the grade's rule.
 
 ## Release 1.3
 
