@@ -16,7 +16,7 @@ Release 2.0 holds both revisions, built by one `SIGNOFF_RECORD=1 make signoff` i
 - revision B, `signoff run signoff/sbd_150_eco.toml --release`: `SIGNOFF PASS sbd_150_eco: 32 passed; not applicable: levels, faults`
 - `make signoff` itself (`scripts/signoff.sh`: the full run of each revision with `--record`, and every own check): `SIGNOFF PASS sbd_150: 30 passed` and `SIGNOFF PASS sbd_150_eco: 31 passed` in the full runs (with `--record`; `runs/signoff.csv` came out unchanged), then `signoff.sh: 10 passed, 6 failed`: the floorplan, clock report, stage 6 and fill trial of revision A and the clock report and fill trial of revision B fail, as listed under Open; 4 h 05 min from 03:04, with other runs beside it
 
-Build `r2` repeated build `m1` exactly: its DEF files after detailed routing and after the last ECO round of revision A, and revision B's final DEF, are identical to `m1`'s (runs/trials_150.rst). Revision A was therefore not built again for B, and its figures are those of `m1`. Revision B keeps its best ECO round since `57ed287` (`flow/scripts/revb_best_round.sh`), which on this build is round 2.
+Build `r2` repeated build `m1` exactly: its DEF files after detailed routing and after the last ECO round of revision A, and revision B's final DEF, are identical to `m1`'s (runs/trials_150.rst). The figures below are `r2`'s (its `--release` runs and its `scripts/signoff.sh`), except the density rules on the filled GDS and the breakdown of the skew, which ran on `m1`'s identical databases and are marked so. Revision B keeps its best ECO round since `57ed287` (`flow/scripts/revb_best_round.sh`), which on this build is round 2.
 
 Release 2.0 goes out with targets open, each listed below with its best figure and what limits it, after three attempts (`t3`, `p6`, `m1`) at closing them: the grade's rule that revision A is frozen only when `make eco-b` closes revision B with the chip's fill and 50 cells in hand is not met, so revision A is released but not frozen by that rule; revision B misses setup with the chip's fill; and revision A misses three of the project's own bounds (stage 6's reserve in slot 1, `clk` skew at slow, utilization). `signoff/pending` is empty and removed: every item of the command passes on both revisions.
 
@@ -48,14 +48,14 @@ Also standing for the grade (earlier runs and runs beside the build):
 | Proofs of the mutant survivors | 23 (new with the grade), 25 (26 of the grade's draw), 98 (99) and 106 (107, 108) PASS, the ring spacing PASS; three bad cases FAIL as they must | `make proofs`, `make proofs-case`; runs/mutants.rst |
 | Synthesis repeats | digest `b3a1c807...` after `scripts/canonical_buffers.py`, at the first attempt in `m1` and in `r2` | `make synth` |
 | Placed timing (`r2`, as `m1` and `r6`) | detailed placement WNS +0.551 ns, stage 6 0.675, 0.619, 0.634, 0.719 ns; after the tree +0.527 ns, hold +0.030 ns; revision B's RTL placed (`pb`): -0.058 ns | runs/trials_150.rst |
-| CI (`.ci/run`, fresh clone, empty `HOME`) | @CI@ | `.ci/run` |
+| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 0 failed` at `1992282` (bench, coverage and mutants on `signoff/sbd_150.toml`, the flow to placement, `--early`); the later commits change only documents, run records and pictures | `.ci/run` |
 
 Open in release 2.0:
 
 - Revision B with the chip's fill: setup -0.046 ns at slow with the 1.0 um fill tied to ground (slot 1's stage 6); without fill it meets setup by only +0.008 ns. Attempts: `t3` (older RTL, release 1.3's tree, no fill in account: +0.026 ns on the flow's extraction), `p6` (-0.027 ns), `m1` and `r2` (rounds repair with the fill in account, margin 0.15 ns; round 2 +0.008 ns and -0.046 ns with fill, kept as best; the two extra rounds routed again to -0.074/-0.157 and -0.025/-0.081 ns). The limit is revision A's stage 6 in slot 1: the patch costs it 0.5 to 0.7 ns and slot 1 keeps 0.292 ns. A margin of 0.008 ns is within what a round's routing moves (up to 0.16 ns), so a build that routes differently may miss.
 - Revision A is not frozen by the grade's rule, since `make eco-b` does not close revision B with the fill, and revision B keeps 27 cells in hand, not 50.
 - Revision A's stage 6 in slot 1 (0.292 ns; 0.182 ns with fill) is under the 0.6 ns reserve. The loop is spread over 450 um of the west arm; its worst path has a `sg13g2_nand3_1` driving 46 fF over 250 um (0.59 ns), which the design repair does not see (slew 0.645 ns, under the limit), and each ECO round's new routes took back about 0.3 ns of what its repair read. A placement of slot 1's loop that keeps it compact, or a repair of weak drivers on long stage-6 wires, is the next step.
-- `clk` skew at slow is 401 ps on the routed tree with its extraction, over the 300 ps bound (226 ps at the tree stage on placement parasitics). The arrivals fall from west to east: registers west of x = 600 um, beside the west pins, arrive at 1.78 to 2.06 ns (mean 1.91 ns), slot 3's east of x = 1,800 um at 1.66 to 1.89 ns (mean 1.75 ns), and the 189 registers over 2.0 ns are all the line select's, on leaves of 5 sinks (a dump of `scripts/clock_report.tcl`'s arrivals on `m1`, runs/trials_150.rst). The command's clock checks pass, and timing counts the real skew.
+- `clk` skew at slow is 401 ps on the routed tree with its extraction, over the 300 ps bound (226 ps at the tree stage on placement parasitics). The arrivals fall from west to east: registers west of x = 600 um, beside the west pins, arrive at 1.78 to 2.06 ns (mean 1.91 ns), those east of x = 1,800 um, mostly slot 3's, at 1.66 to 1.89 ns (mean 1.75 ns), and the 189 registers over 2.0 ns are all the line select's, on leaves of 5 sinks (a dump of `scripts/clock_report.tcl`'s arrivals on `m1`, runs/trials_150.rst). The command's clock checks pass, and timing counts the real skew.
 - Utilization after placement is 55.65% against 53% +- 2 points: the grade's netlist is 6% larger than release 1.3's on release 1.3's outline, which the grade keeps.
 - On revision B, slot 3's configuration leaves keep 7 free places where `scripts/clock_report.tcl` asks revision A's 8.
 - In revision B's round 2 the design repair stopped on `net24296` (`RSZ-3006`) and the setup repair on `net11442`, whose incremental global route reaches 1 of its 4 pins (`RSZ-0074`), so the round only routed again; the cause was not traced.
