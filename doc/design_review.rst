@@ -456,7 +456,7 @@ The plan of the 150 MHz grade in the specification was read against the requirem
    * - G3
      - Revision B's rounds would spend the 400-cell limit on revision A's other paths, and a compacted loop could take B's free sites.
      - serious
-     - The trigger and drain classes were restructured in the RTL (routed ``t3``: every class but the grant's round trip above 0.4 ns), and placed timing of both revisions is within 5% of the period (``r4``: -0.055 ns, ``pb``: -0.058 ns after detailed placement). The spine tree at the tree stage of ``r6``: ``clk`` insertion mean 1.940 ns at slow, skew 226 ps, SRAM leads 0.712 to 0.897 ns, no leaf over 6 sinks, 12 to 45 free places per slot (``scripts/clock_report.tcl`` PASS). Release 2.0: revision B's kept rounds add 12 cells after the patch's 264; the command counts 335 added, 19 resized, 15 moved and 19 diodes, 373 touched, and ``frozen`` and ``scripts/check_frozen_b.tcl`` pass. Open: 27 cells in hand where the grade asks 50, ``clk`` skew at slow of 401 ps on the routed tree with its extraction (226 ps at the tree stage on placement parasitics), and slot 3's configuration leaves with 7 free places left after revision B.
+     - The trigger and drain classes were restructured in the RTL (routed ``t3``: every class but the grant's round trip above 0.4 ns), and placed timing of both revisions is within 5% of the period (``r4``: -0.055 ns, ``pb``: -0.058 ns after detailed placement). The spine tree at the tree stage of ``r6``: ``clk`` insertion mean 1.940 ns at slow, skew 226 ps, SRAM leads 0.712 to 0.897 ns, no leaf over 6 sinks, 12 to 45 free places per slot (``scripts/clock_report.tcl`` PASS). Release 2.0: revision B's kept rounds add 12 cells after the patch stage; the command counts 335 added, 19 resized, 15 moved and 19 diodes, 373 touched, and ``frozen`` and ``scripts/check_frozen_b.tcl`` pass. Open: 27 cells in hand where the grade asks 50, ``clk`` skew at slow of 401 ps on the routed tree with its extraction (226 ps at the tree stage on placement parasitics), and slot 3's configuration leaves with 7 free places left after revision B.
      - ``signoff run signoff/sbd_150_eco.toml`` (``frozen``) and ``scripts/check_frozen_b.tcl`` on the ECO trial; ``scripts/clock_report.tcl``
    * - G4
      - The draft limits scaled the port budgets with the period.
