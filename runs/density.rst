@@ -236,4 +236,4 @@ The 150 MHz grade: density rules on the filled GDS
 * global minimums of 35% over the bounding box: ``AFil.g`` and ``M1.j`` to ``M5.j``, and ``TM1.c`` and ``TM2.c`` (TopMetal2 is left to the chip);
 * 800 x 800 um windows under 25%: Activ and Metal1, Metal3 and Metal4 in the windows x 1200 to 2000 and 1560 to 2360, y 380 to 1180; Metal2 in six windows with x from 800 to 2360 and y 0 to 800 or 380 to 1180; Metal5 in three of those.
 
-Each window marker reaches into the notch (x over 1416 um and y over 590 um), so no window wholly inside the outline fails, which is the grade's binding density rule; the window minimums of the markers and the global minimums are the chip's, since the neighbour's fill lies in the notch. Revision B's filled GDS was not run through the density rules; its layout differs from revision A's only in the ECO's cells and wires.
+Each window marker reaches into the notch (x over 1416 um and y over 590 um), so no window wholly inside the outline fails, which is the grade's binding density rule; the window minimums of the markers and the global minimums are the chip's, since the neighbour's fill lies in the notch. ``FILL_SPACING_UM=1.0 FILL_DRC=1 FILL_JOBS=3 scripts/fill_trial.sh b`` on revision B of ``m1`` with round 2 kept (equal to release 2.0's revision B): timing on the filled copy FAIL as before (setup -0.046 ns, stage 6 slot 1 -0.046 ns), and the command's DRC with the density rules (1,381 s) ``FAIL  drc  3 of 17 items passed`` with the same 25 markers as revision A; each window marker reaches into the notch, so again no window wholly inside the outline fails.

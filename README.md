@@ -59,7 +59,7 @@ Open in release 2.0:
 - Utilization after placement is 55.65% against 53% +- 2 points: the grade's netlist is 6% larger than release 1.3's on release 1.3's outline, which the grade keeps.
 - On revision B, slot 3's configuration leaves keep 7 free places where `scripts/clock_report.tcl` asks revision A's 8.
 - In revision B's round 2 the design repair stopped on `net24296` (`RSZ-3006`) and the setup repair on `net11442`, whose incremental global route reaches 1 of its 4 pins (`RSZ-0074`), so the round only routed again; the cause was not traced.
-- The fill trials' stage-6 parts fail with the checks above, and the kit's density rules on revision A's filled GDS (`FILL_DRC=1`, on `m1`) fail only in windows that reach into the notch and in the global minimums over the bounding box, which are the chip's (runs/density.rst); no window wholly inside the outline fails. Revision B's filled GDS was not run through them.
+- The fill trials' stage-6 parts fail with the checks above, and the kit's density rules on both revisions' filled GDS (`FILL_DRC=1`, on `m1`'s databases, run after the tag) fail only in windows that reach into the notch and in the global minimums over the bounding box, which are the chip's (runs/density.rst); no window wholly inside the outline fails.
 - Noticed and left alone: the step adders' kept wires (`upper_more`, `upper_less`) end as tie-driven dummies.
 
 ## Release 1.3: the 137.5 MHz grade
