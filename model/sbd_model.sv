@@ -676,7 +676,7 @@ module sbd_model
   bit [2:0]  pipe_pos [16];
 
   // Trigger and records
-  int        holdoff_count;
+  int        since_trigger;
   longint    edge_count;
   longint    trig_word;
   bit [31:0] buffer [SLOTS][$];
@@ -743,7 +743,8 @@ module sbd_model
     rec_data = 0;
     trig_mask = 4'hF;
     holdoff = 0;
-    holdoff_count = 0;
+    // No trigger raised since the reset
+    since_trigger = 65536;
     main_ready = 0;
     reset_sync = 0;
     sweep_count = 0;
@@ -1002,22 +1003,23 @@ module sbd_model
       end
     end
 
-    // Trigger flops for word e-10, with holdoff
+    // Trigger flops for word e-10, blocked while a trigger lies within the
+    // last HOLDOFF cycles, with HOLDOFF as it stands for this decision
     begin
       int t;
       t = int'((e - 10) % 16);
-      if ((pipe_masked[t] != 0) && (holdoff_count == 0) && (e >= 10)) begin
+      if (since_trigger < 65536)
+        since_trigger++;
+      if ((pipe_masked[t] != 0) && (since_trigger > int'(holdoff_before)) && (e >= 10)) begin
         trig_valid = 1;
         trig_pos = pipe_pos[t];
         trig_slot = pipe_masked[t];
         trig_word = e - 10;
-        holdoff_count = int'(holdoff_before);
+        since_trigger = 0;
       end else begin
         trig_valid = 0;
         trig_pos = 0;
         trig_slot = 0;
-        if (holdoff_count > 0)
-          holdoff_count--;
       end
     end
 
