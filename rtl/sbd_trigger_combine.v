@@ -77,21 +77,25 @@ module sbd_trigger_combine #(
         end
     end
 
-    // Stage 11, blocked for HOLDOFF cycles after each trigger
-    reg  [15:0] holdoff_count;
-    wire        fire = combined_valid & (holdoff_count == 16'd0);
+    // Stage 11, blocked while the last trigger lies within HOLDOFF cycles
+    // The count of cycles since the last trigger saturates at 2^16, which
+    // also stands for no trigger since the reset, and is compared with
+    // HOLDOFF as it stands at each decision, so that a write applies to the
+    // next decision rather than to the next holdoff.
+    reg  [16:0] since_trigger;
+    wire        fire = combined_valid & (since_trigger >= {1'b0, holdoff});
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            holdoff_count <= 16'd0;
+            since_trigger <= 17'h10000;
             trig_valid <= 1'b0;
             trig_slot <= {SLOTS{1'b0}};
             trig_pos <= 3'd0;
         end else begin
             if (fire) begin
-                holdoff_count <= holdoff;
-            end else if (holdoff_count != 16'd0) begin
-                holdoff_count <= holdoff_count - 16'd1;
+                since_trigger <= 17'd0;
+            end else if (!since_trigger[16]) begin
+                since_trigger <= since_trigger + 17'd1;
             end
             trig_valid <= fire;
             trig_slot <= fire ? combined_slot : {SLOTS{1'b0}};
