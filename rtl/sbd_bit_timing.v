@@ -37,7 +37,9 @@ module sbd_bit_timing (
     output wire [2:0]  bit_pos,
     output wire        event_start,
     output wire        event_stop,
-    output wire        event_first,
+    output wire        start_first,
+    output wire        stop_first,
+    output wire        stop_before_start,
     output wire        select_idle
 );
 
@@ -130,12 +132,14 @@ module sbd_bit_timing (
     wire        scl_high_rise;
     wire        select_start;
     wire        select_stop;
-    wire [2:0]  select_pos;
+    wire [2:0]  select_start_pos;
+    wire [2:0]  select_stop_pos;
     wire        i2c_start;
     wire        i2c_stop;
-    wire [2:0]  line_pos;
     wire        line_start;
     wire        line_stop;
+    wire [2:0]  start_pos;
+    wire [2:0]  stop_pos;
 
     // Copy the configuration and derive the bit constants
     // The second rank settles one cycle after the first. A slot runs five
@@ -336,8 +340,9 @@ module sbd_bit_timing (
     // Find SPI select edges
     assign select_start = select_high ? rise_2 : fall_2;
     assign select_stop = select_high ? fall_2 : rise_2;
-    assign select_pos = select_start ? (select_high ? rise_pos_2 : fall_pos_2) : (select_high ? fall_pos_2 : rise_pos_2);
-    assign select_idle = select_start ? (select_pos != 3'd0) : (filt_2 != {8{select_high}});
+    assign select_start_pos = select_high ? rise_pos_2 : fall_pos_2;
+    assign select_stop_pos = select_high ? fall_pos_2 : rise_pos_2;
+    assign select_idle = select_start ? (select_start_pos != 3'd0) : (filt_2 != {8{select_high}});
 
     // Find I2C START and STOP with SCL high before and at the SDA edge
     assign scl_before = {filt_0[6:0], level_0};
@@ -346,10 +351,11 @@ module sbd_bit_timing (
     assign i2c_start = fall_1 & scl_high_fall;
     assign i2c_stop = rise_1 & scl_high_rise;
 
-    // Select the event of the protocol
+    // Select the events of the protocol and their places in the word
     assign line_start = spi ? select_start : i2c_start;
     assign line_stop = spi ? select_stop : i2c_stop;
-    assign line_pos = spi ? select_pos : (fall_1 ? fall_pos_1 : rise_pos_1);
+    assign start_pos = spi ? select_start_pos : fall_pos_1;
+    assign stop_pos = spi ? select_stop_pos : rise_pos_1;
 
     // Drive the decoder
     assign bit_valid = timed ? (point_here & ~sync_before) : clock_edge;
@@ -357,6 +363,12 @@ module sbd_bit_timing (
     assign bit_pos = timed ? point_pos : clock_pos;
     assign event_start = timed ? fall_0 : line_start;
     assign event_stop = ~timed & line_stop;
-    assign event_first = timed ? ~point_late : (~clock_edge | (line_pos <= clock_pos));
+
+    // Order the events against the bit and each other. A select edge comes
+    // before a clock edge at the same sample, and I2C START and STOP never
+    // share a sample with an SCL rise.
+    assign start_first = timed ? ~point_late : (~clock_edge | (start_pos <= clock_pos));
+    assign stop_first = ~clock_edge | (stop_pos <= clock_pos);
+    assign stop_before_start = stop_pos < start_pos;
 
 endmodule

@@ -17,7 +17,9 @@ module sbd_frame_decoder (
     input  wire [2:0]  bit_pos,
     input  wire        event_start,
     input  wire        event_stop,
-    input  wire        event_first,
+    input  wire        start_first,
+    input  wire        stop_first,
+    input  wire        stop_before_start,
     input  wire        select_idle,
 
     output wire [2:0]  hard_sync_ok,
@@ -152,13 +154,25 @@ module sbd_frame_decoder (
 
     assign fields_next = fields_carry[4] ? fields : fields_more;
 
-    // Apply an edge without a bit
+    // Split the edges into those before the bit and those after it
+    wire        early_start;
+    wire        early_stop;
+    wire        late_start;
+    wire        late_stop;
+
+    assign early_start = event_start & start_first;
+    assign early_stop = event_stop & stop_first;
+    assign late_start = event_start & ~start_first;
+    assign late_stop = event_stop & ~stop_first;
+
+    // Apply the edges of a word without a bit, in their order
     reg  [3:0]  event_state;
     reg  [3:0]  event_remaining;
     reg  [15:0] event_fields;
     reg  [15:0] event_word;
     reg         event_gap_return;
     reg         event_end;
+    reg  [15:0] event_end_word;
 
     always @* begin
         event_state = state;
@@ -167,6 +181,7 @@ module sbd_frame_decoder (
         event_word = word;
         event_gap_return = gap_return;
         event_end = 1'b0;
+        event_end_word = fields;
         case (protocol_copy)
             UART: begin
                 if (event_start && (state == IDLE || state == GAP)) begin
@@ -183,28 +198,38 @@ module sbd_frame_decoder (
                 if (state == WAIT && select_idle) begin
                     event_state = IDLE;
                 end
-                if (event_start && spi_start_ok) begin
+                if (event_stop && stop_before_start && state == BITS) begin
+                    event_state = IDLE;
+                    event_end = 1'b1;
+                end
+                if (event_start && (spi_start_ok || (event_stop && stop_before_start))) begin
                     event_state = BITS;
                     event_remaining = spi_last;
                     event_fields = 16'd0;
                     event_word = 16'd0;
                 end
-                if (event_stop && state == BITS) begin
+                if (event_stop && !stop_before_start && event_state == BITS) begin
                     event_state = IDLE;
                     event_end = 1'b1;
+                    event_end_word = event_fields;
                 end
             end
             I2C: begin
+                if (event_stop && stop_before_start && state == BITS) begin
+                    event_state = WAIT;
+                    event_end = 1'b1;
+                end
                 if (event_start) begin
+                    event_end = event_end | (event_state == BITS);
                     event_state = BITS;
                     event_remaining = 4'd8;
                     event_fields = 16'd0;
                     event_word = 16'd0;
-                    event_end = state == BITS;
                 end
-                if (event_stop && state == BITS) begin
+                if (event_stop && !stop_before_start && event_state == BITS) begin
                     event_state = WAIT;
                     event_end = 1'b1;
+                    event_end_word = event_fields;
                 end
             end
         endcase
@@ -479,7 +504,10 @@ module sbd_frame_decoder (
             reg  [15:0] after_word;
             reg         after_gap_return;
             reg         after_end;
+            reg  [15:0] after_end_word;
 
+            // The line protocols' bit leaves the state in or out of a
+            // transfer, so the edges after it test the present state
             always @* begin
                 after_state = next_state;
                 after_remaining = next_remaining;
@@ -487,46 +515,55 @@ module sbd_frame_decoder (
                 after_word = next_word;
                 after_gap_return = gap_return;
                 after_end = 1'b0;
-                if (!event_first) begin
-                    case (protocol_copy)
-                        UART: begin
-                            if (event_start && (next_state == IDLE || next_state == GAP)) begin
-                                after_state = START;
-                                after_gap_return = next_state == GAP;
-                            end
+                after_end_word = next_fields;
+                case (protocol_copy)
+                    UART: begin
+                        if (late_start && (next_state == IDLE || next_state == GAP)) begin
+                            after_state = START;
+                            after_gap_return = next_state == GAP;
                         end
-                        CAN: begin
-                            if (event_start && next_state == IDLE) begin
-                                after_state = START;
-                            end
+                    end
+                    CAN: begin
+                        if (late_start && next_state == IDLE) begin
+                            after_state = START;
                         end
-                        SPI: begin
-                            if (event_start && spi_start_ok) begin
-                                after_state = BITS;
-                                after_remaining = spi_last;
-                                after_fields = 16'd0;
-                                after_word = 16'd0;
-                            end
-                            if (event_stop && state == BITS) begin
-                                after_state = IDLE;
-                                after_end = 1'b1;
-                            end
+                    end
+                    SPI: begin
+                        if (late_stop && stop_before_start && state == BITS) begin
+                            after_state = IDLE;
+                            after_end = 1'b1;
                         end
-                        I2C: begin
-                            if (event_start) begin
-                                after_state = BITS;
-                                after_remaining = 4'd8;
-                                after_fields = 16'd0;
-                                after_word = 16'd0;
-                                after_end = state == BITS;
-                            end
-                            if (event_stop && state == BITS) begin
-                                after_state = WAIT;
-                                after_end = 1'b1;
-                            end
+                        if (late_start && (spi_start_ok || (late_stop && stop_before_start))) begin
+                            after_state = BITS;
+                            after_remaining = spi_last;
+                            after_fields = 16'd0;
+                            after_word = 16'd0;
                         end
-                    endcase
-                end
+                        if (late_stop && !stop_before_start && after_state == BITS) begin
+                            after_state = IDLE;
+                            after_end = 1'b1;
+                            after_end_word = after_fields;
+                        end
+                    end
+                    I2C: begin
+                        if (late_stop && stop_before_start && state == BITS) begin
+                            after_state = WAIT;
+                            after_end = 1'b1;
+                        end
+                        if (late_start) begin
+                            after_end = after_end | (after_state == BITS);
+                            after_state = BITS;
+                            after_remaining = 4'd8;
+                            after_fields = 16'd0;
+                            after_word = 16'd0;
+                        end
+                        if (late_stop && !stop_before_start && after_state == BITS) begin
+                            after_state = WAIT;
+                            after_end = 1'b1;
+                            after_end_word = after_fields;
+                        end
+                    end
+                endcase
             end
 
             // Start a transfer with this bit as its first
@@ -536,13 +573,17 @@ module sbd_frame_decoder (
         end
     endgenerate
 
-    // Order the bit and the edge
+    // Order the bit and the edges
+    // A stop before the bit drops it, unless a start follows the stop ahead
+    // of the bit, which then begins the new transfer.
+    wire        drop_bit;
     wire        take_event;
     wire        take_fresh;
     wire        pick;
 
-    assign take_event = ~bit_valid | (~timed & event_first & event_stop);
-    assign take_fresh = ~timed & event_first & event_start & (protocol_copy == I2C || spi_start_ok);
+    assign drop_bit = ~timed & early_stop & ~(early_start & stop_before_start);
+    assign take_event = ~bit_valid | drop_bit;
+    assign take_fresh = ~timed & early_start & (protocol_copy == I2C || spi_start_ok || early_stop);
     assign pick = bit_value;
 
     // Select the next state
@@ -566,17 +607,17 @@ module sbd_frame_decoder (
             chosen_emit = 1'b0;
             chosen_flag = event_end;
             chosen_flag_kind = END;
-            chosen_flag_word = fields;
+            chosen_flag_word = event_end_word;
         end else if (take_fresh) begin
-            chosen_state = BITS;
+            chosen_state = !late_stop ? BITS : (protocol_copy == SPI) ? IDLE : WAIT;
             chosen_remaining = ((protocol_copy == SPI) ? spi_last : 4'd8) - 4'd1;
             chosen_fields = 16'd0;
             chosen_word = pick ? gen_bit[1].fresh_word : gen_bit[0].fresh_word;
             chosen_gap_return = gap_return;
             chosen_emit = 1'b0;
-            chosen_flag = protocol_copy == I2C && state == BITS;
+            chosen_flag = late_stop | (state == BITS && (protocol_copy == I2C || early_stop));
             chosen_flag_kind = END;
-            chosen_flag_word = fields;
+            chosen_flag_word = late_stop ? 16'd0 : fields;
         end else if (pick) begin
             chosen_state = gen_bit[1].after_state;
             chosen_remaining = gen_bit[1].after_remaining;
@@ -586,7 +627,7 @@ module sbd_frame_decoder (
             chosen_emit = gen_bit[1].emit;
             chosen_flag = gen_bit[1].flag | gen_bit[1].after_end;
             chosen_flag_kind = gen_bit[1].flag ? gen_bit[1].flag_kind : END;
-            chosen_flag_word = gen_bit[1].flag ? gen_bit[1].flag_word : gen_bit[1].next_fields;
+            chosen_flag_word = gen_bit[1].flag ? gen_bit[1].flag_word : gen_bit[1].after_end_word;
         end else begin
             chosen_state = gen_bit[0].after_state;
             chosen_remaining = gen_bit[0].after_remaining;
@@ -596,7 +637,7 @@ module sbd_frame_decoder (
             chosen_emit = gen_bit[0].emit;
             chosen_flag = gen_bit[0].flag | gen_bit[0].after_end;
             chosen_flag_kind = gen_bit[0].flag ? gen_bit[0].flag_kind : END;
-            chosen_flag_word = gen_bit[0].flag ? gen_bit[0].flag_word : gen_bit[0].next_fields;
+            chosen_flag_word = gen_bit[0].flag ? gen_bit[0].flag_word : gen_bit[0].after_end_word;
         end
     end
 
@@ -695,7 +736,7 @@ module sbd_frame_decoder (
     endgenerate
 
     // Select the candidate, the bit's valid flag last
-    assign allow_bit = (~timed & event_first & event_stop) ? allow_event_bit[pick] : take_fresh ? allow_fresh[pick] : allow_after[pick];
+    assign allow_bit = drop_bit ? allow_event_bit[pick] : take_fresh ? allow_fresh[pick] : allow_after[pick];
     assign allow_next = !active ? allow_idle : bit_valid ? allow_bit : allow_event;
 
     always @(posedge clk or negedge rst_n) begin

@@ -238,7 +238,9 @@ module sbd_slot #(
     wire [2:0]  bit_pos;
     wire        event_start;
     wire        event_stop;
-    wire        event_first;
+    wire        start_first;
+    wire        stop_first;
+    wire        stop_before_start;
     wire        select_idle;
     wire [2:0]  hard_sync_ok;
     wire [2:0]  resync_ok;
@@ -286,7 +288,9 @@ module sbd_slot #(
         .bit_pos      (bit_pos),
         .event_start  (event_start),
         .event_stop   (event_stop),
-        .event_first  (event_first),
+        .start_first  (start_first),
+        .stop_first   (stop_first),
+        .stop_before_start (stop_before_start),
         .select_idle  (select_idle)
     );
 
@@ -305,7 +309,9 @@ module sbd_slot #(
         .bit_pos       (bit_pos),
         .event_start   (event_start),
         .event_stop    (event_stop),
-        .event_first   (event_first),
+        .start_first   (start_first),
+        .stop_first    (stop_first),
+        .stop_before_start (stop_before_start),
         .select_idle   (select_idle),
         .hard_sync_ok  (hard_sync_ok),
         .resync_ok     (resync_ok),

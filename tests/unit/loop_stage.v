@@ -41,7 +41,9 @@ module loop_stage (
     wire [2:0] bit_pos;
     wire       event_start;
     wire       event_stop;
-    wire       event_first;
+    wire       start_first;
+    wire       stop_first;
+    wire       stop_before_start;
     wire       select_idle;
     wire [2:0] hard_sync_ok;
     wire [2:0] resync_ok;
@@ -96,7 +98,9 @@ module loop_stage (
         .bit_pos      (bit_pos),
         .event_start  (event_start),
         .event_stop   (event_stop),
-        .event_first  (event_first),
+        .start_first  (start_first),
+        .stop_first   (stop_first),
+        .stop_before_start (stop_before_start),
         .select_idle  (select_idle)
     );
 
@@ -115,7 +119,9 @@ module loop_stage (
         .bit_pos       (bit_pos),
         .event_start   (event_start),
         .event_stop    (event_stop),
-        .event_first   (event_first),
+        .start_first   (start_first),
+        .stop_first    (stop_first),
+        .stop_before_start (stop_before_start),
         .select_idle   (select_idle),
         .hard_sync_ok  (hard_sync_ok),
         .resync_ok     (resync_ok),
