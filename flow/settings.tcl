@@ -69,6 +69,7 @@ set topmetal1_strap_offset 37.8
 
 # Scan
 set scan_chains 6
+set scan_band 40.0
 
 # Placement
 set place_density 0.60

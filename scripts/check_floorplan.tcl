@@ -294,12 +294,15 @@ proc through_buffers {net} {
 
 set chains 0
 set stitched 0
+set scan_wire 0.0
+set band [expr {round($scan_band * $dbu)}]
 for {set chain 0} {$chain < $scan_chains + 1} {incr chain} {
   set term [$block findBTerm "scan_in\[$chain\]"]
   if {$term eq "NULL"} break
   set net [$term getNet]
   set length 0
   set last ""
+  set places {}
   while {$length <= $flops} {
     set next ""
     foreach reached [through_buffers $net] {
@@ -309,9 +312,32 @@ for {set chain 0} {$chain < $scan_chains + 1} {incr chain} {
     }
     if {$next eq ""} break
     incr length
+
+    # Keep the place of each flop but a synchronizer's second stage, which follows its first
+    set second [expr {$last ne "" && [string match *sync* [$next getName]] && \
+      [[$next findITerm D] getNet] eq [[$last findITerm Q] getNet]}]
+    if {!$second} { lappend places [$next getLocation] }
     set last $next
     set net [[$next findITerm Q] getNet]
   }
+
+  # Hold the chain to a serpentine over bands: bands in rising order, x rising in even bands and falling in odd ones
+  set out_of_order 0
+  set wire 0
+  set previous ""
+  foreach place $places {
+    lassign $place x y
+    set row [expr {$y / $band}]
+    if {$previous ne ""} {
+      lassign $previous last_x last_y last_row
+      if {$row < $last_row || ($row == $last_row && ($row % 2 ? $x > $last_x : $x < $last_x))} { incr out_of_order }
+      incr wire [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    }
+    set previous [list $x $y $row]
+  }
+  check {$out_of_order == 0} "chain $chain leaves its serpentine over bands at $out_of_order hops"
+  set wire_um [expr {double($wire) / $dbu}]
+  set scan_wire [expr {$scan_wire + $wire_um}]
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set ends [expr {$port_net in [through_buffers $net]}]
   check {$length > 0 && $ends} "chain $chain is not stitched from scan_in to scan_out"
@@ -324,8 +350,9 @@ for {set chain 0} {$chain < $scan_chains + 1} {incr chain} {
   }
   incr chains
   incr stitched $length
-  puts "  chain $chain: $length flops"
+  puts [format "  chain %d: %d flops, %.0f um from flop to flop" $chain $length $wire_um]
 }
+puts [format "  scan wire from flop to flop: %.1f mm" [expr {$scan_wire / 1000.0}]]
 check {$chains == $scan_chains} "$chains scan chains, not $scan_chains"
 check {$stitched == $flops} "$stitched of $flops scan flops are on a chain"
 

@@ -64,7 +64,7 @@ dict for {inst chain} $chain_of {
 puts "synchronizer pairs: [dict size $second_of]"
 
 # Order each chain in a serpentine over bands of the die
-set band [expr {round(40.0 * $dbu)}]
+set band [expr {round($scan_band * $dbu)}]
 set members [dict create]
 dict for {inst chain} $chain_of {
   if {[dict exists $is_second $inst]} continue
@@ -79,7 +79,7 @@ set report [open $build_dir/reports/scan.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {![dict exists $members $chain]} { error "chain $chain is empty" }
   set order {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $members $chain]]] {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $members $chain]]] {
     set inst [lindex $entry 2]
     lappend order $inst
     if {[dict exists $second_of $inst]} { lappend order [dict get $second_of $inst] }
