@@ -71,7 +71,7 @@ Clocks
      - Scan shift
      - Relation
    * - ``clk``
-     - 137.5 MHz
+     - 137.5 MHz in release 1.3, 150 MHz in release 2.0
      - 25 MHz
      - the sample rate divided by 8
    * - ``ring_clk``
@@ -171,12 +171,12 @@ Each input goes straight to a flop and each output comes straight from a flop. T
      - 9.0
      - 9.0
    * - Scan
-     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``scan_in``, ``scan_out``
      - own domain of each chain
      - 2.0
      - 2.0
 
-The minimum delay is 0 on every port. The scan figures are the block's own choice for ``shift``, and ``scan_en`` and ``test_mode`` are held low in functional use. Chain ``SLOTS`` + 1 is clocked by ``ring_clk`` and the others by ``clk``.
+The minimum delay is 0 on every port. The scan figures are the block's own choice for ``shift``. ``scan_en`` and ``test_mode`` are static and have no budget. You change them only while the clocks are stopped, and they are held low in functional use. Chain ``SLOTS`` + 1 is clocked by ``ring_clk`` and the others by ``clk``.
 
 Resets
 ------
@@ -193,7 +193,7 @@ The table gives what each release needs before the block takes a transfer. A res
      - Before the first transfer
    * - ``ring_rst_n``
      - ``ring_clk``
-     - 3 ``ring_clk`` cycles, after which shifts and updates are taken
+     - The first shift or update may come at the fourth rising edge of ``ring_clk`` after the release
    * - ``rst_n``
      - ``clk``, and ``ring_clk`` for the ring to see main ready
      - 2 ``clk`` edges to leave reset, then 256 ``clk`` cycles while the pattern memories are swept. The ring refuses updates (NOT_READY) until its status frame shows main ready

@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - Main clock, 137.5 MHz (7.272 ns)
+     - Main clock, 137.5 MHz (7.272 ns) in release 1.3 and 150 MHz (6.666 ns) in release 2.0
    * - ``rst_n``
      - in
      - 1
@@ -117,9 +117,9 @@ A word is presented at ``sample_data`` during cycle n and captured by the rising
 Resets
 ------
 
-``rst_n`` alone returns the ``clk`` side to its defaults: every slot disabled, every configuration register at its reset value, every record buffer empty, the stream empty. The ring side keeps its contents. After ``rst_n`` is released, each pattern memory is swept to the never-hit encoding (pattern 0xFFFF, mask 0x0000) in 256 cycles. Only after the sweep, and after the ``clk`` side has seen the ring's request low, does "main ready" rise. A ring update before that is refused with status NOT_READY.
+``rst_n`` alone returns the ``clk`` side to its defaults: every slot disabled, every configuration register at its reset value, every record buffer empty, the stream empty. The ring side keeps its contents. After ``rst_n`` is released, each pattern memory is swept to the never-hit encoding (pattern 0xFFFF, mask 0x0000) in 256 cycles. Only after the sweep, and after the ``clk`` side has seen the ring's request low, does "main ready" rise. A configuration or pattern write before that is refused with status NOT_READY.
 
-``ring_rst_n`` alone returns the ring side to its defaults: shift registers cleared, requests low, status UNKNOWN. The ``clk`` side keeps its configuration and patterns. The holding register of each segment has no reset, so a transfer that is in flight when ``ring_rst_n`` is asserted completes with the frame that was held. Because the status is UNKNOWN afterwards, you must repeat any write whose outcome you need. Wait 3 ``ring_clk`` cycles after releasing ``ring_rst_n`` before the first shift or update; the status frame shows the ring as ready from then on.
+``ring_rst_n`` alone returns the ring side to its defaults: shift registers cleared, requests low, status UNKNOWN. The ``clk`` side keeps its configuration and patterns. The holding register of each segment has no reset, so a transfer that is in flight when ``ring_rst_n`` is asserted completes with the frame that was held. Because the status is UNKNOWN afterwards, you must repeat any write whose outcome you need. The first shift or update may come at the fourth rising edge of ``ring_clk`` after the release. From then on the status frame shows the ring as ready.
 
 No port accepts a transfer while the logic behind it is in reset. ``rec_valid`` is low during ``rst_n`` and ``ring_upd`` is ignored during ``ring_rst_n``.
 
@@ -205,7 +205,7 @@ Status frame
      - ABORTED
      - ``rst_n`` was asserted during the transfer, which may or may not have been carried out before the reset
 
-The status loaded by an update is the one after that update's own decision, so an accepted update reads PENDING and a refused one reads its refusal. Issue a further update with no-operation frames to read the final outcome.
+The status loaded by an update is the one after that update's own decision, so an accepted update reads PENDING and a refused one reads its refusal. An update with ``op`` 0 or 3 leaves the status as it is. Issue a further update with no-operation frames to read the final outcome.
 
 Crossing to ``clk``
 ~~~~~~~~~~~~~~~~~~~
@@ -217,6 +217,8 @@ Each segment hands its frame to ``clk`` with a four-phase request and acknowledg
 3. In the cycle after the rising edge is seen, the ``clk`` side carries out the frame (tables below). A configuration write updates the register at the same edge that raises ``ack`` and sets the ``refused`` bit. A pattern write raises ``ack`` at the edge at which the pattern memory is written. ``refused`` is stable from that edge until ``ack`` falls.
 4. ``ack`` passes a two-flop synchronizer into ``ring_clk``. At its rising edge the segment records DONE, or REFUSED_ENABLED if ``refused`` is set, and drops ``req``.
 5. The ``clk`` side drops ``ack`` once the synchronized request is low.
+
+Each segment crosses on its own, so the writes of one update can take effect in different ``clk`` cycles.
 
 Main ready is one signal for every segment. It rises at the edge of the sweep's last write, provided every segment's synchronized request is low, and falls as soon as ``rst_n`` is asserted. A rising edge of a request that is seen while main ready is low is ignored, and the segment records ABORTED when it sees main ready low. This case needs an ``rst_n`` pulse shorter than the synchronizer's delay.
 
@@ -326,7 +328,7 @@ Each slot segment:
      - ``spi_bits``
      - SPI word length, 4 to 16
 
-Registers 1 to 5 of a slot are written only while the slot is disabled. A write to one of them while the slot is enabled is not carried out and reads REFUSED_ENABLED. Addresses above 5 (and above 1 in the global segment) are accepted and ignored. A pattern write to the global segment is accepted and ignored.
+Registers 1 to 5 of a slot are written only while the slot is disabled. A write to one of them while the slot is enabled is not carried out and reads REFUSED_ENABLED. Bits outside a register's fields are ignored. Addresses above 5 (and above 1 in the global segment) are accepted and ignored. A pattern write to the global segment is accepted and ignored.
 
 Lanes by protocol:
 
@@ -485,13 +487,13 @@ Records
      - 0 FIELD, 1 END, 2 ERROR, 3 LOST
    * - 26
      - ``hit``
-     - FIELD: the field hit its pattern
+     - FIELD: the field hit its pattern, else 0
    * - 25
      - ``past``
-     - FIELD: index beyond 255
+     - FIELD: index beyond 255, else 0
    * - 24
      - ``err``
-     - FIELD: UART parity or framing error, CAN CRC mismatch
+     - FIELD: UART parity or framing error or CAN CRC mismatch, else 0
    * - 23:16
      - ``index``
      - FIELD: field index, else 0
@@ -524,9 +526,9 @@ Requests that meet
      - Field first, END one edge later
    * - New record while a LOST record is pending
      - Dropped and counted
-   * - ``ring_upd`` while the segment is busy
-     - Dropped, status REFUSED_BUSY
-   * - ``ring_upd`` while main ready is low (``rst_n`` asserted, sweep running)
+   * - An update with ``op`` 1 or 2 while the segment is busy
+     - Dropped, status REFUSED_BUSY, also while main ready is low or when the transfer ends at that edge
+   * - An update with ``op`` 1 or 2 while main ready is low (``rst_n`` asserted, sweep running)
      - Dropped, status NOT_READY
    * - ``rst_n`` during a transfer
      - Status ABORTED; repeat the write after main ready returns

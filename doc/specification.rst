@@ -21,7 +21,7 @@ Clocks, modes and resets
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk``
-     - 137.5 MHz (7.272 ns)
+     - 137.5 MHz (7.272 ns) in release 1.3, 150 MHz (6.666 ns) in release 2.0
      - 25 MHz (40 ns)
      - 0.22 ns
      - 0.05 ns
@@ -56,7 +56,7 @@ Timing is checked at two corners with 5% on-chip variation, early and late, on c
 
 Both modes are timed at both corners. The kit has no SRAM view at -40 C, so the fast corner uses the SRAMs' -55 C view.
 
-Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``). It is asserted asynchronously and released through an ``sbd_reset_sync`` in its domain. The outputs of a domain go low as soon as its reset is asserted. A reset of one domain alone leaves the other running and loses no ring transfer silently. What each reset clears, and the 3-cycle wait after ``ring_rst_n``, are given in `Interface and behaviour`_ (Resets).
+Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``). It is asserted asynchronously and released through an ``sbd_reset_sync`` in its domain. The outputs of a domain go low as soon as its reset is asserted. A reset of one domain alone leaves the other running and loses no ring transfer silently. What each reset clears, and when the ring takes its first shift after ``ring_rst_n``, are given in `Interface and behaviour`_ (Resets).
 
 Every signal that crosses between the domains passes an ``sbd_sync`` (two flops). Each ring segment hands a frame to ``clk`` with a four-phase request and acknowledge, and a synchronized "main ready" bit goes back. There is no other path between the domains. The constraints bound each crossing path to one ``clk`` period and drop its hold check.
 
