@@ -167,7 +167,7 @@ The late-arriving bit value and the sync decision then only select among them.
 
 The phase is held as the number of samples from sample 0 of the word to the next sample point. A resynchronization by the whole measured error puts the phase at 0 on the edge, so for every shift that is not clamped the counts are set directly from SP and the edge position, with no adder. Only shifts of whole 16-sample steps pass a step adder, which adds bits 11 to 4 in 4-bit blocks summed for both carries and takes bits 20 to 12 from the base or the base plus or minus 1. The counts past a sample point in the word are constants plus the point's position. Three copies of the sample point drive the base select, the shift and the sync decision, so that no select fans out to every count bit. Revision B (see `Late change`_) drives the step count from ``SJW`` and the step select from its compare, so it adds nothing in front of the adder.
 
-An edge can fall 2 to 4 samples after a sampled bit in the same word at 16 samples per bit, so the sync decision in that word uses the state after the bit. An I2C START or STOP, or an SPI select edge, can share a word with a sampled bit, and the decoder handles both orders within the word.
+An edge can fall 2 to 4 samples after a sampled bit in the same word at 16 samples per bit, so the sync decision in that word uses the state after the bit. An I2C START or STOP, or an SPI select edge, can share a word with a sampled bit, and the decoder handles both orders within the word. A start and a stop can share a word too. The bit timing gives each its place against the clock edge and the other, and the decoder applies the edges and the bit in that order, each on the state left by the one before.
 
 Protocols
 ---------
@@ -768,7 +768,7 @@ This specification and a reference model (``model/``) come first. The self-check
    * - ``+test=resets``
      - each reset alone in mid-traffic, with an access in the first cycle after each reset ends
    * - ``+test=ring``
-     - ring status and refusals, ``TRIG_MASK`` and ``HOLDOFF``, never-hit entries, pattern loading into running and disabled slots
+     - ring status and refusals, ``TRIG_MASK`` and ``HOLDOFF``, ``HOLDOFF`` raised and lowered between two triggers, never-hit entries, pattern loading into running and disabled slots
    * - ``+test=records``
      - record backpressure, buffer overflow and LOST records, two records dropped at one edge and a saturated LOST count with the stream stopped
    * - ``+test=enable``
@@ -784,9 +784,9 @@ This specification and a reference model (``model/``) come first. The self-check
    * - ``+test=jump_split``
      - two late edges in a row in every slot, which revision A decodes and revision B loses, with each slot's records listed in the log
    * - ``+test=spi``
-     - modes, word lengths, select edges next to sampled bits, a 300-word transfer
+     - modes, word lengths, select edges next to sampled bits, a 300-word transfer, select pulses and gaps of two samples with the sampling edge at each place around them
    * - ``+test=i2c``
-     - enable on an idle bus and in mid-transaction, STOP and repeated START next to a bit, NACK, unfinished bytes
+     - enable on an idle bus and in mid-transaction, STOP and repeated START next to a bit, NACK, unfinished bytes, a START and a STOP two samples apart in one word
    * - ``+test=random``
      - random settings and traffic on all slots, reconfigured twice (seeds 1 and 2)
 

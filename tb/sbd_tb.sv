@@ -885,6 +885,34 @@ module sbd_tb;
                            c.records[i][KIND_ERROR], c.records[i][KIND_LOST]));
     endfunction
 
+    // Records of one slot taken from the stream since `first`, as a list of
+    // kinds with the END counts
+    static function string slot_records(int slot, int first);
+      string text;
+      text = "";
+      for (int k = first; k < record_log.size(); k++) begin
+        if (record_log[k][31:29] != 3'(slot))
+          continue;
+        case (int'(record_log[k][28:27]))
+          KIND_FIELD: text = {text, " FIELD"};
+          KIND_END: text = {text, $sformatf(" END %0d", record_log[k][15:0])};
+          KIND_ERROR: text = {text, " ERROR"};
+          default: text = {text, " LOST"};
+        endcase
+      end
+      return (text == "") ? "none" : text.substr(1, text.len() - 1);
+    endfunction
+
+    // Triggers seen at the ports from cycle `first` to cycle `last`
+    static function int triggers_between(longint first, longint last);
+      int count;
+      count = 0;
+      foreach (trig_cycle_log[k])
+        if ((trig_cycle_log[k] >= first) && (trig_cycle_log[k] <= last))
+          count++;
+      return count;
+    endfunction
+
     // UART transmitter
     static function int uart_length(uart_link_t u);
       return 1 + u.bits + ((u.parity != 0) ? 1 : 0) + (u.stop2 ? 2 : 1);
@@ -1167,6 +1195,58 @@ module sbd_tb;
       end
     endfunction
 
+    // Sampling edge of SCLK at sample `at` after the filter, for clock
+    // phase 0, with the data bit set up 4 samples ahead
+    static function void spi_clock_edge(spi_link_t p, longint at, bit value);
+      line_pad(p.sclk, at - 1);
+      line_hold(p.sclk, !p.cpol, 8);
+      line_hold(p.sclk, p.cpol, 8);
+      line_pad(p.data, at - 5);
+      line_hold(p.data, value, 8);
+    endfunction
+
+    // Select active for the first two samples of the word at `at` on an
+    // idle bus, so that the filtered select is active at samples 1 and 2.
+    // A sampling edge falls at sample `clock_at` of that word unless it is
+    // negative.
+    static function void spi_select_pulse(spi_link_t p, longint at, int clock_at);
+      line_pad(p.select, at);
+      line_hold(p.select, p.ss_high, 2);
+      line_hold(p.select, !p.ss_high, 64);
+      if (clock_at >= 0)
+        spi_clock_edge(p, at + clock_at, 1);
+      spi_align(p);
+    endfunction
+
+    // Select inactive for the first two samples of the word at `at`, between
+    // a transfer of `first` and one of `second`, so that the filtered select
+    // falls inactive at sample 1 and active again at sample 3. A sampling
+    // edge falls at sample `clock_at` of that word unless it is negative.
+    static function void spi_select_gap(spi_link_t p, longint at, int clock_at, int first, int second [2]);
+      longint first_edge;
+      first_edge = at - 24 - 16 * (p.bits - 1);
+
+      // Send the first word
+      line_pad(p.select, first_edge - 16);
+      line_hold(p.select, p.ss_high, 1);
+      for (int k = 0; k < p.bits; k++)
+        spi_clock_edge(p, first_edge + 16 * k, spi_bit_of(p, first, k));
+
+      // Drop select for two samples
+      if (clock_at >= 0)
+        spi_clock_edge(p, at + clock_at, 1);
+      line_pad(p.select, at);
+      line_hold(p.select, !p.ss_high, 2);
+      line_hold(p.select, p.ss_high, 1);
+
+      // Send two words and deselect
+      for (int k = 0; k < 2 * p.bits; k++)
+        spi_clock_edge(p, at + 48 + 16 * k, spi_bit_of(p, second[k / p.bits], k % p.bits));
+      line_pad(p.select, at + 48 + 32 * p.bits);
+      line_hold(p.select, !p.ss_high, 64);
+      spi_align(p);
+    endfunction
+
     // I2C transmitter
     static function void i2c_hold(i2c_link_t p, bit scl, bit sda, int samples);
       line_hold(p.scl, scl, samples);
@@ -1246,6 +1326,22 @@ module sbd_tb;
     static function void i2c_idle(i2c_link_t p, int samples);
       i2c_align(p);
       i2c_hold(p, 1, 1, samples);
+    endfunction
+
+    // SDA low for the first two samples of the word at `at` on an idle bus,
+    // so that the filtered SDA falls at sample 1 and rises at sample 3. SCL
+    // stays high, or rises at sample `scl_rise` of that word after 10
+    // samples low unless that is negative.
+    static function void i2c_sda_pulse(i2c_link_t p, longint at, int scl_rise);
+      if (scl_rise >= 0) begin
+        line_pad(p.scl, at + scl_rise - 11);
+        line_hold(p.scl, 0, 10);
+        line_hold(p.scl, 1, 1);
+      end
+      line_pad(p.sda, at);
+      line_hold(p.sda, 0, 2);
+      line_hold(p.sda, 1, 1);
+      i2c_align(p);
     endfunction
 
     static function void i2c_traffic(i2c_link_t p, longint end_time, int favourites [$]);
@@ -1712,6 +1808,22 @@ module sbd_tb;
       end
     endtask
 
+    // One-word SPI transfers of 16'hA55A, one every 40 cycles, each with a
+    // field that hits. Gives the cycle at which each hit's trigger is due.
+    static function void holdoff_hits(spi_link_t p, int count, ref longint trigger_cycles [$]);
+      trigger_cycles.delete();
+      spi_align(p);
+      for (int k = 0; k < count; k++) begin
+        longint start;
+        start = line_end(p.sclk);
+        spi_transfer(p, '{16'hA55A}, 8, 8);
+        spi_gap(p, int'(start + 320 - line_end(p.sclk)));
+
+        // Take the last bit at the filtered rise of SCLK, one sample after the raw one
+        trigger_cycles.push_back((start + 8 + 16 * 15 + 1) / 8 + 11);
+      end
+    endfunction
+
     // Ring status and refusals, TRIG_MASK and HOLDOFF. Covers R1 (entries
     // that never hit, a slot enabled without patterns), R2 (patterns loaded
     // into a running and a disabled slot) and S6 (a refused write to an
@@ -1724,6 +1836,9 @@ module sbd_tb;
       spi_link_t p;
       uart_link_t u;
       int        first_trigger;
+      longint    trigger_cycles [$];
+      int        chosen;
+      longint    last;
 
       reset_all();
       standard_setup();
@@ -1865,6 +1980,63 @@ module sbd_tb;
       for (int k = first_trigger + 1; k < trig_cycle_log.size(); k++)
         if (trig_cycle_log[k] - trig_cycle_log[k-1] <= 150)
           fail($sformatf("trigger at cycle %0d within HOLDOFF of the one at %0d", trig_cycle_log[k], trig_cycle_log[k-1]));
+
+      // HOLDOFF raised from 31 to 64 a few cycles after a trigger. The hit
+      // 40 cycles later lies within the new HOLDOFF and must not trigger.
+      progress("HOLDOFF raised right after a trigger");
+      frames_clear(frames);
+      frames[0] = frame_config(1, 32'd31);
+      write_and_read(frames, first);
+      expect_status(0, STATUS_DONE, "HOLDOFF 31");
+      holdoff_hits(p, 24, trigger_cycles);
+      chosen = 0;
+      while (clk_edge_time(trigger_cycles[chosen] + 1) < ring_update_edge($realtime))
+        chosen++;
+      check(chosen + 3 < trigger_cycles.size(), "too few hits queued after the HOLDOFF write");
+
+      // Write HOLDOFF 64 between the trigger and the next hit
+      last = trigger_cycles[chosen];
+      progress($sformatf("HOLDOFF 64 written just after the trigger due at cycle %0d", last));
+      frames[0] = frame_config(1, 32'd64);
+      ring_transfer_at(frames, clk_edge_time(last + 1));
+      wait_traffic_done();
+      check(triggers_between(last, last) == 1, $sformatf("no trigger at cycle %0d with HOLDOFF 31", last));
+      check(triggers_between(last + 1, last + 64) == 0,
+            $sformatf("trigger within 64 cycles of the one at cycle %0d, after HOLDOFF was raised to 64 (Match and trigger: no trigger while one was raised in the previous HOLDOFF cycles)",
+                      last));
+      check(triggers_between(trigger_cycles[chosen + 2], trigger_cycles[chosen + 2]) == 1,
+            $sformatf("no trigger at cycle %0d, the first hit more than 64 cycles after the one at %0d",
+                      trigger_cycles[chosen + 2], last));
+
+      // HOLDOFF 20000 from the first trigger of a burst, lowered to 40 about
+      // 3000 cycles later. The first hit after the write must trigger.
+      progress("HOLDOFF lowered during a long holdoff");
+      frames[0] = frame_config(1, 32'd20000);
+      write_and_read(frames, first);
+      expect_status(0, STATUS_DONE, "HOLDOFF 20000");
+
+      // Wait out 20000 cycles from the last trigger so that the burst's first hit triggers
+      wait_until_cycle(trig_cycle_log[trig_cycle_log.size() - 1] + 20010);
+
+      // Queue the burst and write HOLDOFF 40 midway between two hits
+      holdoff_hits(p, 81, trigger_cycles);
+      chosen = 75;
+      progress($sformatf("first trigger due at cycle %0d, HOLDOFF 40 written after the hit at cycle %0d",
+                         trigger_cycles[0], trigger_cycles[chosen]));
+      frames[0] = frame_config(1, 32'd40);
+      ring_transfer_at(frames, clk_edge_time(trigger_cycles[chosen] + 15));
+      ring_read();
+      expect_status(0, STATUS_PENDING, "HOLDOFF 40");
+      ring_read();
+      expect_status(0, STATUS_DONE, "HOLDOFF 40");
+      wait_traffic_done();
+      check(triggers_between(trigger_cycles[0], trigger_cycles[0]) == 1,
+            $sformatf("no trigger at cycle %0d, the first hit after 20000 quiet cycles", trigger_cycles[0]));
+      check(triggers_between(trigger_cycles[0] + 1, trigger_cycles[chosen]) == 0,
+            $sformatf("trigger within HOLDOFF 20000 of the one at cycle %0d", trigger_cycles[0]));
+      check(triggers_between(trigger_cycles[chosen + 1], trigger_cycles[chosen + 1]) == 1,
+            $sformatf("no trigger at cycle %0d, the first hit after HOLDOFF was lowered to 40 (HOLDOFF: a write takes effect for the next trigger decision)",
+                      trigger_cycles[chosen + 1]));
     endtask
 
     // A pattern rewritten while the match reads the same index, from two
@@ -3320,6 +3492,71 @@ module sbd_tb;
                                                        got.records[i][KIND_END]));
         check(got.fields[i] == 5, $sformatf("slot %0d recorded %0d fields, expected 5", i, got.fields[i]));
       end
+
+      // Select active for two samples on an idle bus, with a sampling edge
+      // nowhere or at each sample of the word in turn. The activation at
+      // sample 1 and the deactivation at sample 3 give an empty transfer,
+      // whose END is committed at edge n+10 for word n.
+      progress("select active for two samples");
+      frames_clear(frames);
+      for (int i = 0; i < SLOTS; i++)
+        frames[i+1] = frame_config(0, 32'h1);
+      ring_transfer(frames);
+      wait_cycles(20);
+      ready_mode = READY_HIGH;
+
+      // Allow one short select level per slot and pulse
+      limit_notes_allowed += 9 * SLOTS;
+      for (int clock_at = -1; clock_at < 8; clock_at++) begin
+        longint at;
+        int     mark;
+
+        // Queue the pulse on every slot
+        lines_align('{2, 3, 4, 8, 9, 10, 11, 12, 13, 14, 15, 16});
+        at = (line_end(2) + 7) / 8 * 8 + 16;
+        mark = record_log.size();
+        for (int i = 0; i < SLOTS; i++)
+          spi_select_pulse(p[i], at, clock_at);
+
+        // Check the empty transfer's END
+        wait_until_cycle(at / 8 + 24);
+        for (int i = 0; i < SLOTS; i++)
+          check(slot_records(i, mark) == "END 0",
+                $sformatf("slot %0d, select active at samples 1 and 2 of word %0d, sampling edge at %0d: records %s by cycle %0d, expected END 0 (Processing order within a word)",
+                          i, at / 8, clock_at, slot_records(i, mark), at / 8 + 24));
+      end
+
+      // Select inactive for two samples inside a transfer. The deactivation
+      // at sample 1 ends the transfer and the activation at sample 3 starts
+      // the next one, whose two words end with the final deselect.
+      progress("select inactive for two samples");
+
+      // Allow one short select level per slot and gap
+      limit_notes_allowed += 9 * SLOTS;
+      for (int clock_at = -1; clock_at < 8; clock_at++) begin
+        longint at;
+        int     mark;
+
+        // Queue the two transfers on every slot
+        lines_align('{2, 3, 4, 8, 9, 10, 11, 12, 13, 14, 15, 16});
+        at = (line_end(2) + 7) / 8 * 8 + 256;
+        mark = record_log.size();
+        for (int i = 0; i < SLOTS; i++)
+          spi_select_gap(p[i], at, clock_at, 16'h0F96, '{16'hA5C3, 16'h5A3C});
+
+        // Check the END at the gap, then the second transfer
+        wait_until_cycle(at / 8 + 21);
+        for (int i = 0; i < SLOTS; i++)
+          check(slot_records(i, mark) == "FIELD END 1",
+                $sformatf("slot %0d, select inactive at samples 1 and 2 of word %0d, sampling edge at %0d: records %s by cycle %0d, expected FIELD END 1",
+                          i, at / 8, clock_at, slot_records(i, mark), at / 8 + 21));
+        mark = record_log.size();
+        wait_traffic_done();
+        for (int i = 0; i < SLOTS; i++)
+          check(slot_records(i, mark) == "FIELD FIELD END 2",
+                $sformatf("slot %0d, select inactive at samples 1 and 2 of word %0d, sampling edge at %0d: records %s after the gap, expected FIELD FIELD END 2 (a transfer starts again at sample 3, Processing order within a word)",
+                          i, at / 8, clock_at, slot_records(i, mark)));
+      end
     endtask
 
     // I2C enabled in mid-transaction, NACK, unfinished bytes, glitches, an
@@ -3335,6 +3572,7 @@ module sbd_tb;
       longint    rise;
       longint    t;
       int        records_before;
+      int        scl_rises [3] = '{-1, 0, 2};
 
       reset_all();
       setup[0] = i2c_setup(11, 12);
@@ -3506,6 +3744,53 @@ module sbd_tb;
       for (int k = records_before; k < record_log.size(); k++)
         if (record_log[k][28:27] == KIND_LOST)
           check(record_log[k][15:0] == 16'd1, $sformatf("LOST record %h counts other than one END", record_log[k]));
+
+      // SDA low for two samples with SCL high gives a START at sample 1 and
+      // a STOP at sample 3 of one word, so an empty transfer and its END.
+      // With SCL rising at sample 0 its bit comes before the START; with
+      // SCL rising at sample 2 there is no START and the STOP alone writes
+      // nothing. A transaction then follows on an idle decoder.
+      progress("START and STOP in one word");
+      ready_mode = READY_HIGH;
+
+      // Allow one short SDA level per slot and pulse
+      limit_notes_allowed += 3 * SLOTS;
+      foreach (scl_rises[v]) begin
+        longint at;
+        int     mark;
+        string  expected;
+
+        // Queue the pulse on both buses, then a transaction
+        i2c_idle(q, 16);
+        i2c_idle(q2, 16);
+        lines_align('{5, 6, 11, 12});
+        at = (line_end(5) + 7) / 8 * 8 + 16;
+        mark = record_log.size();
+        i2c_sda_pulse(q, at, scl_rises[v]);
+        i2c_sda_pulse(q2, at, scl_rises[v]);
+        i2c_idle(q, 8 * 40);
+        i2c_idle(q2, 8 * 40);
+        i2c_transaction(q, 8'hA0, '{8'h3C}, 1);
+        i2c_transaction(q2, 8'h44, '{8'h3C}, 1);
+        i2c_idle(q, 24);
+        i2c_idle(q2, 24);
+
+        // Check the pulse's records before the transaction starts
+        expected = (scl_rises[v] == 2) ? "none" : "END 0";
+        wait_until_cycle(at / 8 + 24);
+        for (int i = 0; i < SLOTS; i++)
+          check(slot_records(i, mark) == expected,
+                $sformatf("slot %0d, SDA low at samples 1 and 2 of word %0d, SCL rise at %0d: records %s by cycle %0d, expected %s (Processing order within a word)",
+                          i, at / 8, scl_rises[v], slot_records(i, mark), at / 8 + 24, expected));
+
+        // Check that the transaction alone gives its records
+        mark = record_log.size();
+        wait_traffic_done();
+        for (int i = 0; i < SLOTS; i++)
+          check(slot_records(i, mark) == "FIELD FIELD END 2",
+                $sformatf("slot %0d, SDA low at samples 1 and 2 of word %0d, SCL rise at %0d: records %s for the next transaction, expected FIELD FIELD END 2 (the STOP returns the decoder to WAIT_START, so the next START is no repeated START)",
+                          i, at / 8, scl_rises[v], slot_records(i, mark)));
+      end
     endtask
 
     // Random settings, lines and traffic on all slots, reconfigured twice.
