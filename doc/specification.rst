@@ -585,7 +585,7 @@ The SRAM clock pins are taken off their nets before the tree is built, since the
 
 The tree's figures are measured by the project's clock report after the tree stage and on the final database (see `Measured`_). Branch drivers and the trunk are placed cells, and the post-tree repair, the routing and the timing ECO can still move them within legalization. A flop added by the late change joins the nearest leaf of its clock with a free place, so it arrives within a leaf's spread of its neighbours and the balance holds. The clock report counts the free places that the late change needs: at least 8 on each slot's configuration leaves and 2 on the leaves of each slot's stage 6.
 
-Scan uses separate chains per domain, stitched by location inside each slot. No chain ends on the first stage of a synchronizer. There are ``SLOTS`` + 2 chains.
+Scan uses separate chains per domain, stitched by location inside each slot in a serpentine over bands 40 um high. No chain ends on the first stage of a synchronizer. There are ``SLOTS`` + 2 chains.
 
 .. list-table::
    :header-rows: 1
