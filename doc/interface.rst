@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - Main clock, 137.5 MHz (7.272 ns) in release 1.3 and 150 MHz (6.666 ns) in release 2.0
+     - Main clock, 137.5 MHz (7.272 ns) in release 1.3 and 150 MHz (6.666 ns) in releases 2.0 and 2.1
    * - ``rst_n``
      - in
      - 1

@@ -21,7 +21,7 @@ Clocks, modes and resets
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk``
-     - 137.5 MHz (7.272 ns) in release 1.3, 150 MHz (6.666 ns) in release 2.0
+     - 137.5 MHz (7.272 ns) in release 1.3, 150 MHz (6.666 ns) in releases 2.0 and 2.1
      - 25 MHz (40 ns)
      - 0.22 ns
      - 0.05 ns

@@ -216,3 +216,8 @@ The 150 MHz grade
 The grade's RTL gives the command another draw. In every full, record and release run of build ``m1`` (revision A: ``build/signoff/full``, ``release_a``; revision B: ``full_b``, ``release_b``, ``rec_b_best``) ``all`` is 27 of 30 (9 and 22 proved equivalent by the command, 15 set aside) with survivors 16, 23 and 26, and ``control`` 18 of 20 (96 proved equivalent) with survivors 99 and 107 in revision A, 99 and 108 in revision B. 16 is the pattern-memory gate's ``test_mode`` (argued above), 26 is ``gap_return`` (the proof of 25), 99 is ``s8_event_valid`` never reset (the proof of 98), and 107 and 108 are the record writer's ``second_valid`` (the proof of 106); each of those patches still applies to the grade's RTL and ``make proofs`` passes on it.
 
 Mutant 23 is new with the grade: bit 5 of ``allow_event_bit[pick]`` stuck at 0 where ``allow_bit`` selects it (``rtl/sbd_frame_decoder.v`` line 698, slot 3). That candidate is taken only with ``timed`` low (SPI or I2C), and bit 5 lands in ``resync_allow[2]``, which the outputs gate with ``timed`` on the next tick; the protocol changes only in a tick with ``active`` low, where ``allow_next`` takes ``allow_idle``. ``frame_decoder_allow`` (``formal/frame_decoder_allow.sby``: the frame decoder's harness with ``FREE_ALLOW``, ``formal/mutants/23.patch``) proves it under the same condition on the protocol as the proof of 25: every register of the two copies agrees, ``gap_return``, ``hard_allow`` and ``resync_allow[1:0]`` included, but ``resync_allow[2]``, which may differ only while ``protocol_copy`` is SPI or I2C, and every output agrees. ``make proofs PROOF_DIR=/var/cache/sbd-150/proofs2``: PASS by k-induction in 9 s (106, 25, 98 and the ring spacing PASS as before). ``make proofs-case`` must see two new cases fail, and does: the same harness on bit 5 of ``allow_after[pick]`` stuck at 0 (``tests/cases/mutant_allow_timed.patch``, which changes ``resync_ok`` under CAN) fails the goal at step 4 of the base case, and on mutant 25 it fails the invariant at step 2, since that harness holds ``gap_return`` equal, which shows that ``FREE_ALLOW`` takes effect.
+
+Release 2.1
+-----------
+
+The mended RTL (``bbac499``, ``2f6ea5e``) gives the command a new draw. In the full runs of build ``d1`` (``build/signoff/full``, ``full_b``) ``all`` is 27 of 30 (9 and 24 proved equivalent by the command, 15 set aside) with survivors 16, 25 and 27, and ``control`` 18 of 20 (96 proved equivalent) with survivors 98 and 106 in revision A, 98 and 107 in revision B. 16 is the pattern-memory gate's ``test_mode`` (argued above). 25 is bit 5 of ``allow_event_bit[pick]`` stuck at 0 where ``allow_bit`` selects it, now under ``drop_bit``: the change of release 2.0's mutant 23, proved by ``frame_decoder_allow`` with ``formal/mutants/23.patch``. 27 is ``gap_return`` stuck at 1 in the ``take_fresh`` branch, proved by ``frame_decoder`` with ``formal/mutants/25.patch``. 98 is ``s8_event_valid`` never reset (``match_reset``), and 106 and 107 are the record writer's ``second_valid`` (``record_writer``). The two decoder patches were moved to the new name of the select (``drop_bit``) and the harness to the decoder's new ports (``start_first``, ``stop_first``, ``stop_before_start``). ``make proofs`` on the mended RTL: 106, 25, 23, 98 and the ring spacing PASS (``frame_decoder_allow`` 8 s); ``make proofs-case``: the three bad cases FAIL as they must.

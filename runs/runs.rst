@@ -558,3 +558,15 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - A 30,439; B: 335 added, 19 resized, 15 moved by the command's count (373 touched with 19 diodes)
      - A 0.292 (0.704, 0.292, 0.895, 0.801), with fill 0.182; B 0.008 (0.220, 0.008, 0.341, 0.154), with fill -0.046
      - ``trials_150.rst`` (``r2``), README Status
+   * - 150 MHz grade, release 2.1 build ``d1``: ``SIGNOFF_RECORD=1 make signoff`` with an empty build folder, 12 threads (mended RTL, scan chains in a serpentine)
+     - ``2f6ea5e``, with ``eco/revision_b.patch`` for B
+     - final databases and GDS of both revisions, ``scripts/signoff.sh``, ``--release`` of each, views of both
+     - A +0.573 (+0.260 with fill); B +0.161 (+0.037 with fill)
+     - A 0; B 0
+     - A +0.040; B +0.039
+     - 0 at global route
+     - 0 (``SIGNOFF PASS sbd_150: 30 passed``, ``SIGNOFF PASS sbd_150_eco: 31 passed`` in the full runs)
+     - A 640,120; B 644,382
+     - A 30,862; B: 330 added, 24 resized, 12 moved by the command's count (372 touched with 18 diodes)
+     - A 0.902 (0.902, 0.997, 0.927, 1.023), with fill 0.820; B 0.161 (0.161, 0.238, 0.368, 0.204), with fill 0.037
+     - ``mends.rst`` (``d1``), README Status

@@ -18,35 +18,35 @@ sbd,wire_length_um,2.47306e+06
 sbd_150,bench_trigger_latency,11
 sbd_150,bench_trigger_latency_spread,0
 sbd_150,bench_words_per_cycle,1
-sbd_150,cell_area_um2,648741
+sbd_150,cell_area_um2,640120
 sbd_150,core_area_um2,2.6307e+06
 sbd_150,die_area_um2,2.7848e+06
-sbd_150,excepted_endpoints,5002
+sbd_150,excepted_endpoints,4990
 sbd_150,exceptions,20
-sbd_150,hold_slack_ns,0.043334
+sbd_150,hold_slack_ns,0.039712
 sbd_150,max_delays_ns,66.666
 sbd_150,period_ns,6.666
-sbd_150,power_mw,35.5694
-sbd_150,setup_slack_ns,0.28732
-sbd_150,synth_cells,38479
-sbd_150,timed_endpoints,22073
-sbd_150,wire_length_um,2.71224e+06
+sbd_150,power_mw,34.4788
+sbd_150,setup_slack_ns,0.572779
+sbd_150,synth_cells,38950
+sbd_150,timed_endpoints,22070
+sbd_150,wire_length_um,2.13632e+06
 sbd_150_eco,bench_trigger_latency,11
 sbd_150_eco,bench_trigger_latency_spread,0
 sbd_150_eco,bench_words_per_cycle,1
-sbd_150_eco,cell_area_um2,653081
+sbd_150_eco,cell_area_um2,644382
 sbd_150_eco,core_area_um2,2.6307e+06
 sbd_150_eco,die_area_um2,2.7848e+06
-sbd_150_eco,excepted_endpoints,5194
+sbd_150_eco,excepted_endpoints,5182
 sbd_150_eco,exceptions,20
-sbd_150_eco,hold_slack_ns,0.040131
+sbd_150_eco,hold_slack_ns,0.038761
 sbd_150_eco,max_delays_ns,66.666
 sbd_150_eco,period_ns,6.666
-sbd_150_eco,power_mw,35.5204
-sbd_150_eco,setup_slack_ns,0.008461
-sbd_150_eco,synth_cells,25307
-sbd_150_eco,timed_endpoints,22265
-sbd_150_eco,wire_length_um,2.7532e+06
+sbd_150_eco,power_mw,34.4235
+sbd_150_eco,setup_slack_ns,0.160536
+sbd_150_eco,synth_cells,25707
+sbd_150_eco,timed_endpoints,22262
+sbd_150_eco,wire_length_um,2.17682e+06
 sbd_eco,bench_trigger_latency,11
 sbd_eco,bench_trigger_latency_spread,0
 sbd_eco,bench_words_per_cycle,1
