@@ -101,7 +101,7 @@ The old order was not routed with the mended RTL. The routed comparison is with 
 Build ``d1``
 ------------
 
-``SIGNOFF_RECORD=1 make signoff`` in ``/work/main`` with an empty build folder, 12 threads, started at 20:40 on 2026-12-24 at ``5b534dd``. The bench's cases (``770e0eb``) and a sentence of the specification (``830b215``) landed during the layout stages; neither is an input of a flow stage. Synthesis gave digest ``1de18c5d...`` (30,864 cells at synthesis, against 30,439 logic cells in release 2.0's sign-off count). Stage times: global placement 304 s (beside the placement of the old order), global route 311 s, detailed route 760 s, ECO rounds 1,198, 801 and 826 s. Global route ended with no overflow and detailed route with 0 violations.
+``SIGNOFF_RECORD=1 make signoff`` in the working checkout with an empty build folder, 12 threads, started at 20:40 on 2026-12-24 at ``5b534dd``. The bench's cases (``770e0eb``) and a sentence of the specification (``830b215``) landed during the layout stages; neither is an input of a flow stage. Synthesis gave digest ``1de18c5d...`` (30,864 cells at synthesis, against 30,439 logic cells in release 2.0's sign-off count). Stage times: global placement 304 s (beside the placement of the old order), global route 311 s, detailed route 760 s, ECO rounds 1,198, 801 and 826 s. Global route ended with no overflow and detailed route with 0 violations.
 
 Revision A, flow's figures and the project's stage-6 check (ns, slow corner):
 
