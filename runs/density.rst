@@ -237,3 +237,8 @@ The 150 MHz grade: density rules on the filled GDS
 * 800 x 800 um windows under 25%: Activ and Metal1, Metal3 and Metal4 in the windows x 1200 to 2000 and 1560 to 2360, y 380 to 1180; Metal2 in six windows with x from 800 to 2360 and y 0 to 800 or 380 to 1180; Metal5 in three of those.
 
 Each window marker reaches into the notch (x over 1416 um and y over 590 um), so no window wholly inside the outline fails, which is the grade's binding density rule; the window minimums of the markers and the global minimums are the chip's, since the neighbour's fill lies in the notch. ``FILL_SPACING_UM=1.0 FILL_DRC=1 FILL_JOBS=3 scripts/fill_trial.sh b`` on revision B of ``m1`` with round 2 kept (equal to release 2.0's revision B): timing on the filled copy FAIL as before (setup -0.046 ns, stage 6 slot 1 -0.046 ns), and the command's DRC with the density rules (1,381 s) ``FAIL  drc  3 of 17 items passed`` with the same 25 markers as revision A; each window marker reaches into the notch, so again no window wholly inside the outline fails.
+
+Release 2.1: density rules on the filled GDS
+--------------------------------------------
+
+``FILL_SPACING_UM=1.0 FILL_DRC=1 FILL_JOBS=6 scripts/fill_trial.sh a`` and ``b`` on build ``d1`` (release 2.1), side by side: the timing group on each filled copy passes (A setup +0.260 ns, hold +0.054 ns, stage 6 0.820 to 0.981 ns; B +0.037 ns, +0.047 ns, stage 6 0.037 to 0.282 ns), and the command's DRC with the density rules gives ``FAIL  drc  3 of 17 items passed`` on each revision (1,312 s for A). Each ``density.lyrdb`` holds 22 markers: 8 global minimums over the bounding box (``AFil.g``, ``M1.j`` to ``M5.j``, ``TM1.c``, ``TM2.c``) and 14 windows of 800 x 800 um under 25% (``AFil.g2`` and ``M1Fil.h`` to ``M5Fil.h``, with x from 1200 to 2360 um and y from 0 to 800 or 380 to 1180 um). Every window reaches into the notch (x over 1416 um and y over 590 um), read from each marker's ``window_bbox_um``, so no window wholly inside the outline fails. Release 2.0 had 25 markers of the same kinds.

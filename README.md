@@ -56,7 +56,7 @@ Open in release 2.1:
 - Utilization after placement is 55.85% against 53% +- 2 points: the grade's netlist, now with the mends, is larger than release 1.3's on release 1.3's outline, which the grade keeps.
 - On revision B, slot 3's configuration leaves keep 7 free places where `scripts/clock_report.tcl` asks revision A's 8.
 - `make grade-proofs` fails on the main line since the mends, as above.
-- The kit's density rules on the filled GDS were not run on `d1`; on release 2.0 they failed only in windows that reach into the notch and in the global minimums over the bounding box (runs/density.rst).
+- The kit's density rules on both revisions' filled GDS (`FILL_DRC=1`, run on `d1` after the tag) fail only in windows that reach into the notch and in the global minimums over the bounding box, which are the chip's (22 markers each, runs/density.rst); no window wholly inside the outline fails.
 - Noticed and left alone: the step adders' kept wires (`upper_more`, `upper_less`) end as tie-driven dummies; the bench stops a run at 20 mismatches, which can hide a later explicit check's message in a failing run.
 
 ## Release 1.3: the 137.5 MHz grade
