@@ -53,6 +53,8 @@ module proof_body (
     wire [1:0]  evt_kind_mutant;
     wire [15:0] evt_word_original;
     wire [15:0] evt_word_mutant;
+    wire        evt_second_original;
+    wire        evt_second_mutant;
 
     sbd_frame_decoder original (
         .clk           (clk),
@@ -83,7 +85,8 @@ module proof_body (
         .fld_pos       (fld_pos_original),
         .evt_valid     (evt_valid_original),
         .evt_kind      (evt_kind_original),
-        .evt_word      (evt_word_original)
+        .evt_word      (evt_word_original),
+        .evt_second    (evt_second_original)
     );
 
     sbd_frame_decoder_mutant mutant (
@@ -115,7 +118,8 @@ module proof_body (
         .fld_pos       (fld_pos_mutant),
         .evt_valid     (evt_valid_mutant),
         .evt_kind      (evt_kind_mutant),
-        .evt_word      (evt_word_mutant)
+        .evt_word      (evt_word_mutant),
+        .evt_second    (evt_second_mutant)
     );
 
     // Keep the protocol of the tick before
@@ -174,6 +178,7 @@ module proof_body (
         && (original.evt_valid == mutant.evt_valid)
         && (original.evt_kind == mutant.evt_kind)
         && (original.evt_word == mutant.evt_word)
+        && (original.evt_second == mutant.evt_second)
         && (original.protocol_copy == protocol_before);
 
     assign invariant = others_equal && (free_equal || protocol_free);
@@ -191,6 +196,7 @@ module proof_body (
         && (fld_pos_original == fld_pos_mutant)
         && (evt_valid_original == evt_valid_mutant)
         && (evt_kind_original == evt_kind_mutant)
-        && (evt_word_original == evt_word_mutant);
+        && (evt_word_original == evt_word_mutant)
+        && (evt_second_original == evt_second_mutant);
 
 endmodule

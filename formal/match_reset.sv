@@ -14,6 +14,7 @@ module proof_body (
     input  wire        evt_valid,
     input  wire [1:0]  evt_kind,
     input  wire [15:0] evt_word,
+    input  wire        evt_second,
     input  wire        pattern_write,
     input  wire [7:0]  command_addr,
     input  wire [31:0] command_data,
@@ -69,6 +70,7 @@ module proof_body (
         .evt_valid     (evt_valid),
         .evt_kind      (evt_kind),
         .evt_word      (evt_word),
+        .evt_second    (evt_second),
         .pattern_write (pattern_write),
         .command_addr  (command_addr),
         .command_data  (command_data),
@@ -84,6 +86,7 @@ module proof_body (
         .event_valid   (),
         .event_kind    (),
         .event_word    (),
+        .event_second  (),
         .busy          (busy_original)
     );
 
@@ -102,6 +105,7 @@ module proof_body (
         .evt_valid     (evt_valid),
         .evt_kind      (evt_kind),
         .evt_word      (evt_word),
+        .evt_second    (evt_second),
         .pattern_write (pattern_write),
         .command_addr  (command_addr),
         .command_data  (command_data),
@@ -117,6 +121,7 @@ module proof_body (
         .event_valid   (),
         .event_kind    (),
         .event_word    (),
+        .event_second  (),
         .busy          (busy_mutant)
     );
     /* verilator lint_on PINCONNECTEMPTY */
@@ -148,6 +153,9 @@ module proof_body (
         && (original.s8_event_valid == mutant.s8_event_valid)
         && (original.field_valid == mutant.field_valid)
         && (original.event_valid == mutant.event_valid)
+        && (original.s7_event_second == mutant.s7_event_second)
+        && (original.s8_event_second == mutant.s8_event_second)
+        && (original.event_second == mutant.event_second)
         && (original.hit == mutant.hit);
 
     // Start from power-up, with the reset asserted and both copies alike
@@ -160,6 +168,9 @@ module proof_body (
         && (original.s8_field_valid == mutant.s8_field_valid)
         && (original.field_valid == mutant.field_valid)
         && (original.event_valid == mutant.event_valid)
+        && (original.s7_event_second == mutant.s7_event_second)
+        && (original.s8_event_second == mutant.s8_event_second)
+        && (original.event_second == mutant.event_second)
         && (original.hit == mutant.hit)
         && ((original.s8_event_valid == mutant.s8_event_valid) || (!rst_n && !reset_sync.reset_first && mutant.s8_event_valid));
 

@@ -14,6 +14,7 @@ module proof_body (
     input  wire        event_valid,
     input  wire [1:0]  event_kind,
     input  wire [15:0] event_word,
+    input  wire        event_second,
     input  wire        grant,
 
     output wire        start_allowed,
@@ -45,6 +46,7 @@ module proof_body (
         .event_valid (event_valid),
         .event_kind  (event_kind),
         .event_word  (event_word),
+        .event_second (event_second),
         .grant       (grant),
         .pending     (pending_original),
         .read_data   (read_data_original),
@@ -67,6 +69,7 @@ module proof_body (
         .event_valid (event_valid),
         .event_kind  (event_kind),
         .event_word  (event_word),
+        .event_second (event_second),
         .grant       (grant),
         .pending     (pending_mutant),
         .read_data   (read_data_mutant),
@@ -76,6 +79,7 @@ module proof_body (
     // Compare every register of the two copies
     assign invariant = (original.second_valid == mutant.second_valid)
         && (original.second_record == mutant.second_record)
+        && (original.third_valid == mutant.third_valid)
         && (original.lost_pending == mutant.lost_pending)
         && (original.lost_count == mutant.lost_count)
         && (original.write_pointer == mutant.write_pointer)

@@ -151,6 +151,7 @@ package sbd_model_pkg;
 
     field_t fld;
     event_t evt;
+    event_t evt_after;
     int sampled;
     int notes;
 
@@ -563,8 +564,15 @@ package sbd_model_pkg;
           word = 0;
         end
         if ((ln.rise[1] == s) && scl_before && scl) begin
-          if (state == ST_TRANSFER)
+          // A repeated START earlier in the word has written the END of the
+          // transfer before, so the STOP's END follows it as a second event
+          if ((state == ST_TRANSFER) && evt.valid) begin
+            evt_after.valid = 1;
+            evt_after.kind = 2'(KIND_END);
+            evt_after.word = field_count();
+          end else if (state == ST_TRANSFER) begin
             emit_event(KIND_END, field_count());
+          end
           state = ST_WAIT_START;
           fields = 0;
         end
@@ -583,10 +591,11 @@ package sbd_model_pkg;
       end
     endfunction
 
-    // Decode one word; results are left in fld and evt
+    // Decode one word; results are left in fld, evt and evt_after
     function void decode(lanes_t ln, slot_config_t c, bit revision_b);
       fld = '{default: 0};
       evt = '{default: 0};
+      evt_after = '{default: 0};
       sampled = 0;
       case (c.protocol)
         PROTOCOL_UART, PROTOCOL_CAN: timed_word(ln, c, revision_b);
@@ -670,6 +679,7 @@ module sbd_model
   // Pipeline by word, 16 words deep
   field_t    pipe_field [16][SLOTS];
   event_t    pipe_event [16][SLOTS];
+  event_t    pipe_event_after [16][SLOTS];
   bit        pipe_rec_en [16][SLOTS];
   bit        pipe_hit [16][SLOTS];
   bit [3:0]  pipe_masked [16];
@@ -780,6 +790,7 @@ module sbd_model
       for (int i = 0; i < SLOTS; i++) begin
         pipe_field[w][i] = '{default: 0};
         pipe_event[w][i] = '{default: 0};
+        pipe_event_after[w][i] = '{default: 0};
         pipe_rec_en[w][i] = 0;
         pipe_hit[w][i] = 0;
       end
@@ -958,6 +969,7 @@ module sbd_model
       c = unpack_config(mode[i], bit_len[i], sample_pt[i], sjw[i]);
       pipe_field[w][i] = '{default: 0};
       pipe_event[w][i] = '{default: 0};
+      pipe_event_after[w][i] = '{default: 0};
       pipe_rec_en[w][i] = c.rec_en;
       pipe_hit[w][i] = 0;
       if (enable_before[i]) begin
@@ -971,6 +983,7 @@ module sbd_model
         decoder[i].decode(ln, c, revision_b);
         pipe_field[w][i] = decoder[i].fld;
         pipe_event[w][i] = decoder[i].evt;
+        pipe_event_after[w][i] = decoder[i].evt_after;
       end else begin
         decoding[i] = 0;
       end
@@ -1086,9 +1099,16 @@ module sbd_model
       second = int'((e - 11) % 16);
       due = 0;
       if (e >= 11) begin
-        if (pipe_rec_en[second][i] && pipe_field[second][i].valid && pipe_event[second][i].valid) begin
-          commit(i, event_record(i, pipe_event[second][i]), unread[i]);
+        if (pipe_rec_en[second][i] && pipe_event[second][i].valid && (pipe_field[second][i].valid || pipe_event_after[second][i].valid)) begin
+          commit(i, event_record(i, pipe_field[second][i].valid ? pipe_event[second][i] : pipe_event_after[second][i]), unread[i]);
           due = 1;
+
+          // A third record of one word is due with its second: it is dropped and counted
+          if (pipe_field[second][i].valid && pipe_event_after[second][i].valid) begin
+            lost_pending[i] = 1;
+            if (lost_count[i] < 65535)
+              lost_count[i]++;
+          end
         end
       end
       if ((e >= 10) && pipe_rec_en[first][i] && (pipe_field[first][i].valid || pipe_event[first][i].valid)) begin

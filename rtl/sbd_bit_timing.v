@@ -127,6 +127,7 @@ module sbd_bit_timing (
 
     wire        clock_edge;
     wire [2:0]  clock_pos;
+    wire        select_at_clock;
     wire [7:0]  scl_before;
     wire        scl_high_fall;
     wire        scl_high_rise;
@@ -357,8 +358,12 @@ module sbd_bit_timing (
     assign start_pos = spi ? select_start_pos : fall_pos_1;
     assign stop_pos = spi ? select_stop_pos : rise_pos_1;
 
+    // Take an SPI bit only with select active at its sample
+    // The decoder's transfer state can miss a second select edge in one word, so the level is checked here.
+    assign select_at_clock = filt_2[clock_pos] == select_high;
+
     // Drive the decoder
-    assign bit_valid = timed ? (point_here & ~sync_before) : clock_edge;
+    assign bit_valid = timed ? (point_here & ~sync_before) : clock_edge & (~spi | select_at_clock);
     assign bit_value = timed ? point_value : filt_1[clock_pos];
     assign bit_pos = timed ? point_pos : clock_pos;
     assign event_start = timed ? fall_0 : line_start;

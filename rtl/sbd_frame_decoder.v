@@ -33,7 +33,8 @@ module sbd_frame_decoder (
     output reg  [2:0]  fld_pos,
     output reg         evt_valid,
     output reg  [1:0]  evt_kind,
-    output reg  [15:0] evt_word
+    output reg  [15:0] evt_word,
+    output reg         evt_second
 );
 
     localparam [1:0] UART = 2'd0;
@@ -173,6 +174,7 @@ module sbd_frame_decoder (
     reg         event_gap_return;
     reg         event_end;
     reg  [15:0] event_end_word;
+    reg         event_second;
 
     always @* begin
         event_state = state;
@@ -182,6 +184,7 @@ module sbd_frame_decoder (
         event_gap_return = gap_return;
         event_end = 1'b0;
         event_end_word = fields;
+        event_second = 1'b0;
         case (protocol_copy)
             UART: begin
                 if (event_start && (state == IDLE || state == GAP)) begin
@@ -226,10 +229,14 @@ module sbd_frame_decoder (
                     event_fields = 16'd0;
                     event_word = 16'd0;
                 end
+                // A STOP after a repeated START writes a second END, which has no fields
                 if (event_stop && !stop_before_start && event_state == BITS) begin
                     event_state = WAIT;
+                    event_second = event_end;
                     event_end = 1'b1;
-                    event_end_word = event_fields;
+                    if (!event_second) begin
+                        event_end_word = event_fields;
+                    end
                 end
             end
         endcase
@@ -505,6 +512,7 @@ module sbd_frame_decoder (
             reg         after_gap_return;
             reg         after_end;
             reg  [15:0] after_end_word;
+            reg         after_second;
 
             // The line protocols' bit leaves the state in or out of a
             // transfer, so the edges after it test the present state
@@ -516,6 +524,7 @@ module sbd_frame_decoder (
                 after_gap_return = gap_return;
                 after_end = 1'b0;
                 after_end_word = next_fields;
+                after_second = 1'b0;
                 case (protocol_copy)
                     UART: begin
                         if (late_start && (next_state == IDLE || next_state == GAP)) begin
@@ -559,8 +568,11 @@ module sbd_frame_decoder (
                         end
                         if (late_stop && !stop_before_start && after_state == BITS) begin
                             after_state = WAIT;
+                            after_second = after_end;
                             after_end = 1'b1;
-                            after_end_word = after_fields;
+                            if (!after_second) begin
+                                after_end_word = after_fields;
+                            end
                         end
                     end
                 endcase
@@ -596,6 +608,11 @@ module sbd_frame_decoder (
     reg         chosen_flag;
     reg  [1:0]  chosen_flag_kind;
     reg  [15:0] chosen_flag_word;
+    reg         chosen_second;
+    wire        fresh_closes;
+
+    // Close the open transfer ahead of a fresh bit
+    assign fresh_closes = state == BITS && (protocol_copy == I2C || early_stop);
 
     always @* begin
         if (take_event) begin
@@ -608,6 +625,7 @@ module sbd_frame_decoder (
             chosen_flag = event_end;
             chosen_flag_kind = END;
             chosen_flag_word = event_end_word;
+            chosen_second = event_second;
         end else if (take_fresh) begin
             chosen_state = !late_stop ? BITS : (protocol_copy == SPI) ? IDLE : WAIT;
             chosen_remaining = ((protocol_copy == SPI) ? spi_last : 4'd8) - 4'd1;
@@ -615,9 +633,10 @@ module sbd_frame_decoder (
             chosen_word = pick ? gen_bit[1].fresh_word : gen_bit[0].fresh_word;
             chosen_gap_return = gap_return;
             chosen_emit = 1'b0;
-            chosen_flag = late_stop | (state == BITS && (protocol_copy == I2C || early_stop));
+            chosen_flag = late_stop | fresh_closes;
             chosen_flag_kind = END;
-            chosen_flag_word = late_stop ? 16'd0 : fields;
+            chosen_flag_word = fresh_closes ? fields : 16'd0;
+            chosen_second = late_stop & fresh_closes;
         end else if (pick) begin
             chosen_state = gen_bit[1].after_state;
             chosen_remaining = gen_bit[1].after_remaining;
@@ -628,6 +647,7 @@ module sbd_frame_decoder (
             chosen_flag = gen_bit[1].flag | gen_bit[1].after_end;
             chosen_flag_kind = gen_bit[1].flag ? gen_bit[1].flag_kind : END;
             chosen_flag_word = gen_bit[1].flag ? gen_bit[1].flag_word : gen_bit[1].after_end_word;
+            chosen_second = gen_bit[1].after_second;
         end else begin
             chosen_state = gen_bit[0].after_state;
             chosen_remaining = gen_bit[0].after_remaining;
@@ -638,6 +658,7 @@ module sbd_frame_decoder (
             chosen_flag = gen_bit[0].flag | gen_bit[0].after_end;
             chosen_flag_kind = gen_bit[0].flag ? gen_bit[0].flag_kind : END;
             chosen_flag_word = gen_bit[0].flag ? gen_bit[0].flag_word : gen_bit[0].after_end_word;
+            chosen_second = gen_bit[0].after_second;
         end
     end
 
@@ -805,8 +826,10 @@ module sbd_frame_decoder (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             evt_valid <= 1'b0;
+            evt_second <= 1'b0;
         end else begin
             evt_valid <= active & chosen_flag;
+            evt_second <= active & chosen_second;
         end
     end
 

@@ -16,6 +16,7 @@ module sbd_match (
     input  wire        evt_valid,
     input  wire [1:0]  evt_kind,
     input  wire [15:0] evt_word,
+    input  wire        evt_second,
 
     input  wire        pattern_write,
     input  wire [7:0]  command_addr,
@@ -33,6 +34,7 @@ module sbd_match (
     output reg         event_valid,
     output reg  [1:0]  event_kind,
     output reg  [15:0] event_word,
+    output reg         event_second,
     output wire        busy
 );
 
@@ -60,6 +62,7 @@ module sbd_match (
     reg         s7_event_valid;
     reg  [1:0]  s7_event_kind;
     reg  [15:0] s7_event_word;
+    reg         s7_event_second;
 
     reg         s8_field_valid;
     reg  [15:0] s8_word;
@@ -70,6 +73,7 @@ module sbd_match (
     reg         s8_event_valid;
     reg  [1:0]  s8_event_kind;
     reg  [15:0] s8_event_word;
+    reg         s8_event_second;
     reg  [31:0] pattern_q;
 
     wire        memory_clk;
@@ -144,9 +148,11 @@ module sbd_match (
         if (!rst_n) begin
             s7_field_valid <= 1'b0;
             s7_event_valid <= 1'b0;
+            s7_event_second <= 1'b0;
         end else begin
             s7_field_valid <= fld_valid & word_valid;
             s7_event_valid <= evt_valid & word_valid;
+            s7_event_second <= evt_second & word_valid;
         end
     end
 
@@ -165,9 +171,11 @@ module sbd_match (
         if (!rst_n) begin
             s8_field_valid <= 1'b0;
             s8_event_valid <= 1'b0;
+            s8_event_second <= 1'b0;
         end else begin
             s8_field_valid <= s7_field_valid;
             s8_event_valid <= s7_event_valid;
+            s8_event_second <= s7_event_second;
         end
     end
 
@@ -207,11 +215,13 @@ module sbd_match (
             hit_within <= 7'd0;
             field_valid <= 1'b0;
             event_valid <= 1'b0;
+            event_second <= 1'b0;
         end else begin
             hit <= hit_next;
             hit_within <= within_next;
             field_valid <= s8_field_valid;
             event_valid <= s8_event_valid;
+            event_second <= s8_event_second;
         end
     end
 

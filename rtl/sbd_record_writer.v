@@ -17,6 +17,7 @@ module sbd_record_writer #(
     input  wire        event_valid,
     input  wire [1:0]  event_kind,
     input  wire [15:0] event_word,
+    input  wire        event_second,
 
     input  wire        grant,
     output reg         pending,
@@ -25,11 +26,13 @@ module sbd_record_writer #(
 );
 
     localparam [1:0] KIND_FIELD = 2'd0;
+    localparam [1:0] KIND_END   = 2'd1;
     localparam [1:0] KIND_LOST  = 2'd3;
 
     // Input side, on the slot clock
     reg         second_valid;
     reg  [31:0] second_record;
+    reg         third_valid;
     reg         lost_pending;
     reg  [15:0] lost_count;
     reg  [7:0]  write_pointer;
@@ -52,10 +55,14 @@ module sbd_record_writer #(
     wire [31:0] field_record = {SLOT, KIND_FIELD, field_hit, field_past, field_err, field_index, field_word};
     wire [31:0] event_record = {SLOT, event_kind, 3'd0, 8'd0, event_word};
     wire [31:0] lost_record = {SLOT, KIND_LOST, 3'd0, 8'd0, lost_count};
+    wire [31:0] again_record = {SLOT, KIND_END, 3'd0, 8'd0, 16'd0};
 
     wire        first_valid = rec_en & (field_valid | event_valid);
     wire [31:0] first_record = field_valid ? field_record : event_record;
-    wire        pair = rec_en & field_valid & event_valid;
+    wire        pair = rec_en & event_valid & (field_valid | event_second);
+
+    // Drop a third record, which would be due with the second
+    wire        third = rec_en & field_valid & event_valid & event_second;
 
     // Find whether 256 records are unread after this edge, with and without a grant
     wire        full_granted = (unread == 9'd256) & commit_q;
@@ -67,13 +74,15 @@ module sbd_record_writer #(
     wire        collide = second_valid & first_valid;
 
     // Count the dropped records ahead of the grant
-    // The grant reaches slot 3 late, so the sums for one and two dropped records are formed from the count
+    // The grant reaches slot 3 late, so the sums for one, two and three dropped records are formed from the count
     // alone and the grant only selects between them. They are kept, or synthesis shares one adder after the
     // select again.
     (* keep *) wire [16:0] lost_one = {1'b0, lost_count} + 17'd1;
     (* keep *) wire [16:0] lost_two = {1'b0, lost_count} + 17'd2;
+    (* keep *) wire [16:0] lost_three = {1'b0, lost_count} + 17'd3;
     wire [15:0] lost_plus_one = lost_one[16] ? 16'hFFFF : lost_one[15:0];
     wire [15:0] lost_plus_two = lost_two[16] ? 16'hFFFF : lost_two[15:0];
+    wire [15:0] lost_plus_three = lost_three[16] ? 16'hFFFF : lost_three[15:0];
 
     // Step the write pointer ahead of the commit
     (* keep *) wire [7:0] write_pointer_plus_one = write_pointer + 8'd1;
@@ -85,6 +94,7 @@ module sbd_record_writer #(
     (* keep *) reg [1:0] lost_case;
     (* keep *) reg [1:0] count_case;
     (* keep *) reg [1:0] two_case;
+    (* keep *) reg [1:0] three_case;
     reg         case_room;
     reg         case_due;
     reg         case_lost;
@@ -96,12 +106,14 @@ module sbd_record_writer #(
             case_room = (granted == 1) ? ~full_granted : ~full_idle;
             case_due = due & ~lost_pending & case_room;
             case_lost = ~due & lost_pending & case_room;
-            case_dropped = case_due ? {1'b0, collide} : (due ? {1'b0, second_valid} + {1'b0, first_valid} : 2'd0);
+            case_dropped = (case_due ? {1'b0, collide} : (due ? {1'b0, second_valid} + {1'b0, first_valid} : 2'd0))
+                + {1'b0, third_valid};
 
             commit_case[granted] = case_due | case_lost;
             lost_case[granted] = case_lost;
             count_case[granted] = case_lost | (case_dropped != 2'd0);
-            two_case[granted] = case_dropped[1];
+            two_case[granted] = case_dropped == 2'd2;
+            three_case[granted] = case_dropped == 2'd3;
         end
     end
 
@@ -109,29 +121,33 @@ module sbd_record_writer #(
     wire        commit_lost = grant ? lost_case[1] : lost_case[0];
     wire        lost_update = grant ? count_case[1] : count_case[0];
     wire        lost_two_more = grant ? two_case[1] : two_case[0];
+    wire        lost_three_more = grant ? three_case[1] : three_case[0];
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             second_valid <= 1'b0;
+            third_valid <= 1'b0;
             lost_pending <= 1'b0;
             lost_count <= 16'd0;
             write_pointer <= 8'd0;
             commit_q <= 1'b0;
         end else begin
             second_valid <= pair;
+            third_valid <= third;
             commit_q <= commit_next;
             if (commit_next) begin
                 write_pointer <= write_pointer_plus_one;
             end
             if (lost_update) begin
                 lost_pending <= ~commit_lost;
-                lost_count <= commit_lost ? 16'd0 : (lost_two_more ? lost_plus_two : lost_plus_one);
+                lost_count <= commit_lost ? 16'd0
+                    : lost_three_more ? lost_plus_three : lost_two_more ? lost_plus_two : lost_plus_one;
             end
         end
     end
 
     always @(posedge gated_clk) begin
-        second_record <= event_record;
+        second_record <= field_valid ? event_record : again_record;
         port_a_write <= commit_next;
         port_a_addr <= write_pointer;
         port_a_data <= commit_lost ? lost_record : due_record;

@@ -254,6 +254,7 @@ module sbd_slot #(
     wire        evt_valid;
     wire [1:0]  evt_kind;
     wire [15:0] evt_word;
+    wire        evt_second;
 
     sbd_bit_timing u_bit_timing (
         .clk          (slot_clk),
@@ -323,7 +324,8 @@ module sbd_slot #(
         .fld_pos       (fld_pos),
         .evt_valid     (evt_valid),
         .evt_kind      (evt_kind),
-        .evt_word      (evt_word)
+        .evt_word      (evt_word),
+        .evt_second    (evt_second)
     );
 
     // Stages 7 to 9
@@ -335,6 +337,7 @@ module sbd_slot #(
     wire        event_valid;
     wire [1:0]  event_kind;
     wire [15:0] event_word;
+    wire        event_second;
 
     sbd_match u_match (
         .clk            (clk),
@@ -351,6 +354,7 @@ module sbd_slot #(
         .evt_valid      (evt_valid),
         .evt_kind       (evt_kind),
         .evt_word       (evt_word),
+        .evt_second     (evt_second),
         .pattern_write  (pattern_write),
         .command_addr   (command_addr),
         .command_data   (command_data),
@@ -366,6 +370,7 @@ module sbd_slot #(
         .event_valid    (event_valid),
         .event_kind     (event_kind),
         .event_word     (event_word),
+        .event_second   (event_second),
         .busy           (match_busy)
     );
 
@@ -434,6 +439,7 @@ module sbd_slot #(
         .event_valid (event_valid),
         .event_kind  (event_kind),
         .event_word  (event_word),
+        .event_second (event_second),
         .grant       (grant),
         .pending     (pending),
         .read_data   (read_data),

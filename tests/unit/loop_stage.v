@@ -26,7 +26,8 @@ module loop_stage (
     output wire [2:0]  fld_pos,
     output wire        evt_valid,
     output wire [1:0]  evt_kind,
-    output wire [15:0] evt_word
+    output wire [15:0] evt_word,
+    output wire        evt_second
 );
 
     wire [7:0] filt [0:2];
@@ -133,7 +134,8 @@ module loop_stage (
         .fld_pos       (fld_pos),
         .evt_valid     (evt_valid),
         .evt_kind      (evt_kind),
-        .evt_word      (evt_word)
+        .evt_word      (evt_word),
+        .evt_second    (evt_second)
     );
 
 endmodule
