@@ -93,8 +93,7 @@ module sbd_record_writer #(
     (* keep *) reg [1:0] commit_case;
     (* keep *) reg [1:0] lost_case;
     (* keep *) reg [1:0] count_case;
-    (* keep *) reg [1:0] two_case;
-    (* keep *) reg [1:0] three_case;
+    (* keep *) reg [31:0] lost_next_case;
     reg         case_room;
     reg         case_due;
     reg         case_lost;
@@ -112,16 +111,15 @@ module sbd_record_writer #(
             commit_case[granted] = case_due | case_lost;
             lost_case[granted] = case_lost;
             count_case[granted] = case_lost | (case_dropped != 2'd0);
-            two_case[granted] = case_dropped == 2'd2;
-            three_case[granted] = case_dropped == 2'd3;
+            lost_next_case[16 * granted +: 16] = case_lost ? 16'd0
+                : (case_dropped == 2'd3) ? lost_plus_three : (case_dropped == 2'd2) ? lost_plus_two : lost_plus_one;
         end
     end
 
     wire        commit_next = grant ? commit_case[1] : commit_case[0];
     wire        commit_lost = grant ? lost_case[1] : lost_case[0];
     wire        lost_update = grant ? count_case[1] : count_case[0];
-    wire        lost_two_more = grant ? two_case[1] : two_case[0];
-    wire        lost_three_more = grant ? three_case[1] : three_case[0];
+    wire [15:0] lost_next = grant ? lost_next_case[31:16] : lost_next_case[15:0];
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -140,8 +138,7 @@ module sbd_record_writer #(
             end
             if (lost_update) begin
                 lost_pending <= ~commit_lost;
-                lost_count <= commit_lost ? 16'd0
-                    : lost_three_more ? lost_plus_three : lost_two_more ? lost_plus_two : lost_plus_one;
+                lost_count <= lost_next;
             end
         end
     end
