@@ -897,7 +897,7 @@ module sbd_tb;
           KIND_FIELD: text = {text, " FIELD"};
           KIND_END: text = {text, $sformatf(" END %0d", record_log[k][15:0])};
           KIND_ERROR: text = {text, " ERROR"};
-          default: text = {text, " LOST"};
+          default: text = {text, $sformatf(" LOST %0d", record_log[k][15:0])};
         endcase
       end
       return (text == "") ? "none" : text.substr(1, text.len() - 1);
@@ -1247,6 +1247,34 @@ module sbd_tb;
       spi_align(p);
     endfunction
 
+    // Select inactive for the first two samples of the word at `at`, active
+    // for the next two and inactive from sample 4 on, one bit after a whole
+    // word `first`. After the filter select goes inactive at sample 1 and
+    // active at sample 3, and it goes inactive again at sample 5, which the
+    // decoder does not see because it is the word's second such edge. One
+    // word and one bit more of sampling edges follow with select inactive.
+    static function void spi_select_recheck(spi_link_t p, longint at, int first);
+      longint first_edge;
+      first_edge = at - 24 - 16 * p.bits;
+
+      // Send a word and one bit more
+      line_pad(p.select, first_edge - 16);
+      line_hold(p.select, p.ss_high, 1);
+      for (int k = 0; k <= p.bits; k++)
+        spi_clock_edge(p, first_edge + 16 * k, spi_bit_of(p, first, k % p.bits));
+
+      // Drop select for two samples, raise it for two, drop it again
+      line_pad(p.select, at);
+      line_hold(p.select, !p.ss_high, 2);
+      line_hold(p.select, p.ss_high, 2);
+      line_hold(p.select, !p.ss_high, 1);
+
+      // Clock with select inactive
+      for (int k = 0; k <= p.bits; k++)
+        spi_clock_edge(p, at + 16 + 16 * k, 1);
+      spi_align(p);
+    endfunction
+
     // I2C transmitter
     static function void i2c_hold(i2c_link_t p, bit scl, bit sda, int samples);
       line_hold(p.scl, scl, samples);
@@ -1340,6 +1368,19 @@ module sbd_tb;
       end
       line_pad(p.sda, at);
       line_hold(p.sda, 0, 2);
+      line_hold(p.sda, 1, 1);
+      i2c_align(p);
+    endfunction
+
+    // SDA low for the first five samples of the word at `at` and SCL low at
+    // samples 1 and 2, so that after the filter a START at sample 1, a bit
+    // at sample 4 and a STOP at sample 6 share the word
+    static function void i2c_start_bit_stop(i2c_link_t p, longint at);
+      line_pad(p.scl, at + 1);
+      line_hold(p.scl, 0, 2);
+      line_hold(p.scl, 1, 1);
+      line_pad(p.sda, at);
+      line_hold(p.sda, 0, 5);
       line_hold(p.sda, 1, 1);
       i2c_align(p);
     endfunction
@@ -3557,6 +3598,34 @@ module sbd_tb;
                 $sformatf("slot %0d, select inactive at samples 1 and 2 of word %0d, sampling edge at %0d: records %s after the gap, expected FIELD FIELD END 2 (a transfer starts again at sample 3, Processing order within a word)",
                           i, at / 8, clock_at, slot_records(i, mark)));
       end
+
+      // Select inactive, active and inactive again in one word, one bit into
+      // the second word of a transfer. The decoder sees the end at sample 1
+      // and a new start at sample 3 but not the second end, so the new
+      // transfer stays open with select inactive. None of the sampling
+      // edges that follow may take a bit.
+      progress("select inactive, active and inactive again in one word");
+
+      // Allow two short select levels per slot
+      limit_notes_allowed += 2 * SLOTS;
+      begin
+        longint at;
+        int     mark;
+
+        // Queue the transfer and the later sampling edges on every slot
+        lines_align('{2, 3, 4, 8, 9, 10, 11, 12, 13, 14, 15, 16});
+        at = (line_end(2) + 7) / 8 * 8 + 256;
+        mark = record_log.size();
+        for (int i = 0; i < SLOTS; i++)
+          spi_select_recheck(p[i], at, 16'h5A3C);
+
+        // Check for the first word's FIELD and END only
+        wait_traffic_done();
+        for (int i = 0; i < SLOTS; i++)
+          check(slot_records(i, mark) == "FIELD END 1",
+                $sformatf("slot %0d, select inactive at samples 0, 1 and from 4 of word %0d, active at 2 and 3, then %0d sampling edges: records %s, expected FIELD END 1 (no bit is taken while select is inactive, SPI)",
+                          i, at / 8, p[i].bits + 1, slot_records(i, mark)));
+      end
     endtask
 
     // I2C enabled in mid-transaction, NACK, unfinished bytes, glitches, an
@@ -3573,6 +3642,9 @@ module sbd_tb;
       longint    t;
       int        records_before;
       int        scl_rises [3] = '{-1, 0, 2};
+      string     restart_shapes [4] = '{"SCL high", "the ninth bit at sample 0", "a bit between",
+                                        "a bit between from WAIT_START"};
+      string     restart_records [4] = '{"FIELD END 1 END 0", "FIELD END 1 LOST 1", "FIELD END 1 END 0", "END 0"};
 
       reset_all();
       setup[0] = i2c_setup(11, 12);
@@ -3790,6 +3862,80 @@ module sbd_tb;
           check(slot_records(i, mark) == "FIELD FIELD END 2",
                 $sformatf("slot %0d, SDA low at samples 1 and 2 of word %0d, SCL rise at %0d: records %s for the next transaction, expected FIELD FIELD END 2 (the STOP returns the decoder to WAIT_START, so the next START is no repeated START)",
                           i, at / 8, scl_rises[v], slot_records(i, mark)));
+      end
+
+      // Repeated START at sample 1 and STOP at sample 3 of one word while a
+      // transfer of one byte is open, with SCL high throughout. The START
+      // writes the END of that byte's transfer and the STOP the END of the
+      // empty one, committed one edge later. With the ninth bit's rise at
+      // sample 0 the word has three records, so the last END is dropped and
+      // counted in a LOST record. A bit between START and STOP changes
+      // nothing, and from WAIT_START only the STOP's END is written.
+      progress("repeated START and STOP in one word");
+
+      // Allow the short SCL and SDA levels of each shape and slot
+      limit_notes_allowed += 6 * SLOTS;
+      foreach (restart_shapes[v]) begin
+        longint at;
+        int     mark;
+        bit     ninth_in_word;
+        bit     bit_between;
+        bit     from_wait_start;
+        ninth_in_word = (v == 1);
+        bit_between = (v >= 2);
+        from_wait_start = (v == 3);
+
+        // Open a transfer of one byte on both buses. When the word gives
+        // the ninth bit, SDA stays high from the eighth.
+        i2c_idle(q, 16);
+        i2c_idle(q2, 16);
+        lines_align('{5, 6, 11, 12});
+        mark = record_log.size();
+        for (int b = 0; b < 2; b++) begin
+          i2c_link_t bus;
+          bus = b ? q2 : q;
+          if (ninth_in_word) begin
+            i2c_start(bus);
+            for (int k = 7; k >= 0; k--)
+              void'(i2c_bit(bus, 8'h5B >> k));
+          end else if (!from_wait_start) begin
+            i2c_start(bus);
+            i2c_byte(bus, 8'h5B, 0);
+            i2c_hold(bus, 0, 0, 2);
+            i2c_hold(bus, 0, 1, 2 * bus.quarter - 2);
+            i2c_hold(bus, 1, 1, 8);
+          end
+        end
+
+        // Queue the word on both buses, then a transaction
+        lines_align('{5, 6, 11, 12});
+        at = (line_end(5) + 18) / 8 * 8;
+        for (int b = 0; b < 2; b++) begin
+          i2c_link_t bus;
+          bus = b ? q2 : q;
+          if (bit_between)
+            i2c_start_bit_stop(bus, at);
+          else
+            i2c_sda_pulse(bus, at, ninth_in_word ? 0 : -1);
+          i2c_idle(bus, 8 * 40);
+          i2c_transaction(bus, b ? 8'h44 : 8'hA0, '{8'h3C}, 1);
+          i2c_idle(bus, 24);
+        end
+
+        // Check the word's records before the transaction starts
+        wait_until_cycle(at / 8 + 32);
+        for (int i = 0; i < SLOTS; i++)
+          check(slot_records(i, mark) == restart_records[v],
+                $sformatf("slot %0d, repeated START and STOP in word %0d, %s: records %s by cycle %0d, expected %s (I2C, Records)",
+                          i, at / 8, restart_shapes[v], slot_records(i, mark), at / 8 + 32, restart_records[v]));
+
+        // Check that the transaction alone gives its records
+        mark = record_log.size();
+        wait_traffic_done();
+        for (int i = 0; i < SLOTS; i++)
+          check(slot_records(i, mark) == "FIELD FIELD END 2",
+                $sformatf("slot %0d, repeated START and STOP in word %0d, %s: records %s for the next transaction, expected FIELD FIELD END 2 (the STOP returns the decoder to WAIT_START)",
+                          i, at / 8, restart_shapes[v], slot_records(i, mark)));
       end
     endtask
 
