@@ -501,7 +501,7 @@ Records
      - ``word``
      - FIELD: field word. END: number of fields in the frame (saturating). ERROR: code. LOST: number of records lost (saturating)
 
-Records are written only when ``rec_en`` is set. A word captured at edge n gives at most two records, a FIELD followed by an END. Its first record is committed to the slot's 256-entry buffer at edge n+10 and its second at edge n+11. A record counts as unread until the edge at which the drain grants its read. A record is dropped when the buffer holds 256 unread records just before its commit edge. Two records can be due at one commit edge, the END of word n and the first record of word n+1 (an I2C repeated START just after the ninth bit with a STOP 8 samples later does this within the protocol limits). The older one is kept, and the newer one is dropped and counted as lost. After a drop, every later record is dropped and counted too, until a LOST record can be committed at an edge at which the buffer has room and no other record is due. The LOST record then precedes all later records.
+Records are written only when ``rec_en`` is set. A word captured at edge n gives at most two records, a FIELD or an END followed by an END. Its first record is committed to the slot's 256-entry buffer at edge n+10 and its second at edge n+11. A third record of a word (a field, a repeated START and a STOP in one word) is due with the second, so it is dropped and counted as lost. A record counts as unread until the edge at which the drain grants its read. A record is dropped when the buffer holds 256 unread records just before its commit edge. Two records can be due at one commit edge, the END of word n and the first record of word n+1 (an I2C repeated START just after the ninth bit with a STOP 8 samples later does this within the protocol limits). The older one is kept, and the newer one is dropped and counted as lost. After a drop, every later record is dropped and counted too, until a LOST record can be committed at an edge at which the buffer has room and no other record is due. The LOST record then precedes all later records.
 
 The stream
 ~~~~~~~~~~
@@ -524,6 +524,8 @@ Requests that meet
      - A record is readable from the edge after its commit
    * - Field record and END record of one word
      - Field first, END one edge later
+   * - Two END records of one word (I2C repeated START and STOP)
+     - In order, the second one edge later
    * - New record while a LOST record is pending
      - Dropped and counted
    * - An update with ``op`` 1 or 2 while the segment is busy

@@ -784,9 +784,9 @@ This specification and a reference model (``model/``) come first. The self-check
    * - ``+test=jump_split``
      - two late edges in a row in every slot, which revision A decodes and revision B loses, with each slot's records listed in the log
    * - ``+test=spi``
-     - modes, word lengths, select edges next to sampled bits, a 300-word transfer, select pulses and gaps of two samples with the sampling edge at each place around them
+     - modes, word lengths, select edges next to sampled bits, a 300-word transfer, select pulses and gaps of two samples with the sampling edge at each place around them, sampling edges with select inactive after a select gap and pulse in one word
    * - ``+test=i2c``
-     - enable on an idle bus and in mid-transaction, STOP and repeated START next to a bit, NACK, unfinished bytes, a START and a STOP two samples apart in one word
+     - enable on an idle bus and in mid-transaction, STOP and repeated START next to a bit, NACK, unfinished bytes, a START and a STOP two samples apart in one word, a repeated START and a STOP in one word (two END records, or a third record dropped after the ninth bit)
    * - ``+test=random``
      - random settings and traffic on all slots, reconfigured twice (seeds 1 and 2)
 
