@@ -770,7 +770,7 @@ This specification and a reference model (``model/``) come first. The self-check
    * - ``+test=ring``
      - ring status and refusals, ``TRIG_MASK`` and ``HOLDOFF``, ``HOLDOFF`` raised and lowered between two triggers, never-hit entries, pattern loading into running and disabled slots
    * - ``+test=records``
-     - record backpressure, buffer overflow and LOST records, two records dropped at one edge and a saturated LOST count with the stream stopped
+     - record backpressure, buffer overflow and LOST records, two and three records dropped at one edge and a saturated LOST count with the stream stopped
    * - ``+test=enable``
      - disable and enable in mid-frame and with a hit in flight, enable on a busy bus
    * - ``+test=uart``

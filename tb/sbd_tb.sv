@@ -1356,6 +1356,21 @@ module sbd_tb;
       i2c_hold(p, 1, 1, samples);
     endfunction
 
+    // One byte, then its ninth bit at sample 0, a repeated START at sample 1 and a STOP at sample 3 of one word,
+    // then a START and a STOP in the next word. The first word gives a FIELD and two END records, and the next
+    // word an END from WAIT_START.
+    static function void i2c_ninth_restart_stop(i2c_link_t p);
+      longint at;
+      i2c_start(p);
+      for (int b = 7; b >= 0; b--)
+        void'(i2c_bit(p, 8'h5B >> b));
+      i2c_align(p);
+      at = (line_end(p.scl) + 18) / 8 * 8;
+      i2c_sda_pulse(p, at, 0);
+      i2c_sda_pulse(p, at + 8, -1);
+      i2c_idle(p, 24);
+    endfunction
+
     // SDA low for the first two samples of the word at `at` on an idle bus,
     // so that the filtered SDA falls at sample 1 and rises at sample 3. SCL
     // stays high, or rises at sample `scl_rise` of that word after 10
@@ -2346,6 +2361,14 @@ module sbd_tb;
         i2c_restart_stop(q, k);
         generated += 4;
       end
+
+      // Drop three records at one edge
+      // The word of the ninth bit drops its third record with its second, and the next word's END is due with
+      // them. SDA is held low for two samples twice and high for six between, three short levels in each slot.
+      progress("three records dropped at one edge with full buffers");
+      i2c_ninth_restart_stop(q);
+      generated += 4;
+      limit_notes_allowed += 3 * SLOTS;
       wait_traffic_done();
       for (int i = 0; i < SLOTS; i++)
         check(u_model.lost_pending[i] == 1, $sformatf("slot %0d buffer did not overflow", i));
@@ -2355,7 +2378,8 @@ module sbd_tb;
 
       // Saturated LOST count
       // A START and a STOP 8 samples apart give one END every 16 samples, so the lost count reaches 65535 after
-      // about 131,000 words. The pair of drops at the end then finds the count saturated.
+      // about 131,000 words. The drops of two and of three records at one edge at the end then find the count
+      // saturated.
       progress("LOST count saturation with full buffers");
       ready_mode = READY_LOW;
       records_before = record_log.size();
@@ -2370,6 +2394,9 @@ module sbd_tb;
       end
       i2c_restart_stop(q, 0);
       generated += 4;
+      i2c_ninth_restart_stop(q);
+      generated += 4;
+      limit_notes_allowed += 3 * SLOTS;
       wait_traffic_done();
       ready_mode = READY_HIGH;
       wait_records_drained();
