@@ -18,19 +18,19 @@ sbd,wire_length_um,2.47306e+06
 sbd_150,bench_trigger_latency,11
 sbd_150,bench_trigger_latency_spread,0
 sbd_150,bench_words_per_cycle,1
-sbd_150,cell_area_um2,640120
+sbd_150,cell_area_um2,648307
 sbd_150,core_area_um2,2.6307e+06
 sbd_150,die_area_um2,2.7848e+06
-sbd_150,excepted_endpoints,4990
+sbd_150,excepted_endpoints,5028
 sbd_150,exceptions,20
-sbd_150,hold_slack_ns,0.039712
+sbd_150,hold_slack_ns,0.036422
 sbd_150,max_delays_ns,66.666
 sbd_150,period_ns,6.666
-sbd_150,power_mw,34.4788
-sbd_150,setup_slack_ns,0.572779
-sbd_150,synth_cells,38950
-sbd_150,timed_endpoints,22070
-sbd_150,wire_length_um,2.13632e+06
+sbd_150,power_mw,34.7516
+sbd_150,setup_slack_ns,0.686567
+sbd_150,synth_cells,40286
+sbd_150,timed_endpoints,22189
+sbd_150,wire_length_um,2.1648e+06
 sbd_150_eco,bench_trigger_latency,11
 sbd_150_eco,bench_trigger_latency_spread,0
 sbd_150_eco,bench_words_per_cycle,1
