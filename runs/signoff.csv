@@ -34,19 +34,19 @@ sbd_150,wire_length_um,2.1648e+06
 sbd_150_eco,bench_trigger_latency,11
 sbd_150_eco,bench_trigger_latency_spread,0
 sbd_150_eco,bench_words_per_cycle,1
-sbd_150_eco,cell_area_um2,644382
+sbd_150_eco,cell_area_um2,652560
 sbd_150_eco,core_area_um2,2.6307e+06
 sbd_150_eco,die_area_um2,2.7848e+06
-sbd_150_eco,excepted_endpoints,5182
+sbd_150_eco,excepted_endpoints,5220
 sbd_150_eco,exceptions,20
-sbd_150_eco,hold_slack_ns,0.038761
+sbd_150_eco,hold_slack_ns,0.039775
 sbd_150_eco,max_delays_ns,66.666
 sbd_150_eco,period_ns,6.666
-sbd_150_eco,power_mw,34.4235
-sbd_150_eco,setup_slack_ns,0.160536
-sbd_150_eco,synth_cells,25707
-sbd_150_eco,timed_endpoints,22262
-sbd_150_eco,wire_length_um,2.17682e+06
+sbd_150_eco,power_mw,34.7056
+sbd_150_eco,setup_slack_ns,0.223055
+sbd_150_eco,synth_cells,26847
+sbd_150_eco,timed_endpoints,22381
+sbd_150_eco,wire_length_um,2.20076e+06
 sbd_eco,bench_trigger_latency,11
 sbd_eco,bench_trigger_latency_spread,0
 sbd_eco,bench_words_per_cycle,1
