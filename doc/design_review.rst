@@ -446,17 +446,17 @@ The plan of the 150 MHz grade in the specification was read against the requirem
    * - G1
      - Revision A's stage-6 reserve was set below what the ECO costs (0.47 to 0.74 ns on release 1.3), so slot 2 would end near -0.14 ns.
      - serious
-     - Revision A aims at about 1.0 ns per slot (the ECO rounds' stage-6 repair aims 0.25 ns above the reserve) and is frozen only when ``make eco-b`` on its routed trial closes revision B. Revision B keeps its best ECO round (``57ed287``). Release 2.1 (build ``d1``, with the scan chains in a serpentine over bands): revision A keeps 0.902, 0.997, 0.927, 1.023 ns, and revision B meets setup at +0.161 ns and 0.161 to 0.368 ns in stage 6, 28 cells in hand. Open: the 50 cells in hand, so revision A is not frozen by the grade's rule.
-     - ``scripts/stage6_slack.tcl`` and ``make eco-b`` on each routed trial (runs/trials_150.rst); build ``d1`` (runs/mends.rst)
+     - Revision A aims at about 1.0 ns per slot (the ECO rounds' stage-6 repair aims 0.25 ns above the reserve) and is frozen only when ``make eco-b`` on its routed trial closes revision B. Revision B keeps its best ECO round (``57ed287``). Release 2.2 (build ``e1``): revision A keeps 0.908, 0.796, 0.878, 0.935 ns, and revision B meets setup at +0.223 ns and 0.223 to 0.459 ns in stage 6, 33 cells in hand. Open: the 50 cells in hand, so revision A is not frozen by the grade's rule.
+     - ``scripts/stage6_slack.tcl`` and ``make eco-b`` on each routed trial (runs/trials_150.rst); build ``e1`` (runs/mends_2_2.rst)
    * - G2
      - Fill came last and was in no budget.
      - serious
-     - The budget timed release 1.3's databases with and without the 1.0 um fill and gives each class its fill cost (0.06 to 0.13 ns). Since ``37f2279`` every ECO round repairs on the extraction of a copy with that fill tied to ground. Release 2.1 keeps +0.260 and +0.054 ns setup and hold with the fill in revision A and +0.037 and +0.047 ns in revision B (the command's timing group on each filled copy), and revision A's stage 6 keeps 0.820 to 0.981 ns with the fill.
+     - The budget timed release 1.3's databases with and without the 1.0 um fill and gives each class its fill cost (0.06 to 0.13 ns). Since ``37f2279`` every ECO round repairs on the extraction of a copy with that fill tied to ground. Release 2.2 keeps +0.467 and +0.050 ns setup and hold with the fill in revision A and +0.100 and +0.048 ns in revision B (the command's timing group on each filled copy), and revision A's stage 6 keeps 0.743 to 0.880 ns with the fill.
      - runs/budget_150.rst; ``FILL_SPACING_UM=1.0 scripts/fill_trial.sh a|b`` on each routed trial
    * - G3
      - Revision B's rounds would spend the 400-cell limit on revision A's other paths, and a compacted loop could take B's free sites.
      - serious
-     - The trigger and drain classes were restructured in the RTL (routed ``t3``: every class but the grant's round trip above 0.4 ns), and placed timing of both revisions is within 5% of the period (``r4``: -0.055 ns, ``pb``: -0.058 ns after detailed placement). The spine tree at the tree stage of ``r6``: ``clk`` insertion mean 1.940 ns at slow, skew 226 ps, SRAM leads 0.712 to 0.897 ns, no leaf over 6 sinks, 12 to 45 free places per slot (``scripts/clock_report.tcl`` PASS). Release 2.1: the command counts 330 added, 24 resized, 12 moved and 18 diodes, 372 touched, and ``frozen`` and ``scripts/check_frozen_b.tcl`` pass. Open: 28 cells in hand where the grade asks 50, ``clk`` skew at slow of 376 ps on the routed tree with its extraction, and slot 3's configuration leaves with 7 free places left after revision B.
+     - The trigger and drain classes were restructured in the RTL (routed ``t3``: every class but the grant's round trip above 0.4 ns), and placed timing of both revisions is within 5% of the period (``r4``: -0.055 ns, ``pb``: -0.058 ns after detailed placement). The spine tree at the tree stage of ``r6``: ``clk`` insertion mean 1.940 ns at slow, skew 226 ps, SRAM leads 0.712 to 0.897 ns, no leaf over 6 sinks, 12 to 45 free places per slot (``scripts/clock_report.tcl`` PASS). Release 2.2: the command counts 341 added, 15 resized, 8 moved and 11 diodes, 367 touched, and ``frozen`` and ``scripts/check_frozen_b.tcl`` pass. Open: 33 cells in hand where the grade asks 50, ``clk`` skew at slow of 367 ps on the routed tree with its extraction, and slot 3's configuration leaves with 7 free places left after revision B.
      - ``signoff run signoff/sbd_150_eco.toml`` (``frozen``) and ``scripts/check_frozen_b.tcl`` on the ECO trial; ``scripts/clock_report.tcl``
    * - G4
      - The draft limits scaled the port budgets with the period.

@@ -53,7 +53,7 @@ The drops of the two levels add. A cell in the block sees the block's drop plus 
      - Measured
    * - ``sbd``, feed points to cells
      - 1.0% (12 mV)
-     - revision A: 0.23% on ``VDD`` (2.79 mV) and 0.28% on ``VSS`` (3.32 mV) at 42.70 mW; revision B: 0.23% on ``VDD`` (2.81 mV) and 0.28% on ``VSS`` (3.30 mV) at 42.66 mW; release runs of release 1.3. Release 2.1 (150 MHz): revision A 0.213% on ``VDD`` (2.56 mV) and 0.149% on ``VSS`` (1.79 mV) at 34.48 mW; revision B 0.213% (2.55 mV) and 0.148% (1.78 mV) at 34.42 mW, full runs
+     - revision A: 0.23% on ``VDD`` (2.79 mV) and 0.28% on ``VSS`` (3.32 mV) at 42.70 mW; revision B: 0.23% on ``VDD`` (2.81 mV) and 0.28% on ``VSS`` (3.30 mV) at 42.66 mW; release runs of release 1.3. Release 2.2 (150 MHz): revision A 0.281% on ``VDD`` (3.37 mV) and 0.148% on ``VSS`` (1.78 mV) at 34.75 mW; revision B 0.275% (3.30 mV) and 0.148% (1.77 mV) at 34.71 mW, full runs
    * - Chip grid, pads to feed points
      - 2.0% (24 mV)
      - not part of this block
@@ -135,7 +135,7 @@ The ``sg13g2_buf_4`` that drives each clock pin in that run is a large part of t
 
 Revision B keeps revision A's clock tree. On its final database of release 1.3 (``make eco-b`` within the same ``make signoff``) the clock report gives ``clk`` 2.219 to 2.504 ns with a mean of 2.330 ns at slow and 0.933 to 1.078 ns with a mean of 0.991 ns at fast, and ``ring_clk`` 2.087 to 2.278 ns (mean 2.162 ns) and 0.880 to 0.950 ns (mean 0.907 ns). Its views carry 2.033, 1.299 and 0.895 ns for ``clk`` and 1.792, 1.159 and 0.814 ns for ``ring_clk`` at slow, typical and fast, within 4 ps of revision A's, and its 736 compared arcs agree with flat timing within 0.4 ps.
 
-The 150 MHz grade (release 2.1) has a tree of its own. ``scripts/clock_report.tcl`` on revision A's final database of the release 2.1 build with its slow and fast extractions gives ``clk`` 1.703 to 2.079 ns with a mean of 1.916 ns at slow and 0.752 to 0.901 ns with a mean of 0.834 ns at fast, and ``ring_clk`` 1.258 to 1.559 ns (mean 1.355 ns) and 0.572 to 0.660 ns (mean 0.604 ns). The sign-off run of that database gives mean ``clk`` arrivals of 1.916, 1.225 and 0.834 ns at slow, typical and fast. On revision B the report gives ``clk`` 1.691 to 2.068 ns (mean 1.910 ns) and 0.747 to 0.900 ns (mean 0.832 ns), and ``ring_clk`` 1.259 to 1.559 ns (mean 1.356 ns) and 0.572 to 0.660 ns (mean 0.605 ns). The grade's ``clk`` skew at slow, 376 ps in revision A and 377 ps in revision B, is over the project's 300 ps bound (README, open items). The views of release 2.1 put 1.762, 1.129 and 0.776 ns for ``clk`` and 1.296, 0.836 and 0.583 ns for ``ring_clk`` at slow, typical and fast in revision A's timing models, and 1.762, 1.129, 0.776 and 1.297, 0.836, 0.584 ns in revision B's. Each corner's model is written in a session of its own, and each agrees with flat timing within 0.4 ps on all 736 compared arcs.
+The 150 MHz grade (release 2.2) has a tree of its own. ``scripts/clock_report.tcl`` on revision A's final database of the release 2.2 build with its slow and fast extractions gives ``clk`` 1.785 to 2.153 ns with a mean of 1.928 ns at slow and 0.785 to 0.910 ns with a mean of 0.836 ns at fast, and ``ring_clk`` 1.221 to 1.524 ns (mean 1.349 ns) and 0.551 to 0.667 ns (mean 0.597 ns). The sign-off run of that database gives mean ``clk`` arrivals of 1.928, 1.230 and 0.836 ns at slow, typical and fast. On revision B the report gives ``clk`` 1.782 to 2.149 ns (mean 1.928 ns) and 0.784 to 0.909 ns (mean 0.836 ns), and ``ring_clk`` 1.222 to 1.529 ns (mean 1.353 ns) and 0.551 to 0.669 ns (mean 0.598 ns). The grade's ``clk`` skew at slow, 367 ps in both revisions, is over the project's 300 ps bound (README, open items). The views of release 2.2 put 1.779, 1.137 and 0.780 ns for ``clk`` and 1.288, 0.828 and 0.575 ns for ``ring_clk`` at slow, typical and fast in revision A's timing models, and 1.780, 1.137, 0.780 and 1.292, 0.830, 0.577 ns in revision B's. Each corner's model is written in a session of its own, and each agrees with flat timing within 0.4 ps on all 736 compared arcs.
 
 Budgets
 ~~~~~~~

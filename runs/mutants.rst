@@ -221,3 +221,10 @@ Release 2.1
 -----------
 
 The mended RTL (``bbac499``, ``2f6ea5e``) gives the command a new draw. In the full runs of build ``d1`` (``build/signoff/full``, ``full_b``) ``all`` is 27 of 30 (9 and 24 proved equivalent by the command, 15 set aside) with survivors 16, 25 and 27, and ``control`` 18 of 20 (96 proved equivalent) with survivors 98 and 106 in revision A, 98 and 107 in revision B. 16 is the pattern-memory gate's ``test_mode`` (argued above). 25 is bit 5 of ``allow_event_bit[pick]`` stuck at 0 where ``allow_bit`` selects it, now under ``drop_bit``: the change of release 2.0's mutant 23, proved by ``frame_decoder_allow`` with ``formal/mutants/23.patch``. 27 is ``gap_return`` stuck at 1 in the ``take_fresh`` branch, proved by ``frame_decoder`` with ``formal/mutants/25.patch``. 98 is ``s8_event_valid`` never reset (``match_reset``), and 106 and 107 are the record writer's ``second_valid`` (``record_writer``). The two decoder patches were moved to the new name of the select (``drop_bit``) and the harness to the decoder's new ports (``start_first``, ``stop_first``, ``stop_before_start``). ``make proofs`` on the mended RTL: 106, 25, 23, 98 and the ring spacing PASS (``frame_decoder_allow`` 8 s); ``make proofs-case``: the three bad cases FAIL as they must.
+
+Release 2.2
+-----------
+
+The second mends (``9aea0de``, ``117af57``) give the command another draw. Before the bench's ``records`` extension, ``signoff run signoff/sbd_150.toml --only mutants -j 3`` on the mended RTL passed its thresholds with survivor 110 besides the known sites: bit 4 of ``lost_count`` inverted in ``lost_three``, the new sum for three dropped records (slot 2). No case dropped three records at one edge. ``test=records`` now does so in both of its stream-stopped I2C phases (``a0c8b27``, runs/mends_2_2.rst), and a copy of the RTL with that mutation fails it.
+
+In the full runs of build ``e1`` (``build/signoff/full``, ``full_b``) ``all`` is 27 of 30 in revision A (9 and 24 proved equivalent by the command, 15 set aside) with survivors 16, 25 and 27, and 28 of 30 in revision B, where the command also proved 27 equivalent. ``control`` is 18 of 20 (97 proved equivalent) with survivors 100 and 108 in revision A, 100 and 109 in revision B. The sites are those of release 2.1's draw under new numbers: 25 is bit 5 of ``allow_event_bit[pick]`` (``formal/mutants/23.patch``), 27 is ``gap_return`` in the ``take_fresh`` branch (``25.patch``), 100 is ``s8_event_valid`` never reset (``98.patch``), and 108 and 109 are the record writer's ``second_valid`` in ``busy`` (``106.patch``). The four patches were redrawn on the mended RTL, so that each applies without offset or fuzz (``0965fe7``). The harnesses connect and compare the new flags (``evt_second``, ``s7_event_second``, ``s8_event_second``, ``event_second``, ``third_valid``). ``make proofs``: 106, 25, 23, 98 and the ring spacing PASS; ``make proofs-case``: the three bad cases FAIL as they must. 16 is the pattern-memory gate's ``test_mode``, argued above and not proved.

@@ -570,3 +570,15 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - A 30,862; B: 330 added, 24 resized, 12 moved by the command's count (372 touched with 18 diodes)
      - A 0.902 (0.902, 0.997, 0.927, 1.023), with fill 0.820; B 0.161 (0.161, 0.238, 0.368, 0.204), with fill 0.037
      - ``mends.rst`` (``d1``), README Status
+   * - 150 MHz grade, release 2.2 build ``e1``: ``SIGNOFF_RECORD=1 make signoff`` with an empty build folder, 12 threads (both END records of one word, SPI bits only with select active)
+     - ``117af57``, with ``eco/revision_b.patch`` for B
+     - final databases and GDS of both revisions, ``scripts/signoff.sh``, ``--release`` of each, views of both
+     - A +0.687 (+0.467 with fill); B +0.223 (+0.100 with fill)
+     - A 0; B 0
+     - A +0.036; B +0.040
+     - 0 at global route
+     - 0 (``SIGNOFF PASS sbd_150: 30 passed``, ``SIGNOFF PASS sbd_150_eco: 31 passed`` in the full runs)
+     - A 648,307; B 652,560
+     - A 31,706; B: 341 added, 15 resized, 8 moved by the command's count (367 touched with 11 diodes)
+     - A 0.796 (0.908, 0.796, 0.878, 0.935), with fill 0.743; B 0.223 (0.339, 0.223, 0.459, 0.331), with fill 0.100
+     - ``mends_2_2.rst`` (``e1``), README Status
