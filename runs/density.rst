@@ -242,3 +242,8 @@ Release 2.1: density rules on the filled GDS
 --------------------------------------------
 
 ``FILL_SPACING_UM=1.0 FILL_DRC=1 FILL_JOBS=6 scripts/fill_trial.sh a`` and ``b`` on build ``d1`` (release 2.1), side by side: the timing group on each filled copy passes (A setup +0.260 ns, hold +0.054 ns, stage 6 0.820 to 0.981 ns; B +0.037 ns, +0.047 ns, stage 6 0.037 to 0.282 ns), and the command's DRC with the density rules gives ``FAIL  drc  3 of 17 items passed`` on each revision (1,312 s for A). Each ``density.lyrdb`` holds 22 markers: 8 global minimums over the bounding box (``AFil.g``, ``M1.j`` to ``M5.j``, ``TM1.c``, ``TM2.c``) and 14 windows of 800 x 800 um under 25% (``AFil.g2`` and ``M1Fil.h`` to ``M5Fil.h``, with x from 1200 to 2360 um and y from 0 to 800 or 380 to 1180 um). Every window reaches into the notch (x over 1416 um and y over 590 um), read from each marker's ``window_bbox_um``, so no window wholly inside the outline fails. Release 2.0 had 25 markers of the same kinds.
+
+Release 2.2: density rules on the filled GDS
+--------------------------------------------
+
+``FILL_SPACING_UM=1.0 FILL_DRC=1 FILL_JOBS=4 scripts/fill_trial.sh a`` and ``b`` on build ``e1`` (release 2.2), side by side: the timing group on each filled copy passes (A setup +0.467 ns, hold +0.050 ns, stage 6 0.743 to 0.880 ns; B +0.100 ns, +0.048 ns, stage 6 0.100 to 0.345 ns), and the command's DRC with the density rules gives ``FAIL  drc  3 of 17 items passed`` on each revision (1,199 s for A, 1,187 s for B). Each ``density.lyrdb`` holds 24 markers: the same 8 global minimums and 16 windows of 800 x 800 um under 25%. Fifteen windows reach into the notch. One does not: Metal2 (``M2Fil.h``) in the window x 400 to 1200 um, y 0 to 800 um, wholly inside the outline, at 24.502% in revision A and 24.524% in revision B (3,184 um2 short of 25% in A). The grade's binding density rule therefore misses there by 0.5 points with the 1.0 um fill. The other new Metal2 windows (x 800 to 1600 um, y 380 to 1180 um at 24.817%, and x 1200 to 2000 um, y 0 to 800 um at 24.045%) reach into the notch. A denser fill in that window, or spreading the Metal2 wire that takes the fill's room there, was not tried.

@@ -95,4 +95,4 @@ Revision B on it (``make eco-b``): the patch added 264 cells and removed 161; th
 
 ``scripts/signoff.sh`` ended ``signoff.sh: 13 passed, 3 failed``, the same three as in ``d1``: revision A's floorplan check (utilization 56.25% after scan replacement, 55.85% in ``d1``) and clock report (``clk`` skew 367 ps at slow against 300 ps), and revision B's clock report (skew 367 ps, slot 3 with 7 free places on its configuration leaves against revision A's bound of 8). Both full runs passed (``SIGNOFF PASS sbd_150: 30 passed``, ``SIGNOFF PASS sbd_150_eco: 31 passed``), and so did the ``--release`` runs of both revisions (README, Status). The scan chains' flop-to-flop wire is 117.8 mm.
 
-Not run on ``e1``: the density rules on the filled GDS (``FILL_DRC=1``, run on ``d1`` only, runs/density.rst), ``make grade-proofs`` and ``make boundary-proof``, which hold only at ``680c2b0`` since the mends changed the units they compare.
+The density rules on the filled GDS (``FILL_DRC=1``, run after the sign-off runs) find one Metal2 window wholly inside the outline at 24.50% (A) and 24.52% (B) against 25%, which ``d1`` did not have (runs/density.rst). Not run on ``e1``: ``make grade-proofs`` and ``make boundary-proof``, which hold only at ``680c2b0`` since the mends changed the units they compare.

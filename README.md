@@ -47,7 +47,7 @@ Also standing for the grade:
 | Placed timing (`e1`) | detailed placement WNS +0.554 ns, stage 6 0.632, 0.616, 0.700, 0.686 ns; after the tree +0.618 ns, hold +0.030 ns; global route +0.160 ns, no overflow | runs/mends_2_2.rst |
 | Budget on release 1.3's databases at 6.666 ns | A -0.460 ns (trigger combine), B -0.523 ns (stage 6) | runs/budget_150.rst |
 | RTL changes of the grade, proved equal to release 1.3's units | `make grade-proofs` PASS at `680c2b0` (release 2.0). On the main line since `2f6ea5e` it fails, because the mended units differ from release 1.3's in ports and function, and it is kept for that commit | runs/stage6_150.rst, runs/paths_150.rst |
-| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 0 failed` at `0965fe7` (bench, coverage and mutants on `signoff/sbd_150.toml`, the flow to placement, `--early`); the later commits change only documents, pictures and run records | `.ci/run` |
+| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 0 failed` at `0965fe7` and at `75f13e8` (bench, coverage and mutants on `signoff/sbd_150.toml`, the flow to placement, `--early`); the later commits change only documents and run records | `.ci/run` |
 
 Open in release 2.2:
 
@@ -56,7 +56,7 @@ Open in release 2.2:
 - Utilization after placement is 56.25% against 53% +- 2 points: the grade's netlist, now with the mends, is larger than release 1.3's on release 1.3's outline, which the grade keeps.
 - On revision B, slot 3's configuration leaves keep 7 free places where `scripts/clock_report.tcl` asks revision A's 8.
 - `make grade-proofs` fails on the main line since the mends, as above. `make boundary-proof` also holds only at `680c2b0`: on the main line its bit timing proof fails since `2f6ea5e` and its record writer proof since `9aea0de`, because the mends changed both units' ports and function.
-- The kit's density rules on both revisions' filled GDS (`FILL_DRC=1`) were run on release 2.1's build `d1` and not on `e1`. There they failed only in windows that reach into the notch and in the global minimums over the bounding box, which are the chip's (22 markers each, runs/density.rst).
+- The kit's density rules on both revisions' filled GDS (`FILL_DRC=1 FILL_SPACING_UM=1.0`, run on `e1` after the sign-off runs): 24 markers each. Besides the chip's global minimums over the bounding box and the windows that reach into the notch, one Metal2 window wholly inside the outline (x 400 to 1200 um, y 0 to 800 um) is at 24.50% against 25% in revision A and 24.52% in revision B, so the grade's density rule misses there by 0.5 points with the 1.0 um fill (runs/density.rst). Release 2.1's build had no such window. A denser fill there was not tried.
 - Noticed and left alone: the step adders' kept wires (`upper_more`, `upper_less`) end as tie-driven dummies; the bench stops a run at 20 mismatches, which hides one of the new I2C variants' messages on the RTL before the mend (runs/mends_2_2.rst).
 
 ## Release 1.3: the 137.5 MHz grade
