@@ -520,7 +520,9 @@ package sbd_model_pkg;
           fields = 0;
           state = ST_IDLE;
         end
-        if ((start_edge == s) && (state == ST_IDLE)) begin
+        // A transfer left open by an unseen second deactivation in a word
+        // starts again too: only WAIT_IDLE ignores the edge
+        if ((start_edge == s) && ((state == ST_IDLE) || (state == ST_TRANSFER))) begin
           state = ST_TRANSFER;
           fields = 0;
           bits = 0;
