@@ -131,7 +131,7 @@ module sbd_frame_decoder (
     assign at_last = remaining == 4'd0;
     assign stuff_due = run == 3'd5;
     assign timed = ~protocol_copy[1];
-    assign spi_start_ok = state == IDLE || (state == WAIT && select_idle);
+    assign spi_start_ok = state == IDLE || state == BITS || (state == WAIT && select_idle);
 
     // Count fields in blocks of 4 bits, saturating at 0xFFFF. The block sums
     // are kept, or synthesis folds the selects back into a ripple carry.
