@@ -903,6 +903,16 @@ module sbd_tb;
       return (text == "") ? "none" : text.substr(1, text.len() - 1);
     endfunction
 
+    // Index and word of each FIELD record of one slot since `first`
+    static function string slot_fields(int slot, int first);
+      string text;
+      text = "";
+      for (int k = first; k < record_log.size(); k++)
+        if ((record_log[k][31:29] == 3'(slot)) && (int'(record_log[k][28:27]) == KIND_FIELD))
+          text = {text, $sformatf(", index %0d word %h", record_log[k][23:16], record_log[k][15:0])};
+      return (text == "") ? "none" : text.substr(2, text.len() - 1);
+    endfunction
+
     // Triggers seen at the ports from cycle `first` to cycle `last`
     static function int triggers_between(longint first, longint last);
       int count;
@@ -1272,6 +1282,42 @@ module sbd_tb;
       // Clock with select inactive
       for (int k = 0; k <= p.bits; k++)
         spi_clock_edge(p, at + 16 + 16 * k, 1);
+      spi_align(p);
+    endfunction
+
+    // A whole word `first`, then select inactive at samples 0 and 1 of the
+    // word at `at`, active at 2 and 3 and inactive from 4 on, with a
+    // sampling edge of SCLK at sample 2 and the data lane at 1. After the
+    // filter the decoder sees the end at sample 1, a start and a bit at
+    // sample 3, but not the end at sample 5, so the new transfer keeps that
+    // bit. Select goes active again at sample 0 of the fifth word after,
+    // and the word `second` follows from the seventh.
+    static function void spi_select_restart(spi_link_t p, longint at, int first, int second);
+      longint first_edge;
+      longint second_edge;
+      first_edge = at - 24 - 16 * (p.bits - 1);
+      second_edge = at + 8 * 7 + 3;
+
+      // Send the first word
+      line_pad(p.select, first_edge - 16);
+      line_hold(p.select, p.ss_high, 1);
+      for (int k = 0; k < p.bits; k++)
+        spi_clock_edge(p, first_edge + 16 * k, spi_bit_of(p, first, k));
+
+      // Drop select for two samples, raise it for two with a bit, drop it again
+      spi_clock_edge(p, at + 3, 1);
+      line_pad(p.select, at);
+      line_hold(p.select, !p.ss_high, 2);
+      line_hold(p.select, p.ss_high, 2);
+      line_hold(p.select, !p.ss_high, 1);
+
+      // Select again, send the second word and deselect
+      line_pad(p.select, at + 40);
+      line_hold(p.select, p.ss_high, 1);
+      for (int k = 0; k < p.bits; k++)
+        spi_clock_edge(p, second_edge + 16 * k, spi_bit_of(p, second, k));
+      line_pad(p.select, second_edge + 16 * (p.bits - 1) + 12);
+      line_hold(p.select, !p.ss_high, 64);
       spi_align(p);
     endfunction
 
@@ -3399,10 +3445,11 @@ module sbd_tb;
       end
     endtask
 
-    // SPI modes and word lengths, two slaves on one bus, and a select edge
-    // in the first word that a slot decodes. Covers m3 (select edges in the
-    // word of a sampled bit, in both orders) and S2 (a 300-word transfer,
-    // indices past 255).
+    // SPI modes and word lengths, two slaves on one bus, a select edge in
+    // the first word that a slot decodes, select levels of two samples, and
+    // a select activation while a transfer holds a bit. Covers m3 (select
+    // edges in the word of a sampled bit, in both orders) and S2 (a 300-word
+    // transfer, indices past 255).
     static task test_spi();
       bit [47:0] frames [SEGMENTS];
       spi_link_t p [SLOTS];
@@ -3652,6 +3699,53 @@ module sbd_tb;
           check(slot_records(i, mark) == "FIELD END 1",
                 $sformatf("slot %0d, select inactive at samples 0, 1 and from 4 of word %0d, active at 2 and 3, then %0d sampling edges: records %s, expected FIELD END 1 (no bit is taken while select is inactive, SPI)",
                           i, at / 8, p[i].bits + 1, slot_records(i, mark)));
+      end
+
+      // Select active again while a transfer holds one bit. As in the case
+      // before, the decoder misses the second deactivation of a word, but
+      // here a bit is taken at the activation between them. The next
+      // activation must start a transfer at index 0 with no bits, or the
+      // stale bit ends up in the next word.
+      progress("select active again while a transfer holds a bit");
+
+      // Switch every slot to 5-bit words, keeping its lanes, polarities and
+      // bit order. The disable drops the transfer that the case before left
+      // open, with no END record.
+      frames_clear(frames);
+      for (int i = 0; i < SLOTS; i++)
+        frames[i+1] = frame_config(0, 32'h0);
+      ring_transfer(frames);
+      for (int i = 0; i < SLOTS; i++) begin
+        p[i].bits = 5;
+        setup[i].spi_bits = 5;
+      end
+      configure(4'b1111, 4'b1111, 0, 4'b1111);
+
+      // Allow two short select levels per slot
+      limit_notes_allowed += 2 * SLOTS;
+      begin
+        longint at;
+        int     mark;
+
+        // Queue both transfers on every slot. The words go out by value, so
+        // slots that take the least significant bit first record the same
+        // words.
+        lines_align('{2, 3, 4, 8, 9, 10, 11, 12, 13, 14, 15, 16});
+        at = (line_end(2) + 7) / 8 * 8 + 256;
+        mark = record_log.size();
+        for (int i = 0; i < SLOTS; i++)
+          spi_select_restart(p[i], at, 5'h16, 5'h0B);
+
+        // Check that the second word holds none of the stale bit
+        wait_traffic_done();
+        for (int i = 0; i < SLOTS; i++) begin
+          check(slot_records(i, mark) == "FIELD END 1 FIELD END 1",
+                $sformatf("slot %0d, select inactive at samples 0, 1 and from 4 of word %0d with a bit at 3, active again at sample 0 of word %0d: records %s, expected FIELD END 1 FIELD END 1 (a select edge starts a transfer, SPI)",
+                          i, at / 8, at / 8 + 5, slot_records(i, mark)));
+          check(slot_fields(i, mark) == "index 0 word 0016, index 0 word 000b",
+                $sformatf("slot %0d, select inactive at samples 0, 1 and from 4 of word %0d with a bit at 3, active again at sample 0 of word %0d: fields %s, expected index 0 word 0016, index 0 word 000b (a select edge starts a transfer with field index 0 and no bits, SPI)",
+                          i, at / 8, at / 8 + 5, slot_fields(i, mark)));
+        end
       end
     endtask
 
