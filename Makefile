@@ -513,7 +513,8 @@ check-frozen-b-case:
 	  else echo "FAIL the moved macro passed"; exit 1; fi
 
 # The fill trial's scripts must fail on bad inputs: an unknown fill model, an empty rectangle list, a DEF without an
-# outline, no revision, no fill spacing for the ECO's fill copy, and an unknown layer to fill
+# outline, no revision, no fill spacing for the ECO's fill copy, an unknown layer to fill and a distance for an
+# unknown layer
 .PHONY: fill-cases
 fill-cases:
 	@test -s $(BUILD)/final.odb && test -s $(BUILD)/sbd.gds || { echo "FAIL fill-cases needs $(BUILD)/final.odb and sbd.gds"; exit 1; }
@@ -536,6 +537,9 @@ fill-cases:
 	FILL_LAYERS=Metal9 $${PYTHON_EXE:-python3} scripts/fill.py $(BUILD)/sbd.gds $(BUILD)/final.def - \
 	  build/checks/fill_cases/layers.txt > build/checks/fill_cases/layers.log 2>&1 \
 	  && { echo "FAIL fill.py took an unknown layer"; failed=1; } || tail -1 build/checks/fill_cases/layers.log; \
+	FILL_LAYERS=Metal2 FILL_SPACING_UM="1.0 Metal9=0.7" $${PYTHON_EXE:-python3} scripts/fill.py $(BUILD)/sbd.gds \
+	  $(BUILD)/final.def - build/checks/fill_cases/distance.txt > build/checks/fill_cases/distance.log 2>&1 \
+	  && { echo "FAIL fill.py took a distance for an unknown layer"; failed=1; } || tail -1 build/checks/fill_cases/distance.log; \
 	if [ $$failed = 0 ]; then echo "fill-cases: each bad input failed, as it must"; else exit 1; fi
 
 # Synthesis must fail when no attempt gives the frozen netlist's digest; it runs in a build folder of its own

@@ -17,6 +17,8 @@ sg13g2_filler_TopMetal and sg13g2_filler_ActGatP in the kit's KLayout technology
   lies over a cell.
 Fill shapes are on the kit's fill datatype (22), in fill cells placed in the block's top cell. The rectangle list
 gives each fill shape in database units as 'LAYER x1 y1 x2 y2', for the database copy that extraction reads.
+FILL_SPACING_UM sets d for a denser fill: one distance for Metal1 to Metal5, then any layer of its own, as in
+'1.0 Metal2=0.7' (the integration notes' fill).
 FILL_LAYERS (a comma list of Metal1 to Metal5, TopMetal1 and Activ, which brings GatPoly) fills only those
 layers, so that several processes can share one fill; OUT.gds '-' writes no GDS.
 """
@@ -93,6 +95,7 @@ def place(area, cell, width, height, step_x, step_y):
 
 
 def metal(name, number, distance, keep):
+    print(f"fill: {name} at {distance} um between fill shapes", flush=True)
     drawn = shapes(number, 0, 2)
     area = inside - drawn.sized(um(keep)) - macros.sized(um(1.0))
     side = 1.0 + distance + 1.0
@@ -115,20 +118,35 @@ def record(name, placed):
     summary.append(f"{name}: {count} fill shapes, {placed.area() * layout.dbu ** 2 / 1e6:.4f} mm2")
 
 
-# FILL_SPACING_UM sets the distance between fill shapes on Metal1 to Metal5 for a denser trial; the kit's fill
-# macro takes any distance from 0.42 um (M*Fil.b) up, with 1.5 and 2.0 um as its defaults.
+# Read the distances between metal fill shapes
+# The kit's fill macro takes any distance from 0.42 um (M*Fil.b) up, with 1.5 and 2.0 um as its defaults.
+distances = {"Metal1": 1.5, "Metal2": 1.5, "Metal3": 2.0, "Metal4": 2.0, "Metal5": 2.0}
 spacing = os.environ.get("FILL_SPACING_UM")
-if spacing is not None and float(spacing) < 0.42:
-    sys.exit(f"fill: FAIL, FILL_SPACING_UM {spacing} is under the kit's 0.42 um")
+if spacing is not None:
+    words = spacing.split()
+    try:
+        if not words or "=" in words[0]:
+            raise ValueError
+        distances = dict.fromkeys(distances, float(words[0]))
+        for word in words[1:]:
+            name, value = word.split("=")
+            if name not in distances:
+                raise ValueError
+            distances[name] = float(value)
+    except ValueError:
+        sys.exit(f"fill: FAIL, FILL_SPACING_UM '{spacing}' is not a distance followed by LAYER=DISTANCE words "
+                 f"for {', '.join(distances)}")
+    for name, value in distances.items():
+        if value < 0.42:
+            sys.exit(f"fill: FAIL, FILL_SPACING_UM gives {name} {value} um, under the kit's 0.42 um")
 all_layers = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "Activ")
 chosen = os.environ.get("FILL_LAYERS")
 chosen = all_layers if chosen is None else tuple(chosen.split(","))
 if not chosen or any(name not in all_layers for name in chosen):
     sys.exit(f"fill: FAIL, FILL_LAYERS '{os.environ.get('FILL_LAYERS')}' is not a list of {', '.join(all_layers)}")
-for name, number, distance in (("Metal1", 8, 1.5), ("Metal2", 10, 1.5), ("Metal3", 30, 2.0),
-                               ("Metal4", 50, 2.0), ("Metal5", 67, 2.0)):
+for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     if name in chosen:
-        metal(name, number, float(spacing) if spacing is not None else distance, 0.42)
+        metal(name, number, distances[name], 0.42)
 
 # TopMetal1
 if "TopMetal1" in chosen:

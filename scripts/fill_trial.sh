@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Timing of one revision with the trial fill in its database
-# Run as: [FILL_SPACING_UM=d] [FILL_DRC=1] scripts/fill_trial.sh a|b
+# Run as: [FILL_SPACING_UM='d [LAYER=d ...]'] [FILL_DRC=1] scripts/fill_trial.sh a|b
 # 1. scripts/fill.py fills the revision's final GDS with the kit's fill patterns over the block's own outline
 #    (build/fill/REV_filled.gds, and the rectangles in build/fill/REV_rects.txt).
 # 2. scripts/fill_db.tcl copies the final database with the metal fill in it as wires of a grounded net
@@ -23,7 +23,7 @@ esac
 out=build/fill
 jobs=${FILL_JOBS:-4}
 # FILL_SPACING_UM (scripts/fill.py) makes a denser trial, with its own file names
-tag=$rev${FILL_SPACING_UM:+_s$FILL_SPACING_UM}
+tag=$rev${FILL_SPACING_UM:+_s$(echo $FILL_SPACING_UM | tr ' =' '_-')}
 mkdir -p "$out"
 for file in "$flow/final.odb" "$flow/sbd.gds" "$flow/final.def" "$config"; do
     if [ ! -s "$file" ]; then

@@ -38,8 +38,8 @@ step sram-inputs openroad_check scripts/sram_inputs.tcl
 step clock-report env CHECK_SPEF=build/flow/final_CORNER.spef CHECK_DB=$database \
   openroad -no_init -threads 4 -exit scripts/clock_report.tcl
 step stage6-slack openroad_check scripts/stage6_slack.tcl
-# Timing with the chip's fill over the block: the kit's patterns at the integration notes' 1.0 um, tied to ground
-step fill-trial env FILL_SPACING_UM=1.0 FILL_JOBS=4 scripts/fill_trial.sh a
+# Timing with the chip's fill over the block: the kit's patterns at the integration notes' distances, tied to ground
+step fill-trial env FILL_SPACING_UM='1.0 Metal2=0.7' FILL_JOBS=4 scripts/fill_trial.sh a
 
 # Revision B: the same command on the ECO's database, with the frozen table, then the own checks on it
 database_b=build/flow_b/final.odb
@@ -51,6 +51,6 @@ step clock-report-b env CHECK_SPEF=build/flow_b/final_CORNER.spef CHECK_DB=$data
   openroad -no_init -threads 4 -exit scripts/clock_report.tcl
 step stage6-slack-b env CHECK_REVISION=b CHECK_DB=$database_b openroad -no_init -threads 4 -exit scripts/stage6_slack.tcl
 step frozen-b env CHECK_START=$database CHECK_DB=$database_b openroad -no_init -threads 4 -exit scripts/check_frozen_b.tcl
-step fill-trial-b env FILL_SPACING_UM=1.0 FILL_JOBS=4 scripts/fill_trial.sh b
+step fill-trial-b env FILL_SPACING_UM='1.0 Metal2=0.7' FILL_JOBS=4 scripts/fill_trial.sh b
 
 finish signoff.sh

@@ -36,11 +36,11 @@ set stage6_required_ns 0.6
 set stage6_headroom_ns 0.25
 
 # The chip's fill over the block, in account
-# The chip fills the block at chip finishing with the kit's patterns at 1.0 um between metal fill shapes
-# (integration notes), and both revisions must keep setup and hold with that fill tied to ground. Each round
+# The chip fills the block at chip finishing with the kit's patterns at 1.0 um between metal fill shapes, 0.7 um
+# on Metal2 (integration notes), and both revisions must keep setup and hold with that fill tied to ground. Each round
 # repairs on the extraction of a copy of its input with that fill in it (flow/scripts/fill_copy.sh, the fill
 # trial's fill), and times its result both without the fill, as delivered, and with it.
-set eco_fill_spacing_um 1.0
+set eco_fill_spacing_um "1.0 Metal2=0.7"
 
 # Revision A's rounds take out the delay lines that earlier stages' repairs left (revision B's keep every cell)
 set eco_old_delay_lines 1

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Copy of a routed database with the chip's fill in it, tied to ground, for the timing ECO's extraction
-# Run as: FILL_SPACING_UM=d flow/scripts/fill_copy.sh IN.odb IN.def PREFIX
+# Run as: FILL_SPACING_UM='d [LAYER=d ...]' flow/scripts/fill_copy.sh IN.odb IN.def PREFIX
 # The fill is the fill trial's (scripts/fill.py, scripts/fill_db.tcl): the kit's patterns over the block's own
 # outline, d um between metal fill shapes. The database's GDS is streamed from its DEF, and the six metal layers
 # are filled by six processes side by side; Activ and GatPoly lie below every wire and are not filled here.
