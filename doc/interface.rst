@@ -451,7 +451,7 @@ SPI
 
 SPI uses no phase counter. The sampling edge of SCLK is rising when ``spi_cpol`` equals ``spi_cpha`` and falling otherwise. The decoder starts in WAIT_IDLE and enters IDLE at the first sample at which select is inactive.
 
-A select edge from inactive to active at sample s starts a transfer with field index 0 and no bits. In WAIT_IDLE a select edge starts nothing, so an edge at sample 0 of the first decoded word is ignored. At a sampling edge at sample s, while a transfer is active and select is active at sample s, the data lane's filtered sample s is taken as the next bit. Bits arrive most significant first, or least significant first with ``spi_lsb_first``. After ``spi_bits`` bits the word is emitted, right-aligned, and the next word starts. A select edge from active to inactive ends the transfer: bits of an unfinished word are dropped and an END record is written with the number of fields.
+A select edge from inactive to active at sample s starts a transfer with field index 0 and no bits. In WAIT_IDLE a select edge starts nothing, so an edge at sample 0 of the first decoded word is ignored. In a transfer, the edge starts a new one too, and the bits of the old one's unfinished word are dropped without an END record. Only a select level shorter than the protocol limits of the bit timing can leave a transfer active at such an edge, because the decoder sees only the first deactivation in a word. At a sampling edge at sample s, while a transfer is active and select is active at sample s, the data lane's filtered sample s is taken as the next bit. Bits arrive most significant first, or least significant first with ``spi_lsb_first``. After ``spi_bits`` bits the word is emitted, right-aligned, and the next word starts. A select edge from active to inactive ends the transfer: bits of an unfinished word are dropped and an END record is written with the number of fields.
 
 I2C
 ~~~

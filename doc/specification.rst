@@ -197,7 +197,7 @@ Each slot samples at most one bit per word. A word holds 8 samples, so this hold
 * SPI and I2C clock high and low times of at least 8 samples after filtering, so that a lane shows at most one edge of each kind in a word.
 * SPI select and I2C SDA levels held for at least 8 samples, for the same reason.
 
-The exact limits that the testbench holds to are in `Interface and behaviour`_ (Bit timing). Outside them the behaviour is defined but not tested.
+The exact limits that the testbench holds to are in `Interface and behaviour`_ (Bit timing). Outside them the behaviour is defined by the same rules, and the testbench drives only the short levels that its run table names.
 
 Memories
 --------
@@ -784,7 +784,7 @@ This specification and a reference model (``model/``) come first. The self-check
    * - ``+test=jump_split``
      - two late edges in a row in every slot, which revision A decodes and revision B loses, with each slot's records listed in the log
    * - ``+test=spi``
-     - modes, word lengths, select edges next to sampled bits, a 300-word transfer, select pulses and gaps of two samples with the sampling edge at each place around them, sampling edges with select inactive after a select gap and pulse in one word
+     - modes, word lengths, select edges next to sampled bits, a 300-word transfer, select pulses and gaps of two samples with the sampling edge at each place around them, sampling edges with select inactive after a select gap and pulse in one word, a select activation in a transfer that a short select level left open with one bit taken
    * - ``+test=i2c``
      - enable on an idle bus and in mid-transaction, STOP and repeated START next to a bit, NACK, unfinished bytes, a START and a STOP two samples apart in one word, a repeated START and a STOP in one word (two END records, or a third record dropped after the ninth bit)
    * - ``+test=random``
