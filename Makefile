@@ -361,13 +361,13 @@ gds-b: $(BUILD_B)/sbd.gds
 # Revision B's stages rerun on their inputs' content as revision A's do; revision A's final signature stands for
 # its database and synthesized netlist
 REVB_PATCH_SCRIPTS := $(COMMON) flow/scripts/revb_patch.tcl flow/scripts/eco_round.tcl flow/scripts/eco_drivers.tcl \
-  flow/scripts/delay_lines.tcl flow/scripts/extract.tcl
+  flow/scripts/delay_lines.tcl flow/scripts/extract.tcl flow/scripts/held_nets.tcl
 $(eval $(call signature,revb_src,eco/revision_b.patch $(RTL_LIST) $(RTL_FILES) $(wildcard tests/unit/*),,$(BUILD_B)))
 $(eval $(call signature,revb_synth,flow/scripts/revb_synth.tcl flow/scripts/revb_slot_patch.v,$(BUILD_B)/revb_src.sig,$(BUILD_B)))
 $(eval $(call signature,revb_edits,flow/scripts/revb_edits.tcl,$(BUILD_B)/revb_synth.sig $(REVA)/final.sig,$(BUILD_B)))
 $(eval $(call signature,revb_patch,$(REVB_PATCH_SCRIPTS),$(BUILD_B)/revb_edits.sig,$(BUILD_B)))
-$(eval $(call signature,revb_round1,$(COMMON) $(ECO_SCRIPTS) flow/scripts/revb_round.tcl,$(BUILD_B)/revb_patch.sig,$(BUILD_B)))
-$(eval $(call signature,revb_final,$(COMMON) $(ECO_SCRIPTS) flow/scripts/revb_round.tcl,$(BUILD_B)/revb_round1.sig,$(BUILD_B)))
+$(eval $(call signature,revb_round1,$(COMMON) $(ECO_SCRIPTS) flow/scripts/revb_round.tcl flow/scripts/held_nets.tcl,$(BUILD_B)/revb_patch.sig,$(BUILD_B)))
+$(eval $(call signature,revb_final,$(COMMON) $(ECO_SCRIPTS) flow/scripts/revb_round.tcl flow/scripts/held_nets.tcl,$(BUILD_B)/revb_round1.sig,$(BUILD_B)))
 $(eval $(call signature,revb_best,flow/scripts/revb_best_round.sh,$(BUILD_B)/revb_final.sig,$(BUILD_B)))
 
 $(REVB_SRC)/rtl/files.f: $(BUILD_B)/revb_src.sig

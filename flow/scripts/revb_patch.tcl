@@ -4,6 +4,7 @@
 source flow/scripts/open.tcl
 source flow/scripts/eco_drivers.tcl
 source flow/scripts/delay_lines.tcl
+source flow/scripts/held_nets.tcl
 set build_dir $::env(REVB_OUT)
 set start_db $::env(REVB_START)
 set report $build_dir/reports/revb.txt
@@ -661,21 +662,7 @@ foreach net [$block getNets] {
 }
 report_figure $report revb_clock_nets_held $clock_nets
 
-# Hold the nets into the held clock cells too
-# The resizer cannot move a held cell's pin behind a new buffer (RSZ-3006), and the error stops the repair. A
-# clock gate's scan enable net can count over the fanout limit only through its antenna diodes, which the
-# fanout limit leaves aside.
-set gate_input_nets 0
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    set_dont_touch [get_nets [$net getName]]
-    incr gate_input_nets
-  }
-}
-report_figure $report revb_gate_input_nets_held $gate_input_nets
+report_figure $report revb_gate_input_nets_held [hold_gate_inputs]
 
 # Repair what the change broke, on revision A's extraction and estimates for the new nets
 # Only misses are repaired, so that the repair stays on the paths that the change touches.

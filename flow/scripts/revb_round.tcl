@@ -3,9 +3,17 @@
 # Hold revision A's clock tree
 # The round's SRAM clock trim still reports each lead, but with its deadband out of reach it adds no buffer,
 # since revision B's clock nets are frozen and held dont-touch.
+source flow/scripts/held_nets.tcl
 rename source source_file
 proc source {file} {
   uplevel 1 [list source_file $file]
+  if {[file tail $file] eq "open.tcl"} {
+    rename open_stage open_stage_unheld
+    proc open_stage {args} {
+      uplevel 1 [list open_stage_unheld {*}$args]
+      puts "revb_round: [hold_gate_inputs] nets into held clock cells held"
+    }
+  }
   if {[file tail $file] eq "clock_trim.tcl"} {
     rename trim_clocks trim_clocks_reported
     proc trim_clocks {report prefix deadband lead} {
