@@ -1,9 +1,10 @@
 # Nets into revision B's held clock cells
 
-# Hold the signal nets into held cells
-# The resizer cannot put a held cell's pin behind a new buffer (RSZ-3006), and the error stops the repair. A
-# clock gate's scan enable net can count over the fanout limit through its antenna diodes alone, which the
-# sign-off's fanout limit leaves aside.
+# Hold the signal nets into held cells that are over the library's fanout limit of 8
+# The resizer counts antenna diodes as loads, which the sign-off's fanout limit leaves aside, so a clock gate's
+# scan enable net can be over the limit through its diodes alone. The resizer then tries to put the held gate's
+# pin behind a new buffer, cannot (RSZ-3006), and the error stops the repair. Nets within the limit stay free,
+# because a round may still buffer one after its driver.
 set held_gate_nets [dict create]
 proc hold_gate_inputs {} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -11,6 +12,9 @@ proc hold_gate_inputs {} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+      set loads 0
+      foreach other [$net getITerms] { incr loads [$other isInputSignal] }
+      if {$loads <= 8} continue
       set_dont_touch [get_nets [$net getName]]
       dict set ::held_gate_nets [$net getName] 1
     }
