@@ -446,13 +446,13 @@ The plan of the 150 MHz grade in the specification was read against the requirem
    * - G1
      - Revision A's stage-6 reserve was set below what the ECO costs (0.47 to 0.74 ns on release 1.3), so slot 2 would end near -0.14 ns.
      - serious
-     - Revision A aims at about 1.0 ns per slot (the ECO rounds' stage-6 repair aims 0.25 ns above the reserve) and is frozen only when ``make eco-b`` on its routed trial closes revision B. Revision B keeps its best ECO round (``57ed287``). Release 2.2 (build ``e1``): revision A keeps 0.908, 0.796, 0.878, 0.935 ns, and revision B meets setup at +0.223 ns and 0.223 to 0.459 ns in stage 6, 33 cells in hand. Open: the 50 cells in hand, so revision A is not frozen by the grade's rule.
-     - ``scripts/stage6_slack.tcl`` and ``make eco-b`` on each routed trial (runs/trials_150.rst); build ``e1`` (runs/mends_2_2.rst)
+     - Revision A aims at about 1.0 ns per slot (the ECO rounds' stage-6 repair aims 0.25 ns above the reserve) and is frozen only when ``make eco-b`` on its routed trial closes revision B. Revision B keeps its best ECO round (``57ed287``). Release 2.3 (build ``f1``): revision A keeps 0.718, 0.933, 0.953, 0.988 ns, and revision B meets setup at +0.176 ns and 0.176 to 0.304 ns in stage 6, 46 cells in hand. Open: the 50 cells in hand, so revision A is not frozen by the grade's rule.
+     - ``scripts/stage6_slack.tcl`` and ``make eco-b`` on each routed trial (runs/trials_150.rst); build ``f1`` (runs/mends_2_3.rst)
    * - G2
      - Fill came last and was in no budget.
      - serious
-     - The budget timed release 1.3's databases with and without the 1.0 um fill and gives each class its fill cost (0.06 to 0.13 ns). Since ``37f2279`` every ECO round repairs on the extraction of a copy with that fill tied to ground. Release 2.2 keeps +0.467 and +0.050 ns setup and hold with the fill in revision A and +0.100 and +0.048 ns in revision B (the command's timing group on each filled copy), and revision A's stage 6 keeps 0.743 to 0.880 ns with the fill.
-     - runs/budget_150.rst; ``FILL_SPACING_UM=1.0 scripts/fill_trial.sh a|b`` on each routed trial
+     - The budget timed release 1.3's databases with and without the 1.0 um fill and gives each class its fill cost (0.06 to 0.13 ns). Since ``37f2279`` every ECO round repairs on the extraction of a copy with the chip's fill tied to ground, since ``c927a99`` the integration notes' fill with 0.7 um between Metal2 fill shapes. Release 2.3 keeps +0.317 and +0.047 ns setup and hold with that fill in revision A and +0.090 and +0.053 ns in revision B (the command's timing group on each filled copy), and revision A's stage 6 keeps 0.645 to 0.926 ns with the fill.
+     - runs/budget_150.rst; ``FILL_SPACING_UM='1.0 Metal2=0.7' scripts/fill_trial.sh a|b`` on each routed build
    * - G3
      - Revision B's rounds would spend the 400-cell limit on revision A's other paths, and a compacted loop could take B's free sites.
      - serious

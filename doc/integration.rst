@@ -53,7 +53,7 @@ The drops of the two levels add. A cell in the block sees the block's drop plus 
      - Measured
    * - ``sbd``, feed points to cells
      - 1.0% (12 mV)
-     - revision A: 0.23% on ``VDD`` (2.79 mV) and 0.28% on ``VSS`` (3.32 mV) at 42.70 mW; revision B: 0.23% on ``VDD`` (2.81 mV) and 0.28% on ``VSS`` (3.30 mV) at 42.66 mW; release runs of release 1.3. Release 2.2 (150 MHz): revision A 0.281% on ``VDD`` (3.37 mV) and 0.148% on ``VSS`` (1.78 mV) at 34.75 mW; revision B 0.275% (3.30 mV) and 0.148% (1.77 mV) at 34.71 mW, full runs
+     - revision A: 0.23% on ``VDD`` (2.79 mV) and 0.28% on ``VSS`` (3.32 mV) at 42.70 mW; revision B: 0.23% on ``VDD`` (2.81 mV) and 0.28% on ``VSS`` (3.30 mV) at 42.66 mW; release runs of release 1.3. Release 2.3 (150 MHz): revision A 0.194% on ``VDD`` (2.32 mV) and 0.136% on ``VSS`` (1.63 mV) at 35.06 mW; revision B 0.194% (2.33 mV) and 0.136% (1.63 mV) at 35.01 mW, full runs
    * - Chip grid, pads to feed points
      - 2.0% (24 mV)
      - not part of this block
@@ -135,7 +135,7 @@ The ``sg13g2_buf_4`` that drives each clock pin in that run is a large part of t
 
 Revision B keeps revision A's clock tree. On its final database of release 1.3 (``make eco-b`` within the same ``make signoff``) the clock report gives ``clk`` 2.219 to 2.504 ns with a mean of 2.330 ns at slow and 0.933 to 1.078 ns with a mean of 0.991 ns at fast, and ``ring_clk`` 2.087 to 2.278 ns (mean 2.162 ns) and 0.880 to 0.950 ns (mean 0.907 ns). Its views carry 2.033, 1.299 and 0.895 ns for ``clk`` and 1.792, 1.159 and 0.814 ns for ``ring_clk`` at slow, typical and fast, within 4 ps of revision A's, and its 736 compared arcs agree with flat timing within 0.4 ps.
 
-The 150 MHz grade (release 2.2) has a tree of its own. ``scripts/clock_report.tcl`` on revision A's final database of the release 2.2 build with its slow and fast extractions gives ``clk`` 1.785 to 2.153 ns with a mean of 1.928 ns at slow and 0.785 to 0.910 ns with a mean of 0.836 ns at fast, and ``ring_clk`` 1.221 to 1.524 ns (mean 1.349 ns) and 0.551 to 0.667 ns (mean 0.597 ns). The sign-off run of that database gives mean ``clk`` arrivals of 1.928, 1.230 and 0.836 ns at slow, typical and fast. On revision B the report gives ``clk`` 1.782 to 2.149 ns (mean 1.928 ns) and 0.784 to 0.909 ns (mean 0.836 ns), and ``ring_clk`` 1.222 to 1.529 ns (mean 1.353 ns) and 0.551 to 0.669 ns (mean 0.598 ns). The grade's ``clk`` skew at slow, 367 ps in both revisions, is over the project's 300 ps bound (README, open items). The views of release 2.2 put 1.779, 1.137 and 0.780 ns for ``clk`` and 1.288, 0.828 and 0.575 ns for ``ring_clk`` at slow, typical and fast in revision A's timing models, and 1.780, 1.137, 0.780 and 1.292, 0.830, 0.577 ns in revision B's. Each corner's model is written in a session of its own, and each agrees with flat timing within 0.4 ps on all 736 compared arcs.
+The 150 MHz grade (release 2.3) has a tree of its own. ``scripts/clock_report.tcl`` on revision A's final database of the release 2.3 build with its slow and fast extractions gives ``clk`` 1.687 to 2.042 ns with a mean of 1.857 ns at slow and 0.752 to 0.875 ns with a mean of 0.807 ns at fast, and ``ring_clk`` 1.272 to 1.579 ns (mean 1.393 ns) and 0.577 to 0.663 ns (mean 0.618 ns). The sign-off run of that database gives mean ``clk`` arrivals of 1.857, 1.186 and 0.807 ns at slow, typical and fast. On revision B the report gives ``clk`` 1.687 to 2.028 ns (mean 1.857 ns) and 0.751 to 0.869 ns (mean 0.807 ns), and ``ring_clk`` 1.276 to 1.579 ns (mean 1.394 ns) and 0.579 to 0.663 ns (mean 0.619 ns). The grade's ``clk`` skew at slow, 356 ps in revision A and 341 ps in revision B, is over the project's 300 ps bound (README, open items). The views of release 2.3 put 1.709, 1.094 and 0.752 ns for ``clk`` and 1.335, 0.860 and 0.598 ns for ``ring_clk`` at slow, typical and fast in revision A's timing models, and 1.708, 1.094, 0.751 and 1.337, 0.862, 0.598 ns in revision B's. Each corner's model is written in a session of its own, and each agrees with flat timing within 0.4 ps on all 736 compared arcs.
 
 Budgets
 ~~~~~~~
@@ -213,84 +213,75 @@ The block carries no fill, and its timing is signed off without it. Its GDS hold
 Rules for the chip's fill over the block:
 
 * Use the kit's fill patterns (squares of 1 + d + 1 um on a step of 1 + 2d + 1 um, then 1 um squares, on Metal1 to Metal5; 5 x 10 um on TopMetal1; the kit's Activ and GatPoly patterns), at least 0.42 um from drawn metal and pins on Metal1 to Metal5 and 3 um on TopMetal1, and keep each SRAM's outline clear by 1 um (3 um on TopMetal1).
-* Put at least 1.0 um between fill shapes (d above) on Metal1 to Metal5. A denser fill costs the block more than it has measured margin for (below), so time the block again with your fill before you use one.
+* Put 0.7 um between fill shapes (d above) on Metal2 and 1.0 um on Metal1 and Metal3 to Metal5. Metal2 carries most of the cell area's routing, so a sparser Metal2 fill leaves windows inside the outline under the kit's 25%. A denser fill costs the block more than it has measured, so time the block again with your fill before you use one.
 * Leave the notch to the neighbour and TopMetal2 to the chip grid.
 
-What the fill costs. Timing with the fill tied to ground (an upper bound: chip fill floats and couples less), by the sign-off command's timing group on each revision's filled database, worst setup at slow and hold at fast:
+What the fill costs on release 2.3. Timing with this fill tied to ground (an upper bound, because chip fill floats and couples less), by the sign-off command's timing group on each revision's filled database (``scripts/fill_trial.sh``), worst setup at slow and worst hold over the three corners, with stage 6 by slot:
 
 .. list-table::
    :header-rows: 1
 
-   * - Fill on Metal1 to Metal5
-     - Revision A setup, hold
-     - Revision B setup, hold
-   * - none (as signed off)
-     - +0.146, +0.049 ns
-     - +0.083, +0.051 ns
-   * - kit's default (1.5 and 2.0 um)
-     - +0.081, +0.052 ns
-     - +0.033, +0.052 ns
-   * - 1.0 um
-     - +0.044, +0.054 ns
-     - +0.004, +0.052 ns
-   * - 0.7 um
-     - +0.021, +0.055 ns
-     - -0.028, +0.052 ns
-   * - 0.42 um (the kit's minimum)
-     - +0.000, +0.056 ns
-     - -0.048, +0.053 ns
+   * - Revision
+     - Without fill
+     - With the fill above
+   * - A
+     - setup +0.475 ns, hold +0.021 ns; stage 6 0.718, 0.933, 0.953, 0.988 ns
+     - setup +0.317 ns, hold +0.047 ns; stage 6 0.645, 0.804, 0.926, 0.925 ns
+   * - B
+     - setup +0.176 ns, hold +0.028 ns; stage 6 0.186, 0.176, 0.301, 0.304 ns
+     - setup +0.090 ns, hold +0.053 ns; stage 6 0.100, 0.090, 0.197, 0.214 ns
 
-The worst path with fill is revision A's ``u_trigger_combine.combined_pos[1]`` and revision B's stage 6 of slot 1. Hold only improves. Revision A's stage 6 keeps 0.663 ns at worst with the default fill, against its 0.6 ns reserve.
+Revision A's stage 6 keeps its 0.6 ns reserve with the fill, and revision B meets setup in every slot.
 
-Density, by the kit's density rules over the block's bounding box (the notch is 20% of the box and holds nothing; over the L-shaped outline each figure is 1.25 times this), for revision A (revision B within 0.2 points):
+Density of revision A (revision B within 0.2 points), over the block's bounding box as the kit's deck measures it (the notch is 20% of the box and holds nothing), and in the four 800 um windows of the deck that lie wholly inside the outline (``scripts/layer_density.py``):
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - No fill
-     - Kit's default fill
-     - Fill at 1.0 um
+     - With the fill above
+     - Lowest window inside the outline, with the fill
      - Kit's bounds
    * - Activ
-     - 25.82%
-     - 28.70%
-     - 28.70%
-     - 35 to 55%
+     - 25.65%
+     - 28.58%
+     - 35.36%
+     - 35 to 55%, windows at least 25%
    * - GatPoly
-     - 16.76%
-     - 17.06%
-     - 17.06%
+     - 16.57%
+     - 16.86%
+     - 19.83%
      - at least 15%
    * - Metal1
-     - 20.87%
-     - 25.39%
-     - 26.92%
-     - 35 to 60%
+     - 20.82%
+     - 26.81%
+     - 32.49%
+     - 35 to 60%, windows at least 25%
    * - Metal2
-     - 12.86%
-     - 21.53%
-     - 23.88%
-     - 35 to 60%
+     - 12.79%
+     - 25.72%
+     - 27.12%
+     - 35 to 60%, windows at least 25%
    * - Metal3
-     - 15.20%
-     - 22.02%
-     - 25.78%
-     - 35 to 60%
+     - 15.33%
+     - 25.72%
+     - 26.97%
+     - 35 to 60%, windows at least 25%
    * - Metal4
-     - 13.84%
-     - 22.98%
-     - 28.27%
-     - 35 to 60%
+     - 11.89%
+     - 32.32%
+     - 35.52%
+     - 35 to 60%, windows at least 25%
    * - Metal5
-     - 13.51%
-     - 22.84%
-     - 27.68%
-     - 35 to 60%
+     - 13.13%
+     - 27.91%
+     - 30.43%
+     - 35 to 60%, windows at least 25%
    * - TopMetal1
      - 4.34%
      - 21.82%
-     - 21.82%
+     - 25.76%
      - 25 to 70%
    * - TopMetal2
      - 0%
@@ -298,7 +289,7 @@ Density, by the kit's density rules over the block's bounding box (the notch is 
      - 0%
      - 25 to 70%
 
-Density stays a check of the chip. The global minimums are measured over the whole die, with the neighbour in the notch and the chip grid on TopMetal2. Of the 800 um windows, those that lie mostly inside the outline reach 25% with fill at 1.0 um on every layer except two Metal2 windows (23.5% and 24.7%) that take 19% and 26% of their area from the notch; the kit's default fill leaves 20 such windows at 21.6 to 25.0% on Metal1 to Metal5. Activ cannot reach 35% from the block's side, since every row is full of cells and Activ fill goes only into the core margin and beside the SRAMs, and TopMetal1 reaches 21.8% with the kit's pattern.
+Every window wholly inside the outline meets the kit's minimum with this fill, on both revisions. The kit's density rules on the filled GDS (the sign-off command's DRC with ``density = true``) still fail the global minimums over the bounding box and the windows that reach into the notch (x over 1416 um and y over 590 um). These stay checks of the chip, with the neighbour in the notch and the chip grid on TopMetal2. Activ cannot reach 35% from the block's side, since every row is full of cells and Activ fill goes only into the core margin and beside the SRAMs.
 
 Revision B
 ----------

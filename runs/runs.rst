@@ -582,3 +582,15 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - A 31,706; B: 341 added, 15 resized, 8 moved by the command's count (367 touched with 11 diodes)
      - A 0.796 (0.908, 0.796, 0.878, 0.935), with fill 0.743; B 0.223 (0.339, 0.223, 0.459, 0.331), with fill 0.100
      - ``mends_2_2.rst`` (``e1``), README Status
+   * - 150 MHz grade, release 2.3 build ``f1``: ``SIGNOFF_RECORD=1 make signoff`` with an empty build folder, 12 threads (SPI select activation in an open transfer, Metal2 fill at 0.7 um)
+     - ``850a223``, with ``eco/revision_b.patch`` for B
+     - final databases and GDS of both revisions, ``scripts/signoff.sh``, ``--release`` of each, views of both
+     - A +0.475 (+0.317 with fill); B +0.176 (+0.090 with fill)
+     - A 0; B 0
+     - A +0.021; B +0.028
+     - 0 at global route
+     - 0 (``SIGNOFF PASS sbd_150: 30 passed``, ``SIGNOFF PASS sbd_150_eco: 31 passed`` in the full runs)
+     - A 651,999; B 656,229
+     - A 31,777; B: 336 added, 12 resized, 10 moved by the command's count (354 touched with 6 diodes)
+     - A 0.718 (0.718, 0.933, 0.953, 0.988), with fill 0.645; B 0.176 (0.186, 0.176, 0.301, 0.304), with fill 0.090
+     - ``mends_2_3.rst`` (``f1``), README Status

@@ -1,63 +1,64 @@
 # sbd: serial-bus decode and trigger block
 
-`sbd` is the serial-bus decode and trigger block of a mixed-signal oscilloscope acquisition ASIC, built in IHP SG13G2 in two speed grades of its main clock: 137.5 MHz (release 1.3) and 150 MHz (releases 2.0 to 2.2, the main line, for a 1.2 GSa/s instrument). Every cycle it takes a 160-bit sample word (20 thresholded lines, 8 samples each at 1.1 GSa/s), decodes UART, classic CAN, SPI and I2C traffic in 4 decode slots, compares each decoded field with a pattern held in the slot's SRAM, and raises one trigger with its sample position exactly 11 cycles after the word that caused it. Every decoded field is also written as a 32-bit record to a buffer in its slot and drained onto a valid/ready stream. Configuration and patterns load over a register ring on its own 50 MHz clock. The block is flat, about 28,000 to 32,000 cells and 8 SRAM macros, on an L-shaped outline whose notch holds the trigger interpolator.
+`sbd` is the serial-bus decode and trigger block of a mixed-signal oscilloscope acquisition ASIC, built in IHP SG13G2 in two speed grades of its main clock: 137.5 MHz (release 1.3) and 150 MHz (releases 2.0 to 2.3, the main line, for a 1.2 GSa/s instrument). Every cycle it takes a 160-bit sample word (20 thresholded lines, 8 samples each at 1.1 GSa/s), decodes UART, classic CAN, SPI and I2C traffic in 4 decode slots, compares each decoded field with a pattern held in the slot's SRAM, and raises one trigger with its sample position exactly 11 cycles after the word that caused it. Every decoded field is also written as a 32-bit record to a buffer in its slot and drained onto a valid/ready stream. Configuration and patterns load over a register ring on its own 50 MHz clock. The block is flat, about 28,000 to 32,000 cells and 8 SRAM macros, on an L-shaped outline whose notch holds the trigger interpolator.
 
 ![Final layout by slot](runs/layout_slots.png)
 
-The picture is the final database of revision A of release 2.2 (the 150 MHz grade), build `e1` (`make pictures` on that build, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface; `runs/congestion.png` shows the free tracks per layer after global route of the same build, and `runs/worst_paths.rst` its worst paths. `runs/layout_b.png` and `runs/worst_paths_b.rst` show revision B of the same build, its patch cells marked (`make pictures-b path-excerpts-b`); the excerpts carry the clock uncertainty and the CRPR lines.
+The picture is the final database of revision A of release 2.3 (the 150 MHz grade), build `f1` (`make pictures` on that build, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface; `runs/congestion.png` shows the free tracks per layer after global route of the same build, and `runs/worst_paths.rst` its worst paths. `runs/layout_b.png` and `runs/worst_paths_b.rst` show revision B of the same build, its patch cells marked (`make pictures-b path-excerpts-b`); the excerpts carry the clock uncertainty and the CRPR lines.
 
 ## Status
 
-The main line is release 2.2, the 150 MHz grade (`clk` at 6.666 ns, every other target as in the 137.5 MHz grade, limits in `signoff/sbd_150.limits.toml`, configurations `signoff/sbd_150.toml` for revision A and `signoff/sbd_150_eco.toml` for revision B). It mends two defects of release 2.1's RTL: an I2C repeated START and a STOP in one word wrote one END record instead of two, and an SPI sampling edge was taken as a bit while select was inactive. Each has bench cases that fail before the mend on both revisions (runs/mends_2_2.rst). Release 2.1 (tag `release-2.1`) mended three defects of release 2.0's RTL and its scan order (runs/mends.rst). Releases 2.1 and 2.0 (tag `release-2.0`) and release 1.3, the 137.5 MHz grade (tag `release-1.3`, `39c9539`), carry the defects that came after them and still build from their commits; release 1.3's figures follow under "Release 1.3: the 137.5 MHz grade".
+The main line is release 2.3, the 150 MHz grade (`clk` at 6.666 ns, every other target as in the 137.5 MHz grade, limits in `signoff/sbd_150.limits.toml`, configurations `signoff/sbd_150.toml` for revision A and `signoff/sbd_150_eco.toml` for revision B). It mends a defect of release 2.2's RTL, an SPI select activation that did not restart a transfer left open by a select level shorter than the protocol limits, and gives the chip a denser Metal2 fill over the block, since the 800 um Metal2 window at x 400 um, y 0 um read 24.50% with release 2.2's fill rule. The SPI case fails before the mend on both revisions (runs/mends_2_3.rst). Releases 2.2 (tag `release-2.2`), 2.1 (`release-2.1`), 2.0 (`release-2.0`) and release 1.3, the 137.5 MHz grade (`release-1.3`, `39c9539`), carry the defects that came after them and still build from their commits; release 1.3's figures follow under "Release 1.3: the 137.5 MHz grade".
 
-Release 2.2 holds both revisions, built by one `SIGNOFF_RECORD=1 make signoff` in the working checkout with an empty build folder (12 threads, 2026-12-25; build `e1`). The make started at `4ff6e8a`, and the bench's new cases (`9a44081`, `a0c8b27`), the interface's and specification's sentences (`0b521bf`) and the proofs' mutant patches (`0965fe7`) landed during its layout stages, before its sign-off runs read the bench; no input of a flow stage changed. Both revisions pass the sign-off command on that build's databases:
+Release 2.3 holds both revisions, built by `SIGNOFF_RECORD=1 make signoff` in the working checkout with an empty build folder (12 threads, 2026-12-25; build `f1`). The make started at `96ffdde` and ran revision A's stages once. Revision B's patch stage stopped twice on a held clock gate's scan enable net (runs/mends_2_3.rst); the make was started again after `731a8c3` and after `5da93f7`, and each time ran only revision B's stages and the sign-off script. The documents' sentences (`e0a1bb8`) and `scripts/layer_density.py`'s windows (`22b4593`) landed during the layout stages; neither is an input of a flow stage. Both revisions pass the sign-off command on that build's databases:
 
 - revision A, `signoff run signoff/sbd_150.toml --release`: `SIGNOFF PASS sbd_150: 31 passed; not applicable: frozen, levels, faults`
 - revision B, `signoff run signoff/sbd_150_eco.toml --release`: `SIGNOFF PASS sbd_150_eco: 32 passed; not applicable: levels, faults`
-- `make signoff` itself (`scripts/signoff.sh`: the full run of each revision with `--record`, and every own check): `SIGNOFF PASS sbd_150: 30 passed` and `SIGNOFF PASS sbd_150_eco: 31 passed` in the full runs, then `signoff.sh: 13 passed, 3 failed`: the floorplan check (utilization) and the clock report (skew) of revision A and the clock report of revision B fail, as listed under Open; 2 h 53 min from 02:06
+- `make signoff` itself (`scripts/signoff.sh`: the full run of each revision with `--record`, and every own check): `SIGNOFF PASS sbd_150: 30 passed` and `SIGNOFF PASS sbd_150_eco: 31 passed` in the full runs, then `signoff.sh: 13 passed, 3 failed`: the floorplan check (utilization) and the clock report (skew) of revision A and the clock report of revision B fail, as listed under Open
 
-Stage 6 keeps 0.80 to 0.94 ns in revision A against the 0.6 ns reserve (0.90 to 1.02 ns in release 2.1), and revision B meets setup with the chip's fill (+0.100 ns on the ECO's own filled extraction, +0.037 ns in release 2.1). Three of the grade's targets stay open: revision B keeps 33 cells in hand where the grade asks 50, so revision A is released but not frozen by the grade's rule; `clk` skew at slow is 367 ps against 300 ps; and utilization after placement is 56.25% against 53% +- 2 points. `signoff/pending` is empty: every item of the command passes on both revisions.
+Stage 6 keeps 0.72 to 0.99 ns in revision A against the 0.6 ns reserve (0.80 to 0.94 ns in release 2.2), and revision B meets setup with the chip's fill (+0.090 ns on the ECO's own filled extraction and by the command's timing group on the filled copy). With the integration notes' fill, every 800 um window wholly inside the outline reaches the kit's 25% on both revisions (lowest: Metal3 at 26.97% and Metal2 at 27.12% in revision A). Three of the grade's targets stay open: revision B keeps 46 cells in hand where the grade asks 50, so revision A is released but not frozen by the grade's rule; `clk` skew at slow is 356 ps against 300 ps; and utilization after placement is 56.26% against 53% +- 2 points. `signoff/pending` is empty: every item of the command passes on both revisions.
 
-| Target (specification) | 2.2, revision A | 2.2, revision B | 2.1 (build `d1`), A / B | Run |
+| Target (specification) | 2.3, revision A | 2.3, revision B | 2.2 (build `e1`), A / B | Run |
 |---|---|---|---|---|
-| Main clock at slow, with OCV and uncertainty (150 MHz: 0.22 ns) | setup +0.687 ns at slow, +1.566 ns at typical, +2.028 ns at fast; met | +0.223 ns at slow, +1.563 ns at typical, +2.022 ns at fast; met | +0.573 / +0.161 ns at slow | full and `--release` runs of each revision (equal figures) |
-| Hold at every corner | +0.064 ns at slow, +0.071 ns at typical, +0.036 ns at fast; met | +0.064, +0.078, +0.040 ns; met | +0.040 / +0.039 ns at fast | same |
-| Timing with the chip's fill (the kit's fill at 1.0 um, tied to ground) | setup +0.467 ns, hold +0.050 ns: the command's timing group passes on the filled copy | setup +0.100 ns, hold +0.048 ns: the command's timing group passes on the filled copy | +0.260 / +0.037 ns | `FILL_SPACING_UM=1.0 scripts/fill_trial.sh a` and `b` |
-| Stage 6: A keeps at least 0.6 ns, B meets setup | 0.908, 0.796, 0.878, 0.935 ns in slots 0 to 3; with fill 0.856, 0.743, 0.830, 0.880 ns | 0.339, 0.223, 0.459, 0.331 ns; with fill 0.233, 0.100, 0.345, 0.226 ns | A 0.902, 0.997, 0.927, 1.023 ns; B 0.161, 0.238, 0.368, 0.204 ns | `scripts/stage6_slack.tcl` on each final database and its filled copy |
-| Revision B: at most 400 cells added or moved; the grade asks 50 in hand | | the command's counts: 341 added, 15 resized, 8 moved (among the resized), 161 removed, and 11 antenna diodes: 367 cells touched against 400, 33 in hand (FAIL against 50); `frozen` passes | 372 touched, 28 in hand | full run (`frozen`); `scripts/check_frozen_b.tcl` |
+| Main clock at slow, with OCV and uncertainty (150 MHz: 0.22 ns) | setup +0.475 ns at slow, +1.584 ns at typical, +2.051 ns at fast; met | +0.176 ns at slow, +1.599 ns at typical, +2.058 ns at fast; met | +0.687 / +0.223 ns at slow | full and `--release` runs of each revision (equal figures) |
+| Hold at every corner | +0.114 ns at slow, +0.086 ns at typical, +0.021 ns at fast; met | +0.118, +0.086, +0.028 ns; met | +0.036 / +0.040 ns at fast | same |
+| Timing with the chip's fill (the integration notes' fill: the kit's patterns, 0.7 um between shapes on Metal2 and 1.0 um on Metal1 and Metal3 to Metal5, tied to ground) | setup +0.317 ns, hold +0.047 ns: the command's timing group passes on the filled copy | setup +0.090 ns, hold +0.053 ns: the command's timing group passes on the filled copy | +0.467 / +0.100 ns with 1.0 um on every layer | `FILL_SPACING_UM='1.0 Metal2=0.7' scripts/fill_trial.sh a` and `b` (in `scripts/signoff.sh`) |
+| Density with that fill, windows wholly inside the outline at least 25% | lowest Metal3 26.97%, Metal2 27.12%; the kit's deck on the filled GDS gives 20 markers, all global minimums over the bounding box or windows that reach into the notch | lowest Metal3 27.05%, Metal2 27.16%; the same 20 markers of the kit's deck | Metal2 window at 24.50% / 24.52% with 1.0 um | `FILL_DRC=1 scripts/fill_trial.sh a\|b`; `scripts/layer_density.py` on each filled GDS |
+| Stage 6: A keeps at least 0.6 ns, B meets setup | 0.718, 0.933, 0.953, 0.988 ns in slots 0 to 3; with fill 0.645, 0.804, 0.926, 0.925 ns | 0.186, 0.176, 0.301, 0.304 ns; with fill 0.100, 0.090, 0.197, 0.214 ns | A 0.908, 0.796, 0.878, 0.935 ns; B 0.339, 0.223, 0.459, 0.331 ns | `scripts/stage6_slack.tcl` on each final database and its filled copy |
+| Revision B: at most 400 cells added or moved; the grade asks 50 in hand | | the command's counts: 336 added, 12 resized, 10 moved, 162 removed, and 6 antenna diodes: 354 cells touched against 400, 46 in hand (FAIL against 50); `frozen` passes | 367 touched, 33 in hand | full run (`frozen`); `scripts/check_frozen_b.tcl` |
 | Trigger latency 11 cycles, one word per cycle | 11 cycles, spread 0; 1 word per cycle | 11, spread 0; 1 | 11, spread 0; 1 | full run (`bench`, `goals`) |
-| Clock skew (300 ps `clk`, 400 ps `ring_clk`) and insertion | `clk` 1.785 to 2.153 ns, mean 1.928 ns at slow, skew 367 ps (FAIL), 125 ps at fast; `ring_clk` 302 and 116 ps; SRAM leads 0.792 to 0.933 ns at slow, within 0.8 +- 0.2 ns; no leaf over 6 sinks; 15 to 21 free places per slot on configuration leaves | `clk` 1.782 to 2.149 ns, skew 367 ps at slow (FAIL), 125 ps at fast; `ring_clk` 307 and 118 ps; slot 3 has 7 free places left on its configuration leaves where the check asks 8 (FAIL: the bound is revision A's) | `clk` skew 376 / 377 ps | `scripts/clock_report.tcl` with the final extraction |
-| Static IR within 3% per rail | 0.281% on VDD (3.37 mV), 0.148% on VSS (1.78 mV) at 34.75 mW | 0.275% (3.30 mV), 0.148% (1.77 mV) at 34.71 mW | 0.213% and 0.149% at 34.48 mW (A) | full run (`power`, `ir`) |
+| Clock skew (300 ps `clk`, 400 ps `ring_clk`) and insertion | `clk` 1.687 to 2.042 ns, mean 1.857 ns at slow, skew 356 ps (FAIL), 123 ps at fast; `ring_clk` 306 and 87 ps; SRAM leads 0.788 to 0.892 ns at slow, within 0.8 +- 0.2 ns; no leaf over 6 sinks; 15 to 39 free places per slot on configuration leaves | `clk` 1.687 to 2.028 ns, skew 341 ps at slow (FAIL), 118 ps at fast; `ring_clk` 302 and 85 ps; slot 3 has 7 free places left on its configuration leaves where the check asks 8 (FAIL: the bound is revision A's) | `clk` skew 367 / 367 ps | `scripts/clock_report.tcl` with the final extraction |
+| Static IR within 3% per rail | 0.194% on VDD (2.32 mV), 0.136% on VSS (1.63 mV) at 35.06 mW | 0.194% (2.33 mV), 0.136% (1.63 mV) at 35.01 mW | 0.281% and 0.148% at 34.75 mW (A) | full run (`power`, `ir`) |
 | Routing, DRC, LVS, antennas, equivalence, gate-level bench | pass | pass | pass | full and `--release` runs |
-| Coverage 90% lines and branches | 99.89% lines, 99.37% branches | 99.89%, 99.37% | 99.89%, 99.15% | full run |
-| Mutants 85% of 30 and 70% of 20 | 27 of 30 (90%), 18 of 20 (90%); survivors 16, 25, 27, 100, 108, of which 25, 27, 100 and 108 are proved harmless by `make proofs` and 16 is argued | 28 of 30, 18 of 20; survivors 16, 25, 100, 109 | 27 of 30, 18 of 20 | full run; `make proofs`; runs/mutants.rst |
-| Starting utilization 53% | 54.93% at the floorplan stage's count, 56.25% on the placed design after scan replacement (FAIL, 3.25 points): the outline is release 1.3's by the grade's terms and the netlist is larger | revision A's floorplan | 54.53%, 55.85% | `build/flow/reports/floorplan.txt`; `scripts/check_floorplan.tcl` |
-| Scan chains in a serpentine over 40 um bands, scan shift, four-state reset, SRAM inputs | pass; 117.8 mm of flop-to-flop chain wire | pass (reset on the patched RTL) | pass; 121.4 mm | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh`, `tb/reset_x.sh`, `scripts/sram_inputs.tcl` |
-| Cells (about 31,000, SLOTS 3 to 5) | 31,706 at 4 slots (`size`) | 26,845 by the same count of revision B's reference synthesis | 30,862 / 25,705 | full run |
-| Timing models agree with flat timing | 736 arcs within 0.3 ps at slow and typical, 0.4 ps at fast (tolerance 20 ps) | 736 arcs within 0.3 ps at slow and typical, 0.4 ps at fast | within 0.4 ps | `make views views-check`, `make views-b views-check-b` on build `e1` |
+| Coverage 90% lines and branches | 99.89% lines, 99.37% branches | 99.89%, 99.37% | 99.89%, 99.37% | full run |
+| Mutants 85% of 30 and 70% of 20 | 28 of 30 (93%), 18 of 20 (90%); survivors 16, 25, 100, 108, of which 25, 100 and 108 are proved harmless by `make proofs` and 16 is argued; 27 proved equivalent by the command | 28 of 30, 18 of 20; survivors 25, 27, 100, 109 | 27 of 30, 18 of 20 | full run; `make proofs`; runs/mutants.rst |
+| Starting utilization 53% | 56.26% on the placed design after scan replacement (FAIL, 3.26 points): the outline is release 1.3's by the grade's terms and the netlist is larger | revision A's floorplan | 56.25% | `scripts/check_floorplan.tcl` |
+| Scan chains in a serpentine over 40 um bands, scan shift, four-state reset, SRAM inputs | pass; 122.7 mm of flop-to-flop chain wire | pass (reset on the patched RTL) | pass; 117.8 mm | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh`, `tb/reset_x.sh`, `scripts/sram_inputs.tcl` |
+| Cells (about 31,000, SLOTS 3 to 5) | 31,777 at 4 slots (`size`) | 26,738 by the same count of revision B's reference synthesis | 31,706 / 26,845 | full run |
+| Timing models agree with flat timing | 736 arcs within 0.3 ps at slow and typical, 0.4 ps at fast (tolerance 20 ps) | 736 arcs within 0.3 ps at every corner | within 0.4 ps | `make views views-check`, `make views-b views-check-b` on build `f1` |
 
 Also standing for the grade:
 
 | Item | Figure | Run |
 |---|---|---|
-| Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision, with the new cases in `spi`, `i2c` and `records`; on the RTL of `04d553e` the `spi` and `i2c` runs fail on the new cases alone | `tb/run.sh`, `tb/run.sh --revision b`; runs/mends_2_2.rst |
+| Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision, with the new case in `spi`; on the RTL of `8b58903` the `spi` run fails on the new case alone, on both revisions | `tb/run.sh`, `tb/run.sh --revision b`; runs/mends_2_3.rst |
 | Stage-6 unit bench | 15 passed, 0 failed on both revisions | `bash tests/unit/run.sh` |
 | Proofs of the mutant survivors | 25 (23 of release 2.0's draw), 27 (25 of release 2.1's), 100 (98) and 108 (106) PASS, the ring spacing PASS; three bad cases FAIL as they must | `make proofs`, `make proofs-case`; runs/mutants.rst |
-| Synthesis repeats | digest `e9a20db3...` after `scripts/canonical_buffers.py`, at the first attempt in `e1` | `make synth` |
-| Placed timing (`e1`) | detailed placement WNS +0.554 ns, stage 6 0.632, 0.616, 0.700, 0.686 ns; after the tree +0.618 ns, hold +0.030 ns; global route +0.160 ns, no overflow | runs/mends_2_2.rst |
+| Synthesis repeats | digest `6d967595...` after `scripts/canonical_buffers.py`, at the first attempt in `f1` | `make synth` |
+| Placed timing (`f1`) | detailed placement WNS +0.555 ns, stage 6 0.676, 0.629, 0.719, 0.613 ns; after the tree +0.671 ns, hold +0.032 ns; global route +0.571 ns, no overflow | runs/mends_2_3.rst |
 | Budget on release 1.3's databases at 6.666 ns | A -0.460 ns (trigger combine), B -0.523 ns (stage 6) | runs/budget_150.rst |
 | RTL changes of the grade, proved equal to release 1.3's units | `make grade-proofs` PASS at `680c2b0` (release 2.0). On the main line since `2f6ea5e` it fails, because the mended units differ from release 1.3's in ports and function, and it is kept for that commit | runs/stage6_150.rst, runs/paths_150.rst |
-| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 0 failed` at `0965fe7` and at `75f13e8` (bench, coverage and mutants on `signoff/sbd_150.toml`, the flow to placement, `--early`); the later commits change only documents and run records | `.ci/run` |
+| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 0 failed` at `5da93f7` (bench, coverage and mutants on `signoff/sbd_150.toml`, the flow to placement, `--early`); the later commits change only documents and run records | `.ci/run` |
 
-Open in release 2.2:
+Open in release 2.3:
 
-- Revision B keeps 33 cells in hand (367 of 400 touched) where the grade asks 50, so revision A is not frozen by the grade's rule.
-- `clk` skew at slow is 367 ps on the routed tree with its extraction (also on revision B), over the 300 ps bound, with the same west-to-east fall of arrivals from the line select beside the west pins to slot 3 as in releases 2.0 (401 ps) and 2.1 (376 ps) (runs/trials_150.rst). The command's clock checks pass, and timing counts the real skew. One attempt, on release 2.0's build; a tree built on routed delays or a post-route leaf trim is the next step.
-- Utilization after placement is 56.25% against 53% +- 2 points: the grade's netlist, now with the mends, is larger than release 1.3's on release 1.3's outline, which the grade keeps.
+- Revision B keeps 46 cells in hand (354 of 400 touched) where the grade asks 50, so revision A is not frozen by the grade's rule.
+- `clk` skew at slow is 356 ps on the routed tree with its extraction (341 ps on revision B), over the 300 ps bound, with the same west-to-east fall of arrivals from the line select beside the west pins to slot 3 as in releases 2.0 (401 ps), 2.1 (376 ps) and 2.2 (367 ps) (runs/trials_150.rst). The command's clock checks pass, and timing counts the real skew. One attempt, on release 2.0's build; a tree built on routed delays or a post-route leaf trim is the next step.
+- Utilization after placement is 56.26% against 53% +- 2 points: the grade's netlist, with the mends, is larger than release 1.3's on release 1.3's outline, which the grade keeps.
 - On revision B, slot 3's configuration leaves keep 7 free places where `scripts/clock_report.tcl` asks revision A's 8.
 - `make grade-proofs` fails on the main line since the mends, as above. `make boundary-proof` also holds only at `680c2b0`: on the main line its bit timing proof fails since `2f6ea5e` and its record writer proof since `9aea0de`, because the mends changed both units' ports and function.
-- The kit's density rules on both revisions' filled GDS (`FILL_DRC=1 FILL_SPACING_UM=1.0`, run on `e1` after the sign-off runs): 24 markers each. Besides the chip's global minimums over the bounding box and the windows that reach into the notch, one Metal2 window wholly inside the outline (x 400 to 1200 um, y 0 to 800 um) is at 24.50% against 25% in revision A and 24.52% in revision B, so the grade's density rule misses there by 0.5 points with the 1.0 um fill (runs/density.rst). Release 2.1's build had no such window. A denser fill there was not tried.
-- Noticed and left alone: the step adders' kept wires (`upper_more`, `upper_less`) end as tie-driven dummies; the bench stops a run at 20 mismatches, which hides one of the new I2C variants' messages on the RTL before the mend (runs/mends_2_2.rst).
+- The density rules over the bounding box still fail with the fill: the global minimums and the windows that reach into the notch are the chip's, with the neighbour in the notch (integration notes, Fill).
+- Noticed and left alone: the step adders' kept wires (`upper_more`, `upper_less`) end as tie-driven dummies; the bench stops a run at 20 mismatches, which can hide later messages of a failing run; the bench's SPI cases repeat one shape (queue on every slot, wait, check each slot's records); revision B's patch holds slot 2's scan enable net because the resizer counts antenna diodes against the fanout limit, so a later layout may hold another net of the same kind (`flow/scripts/held_nets.tcl`).
 
 ## Release 1.3: the 137.5 MHz grade
 
@@ -127,7 +128,13 @@ In release 2.1 the ECO adds the same 264 patch cells to the mended layout: on bu
 
 In release 2.2 the ECO adds the same 264 patch cells to the layout with the second mends: on build `e1` the flow's extraction read +0.041 ns after the patch (-0.077 ns with fill), +0.173 ns after round 1 (+0.030 ns with fill) and +0.223 ns after round 2 (+0.100 ns with fill), so no extra round ran and round 2 is final (runs/mends_2_2.rst).
 
+In release 2.3 the ECO adds the same 264 patch cells to the layout of the SPI mend. The patch and both rounds hold the nets into held clock cells that the resizer counts over the fanout limit with their antenna diodes (`flow/scripts/held_nets.tcl`; slot 2's scan enable net on this layout). On build `f1` the flow's extraction read -0.312 ns after the patch (-0.435 ns with fill), +0.036 ns after round 1 (-0.070 ns with fill) and +0.176 ns after round 2 (+0.090 ns with fill), so no extra round ran and round 2 is final (runs/mends_2_3.rst).
+
 Three earlier attempts on revision A of `15af7b1` missed both setup (-0.143 ns at best) and the cell limit (1,284 cells), because that netlist did not isolate the clamp: the patch had to rebuild revision A's count logic. Release 1.1's ECO met every limit on its build with 1 cell to spare, and missed on a second build (runs/eco_b.rst).
+
+## Release 2.3
+
+Release 2.3 (the 150 MHz grade with the SPI mend and the denser Metal2 fill) is revision A and revision B as built by `SIGNOFF_RECORD=1 make signoff` with an empty build folder (build `f1`, Status), tagged `release-2.3` on the commit that adds these documents. Its design and flow files are those of `5da93f7`. The verdicts and figures are those of the Status table. The hand-off views of both revisions come from that build: `make views views-check` (revision A, `build/flow/views`, from the full sign-off run in `build/signoff/full`) and `make views-b views-check-b` (revision B, `build/flow_b/views`, from `build/signoff/full_b`), with the contents listed under release 1.2. The release goes out with the open items of the Status section; revision A is not frozen by the grade's rule. Every ECO script and patch of release 2.2 changes this layout too: revision A's rounds take out 2 delay-line buffers of earlier stages, buffer 16 drivers, add 63 delay-line buffers and 6 SRAM clock pads, and revision B applies its patch; revision B's extra rounds were not needed, as in release 2.2.
 
 ## Release 2.2
 
@@ -159,11 +166,11 @@ Release 1.0 is revision A at commit `15af7b1` (RTL `9c09a5a`): `make signoff` fr
 
 ## Netlist freeze
 
-Revision A is frozen again at commit `966a610`: its RTL (`46a4f62`, with the late change's boundary) and its flow scripts, with the outline held at 2360 x 1180 um so that pins, macro rows and grid stay where release 1.0 has them. The database that revision B starts from is `build/flow/final.odb` as `make gds` builds it at that commit, with `final.v`, `final.def` and the slow and fast extractions beside it. Stages run pinned at 12 threads. Since `93b94c0` the synthesized netlist itself is held: `make synth` takes only the netlist whose digest is in `flow/synth_netlist.sha256` (release 1.3's netlist at its tag, release 2.0's `b3a1c807...` at its tag, release 2.1's `1de18c5d...` at its tag, and the main line's `e9a20db3...`), since Yosys does not always name the buffers after the tie cells in the same order (runs/release_build.rst). For the 150 MHz grade that order changed with every run and with the environment, so since `ec860e5` `scripts/canonical_buffers.py` sorts those buffers before the database is read, and Yosys runs on one thread; every netlist of the grade's RTL kept from the trials, CI included, then has the same digest (runs/trials_150.rst). Release 1.0 (revision A at `15af7b1`, the first freeze) still builds from its commit.
+Revision A is frozen again at commit `966a610`: its RTL (`46a4f62`, with the late change's boundary) and its flow scripts, with the outline held at 2360 x 1180 um so that pins, macro rows and grid stay where release 1.0 has them. The database that revision B starts from is `build/flow/final.odb` as `make gds` builds it at that commit, with `final.v`, `final.def` and the slow and fast extractions beside it. Stages run pinned at 12 threads. Since `93b94c0` the synthesized netlist itself is held: `make synth` takes only the netlist whose digest is in `flow/synth_netlist.sha256` (release 1.3's netlist at its tag, release 2.0's `b3a1c807...` at its tag, release 2.1's `1de18c5d...` at its tag, release 2.2's `e9a20db3...` at its tag, and the main line's `6d967595...`), since Yosys does not always name the buffers after the tie cells in the same order (runs/release_build.rst). For the 150 MHz grade that order changed with every run and with the environment, so since `ec860e5` `scripts/canonical_buffers.py` sorts those buffers before the database is read, and Yosys runs on one thread; every netlist of the grade's RTL kept from the trials, CI included, then has the same digest (runs/trials_150.rst). Release 1.0 (revision A at `15af7b1`, the first freeze) still builds from its commit.
 
 ## RTL freeze
 
-The RTL is frozen at `46a4f62`. After the first freeze (`9c09a5a`) it changed twice, each proved equal to the frozen function by `make boundary-proof`: `104d389` put the late change's boundary (`sbd_sync_step`) into the bit timing, because revision B's three attempts on the netlist of `15af7b1` missed the cell limit and setup (runs/eco_b.rst), and `46a4f62` formed the record writer's lost-count sums ahead of the drain's grant, after the first timing round of `104d389` read -0.371 ns on that path. From now on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage with the bench. The 150 MHz grade restructured the stage-6 loop and the trigger and drain paths, each proved equal to release 1.3's units (`make grade-proofs`, which holds at release 2.0). Release 2.1 then changed the function twice, each for bench cases that fail before the change: `bbac499` (stage 11 compares the cycles since the last trigger with `HOLDOFF` at each decision) and `2f6ea5e` (the decoder applies a start and a stop of one word in their order). Release 2.2 changed it for the next failing bench cases: `9aea0de` (both END records of an I2C repeated START and STOP in one word, and SPI bits only with select active) and `117af57` (the record writer's next lost count formed ahead of the grant).
+The RTL is frozen at `46a4f62`. After the first freeze (`9c09a5a`) it changed twice, each proved equal to the frozen function by `make boundary-proof`: `104d389` put the late change's boundary (`sbd_sync_step`) into the bit timing, because revision B's three attempts on the netlist of `15af7b1` missed the cell limit and setup (runs/eco_b.rst), and `46a4f62` formed the record writer's lost-count sums ahead of the drain's grant, after the first timing round of `104d389` read -0.371 ns on that path. From now on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage with the bench. The 150 MHz grade restructured the stage-6 loop and the trigger and drain paths, each proved equal to release 1.3's units (`make grade-proofs`, which holds at release 2.0). Release 2.1 then changed the function twice, each for bench cases that fail before the change: `bbac499` (stage 11 compares the cycles since the last trigger with `HOLDOFF` at each decision) and `2f6ea5e` (the decoder applies a start and a stop of one word in their order). Release 2.2 changed it for the next failing bench cases: `9aea0de` (both END records of an I2C repeated START and STOP in one word, and SPI bits only with select active) and `117af57` (the record writer's next lost count formed ahead of the grant). Release 2.3 changed it for the next failing bench case: `850a223` (an SPI select activation also starts a transfer while one is active).
 
 ## Tools
 
@@ -192,8 +199,8 @@ The project's own checks, for what `signoff` does not measure:
 | `scripts/density.sh GDS` (`make density`, `make density-b`) | the kit's density rules on a revision's GDS; fails on both revisions, since the block carries no fill (runs/density.rst) |
 | `scripts/synth_digest.sh` with `make synth` | synthesis runs again, up to 4 attempts, until its netlist is revision A's frozen one (`flow/synth_netlist.sha256`); `make synth-case` must see a wrong digest fail |
 | `scripts/canonical_buffers.py NETLIST` (in `make synth`) | puts the buffers after the tie cells in one order; fails on a netlist with no tie cell or no such buffer |
-| `scripts/fill_trial.sh a\|b` (`make fill-trial`, `make fill-trial-b`) | the kit's fill over the block (`scripts/fill.py`), a database copy with the fill as a grounded net (`scripts/fill_db.tcl`), the command's timing group and stage 6 on it; `FILL_SPACING_UM` for a denser fill, `FILL_DRC=1` for the command's DRC with the density rules on the filled GDS; `make fill-cases` must see bad inputs fail, `flow/scripts/fill_copy.sh` (the ECO's fill copy) and `FILL_LAYERS` among them |
-| `scripts/layer_density.py GDS DEF` | each layer's density over the block's outline and over its bounding box |
+| `scripts/fill_trial.sh a\|b` (`make fill-trial`, `make fill-trial-b`) | the kit's fill over the block (`scripts/fill.py`), a database copy with the fill as a grounded net (`scripts/fill_db.tcl`), the command's timing group and stage 6 on it; `FILL_SPACING_UM` for another fill (one distance for Metal1 to Metal5, then `LAYER=DISTANCE` words; `'1.0 Metal2=0.7'` is the integration notes' fill), `FILL_DRC=1` for the command's DRC with the density rules on the filled GDS; `make fill-cases` must see bad inputs fail, `flow/scripts/fill_copy.sh` (the ECO's fill copy) and `FILL_LAYERS` among them |
+| `scripts/layer_density.py GDS DEF` | each layer's density over the block's outline and over its bounding box, and in each 800 um window of the kit's deck that lies wholly inside the outline |
 
 Each was seen to fail on a bad input kept under `tests/cases/` or named in its make target, except `scripts/density.sh`, which fails on both revisions' GDS as they are and on a missing GDS or deck.
 
@@ -207,17 +214,17 @@ Each was seen to fail on a bad input kept under `tests/cases/` or named in its m
 | `make cts` | clock trees and repair after them |
 | `make groute` | global route with repair on its parasitics, antenna diodes |
 | `make route` | detailed route, antenna repair, fill |
-| `make eco` | two rounds of the timing ECO on the routed design: repair on the extraction of a copy with the chip's fill at 1.0 um tied to ground (`flow/scripts/fill_copy.sh`), new guides for the changed nets, a new route on the kept guides; the first round also takes out earlier stages' delay lines (`flow/scripts/old_delay_lines.tcl`); each round is timed without and with the fill |
+| `make eco` | two rounds of the timing ECO on the routed design: repair on the extraction of a copy with the integration notes' fill tied to ground (`flow/scripts/fill_copy.sh`), new guides for the changed nets, a new route on the kept guides; the first round also takes out earlier stages' delay lines (`flow/scripts/old_delay_lines.tcl`); each round is timed without and with the fill |
 | `make final` | the third and last ECO round, which GDS and sign-off read |
 | `make gds` | GDS from the final database |
 | `make views` | hand-off views of revision A in `build/flow/views`: routed database, GDS, abstract LEF, a timing model per corner (slow, typical, fast), each written in a session of its own, netlist, SPEF per corner, a standalone SDC per mode, the pin order, and the sign-off run's timing and IR reports (needs that run in `build/signoff/full`) |
 | `make views-check` | each corner's timing model against flat timing of the same database and extraction, 20 ps per arc; `make views-check-case` must see a short arc fail |
-| `make eco-b` | revision B in `build/flow_b`: the patch applied to a copy of the RTL, revision B's boundary module and the jump-width write decode mapped per slot, inserted in place of revision A's module in its final database, placed by its nets' centres, routed, then two rounds of revision A's timing ECO with stage 6 held to setup, and up to two more while the last ends with a setup or hold miss without or with the chip's fill; the best of those rounds is kept as final (`flow/scripts/revb_best_round.sh`: the highest worse-of-two-views setup figure with hold met; `make eco-b-best-case` must see its bad inputs fail); GDS |
+| `make eco-b` | revision B in `build/flow_b`: the patch applied to a copy of the RTL, revision B's boundary module and the jump-width write decode mapped per slot, inserted in place of revision A's module in its final database, placed by its nets' centres, repaired with the nets into held clock cells that are over the fanout limit held (`flow/scripts/held_nets.tcl`), routed, then two rounds of revision A's timing ECO with stage 6 held to setup, and up to two more while the last ends with a setup or hold miss without or with the chip's fill; the best of those rounds is kept as final (`flow/scripts/revb_best_round.sh`: the highest worse-of-two-views setup figure with hold met; `make eco-b-best-case` must see its bad inputs fail); GDS |
 | `make eco-b-extra` | the extra rounds' rule alone, on a finished revision B |
 | `make eco-b-count` | the same edits on revision A's synthesized netlist, before any layout, with the patch's cells per slot |
 | `make check-frozen-b` | revision B's macros, grid and cell count against revision A's database; `make check-frozen-b-case` must see a moved macro fail |
 | `make views-b`, `make views-check-b` | the same views and check for revision B, from `build/flow_b` and its sign-off run in `build/signoff/full_b` |
-| `make signoff` | everything above, revision B included, then `scripts/signoff.sh`: the full `signoff run` of each revision and the project's own checks on each, the fill trial at 1.0 um included (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | everything above, revision B included, then `scripts/signoff.sh`: the full `signoff run` of each revision and the project's own checks on each, the fill trial with the integration notes' fill included (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
 | `make fill-trial`, `make fill-trial-b` | timing of each revision with the kit's fill tied to ground (runs/density.rst) |
 | `make ci-flow` | the flow through global placement with its checks |
 | `make power-sources` | the static IR feed points in `signoff/sbd_power.toml` |
@@ -228,7 +235,7 @@ Each was seen to fail on a bad input kept under `tests/cases/` or named in its m
 | `make boundary-proof` | (at `680c2b0`; on the main line it fails since `2f6ea5e` for the bit timing and `9aea0de` for the record writer) Yosys proofs that revision A's bit timing with the late change's boundary and its record writer equal the frozen RTL's; `make boundary-proof-case` must see a wrong step count fail |
 | `bash tb/run.sh [--revision b]` | the testbench's 12 runs on revision A or B |
 | `bash tests/unit/run.sh` | the stage-6 unit bench |
-| `make proofs` | SymbiYosys proofs for mutant survivors 25, 98 and 106 of release 1.3's draw and 23 of release 2.0's, which are 27, 100, 108 and 25 of release 2.2's draw, in `PROOF_DIR` (default `build/proofs`); `make proofs-case` must see three bad cases fail |
+| `make proofs` | SymbiYosys proofs for mutant survivors 25, 98 and 106 of release 1.3's draw and 23 of release 2.0's, which are 27, 100, 108 and 25 of the draws of releases 2.2 and 2.3, in `PROOF_DIR` (default `build/proofs`); `make proofs-case` must see three bad cases fail |
 
 Each stage saves a database in `build/flow` (revision B's in `build/flow_b`) and reruns only when the content of its inputs changes.
 
