@@ -65,7 +65,7 @@ On the mended RTL, ``signoff run signoff/sbd_150.toml --only lock,design,bench,c
 Build ``f1``
 ------------
 
-``SIGNOFF_RECORD=1 make signoff`` in the working checkout with an empty build folder, 12 threads, started at 06:34 on 2026-12-25 at ``96ffdde``. Synthesis gave digest ``6d967595...`` at the first attempt (40,279 cells in the synthesis report; 31,777 by the command's count against 31,706 in ``e1``). Stage times: global placement 215 s, global route 217 s, detailed route 574 s, ECO rounds 871, 683 and 701 s. Global route ended with no overflow and detailed route with 0 violations. Revision A's stages ran once; revision B's patch stage stopped twice and was mended before revision B was made (below), so the make was started again twice, and each time it ran only revision B's stages and what follows them.
+``SIGNOFF_RECORD=1 make signoff`` in the working checkout with an empty build folder, 12 threads, started at 06:34 on 2026-12-25 at ``96ffdde``. Synthesis gave digest ``6d967595...`` at the first attempt (40,279 cells in the synthesis report; 31,777 by the command's count against 31,706 in ``e1``). Stage times: global placement 215 s, global route 217 s, detailed route 574 s, ECO rounds 871, 683 and 701 s. Global route ended with no overflow and detailed route with 0 violations. Revision A's stages ran once. Revision B's stages stopped three times, twice in the patch stage and once in round 1, and were mended before revision B was made (below), so the make was started again three times, and each time it ran only revision B's stages and what follows them.
 
 Revision A, flow's figures and the project's stage-6 check (ns, slow corner):
 

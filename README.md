@@ -10,7 +10,7 @@ The picture is the final database of revision A of release 2.3 (the 150 MHz grad
 
 The main line is release 2.3, the 150 MHz grade (`clk` at 6.666 ns, every other target as in the 137.5 MHz grade, limits in `signoff/sbd_150.limits.toml`, configurations `signoff/sbd_150.toml` for revision A and `signoff/sbd_150_eco.toml` for revision B). It mends a defect of release 2.2's RTL, an SPI select activation that did not restart a transfer left open by a select level shorter than the protocol limits, and gives the chip a denser Metal2 fill over the block, since the 800 um Metal2 window at x 400 um, y 0 um read 24.50% with release 2.2's fill rule. The SPI case fails before the mend on both revisions (runs/mends_2_3.rst). Releases 2.2 (tag `release-2.2`), 2.1 (`release-2.1`), 2.0 (`release-2.0`) and release 1.3, the 137.5 MHz grade (`release-1.3`, `39c9539`), carry the defects that came after them and still build from their commits; release 1.3's figures follow under "Release 1.3: the 137.5 MHz grade".
 
-Release 2.3 holds both revisions, built by `SIGNOFF_RECORD=1 make signoff` in the working checkout with an empty build folder (12 threads, 2026-12-25; build `f1`). The make started at `96ffdde` and ran revision A's stages once. Revision B's patch stage stopped twice on a held clock gate's scan enable net (runs/mends_2_3.rst); the make was started again after `731a8c3` and after `5da93f7`, and each time ran only revision B's stages and the sign-off script. The documents' sentences (`e0a1bb8`) and `scripts/layer_density.py`'s windows (`22b4593`) landed during the layout stages; neither is an input of a flow stage. Both revisions pass the sign-off command on that build's databases:
+Release 2.3 holds both revisions, built by `SIGNOFF_RECORD=1 make signoff` in the working checkout with an empty build folder (12 threads, 2026-12-25; build `f1`). The make started at `96ffdde` and ran revision A's stages once. Revision B's stages stopped three times on held nets into clock gates (runs/mends_2_3.rst). The make was started again after `565db72`, `731a8c3` and `5da93f7`, and each time ran only revision B's stages and what follows them. The documents' sentences (`e0a1bb8`) and `scripts/layer_density.py`'s windows (`22b4593`) landed during the layout stages; neither is an input of a flow stage. Both revisions pass the sign-off command on that build's databases:
 
 - revision A, `signoff run signoff/sbd_150.toml --release`: `SIGNOFF PASS sbd_150: 31 passed; not applicable: frozen, levels, faults`
 - revision B, `signoff run signoff/sbd_150_eco.toml --release`: `SIGNOFF PASS sbd_150_eco: 32 passed; not applicable: levels, faults`
