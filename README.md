@@ -48,7 +48,7 @@ Also standing for the grade:
 | Placed timing (`f1`) | detailed placement WNS +0.555 ns, stage 6 0.676, 0.629, 0.719, 0.613 ns; after the tree +0.671 ns, hold +0.032 ns; global route +0.571 ns, no overflow | runs/mends_2_3.rst |
 | Budget on release 1.3's databases at 6.666 ns | A -0.460 ns (trigger combine), B -0.523 ns (stage 6) | runs/budget_150.rst |
 | RTL changes of the grade, proved equal to release 1.3's units | `make grade-proofs` PASS at `680c2b0` (release 2.0). On the main line since `2f6ea5e` it fails, because the mended units differ from release 1.3's in ports and function, and it is kept for that commit | runs/stage6_150.rst, runs/paths_150.rst |
-| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 0 failed` at `5da93f7` (bench, coverage and mutants on `signoff/sbd_150.toml`, the flow to placement, `--early`); the later commits change only documents and run records | `.ci/run` |
+| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 0 failed` at `5da93f7` and at `873a5eb` (bench, coverage and mutants on `signoff/sbd_150.toml`, the flow to placement, `--early`); the later commits change only documents | `.ci/run` |
 
 Open in release 2.3:
 
