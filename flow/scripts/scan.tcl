@@ -128,6 +128,80 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $report
 
+# Share the tie cells among nearby pins
+# The floorplan gives each tied pin a tie cell of its own, because nothing is placed yet: 4,618 cells, 1.6% of the
+# core. Once placed, pins within tie_span um of one another share one cell, and a cell keeps 2 of the library's 8
+# loads free for the antenna diodes that routing may add, which the resizer counts as loads.
+set tie_span 60.0
+set tie_fanout 6
+set span [expr {round($tie_span * $dbu)}]
+set ties_before 0
+set ties_removed 0
+foreach {master_name output_pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set master [[ord::get_db] findMaster $master_name]
+
+  # Collect the tie cells that drive one input pin, and file the pins by place
+  set pins [dict create]
+  set grid [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    incr ties_before
+    set net [[$inst findITerm $output_pin] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} continue
+    set box [[lindex $loads 0] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    dict set pins $inst [list $x $y [lindex $loads 0] $net]
+    dict lappend grid [list [expr {$x / $span}] [expr {$y / $span}]] $inst
+  }
+
+  # Join each pin, from the south-west, with its nearest free neighbours within the span
+  set order [lsort -integer -index 1 [lsort -integer -index 0 [lmap {inst entry} $pins {list [lindex $entry 0] [lindex $entry 1] $inst}]]]
+  set taken [dict create]
+  foreach entry $order {
+    lassign $entry x y seed
+    if {[dict exists $taken $seed]} continue
+    dict set taken $seed 1
+    set column [expr {$x / $span}]
+    set row [expr {$y / $span}]
+    set near {}
+    for {set dx -1} {$dx <= 1} {incr dx} {
+      for {set dy -1} {$dy <= 1} {incr dy} {
+        set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+        if {![dict exists $grid $key]} continue
+        foreach other [dict get $grid $key] {
+          if {[dict exists $taken $other]} continue
+          lassign [dict get $pins $other] ox oy
+          set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+          if {$distance <= $span} { lappend near [list $distance $other] }
+        }
+      }
+    }
+    set group [lrange [lsort -integer -index 0 $near] 0 [expr {$tie_fanout - 2}]]
+    if {![llength $group]} continue
+    set seed_net [lindex [dict get $pins $seed] 3]
+    set sum_x $x
+    set sum_y $y
+    foreach member $group {
+      set other [lindex $member 1]
+      dict set taken $other 1
+      lassign [dict get $pins $other] ox oy iterm net
+      $iterm disconnect
+      $iterm connect $seed_net
+      odb::dbInst_destroy $other
+      odb::dbNet_destroy $net
+      incr ties_removed
+      set sum_x [expr {$sum_x + $ox}]
+      set sum_y [expr {$sum_y + $oy}]
+    }
+    set count [expr {[llength $group] + 1}]
+    $seed setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  }
+}
+puts "tie cells: $ties_before, of which $ties_removed are shared out"
+
 # Connect the new cells' supplies
 global_connect
 
