@@ -93,6 +93,8 @@ set max_slew_ns 1.0
 # its 0.8 ns lead, because its spine cannot reach it sooner.
 # A slot's stage 6 and its edge filters (373 flops) stay on one gate with leaves of 6, which keeps them to three
 # levels below it and leaves 4 or 5 free places on them. The late change adds no flop there.
+# The configuration gate's leaves take 4 flops, so that each slot still has 8 free places on them after revision
+# B's 8 flops have joined (leaves of 5 left slot 3 with 15 before the change and 7 after).
 # Branches, levels and leaves each keep to one side of the middle SRAM rows and within a span (width plus
 # height of their sinks' box). A leaf that reached across a row on placement estimates routed 1.5 mm around it.
 set branch_sinks 160
@@ -101,6 +103,7 @@ set level_span 600.0
 set leaf_span 150.0
 set leaf_sinks 5
 set stage6_leaf_sinks 6
+set config_leaf_sinks 4
 set trunk_step 600.0
 set spine_fanout 7
 set spine_tie 150.0

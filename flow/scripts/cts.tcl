@@ -255,7 +255,9 @@ foreach gate $gates {
       $driver setPlacementStatus PLACED
     }
     $driver setLocation {*}[free_point {*}[centroid $group]]
-    set leaf [expr {$index == 0 && [string match *u_slot_gate* [$gate getName]] ? $stage6_leaf_sinks : $leaf_sinks}]
+    set leaf $leaf_sinks
+    if {$index == 0 && [string match *u_slot_gate* [$gate getName]]} { set leaf $stage6_leaf_sinks }
+    if {[string match *u_config_gate* [$gate getName]]} { set leaf $config_leaf_sinks }
     lappend branches [list clk [slot_of [$gate getName]] $driver [$driver findITerm CLK] $group $leaf]
   }
 }
