@@ -36,7 +36,7 @@ rtl=${RESET_X_RTL:-rtl}
 echo "reset_x: design from $rtl/files.f"
 rm -f "$out/design.vvp"
 verdict=$(simulate design $(sed "s|^rtl/|$rtl/|" "$rtl/files.f"))
-grep "^reset_x:" "$out/design.log" 2>/dev/null | sed 's/^/  /'
+grep "^reset_x:" "$out/design.log" 2>/dev/null | sed 's/^reset_x:/  design:/'
 if [ "$verdict" = "reset_x: PASS" ]; then
     passed=$((passed + 1))
     echo "reset_x: design pass"
@@ -56,7 +56,7 @@ if cmp -s "$rtl/sbd_trigger_combine.v" "$broken/sbd_trigger_combine.v"; then
 else
     rm -f "$out/broken.vvp"
     verdict=$(simulate broken $(sed "s|^rtl/|$broken/|" "$rtl/files.f"))
-    grep "^reset_x:" "$out/broken.log" 2>/dev/null | sed 's/^/  /'
+    grep "^reset_x:" "$out/broken.log" 2>/dev/null | sed 's/^reset_x:/  broken copy:/'
     if [ "$verdict" = "reset_x: FAIL" ] && grep -q "unknown output" "$out/broken.log"; then
         passed=$((passed + 1))
         echo "reset_x: broken copy caught"
