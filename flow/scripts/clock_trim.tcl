@@ -17,15 +17,15 @@ proc trim_pin {iterm} {
 }
 
 # Put delay buffers ahead of a pin until the shortfall is used up, and return how many
-proc trim_pad {iterm short delay} {
+proc trim_pad {iterm short delay {master sg13g2_buf_4} {prefix clock_trim}} {
   set count [expr {int(floor($short / $delay))}]
   set box [$iterm getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set place [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
   set pin [trim_pin $iterm]
   for {set index 0} {$index < $count} {incr index} {
-    set name clock_trim_[incr ::trim_count]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $place -buffer_name $name -net_name ${name}_net
+    set name ${prefix}_[incr ::trim_count]
+    insert_buffer -buffer_cell $master -load_pins $pin -location $place -buffer_name $name -net_name ${name}_net
   }
   return $count
 }
@@ -80,5 +80,75 @@ proc trim_clocks {report prefix deadband lead} {
     }
   }
   report_figure $report ${prefix}_sram_clock_pads $added
+  sta::worst_slack_cmd max
+}
+
+# Register clock trim on extracted parasitics
+# The tree stage balanced its branches on placement estimates, to about 220 ps of clk skew at slow, and the
+# routed tree spreads to 340 to 400 ps. Each leaf buffer whose registers all arrive more than the window ahead of
+# the latest register gets delay buffers ahead of it, as many as leave its latest register at least late_guard
+# ahead of the latest. Only leaves are padded: a delay buffer ahead of a larger tree buffer is slower by a third,
+# and would carry its branch past the latest.
+proc trim_registers {report prefix window late_guard} {
+  set block [ord::get_db_block]
+
+  # Register arrivals at slow, by leaf
+  set leaves [dict create]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set times {}
+  dict for {pin corners} [dict get $latencies clk] {
+    if {![dict exists $corners slow]} continue
+    set time [expr {[dict get $corners slow] * 1e9}]
+    lappend times $time
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend leaves $net $time
+  }
+  set latest [tcl::mathfunc::max {*}$times]
+  set earliest [tcl::mathfunc::min {*}$times]
+  report_figure $report ${prefix}_clk_skew_before_trim_ps [format %.0f [expr {($latest - $earliest) * 1000}]]
+
+  # Measure a small delay buffer's delay on those that earlier rounds put ahead of leaves, else on the tree stage's
+  set master sg13g2_buf_1
+  foreach pattern {*_register_pad_* clock_pad_*} {
+    set delays {}
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
+      set in [trim_arrival [trim_pin [$inst findITerm A]] clk]
+      set out [trim_arrival [trim_pin [$inst findITerm X]] clk]
+      if {$in ne "" && $out ne ""} { lappend delays [expr {$out - $in}] }
+    }
+    if {[llength $delays]} break
+  }
+  if {![llength $delays]} { error "clock trim: no $master delay buffer to measure" }
+  set delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  report_figure $report ${prefix}_register_pad_delay_ns [format %.3f $delay]
+
+  # Pad the early leaves whose nets drive registers alone
+  set ::trim_count 0
+  set added 0
+  set padded 0
+  dict for {net arrivals} $leaves {
+    set driver ""
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {![[[$iterm getInst] getMaster] isSequential]} {
+        incr others
+      }
+    }
+    if {$driver eq "" || $others || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set short [expr {$latest - $window - [tcl::mathfunc::min {*}$arrivals]}]
+    if {$short <= 0} continue
+    set count [expr {int(ceil($short / $delay))}]
+    set room [expr {int(floor(($latest - $late_guard - [tcl::mathfunc::max {*}$arrivals]) / $delay))}]
+    set count [expr {min($count, $room)}]
+    if {$count < 1} continue
+    trim_pad [$driver findITerm A] [expr {($count + 0.5) * $delay}] $delay $master ${prefix}_register_pad
+    incr added $count
+    incr padded
+  }
+  report_figure $report ${prefix}_register_clock_pads $added
+  report_figure $report ${prefix}_register_clock_padded_leaves $padded
   sta::worst_slack_cmd max
 }

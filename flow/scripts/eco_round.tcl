@@ -27,6 +27,10 @@ set eco_hold_margin 0.05
 # A pin more than 0.1 ns ahead of its 0.8 ns lead gets delay buffers, which leaves it within the window of 0.2 ns
 set sram_trim_deadband 0.1
 
+# Registers more than 0.25 ns ahead of the latest get delay buffers, against the 300 ps bound of clk skew
+set register_trim_window 0.25
+set register_trim_guard 0.03
+
 # Stage 6 keeps 0.6 ns of setup slack in every slot for the revision B clamp (specification, stage 6)
 set stage6_required_ns 0.6
 
@@ -155,6 +159,9 @@ extract_corners $build_dir/$eco_in.odb $build_dir/$eco_in
 report_extracted ${eco_in}_extracted
 extract_filled $eco_in
 report_extracted ${eco_in}_filled
+
+# Bring the registers of clk within the skew bound on the extracted routes
+trim_registers $report $eco_out $register_trim_window $register_trim_guard
 
 # Bring the SRAM clock pins back into their lead window on the extracted routes
 trim_clocks $report $eco_out $sram_trim_deadband $sram_clock_lead

@@ -1,8 +1,8 @@
 # Revision B timing round
 
 # Hold revision A's clock tree
-# The round's SRAM clock trim still reports each lead, but with its deadband out of reach it adds no buffer,
-# since revision B's clock nets are frozen and held dont-touch.
+# The round's clock trims still report the skew and each SRAM lead, but with their windows out of reach they add
+# no buffer, since revision B's clock nets are frozen and held dont-touch.
 source flow/scripts/held_nets.tcl
 rename source source_file
 proc source {file} {
@@ -18,6 +18,10 @@ proc source {file} {
     rename trim_clocks trim_clocks_reported
     proc trim_clocks {report prefix deadband lead} {
       trim_clocks_reported $report $prefix 1e9 $lead
+    }
+    rename trim_registers trim_registers_reported
+    proc trim_registers {report prefix window late_guard} {
+      trim_registers_reported $report $prefix 1e9 $late_guard
     }
   }
 }
