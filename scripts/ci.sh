@@ -15,8 +15,11 @@ step function signoff run signoff/sbd_150.toml -j "$jobs" --only lock,design,ben
 # Check that no control output is unknown after reset
 step reset-x bash tb/reset_x.sh
 
-# Run the flow through global placement and scan stitching, with the floorplan check
+# Run the flow through global placement and scan stitching, with its set-up, macro and supply checks
 step flow make ci-flow NUM_CORES="$jobs"
+
+# Hold the placed design and the settings to the floorplan and scan targets
+step floorplan make check-floorplan NUM_CORES="$jobs"
 
 # Judge constraints on the placed database
 step early signoff run signoff/sbd_150.toml -j "$jobs" --early build/flow/scan.odb --out build/signoff/ci-early
