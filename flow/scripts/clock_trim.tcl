@@ -88,8 +88,10 @@ proc trim_clocks {report prefix deadband lead} {
 # routed tree spreads to 340 to 400 ps. Each leaf buffer whose registers all arrive more than the window ahead of
 # the latest register gets delay buffers ahead of it, as many as leave its latest register at least late_guard
 # ahead of the latest. Only leaves are padded: a delay buffer ahead of a larger tree buffer is slower by a third,
-# and would carry its branch past the latest.
-proc trim_registers {report prefix window late_guard} {
+# and would carry its branch past the latest. The pads are planned on the extraction without fill, on which the
+# skew is judged, and put in once the filled extraction has been read too, since a SPEF read after an edit would
+# not match the nets.
+proc plan_register_trim {report prefix window late_guard} {
   set block [ord::get_db_block]
 
   # Register arrivals at slow, by leaf
@@ -123,10 +125,8 @@ proc trim_registers {report prefix window late_guard} {
   set delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
   report_figure $report ${prefix}_register_pad_delay_ns [format %.3f $delay]
 
-  # Pad the early leaves whose nets drive registers alone
-  set ::trim_count 0
-  set added 0
-  set padded 0
+  # Plan the pads of the early leaves whose nets drive registers alone
+  set plan {}
   dict for {net arrivals} $leaves {
     set driver ""
     set others 0
@@ -143,12 +143,23 @@ proc trim_registers {report prefix window late_guard} {
     set count [expr {int(ceil($short / $delay))}]
     set room [expr {int(floor(($latest - $late_guard - [tcl::mathfunc::max {*}$arrivals]) / $delay))}]
     set count [expr {min($count, $room)}]
-    if {$count < 1} continue
-    trim_pad [$driver findITerm A] [expr {($count + 0.5) * $delay}] $delay $master ${prefix}_register_pad
+    if {$count >= 1} { lappend plan [list [$driver getName] $count $delay] }
+  }
+  return $plan
+}
+
+# Put in the planned pads
+proc pad_registers {report prefix plan} {
+  set block [ord::get_db_block]
+  set ::trim_count 0
+  set added 0
+  foreach entry $plan {
+    lassign $entry name count delay
+    set driver [$block findInst $name]
+    trim_pad [$driver findITerm A] [expr {($count + 0.5) * $delay}] $delay sg13g2_buf_1 ${prefix}_register_pad
     incr added $count
-    incr padded
   }
   report_figure $report ${prefix}_register_clock_pads $added
-  report_figure $report ${prefix}_register_clock_padded_leaves $padded
+  report_figure $report ${prefix}_register_clock_padded_leaves [llength $plan]
   sta::worst_slack_cmd max
 }

@@ -27,8 +27,9 @@ set eco_hold_margin 0.05
 # A pin more than 0.1 ns ahead of its 0.8 ns lead gets delay buffers, which leaves it within the window of 0.2 ns
 set sram_trim_deadband 0.1
 
-# Registers more than 0.25 ns ahead of the latest get delay buffers, against the 300 ps bound of clk skew
-set register_trim_window 0.25
+# Registers more than 0.23 ns ahead of the latest get delay buffers, against the 300 ps bound of clk skew. Each
+# round routes every net again, which has moved the spread by up to 20 ps.
+set register_trim_window 0.23
 set register_trim_guard 0.03
 
 # Stage 6 keeps 0.6 ns of setup slack in every slot for the revision B clamp (specification, stage 6)
@@ -157,11 +158,14 @@ global_route -start_incremental
 estimate_parasitics -placement
 extract_corners $build_dir/$eco_in.odb $build_dir/$eco_in
 report_extracted ${eco_in}_extracted
+
+# Plan the register clock trim on the extraction without fill, on which the skew is judged
+set register_pads [plan_register_trim $report $eco_out $register_trim_window $register_trim_guard]
 extract_filled $eco_in
 report_extracted ${eco_in}_filled
 
-# Bring the registers of clk within the skew bound on the extracted routes
-trim_registers $report $eco_out $register_trim_window $register_trim_guard
+# Bring the registers of clk within the skew bound
+pad_registers $report $eco_out $register_pads
 
 # Bring the SRAM clock pins back into their lead window on the extracted routes
 trim_clocks $report $eco_out $sram_trim_deadband $sram_clock_lead

@@ -19,9 +19,9 @@ proc source {file} {
     proc trim_clocks {report prefix deadband lead} {
       trim_clocks_reported $report $prefix 1e9 $lead
     }
-    rename trim_registers trim_registers_reported
-    proc trim_registers {report prefix window late_guard} {
-      trim_registers_reported $report $prefix 1e9 $late_guard
+    rename plan_register_trim plan_register_trim_reported
+    proc plan_register_trim {report prefix window late_guard} {
+      plan_register_trim_reported $report $prefix 1e9 $late_guard
     }
   }
 }
