@@ -53,7 +53,7 @@ The drops of the two levels add. A cell in the block sees the block's drop plus 
      - Measured
    * - ``sbd``, feed points to cells
      - 1.0% (12 mV)
-     - revision A: 0.23% on ``VDD`` (2.79 mV) and 0.28% on ``VSS`` (3.32 mV) at 42.70 mW; revision B: 0.23% on ``VDD`` (2.81 mV) and 0.28% on ``VSS`` (3.30 mV) at 42.66 mW; release runs of release 1.3. Release 2.3 (150 MHz): revision A 0.194% on ``VDD`` (2.32 mV) and 0.136% on ``VSS`` (1.63 mV) at 35.06 mW; revision B 0.194% (2.33 mV) and 0.136% (1.63 mV) at 35.01 mW, full runs
+     - revision A: 0.23% on ``VDD`` (2.79 mV) and 0.28% on ``VSS`` (3.32 mV) at 42.70 mW; revision B: 0.23% on ``VDD`` (2.81 mV) and 0.28% on ``VSS`` (3.30 mV) at 42.66 mW; release runs of release 1.3. Release 2.4 (150 MHz): revision A 0.165% on ``VDD`` (1.98 mV) and 0.132% on ``VSS`` (1.59 mV) at 35.19 mW; revision B 0.165% (1.98 mV) and 0.133% (1.60 mV) at 35.15 mW, full runs
    * - Chip grid, pads to feed points
      - 2.0% (24 mV)
      - not part of this block
@@ -135,7 +135,7 @@ The ``sg13g2_buf_4`` that drives each clock pin in that run is a large part of t
 
 Revision B keeps revision A's clock tree. On its final database of release 1.3 (``make eco-b`` within the same ``make signoff``) the clock report gives ``clk`` 2.219 to 2.504 ns with a mean of 2.330 ns at slow and 0.933 to 1.078 ns with a mean of 0.991 ns at fast, and ``ring_clk`` 2.087 to 2.278 ns (mean 2.162 ns) and 0.880 to 0.950 ns (mean 0.907 ns). Its views carry 2.033, 1.299 and 0.895 ns for ``clk`` and 1.792, 1.159 and 0.814 ns for ``ring_clk`` at slow, typical and fast, within 4 ps of revision A's, and its 736 compared arcs agree with flat timing within 0.4 ps.
 
-The 150 MHz grade (release 2.3) has a tree of its own. ``scripts/clock_report.tcl`` on revision A's final database of the release 2.3 build with its slow and fast extractions gives ``clk`` 1.687 to 2.042 ns with a mean of 1.857 ns at slow and 0.752 to 0.875 ns with a mean of 0.807 ns at fast, and ``ring_clk`` 1.272 to 1.579 ns (mean 1.393 ns) and 0.577 to 0.663 ns (mean 0.618 ns). The sign-off run of that database gives mean ``clk`` arrivals of 1.857, 1.186 and 0.807 ns at slow, typical and fast. On revision B the report gives ``clk`` 1.687 to 2.028 ns (mean 1.857 ns) and 0.751 to 0.869 ns (mean 0.807 ns), and ``ring_clk`` 1.276 to 1.579 ns (mean 1.394 ns) and 0.579 to 0.663 ns (mean 0.619 ns). The grade's ``clk`` skew at slow, 356 ps in revision A and 341 ps in revision B, is over the project's 300 ps bound (README, open items). The views of release 2.3 put 1.709, 1.094 and 0.752 ns for ``clk`` and 1.335, 0.860 and 0.598 ns for ``ring_clk`` at slow, typical and fast in revision A's timing models, and 1.708, 1.094, 0.751 and 1.337, 0.862, 0.598 ns in revision B's. Each corner's model is written in a session of its own, and each agrees with flat timing within 0.4 ps on all 736 compared arcs.
+The 150 MHz grade (release 2.4) has a tree of its own. ``scripts/clock_report.tcl`` on revision A's final database of the release 2.4 build with its slow and fast extractions gives ``clk`` 1.771 to 2.015 ns with a mean of 1.865 ns at slow and 0.771 to 0.851 ns with a mean of 0.808 ns at fast, and ``ring_clk`` 1.250 to 1.569 ns (mean 1.371 ns) and 0.563 to 0.663 ns (mean 0.608 ns). The sign-off run of that database gives mean ``clk`` arrivals of 1.865, 1.190 and 0.808 ns at slow, typical and fast. On revision B the report gives ``clk`` 1.771 to 2.006 ns (mean 1.864 ns) and 0.769 to 0.850 ns (mean 0.809 ns), and ``ring_clk`` 1.255 to 1.571 ns (mean 1.375 ns) and 0.566 to 0.664 ns (mean 0.609 ns). The ``clk`` skew at slow is 244 ps in revision A and 235 ps in revision B, within the project's 300 ps bound. The views of release 2.4 put 1.718, 1.099 and 0.752 ns for ``clk`` and 1.314, 0.845 and 0.587 ns for ``ring_clk`` at slow, typical and fast in revision A's timing models, and 1.721, 1.102, 0.755 and 1.318, 0.847, 0.588 ns in revision B's. Each corner's model is written in a session of its own, and each agrees with flat timing within 0.4 ps on all 736 compared arcs.
 
 Budgets
 ~~~~~~~
@@ -216,7 +216,7 @@ Rules for the chip's fill over the block:
 * Put 0.7 um between fill shapes (d above) on Metal2 and 1.0 um on Metal1 and Metal3 to Metal5. Metal2 carries most of the cell area's routing, so a sparser Metal2 fill leaves windows inside the outline under the kit's 25%. A denser fill costs the block more than it has measured, so time the block again with your fill before you use one.
 * Leave the notch to the neighbour and TopMetal2 to the chip grid.
 
-What the fill costs on release 2.3. Timing with this fill tied to ground (an upper bound, because chip fill floats and couples less), by the sign-off command's timing group on each revision's filled database (``scripts/fill_trial.sh``), worst setup at slow and worst hold over the three corners, with stage 6 by slot:
+What the fill costs on release 2.4. Timing with this fill tied to ground (an upper bound, because chip fill floats and couples less), by the sign-off command's timing group on each revision's filled database (``scripts/fill_trial.sh``), worst setup at slow and worst hold over the three corners, with stage 6 by slot:
 
 .. list-table::
    :header-rows: 1
@@ -225,15 +225,15 @@ What the fill costs on release 2.3. Timing with this fill tied to ground (an upp
      - Without fill
      - With the fill above
    * - A
-     - setup +0.475 ns, hold +0.021 ns; stage 6 0.718, 0.933, 0.953, 0.988 ns
-     - setup +0.317 ns, hold +0.047 ns; stage 6 0.645, 0.804, 0.926, 0.925 ns
+     - setup +0.458 ns, hold +0.047 ns; stage 6 0.885, 0.878, 0.985, 0.991 ns
+     - setup +0.254 ns, hold +0.053 ns; stage 6 0.805, 0.820, 0.939, 0.927 ns
    * - B
-     - setup +0.176 ns, hold +0.028 ns; stage 6 0.186, 0.176, 0.301, 0.304 ns
-     - setup +0.090 ns, hold +0.053 ns; stage 6 0.100, 0.090, 0.197, 0.214 ns
+     - setup +0.201 ns, hold +0.047 ns; stage 6 0.252, 0.201, 0.357, 0.230 ns
+     - setup +0.109 ns, hold +0.057 ns; stage 6 0.161, 0.109, 0.242, 0.168 ns
 
 Revision A's stage 6 keeps its 0.6 ns reserve with the fill, and revision B meets setup in every slot.
 
-Density of revision A (revision B within 0.2 points), over the block's bounding box as the kit's deck measures it (the notch is 20% of the box and holds nothing), and in the four 800 um windows of the deck that lie wholly inside the outline (``scripts/layer_density.py``):
+Density of revision A of release 2.4 (revision B within 0.2 points), over the block's bounding box as the kit's deck measures it (the notch is 20% of the box and holds nothing), and in the four 800 um windows of the deck that lie wholly inside the outline (``scripts/layer_density.py``):
 
 .. list-table::
    :header-rows: 1
@@ -244,39 +244,39 @@ Density of revision A (revision B within 0.2 points), over the block's bounding 
      - Lowest window inside the outline, with the fill
      - Kit's bounds
    * - Activ
-     - 25.65%
-     - 28.58%
-     - 35.36%
+     - 25.51%
+     - 28.56%
+     - 35.26%
      - 35 to 55%, windows at least 25%
    * - GatPoly
-     - 16.57%
-     - 16.86%
-     - 19.83%
+     - 16.81%
+     - 17.07%
+     - 20.14%
      - at least 15%
    * - Metal1
-     - 20.82%
-     - 26.81%
-     - 32.49%
+     - 20.66%
+     - 26.77%
+     - 32.42%
      - 35 to 60%, windows at least 25%
    * - Metal2
-     - 12.79%
-     - 25.72%
-     - 27.12%
+     - 12.58%
+     - 26.10%
+     - 27.45%
      - 35 to 60%, windows at least 25%
    * - Metal3
-     - 15.33%
-     - 25.72%
-     - 26.97%
+     - 15.35%
+     - 25.87%
+     - 27.02%
      - 35 to 60%, windows at least 25%
    * - Metal4
-     - 11.89%
-     - 32.32%
-     - 35.52%
+     - 11.79%
+     - 32.54%
+     - 35.67%
      - 35 to 60%, windows at least 25%
    * - Metal5
-     - 13.13%
-     - 27.91%
-     - 30.43%
+     - 13.21%
+     - 28.05%
+     - 30.98%
      - 35 to 60%, windows at least 25%
    * - TopMetal1
      - 4.34%

@@ -249,7 +249,7 @@ Release 2.2: density rules on the filled GDS
 ``FILL_SPACING_UM=1.0 FILL_DRC=1 FILL_JOBS=4 scripts/fill_trial.sh a`` and ``b`` on build ``e1`` (release 2.2), side by side: the timing group on each filled copy passes (A setup +0.467 ns, hold +0.050 ns, stage 6 0.743 to 0.880 ns; B +0.100 ns, +0.048 ns, stage 6 0.100 to 0.345 ns), and the command's DRC with the density rules gives ``FAIL  drc  3 of 17 items passed`` on each revision (1,199 s for A, 1,187 s for B). Each ``density.lyrdb`` holds 24 markers: the same 8 global minimums and 16 windows of 800 x 800 um under 25%. Fifteen windows reach into the notch. One does not: Metal2 (``M2Fil.h``) in the window x 400 to 1200 um, y 0 to 800 um, wholly inside the outline, at 24.502% in revision A and 24.524% in revision B (3,184 um2 short of 25% in A). The grade's binding density rule therefore misses there by 0.5 points with the 1.0 um fill. The other new Metal2 windows (x 800 to 1600 um, y 380 to 1180 um at 24.817%, and x 1200 to 2000 um, y 0 to 800 um at 24.045%) reach into the notch. A denser fill in that window, or spreading the Metal2 wire that takes the fill's room there, was not tried.
 
 Release 2.3: the integration notes' fill at 0.7 um on Metal2
------------------------------------------------------------
+------------------------------------------------------------
 
 On release 2.2's revision A, Metal2 fill alone at 0.84 and 0.7 um between shapes (``FILL_LAYERS=Metal2``, KLayout on the filled GDS) brought the short window at x 400 um, y 0 um from 24.50% to 25.67% and 26.95%, and the four windows wholly inside the outline to at least 25.67% and 26.95% (runs/mends_2_3.rst). The integration notes now give 0.7 um on Metal2 and 1.0 um on Metal1 and Metal3 to Metal5, and the timing ECO's fill copy and the sign-off script's fill trials use that fill (``FILL_SPACING_UM='1.0 Metal2=0.7'``).
 
@@ -286,3 +286,41 @@ On release 2.2's revision A, Metal2 fill alone at 0.84 and 0.7 um between shapes
      - 25.76%
 
 Metal3, at 1.0 um, is now the lowest metal layer in those windows, 1.97 points above the minimum in revision A. The fill's cost with its Metal2 at 0.7 um was measured only as the whole fill above, not layer by layer.
+
+Release 2.4
+-----------
+
+``FILL_SPACING_UM='1.0 Metal2=0.7' FILL_DRC=1 FILL_JOBS=3 scripts/fill_trial.sh a`` and ``b`` on build ``g1`` (release 2.4), each after the sign-off script's own fill trial of the same revision: the timing group on each filled copy passes (A setup +0.254 ns, hold +0.053 ns, stage 6 0.805 to 0.939 ns; B +0.109 ns, +0.057 ns, stage 6 0.109 to 0.242 ns). The command's DRC with the density rules gives ``FAIL  drc  3 of 17 items passed`` on revision A (1,392 s) with 20 markers in ``density.lyrdb``: 8 global minimums over the bounding box and 12 windows under 25%, each in the window x 1200 to 2000 um or x 1560 to 2360 um, y 380 to 1180 um, which reach into the notch. No window wholly inside the outline fails. Revision B gives the same verdict (1,574 s) and the same 20 markers in the same two windows.
+
+``scripts/layer_density.py`` on each filled GDS gives the four windows wholly inside the outline at least these densities:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Revision A
+     - Revision B
+   * - Activ
+     - 35.26%
+     - 35.28%
+   * - GatPoly
+     - 20.14%
+     - 20.10%
+   * - Metal1
+     - 32.42%
+     - 32.47%
+   * - Metal2
+     - 27.45%
+     - 27.40%
+   * - Metal3
+     - 27.02%
+     - 27.01%
+   * - Metal4
+     - 35.67%
+     - 35.60%
+   * - Metal5
+     - 30.98%
+     - 30.95%
+   * - TopMetal1
+     - 25.76%
+     - 25.76%

@@ -235,3 +235,8 @@ Release 2.3
 The SPI mend (``850a223``) leaves the draw's sites and numbers as they were. ``signoff run signoff/sbd_150.toml --only lock,design,bench,coverage,mutants -j 3`` on the mended RTL with the new ``spi`` case passed, with survivors 25, 100 and 108.
 
 In the full runs of build ``f1`` (``build/signoff/full``, ``full_b``) ``all`` is 28 of 30 in revision A (9, 24 and 27 proved equivalent by the command, 15 set aside) with survivors 16 and 25, and 28 of 30 in revision B (9 and 24 proved equivalent, 15 and 16 set aside) with survivors 25 and 27. ``control`` is 18 of 20 (97 proved equivalent) with survivors 100 and 108 in revision A, 100 and 109 in revision B. The sites are those of release 2.2: 25 is bit 5 of ``allow_event_bit[pick]`` (``formal/mutants/23.patch``), 27 is ``gap_return`` in the ``take_fresh`` branch (``25.patch``), 100 is ``s8_event_valid`` never reset (``98.patch``), and 108 and 109 are the record writer's ``second_valid`` in ``busy`` (``106.patch``). The four patches apply to the mended RTL without offset or fuzz. ``make proofs``: 106, 25, 23, 98 and the ring spacing PASS; ``make proofs-case``: the three bad cases FAIL as they must. 16 is the pattern-memory gate's ``test_mode``, argued above and not proved.
+
+Release 2.4
+-----------
+
+Release 2.4 changes only the flow, so the draw is release 2.3's. In the full runs of build ``g1`` (``build/signoff/full``, ``full_b``) the command gives the same verdicts as in ``f1``: ``all`` 28 of 30 in revision A (9, 24 and 27 proved equivalent, 15 set aside) with survivors 16 and 25, and 28 of 30 in revision B (9 and 24 proved equivalent, 15 and 16 set aside) with survivors 25 and 27; ``control`` 18 of 20 (97 proved equivalent) with survivors 100 and 108 in revision A, 100 and 109 in revision B. ``make proofs`` at ``db18018``: 106, 25, 23, 98 and the ring spacing PASS; ``make proofs-case``: the three bad cases FAIL as they must.

@@ -594,3 +594,15 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - A 31,777; B: 336 added, 12 resized, 10 moved by the command's count (354 touched with 6 diodes)
      - A 0.718 (0.718, 0.933, 0.953, 0.988), with fill 0.645; B 0.176 (0.186, 0.176, 0.301, 0.304), with fill 0.090
      - ``mends_2_3.rst`` (``f1``), README Status
+   * - 150 MHz grade, release 2.4 build ``g1``: ``SIGNOFF_RECORD=1 make signoff`` with an empty build folder, 12 threads (tie sharing, configuration leaves of 4, register clock trim)
+     - ``850a223``, with ``eco/revision_b.patch`` for B
+     - final databases and GDS of both revisions, ``scripts/signoff.sh`` (16 passed, 0 failed), ``--release`` of each, views of both
+     - A +0.458 (+0.254 with fill); B +0.201 (+0.109 with fill)
+     - A 0; B 0
+     - A +0.047; B +0.047
+     - 0 at global route
+     - 0 (``SIGNOFF PASS sbd_150: 30 passed``, ``SIGNOFF PASS sbd_150_eco: 31 passed`` in the full runs)
+     - A 626,648; B 630,927
+     - A 31,777; B: 337 added, 12 resized, 6 moved by the command's count (360 touched with 11 diodes)
+     - A 0.878 (0.885, 0.878, 0.985, 0.991), with fill 0.805; B 0.201 (0.252, 0.201, 0.357, 0.230), with fill 0.109
+     - ``own_checks_2_4.rst`` (``g1``), README Status

@@ -4,61 +4,59 @@
 
 ![Final layout by slot](runs/layout_slots.png)
 
-The picture is the final database of revision A of release 2.3 (the 150 MHz grade), build `f1` (`make pictures` on that build, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface; `runs/congestion.png` shows the free tracks per layer after global route of the same build, and `runs/worst_paths.rst` its worst paths. `runs/layout_b.png` and `runs/worst_paths_b.rst` show revision B of the same build, its patch cells marked (`make pictures-b path-excerpts-b`); the excerpts carry the clock uncertainty and the CRPR lines.
+The picture is the final database of revision A of release 2.4 (the 150 MHz grade), build `g1` (`make pictures` on that build, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface; `runs/congestion.png` shows the free tracks per layer after global route of the same build, and `runs/worst_paths.rst` its worst paths. `runs/layout_b.png` and `runs/worst_paths_b.rst` show revision B of the same build, its patch cells marked (`make pictures-b path-excerpts-b`); the excerpts carry the clock uncertainty and the CRPR lines.
 
 ## Status
 
-The main line is release 2.3, the 150 MHz grade (`clk` at 6.666 ns, every other target as in the 137.5 MHz grade, limits in `signoff/sbd_150.limits.toml`, configurations `signoff/sbd_150.toml` for revision A and `signoff/sbd_150_eco.toml` for revision B). It mends a defect of release 2.2's RTL, an SPI select activation that did not restart a transfer left open by a select level shorter than the protocol limits, and gives the chip a denser Metal2 fill over the block, since the 800 um Metal2 window at x 400 um, y 0 um read 24.50% with release 2.2's fill rule. The SPI case fails before the mend on both revisions (runs/mends_2_3.rst). Releases 2.2 (tag `release-2.2`), 2.1 (`release-2.1`), 2.0 (`release-2.0`) and release 1.3, the 137.5 MHz grade (`release-1.3`, `39c9539`), carry the defects that came after them and still build from their commits; release 1.3's figures follow under "Release 1.3: the 137.5 MHz grade".
+The main line is release 2.4, the 150 MHz grade (`clk` at 6.666 ns, every other target as in the 137.5 MHz grade, limits in `signoff/sbd_150.limits.toml`, configurations `signoff/sbd_150.toml` for revision A and `signoff/sbd_150_eco.toml` for revision B). Its RTL is release 2.3's. Its flow passes every one of the project's own checks in `make signoff`: the scan stage shares tie cells between placed pins, a slot's configuration gate takes leaves of 4 flops, and each round of revision A's timing ECO pads the early clock leaves on its extraction (runs/own_checks_2_4.rst). Releases 2.3 (tag `release-2.3`), 2.2 (`release-2.2`), 2.1 (`release-2.1`), 2.0 (`release-2.0`) and release 1.3, the 137.5 MHz grade (`release-1.3`, `39c9539`), still build from their commits; release 1.3's figures follow under "Release 1.3: the 137.5 MHz grade".
 
-Release 2.3 holds both revisions, built by `SIGNOFF_RECORD=1 make signoff` in the working checkout with an empty build folder (12 threads, 2026-12-25; build `f1`). The make started at `96ffdde` and ran revision A's stages once. Revision B's stages stopped three times on held nets into clock gates (runs/mends_2_3.rst). The make was started again after `565db72`, `731a8c3` and `5da93f7`, and each time ran only revision B's stages and what follows them. The documents' sentences (`e0a1bb8`) and `scripts/layer_density.py`'s windows (`22b4593`) landed during the layout stages; neither is an input of a flow stage. Both revisions pass the sign-off command on that build's databases:
+Release 2.4 holds both revisions, built by `SIGNOFF_RECORD=1 make signoff` in the working checkout with an empty build folder (12 threads, 2026-12-26; build `g1`). The stages up to the route ran on the flow of `4aa359f`. Revision A's timing rounds ran first with `813c9e3`, were stopped in round 2, and ran again from the same routed database with `db18018`, after which revision B's stages and `scripts/signoff.sh` ran once. Every stage's inputs are those of `db18018`. Both revisions pass the sign-off command on that build's databases:
 
 - revision A, `signoff run signoff/sbd_150.toml --release`: `SIGNOFF PASS sbd_150: 31 passed; not applicable: frozen, levels, faults`
 - revision B, `signoff run signoff/sbd_150_eco.toml --release`: `SIGNOFF PASS sbd_150_eco: 32 passed; not applicable: levels, faults`
-- `make signoff` itself (`scripts/signoff.sh`: the full run of each revision with `--record`, and every own check): `SIGNOFF PASS sbd_150: 30 passed` and `SIGNOFF PASS sbd_150_eco: 31 passed` in the full runs, then `signoff.sh: 13 passed, 3 failed`: the floorplan check (utilization) and the clock report (skew) of revision A and the clock report of revision B fail, as listed under Open
+- `make signoff` itself (`scripts/signoff.sh`: the full run of each revision with `--record`, and every own check): `SIGNOFF PASS sbd_150: 30 passed` and `SIGNOFF PASS sbd_150_eco: 31 passed` in the full runs, then `signoff.sh: 16 passed, 0 failed`, and the make ends without error
 
-Stage 6 keeps 0.72 to 0.99 ns in revision A against the 0.6 ns reserve (0.80 to 0.94 ns in release 2.2), and revision B meets setup with the chip's fill (+0.090 ns on the ECO's own filled extraction and by the command's timing group on the filled copy). With the integration notes' fill, every 800 um window wholly inside the outline reaches the kit's 25% on both revisions (lowest: Metal3 at 26.97% and Metal2 at 27.12% in revision A). Three of the grade's targets stay open: revision B keeps 46 cells in hand where the grade asks 50, so revision A is released but not frozen by the grade's rule; `clk` skew at slow is 356 ps against 300 ps; and utilization after placement is 56.26% against 53% +- 2 points. `signoff/pending` is empty: every item of the command passes on both revisions.
+Stage 6 keeps 0.88 to 0.99 ns in revision A against the 0.6 ns reserve, and revision B meets setup with the chip's fill (+0.109 ns on the ECO's own filled extraction and by the command's timing group on the filled copy). With the integration notes' fill, every 800 um window wholly inside the outline reaches the kit's 25% on both revisions (lowest: Metal3 at 27.02% and Metal2 at 27.45% in revision A). One of the grade's targets stays open: revision B keeps 40 cells in hand where the grade asks 50, so revision A is released but not frozen by the grade's rule. `signoff/pending` is empty: every item of the command passes on both revisions.
 
-| Target (specification) | 2.3, revision A | 2.3, revision B | 2.2 (build `e1`), A / B | Run |
+| Target (specification) | 2.4, revision A | 2.4, revision B | 2.3 (build `f1`), A / B | Run |
 |---|---|---|---|---|
-| Main clock at slow, with OCV and uncertainty (150 MHz: 0.22 ns) | setup +0.475 ns at slow, +1.584 ns at typical, +2.051 ns at fast; met | +0.176 ns at slow, +1.599 ns at typical, +2.058 ns at fast; met | +0.687 / +0.223 ns at slow | full and `--release` runs of each revision (equal figures) |
-| Hold at every corner | +0.114 ns at slow, +0.086 ns at typical, +0.021 ns at fast; met | +0.118, +0.086, +0.028 ns; met | +0.036 / +0.040 ns at fast | same |
-| Timing with the chip's fill (the integration notes' fill: the kit's patterns, 0.7 um between shapes on Metal2 and 1.0 um on Metal1 and Metal3 to Metal5, tied to ground) | setup +0.317 ns, hold +0.047 ns: the command's timing group passes on the filled copy | setup +0.090 ns, hold +0.053 ns: the command's timing group passes on the filled copy | +0.467 / +0.100 ns with 1.0 um on every layer | `FILL_SPACING_UM='1.0 Metal2=0.7' scripts/fill_trial.sh a` and `b` (in `scripts/signoff.sh`) |
-| Density with that fill, windows wholly inside the outline at least 25% | lowest Metal3 26.97%, Metal2 27.12%; the kit's deck on the filled GDS gives 20 markers, all global minimums over the bounding box or windows that reach into the notch | lowest Metal3 27.05%, Metal2 27.16%; the same 20 markers of the kit's deck | Metal2 window at 24.50% / 24.52% with 1.0 um | `FILL_DRC=1 scripts/fill_trial.sh a\|b`; `scripts/layer_density.py` on each filled GDS |
-| Stage 6: A keeps at least 0.6 ns, B meets setup | 0.718, 0.933, 0.953, 0.988 ns in slots 0 to 3; with fill 0.645, 0.804, 0.926, 0.925 ns | 0.186, 0.176, 0.301, 0.304 ns; with fill 0.100, 0.090, 0.197, 0.214 ns | A 0.908, 0.796, 0.878, 0.935 ns; B 0.339, 0.223, 0.459, 0.331 ns | `scripts/stage6_slack.tcl` on each final database and its filled copy |
-| Revision B: at most 400 cells added or moved; the grade asks 50 in hand | | the command's counts: 336 added, 12 resized, 10 moved, 162 removed, and 6 antenna diodes: 354 cells touched against 400, 46 in hand (FAIL against 50); `frozen` passes | 367 touched, 33 in hand | full run (`frozen`); `scripts/check_frozen_b.tcl` |
+| Main clock at slow, with OCV and uncertainty (150 MHz: 0.22 ns) | setup +0.458 ns at slow, +1.572 ns at typical, +2.014 ns at fast; met | +0.201 ns at slow, +1.571 ns at typical, +2.013 ns at fast; met | +0.475 / +0.176 ns at slow | full and `--release` runs of each revision (equal figures) |
+| Hold at every corner | +0.090 ns at slow, +0.121 ns at typical, +0.047 ns at fast; met | +0.091, +0.115, +0.047 ns; met | +0.021 / +0.028 ns at fast | same |
+| Timing with the chip's fill (the integration notes' fill: the kit's patterns, 0.7 um between shapes on Metal2 and 1.0 um on Metal1 and Metal3 to Metal5, tied to ground) | setup +0.254 ns, hold +0.053 ns: the command's timing group passes on the filled copy | setup +0.109 ns, hold +0.057 ns: the command's timing group passes on the filled copy | +0.317 / +0.090 ns | `FILL_SPACING_UM='1.0 Metal2=0.7' scripts/fill_trial.sh a` and `b` (in `scripts/signoff.sh`) |
+| Density with that fill, windows wholly inside the outline at least 25% | lowest Metal3 27.02%, Metal2 27.45%; the kit's deck on the filled GDS gives 20 markers, all global minimums over the bounding box or windows that reach into the notch | lowest Metal3 27.01%, Metal2 27.40%; the same 20 markers of the kit's deck | lowest Metal3 26.97% / 27.05% | `FILL_DRC=1 scripts/fill_trial.sh a\|b`; `scripts/layer_density.py` on each filled GDS |
+| Stage 6: A keeps at least 0.6 ns, B meets setup | 0.885, 0.878, 0.985, 0.991 ns in slots 0 to 3; with fill 0.805, 0.820, 0.939, 0.927 ns | 0.252, 0.201, 0.357, 0.230 ns; with fill 0.161, 0.109, 0.242, 0.168 ns | A 0.718 to 0.988 ns; B 0.176 to 0.304 ns | `scripts/stage6_slack.tcl` on each final database and its filled copy |
+| Revision B: at most 400 cells added or moved; the grade asks 50 in hand | | the command's counts: 337 added, 12 resized, 6 moved, 161 removed, and 11 antenna diodes: 360 cells touched against 400, 40 in hand (FAIL against 50); `frozen` passes | 354 touched, 46 in hand | full run (`frozen`); `scripts/check_frozen_b.tcl` |
 | Trigger latency 11 cycles, one word per cycle | 11 cycles, spread 0; 1 word per cycle | 11, spread 0; 1 | 11, spread 0; 1 | full run (`bench`, `goals`) |
-| Clock skew (300 ps `clk`, 400 ps `ring_clk`) and insertion | `clk` 1.687 to 2.042 ns, mean 1.857 ns at slow, skew 356 ps (FAIL), 123 ps at fast; `ring_clk` 306 and 87 ps; SRAM leads 0.788 to 0.892 ns at slow, within 0.8 +- 0.2 ns; no leaf over 6 sinks; 15 to 39 free places per slot on configuration leaves | `clk` 1.687 to 2.028 ns, skew 341 ps at slow (FAIL), 118 ps at fast; `ring_clk` 302 and 85 ps; slot 3 has 7 free places left on its configuration leaves where the check asks 8 (FAIL: the bound is revision A's) | `clk` skew 367 / 367 ps | `scripts/clock_report.tcl` with the final extraction |
-| Static IR within 3% per rail | 0.194% on VDD (2.32 mV), 0.136% on VSS (1.63 mV) at 35.06 mW | 0.194% (2.33 mV), 0.136% (1.63 mV) at 35.01 mW | 0.281% and 0.148% at 34.75 mW (A) | full run (`power`, `ir`) |
+| Clock skew (300 ps `clk`, 400 ps `ring_clk`) and insertion | `clk` 1.771 to 2.015 ns, mean 1.865 ns at slow, skew 244 ps, 81 ps at fast; `ring_clk` 320 and 101 ps; SRAM leads 0.805 to 0.933 ns at slow, within 0.8 +- 0.2 ns; no leaf over 6 sinks; 39 to 51 free places per slot on configuration leaves | `clk` 1.771 to 2.006 ns, skew 235 ps at slow, 80 ps at fast; `ring_clk` 315 and 98 ps; SRAM leads 0.799 to 0.934 ns; 31 to 43 free places per slot left on configuration leaves (8 needed) | `clk` skew 356 / 341 ps (FAIL); slot 3 of B 7 free places (FAIL) | `scripts/clock_report.tcl` with the final extraction |
+| Static IR within 3% per rail | 0.165% on VDD (1.98 mV), 0.132% on VSS (1.59 mV) at 35.19 mW | 0.165% (1.98 mV), 0.133% (1.60 mV) at 35.15 mW | 0.194% / 0.194% on VDD | full run (`power`, `ir`) |
 | Routing, DRC, LVS, antennas, equivalence, gate-level bench | pass | pass | pass | full and `--release` runs |
 | Coverage 90% lines and branches | 99.89% lines, 99.37% branches | 99.89%, 99.37% | 99.89%, 99.37% | full run |
-| Mutants 85% of 30 and 70% of 20 | 28 of 30 (93%), 18 of 20 (90%); survivors 16, 25, 100, 108, of which 25, 100 and 108 are proved harmless by `make proofs` and 16 is argued; 27 proved equivalent by the command | 28 of 30, 18 of 20; survivors 25, 27, 100, 109 | 27 of 30, 18 of 20 | full run; `make proofs`; runs/mutants.rst |
-| Starting utilization 53% | 56.26% on the placed design after scan replacement (FAIL, 3.26 points): the outline is release 1.3's by the grade's terms and the netlist is larger | revision A's floorplan | 56.25% | `scripts/check_floorplan.tcl` |
-| Scan chains in a serpentine over 40 um bands, scan shift, four-state reset, SRAM inputs | pass; 122.7 mm of flop-to-flop chain wire | pass (reset on the patched RTL) | pass; 117.8 mm | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh`, `tb/reset_x.sh`, `scripts/sram_inputs.tcl` |
-| Cells (about 31,000, SLOTS 3 to 5) | 31,777 at 4 slots (`size`) | 26,738 by the same count of revision B's reference synthesis | 31,706 / 26,845 | full run |
-| Timing models agree with flat timing | 736 arcs within 0.3 ps at slow and typical, 0.4 ps at fast (tolerance 20 ps) | 736 arcs within 0.3 ps at every corner | within 0.4 ps | `make views views-check`, `make views-b views-check-b` on build `f1` |
+| Mutants 85% of 30 and 70% of 20 | 28 of 30 (93%), 18 of 20 (90%); survivors 16, 25, 100, 108, of which 25, 100 and 108 are proved harmless by `make proofs` and 16 is argued; 27 proved equivalent by the command | 28 of 30, 18 of 20; survivors 25, 27, 100, 109 | the same survivors | full run; `make proofs`; runs/mutants.rst |
+| Starting utilization 53% | 54.93% on the placed design after scan replacement (1,141,199 um2 of cells and macros in 2,077,515 um2 of core), met with 0.07 points to spare | revision A's floorplan | 56.26% (FAIL) | `scripts/check_floorplan.tcl` |
+| Scan chains in a serpentine over 40 um bands, scan shift, four-state reset, SRAM inputs | pass | pass (reset on the patched RTL) | pass | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh`, `tb/reset_x.sh`, `scripts/sram_inputs.tcl` |
+| Cells (about 31,000, SLOTS 3 to 5) | 31,777 at 4 slots (`size`, buffers and ties aside), 39,960 placed cells | 26,738 by the same count of revision B's reference synthesis | 31,777 / 26,738 | full run |
+| Timing models agree with flat timing | 736 arcs within 0.4 ps at slow and typical, 0.3 ps at fast (tolerance 20 ps) | 736 arcs within 0.4 ps at slow and typical, 0.3 ps at fast | within 0.4 ps | `make views views-check`, `make views-b views-check-b` on build `g1` |
 
 Also standing for the grade:
 
 | Item | Figure | Run |
 |---|---|---|
-| Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision, with the new case in `spi`; on the RTL of `8b58903` the `spi` run fails on the new case alone, on both revisions | `tb/run.sh`, `tb/run.sh --revision b`; runs/mends_2_3.rst |
-| Stage-6 unit bench | 15 passed, 0 failed on both revisions | `bash tests/unit/run.sh` |
-| Proofs of the mutant survivors | 25 (23 of release 2.0's draw), 27 (25 of release 2.1's), 100 (98) and 108 (106) PASS, the ring spacing PASS; three bad cases FAIL as they must | `make proofs`, `make proofs-case`; runs/mutants.rst |
-| Synthesis repeats | digest `6d967595...` after `scripts/canonical_buffers.py`, at the first attempt in `f1` | `make synth` |
-| Placed timing (`f1`) | detailed placement WNS +0.555 ns, stage 6 0.676, 0.629, 0.719, 0.613 ns; after the tree +0.671 ns, hold +0.032 ns; global route +0.571 ns, no overflow | runs/mends_2_3.rst |
+| Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision, run on release 2.3, whose RTL and bench are unchanged; the full runs' `bench` passes on `g1` | `tb/run.sh`, `tb/run.sh --revision b`; runs/mends_2_3.rst |
+| Stage-6 unit bench | 15 passed, 0 failed on both revisions | `bash tests/unit/run.sh` at `db18018` |
+| Proofs of the mutant survivors | 25 (23 of release 2.0's draw), 27 (25 of release 2.1's), 100 (98) and 108 (106) PASS, the ring spacing PASS; three bad cases FAIL as they must | `make proofs`, `make proofs-case` at `db18018`; runs/mutants.rst |
+| Synthesis repeats | digest `6d967595...` after `scripts/canonical_buffers.py`, at the first attempt in `g1` | `make synth` |
+| Placed timing (`g1`) | detailed placement WNS +0.555 ns, stage 6 0.676, 0.629, 0.719, 0.620 ns; after the tree +0.692 ns, hold +0.029 ns; global route +0.550 ns, no overflow | runs/own_checks_2_4.rst |
 | Budget on release 1.3's databases at 6.666 ns | A -0.460 ns (trigger combine), B -0.523 ns (stage 6) | runs/budget_150.rst |
 | RTL changes of the grade, proved equal to release 1.3's units | `make grade-proofs` PASS at `680c2b0` (release 2.0). On the main line since `2f6ea5e` it fails, because the mended units differ from release 1.3's in ports and function, and it is kept for that commit | runs/stage6_150.rst, runs/paths_150.rst |
-| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 0 failed` at `5da93f7` and at `873a5eb` (bench, coverage and mutants on `signoff/sbd_150.toml`, the flow to placement, `--early`); the later commits change only documents | `.ci/run` |
+| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 6 passed, 0 failed` at `6e30548` and at `2796805` (bench, coverage and mutants on `signoff/sbd_150.toml`, the four-state reset check, the flow to placement, the floorplan check, `--early`) | `.ci/run` |
 
-Open in release 2.3:
+Open in release 2.4:
 
-- Revision B keeps 46 cells in hand (354 of 400 touched) where the grade asks 50, so revision A is not frozen by the grade's rule.
-- `clk` skew at slow is 356 ps on the routed tree with its extraction (341 ps on revision B), over the 300 ps bound, with the same west-to-east fall of arrivals from the line select beside the west pins to slot 3 as in releases 2.0 (401 ps), 2.1 (376 ps) and 2.2 (367 ps) (runs/trials_150.rst). The command's clock checks pass, and timing counts the real skew. One attempt, on release 2.0's build; a tree built on routed delays or a post-route leaf trim is the next step.
-- Utilization after placement is 56.26% against 53% +- 2 points: the grade's netlist, with the mends, is larger than release 1.3's on release 1.3's outline, which the grade keeps.
-- On revision B, slot 3's configuration leaves keep 7 free places where `scripts/clock_report.tcl` asks revision A's 8.
+- Revision B keeps 40 cells in hand (360 of 400 touched) where the grade asks 50, so revision A is not frozen by the grade's rule.
+- Utilization after placement meets its bound by 0.07 points (54.93% against 55%). A netlist or placement that adds about 1,400 um2 of cells fails the check again, and sharing ties further would gain little (runs/own_checks_2_4.rst).
 - `make grade-proofs` fails on the main line since the mends, as above. `make boundary-proof` also holds only at `680c2b0`: on the main line its bit timing proof fails since `2f6ea5e` and its record writer proof since `9aea0de`, because the mends changed both units' ports and function.
 - The density rules over the bounding box still fail with the fill: the global minimums and the windows that reach into the notch are the chip's, with the neighbour in the notch (integration notes, Fill).
-- Noticed and left alone: the step adders' kept wires (`upper_more`, `upper_less`) end as tie-driven dummies; the bench stops a run at 20 mismatches, which can hide later messages of a failing run; the bench's SPI cases repeat one shape (queue on every slot, wait, check each slot's records); revision B's patch holds slot 2's scan enable net because the resizer counts antenna diodes against the fanout limit, so a later layout may hold another net of the same kind (`flow/scripts/held_nets.tcl`).
+- Noticed and left alone: the step adders' kept wires (`upper_more`, `upper_less`) end as tie-driven dummies; the bench stops a run at 20 mismatches, which can hide later messages of a failing run; the bench's SPI cases repeat one shape (queue on every slot, wait, check each slot's records); the resizer counts antenna diodes against the fanout limit, which `flow/scripts/held_nets.tcl` handles for nets into held clock cells in revision B (none on this layout), and which the shared tie cells leave room for with 2 of 8 loads free.
 
 ## Release 1.3: the 137.5 MHz grade
 
@@ -130,7 +128,13 @@ In release 2.2 the ECO adds the same 264 patch cells to the layout with the seco
 
 In release 2.3 the ECO adds the same 264 patch cells to the layout of the SPI mend. The patch and both rounds hold the nets into held clock cells that the resizer counts over the fanout limit with their antenna diodes (`flow/scripts/held_nets.tcl`; slot 2's scan enable net on this layout). On build `f1` the flow's extraction read -0.312 ns after the patch (-0.435 ns with fill), +0.036 ns after round 1 (-0.070 ns with fill) and +0.176 ns after round 2 (+0.090 ns with fill), so no extra round ran and round 2 is final (runs/mends_2_3.rst).
 
+In release 2.4 the ECO adds the same 264 patch cells to the layout with the flow's tie sharing, configuration leaves and register clock trim. On build `g1` the flow's extraction read -0.102 ns after the patch (-0.193 ns with fill), +0.062 ns after round 1 (-0.069 ns with fill) and +0.201 ns after round 2 (+0.109 ns with fill), so no extra round ran and round 2 is final; `flow/scripts/held_nets.tcl` held no net on this layout (runs/own_checks_2_4.rst).
+
 Three earlier attempts on revision A of `15af7b1` missed both setup (-0.143 ns at best) and the cell limit (1,284 cells), because that netlist did not isolate the clamp: the patch had to rebuild revision A's count logic. Release 1.1's ECO met every limit on its build with 1 cell to spare, and missed on a second build (runs/eco_b.rst).
+
+## Release 2.4
+
+Release 2.4 (the 150 MHz grade with release 2.3's RTL and a flow that passes every own check of `make signoff`) is revision A and revision B as built by `SIGNOFF_RECORD=1 make signoff` with an empty build folder (build `g1`, Status), tagged `release-2.4` on the commit that adds these documents. Its design and flow files are those of `db18018`. The verdicts and figures are those of the Status table. The hand-off views of both revisions come from that build: `make views views-check` (revision A, `build/flow/views`, from the full sign-off run in `build/signoff/full`) and `make views-b views-check-b` (revision B, `build/flow_b/views`, from `build/signoff/full_b`), with the contents listed under release 1.2. The release goes out with the open items of the Status section; revision A is not frozen by the grade's rule. Revision A's rounds take out 4 delay-line buffers of earlier stages and 156 that their own setup repair strung, buffer 18 drivers, and add 7 SRAM clock pads and 138 register clock pads, one ahead of each of 138 leaves. Revision B applies its patch, and its extra rounds were not needed.
 
 ## Release 2.3
 
