@@ -21,6 +21,7 @@ module proof_body (
     input  wire        stop_first,
     input  wire        stop_before_start,
     input  wire        select_idle,
+    input  wire        start_after_idle,
 
     output wire        start_allowed,
     output wire        inputs_allowed,
@@ -75,6 +76,7 @@ module proof_body (
         .stop_first    (stop_first),
         .stop_before_start (stop_before_start),
         .select_idle   (select_idle),
+        .start_after_idle (start_after_idle),
         .hard_sync_ok  (hard_sync_ok_original),
         .resync_ok     (resync_ok_original),
         .fld_valid     (fld_valid_original),
@@ -108,6 +110,7 @@ module proof_body (
         .stop_first    (stop_first),
         .stop_before_start (stop_before_start),
         .select_idle   (select_idle),
+        .start_after_idle (start_after_idle),
         .hard_sync_ok  (hard_sync_ok_mutant),
         .resync_ok     (resync_ok_mutant),
         .fld_valid     (fld_valid_mutant),

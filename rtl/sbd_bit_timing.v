@@ -40,7 +40,8 @@ module sbd_bit_timing (
     output wire        start_first,
     output wire        stop_first,
     output wire        stop_before_start,
-    output wire        select_idle
+    output wire        select_idle,
+    output wire        start_after_idle
 );
 
     localparam [1:0] SPI = 2'd2;
@@ -343,7 +344,12 @@ module sbd_bit_timing (
     assign select_stop = select_high ? fall_2 : rise_2;
     assign select_start_pos = select_high ? rise_pos_2 : fall_pos_2;
     assign select_stop_pos = select_high ? fall_pos_2 : rise_pos_2;
-    assign select_idle = select_start ? (select_start_pos != 3'd0) : (filt_2 != {8{select_high}});
+
+    // Flag a word with select inactive at any sample, and an activation that
+    // follows an inactive sample of its own word. The decoder leaves WAIT_IDLE
+    // on the first, and only the second may start a transfer from WAIT_IDLE.
+    assign select_idle = filt_2 != {8{select_high}};
+    assign start_after_idle = select_start_pos != 3'd0;
 
     // Find I2C START and STOP with SCL high before and at the SDA edge
     assign scl_before = {filt_0[6:0], level_0};

@@ -21,6 +21,7 @@ module sbd_frame_decoder (
     input  wire        stop_first,
     input  wire        stop_before_start,
     input  wire        select_idle,
+    input  wire        start_after_idle,
 
     output wire [2:0]  hard_sync_ok,
     output wire [2:0]  resync_ok,
@@ -131,7 +132,7 @@ module sbd_frame_decoder (
     assign at_last = remaining == 4'd0;
     assign stuff_due = run == 3'd5;
     assign timed = ~protocol_copy[1];
-    assign spi_start_ok = state == IDLE || state == BITS || (state == WAIT && select_idle);
+    assign spi_start_ok = state == IDLE || state == BITS || (state == WAIT && start_after_idle);
 
     // Count fields in blocks of 4 bits, saturating at 0xFFFF. The block sums
     // are kept, or synthesis folds the selects back into a ripple carry.

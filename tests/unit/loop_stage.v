@@ -46,6 +46,7 @@ module loop_stage (
     wire       stop_first;
     wire       stop_before_start;
     wire       select_idle;
+    wire       start_after_idle;
     wire [2:0] hard_sync_ok;
     wire [2:0] resync_ok;
 
@@ -102,7 +103,8 @@ module loop_stage (
         .start_first  (start_first),
         .stop_first   (stop_first),
         .stop_before_start (stop_before_start),
-        .select_idle  (select_idle)
+        .select_idle  (select_idle),
+        .start_after_idle (start_after_idle)
     );
 
     sbd_frame_decoder u_frame_decoder (
@@ -124,6 +126,7 @@ module loop_stage (
         .stop_first    (stop_first),
         .stop_before_start (stop_before_start),
         .select_idle   (select_idle),
+        .start_after_idle (start_after_idle),
         .hard_sync_ok  (hard_sync_ok),
         .resync_ok     (resync_ok),
         .fld_valid     (fld_valid),
