@@ -1321,6 +1321,23 @@ module sbd_tb;
       spi_align(p);
     endfunction
 
+    // Select active at samples 0, 1 and 7 of every word from `first` to
+    // `last`, with SCLK and the data lane idle. After the filter select is
+    // active at samples 0 to 2 of every word after `first`, so each of them
+    // has an activation at sample 0 and a deactivation at sample 3.
+    static function void spi_short_selects(spi_link_t p, longint first, longint last);
+      // Idle the bus up to the first word
+      spi_align(p);
+      spi_hold(p, p.cpol, 0, 0, int'(8 * first - line_end(p.sclk)));
+
+      // Queue the short select levels
+      for (longint w = first; w <= last; w++) begin
+        spi_hold(p, p.cpol, 0, 1, 2);
+        spi_hold(p, p.cpol, 0, 0, 5);
+        spi_hold(p, p.cpol, 0, 1, 1);
+      end
+    endfunction
+
     // I2C transmitter
     static function void i2c_hold(i2c_link_t p, bit scl, bit sda, int samples);
       line_hold(p.scl, scl, samples);
@@ -3745,6 +3762,136 @@ module sbd_tb;
           check(slot_fields(i, mark) == "index 0 word 0016, index 0 word 000b",
                 $sformatf("slot %0d, select inactive at samples 0, 1 and from 4 of word %0d with a bit at 3, active again at sample 0 of word %0d: fields %s, expected index 0 word 0016, index 0 word 000b (a select edge starts a transfer with field index 0 and no bits, SPI)",
                           i, at / 8, at / 8 + 5, slot_fields(i, mark)));
+        end
+      end
+
+      // Filtered select active at samples 0 to 2 of every word from before
+      // the enable on. The activation at sample 0 of the first decoded word
+      // starts nothing, but WAIT_IDLE ends at sample 3, so the activation at
+      // sample 0 of the next word starts a transfer. Its second activation,
+      // at sample 6, is not seen.
+      progress("select active at samples 0 to 2 of the first decoded word");
+
+      // Switch every slot to active-high select, clock phase 0, the most
+      // significant bit first and 5-bit words, keeping its lanes
+      frames_clear(frames);
+      for (int i = 0; i < SLOTS; i++)
+        frames[i+1] = frame_config(0, 32'h0);
+      ring_transfer(frames);
+      for (int i = 0; i < SLOTS; i++) begin
+        p[i] = '{p[i].sclk, p[i].data, p[i].select, 0, 0, 1, 0, 5, 8};
+        setup[i] = spi_setup(p[i].sclk, p[i].data, p[i].select, 0, 0, 1, 0, 5);
+      end
+      configure(4'b1111, 4'b1111, 0, 4'b0000);
+
+      // Allow four short select levels per slot
+      limit_notes_allowed += 4 * SLOTS;
+      begin
+        realtime update;
+        longint  first_word;
+        longint  start;
+        int      mark;
+
+        // Queue short select levels up to the first decoded word, then
+        // raw select active at samples 0, 1 and from 5 of the next word
+        update = ring_update_edge($realtime + 1000.0 * clk_period_ns);
+        first_word = clk_edge_after(update) + 4;
+        lines_align('{2, 3, 4, 8, 9, 10, 11, 12, 13, 14, 15, 16});
+        start = line_end(2) / 8 + 1;
+        mark = record_log.size();
+        for (int i = 0; i < SLOTS; i++) begin
+          spi_short_selects(p[i], start, first_word);
+          line_hold(p[i].select, p[i].ss_high, 2);
+          line_hold(p[i].select, !p[i].ss_high, 3);
+          line_hold(p[i].select, p[i].ss_high, 27);
+          line_hold(p[i].select, !p[i].ss_high, 64);
+          spi_align(p[i]);
+          frames[i+1] = frame_config(0, 32'h1);
+        end
+
+        // Enable every slot while the short levels go on
+        ring_transfer_at(frames, $realtime + 1000.0 * clk_period_ns);
+
+        // Check for the second word's END only
+        wait_traffic_done();
+        wait_records_drained();
+        for (int i = 0; i < SLOTS; i++)
+          check(slot_records(i, mark) == "END 0",
+                $sformatf("slot %0d, filtered select 1, 1, 1, 0, 0, 0, 0, 0 in word %0d, the first decoded one, and 1, 1, 1, 0, 0, 0, 1, 1 in word %0d: records %s, expected END 0 for word %0d (the decoder enters IDLE at the first sample at which select is inactive, SPI)",
+                          i, first_word, first_word + 1, slot_records(i, mark), first_word + 1));
+      end
+
+      // The same short select levels, active low, go on for 40 words after
+      // the first decoded word, and each of those words gives an empty
+      // transfer. The 5-bit transfer that follows starts at its activation
+      // at sample 0.
+      progress("select active at samples 0 to 2 of 41 words from the enable on");
+
+      // Switch every slot to active-low select
+      frames_clear(frames);
+      for (int i = 0; i < SLOTS; i++)
+        frames[i+1] = frame_config(0, 32'h0);
+      ring_transfer(frames);
+      for (int i = 0; i < SLOTS; i++) begin
+        p[i].ss_high = 0;
+        setup[i].ss_high = 0;
+      end
+      configure(4'b1111, 4'b1111, 0, 4'b0000);
+
+      // Allow 82 short select levels per slot: one in the first decoded
+      // word, two in each later short one and one at the transfer's start
+      limit_notes_allowed += 82 * SLOTS;
+      begin
+        realtime update;
+        longint  first_word;
+        longint  start;
+        longint  first_edge;
+        int      mark;
+        string   expected;
+
+        // Queue short select levels up to 40 words after the first decoded
+        // word, then keep select active and send 1, 0, 1, 1, 0
+        update = ring_update_edge($realtime + 1000.0 * clk_period_ns);
+        first_word = clk_edge_after(update) + 4;
+        lines_align('{2, 3, 4, 8, 9, 10, 11, 12, 13, 14, 15, 16});
+        start = line_end(2) / 8 + 1;
+        first_edge = 8 * (first_word + 41) + 12;
+        mark = record_log.size();
+        for (int i = 0; i < SLOTS; i++) begin
+          spi_short_selects(p[i], start, first_word + 40);
+          for (int k = 0; k < 5; k++)
+            spi_clock_edge(p[i], first_edge + 16 * k, spi_bit_of(p[i], 5'h16, k));
+          line_pad(p[i].select, first_edge + 16 * 4 + 12);
+          line_hold(p[i].select, !p[i].ss_high, 64);
+          spi_align(p[i]);
+          frames[i+1] = frame_config(0, 32'h1);
+        end
+
+        // Enable every slot while the short levels go on
+        ring_transfer_at(frames, $realtime + 1000.0 * clk_period_ns);
+
+        // Check that the word after the first decoded one ends a transfer
+        wait_until_cycle(first_word + 25);
+        for (int i = 0; i < SLOTS; i++)
+          check(slot_records(i, mark).substr(0, 4) == "END 0",
+                $sformatf("slot %0d, filtered select active at samples 0 to 2 of every word from before the enable on, first decoded word %0d: records %s by cycle %0d, expected END 0 for word %0d first (the decoder enters IDLE at the first sample at which select is inactive, SPI)",
+                          i, first_word, slot_records(i, mark), first_word + 25, first_word + 1));
+
+        // Check every empty transfer, then the 5-bit one
+        wait_traffic_done();
+        wait_records_drained();
+        expected = "";
+        for (int k = 0; k < 40; k++)
+          expected = {expected, "END 0 "};
+        expected = {expected, "FIELD END 1"};
+        for (int i = 0; i < SLOTS; i++) begin
+          check(slot_records(i, mark) == expected,
+                $sformatf("slot %0d, filtered select active at samples 0 to 2 of words %0d to %0d, the first decoded one first, then 1, 0, 1, 1, 0 from an activation at sample 0 of word %0d: records %s, expected END 0 for each of words %0d to %0d, then FIELD END 1 (the decoder enters IDLE at the first sample at which select is inactive, SPI)",
+                          i, first_word, first_word + 40, first_word + 41, slot_records(i, mark), first_word + 1,
+                          first_word + 40));
+          check(slot_fields(i, mark) == "index 0 word 0016",
+                $sformatf("slot %0d, 1, 0, 1, 1, 0 from an activation at sample 0 of word %0d, after short select levels up to word %0d: fields %s, expected index 0 word 0016 (a select edge starts a transfer with field index 0 and no bits, SPI)",
+                          i, first_word + 41, first_word + 40, slot_fields(i, mark)));
         end
       end
     endtask
