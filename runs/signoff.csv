@@ -18,35 +18,35 @@ sbd,wire_length_um,2.47306e+06
 sbd_150,bench_trigger_latency,11
 sbd_150,bench_trigger_latency_spread,0
 sbd_150,bench_words_per_cycle,1
-sbd_150,cell_area_um2,626648
+sbd_150,cell_area_um2,634100
 sbd_150,core_area_um2,2.6307e+06
 sbd_150,die_area_um2,2.7848e+06
-sbd_150,excepted_endpoints,5028
+sbd_150,excepted_endpoints,5046
 sbd_150,exceptions,20
-sbd_150,hold_slack_ns,0.046683
+sbd_150,hold_slack_ns,0.04509
 sbd_150,max_delays_ns,66.666
 sbd_150,period_ns,6.666
-sbd_150,power_mw,35.1889
-sbd_150,setup_slack_ns,0.458066
-sbd_150,synth_cells,40279
-sbd_150,timed_endpoints,22191
-sbd_150,wire_length_um,2.12651e+06
+sbd_150,power_mw,36.2079
+sbd_150,setup_slack_ns,0.515227
+sbd_150,synth_cells,40214
+sbd_150,timed_endpoints,22198
+sbd_150,wire_length_um,2.17871e+06
 sbd_150_eco,bench_trigger_latency,11
 sbd_150_eco,bench_trigger_latency_spread,0
 sbd_150_eco,bench_words_per_cycle,1
-sbd_150_eco,cell_area_um2,630927
+sbd_150_eco,cell_area_um2,638346
 sbd_150_eco,core_area_um2,2.6307e+06
 sbd_150_eco,die_area_um2,2.7848e+06
-sbd_150_eco,excepted_endpoints,5220
+sbd_150_eco,excepted_endpoints,5238
 sbd_150_eco,exceptions,20
-sbd_150_eco,hold_slack_ns,0.046521
+sbd_150_eco,hold_slack_ns,0.037772
 sbd_150_eco,max_delays_ns,66.666
 sbd_150_eco,period_ns,6.666
-sbd_150_eco,power_mw,35.1469
-sbd_150_eco,setup_slack_ns,0.201031
-sbd_150_eco,synth_cells,26740
-sbd_150_eco,timed_endpoints,22383
-sbd_150_eco,wire_length_um,2.16241e+06
+sbd_150_eco,power_mw,36.1434
+sbd_150_eco,setup_slack_ns,0.102986
+sbd_150_eco,synth_cells,26452
+sbd_150_eco,timed_endpoints,22390
+sbd_150_eco,wire_length_um,2.2129e+06
 sbd_eco,bench_trigger_latency,11
 sbd_eco,bench_trigger_latency_spread,0
 sbd_eco,bench_words_per_cycle,1
