@@ -53,7 +53,7 @@ The drops of the two levels add. A cell in the block sees the block's drop plus 
      - Measured
    * - ``sbd``, feed points to cells
      - 1.0% (12 mV)
-     - revision A: 0.23% on ``VDD`` (2.79 mV) and 0.28% on ``VSS`` (3.32 mV) at 42.70 mW; revision B: 0.23% on ``VDD`` (2.81 mV) and 0.28% on ``VSS`` (3.30 mV) at 42.66 mW; release runs of release 1.3. Release 2.4 (150 MHz): revision A 0.165% on ``VDD`` (1.98 mV) and 0.132% on ``VSS`` (1.59 mV) at 35.19 mW; revision B 0.165% (1.98 mV) and 0.133% (1.60 mV) at 35.15 mW, full runs
+     - revision A: 0.23% on ``VDD`` (2.79 mV) and 0.28% on ``VSS`` (3.32 mV) at 42.70 mW; revision B: 0.23% on ``VDD`` (2.81 mV) and 0.28% on ``VSS`` (3.30 mV) at 42.66 mW; release runs of release 1.3. Release 2.5 (150 MHz): revision A 0.205% on ``VDD`` (2.46 mV) and 0.165% on ``VSS`` (1.98 mV) at 36.21 mW; revision B 0.205% (2.46 mV) and 0.166% (1.99 mV) at 36.14 mW, full runs
    * - Chip grid, pads to feed points
      - 2.0% (24 mV)
      - not part of this block
@@ -135,7 +135,7 @@ The ``sg13g2_buf_4`` that drives each clock pin in that run is a large part of t
 
 Revision B keeps revision A's clock tree. On its final database of release 1.3 (``make eco-b`` within the same ``make signoff``) the clock report gives ``clk`` 2.219 to 2.504 ns with a mean of 2.330 ns at slow and 0.933 to 1.078 ns with a mean of 0.991 ns at fast, and ``ring_clk`` 2.087 to 2.278 ns (mean 2.162 ns) and 0.880 to 0.950 ns (mean 0.907 ns). Its views carry 2.033, 1.299 and 0.895 ns for ``clk`` and 1.792, 1.159 and 0.814 ns for ``ring_clk`` at slow, typical and fast, within 4 ps of revision A's, and its 736 compared arcs agree with flat timing within 0.4 ps.
 
-The 150 MHz grade (release 2.4) has a tree of its own. ``scripts/clock_report.tcl`` on revision A's final database of the release 2.4 build with its slow and fast extractions gives ``clk`` 1.771 to 2.015 ns with a mean of 1.865 ns at slow and 0.771 to 0.851 ns with a mean of 0.808 ns at fast, and ``ring_clk`` 1.250 to 1.569 ns (mean 1.371 ns) and 0.563 to 0.663 ns (mean 0.608 ns). The sign-off run of that database gives mean ``clk`` arrivals of 1.865, 1.190 and 0.808 ns at slow, typical and fast. On revision B the report gives ``clk`` 1.771 to 2.006 ns (mean 1.864 ns) and 0.769 to 0.850 ns (mean 0.809 ns), and ``ring_clk`` 1.255 to 1.571 ns (mean 1.375 ns) and 0.566 to 0.664 ns (mean 0.609 ns). The ``clk`` skew at slow is 244 ps in revision A and 235 ps in revision B, within the project's 300 ps bound. The views of release 2.4 put 1.718, 1.099 and 0.752 ns for ``clk`` and 1.314, 0.845 and 0.587 ns for ``ring_clk`` at slow, typical and fast in revision A's timing models, and 1.721, 1.102, 0.755 and 1.318, 0.847, 0.588 ns in revision B's. Each corner's model is written in a session of its own, and each agrees with flat timing within 0.4 ps on all 736 compared arcs.
+The 150 MHz grade (release 2.5) has a tree of its own. ``scripts/clock_report.tcl`` on revision A's final database of the release 2.5 build with its slow and fast extractions gives ``clk`` 1.962 to 2.190 ns with a mean of 2.035 ns at slow and 0.843 to 0.944 ns with a mean of 0.881 ns at fast, and ``ring_clk`` 1.238 to 1.484 ns (mean 1.340 ns) and 0.560 to 0.642 ns (mean 0.599 ns). The sign-off run of that database gives mean ``clk`` arrivals of 2.035, 1.297 and 0.881 ns at slow, typical and fast. On revision B the report gives ``clk`` 1.958 to 2.194 ns (mean 2.036 ns) and 0.844 to 0.950 ns (mean 0.882 ns), and ``ring_clk`` 1.230 to 1.486 ns (mean 1.340 ns) and 0.557 to 0.648 ns (mean 0.599 ns). The ``clk`` skew at slow is 228 ps in revision A and 236 ps in revision B, within the project's 300 ps bound. The views of release 2.5 put 1.896, 1.210 and 0.828 ns for ``clk`` and 1.283, 0.829 and 0.578 ns for ``ring_clk`` at slow, typical and fast in revision A's timing models, and 1.897, 1.211, 0.829 and 1.284, 0.829, 0.578 ns in revision B's. Each corner's model is written in a session of its own, and each agrees with flat timing within 0.4 ps on all 736 compared arcs.
 
 Budgets
 ~~~~~~~
@@ -216,7 +216,7 @@ Rules for the chip's fill over the block:
 * Put 0.7 um between fill shapes (d above) on Metal2 and 1.0 um on Metal1 and Metal3 to Metal5. Metal2 carries most of the cell area's routing, so a sparser Metal2 fill leaves windows inside the outline under the kit's 25%. A denser fill costs the block more than it has measured, so time the block again with your fill before you use one.
 * Leave the notch to the neighbour and TopMetal2 to the chip grid.
 
-What the fill costs on release 2.4. Timing with this fill tied to ground (an upper bound, because chip fill floats and couples less), by the sign-off command's timing group on each revision's filled database (``scripts/fill_trial.sh``), worst setup at slow and worst hold over the three corners, with stage 6 by slot:
+What the fill costs on release 2.5. Timing with this fill tied to ground (an upper bound, because chip fill floats and couples less), by the sign-off command's timing group on each revision's filled database (``scripts/fill_trial.sh``), worst setup at slow and worst hold over the three corners, with stage 6 by slot:
 
 .. list-table::
    :header-rows: 1
@@ -225,15 +225,15 @@ What the fill costs on release 2.4. Timing with this fill tied to ground (an upp
      - Without fill
      - With the fill above
    * - A
-     - setup +0.458 ns, hold +0.047 ns; stage 6 0.885, 0.878, 0.985, 0.991 ns
-     - setup +0.254 ns, hold +0.053 ns; stage 6 0.805, 0.820, 0.939, 0.927 ns
+     - setup +0.515 ns, hold +0.045 ns; stage 6 0.858, 0.715, 1.065, 1.001 ns
+     - setup +0.358 ns, hold +0.054 ns; stage 6 0.771, 0.673, 1.017, 0.894 ns
    * - B
-     - setup +0.201 ns, hold +0.047 ns; stage 6 0.252, 0.201, 0.357, 0.230 ns
-     - setup +0.109 ns, hold +0.057 ns; stage 6 0.161, 0.109, 0.242, 0.168 ns
+     - setup +0.103 ns, hold +0.038 ns; stage 6 0.242, 0.103, 0.233, 0.198 ns
+     - setup +0.026 ns, hold +0.049 ns; stage 6 0.169, 0.026, 0.164, 0.127 ns
 
 Revision A's stage 6 keeps its 0.6 ns reserve with the fill, and revision B meets setup in every slot.
 
-Density of revision A of release 2.4 (revision B within 0.2 points), over the block's bounding box as the kit's deck measures it (the notch is 20% of the box and holds nothing), and in the four 800 um windows of the deck that lie wholly inside the outline (``scripts/layer_density.py``):
+Density of revision A of release 2.5 (revision B within 0.2 points), over the block's bounding box as the kit's deck measures it (the notch is 20% of the box and holds nothing), and in the four 800 um windows of the deck that lie wholly inside the outline (``scripts/layer_density.py``):
 
 .. list-table::
    :header-rows: 1
@@ -244,39 +244,39 @@ Density of revision A of release 2.4 (revision B within 0.2 points), over the bl
      - Lowest window inside the outline, with the fill
      - Kit's bounds
    * - Activ
-     - 25.51%
-     - 28.56%
-     - 35.26%
+     - 25.56%
+     - 28.59%
+     - 35.29%
      - 35 to 55%, windows at least 25%
    * - GatPoly
-     - 16.81%
-     - 17.07%
-     - 20.14%
+     - 16.75%
+     - 17.02%
+     - 20.21%
      - at least 15%
    * - Metal1
-     - 20.66%
-     - 26.77%
-     - 32.42%
+     - 20.74%
+     - 26.83%
+     - 32.49%
      - 35 to 60%, windows at least 25%
    * - Metal2
-     - 12.58%
-     - 26.10%
-     - 27.45%
+     - 12.63%
+     - 26.07%
+     - 27.75%
      - 35 to 60%, windows at least 25%
    * - Metal3
-     - 15.35%
-     - 25.87%
-     - 27.02%
+     - 15.53%
+     - 25.76%
+     - 27.12%
      - 35 to 60%, windows at least 25%
    * - Metal4
-     - 11.79%
-     - 32.54%
-     - 35.67%
+     - 11.88%
+     - 32.41%
+     - 35.66%
      - 35 to 60%, windows at least 25%
    * - Metal5
-     - 13.21%
-     - 28.05%
-     - 30.98%
+     - 13.26%
+     - 28.06%
+     - 31.04%
      - 35 to 60%, windows at least 25%
    * - TopMetal1
      - 4.34%

@@ -581,7 +581,7 @@ The clock tree stage builds each tree in four layers from the placed database. E
 3. Trunks. Each clock enters at its pins (``clk`` on the west edge at y 222, ``ring_clk`` on the south edge at x 223) and runs to a hub in the south band, in line with the pin at the mean height of the south regions' taps. From the hub a chain of ``sg13g2_buf_16``, one about every 300 um (``trunk_step``), runs to a tap buffer in each region, at the centroid of the region's branch drivers. No signal crosses an SRAM row from north to south (see `Channels and pins`_), so a chain to slot 0 or 1 turns north in whichever opening, the west channel or the gap at the inner corner of the notch, gives it the shorter way. At 4 slots both clocks take the west channel. Each chain runs on its own from the hub, so two chains to neighbouring regions share only the hub. Each tap drives the branch drivers of its region.
 4. Balance. With placement estimates at the slow corner, the mean register arrival behind every branch is measured, and the latest branch of each clock sets the target. Delay buffers (``sg13g2_buf_4``, then ``sg13g2_buf_1`` for the rest) go in ahead of each earlier branch driver. Their delay is measured on those already placed, and the first round fills only 85% of each shortfall, so that the rounds approach the target from below. Gated, configuration and free branches are balanced against one another this way, and each region against the others. The delay buffers are buffers like the trunk's, not delay cells, so that they scale with the tree between the corners.
 
-The SRAM clock pins are taken off their nets before the tree is built, since the builder would balance them with the registers. Before the balance each pin (or, for a 1P, its pattern-memory gate, and for a 2P's write port, the copy of its slot gate next to the macro) is hung on the trunk net nearest in place that arrives at least 0.5 ns before its target, through an isolation buffer beside that net's driver, so that the trunk carries one small load. After the balance, delay buffers beside the pin bring it to within 50 ps of its target, the mean register arrival less 0.8 ns. The placement estimates make a long clock wire slower than its route, so once routed a pin at the end of one leads by up to 0.3 ns more. Each round of the timing ECO therefore measures the leads on its extraction and puts delay buffers ahead of a pin that leads by more than 0.9 ns, rounding their count down. The routed tree also spreads the registers wider than the placement estimates do (about 350 ps of ``clk`` skew at slow against 220 ps). Each round of revision A's timing ECO therefore puts delay buffers (``sg13g2_buf_1``) ahead of every leaf buffer whose registers all arrive more than 0.25 ns ahead of the latest register, as many as keep the leaf's latest register at least 30 ps ahead of the latest. Revision B's rounds only report the skew, because its tree is frozen.
+The SRAM clock pins are taken off their nets before the tree is built, since the builder would balance them with the registers. Before the balance each pin (or, for a 1P, its pattern-memory gate, and for a 2P's write port, the copy of its slot gate next to the macro) is hung on the trunk net nearest in place that arrives at least 0.5 ns before its target, through an isolation buffer beside that net's driver, so that the trunk carries one small load. After the balance, delay buffers beside the pin bring it to within 50 ps of its target, the mean register arrival less 0.8 ns. The placement estimates make a long clock wire slower than its route, so once routed a pin at the end of one leads by up to 0.3 ns more. Each round of the timing ECO therefore measures the leads on its extraction and puts delay buffers ahead of a pin that leads by more than 0.9 ns, rounding their count down. The routed tree also spreads the registers wider than the placement estimates do (280 to 440 ps of ``clk`` skew at slow on the grade's builds, against about 220 ps). Each round of revision A's timing ECO therefore puts delay buffers (``sg13g2_buf_1``) ahead of every leaf buffer whose registers all arrive more than 0.23 ns ahead of the latest register on the round's extraction without fill, as many as keep the leaf's latest register at least 30 ps ahead of the latest. Revision B's rounds only report the skew, because its tree is frozen.
 
 The tree's figures are measured by the project's clock report after the tree stage and on the final database (see `Measured`_). Branch drivers and the trunk are placed cells, and the post-tree repair, the routing and the timing ECO can still move them within legalization. A flop added by the late change joins the nearest leaf of its clock with a free place, so it arrives within a leaf's spread of its neighbours and the balance holds. The clock report counts the free places that the late change needs: at least 8 on each slot's configuration leaves and 2 on the leaves of each slot's stage 6.
 

@@ -324,3 +324,41 @@ Release 2.4
    * - TopMetal1
      - 25.76%
      - 25.76%
+
+Release 2.5
+-----------
+
+``FILL_SPACING_UM='1.0 Metal2=0.7' FILL_DRC=1 FILL_JOBS=3 scripts/fill_trial.sh a`` and ``b`` on build ``h1`` (release 2.5), each after the sign-off script's own fill trial of the same revision: the timing group on each filled copy passes (A setup +0.358 ns, hold +0.054 ns, stage 6 0.673 to 1.017 ns; B +0.026 ns, +0.049 ns, stage 6 0.026 to 0.169 ns). The command's DRC with the density rules gives ``FAIL  drc  3 of 17 items passed`` on revision A (1,645 s) with 20 markers in ``density.lyrdb``: 8 global minimums over the bounding box and 12 windows under 25%, each in the window x 1200 to 2000 um or x 1560 to 2360 um, y 380 to 1180 um, which reach into the notch. No window wholly inside the outline fails. Revision B gives the same verdict (1,439 s) and the same 20 markers in the same two windows.
+
+``scripts/layer_density.py`` on each filled GDS gives the four windows wholly inside the outline at least these densities:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Revision A
+     - Revision B
+   * - Activ
+     - 35.29%
+     - 35.33%
+   * - GatPoly
+     - 20.21%
+     - 20.16%
+   * - Metal1
+     - 32.49%
+     - 32.53%
+   * - Metal2
+     - 27.75%
+     - 27.73%
+   * - Metal3
+     - 27.12%
+     - 27.24%
+   * - Metal4
+     - 35.66%
+     - 35.62%
+   * - Metal5
+     - 31.04%
+     - 31.02%
+   * - TopMetal1
+     - 25.76%
+     - 25.76%

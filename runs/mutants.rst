@@ -240,3 +240,8 @@ Release 2.4
 -----------
 
 Release 2.4 changes only the flow, so the draw is release 2.3's. In the full runs of build ``g1`` (``build/signoff/full``, ``full_b``) the command gives the same verdicts as in ``f1``: ``all`` 28 of 30 in revision A (9, 24 and 27 proved equivalent, 15 set aside) with survivors 16 and 25, and 28 of 30 in revision B (9 and 24 proved equivalent, 15 and 16 set aside) with survivors 25 and 27; ``control`` 18 of 20 (97 proved equivalent) with survivors 100 and 108 in revision A, 100 and 109 in revision B. ``make proofs`` at ``db18018``: 106, 25, 23, 98 and the ring spacing PASS; ``make proofs-case``: the three bad cases FAIL as they must.
+
+Release 2.5
+-----------
+
+The WAIT_IDLE mend (``934e83a``) adds a port to the frame decoder, which moves its later lines down by one, and leaves the draw's sites and numbers as they were. In the full runs of build ``h1`` (``build/signoff/full``, ``full_b``) ``all`` is 28 of 30 in both revisions (9 and 24 proved equivalent by the command, 15 and 16 set aside) with survivors 25 and 27, and ``control`` 18 of 20 (97 proved equivalent) with survivors 100 and 108 in revision A, 100 and 109 in revision B. 25 is bit 5 of ``allow_event_bit[pick]`` (``rtl/sbd_frame_decoder.v`` line 761, ``formal/mutants/23.patch``), 27 is ``gap_return`` in the ``take_fresh`` branch (line 630, ``25.patch``), 100 is ``s8_event_valid`` never reset (``98.patch``), and 108 and 109 are the record writer's ``second_valid`` in ``busy`` (``106.patch``). The two decoder patches were redrawn on the new lines and apply without offset (``64d96f8``). ``make proofs``: 106, 25, 23, 98 and the ring spacing PASS; ``make proofs-case``: the three bad cases FAIL as they must. Mutant 16, argued above and not proved, is set aside by the command's rule in both full runs of this build.

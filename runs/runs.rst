@@ -606,3 +606,15 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - A 31,777; B: 337 added, 12 resized, 6 moved by the command's count (360 touched with 11 diodes)
      - A 0.878 (0.885, 0.878, 0.985, 0.991), with fill 0.805; B 0.201 (0.252, 0.201, 0.357, 0.230), with fill 0.109
      - ``own_checks_2_4.rst`` (``g1``), README Status
+   * - 150 MHz grade, release 2.5 build ``h1``: ``SIGNOFF_RECORD=1 make signoff`` on release 2.4's build folder, every stage run again, 12 threads (SPI exit from WAIT_IDLE)
+     - ``934e83a``, with ``eco/revision_b.patch`` for B
+     - final databases and GDS of both revisions, ``scripts/signoff.sh`` (15 passed, 1 failed: floorplan), ``--release`` of each, views of both
+     - A +0.515 (+0.358 with fill); B +0.103 (+0.026 with fill)
+     - A 0; B 0
+     - A +0.045; B +0.038
+     - 0 at global route
+     - 0 (``SIGNOFF PASS sbd_150: 30 passed``, ``SIGNOFF PASS sbd_150_eco: 31 passed`` in the full runs)
+     - A 634,100; B 638,346
+     - A 31,755; B: 328 added, 19 resized, 8 moved by the command's count (354 touched with 7 diodes)
+     - A 0.715 (0.858, 0.715, 1.065, 1.001), with fill 0.673; B 0.103 (0.242, 0.103, 0.233, 0.198), with fill 0.026
+     - ``mends_2_5.rst`` (``h1``), README Status

@@ -1,62 +1,62 @@
 # sbd: serial-bus decode and trigger block
 
-`sbd` is the serial-bus decode and trigger block of a mixed-signal oscilloscope acquisition ASIC, built in IHP SG13G2 in two speed grades of its main clock: 137.5 MHz (release 1.3) and 150 MHz (releases 2.0 to 2.3, the main line, for a 1.2 GSa/s instrument). Every cycle it takes a 160-bit sample word (20 thresholded lines, 8 samples each at 1.1 GSa/s), decodes UART, classic CAN, SPI and I2C traffic in 4 decode slots, compares each decoded field with a pattern held in the slot's SRAM, and raises one trigger with its sample position exactly 11 cycles after the word that caused it. Every decoded field is also written as a 32-bit record to a buffer in its slot and drained onto a valid/ready stream. Configuration and patterns load over a register ring on its own 50 MHz clock. The block is flat, about 28,000 to 32,000 cells and 8 SRAM macros, on an L-shaped outline whose notch holds the trigger interpolator.
+`sbd` is the serial-bus decode and trigger block of a mixed-signal oscilloscope acquisition ASIC, built in IHP SG13G2 in two speed grades of its main clock: 137.5 MHz (release 1.3) and 150 MHz (releases 2.0 to 2.5, the main line, for a 1.2 GSa/s instrument). Every cycle it takes a 160-bit sample word (20 thresholded lines, 8 samples each at 1.1 GSa/s), decodes UART, classic CAN, SPI and I2C traffic in 4 decode slots, compares each decoded field with a pattern held in the slot's SRAM, and raises one trigger with its sample position exactly 11 cycles after the word that caused it. Every decoded field is also written as a 32-bit record to a buffer in its slot and drained onto a valid/ready stream. Configuration and patterns load over a register ring on its own 50 MHz clock. The block is flat, about 28,000 to 32,000 cells and 8 SRAM macros, on an L-shaped outline whose notch holds the trigger interpolator.
 
 ![Final layout by slot](runs/layout_slots.png)
 
-The picture is the final database of revision A of release 2.4 (the 150 MHz grade), build `g1` (`make pictures` on that build, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface; `runs/congestion.png` shows the free tracks per layer after global route of the same build, and `runs/worst_paths.rst` its worst paths. `runs/layout_b.png` and `runs/worst_paths_b.rst` show revision B of the same build, its patch cells marked (`make pictures-b path-excerpts-b`); the excerpts carry the clock uncertainty and the CRPR lines.
+The picture is the final database of revision A of release 2.5 (the 150 MHz grade), build `h1` (`make pictures` on that build, fill left out): cells coloured by slot and shared unit, the eight SRAMs labelled in their slot's tint, and the pins drawn outside the die by interface; `runs/congestion.png` shows the free tracks per layer after global route of the same build, and `runs/worst_paths.rst` its worst paths. `runs/layout_b.png` and `runs/worst_paths_b.rst` show revision B of the same build, its patch cells marked (`make pictures-b path-excerpts-b`); the excerpts carry the clock uncertainty and the CRPR lines.
 
 ## Status
 
-The main line is release 2.4, the 150 MHz grade (`clk` at 6.666 ns, every other target as in the 137.5 MHz grade, limits in `signoff/sbd_150.limits.toml`, configurations `signoff/sbd_150.toml` for revision A and `signoff/sbd_150_eco.toml` for revision B). Its RTL is release 2.3's. Its flow passes every one of the project's own checks in `make signoff`: the scan stage shares tie cells between placed pins, a slot's configuration gate takes leaves of 4 flops, and each round of revision A's timing ECO pads the early clock leaves on its extraction (runs/own_checks_2_4.rst). Releases 2.3 (tag `release-2.3`), 2.2 (`release-2.2`), 2.1 (`release-2.1`), 2.0 (`release-2.0`) and release 1.3, the 137.5 MHz grade (`release-1.3`, `39c9539`), still build from their commits; release 1.3's figures follow under "Release 1.3: the 137.5 MHz grade".
+The main line is release 2.5, the 150 MHz grade (`clk` at 6.666 ns, every other target as in the 137.5 MHz grade, limits in `signoff/sbd_150.limits.toml`, configurations `signoff/sbd_150.toml` for revision A and `signoff/sbd_150_eco.toml` for revision B). Its SPI decoder leaves WAIT_IDLE in any word with an inactive select sample (`934e83a`), and its flow is release 2.4's (runs/mends_2_5.rst). Releases 2.4 (tag `release-2.4`), 2.3 (`release-2.3`), 2.2 (`release-2.2`), 2.1 (`release-2.1`), 2.0 (`release-2.0`) and release 1.3, the 137.5 MHz grade (`release-1.3`, `39c9539`), still build from their commits; release 1.3's figures follow under "Release 1.3: the 137.5 MHz grade".
 
-Release 2.4 holds both revisions, built by `SIGNOFF_RECORD=1 make signoff` in the working checkout with an empty build folder (12 threads, 2026-12-26; build `g1`). The stages up to the route ran on the flow of `4aa359f`. Revision A's timing rounds ran first with `813c9e3`, were stopped in round 2, and ran again from the same routed database with `db18018`, after which revision B's stages and `scripts/signoff.sh` ran once. Every stage's inputs are those of `db18018`. Both revisions pass the sign-off command on that build's databases:
+Release 2.5 holds both revisions, built by `SIGNOFF_RECORD=1 make signoff` in the working checkout (12 threads, 2026-12-26; build `h1`). The build folder held release 2.4's build, and since the synthesized netlist changed, every stage of both revisions and `scripts/signoff.sh` ran again. Every stage's inputs are those of `710fe56`, and `scripts/signoff.sh` ran with the bench of `ccd4f5f`. Both revisions pass the sign-off command on that build's databases:
 
 - revision A, `signoff run signoff/sbd_150.toml --release`: `SIGNOFF PASS sbd_150: 31 passed; not applicable: frozen, levels, faults`
 - revision B, `signoff run signoff/sbd_150_eco.toml --release`: `SIGNOFF PASS sbd_150_eco: 32 passed; not applicable: levels, faults`
-- `make signoff` itself (`scripts/signoff.sh`: the full run of each revision with `--record`, and every own check): `SIGNOFF PASS sbd_150: 30 passed` and `SIGNOFF PASS sbd_150_eco: 31 passed` in the full runs, then `signoff.sh: 16 passed, 0 failed`, and the make ends without error
+- `make signoff` itself (`scripts/signoff.sh`: the full run of each revision with `--record`, and every own check): `SIGNOFF PASS sbd_150: 30 passed` and `SIGNOFF PASS sbd_150_eco: 31 passed` in the full runs, then `signoff.sh: 15 passed, 1 failed` (`failed: floorplan`), and the make ends with that error
 
-Stage 6 keeps 0.88 to 0.99 ns in revision A against the 0.6 ns reserve, and revision B meets setup with the chip's fill (+0.109 ns on the ECO's own filled extraction and by the command's timing group on the filled copy). With the integration notes' fill, every 800 um window wholly inside the outline reaches the kit's 25% on both revisions (lowest: Metal3 at 27.02% and Metal2 at 27.45% in revision A). One of the grade's targets stays open: revision B keeps 40 cells in hand where the grade asks 50, so revision A is released but not frozen by the grade's rule. `signoff/pending` is empty: every item of the command passes on both revisions.
+Stage 6 keeps 0.72 to 1.07 ns in revision A against the 0.6 ns reserve, and revision B meets setup with the chip's fill (+0.026 ns on the ECO's own filled extraction and by the command's timing group on the filled copy, in slot 1's stage 6). Two of the grade's targets are missed. The floorplan check reads 55.06% utilization after scan replacement, 0.06 points outside its bound, so `make signoff` and CI fail on it. Revision B keeps 46 cells in hand where the grade asks 50, so revision A is released but not frozen by the grade's rule. `signoff/pending` is empty: every item of the command passes on both revisions.
 
-| Target (specification) | 2.4, revision A | 2.4, revision B | 2.3 (build `f1`), A / B | Run |
+| Target (specification) | 2.5, revision A | 2.5, revision B | 2.4 (build `g1`), A / B | Run |
 |---|---|---|---|---|
-| Main clock at slow, with OCV and uncertainty (150 MHz: 0.22 ns) | setup +0.458 ns at slow, +1.572 ns at typical, +2.014 ns at fast; met | +0.201 ns at slow, +1.571 ns at typical, +2.013 ns at fast; met | +0.475 / +0.176 ns at slow | full and `--release` runs of each revision (equal figures) |
-| Hold at every corner | +0.090 ns at slow, +0.121 ns at typical, +0.047 ns at fast; met | +0.091, +0.115, +0.047 ns; met | +0.021 / +0.028 ns at fast | same |
-| Timing with the chip's fill (the integration notes' fill: the kit's patterns, 0.7 um between shapes on Metal2 and 1.0 um on Metal1 and Metal3 to Metal5, tied to ground) | setup +0.254 ns, hold +0.053 ns: the command's timing group passes on the filled copy | setup +0.109 ns, hold +0.057 ns: the command's timing group passes on the filled copy | +0.317 / +0.090 ns | `FILL_SPACING_UM='1.0 Metal2=0.7' scripts/fill_trial.sh a` and `b` (in `scripts/signoff.sh`) |
-| Density with that fill, windows wholly inside the outline at least 25% | lowest Metal3 27.02%, Metal2 27.45%; the kit's deck on the filled GDS gives 20 markers, all global minimums over the bounding box or windows that reach into the notch | lowest Metal3 27.01%, Metal2 27.40%; the same 20 markers of the kit's deck | lowest Metal3 26.97% / 27.05% | `FILL_DRC=1 scripts/fill_trial.sh a\|b`; `scripts/layer_density.py` on each filled GDS |
-| Stage 6: A keeps at least 0.6 ns, B meets setup | 0.885, 0.878, 0.985, 0.991 ns in slots 0 to 3; with fill 0.805, 0.820, 0.939, 0.927 ns | 0.252, 0.201, 0.357, 0.230 ns; with fill 0.161, 0.109, 0.242, 0.168 ns | A 0.718 to 0.988 ns; B 0.176 to 0.304 ns | `scripts/stage6_slack.tcl` on each final database and its filled copy |
-| Revision B: at most 400 cells added or moved; the grade asks 50 in hand | | the command's counts: 337 added, 12 resized, 6 moved, 161 removed, and 11 antenna diodes: 360 cells touched against 400, 40 in hand (FAIL against 50); `frozen` passes | 354 touched, 46 in hand | full run (`frozen`); `scripts/check_frozen_b.tcl` |
+| Main clock at slow, with OCV and uncertainty (150 MHz: 0.22 ns) | setup +0.515 ns at slow, +1.459 ns at typical, +1.938 ns at fast; met | +0.103 ns at slow, +1.459 ns at typical, +1.937 ns at fast; met | +0.458 / +0.201 ns at slow | full and `--release` runs of each revision (equal figures) |
+| Hold at every corner | +0.147 ns at slow, +0.094 ns at typical, +0.045 ns at fast; met | +0.128, +0.082, +0.038 ns; met | +0.047 / +0.047 ns at fast | same |
+| Timing with the chip's fill (the integration notes' fill: the kit's patterns, 0.7 um between shapes on Metal2 and 1.0 um on Metal1 and Metal3 to Metal5, tied to ground) | setup +0.358 ns, hold +0.054 ns: the command's timing group passes on the filled copy | setup +0.026 ns, hold +0.049 ns: the command's timing group passes on the filled copy | +0.254 / +0.109 ns | `FILL_SPACING_UM='1.0 Metal2=0.7' scripts/fill_trial.sh a` and `b` (in `scripts/signoff.sh`) |
+| Density with that fill, windows wholly inside the outline at least 25% | lowest Metal3 27.12%, Metal2 27.75%; the kit's deck on the filled GDS gives 20 markers, all global minimums over the bounding box or windows that reach into the notch | lowest Metal3 27.24%, Metal2 27.73%; the same 20 markers of the kit's deck | lowest Metal3 27.02% / 27.01% | `FILL_DRC=1 scripts/fill_trial.sh a\|b`; `scripts/layer_density.py` on each filled GDS |
+| Stage 6: A keeps at least 0.6 ns, B meets setup | 0.858, 0.715, 1.065, 1.001 ns in slots 0 to 3; with fill 0.771, 0.673, 1.017, 0.894 ns | 0.242, 0.103, 0.233, 0.198 ns; with fill 0.169, 0.026, 0.164, 0.127 ns | A 0.878 to 0.991 ns; B 0.201 to 0.357 ns | `scripts/stage6_slack.tcl` on each final database and its filled copy |
+| Revision B: at most 400 cells added or moved; the grade asks 50 in hand | | the command's counts: 328 added, 19 resized, 8 moved, 159 removed, and 7 antenna diodes: 354 cells touched against 400, 46 in hand (FAIL against 50); `frozen` passes | 360 touched, 40 in hand | full run (`frozen`); `scripts/check_frozen_b.tcl` |
 | Trigger latency 11 cycles, one word per cycle | 11 cycles, spread 0; 1 word per cycle | 11, spread 0; 1 | 11, spread 0; 1 | full run (`bench`, `goals`) |
-| Clock skew (300 ps `clk`, 400 ps `ring_clk`) and insertion | `clk` 1.771 to 2.015 ns, mean 1.865 ns at slow, skew 244 ps, 81 ps at fast; `ring_clk` 320 and 101 ps; SRAM leads 0.805 to 0.933 ns at slow, within 0.8 +- 0.2 ns; no leaf over 6 sinks; 39 to 51 free places per slot on configuration leaves | `clk` 1.771 to 2.006 ns, skew 235 ps at slow, 80 ps at fast; `ring_clk` 315 and 98 ps; SRAM leads 0.799 to 0.934 ns; 31 to 43 free places per slot left on configuration leaves (8 needed) | `clk` skew 356 / 341 ps (FAIL); slot 3 of B 7 free places (FAIL) | `scripts/clock_report.tcl` with the final extraction |
-| Static IR within 3% per rail | 0.165% on VDD (1.98 mV), 0.132% on VSS (1.59 mV) at 35.19 mW | 0.165% (1.98 mV), 0.133% (1.60 mV) at 35.15 mW | 0.194% / 0.194% on VDD | full run (`power`, `ir`) |
+| Clock skew (300 ps `clk`, 400 ps `ring_clk`) and insertion | `clk` 1.962 to 2.190 ns, mean 2.035 ns at slow, skew 228 ps, 101 ps at fast; `ring_clk` 246 and 81 ps; SRAM leads 0.803 to 0.935 ns at slow, within 0.8 +- 0.2 ns; no leaf over 6 sinks; 45 to 57 free places per slot on configuration leaves | `clk` 1.958 to 2.194 ns, skew 236 ps at slow, 106 ps at fast; `ring_clk` 256 and 92 ps; SRAM leads 0.797 to 0.934 ns; 37 to 49 free places per slot left on configuration leaves (8 needed) | `clk` skew 244 / 235 ps | `scripts/clock_report.tcl` with the final extraction |
+| Static IR within 3% per rail | 0.205% on VDD (2.46 mV), 0.165% on VSS (1.98 mV) at 36.21 mW | 0.205% (2.46 mV), 0.166% (1.99 mV) at 36.14 mW | 0.165% / 0.165% on VDD | full run (`power`, `ir`) |
 | Routing, DRC, LVS, antennas, equivalence, gate-level bench | pass | pass | pass | full and `--release` runs |
 | Coverage 90% lines and branches | 99.89% lines, 99.37% branches | 99.89%, 99.37% | 99.89%, 99.37% | full run |
-| Mutants 85% of 30 and 70% of 20 | 28 of 30 (93%), 18 of 20 (90%); survivors 16, 25, 100, 108, of which 25, 100 and 108 are proved harmless by `make proofs` and 16 is argued; 27 proved equivalent by the command | 28 of 30, 18 of 20; survivors 25, 27, 100, 109 | the same survivors | full run; `make proofs`; runs/mutants.rst |
-| Starting utilization 53% | 54.93% on the placed design after scan replacement (1,141,199 um2 of cells and macros in 2,077,515 um2 of core), met with 0.07 points to spare | revision A's floorplan | 56.26% (FAIL) | `scripts/check_floorplan.tcl` |
+| Mutants 85% of 30 and 70% of 20 | 28 of 30 (93%), 18 of 20 (90%); survivors 25, 27, 100, 108, of which 25, 27 and 108 are proved harmless by `make proofs` and 100 is proved for the reset phase with one extra clock edge argued; 9, 24 and 97 proved equivalent and 15 and 16 set aside by the command | 28 of 30, 18 of 20; survivors 25, 27, 100, 109 | the same sites | full run; `make proofs`; runs/mutants.rst |
+| Starting utilization 53% | 55.06% on the placed design after scan replacement (1,143,857 um2 of cells and macros in 2,077,515 um2 of core), 0.06 points outside the check's 2 points (FAIL) | revision A's floorplan | 54.93% | `scripts/check_floorplan.tcl` |
 | Scan chains in a serpentine over 40 um bands, scan shift, four-state reset, SRAM inputs | pass | pass (reset on the patched RTL) | pass | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh`, `tb/reset_x.sh`, `scripts/sram_inputs.tcl` |
-| Cells (about 31,000, SLOTS 3 to 5) | 31,777 at 4 slots (`size`, buffers and ties aside), 39,960 placed cells | 26,738 by the same count of revision B's reference synthesis | 31,777 / 26,738 | full run |
-| Timing models agree with flat timing | 736 arcs within 0.4 ps at slow and typical, 0.3 ps at fast (tolerance 20 ps) | 736 arcs within 0.4 ps at slow and typical, 0.3 ps at fast | within 0.4 ps | `make views views-check`, `make views-b views-check-b` on build `g1` |
+| Cells (about 31,000, SLOTS 3 to 5) | 31,755 at 4 slots (`size`, buffers and ties aside), 40,736 placed cells | 26,450 by the same count of revision B's reference synthesis | 31,777 / 26,738 | full run |
+| Timing models agree with flat timing | 736 arcs within 0.4 ps at slow, 0.3 ps at typical and fast (tolerance 20 ps) | 736 arcs within 0.3 ps at every corner | within 0.4 ps | `make views views-check`, `make views-b views-check-b` on build `h1` |
 
 Also standing for the grade:
 
 | Item | Figure | Run |
 |---|---|---|
-| Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision, run on release 2.3, whose RTL and bench are unchanged; the full runs' `bench` passes on `g1` | `tb/run.sh`, `tb/run.sh --revision b`; runs/mends_2_3.rst |
-| Stage-6 unit bench | 15 passed, 0 failed on both revisions | `bash tests/unit/run.sh` at `db18018` |
-| Proofs of the mutant survivors | 25 (23 of release 2.0's draw), 27 (25 of release 2.1's), 100 (98) and 108 (106) PASS, the ring spacing PASS; three bad cases FAIL as they must | `make proofs`, `make proofs-case` at `db18018`; runs/mutants.rst |
-| Synthesis repeats | digest `6d967595...` after `scripts/canonical_buffers.py`, at the first attempt in `g1` | `make synth` |
-| Placed timing (`g1`) | detailed placement WNS +0.555 ns, stage 6 0.676, 0.629, 0.719, 0.620 ns; after the tree +0.692 ns, hold +0.029 ns; global route +0.550 ns, no overflow | runs/own_checks_2_4.rst |
+| Bench at 6.666 ns | 12 of 12 runs, 0 mismatches, on each revision, with the SPI cases of the WAIT_IDLE exit; the same bench on the RTL of release 2.4 fails `test=spi` on both revisions | `tb/run.sh`, `tb/run.sh --revision b` at `ccd4f5f`; runs/mends_2_5.rst |
+| Stage-6 unit bench | 15 passed, 0 failed on both revisions | `bash tests/unit/run.sh` at `934e83a` |
+| Proofs of the mutant survivors | 25 (23 of release 2.0's draw), 27 (25 of release 2.1's), 100 (98) and 108 (106) PASS, the ring spacing PASS; three bad cases FAIL as they must | `make proofs`, `make proofs-case` at `64d96f8`; runs/mutants.rst |
+| Synthesis repeats | digest `75755e34...` after `scripts/canonical_buffers.py`, at the first attempt in `h1` and in CI | `make synth` |
+| Placed timing (`h1`) | detailed placement WNS +0.512 ns, stage 6 0.588, 0.649, 0.682, 0.630 ns; after the tree +0.676 ns, hold +0.030 ns; global route +0.434 ns, no overflow | runs/mends_2_5.rst |
 | Budget on release 1.3's databases at 6.666 ns | A -0.460 ns (trigger combine), B -0.523 ns (stage 6) | runs/budget_150.rst |
 | RTL changes of the grade, proved equal to release 1.3's units | `make grade-proofs` PASS at `680c2b0` (release 2.0). On the main line since `2f6ea5e` it fails, because the mended units differ from release 1.3's in ports and function, and it is kept for that commit | runs/stage6_150.rst, runs/paths_150.rst |
-| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 6 passed, 0 failed` at `6e30548` and at `2796805` (bench, coverage and mutants on `signoff/sbd_150.toml`, the four-state reset check, the flow to placement, the floorplan check, `--early`) | `.ci/run` |
+| CI (`.ci/run`, fresh clone, empty `HOME`) | `ci: 5 passed, 1 failed` at `64d96f8` and at `f65835f`, `failed: floorplan` on the 55.06% utilization (bench, coverage and mutants on `signoff/sbd_150.toml`, the four-state reset check, the flow to placement and `--early` pass); later commits are documents only | `.ci/run` |
 
-Open in release 2.4:
+Open in release 2.5:
 
-- Revision B keeps 40 cells in hand (360 of 400 touched) where the grade asks 50, so revision A is not frozen by the grade's rule.
-- Utilization after placement meets its bound by 0.07 points (54.93% against 55%). A netlist or placement that adds about 1,400 um2 of cells fails the check again, and sharing ties further would gain little (runs/own_checks_2_4.rst).
+- Utilization after scan replacement reads 55.06% against 53% +- 2 points, so the floorplan check fails in `make signoff` and in CI. Release 2.4 met it by 0.07 points, and this netlist places 2,658 um2 more cells (runs/mends_2_5.rst). No limit or check was changed and the flow was not changed to win the area back.
+- Revision B keeps 46 cells in hand (354 of 400 touched) where the grade asks 50, so revision A is not frozen by the grade's rule.
 - `make grade-proofs` fails on the main line since the mends, as above. `make boundary-proof` also holds only at `680c2b0`: on the main line its bit timing proof fails since `2f6ea5e` and its record writer proof since `9aea0de`, because the mends changed both units' ports and function.
 - The density rules over the bounding box still fail with the fill: the global minimums and the windows that reach into the notch are the chip's, with the neighbour in the notch (integration notes, Fill).
-- Noticed and left alone: the step adders' kept wires (`upper_more`, `upper_less`) end as tie-driven dummies; the bench stops a run at 20 mismatches, which can hide later messages of a failing run; the bench's SPI cases repeat one shape (queue on every slot, wait, check each slot's records); the resizer counts antenna diodes against the fanout limit, which `flow/scripts/held_nets.tcl` handles for nets into held clock cells in revision B (none on this layout), and which the shared tie cells leave room for with 2 of 8 loads free.
+- Noticed and left alone: the step adders' kept wires (`upper_more`, `upper_less`) end as tie-driven dummies; the bench stops a run at 20 mismatches, which hides later messages of a failing run (on the RTL of release 2.4 the new 40-word check is not reached); the bench's SPI cases repeat one shape (disable, reconfigure, queue on every slot, wait, check each slot's records); the resizer counts antenna diodes against the fanout limit, which `flow/scripts/held_nets.tcl` handles for nets into held clock cells in revision B, and which the shared tie cells leave room for with 2 of 8 loads free; the routed `clk` tree of this build spread to 441 ps before the register clock trim, against 283 ps on release 2.4's.
 
 ## Release 1.3: the 137.5 MHz grade
 
@@ -130,7 +130,13 @@ In release 2.3 the ECO adds the same 264 patch cells to the layout of the SPI me
 
 In release 2.4 the ECO adds the same 264 patch cells to the layout with the flow's tie sharing, configuration leaves and register clock trim. On build `g1` the flow's extraction read -0.102 ns after the patch (-0.193 ns with fill), +0.062 ns after round 1 (-0.069 ns with fill) and +0.201 ns after round 2 (+0.109 ns with fill), so no extra round ran and round 2 is final; `flow/scripts/held_nets.tcl` held no net on this layout (runs/own_checks_2_4.rst).
 
+In release 2.5 the ECO adds the same 264 patch cells to the layout of the WAIT_IDLE mend. On build `h1` the flow's extraction read -0.195 ns after the patch, +0.065 ns after round 1 (-0.016 ns with fill) and +0.063 ns after round 2 (-0.021 ns with fill). Round 2 missed setup with the fill, so one extra round ran and read +0.103 ns (+0.026 ns with fill), and `revb_best` kept it as final; `flow/scripts/held_nets.tcl` held no net on this layout (runs/mends_2_5.rst).
+
 Three earlier attempts on revision A of `15af7b1` missed both setup (-0.143 ns at best) and the cell limit (1,284 cells), because that netlist did not isolate the clamp: the patch had to rebuild revision A's count logic. Release 1.1's ECO met every limit on its build with 1 cell to spare, and missed on a second build (runs/eco_b.rst).
+
+## Release 2.5
+
+Release 2.5 (the 150 MHz grade with the SPI exit from WAIT_IDLE) is revision A and revision B as built by `SIGNOFF_RECORD=1 make signoff` (build `h1`, Status), tagged `release-2.5` on the commit that adds these documents. Its design and flow files are those of `710fe56`, its bench that of `ccd4f5f`. The verdicts and figures are those of the Status table. The hand-off views of both revisions come from that build: `make views views-check` (revision A, `build/flow/views`, from the full sign-off run in `build/signoff/full`) and `make views-b views-check-b` (revision B, `build/flow_b/views`, from `build/signoff/full_b`), with the contents listed under release 1.2. The release goes out with the open items of the Status section: the floorplan check fails on utilization, and revision A is not frozen by the grade's rule. Every ECO script and patch of release 2.4 changes this layout too: revision A's rounds take out 10 delay-line buffers of earlier stages, buffer 29 drivers, and add 229 delay-line buffers, 11 SRAM clock pads and 657 register clock pads, and revision B applies its patch and one extra round.
 
 ## Release 2.4
 
@@ -170,11 +176,11 @@ Release 1.0 is revision A at commit `15af7b1` (RTL `9c09a5a`): `make signoff` fr
 
 ## Netlist freeze
 
-Revision A is frozen again at commit `966a610`: its RTL (`46a4f62`, with the late change's boundary) and its flow scripts, with the outline held at 2360 x 1180 um so that pins, macro rows and grid stay where release 1.0 has them. The database that revision B starts from is `build/flow/final.odb` as `make gds` builds it at that commit, with `final.v`, `final.def` and the slow and fast extractions beside it. Stages run pinned at 12 threads. Since `93b94c0` the synthesized netlist itself is held: `make synth` takes only the netlist whose digest is in `flow/synth_netlist.sha256` (release 1.3's netlist at its tag, release 2.0's `b3a1c807...` at its tag, release 2.1's `1de18c5d...` at its tag, release 2.2's `e9a20db3...` at its tag, and the main line's `6d967595...`), since Yosys does not always name the buffers after the tie cells in the same order (runs/release_build.rst). For the 150 MHz grade that order changed with every run and with the environment, so since `ec860e5` `scripts/canonical_buffers.py` sorts those buffers before the database is read, and Yosys runs on one thread; every netlist of the grade's RTL kept from the trials, CI included, then has the same digest (runs/trials_150.rst). Release 1.0 (revision A at `15af7b1`, the first freeze) still builds from its commit.
+Revision A is frozen again at commit `966a610`: its RTL (`46a4f62`, with the late change's boundary) and its flow scripts, with the outline held at 2360 x 1180 um so that pins, macro rows and grid stay where release 1.0 has them. The database that revision B starts from is `build/flow/final.odb` as `make gds` builds it at that commit, with `final.v`, `final.def` and the slow and fast extractions beside it. Stages run pinned at 12 threads. Since `93b94c0` the synthesized netlist itself is held: `make synth` takes only the netlist whose digest is in `flow/synth_netlist.sha256` (release 1.3's netlist at its tag, release 2.0's `b3a1c807...` at its tag, release 2.1's `1de18c5d...` at its tag, release 2.2's `e9a20db3...` at its tag, releases 2.3 and 2.4's `6d967595...` at their tags, and the main line's `75755e34...`), since Yosys does not always name the buffers after the tie cells in the same order (runs/release_build.rst). For the 150 MHz grade that order changed with every run and with the environment, so since `ec860e5` `scripts/canonical_buffers.py` sorts those buffers before the database is read, and Yosys runs on one thread; every netlist of the grade's RTL kept from the trials, CI included, then has the same digest (runs/trials_150.rst). Release 1.0 (revision A at `15af7b1`, the first freeze) still builds from its commit.
 
 ## RTL freeze
 
-The RTL is frozen at `46a4f62`. After the first freeze (`9c09a5a`) it changed twice, each proved equal to the frozen function by `make boundary-proof`: `104d389` put the late change's boundary (`sbd_sync_step`) into the bit timing, because revision B's three attempts on the netlist of `15af7b1` missed the cell limit and setup (runs/eco_b.rst), and `46a4f62` formed the record writer's lost-count sums ahead of the drain's grant, after the first timing round of `104d389` read -0.371 ns on that path. From now on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage with the bench. The 150 MHz grade restructured the stage-6 loop and the trigger and drain paths, each proved equal to release 1.3's units (`make grade-proofs`, which holds at release 2.0). Release 2.1 then changed the function twice, each for bench cases that fail before the change: `bbac499` (stage 11 compares the cycles since the last trigger with `HOLDOFF` at each decision) and `2f6ea5e` (the decoder applies a start and a stop of one word in their order). Release 2.2 changed it for the next failing bench cases: `9aea0de` (both END records of an I2C repeated START and STOP in one word, and SPI bits only with select active) and `117af57` (the record writer's next lost count formed ahead of the grant). Release 2.3 changed it for the next failing bench case: `850a223` (an SPI select activation also starts a transfer while one is active).
+The RTL is frozen at `46a4f62`. After the first freeze (`9c09a5a`) it changed twice, each proved equal to the frozen function by `make boundary-proof`: `104d389` put the late change's boundary (`sbd_sync_step`) into the bit timing, because revision B's three attempts on the netlist of `15af7b1` missed the cell limit and setup (runs/eco_b.rst), and `46a4f62` formed the record writer's lost-count sums ahead of the drain's grant, after the first timing round of `104d389` read -0.371 ns on that path. From now on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage with the bench. The 150 MHz grade restructured the stage-6 loop and the trigger and drain paths, each proved equal to release 1.3's units (`make grade-proofs`, which holds at release 2.0). Release 2.1 then changed the function twice, each for bench cases that fail before the change: `bbac499` (stage 11 compares the cycles since the last trigger with `HOLDOFF` at each decision) and `2f6ea5e` (the decoder applies a start and a stop of one word in their order). Release 2.2 changed it for the next failing bench cases: `9aea0de` (both END records of an I2C repeated START and STOP in one word, and SPI bits only with select active) and `117af57` (the record writer's next lost count formed ahead of the grant). Release 2.3 changed it for the next failing bench case: `850a223` (an SPI select activation also starts a transfer while one is active). Release 2.5 changed it for the next failing bench cases: `934e83a` (the SPI decoder leaves WAIT_IDLE in any word with an inactive select sample).
 
 ## Tools
 
@@ -239,7 +245,7 @@ Each was seen to fail on a bad input kept under `tests/cases/` or named in its m
 | `make boundary-proof` | (at `680c2b0`; on the main line it fails since `2f6ea5e` for the bit timing and `9aea0de` for the record writer) Yosys proofs that revision A's bit timing with the late change's boundary and its record writer equal the frozen RTL's; `make boundary-proof-case` must see a wrong step count fail |
 | `bash tb/run.sh [--revision b]` | the testbench's 12 runs on revision A or B |
 | `bash tests/unit/run.sh` | the stage-6 unit bench |
-| `make proofs` | SymbiYosys proofs for mutant survivors 25, 98 and 106 of release 1.3's draw and 23 of release 2.0's, which are 27, 100, 108 and 25 of the draws of releases 2.2 and 2.3, in `PROOF_DIR` (default `build/proofs`); `make proofs-case` must see three bad cases fail |
+| `make proofs` | SymbiYosys proofs for mutant survivors 25, 98 and 106 of release 1.3's draw and 23 of release 2.0's, which are 27, 100, 108 and 25 of the draws of releases 2.2 to 2.5, in `PROOF_DIR` (default `build/proofs`); `make proofs-case` must see three bad cases fail |
 
 Each stage saves a database in `build/flow` (revision B's in `build/flow_b`) and reruns only when the content of its inputs changes.
 
