@@ -256,11 +256,20 @@ $(BUILD)/ci.done: $(BUILD)/ci.sig $(BUILD)/scan.odb
 check-floorplan: $(BUILD)/scan.odb
 	CHECK_DB=$(BUILD)/scan.odb CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on settings that break the floorplan targets
+# The check must fail on settings that break the floorplan targets, and on a pending row that lists a check that
+# passes, names no check or gives no reason; each such case must also print the miss that its first line expects.
 check-floorplan-case: $(BUILD)/scan.odb
 	@if CHECK_DB=$(BUILD)/scan.odb CHECK_SETTINGS=tests/cases/check_floorplan_bad_settings.tcl \
 	    $(OPENROAD) scripts/check_floorplan.tcl; then echo "FAIL the bad settings passed"; exit 1; \
 	  else echo "the bad settings failed, as they must"; fi
+	@for case in tests/cases/check_floorplan_pending_*.txt; do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  [ -n "$$expect" ] || { echo "FAIL $$case has no expected miss"; exit 1; }; \
+	  if CHECK_DB=$(BUILD)/scan.odb CHECK_PENDING=$$case $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/reports/pending_case.log 2>&1; \
+	  then echo "FAIL $$case passed"; exit 1; fi; \
+	  grep -qF "$$expect" $(BUILD)/reports/pending_case.log || { echo "FAIL $$case did not print: $$expect"; exit 1; }; \
+	  echo "$$case failed with '$$expect', as it must"; \
+	done
 
 clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.sig $(BUILD)/*.done

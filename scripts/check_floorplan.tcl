@@ -2,12 +2,48 @@
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/scan.odb"}]
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 set failures 0
 set checks 0
+set opens 0
 
-proc check {condition message} {
+# Read the pending list's rows for this check
+# A row "floorplan/ITEM reason" lists a named check of this script as open: its miss is printed as OPEN and does
+# not fail the check. A row whose item names no check, or names one that passes, fails it, as does a row without a
+# reason. Rows with other keys belong to the sign-off command or to other scripts.
+set pending [dict create]
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {![regexp {^(\S+)\s*(.*)$} $line -> key reason]} continue
+    if {![string match floorplan/* $key]} continue
+    if {$reason eq ""} {
+      puts "  MISS pending row $key has no reason"
+      incr failures
+      continue
+    }
+    dict set pending [string range $key [string length floorplan/] end] $reason
+  }
+  close $channel
+}
+set named [dict create]
+
+# Count one check; a named check may be listed as open in the pending list
+proc check {condition message {item ""}} {
   incr ::checks
-  if {![uplevel 1 [list expr $condition]]} {
+  set met [uplevel 1 [list expr $condition]]
+  if {$item ne ""} { dict set ::named $item $met }
+  if {$met} {
+    if {$item ne "" && [dict exists $::pending $item]} {
+      puts "  MISS pending row floorplan/$item lists a check that passes"
+      incr ::failures
+    }
+  } elseif {$item ne "" && [dict exists $::pending $item]} {
+    puts "  OPEN (pending floorplan/$item) $message"
+    incr ::opens
+  } else {
     puts "  MISS $message"
     incr ::failures
   }
@@ -120,7 +156,8 @@ foreach inst [$block getInsts] {
 }
 set used [expr {$cell_area / $core_area}]
 puts [format "  core %.0f um2, cells and macros %.0f um2, utilization %.2f%%" $core_area $cell_area [expr {100.0 * $used}]]
-check {[near $used $utilization 0.02]} [format "utilization %.2f%% is not within 2 points of %.0f%%" [expr {100.0 * $used}] [expr {100.0 * $utilization}]]
+check {[near $used $utilization 0.02]} [format "utilization %.2f%% is not within 2 points of %.0f%%" [expr {100.0 * $used}] [expr {100.0 * $utilization}]] \
+  utilization
 
 # Macros
 puts "checking macros"
@@ -353,8 +390,14 @@ for {set chain 0} {$chain < $scan_chains + 1} {incr chain} {
   puts [format "  chain %d: %d flops, %.0f um from flop to flop" $chain $length $wire_um]
 }
 puts [format "  scan wire from flop to flop: %.1f mm" [expr {$scan_wire / 1000.0}]]
-check {$chains == $scan_chains} "$chains scan chains, not $scan_chains"
+check {$chains == $scan_chains} "$chains scan chains, not $scan_chains" chains
 check {$stitched == $flops} "$stitched of $flops scan flops are on a chain"
 
-puts "floorplan check: $checks checks, $failures missed"
+dict for {item reason} $pending {
+  if {![dict exists $named $item]} {
+    puts "  MISS pending row floorplan/$item names no check"
+    incr failures
+  }
+}
+puts "floorplan check: $checks checks, $failures missed, $opens open"
 if {$failures} { exit 1 }
