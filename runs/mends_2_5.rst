@@ -99,7 +99,7 @@ The floorplan check on ``scan.odb`` reads 55.06% (1,143,857 um2 of cells and mac
       MISS utilization 55.06% is not within 2 points of 53%
     floorplan check: 652 checks, 1 missed
 
-Release 2.4 passed it at 54.93% (1,141,199 um2), 0.07 points inside the bound, and its record notes that about 1,400 um2 more would fail it. This netlist has 2,658 um2 more. Synthesis gives 801 um2 more (1,127,020 against 1,126,219 um2 for the whole block with its macros, from ``make synth`` at ``3bfbea5`` and at ``710fe56``), because ABC maps the changed logic and its neighbours anew across the block. The tie sharing takes out 3,793 cells (3,792 on ``g1``). The rest, about 1,860 um2, is what timing-driven global placement keeps in buffers and upsized cells on this netlist. No limit or check was changed, and the flow was not changed to win the area back, so the check fails in ``make signoff`` and in CI.
+Release 2.4 passed it at 54.93% (1,141,199 um2), 0.07 points inside the bound, and its record notes that about 1,400 um2 more would fail it. This netlist has 2,658 um2 more. Synthesis gives 801 um2 more (1,127,020 against 1,126,219 um2 for the whole block with its macros, from ``make synth`` at ``3bfbea5`` and at ``710fe56``), because ABC maps the changed logic and its neighbours anew across the block. The tie sharing takes out 3,793 cells (3,792 on ``g1``). The rest, about 1,860 um2, is what timing-driven global placement keeps in buffers and upsized cells on this netlist. No limit or check was changed, and the flow was not changed to win the area back, so the check failed in this build's ``make signoff`` and in CI. runs/utilization_2_5.rst records the placement and tie-sharing trials that followed, none taken, and the miss's row in ``signoff/pending``.
 
 Revision B
 ----------
