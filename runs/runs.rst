@@ -618,3 +618,27 @@ Each row is one run of the flow on the RTL named. Setup figures are at the slow 
      - A 31,755; B: 328 added, 19 resized, 8 moved by the command's count (354 touched with 7 diodes)
      - A 0.715 (0.858, 0.715, 1.065, 1.001), with fill 0.673; B 0.103 (0.242, 0.103, 0.233, 0.198), with fill 0.026
      - ``mends_2_5.rst`` (``h1``), README Status
+   * - 150 MHz grade, utilization trials ``u0`` to ``u4``: the flow of ``710fe56`` from synthesis, 3 threads, one change each to the first global placement (``u0`` none; ``u1`` keeps no buffer; ``u2`` keeps only the repair at overflow 0.193; ``u3`` no buffer pruning; ``u4`` a third kept repair at overflow 0.12)
+     - ``934e83a``
+     - detailed placement (``u3``: scan stage)
+     - ``u0`` +0.512; ``u1`` -0.072; ``u2`` +0.537; ``u4`` +0.543
+     - ``u0``, ``u2``, ``u4`` 0; ``u1`` -0.990
+     - not judged
+     - not run
+     - not run
+     - cells and macros after scan replacement: ``u0`` 1,143,857 (55.06%), ``u1`` 1,114,159 (53.63%), ``u2`` 1,158,760 (55.78%), ``u3`` 1,145,152 (55.12%), ``u4`` 1,144,855 (55.11%)
+     - not counted
+     - ``u0`` 0.588; ``u1`` -0.072; ``u2`` 0.621; ``u4`` 0.650
+     - ``utilization_2_5.rst``
+   * - 150 MHz grade, release 2.6 run ``h2``: ``SIGNOFF_RECORD=1 make signoff`` at ``66f3b6a`` on ``h1``'s build folder, no stage run again (utilization row in ``signoff/pending``)
+     - ``934e83a``, with ``eco/revision_b.patch`` for B
+     - ``scripts/signoff.sh`` (15 passed, 1 open: floorplan, 0 failed), ``--release`` of each at ``6964abf``
+     - ``h1``'s: A +0.515 (+0.358 with fill); B +0.103 (+0.026 with fill)
+     - A 0; B 0
+     - A +0.045; B +0.038
+     - 0 at global route
+     - 0 (``SIGNOFF PASS sbd_150: 30 passed``, ``SIGNOFF PASS sbd_150_eco: 31 passed`` in the full runs)
+     - A 634,100; B 638,346
+     - ``h1``'s
+     - ``h1``'s
+     - ``utilization_2_5.rst``, README Status

@@ -59,3 +59,11 @@ Decision
 --------
 
 None of the trials was taken, and no limit, setting or check was eased. The miss needs a smaller netlist or a larger outline; the RTL is mended only where an issue asks, and the outline is locked. It stands in ``signoff/pending`` as the project's own row ``floorplan/utilization`` with its figure and cause, under the requirements' rule for a target that three different, well-founded attempts have missed. ``scripts/check_floorplan.tcl`` prints the miss as ``OPEN (pending floorplan/utilization)`` and passes when every other check passes; a row that lists a check that passes, names no check or gives no reason fails it (``make check-floorplan-case``: the three bad lists under ``tests/cases/`` fail with their misses). ``scripts/steps.sh`` counts such a step as open, so ``make signoff`` and CI end with ``1 open`` and do not fail on it. The sign-off command reads the row as one of the project's own: a ``--release`` run of revision A on ``h1`` with the row in place gave ``SIGNOFF PASS sbd_150: 30 passed`` (in a checkout outside the project's folder, so ``lock`` was not applicable). The design is not signed off on this item.
+
+Runs with the row
+-----------------
+
+* ``make check-floorplan-case`` on ``h1``'s ``scan.odb`` (at ``5303e05``): the bad settings fail as before, and the three bad pending lists fail with ``MISS pending row floorplan/utilization has no reason``, ``MISS pending row floorplan/chains lists a check that passes`` and ``MISS pending row floorplan/no_such_check names no check``. The check with the row reads ``floorplan check: 652 checks, 0 missed, 1 open``.
+* ``SIGNOFF_RECORD=1 make signoff`` at ``66f3b6a`` on ``h1``'s build folder (run ``h2``): no stage ran again. ``SIGNOFF PASS sbd_150: 30 passed`` and ``SIGNOFF PASS sbd_150_eco: 31 passed`` with the same figures as ``h1`` (``runs/signoff.csv`` unchanged), then ``signoff.sh: 15 passed, 1 open, 0 failed`` with ``open: floorplan``, and the make ended without error.
+* ``--release`` at ``6964abf`` on the same databases: ``SIGNOFF PASS sbd_150: 31 passed; not applicable: frozen, levels, faults`` and ``SIGNOFF PASS sbd_150_eco: 32 passed; not applicable: levels, faults``.
+* CI (``.ci/run`` in a fresh clone of ``66f3b6a``, empty ``HOME``, ``CI_JOBS=4``): ``ci: 5 passed, 1 open, 0 failed`` with ``open: floorplan``.
